@@ -1,0 +1,424 @@
+Portico-FBD interface
+=====================
+
+This note gives everything that can be seen at the ports of ``fbd`` and in its configuration and status registers.
+A testbench can be written from it alone. The architecture behind it is in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 8.70 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``hi_tdata``, ``lo_tdata``
+     - in
+     - 24
+     - clk
+     - two 12-bit log-attenuation pixels, column 2k in bits 11:0, column 2k+1 in bits 23:12
+   * - ``hi_tvalid``, ``lo_tvalid``
+     - in
+     - 1
+     - clk
+     - beat valid, no TREADY
+   * - ``hi_tuser``, ``lo_tuser``
+     - in
+     - 1
+     - clk
+     - row start, on the first beat of a row
+   * - ``px_tdata``
+     - out
+     - 40
+     - clk
+     - pixel results, layout below
+   * - ``px_tvalid``
+     - out
+     - 1
+     - clk
+     - result beat valid, no TREADY
+   * - ``px_tuser``
+     - out
+     - 1
+     - clk
+     - first beat of a result row
+   * - ``blob_data``
+     - out
+     - 64
+     - clk
+     - blob record, layout below
+   * - ``blob_valid``
+     - out
+     - 1
+     - clk
+     - record valid
+   * - ``blob_ready``
+     - in
+     - 1
+     - clk
+     - record taken when ``blob_valid`` and ``blob_ready`` are both high at a clock edge
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - configuration ring clock, 40 ns, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``ring_si``
+     - in
+     - 1
+     - ring_clk
+     - serial data into the segment
+   * - ``ring_so``
+     - out
+     - 1
+     - ring_clk
+     - serial data out of the segment (segment bit 0)
+   * - ``ring_shift``
+     - in
+     - 1
+     - ring_clk
+     - shift the segment by one bit
+   * - ``ring_update``
+     - in
+     - 1
+     - ring_clk
+     - copy the segment's configuration field to the shadow
+   * - ``ring_capture``
+     - in
+     - 1
+     - ring_clk
+     - load the segment from the status copy and the shadow
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - bypasses the reset synchronizers, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 9
+     - clk, ring_clk
+     - chains 0 to 7 on ``clk``, chain 8 on ``ring_clk``
+
+All inputs are sampled at the rising edge of their clock and all outputs change after it.
+``scan_in`` and ``scan_out`` are connected when the chains are stitched in the layout.
+In the RTL ``scan_out`` is held low.
+
+Input stream
+------------
+
+A beat is a cycle in which ``hi_tvalid`` and ``lo_tvalid`` are both high.
+A beat with ``hi_tuser`` and ``lo_tuser`` both high is a row start.
+A row has 512 beats (1,024 pixels), at most one beat a cycle, with gaps anywhere.
+Pixel values are unsigned 12-bit log attenuations.
+
+The input unit hands on exactly 512 beats for every row that it accepts.
+It is in one of three states.
+
+- Waiting: after reset, after a protocol error, and after the 512th beat of a row.
+  A row start is accepted when a configuration set is pending (see Configuration).
+  In waiting after reset or after an error, beats without a row start are dropped.
+- In a row: beats are handed on in order as columns 0 to 511.
+- Padding: after a protocol error inside a row, the unit hands on padding beats (all pixels zero), one in every cycle,
+  until the row has 512 beats, and drops all input meanwhile. It then waits for the next row start.
+  A row start that arrives while padding is still owed is dropped.
+
+Protocol errors, each counted once in ``protocol_errors``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Counted
+     - Then
+   * - ``hi_tvalid`` differs from ``lo_tvalid``
+     - every such cycle, in any state
+     - in a row, the row is completed with padding
+   * - both valid, ``hi_tuser`` differs from ``lo_tuser``
+     - every such beat, in any state
+     - the beat is dropped; in a row, the row is completed with padding
+   * - row start before the 512th beat of a row
+     - once
+     - the row start is dropped and the row is completed with padding
+   * - beat without row start after the 512th beat
+     - once, then the unit waits
+     - dropped until the next row start
+
+A padding beat takes the cycle in which it is handed on, so its timing is that of an input beat in the same cycle.
+In the padding cycle that starts at the error, the padding beat takes the error's cycle.
+
+A row start that is not accepted because no configuration set is pending is dropped with its row, and is not an error.
+
+Pixel results
+-------------
+
+Every accepted row r, except the first after a core reset, produces the results of row r-1, as 512 result beats.
+Result beat k holds columns 2k (lane 0) and 2k+1 (lane 1).
+``px_tuser`` is high on result beat 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``px_tdata``
+     - Field
+   * - 7:0
+     - lane 0 thickness code
+   * - 15:8
+     - lane 0 Zeff code
+   * - 16
+     - lane 0 flag
+   * - 19:17
+     - zero
+   * - 27:20
+     - lane 1 thickness code
+   * - 35:28
+     - lane 1 Zeff code
+   * - 36
+     - lane 1 flag
+   * - 39:37
+     - zero
+
+Latency
+~~~~~~~
+
+Number the beats handed on by the input unit, padding included, and let E(r, j) be the clock edge at which beat j of row r is sampled at the ports
+(for a padding beat, the edge of its cycle).
+For j from 512 to 516 let E(r, j) = E(r, 511) + (j - 511) edges, whatever happens in those cycles.
+Result beat k of row r leaves at edge E(r+1, k+5) + 19: ``px_tvalid`` is high and ``px_tdata`` holds the beat in the cycle after that edge.
+At full rate this is one row plus 5 beats plus 19 cycles, 536 cycles after the pixel's own beat.
+In every other cycle ``px_tvalid`` is low.
+Results of the last row before the input stops leave only when another row is accepted.
+
+Co-registration
+~~~~~~~~~~~~~~~
+
+The lo pixel paired with hi column c of row r is lo column c + s of row r (``delay`` = 0) or of the previous accepted row (``delay`` = 1),
+where s is the row's ``shift`` limited to -8 .. +8.
+A column outside 0 .. 1023, or a previous row that was not accepted since reset, gives a lo pixel of zero.
+Padding beats count as rows' columns like any other beat.
+
+Thickness and Zeff codes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With H and L the co-registered pixels and the row's coefficients (12-bit two's complement):
+
+- T = c0*L + c1*H. Thickness code = min(255, max(0, floor((T + 512) / 1024))).
+- N = a0*L + a1*H + a2, D = b0*L + b1*H + b2.
+- Zeff code = 0 when D <= 0 or N < 0, otherwise 255 when 32*N + 2*D >= 1024*D, otherwise floor((32*N + 2*D) / D) div 4.
+  This is 8*N/D rounded half up, in eighths of Z, saturated at 255.
+
+Background and detection
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The median of pixel (r, c) is the 8th smallest of the 15 Zeff codes at rows r-1, r, r+1 and columns c-2 .. c+2.
+Entries at columns outside 0 .. 1023, and rows r-1 that were not accepted since reset, count as Zeff code 0.
+The flag is set when Zeff(r, c) - median > ``zeff_threshold`` (a signed difference, so a negative one never flags) and
+thickness(r, c) > ``thickness_threshold``, with both thresholds from the set carried by row r.
+
+Blob records
+------------
+
+Flagged pixels are grouped into 8-connected blobs.
+A blob closes when a result row without any of its pixels has been processed, and then gives one record if its area is above ``min_area``.
+``min_area`` is the value carried by that first row without its pixels; if earlier blobs are still being judged when a later row ends,
+blobs not yet judged use the later row's value.
+Records of blobs that close on the same row may leave in any order.
+When the judging of one row's blobs runs past the end of the next row, the two rows' records may also mix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``blob_data``
+     - Field
+   * - 11:0
+     - area in pixels, saturating at 4095
+   * - 21:12
+     - minimum column
+   * - 31:22
+     - maximum column
+   * - 47:32
+     - result row being processed when the record was queued (result rows counted from 0 after reset, modulo 65536)
+   * - 63:48
+     - record sequence number (records queued since reset, from 0, modulo 65536)
+
+The queue holds 8 records. While it is full, the unit waits and keeps the closed blobs' labels, so no record is dropped.
+``blob_data`` is stable while ``blob_valid`` is high and ``blob_ready`` is low.
+
+The unit has 255 labels. A blob holds one label from its first pixel until its record is queued or judged too small,
+and blobs that merged hold all their labels until then.
+When a flagged pixel needs a new label and none is free, the pixel joins no blob, later pixels treat it as background, and
+``lost_labels`` counts the attempt.
+Judging uses only the label table's read cycles that the pixel side leaves free. With ``blob_ready`` high and fewer than two
+flagged runs a beat on average, a row's records are queued before the end of the next row.
+
+Configuration ring
+------------------
+
+The ring segment is 178 bits long. Bit 0 drives ``ring_so``.
+At each rising edge of ``ring_clk``, with the values of the inputs and the segment before the edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Segment
+     - Shadow
+   * - ``ring_capture``
+     - loaded with {status copy, shadow}
+     - unchanged, unless ``ring_update``
+   * - ``ring_shift`` without ``ring_capture``
+     - {``ring_si``, segment[177:1]}
+     - unchanged, unless ``ring_update``
+   * - ``ring_update``
+     - as the rows above
+     - loaded with segment[129:0] as it was before the edge; the set is marked to be sent to the core
+
+Bits shifted in first end at bit 0 after 178 shifts.
+Bits 177:130 of the segment are read-only status; ``ring_update`` takes only bits 129:0.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Type
+     - Acts on
+   * - 0
+     - ``delay``: 1 pairs hi row r with lo row r-1
+     - bit
+     - co-registration output of the row
+   * - 5:1
+     - ``shift``: lo column offset, limited to -8 .. +8
+     - signed
+     - co-registration output of the row
+   * - 17:6, 29:18
+     - ``c0``, ``c1``
+     - signed 12
+     - decomposition of the row
+   * - 41:30, 53:42, 65:54
+     - ``a0``, ``a1``, ``a2``
+     - signed 12
+     - decomposition of the row
+   * - 77:66, 89:78, 101:90
+     - ``b0``, ``b1``, ``b2``
+     - signed 12
+     - decomposition of the row
+   * - 109:102
+     - ``zeff_threshold``
+     - unsigned 8
+     - detection of the row as the centre row
+   * - 117:110
+     - ``thickness_threshold``
+     - unsigned 8
+     - detection of the row as the centre row
+   * - 129:118
+     - ``min_area``
+     - unsigned 12
+     - blobs closing at the end of the row
+   * - 145:130
+     - ``protocol_errors``
+     - status, saturating
+     -
+   * - 161:146
+     - ``lost_labels``
+     - status, saturating
+     -
+   * - 177:162
+     - ``records``
+     - status, wrapping
+     - records queued since core reset
+
+Reset values of the shadow and of all fields are zero.
+
+Configuration transfer
+~~~~~~~~~~~~~~~~~~~~~~
+
+``ring_update`` always loads the shadow.
+When no transfer is open, the ring side sends the shadow to the core, where it becomes the pending set.
+An update made while a transfer is open is sent after it, so the last update always reaches the core.
+The pending set is in the core no later than 250 ns after the ``ring_update`` edge when no transfer was open, and a transfer
+takes at most 500 ns from its start to the point where the next can start.
+The input unit takes the pending set at every row start that it accepts, and that row carries it.
+Every field acts on exactly the rows that carry it, at the point named in the register map.
+
+Status
+~~~~~~
+
+The core counts ``protocol_errors``, ``lost_labels`` and ``records`` and sends snapshots to the ring side continuously.
+``ring_capture`` loads the last complete snapshot, which was taken no more than 1,000 ns before the capture edge.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+     - Keeps
+   * - ``rst_n``
+     - 3 ``clk`` periods
+     - the pipeline, all rows and labels, the pending and active configuration, the status counters, the record queue
+     - the ring side, the shadow, the status copy on the ring side
+   * - ``ring_rst_n``
+     - 3 ``ring_clk`` periods
+     - the segment, the shadow, the transfer handshake, the status copy
+     - the core, its pending and active configuration
+
+Both are asserted asynchronously and released two edges of their own clock after the pin rises (``test_mode`` low).
+While ``rst_n`` is low, ``px_tvalid`` and ``blob_valid`` are low and all inputs are ignored.
+After ``rst_n`` rises the core asks the ring side for the shadow, which is sent whether or not it was updated,
+and no row start is accepted until that set is pending. Input up to the first accepted row start is dropped.
+While ``ring_rst_n`` is low, ``ring_so`` is low and the ring inputs are ignored.
+A ring reset during a transfer leaves the core's pending set either as it was or as the complete new set, never a mixture.
+The core's status counters restart at zero after a core reset; snapshots taken before it may still be captured until a new one arrives.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``ring_capture`` and ``ring_shift`` in one ring cycle
+     - capture; no shift
+   * - ``ring_update`` with ``ring_shift`` or ``ring_capture``
+     - the shadow takes the segment as it was before the edge
+   * - ``ring_update`` during an open transfer
+     - the shadow is loaded; the new set is sent when the transfer has ended
+   * - a set arriving in the core in the same cycle as a row start
+     - taken by that row start or by the next; both are allowed
+   * - two blobs merging in one beat as another closes
+     - independent; each blob gives one record
+   * - several blobs closing on one row
+     - records in any order
+   * - record queue full
+     - the labeling unit waits; no record is lost
+   * - ``blob_ready`` high with ``blob_valid`` low
+     - nothing happens

@@ -1,0 +1,324 @@
+Portico-FBD specification
+=========================
+
+Portico-FBD finds foreign bodies in dual-energy X-ray line scans.
+It takes a high- and a low-energy row of 1,024 pixels, aligns them, turns every pixel pair into a thickness code and an effective
+atomic number (Zeff) code, compares Zeff with the median of its 3-row by 5-column neighbourhood, flags the outliers and groups the flagged
+pixels into blobs, which leave as records.
+It is one flat block ``fbd`` on IHP SG13G2, closed at 115 MHz (8.70 ns) at the slow corner, with five two-port SRAMs.
+What is seen at the ports and registers is fixed in the interface note (*Portico-FBD interface*), which this document does not repeat.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Work
+     - Memory
+     - Edges
+   * - input
+     - ``fbd_input``
+     - pairs hi and lo beats, hands on exactly 512 beats a row, takes the pending configuration at each row start
+     -
+     - 0 (its register samples the ports)
+   * - co-registration
+     - ``fbd_coreg``
+     - delays the lo row by 0 or 1 row and shifts it by -8 to +8 columns
+     - M0
+     - 4, plus a 4-beat look-ahead
+   * - decomposition
+     - ``fbd_decomp`` (two), ``fbd_divider``
+     - thickness and Zeff codes
+     -
+     - 7
+   * - background and detection
+     - ``fbd_background``, ``fbd_median``, ``fbd_detect``
+     - 3 x 5 median of Zeff, flag
+     - M1, M2
+     - 8, plus a 1-beat look-ahead
+   * - labeling
+     - ``fbd_label``
+     - single-pass 8-connected labels, blob features, closure and judging
+     - M3, M4
+     - not on the pixel path
+   * - blob output
+     - ``fbd_blob_queue``
+     - 8-entry record queue
+     -
+     -
+   * - ring and configuration
+     - ``fbd_ring``, ``fbd_config``
+     - serial segment, shadow, status, both crossings
+     -
+     -
+
+``LANES`` is 2. The throughput goal of one row per 512 cycles needs two pixels a cycle, so a one-lane build would miss it and is not supported.
+
+Pipeline
+--------
+
+Every unit is beat-driven.
+Arithmetic stages run every cycle with a valid bit, and a window advances when a beat enters it.
+After the last beat of a row a windowed unit also advances on cycles without a beat, pushing padding, until its look-ahead is used up.
+A beat of the next row counts as such an advance too, so the tail of a row always completes a fixed number of cycles after the row's last beat,
+whether the next row follows at once, later, or never.
+
+Edge budget, counted from the edge E0 at which the input unit samples a beat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - E0
+     - input unit output
+   * - E1
+     - co-registration align 1, M0 read address sampled by the macro
+   * - E2
+     - M0 capture register, align 2
+   * - E3
+     - co-registration window push (the beat pushed at position p gives output p - 4)
+   * - E4
+     - co-registered pair
+   * - E5 .. E11
+     - decomposition stages S1 to S7
+   * - E12
+     - background align 1, M1 and M2 read address sampled
+   * - E13
+     - M1 and M2 capture registers, align 2
+   * - E14
+     - background window push (the beat pushed at position p completes the window of beat p - 1)
+   * - E15 .. E18
+     - median stages
+   * - E19
+     - detection and the pixel result registers
+
+The result of beat k of row r therefore leaves 19 edges after the input beat k + 5 of row r + 1, which is the latency rule of the interface note.
+The decomposition latency is 7 cycles from the co-registered pair to the registered codes, against a bound of 10.
+
+Configuration travels with its row.
+The input unit takes the pending set at every accepted row start and holds it as the row's set.
+Each unit copies the fields that it reads when the row's first beat reaches the point where they act.
+
+- Co-registration copies ``delay`` and ``shift`` when the start beat enters, and moves them to its output side when that beat reaches the output.
+- The decomposition coefficients are one bank in the top, loaded when the start beat enters S1 and shared by both lanes.
+- Background copies the thresholds and ``min_area`` when the start beat of the current row enters its window, and moves them to the centre-row copy
+  at the next row's start. Detection uses the centre-row copy.
+- Labeling latches ``min_area`` from the centre-row copy at each row end.
+
+Rows are at least 512 cycles apart, and no unit holds a row's start longer than 20 cycles before its copy is loaded, so the input unit's row set is
+still that row's when every copy is taken.
+
+Decomposition
+-------------
+
+Per lane the six products c0*L, c1*H, a0*L, a1*H, b0*L and b1*H are 12-bit signed by 12-bit unsigned, 24 bits signed.
+N and D fit 25 bits signed and T 25 bits.
+The thickness code is T rounded half up at a shift of 10 and saturated to 0 .. 255.
+The Zeff code divides X = 32*N + 2*D by D, which adds the rounding to the quotient, so the code is the 10-bit quotient shifted right by 2.
+The division is restoring, in non-performing form: the partial remainder starts at X div 1024, which is below D whenever the quotient fits
+10 bits, and each quotient bit shifts in the next bit of X and subtracts D when it can. The remainder stays below 2*D, so each step is a
+26-bit compare and subtract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - S1
+     - the six products
+   * - S2
+     - N, D and T resolved; D <= 0, N < 0 and X >= 1024*D; thickness rounding and saturation
+   * - S3 .. S7
+     - two quotient bits each; S7 also saturates and forms the Zeff code
+
+Stage registers carry the stage in their names (``s1_`` to ``s7_``) so that the per-stage slack report can group them.
+Every stage's worst setup slack at the slow corner must lie within 1.5 ns of the others; work is moved between stages to achieve it, never padded.
+
+Background and detection
+------------------------
+
+M1 and M2 hold the two previous rows, one beat per word: {lane 1 Zeff, lane 1 thickness, lane 0 Zeff, lane 0 thickness}.
+Every beat reads both macros at its column and writes the current row one cycle later over the macro that held row r-2, so the two swap roles
+by row parity and no read data pass from one macro into another.
+The window holds three beats of three rows. The 15-entry median is formed for both lanes of the centre beat, sharing the sorted 3-entry columns.
+Rows not written since reset and columns outside the row enter the window as code 0, never as SRAM contents.
+The first accepted row after reset gives no results.
+
+Labeling
+--------
+
+Label 0 is background and labels 1 to 255 are allocated lowest first.
+M3 holds the previous row's labels, two a word, read one beat ahead so that the north-east neighbour is ready.
+The two labels of one word are equal whenever both are set, because the two pixels of a beat are neighbours, so one lookup resolves a word.
+Among the neighbours of one beat (west, and the previous row's columns 2k-1 to 2k+2) at most two blobs meet, so a beat makes at most one merge
+and at most one new label.
+
+Merges
+~~~~~~
+
+A forward table in registers holds, for each label, a merged bit and the survivor.
+The lower label survives. When m merges into s, m points to s, and every entry that pointed to m is rewritten to s in the same cycle, so one
+lookup always gives a live label, and labels held in the pipeline are rewritten alike.
+Merged chains therefore never arise. For example, with label 3 merged into 2 on row 5, and 2 merged into 1 on row 6, label 3 points to 1 before any
+later pixel of row 6 reads it.
+At a merge the survivor takes the merged label's row marks, and the merged label never closes and gives no record of its own.
+
+Features and M4
+~~~~~~~~~~~~~~~
+
+M4 holds each label's area (12 bits, saturating), minimum column and maximum column.
+The pixel side accumulates the running label's features in registers while consecutive flagged pixels keep one label, and writes them to M4
+by a read, add and write when the label changes and at every row end.
+A new label's first update writes without reading.
+A merge does not touch M4: the merged label keeps its entry, and the survivor's record sums the entries of all its labels.
+
+Closure and judging
+~~~~~~~~~~~~~~~~~~~
+
+At each row end, a label that had pixels in the previous row and none in this one, and is not merged, is closed and marked for judging.
+A scan takes the lowest marked label, finds its group (itself and every label that points to it), reads each member's M4 entry, sums them, and
+queues a record when the area is above ``min_area``. It then frees the whole group.
+The scan uses only the M4 read cycles that the pixel side leaves free, and waits while the record queue is full, holding the group's labels.
+Freeing a merged label then is safe: its survivor had pixels in the merge row, so it closes at the end of the next row at the earliest, and
+every row written after the merge names only the survivor.
+
+M4 access budget
+~~~~~~~~~~~~~~~~
+
+A flagged run ends only after an unflagged pixel, so the pixel side makes at most one read, add and write per beat, which is one read and one
+write per cycle at full rate. Merges need no access. The scan reads only in free cycles, so the pixel side never waits and M4 never sees more
+than one read and one write in a cycle.
+At the worst flag pattern (a label change on every beat for a whole row) the scan gets no read cycle in that row and its records wait, and
+labels may run out, which is counted. This is the only case in which judging is delayed past the next row.
+
+Memories
+--------
+
+All five are the kit's two-port macros behind ``fbd_sram_*`` wrappers. Port A writes and port B reads, both on ``clk``.
+The wrappers tie the BIST pins low and the bit masks high, and A_DLY and B_DLY high as the datasheet requires.
+DOUT goes only into the wrapper's capture register, which is placed at the macro pins, because read data arrive 6.6 ns after the clock at the
+slow corner. No unit reads and writes one address in one cycle, and an assertion in each wrapper checks it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instance
+     - Cell
+     - Use
+   * - M0
+     - ``u_coreg/u_coreg_ram``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - previous lo row
+   * - M1
+     - ``u_background/u_line1_ram``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - codes of one of the two previous rows
+   * - M2
+     - ``u_background/u_line2_ram``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - codes of the other
+   * - M3
+     - ``u_label/u_label_ram``
+     - RM_IHPSG13_2P_512x16_c2_bm_bist
+     - previous row's labels
+   * - M4
+     - ``u_label/u_table_ram``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - label features
+
+SRAMs have no reset state. Every unit tracks which rows and labels it has written since reset and never lets unwritten contents reach an output.
+
+Clocks and crossings
+--------------------
+
+``clk`` (8.70 ns) clocks everything but the ring segment, the shadow, the transfer register and the status copy, which run on ``ring_clk``
+(40 ns, asynchronous).
+
+- Configuration. ``ring_update`` loads the shadow and sets a dirty bit. When the handshake is idle (request low, synchronized acknowledge low) and
+  the shadow is dirty or the core asks for it, the ring side copies the shadow into the transfer register and raises a request level.
+  The core synchronizes the request in two stages, copies the transfer register into a holding register, and commits it as the pending set in
+  the next cycle only if the synchronized request is still high. It then raises an acknowledge level, which the ring side synchronizes back.
+  The transfer register has no reset, so a ring reset in mid-transfer cannot change what the core copies, and a copy whose request vanished is
+  discarded.
+- A core reset sets a need level, which crosses to the ring side and makes it send the shadow again. No row is accepted until that set is pending.
+- Status crosses the other way with the same kind of handshake. The core takes a snapshot whenever the handshake is idle, so the ring side always
+  holds a recent complete copy, and ``ring_capture`` loads it in its own ring cycle.
+- Every crossing path is bounded by set_max_delay of one core period, with hold checks removed, because the data are held stable by the handshake.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain, bypassed by ``test_mode``.
+A core reset clears the pipeline, the label state, the pending and active configuration and the status counters.
+A ring reset clears the segment, the shadow, the dirty bit, the handshake levels and the status copy, keeps the transfer register, and leaves
+the core running on its active configuration.
+The minimum low time is three periods of the reset's own clock. Assertion acts at once, so the length only has to cover the synchronizer, which
+needs two edges with the pin low to start from a cleared state.
+
+Test
+----
+
+Every flop is a scan flop. Chains are stitched by location after global placement: eight on ``clk`` and one on ``ring_clk``. No chain crosses a
+clock, and none ends on a synchronizer's first stage.
+Clock gates are ``sg13g2_slgcp_1`` behind ``fbd_clock_gate``, with ``scan_en`` on the test enable.
+Each pipeline stage is gated by the valid entering it, and the valid bits themselves are not gated. Windows and line buffers are gated by their
+advance, the record queue by push, and the label tables by their write enables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 8.70 ns, ``ring_clk`` 40 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 40 ns
+
+Floorplan
+---------
+
+The macros stand as strips along the north and south edges with their pin edges facing the core, so the middle band is free for logic and the
+data flow runs from west to east.
+
+.. code-block:: text
+
+    north | M0 co-reg       | M1 row buffer       | M3 labels     |
+          | coreg           |                     |               |
+    west  | decomposition   | median window       | labeling      | east
+    hi lo | lane 0, lane 1  | detection           | blob queue    | px blob
+          | ring pins | M2 row buffer      |  | M4 label table  |
+    south
+
+- Inputs on the west edge below M0; results and records on the east edge between M3 and M4; the ring, scan and test pins on the south edge
+  west of M2; ``clk`` and ``rst_n`` in the channel between M2 and M4.
+- Macro halos of 20 um, with the slivers between macros blocked. The capture registers sit along each pin edge, and a partial placement blockage
+  keeps other logic from crowding the pin edges.
+- Power: Metal1 rails, Metal5 horizontal straps across the core and over the macros, crossing their Metal4 supply pins, and TopMetal1 vertical
+  straps that are the block's supply pins. TopMetal2 is not used.
+- Signals route on Metal1 to Metal5. TopMetal1 carries power only.
+
+The outline is derived from the first synthesis: the core area is the macro area plus the standard-cell area at placement start, divided by the
+56% starting utilization, as a rectangle about 1.5:1. The figures are in the run records and fixed at RTL freeze.
+
+Clock tree
+----------
+
+Both clocks enter on the south edge. The tree for ``clk`` is built with a fanout of at most 8, which the library's fanout limit requires.
+The SRAM clock pins are balanced with the register tree so that the capture registers and the macros see the same edge.
+Insertion delay and skew are measured on the routed layout and recorded in the run records.
+
+Not applicable
+--------------
+
+The block is one level, so no budget between levels and no flat timing across a hierarchy applies.

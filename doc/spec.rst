@@ -118,10 +118,12 @@ Decomposition
 Per lane the six products c0*L, c1*H, a0*L, a1*H, b0*L and b1*H are 12-bit signed by 12-bit unsigned, 24 bits signed.
 N and D fit 25 bits signed and T 25 bits.
 The thickness code is T rounded half up at a shift of 10 and saturated to 0 .. 255.
-The Zeff code divides X = 32*N + 2*D by D, which adds the rounding to the quotient, so the code is the 10-bit quotient shifted right by 2.
-The division is restoring, in non-performing form: the partial remainder starts at X div 1024, which is below D whenever the quotient fits
-10 bits, and each quotient bit shifts in the next bit of X and subtracts D when it can. The remainder stays below 2*D, so each step is a
-26-bit compare and subtract.
+The Zeff code is 8*N/D rounded half up. With X = 32*N + 2*D the code is floor(X / D) div 4, and the saturation test X >= 1024*D is
+the same as 16*N >= 511*D. Since floor(X / D) div 4 equals (floor(16*N / D) + 1) div 2, the divider forms the 9-bit quotient of 16*N by D,
+and its last bit does the rounding. Dividing 32*N + 2*D by D for a 10-bit quotient would leave two quotient bits that never reach the code,
+which synthesis removes, and the last stage would then hold almost no logic.
+The division is restoring, in non-performing form: the partial remainder starts below D whenever the quotient fits, and each quotient bit
+shifts in the next bit of the dividend and subtracts D when it can. The remainder stays below 2*D, so each step is a 26-bit compare and subtract.
 
 .. list-table::
    :header-rows: 1
@@ -129,11 +131,15 @@ The division is restoring, in non-performing form: the partial remainder starts 
    * - Stage
      - Work
    * - S1
-     - the six products
+     - the six products; a2 and b2 registered
    * - S2
-     - N, D and T resolved; D <= 0, N < 0 and X >= 1024*D; thickness rounding and saturation
-   * - S3 .. S7
-     - two quotient bits each; S7 also saturates and forms the Zeff code
+     - N, D and T resolved with a2, b2 and the thickness rounding constant; D <= 0, N < 0 and 16*N >= 511*D; thickness saturation
+   * - S3 .. S5
+     - two quotient bits each (bits 8 to 3)
+   * - S6
+     - quotient bit 2 and the low 13 bits of bit 1's subtraction
+   * - S7
+     - the rest of bit 1, the rounding increment and the saturation to 255
 
 Stage registers carry the stage in their names (``s1_`` to ``s7_``) so that the per-stage slack report can group them.
 Every stage's worst setup slack at the slow corner must lie within 1.5 ns of the others; work is moved between stages to achieve it, never padded.

@@ -269,8 +269,8 @@ The unit has 255 labels. A blob holds one label from its first pixel until its r
 and blobs that merged hold all their labels until then.
 When a flagged pixel needs a new label and none is free, the pixel joins no blob, later pixels treat it as background, and
 ``lost_labels`` counts the attempt.
-Judging uses only the label table's read cycles that the pixel side leaves free. With ``blob_ready`` high and fewer than two
-flagged runs a beat on average, a row's records are queued before the end of the next row.
+Judging uses only the label table's read cycles that the pixel side leaves free. With ``blob_ready`` high and flagged runs that
+change label less often than every second beat, a row's records are queued before the end of the next row.
 
 Configuration ring
 ------------------
@@ -360,8 +360,8 @@ Configuration transfer
 ``ring_update`` always loads the shadow.
 When no transfer is open, the ring side sends the shadow to the core, where it becomes the pending set.
 An update made while a transfer is open is sent after it, so the last update always reaches the core.
-The pending set is in the core no later than 250 ns after the ``ring_update`` edge when no transfer was open, and a transfer
-takes at most 500 ns from its start to the point where the next can start.
+The pending set is in the core no later than 100 ns after the ``ring_update`` edge when no transfer was open, and a transfer
+takes at most 320 ns from its start to the point where the next can start.
 The input unit takes the pending set at every row start that it accepts, and that row carries it.
 Every field acts on exactly the rows that carry it, at the point named in the register map.
 
@@ -369,7 +369,8 @@ Status
 ~~~~~~
 
 The core counts ``protocol_errors``, ``lost_labels`` and ``records`` and sends snapshots to the ring side continuously.
-``ring_capture`` loads the last complete snapshot, which was taken no more than 1,000 ns before the capture edge.
+``ring_capture`` loads the last complete snapshot, which was taken no more than 600 ns before the capture edge.
+This holds from 1,000 ns after the later release of the two resets. Before the first snapshot after a ring reset, captures read zeros.
 
 Resets
 ------
@@ -393,7 +394,8 @@ Resets
 Both are asserted asynchronously and released two edges of their own clock after the pin rises (``test_mode`` low).
 While ``rst_n`` is low, ``px_tvalid`` and ``blob_valid`` are low and all inputs are ignored.
 After ``rst_n`` rises the core asks the ring side for the shadow, which is sent whether or not it was updated,
-and no row start is accepted until that set is pending. Input up to the first accepted row start is dropped.
+and no row start is accepted until that set is pending, which takes at most 600 ns.
+Input up to the first accepted row start is dropped.
 While ``ring_rst_n`` is low, ``ring_so`` is low and the ring inputs are ignored.
 A ring reset during a transfer leaves the core's pending set either as it was or as the complete new set, never a mixture.
 The core's status counters restart at zero after a core reset; snapshots taken before it may still be captured until a new one arrives.

@@ -104,7 +104,8 @@ The input unit takes the pending set at every accepted row start and holds it as
 Each unit copies the fields that it reads when the row's first beat reaches the point where they act.
 
 - Co-registration copies ``delay`` and ``shift`` when the start beat enters, and moves them to its output side when that beat reaches the output.
-- The decomposition coefficients are one bank in the top, loaded when the start beat enters S1 and shared by both lanes.
+- The decomposition coefficients are one bank in the top, loaded when the start beat enters S1 and shared by both lanes. S1 multiplies in the
+  cycle in which the beat arrives, so during the start beat's own cycle the bank's output is bypassed by the row's set.
 - Background copies the thresholds and ``min_area`` when the start beat of the current row enters its window, and moves them to the centre-row copy
   at the next row's start. Detection uses the centre-row copy.
 - Labeling latches ``min_area`` from the centre-row copy at each row end.
@@ -252,6 +253,10 @@ Clocks and crossings
   The transfer register has no reset, so a ring reset in mid-transfer cannot change what the core copies, and a copy whose request vanished is
   discarded.
 - A core reset sets a need level, which crosses to the ring side and makes it send the shadow again. No row is accepted until that set is pending.
+  A request still open from before the core reset is acknowledged without a commit, and the core commits only after it has seen the request
+  low, so the first set after a reset is always one sent after it.
+- The first snapshot after a core reset waits eight core cycles, because the ring side may still be copying the old snapshot for two ring cycles
+  and the snapshot register must not change meanwhile.
 - Status crosses the other way with the same kind of handshake. The core takes a snapshot whenever the handshake is idle, so the ring side always
   holds a recent complete copy, and ``ring_capture`` loads it in its own ring cycle.
 - Every crossing path is bounded by set_max_delay of one core period, with hold checks removed, because the data are held stable by the handshake.

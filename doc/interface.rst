@@ -269,8 +269,9 @@ The unit has 255 labels. A blob holds one label from its first pixel until its r
 and blobs that merged hold all their labels until then.
 When a flagged pixel needs a new label and none is free, the pixel joins no blob, later pixels treat it as background, and
 ``lost_labels`` counts the attempt.
-Judging uses only the label table's read cycles that the pixel side leaves free. With ``blob_ready`` high and flagged runs that
-change label less often than every second beat, a row's records are queued before the end of the next row.
+Judging uses only the label table's read cycles that the pixel side leaves free. With ``blob_ready`` high, and no more than 64 flagged
+runs in the following row, the records of blobs that close at the end of a row are queued within 600 cycles after that row's last result
+beat, so their queued-row field is at most two above the closing row.
 
 Configuration ring
 ------------------

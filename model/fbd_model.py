@@ -1,0 +1,798 @@
+import bisect
+from dataclasses import dataclass, field
+
+import numpy as np
+
+COLUMNS = 1024
+BEATS = 512
+LATENCY = 19
+SPAN = 5
+LABELS = 255
+SEGMENT_BITS = 178
+CONFIG_BITS = 130
+STATUS_BITS = 48
+COUNTER_MAX = 0xFFFF
+
+# Times are integer picoseconds. Core edge n is at (n + 1) * CORE_PERIOD and ring edge i at
+# (i + 1) * RING_PERIOD + RING_OFFSET; inputs change half a period after an edge.
+CORE_PERIOD = 8700
+RING_PERIOD = 40000
+RING_OFFSET = 3000
+UPDATE_BOUND = 250000
+TRANSFER_BOUND = 500000
+STATUS_AGE = 1000000
+
+# Bounds the interface leaves open. They are wide on purpose, and a case that lands inside
+# one of them is rejected rather than given a guessed outcome.
+REQUEST_BOUND = 2000000
+RING_RESET_SETTLE = 500000
+STATUS_SETTLE = 200000
+ERROR_COUNT_DELAY = 20
+LABEL_COUNT_DELAY = 40
+JUDGE_BOUND = 1200
+JUDGE_PROMISE = 600
+PROMISE_RUNS = 64
+RECORD_LEAVE = 40
+
+
+class ModelError(Exception):
+    pass
+
+
+def core_time(cycle):
+    return (cycle + 1) * CORE_PERIOD
+
+
+def ring_time(cycle):
+    return (cycle + 1) * RING_PERIOD + RING_OFFSET
+
+
+def core_cycle_at(time):
+    # first core edge at or after time
+    return max(0, -(-time // CORE_PERIOD) - 1)
+
+
+def ring_cycle_at(time):
+    return max(0, -(-(time - RING_OFFSET) // RING_PERIOD) - 1)
+
+
+# CONFIGURATION SET
+
+FIELDS = (
+    ("delay", 0, 1, False),
+    ("shift", 1, 5, True),
+    ("c0", 6, 12, True),
+    ("c1", 18, 12, True),
+    ("a0", 30, 12, True),
+    ("a1", 42, 12, True),
+    ("a2", 54, 12, True),
+    ("b0", 66, 12, True),
+    ("b1", 78, 12, True),
+    ("b2", 90, 12, True),
+    ("zeff_threshold", 102, 8, False),
+    ("thickness_threshold", 110, 8, False),
+    ("min_area", 118, 12, False),
+)
+
+
+class Config:
+    def __init__(self, bits=0):
+        if bits < 0 or bits >> CONFIG_BITS:
+            raise ModelError("configuration wider than 130 bits")
+        self.bits = bits
+        for name, low, width, signed in FIELDS:
+            value = (bits >> low) & ((1 << width) - 1)
+            if signed and value >> (width - 1):
+                value -= 1 << width
+            setattr(self, name, value)
+
+    @classmethod
+    def of(cls, **values):
+        bits = 0
+        for name, low, width, signed in FIELDS:
+            value = values.pop(name, 0)
+            lowest = -(1 << (width - 1)) if signed else 0
+            highest = (1 << (width - 1)) - 1 if signed else (1 << width) - 1
+            if not lowest <= value <= highest:
+                raise ModelError(f"{name} = {value} out of range")
+            bits |= (value & ((1 << width) - 1)) << low
+        if values:
+            raise ModelError(f"unknown fields {sorted(values)}")
+        return cls(bits)
+
+    def replace(self, **values):
+        current = {name: getattr(self, name) for name, _, _, _ in FIELDS}
+        current.update(values)
+        return Config.of(**current)
+
+    @property
+    def limited_shift(self):
+        return max(-8, min(8, self.shift))
+
+    def __eq__(self, other):
+        return isinstance(other, Config) and other.bits == self.bits
+
+    def __hash__(self):
+        return hash(self.bits)
+
+    def __repr__(self):
+        text = ", ".join(f"{name}={getattr(self, name)}" for name, _, _, _ in FIELDS)
+        return f"Config({text})"
+
+
+@dataclass(frozen=True)
+class Either:
+    """A set that is the old or the new one after a ring reset during its transfer."""
+    old: Config
+    new: Config
+    group: int
+
+
+def resolve(config, choice):
+    if isinstance(config, Either):
+        return config.old if choice.get(config.group) == "old" else config.new
+    return config
+
+
+# ARITHMETIC
+
+def thickness_codes(low, high, config):
+    total = config.c0 * low + config.c1 * high
+    return np.clip((total + 512) // 1024, 0, 255)
+
+
+def zeff_codes(low, high, config):
+    numerator = config.a0 * low + config.a1 * high + config.a2
+    denominator = config.b0 * low + config.b1 * high + config.b2
+    valid = (denominator > 0) & (numerator >= 0)
+    divisor = np.where(valid, denominator, 1)
+    scaled = 32 * np.where(valid, numerator, 0) + 2 * divisor
+    code = np.where(scaled >= 1024 * divisor, 255, (scaled // divisor) // 4)
+    return np.where(valid, code, 0)
+
+
+def thickness_code(low, high, config):
+    total = config.c0 * low + config.c1 * high
+    return min(255, max(0, (total + 512) // 1024))
+
+
+def zeff_code(low, high, config):
+    numerator = config.a0 * low + config.a1 * high + config.a2
+    denominator = config.b0 * low + config.b1 * high + config.b2
+    if denominator <= 0 or numerator < 0:
+        return 0
+    if 32 * numerator + 2 * denominator >= 1024 * denominator:
+        return 255
+    return ((32 * numerator + 2 * denominator) // denominator) // 4
+
+
+def coregister(source, shift):
+    low = np.zeros(COLUMNS, dtype=np.int64)
+    if shift >= 0:
+        low[:COLUMNS - shift] = source[shift:]
+    else:
+        low[-shift:] = source[:COLUMNS + shift]
+    return low
+
+
+def medians(previous, current, following):
+    padded = np.zeros((3, COLUMNS + 4), dtype=np.int64)
+    padded[0, 2:-2] = previous
+    padded[1, 2:-2] = current
+    padded[2, 2:-2] = following
+    window = np.stack([padded[row, offset:offset + COLUMNS] for row in range(3) for offset in range(5)])
+    return np.sort(window, axis=0)[7]
+
+
+def detect(zeff, median, thickness, config):
+    return ((zeff - median) > config.zeff_threshold) & (thickness > config.thickness_threshold)
+
+
+def split_beat(word):
+    return word & 0xFFF, (word >> 12) & 0xFFF
+
+
+def pack_result(thickness, zeff, flag):
+    lane0 = int(thickness[0]) | int(zeff[0]) << 8 | int(flag[0]) << 16
+    lane1 = int(thickness[1]) | int(zeff[1]) << 8 | int(flag[1]) << 16
+    return lane0 | lane1 << 20
+
+
+def count_runs(flags):
+    flags = np.asarray(flags, dtype=np.int8)
+    return int(np.count_nonzero(np.diff(np.concatenate(([0], flags))) == 1))
+
+
+# RING SEGMENT
+
+@dataclass
+class RingWord:
+    reset_n: int = 1
+    shift: int = 0
+    update: int = 0
+    capture: int = 0
+    serial_in: int = 0
+    reset_delay: int = 20      # ns after the previous edge at which ring_rst_n is driven
+
+
+@dataclass
+class RingResult:
+    serial_out: list            # per ring cycle: 0, 1 or (capture, status bit)
+    updates: list               # (time, Config)
+    resets: list                # (assert time, release time)
+    captures: list              # (ring cycle, time)
+    shadow_changes: list        # (time, Config)
+
+
+def simulate_ring(words):
+    segment = [0] * SEGMENT_BITS
+    shadow = Config(0)
+    serial_out = []
+    updates = []
+    resets = []
+    captures = []
+    shadow_changes = [(0, Config(0))]
+    pins = []
+    in_reset = True
+    for cycle, word in enumerate(words):
+        pins.append(word.reset_n)
+        if word.reset_n == 0:
+            if cycle == 0 or pins[cycle - 1] == 1:
+                asserted = 0 if cycle == 0 else ring_time(cycle - 1) + word.reset_delay * 1000
+                resets.append([asserted, None])
+                shadow_changes.append((asserted, Config(0)))
+            segment = [0] * SEGMENT_BITS
+            shadow = Config(0)
+            in_reset = True
+        elif cycle >= 2 and pins[cycle - 1] and pins[cycle - 2]:
+            if in_reset:
+                resets[-1][1] = ring_time(cycle - 1)
+                in_reset = False
+            following = segment
+            if word.capture:
+                status = [(len(captures), position) for position in range(STATUS_BITS)]
+                following = [(shadow.bits >> position) & 1 for position in range(CONFIG_BITS)] + status
+                captures.append((cycle, ring_time(cycle)))
+            elif word.shift:
+                following = segment[1:] + [word.serial_in & 1]
+            if word.update:
+                taken = segment[:CONFIG_BITS]
+                if any(isinstance(bit, tuple) for bit in taken):
+                    raise ModelError(f"ring cycle {cycle}: update takes captured status bits")
+                shadow = Config(sum(bit << position for position, bit in enumerate(taken)))
+                updates.append((ring_time(cycle), shadow))
+                shadow_changes.append((ring_time(cycle), shadow))
+            segment = following
+        serial_out.append(segment[0])
+    return RingResult(serial_out, updates, [tuple(item) for item in resets], captures, shadow_changes)
+
+
+# CONFIGURATION TRANSFER
+
+UNCERTAIN = "uncertain"
+
+
+@dataclass
+class Window:
+    low: int
+    high: int
+    order: int
+    value: object
+    updates: int = 0
+
+
+class PendingTimeline:
+    """Which set is pending in the core at a given time, from the bounds the interface gives."""
+
+    def __init__(self, ring, core_resets):
+        self.groups = 0
+        changes = ring.shadow_changes
+        change_times = [time for time, _ in changes]
+
+        def shadow_at(time):
+            return changes[bisect.bisect_right(change_times, time) - 1][1]
+
+        windows = []
+        for asserted, released in core_resets:
+            windows.append(Window(asserted, asserted, asserted, None))
+            if released is not None:
+                windows.append(Window(released + RING_PERIOD, released + REQUEST_BOUND, released, shadow_at(released)))
+        open_until = -1
+        for time, value in ring.updates:
+            start = max(time, open_until)
+            high = start + UPDATE_BOUND
+            open_until = start + TRANSFER_BOUND
+            for asserted, released in core_resets:
+                if asserted <= high and (released is None or released + REQUEST_BOUND >= time):
+                    later = (released if released is not None else 10 ** 15) + REQUEST_BOUND + UPDATE_BOUND
+                    high = max(high, later)
+                    open_until = max(open_until, later)
+            for asserted, released in ring.resets:
+                if released is not None and asserted <= time <= released + TRANSFER_BOUND:
+                    high = max(high, released + TRANSFER_BOUND + UPDATE_BOUND)
+            windows.append(Window(time, high, time, value, 1))
+        windows.sort(key=lambda window: window.low)
+
+        merged = []
+        for window in windows:
+            if merged and window.low <= merged[-1].high:
+                last = merged[-1]
+                last.high = max(last.high, window.high)
+                last.updates += window.updates
+                if window.order >= last.order:
+                    last.order = window.order
+                    last.value = window.value
+            else:
+                merged.append(Window(window.low, window.high, window.order, window.value, window.updates))
+
+        # a ring reset inside a window leaves the old set or the new one
+        for asserted, released in ring.resets:
+            for index, window in enumerate(merged):
+                if window.low <= asserted <= window.high and (window.updates or window.value is not None):
+                    before = merged[index - 1].value if index else None
+                    if window.updates != 1 or not isinstance(before, Config) or not isinstance(window.value, Config):
+                        raise ModelError(f"ring reset at {asserted} ps inside a transfer with no whole old set")
+                    window.value = Either(before, window.value, self.groups)
+                    window.high = max(window.high, asserted + RING_RESET_SETTLE)
+                    self.groups += 1
+        for first, second in zip(merged, merged[1:]):
+            if second.low <= first.high:
+                raise ModelError(f"transfer windows at {first.low} and {second.low} ps overlap after a ring reset")
+        self.windows = merged
+        self.lows = [window.low for window in merged]
+
+    def at(self, time):
+        index = bisect.bisect_right(self.lows, time + CORE_PERIOD) - 1
+        if index < 0:
+            return None
+        window = self.windows[index]
+        if time - CORE_PERIOD <= window.high:
+            return UNCERTAIN
+        return window.value
+
+
+# INPUT UNIT
+
+@dataclass
+class CoreWord:
+    hi_data: int = 0
+    hi_valid: int = 0
+    hi_user: int = 0
+    lo_data: int = 0
+    lo_valid: int = 0
+    lo_user: int = 0
+    ready: int = 1
+    reset_n: int = 1
+
+
+@dataclass
+class Row:
+    config: object
+    cycles: list = field(default_factory=list)
+    hi: list = field(default_factory=list)
+    lo: list = field(default_factory=list)
+
+
+@dataclass
+class Epoch:
+    index: int
+    first_cycle: int
+    release_time: int
+    end_cycle: int = None
+    rows: list = field(default_factory=list)
+    errors: list = field(default_factory=list)     # (cycle, lowest count, highest count)
+
+
+def core_resets(words):
+    resets = []
+    previous = 1
+    for cycle, word in enumerate(words):
+        if word.reset_n == 0 and previous == 1:
+            resets.append([0 if cycle == 0 else cycle * CORE_PERIOD + CORE_PERIOD // 2, None])
+        if word.reset_n == 1 and previous == 0:
+            resets[-1][1] = core_time(cycle + 1)
+        previous = word.reset_n
+    return [tuple(item) for item in resets]
+
+
+def simulate_input(words, timeline):
+    epochs = []
+    epoch = None
+    state = "clean"
+    row = None
+    for cycle, word in enumerate(words):
+        functional = cycle >= 2 and word.reset_n and words[cycle - 1].reset_n and words[cycle - 2].reset_n
+        if not functional:
+            if epoch is not None and word.reset_n == 0:
+                epoch.end_cycle = cycle
+                epoch = None
+            continue
+        if epoch is None:
+            epoch = Epoch(len(epochs), cycle, core_time(cycle - 1))
+            epochs.append(epoch)
+            state = "clean"
+            row = None
+
+        def hand_on(hi, lo):
+            nonlocal state
+            row.cycles.append(cycle)
+            row.hi.append(hi)
+            row.lo.append(lo)
+            if len(row.cycles) == BEATS:
+                state = "end" if state == "row" else "clean"
+
+        def error(lowest=1, highest=1):
+            epoch.errors.append((cycle, lowest, highest))
+
+        beat = word.hi_valid and word.lo_valid
+        if word.hi_valid != word.lo_valid:
+            error()
+            if state in ("row", "pad"):
+                state = "pad"
+                hand_on(0, 0)
+            elif state in ("end", "end?"):
+                state = "end?"
+        elif beat and word.hi_user != word.lo_user:
+            error()
+            if state in ("row", "pad"):
+                state = "pad"
+                hand_on(0, 0)
+            elif state in ("end", "end?"):
+                state = "end?"
+        elif beat and word.hi_user:
+            if state == "row":
+                error()
+                state = "pad"
+                hand_on(0, 0)
+            elif state == "pad":
+                error(0, 1)
+                hand_on(0, 0)
+            else:
+                pending = timeline.at(core_time(cycle))
+                if pending is UNCERTAIN:
+                    raise ModelError(f"core cycle {cycle}: row start while the pending set is uncertain")
+                if pending is None:
+                    state = "clean"
+                else:
+                    row = Row(pending)
+                    epoch.rows.append(row)
+                    state = "row"
+                    hand_on(word.hi_data, word.lo_data)
+        elif beat:
+            if state == "row":
+                hand_on(word.hi_data, word.lo_data)
+            elif state == "pad":
+                hand_on(0, 0)
+            elif state == "end":
+                error()
+                state = "clean"
+            elif state == "end?":
+                error(0, 1)
+                state = "clean"
+        elif state == "pad":
+            hand_on(0, 0)
+    return epochs
+
+
+# PIXEL PIPELINE
+
+def row_pixels(words):
+    pixels = np.zeros(COLUMNS, dtype=np.int64)
+    for beat, word in enumerate(words):
+        pixels[2 * beat], pixels[2 * beat + 1] = split_beat(word)
+    return pixels
+
+
+def beat_edge(row, index):
+    if index < len(row.cycles):
+        return row.cycles[index]
+    if len(row.cycles) == BEATS:
+        return row.cycles[BEATS - 1] + index - (BEATS - 1)
+    return None
+
+
+@dataclass
+class ResultRow:
+    number: int
+    config: Config
+    flags: np.ndarray
+    cycles: list                # output cycle of each result beat that leaves
+    words: list
+
+
+def compute_results(epoch, choice, stop_cycle):
+    rows = epoch.rows
+    his = [row_pixels(row.hi) for row in rows]
+    los = [row_pixels(row.lo) for row in rows]
+    configs = [resolve(row.config, choice) for row in rows]
+    thickness = []
+    zeff = []
+    for index, config in enumerate(configs):
+        if config.delay == 0:
+            source = los[index]
+        elif index > 0:
+            source = los[index - 1]
+        else:
+            source = np.zeros(COLUMNS, dtype=np.int64)
+        low = coregister(source, config.limited_shift)
+        thickness.append(thickness_codes(low, his[index], config))
+        zeff.append(zeff_codes(low, his[index], config))
+    limit = stop_cycle if epoch.end_cycle is None else min(stop_cycle, epoch.end_cycle)
+    results = []
+    for index in range(len(rows) - 1):
+        previous = zeff[index - 1] if index > 0 else np.zeros(COLUMNS, dtype=np.int64)
+        median = medians(previous, zeff[index], zeff[index + 1])
+        flags = detect(zeff[index], median, thickness[index], configs[index])
+        cycles = []
+        words = []
+        for beat in range(BEATS):
+            edge = beat_edge(rows[index + 1], beat + SPAN)
+            if edge is None or edge + LATENCY >= limit:
+                break
+            cycles.append(edge + LATENCY)
+            columns = slice(2 * beat, 2 * beat + 2)
+            words.append(pack_result(thickness[index][columns], zeff[index][columns], flags[columns]))
+        results.append(ResultRow(index, configs[index], flags, cycles, words))
+    return results
+
+
+# LABELING
+
+@dataclass
+class Blob:
+    area: int
+    first: int
+    last: int
+    last_row: int
+    labels: int
+
+
+@dataclass
+class Closure:
+    free_low: int
+    free_high: int
+    labels: int
+
+
+def ready_low_prefix(words):
+    prefix = [0]
+    for word in words:
+        prefix.append(prefix[-1] + (0 if word.ready else 1))
+    return prefix
+
+
+def low_cycles(prefix, first, last):
+    first = max(0, min(first, len(prefix) - 1))
+    last = max(first, min(last, len(prefix) - 1))
+    return prefix[last] - prefix[first]
+
+
+def label_epoch(epoch, results, ready_prefix):
+    """Single-pass 8-connected labeling with the label budget of the interface."""
+    parent = {}
+    blobs = {}
+    open_roots = set()
+    closures = []
+    records = []
+    lost = []
+    next_label = 1
+
+    def find(label):
+        while parent[label] != label:
+            parent[label] = parent[parent[label]]
+            label = parent[label]
+        return label
+
+    complete = [result for result in results if len(result.cycles) == BEATS]
+    complete = complete[:next((i for i, r in enumerate(complete) if r.number != i), len(complete))]
+    previous = [0] * COLUMNS
+    open_labels = 0
+    for position, result in enumerate(complete):
+        following = complete[position + 1] if position + 1 < len(complete) else None
+        current = [0] * COLUMNS
+        for column in np.flatnonzero(result.flags):
+            column = int(column)
+            time = core_time(result.cycles[column // 2])
+            neighbours = [previous[column]]
+            if column > 0:
+                neighbours += [current[column - 1], previous[column - 1]]
+            if column < COLUMNS - 1:
+                neighbours.append(previous[column + 1])
+            roots = {find(label) for label in neighbours if label}
+            if not roots:
+                held_low = open_labels + sum(item.labels for item in closures if item.free_low > time)
+                held_high = open_labels + sum(item.labels for item in closures if item.free_high >= time)
+                if held_high < LABELS:
+                    label = next_label
+                    next_label += 1
+                    parent[label] = label
+                    blobs[label] = Blob(1, column, column, result.number, 1)
+                    open_roots.add(label)
+                    open_labels += 1
+                    current[column] = label
+                elif held_low >= LABELS:
+                    lost.append((time - 2 * CORE_PERIOD, time + LABEL_COUNT_DELAY * CORE_PERIOD))
+                else:
+                    raise ModelError(f"epoch {epoch.index} row {result.number} column {column}: "
+                                     "whether a label is free depends on judging time")
+                continue
+            root = min(roots)
+            blob = blobs[root]
+            for other in roots - {root}:
+                merged = blobs.pop(other)
+                parent[other] = root
+                open_roots.discard(other)
+                blob.area += merged.area
+                blob.first = min(blob.first, merged.first)
+                blob.last = max(blob.last, merged.last)
+                blob.labels += merged.labels
+            blob.area += 1
+            blob.first = min(blob.first, column)
+            blob.last = max(blob.last, column)
+            blob.last_row = result.number
+            current[column] = root
+
+        # closing at the end of the row
+        end_cycle = result.cycles[-1]
+        free_low = core_time(end_cycle) - 2 * CORE_PERIOD
+        runs = count_runs(following.flags) if following is not None else 0
+        promise_end = end_cycle + JUDGE_PROMISE
+        promised = runs <= PROMISE_RUNS and low_cycles(ready_prefix, end_cycle - 2, promise_end + 1) == 0
+        if promised:
+            free_high = core_time(promise_end)
+        else:
+            span = JUDGE_BOUND
+            for _ in range(50):
+                extended = JUDGE_BOUND + low_cycles(ready_prefix, end_cycle, end_cycle + span + 1)
+                if extended == span:
+                    break
+                span = extended
+            free_high = core_time(end_cycle + span)
+        closing = [root for root in open_roots if blobs[root].last_row == result.number - 1]
+        if closing and not promised:
+            areas = [result.config.min_area]
+            for later in complete[position + 1:]:
+                if core_time(later.cycles[-1]) > free_high:
+                    break
+                areas.append(later.config.min_area)
+        else:
+            areas = [result.config.min_area]
+        for root in closing:
+            blob = blobs.pop(root)
+            open_roots.discard(root)
+            open_labels -= blob.labels
+            closures.append(Closure(free_low, free_high, blob.labels))
+            kept = [blob.area > area for area in areas]
+            if blob.area > 4095 and max(areas) >= 4095:
+                raise ModelError(f"epoch {epoch.index} row {result.number}: area {blob.area} against min_area 4095")
+            if any(kept) != all(kept):
+                raise ModelError(f"epoch {epoch.index} row {result.number}: min_area of the judging row is open")
+            if all(kept):
+                fields = min(blob.area, 4095) | blob.first << 12 | blob.last << 22
+                records.append(Record(fields, result.number & 0xFFFF,
+                                      (result.number + 2) & 0xFFFF if promised else 0xFFFF,
+                                      epoch.index, free_low, free_high))
+        closures = [item for item in closures if item.free_high >= free_low]
+        previous = current
+    return records, lost
+
+
+@dataclass
+class Record:
+    fields: int
+    row_low: int
+    row_high: int
+    epoch: int
+    time_low: int
+    time_high: int
+
+
+# WHOLE BLOCK
+
+@dataclass
+class Expected:
+    px: dict                    # output cycle -> [data, first beat, alternative data, group]
+    serial_out: list
+    readbacks: list             # per capture, in order of completion: (capture, bounds)
+    records: list
+    epochs: list
+    results: dict               # epoch -> list of ResultRow (base choice)
+    lost: dict
+    ring: RingResult
+    timeline: PendingTimeline
+
+
+def counter_bounds(events, time):
+    lowest = sum(low for start, end, low, high in events if end <= time - STATUS_AGE)
+    highest = sum(high for start, end, low, high in events if start <= time)
+    return lowest, highest
+
+
+def simulate(core_words, ring_words, strict=True):
+    ring = simulate_ring(ring_words)
+    resets = core_resets(core_words)
+    timeline = PendingTimeline(ring, resets)
+    epochs = simulate_input(core_words, timeline)
+    ready_prefix = ready_low_prefix(core_words)
+    stop = len(core_words)
+
+    px = {}
+    records = []
+    lost = {}
+    results_by_epoch = {}
+    status_events = {}
+    for epoch in epochs:
+        groups = sorted({row.config.group for row in epoch.rows if isinstance(row.config, Either)})
+        base = compute_results(epoch, {}, stop)
+        results_by_epoch[epoch.index] = base
+        epoch_records, epoch_lost = label_epoch(epoch, base, ready_prefix)
+        for result in base:
+            for cycle, word in zip(result.cycles, result.words):
+                px[cycle] = [word, int(cycle == result.cycles[0]), 0, 0]
+        for group in groups:
+            other = compute_results(epoch, {group: "old"}, stop)
+            other_records, other_lost = label_epoch(epoch, other, ready_prefix)
+            if [r.fields for r in other_records] != [r.fields for r in epoch_records] or other_lost != epoch_lost:
+                raise ModelError(f"ring reset group {group} changes blob records or lost labels")
+            for result, alternative in zip(base, other):
+                for cycle, word, word_other in zip(result.cycles, result.words, alternative.words):
+                    if word != word_other:
+                        if px[cycle][3]:
+                            raise ModelError(f"core cycle {cycle}: two ring reset groups meet")
+                        px[cycle][2:] = [word_other, group + 1]
+        if len(groups) > 254:
+            raise ModelError("more than 254 ring reset groups in one case")
+        if epoch.end_cycle is not None:
+            limit = epoch.end_cycle * CORE_PERIOD
+            reason = "a core reset"
+        else:
+            limit = stop * CORE_PERIOD
+            reason = "the end of the case"
+        for record in epoch_records if strict else []:
+            if record.time_high + RECORD_LEAVE * CORE_PERIOD >= limit:
+                raise ModelError(f"epoch {epoch.index}: record of row {record.row_low} may be cut by {reason}")
+        records += epoch_records
+        lost[epoch.index] = epoch_lost
+        errors = [(core_time(cycle), core_time(cycle + ERROR_COUNT_DELAY), low, high)
+                  for cycle, low, high in epoch.errors]
+        labels = [(start, end, 1, 1) for start, end in epoch_lost]
+        queued = [(record.time_low, record.time_high, 1, 1) for record in epoch_records]
+        status_events[epoch.index] = (errors, labels, queued)
+
+    # status captures
+    captures = {}
+    for index, (cycle, time) in enumerate(ring.captures):
+        epoch = next((e for e in reversed(epochs) if e.release_time <= time), None)
+        if epoch is None or (epoch.end_cycle is not None and epoch.end_cycle * CORE_PERIOD <= time):
+            captures[index] = None
+            continue
+        if time < epoch.release_time + STATUS_AGE + STATUS_SETTLE:
+            captures[index] = None
+            continue
+        ring_release = max((released for asserted, released in ring.resets if released is not None
+                            and released <= time), default=0)
+        if time < ring_release + STATUS_AGE + STATUS_SETTLE:
+            captures[index] = None
+            continue
+        bounds = []
+        for number, events in enumerate(status_events[epoch.index]):
+            lowest, highest = counter_bounds(events, time)
+            if number < 2:
+                lowest, highest = min(lowest, COUNTER_MAX), min(highest, COUNTER_MAX)
+            elif highest > COUNTER_MAX:
+                raise ModelError("records counter wraps inside a case")
+            bounds.append((lowest, highest))
+        captures[index] = bounds
+
+    # status bits as they leave the segment
+    seen = {}
+    readbacks = []
+    for cycle, bit in enumerate(ring.serial_out):
+        if isinstance(bit, tuple):
+            capture, position = bit
+            seen.setdefault(capture, set()).add(position)
+            if len(seen[capture]) == STATUS_BITS:
+                if captures[capture] is None:
+                    raise ModelError(f"ring cycle {cycle}: status read too close to a reset")
+                readbacks.append((capture, captures[capture], cycle))
+    return Expected(px, ring.serial_out, readbacks, records, epochs, results_by_epoch, lost, ring, timeline)

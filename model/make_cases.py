@@ -1,0 +1,1335 @@
+import os
+import random
+import sys
+
+import numpy as np
+
+import fbd_model as model
+from fbd_model import (BEATS, COLUMNS, CORE_PERIOD, SEGMENT_BITS, UNCERTAIN, Config, CoreWord,
+                       RingWord, core_time, ring_cycle_at, ring_time)
+
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+CASES = os.path.join(ROOT, "tests", "cases")
+
+
+# STIMULUS BUILDER
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.random = random.Random(seed)
+        self.numbers = np.random.default_rng(seed)
+        self.core = []
+        self.ring = []
+        self.ready = 1
+        self.figure = False
+        self.cached = None
+        self.reset_words = 0
+
+    # core side
+
+    @property
+    def now(self):
+        return len(self.core)
+
+    def idle(self, count=1):
+        for _ in range(count):
+            self.core.append(CoreWord(ready=self.ready))
+
+    def idle_until(self, cycle):
+        self.idle(max(0, cycle - self.now))
+
+    def reset(self, count=3):
+        self.reset_words += count
+        for _ in range(count):
+            self.core.append(CoreWord(ready=self.ready, reset_n=0))
+
+    def word(self, **values):
+        values.setdefault("ready", self.ready)
+        self.core.append(CoreWord(**values))
+
+    def beat(self, hi, lo, start=0):
+        self.word(hi_data=hi, hi_valid=1, hi_user=start, lo_data=lo, lo_valid=1, lo_user=start)
+
+    def row(self, hi, lo, gaps=None, beats=BEATS):
+        words_hi = pack_row(hi)
+        words_lo = pack_row(lo)
+        for index in range(beats):
+            if gaps is not None:
+                self.idle(int(gaps[index]))
+            self.beat(words_hi[index], words_lo[index], int(index == 0))
+
+    # ring side
+
+    @property
+    def ring_now(self):
+        return len(self.ring)
+
+    def ring_word(self, **values):
+        self.ring.append(RingWord(**values))
+        self.cached = None
+
+    def ring_idle(self, count=1):
+        for _ in range(count):
+            self.ring_word()
+
+    def ring_idle_until(self, cycle):
+        if cycle < self.ring_now:
+            raise model.ModelError(f"{self.name}: ring cycle {cycle} already passed ({self.ring_now})")
+        self.ring_idle(cycle - self.ring_now)
+
+    def ring_reset(self, count=3, delay=20):
+        for _ in range(count):
+            self.ring_word(reset_n=0, reset_delay=delay)
+        self.ring_word(reset_delay=delay)
+
+    def ring_shift_in(self, bits):
+        for bit in bits:
+            self.ring_word(shift=1, serial_in=bit)
+
+    def ring_load(self, config):
+        self.ring_shift_in(config_bits(config))
+
+    def ring_update(self, **values):
+        self.ring_word(update=1, **values)
+        return self.ring_now - 1
+
+    def ring_capture(self):
+        self.ring_word(capture=1)
+
+    def ring_configure(self, config, read=False):
+        if read:
+            self.ring_capture()
+        self.ring_load(config)
+        return self.ring_update()
+
+    def capture_ok(self, cycle):
+        time = ring_time(cycle)
+        settle = model.STATUS_AGE + model.STATUS_SETTLE + 50000
+        for asserted, released in model.core_resets(self.core):
+            if asserted <= time and (released is None or time < released + settle):
+                return False
+        for asserted, released in model.simulate_ring(self.ring).resets:
+            if asserted <= time and (released is None or time < released + settle):
+                return False
+        return True
+
+    def read_status(self, cycle=None, config=None):
+        """Capture at ring cycle cycle (default now) and shift the whole segment out."""
+        if cycle is not None:
+            self.ring_idle_until(cycle)
+        self.ring_capture()
+        self.ring_load(config if config is not None else Config(0))
+
+    def configure_at(self, config, update_cycle, read=False):
+        """Load config and update it at ring cycle update_cycle."""
+        self.ring_idle_until(update_cycle - SEGMENT_BITS - (1 if read else 0))
+        return self.ring_configure(config, read)
+
+    # configuration timing
+
+    def timeline(self):
+        key = (len(self.ring), self.reset_words, self.core[-1].reset_n if self.core else 1)
+        if self.cached is None or self.cached[0] != key:
+            ring = model.simulate_ring(self.ring)
+            self.cached = (key, model.PendingTimeline(ring, model.core_resets(self.core)))
+        return self.cached[1]
+
+    def pending(self, cycle=None):
+        return self.timeline().at(core_time(self.now if cycle is None else cycle))
+
+    def wait_pending(self, config, limit=100000):
+        for _ in range(limit):
+            if self.pending() == config:
+                return
+            self.idle()
+        raise model.ModelError(f"{self.name}: {config} never pending")
+
+    def wait_certain(self, limit=100000):
+        for _ in range(limit):
+            if self.pending() is not UNCERTAIN:
+                return
+            self.idle()
+        raise model.ModelError(f"{self.name}: pending set stays uncertain")
+
+    def settle(self):
+        """Idle until every record of the blobs closed so far has left the block."""
+        padding = [CoreWord(ready=self.ready) for _ in range(3000)]
+        expected = model.simulate(self.core + padding, self.ring, strict=False)
+        latest = max((record.time_high for record in expected.records), default=0)
+        self.idle_until(latest // CORE_PERIOD + model.RECORD_LEAVE + 10)
+
+    def start(self, config, read=False):
+        self.reset(20)
+        self.ring_reset(4)
+        self.ring_idle()
+        update = self.ring_configure(config, read)
+        self.wait_pending(config)
+        return update
+
+    def finish(self, drain=1500):
+        self.idle(drain)
+        last = ring_cycle_at(core_time(self.now)) + 2
+        if self.ring_now < last:
+            self.ring_idle_until(last)
+
+
+def pack_row(pixels):
+    pixels = np.asarray(pixels, dtype=np.int64)
+    if pixels.shape != (COLUMNS,) or pixels.min() < 0 or pixels.max() > 4095:
+        raise model.ModelError("row must hold 1024 pixels of 12 bits")
+    return [int(pixels[2 * beat]) | int(pixels[2 * beat + 1]) << 12 for beat in range(BEATS)]
+
+
+def config_bits(config):
+    bits = config.bits if isinstance(config, Config) else config
+    return [(bits >> position) & 1 for position in range(SEGMENT_BITS)]
+
+
+# CASE FILES
+
+def run_length(values):
+    lines = []
+    previous = None
+    count = 0
+    for value in values:
+        if value == previous and count < 0x10000:
+            count += 1
+            continue
+        if previous is not None:
+            lines.append((previous, count))
+        previous = value
+        count = 1
+    if previous is not None:
+        lines.append((previous, count))
+    return lines
+
+
+def write_case(case, expected):
+    folder = os.path.join(CASES, case.name)
+    os.makedirs(folder, exist_ok=True)
+
+    core_values = []
+    for cycle, word in enumerate(case.core):
+        value = (word.hi_data | word.hi_valid << 24 | word.hi_user << 25 | word.lo_data << 26 |
+                 word.lo_valid << 50 | word.lo_user << 51 | word.ready << 52 | word.reset_n << 53)
+        if cycle >= 2:
+            value |= 1 << 106
+        if cycle in expected.px:
+            data, first, alternative, group = expected.px[cycle]
+            value |= data << 64 | 1 << 104 | first << 105 | group << 108 | alternative << 132
+        core_values.append(value)
+    core_lines = run_length(core_values)
+
+    compares = {cycle: index for index, (_, _, cycle) in enumerate(expected.readbacks)}
+    ring_values = []
+    for cycle, word in enumerate(case.ring):
+        value = (word.reset_n | word.shift << 1 | word.update << 2 | word.capture << 3 |
+                 word.serial_in << 4 | word.reset_delay << 24)
+        bit = expected.serial_out[cycle]
+        if isinstance(bit, tuple):
+            value |= 1 << 7 | bit[1] << 16
+        elif cycle >= 1:
+            value |= bit << 5 | 1 << 6
+        if cycle in compares:
+            value |= 1 << 8
+        ring_values.append(value)
+    ring_lines = run_length(ring_values)
+
+    with open(os.path.join(folder, "core.hex"), "w") as out:
+        for value, count in core_lines:
+            out.write(f"{value | (count - 1) << 116:x}\n")
+    with open(os.path.join(folder, "ring.hex"), "w") as out:
+        for value, count in ring_lines:
+            out.write(f"{value | (count - 1) << 32:x}\n")
+    with open(os.path.join(folder, "status.hex"), "w") as out:
+        for _, bounds, _ in expected.readbacks:
+            value = 0
+            for number, (lowest, highest) in enumerate(bounds):
+                value |= lowest << (32 * number) | highest << (32 * number + 16)
+            out.write(f"{value:x}\n")
+    with open(os.path.join(folder, "records.hex"), "w") as out:
+        out.write(f"{len(expected.records):x}\n")
+        for record in expected.records:
+            out.write(f"{record.fields | record.row_low << 32 | record.row_high << 48 | record.epoch << 64:x}\n")
+    with open(os.path.join(folder, "head.hex"), "w") as out:
+        for number in (len(core_lines), len(case.core), len(ring_lines), len(case.ring),
+                       len(expected.readbacks), len(expected.records), int(case.figure)):
+            out.write(f"{number:x}\n")
+    return len(core_lines), len(ring_lines)
+
+
+def summary(case, expected, lines):
+    rows = sum(len(epoch.rows) for epoch in expected.epochs)
+    errors = sum(len(epoch.errors) for epoch in expected.epochs)
+    lost = sum(len(items) for items in expected.lost.values())
+    groups = len({value[3] for value in expected.px.values() if value[3]})
+    flags = sum(int(result.flags.sum()) for results in expected.results.values() for result in results)
+    size = sum(os.path.getsize(os.path.join(CASES, case.name, name)) for name in os.listdir(os.path.join(CASES, case.name)))
+    return (f"{case.name:10} core {len(case.core):7} cycles ({lines[0]} lines)  ring {len(case.ring):6}  "
+            f"epochs {len(expected.epochs)}  rows {rows:4}  results {len(expected.px):6}  flags {flags:6}  "
+            f"records {len(expected.records):4}  lost {lost:4}  errors {errors:3}  reads {len(expected.readbacks):3}  "
+            f"groups {groups:2}  {size / 1e6:.2f} MB")
+
+
+# IMAGES
+
+DIRECT = Config.of(c0=1024, a1=1, b2=32, zeff_threshold=40, thickness_threshold=10)
+
+
+def direct_row(zeff, thickness):
+    """Pixels that give the given codes under DIRECT with no shift."""
+    zeff = np.asarray(zeff, dtype=np.int64)
+    thickness = np.asarray(thickness, dtype=np.int64)
+    return np.clip(4 * zeff, 0, 4095), np.clip(thickness, 0, 4095)
+
+
+def mask_rows(mask, high=200, low=20, thickness=100):
+    rows = []
+    for line in mask:
+        zeff = np.where(line, high, low)
+        rows.append(direct_row(zeff, np.full(COLUMNS, thickness)))
+    return rows
+
+
+def check_flags(case, expected, masks, epoch=0, first=0):
+    results = expected.results[epoch]
+    for offset, mask in enumerate(masks):
+        number = first + offset
+        got = results[number].flags
+        if not np.array_equal(got, np.asarray(mask, dtype=bool)):
+            differ = np.flatnonzero(got != np.asarray(mask, dtype=bool))
+            raise model.ModelError(f"{case.name}: row {number} flags differ from the mask at columns {differ[:10]}")
+
+
+class Conveyor:
+    """Log attenuations of a belt carrying products with small dense foreign bodies."""
+
+    def __init__(self, numbers, rows, products=6, bodies=10, shift=0):
+        self.numbers = numbers
+        self.rows = rows
+        self.shift = shift
+        self.products = []
+        for _ in range(products):
+            centre_row = numbers.uniform(-4, rows + 4)
+            centre_column = numbers.uniform(40, COLUMNS - 40)
+            self.products.append((centre_row, centre_column, numbers.uniform(4, 14),
+                                  numbers.uniform(30, 160), numbers.uniform(30, 190)))
+        self.bodies = []
+        for _ in range(bodies):
+            row = numbers.uniform(0, max(1, rows - 4))
+            column = numbers.uniform(20, COLUMNS - 20)
+            self.bodies.append((row, column, numbers.uniform(0.8, 2.2), numbers.uniform(150, 500),
+                                numbers.choice([1.6, 2.0, 2.5, 3.0])))
+
+    def row(self, number):
+        columns = np.arange(COLUMNS)
+        high = np.full(COLUMNS, 40.0)
+        low = np.full(COLUMNS, 50.0)
+        for centre_row, centre_column, half_rows, half_columns, thickness in self.products:
+            distance = ((number - centre_row) / half_rows) ** 2 + ((columns - centre_column) / half_columns) ** 2
+            profile = np.where(distance < 1, thickness * np.sqrt(np.clip(1 - distance, 0, 1)), 0)
+            high += 8 * profile
+            low += 10 * profile
+        for row, column, radius, strength, ratio in self.bodies:
+            distance = np.hypot(number - row, columns - column)
+            inside = np.where(distance <= radius, strength * (1.2 - 0.4 * distance / radius), 0)
+            high += inside
+            low += ratio * inside
+        high += self.numbers.normal(0, 2.5, COLUMNS)
+        low += self.numbers.normal(0, 2.5, COLUMNS)
+        high = np.clip(np.rint(high), 0, 4095).astype(np.int64)
+        low = np.clip(np.rint(low), 0, 4095).astype(np.int64)
+        # the low-energy detector sees column c at column c + shift
+        low = model.coregister(low, -self.shift) if self.shift else low
+        return high, low
+
+
+CONVEYOR = Config.of(shift=3, c0=64, c1=48, a0=28, a1=-21, b1=2, zeff_threshold=20,
+                     thickness_threshold=12, min_area=1)
+
+
+# CASES
+
+def workload():
+    case = Case("workload", 11)
+    case.figure = True
+    case.start(CONVEYOR)
+    scene = Conveyor(case.numbers, 24, products=7, bodies=14, shift=3)
+    for number in range(24):
+        case.row(*scene.row(number))
+    case.finish()
+    return case, None
+
+
+def random_gaps(case, probability, longest=4, first=0, last=BEATS):
+    gaps = np.zeros(BEATS, dtype=np.int64)
+    for index in range(max(1, first), last):
+        if case.random.random() < probability:
+            gaps[index] = case.random.randint(1, longest)
+    return gaps
+
+
+def gaps():
+    case = Case("gaps", 12)
+    first = CONVEYOR.replace(shift=8, delay=0)
+    second = CONVEYOR.replace(shift=-8, delay=1, min_area=0)
+    case.start(first)
+    scene = Conveyor(case.numbers, 40, products=10, bodies=24, shift=8)
+    rows = iter(range(40))
+
+    def row(gaps=None):
+        case.row(*scene.row(next(rows)), gaps=gaps)
+
+    row()
+    row()
+    row(random_gaps(case, 0.3))
+
+    # gaps between the first beats of a row hold back the previous row's results
+    gaps = np.zeros(BEATS, dtype=np.int64)
+    gaps[1:7] = [1, 7, 2, 40, 3, 1]
+    row(gaps)
+
+    # gaps among the last beats, then a long pause between rows
+    gaps = np.zeros(BEATS, dtype=np.int64)
+    gaps[505:512] = [3, 1, 9, 2, 5, 1, 17]
+    row(gaps)
+    case.idle(1000)
+    row(random_gaps(case, 0.2, 30))
+
+    # a long pause inside a row
+    gaps = np.zeros(BEATS, dtype=np.int64)
+    gaps[256] = 300
+    row(gaps)
+    row(np.ones(BEATS, dtype=np.int64))
+
+    # the input stops after a row and comes back much later
+    row()
+    case.idle(3000)
+    row()
+
+    # rows that follow the last beat after 0 to 6 idle cycles
+    for pause in range(7):
+        case.idle(pause)
+        row(random_gaps(case, 0.05, 3))
+
+    # a new set with the opposite look-ahead
+    update = case.ring_now + 4
+    case.configure_at(second, max(update, ring_cycle_at(core_time(case.now)) + SEGMENT_BITS + 2))
+    for _ in range(6):
+        case.idle(case.random.randint(0, 100))
+        case.wait_certain()
+        row(random_gaps(case, case.random.choice([0.0, 0.1, 0.5]), case.random.choice([1, 3, 60])))
+    case.wait_pending(second)
+    for _ in range(6):
+        case.idle(case.random.randint(0, 8))
+        row(random_gaps(case, case.random.choice([0.0, 0.02, 0.3]), case.random.choice([1, 5, 20])))
+    gaps = np.zeros(BEATS, dtype=np.int64)
+    gaps[1:6] = [30, 30, 30, 30, 30]
+    row(gaps)
+    case.idle(2500)
+    row()
+    case.finish(2500)
+    return case, None
+
+
+def next_set(case, config, row_length=BEATS):
+    """Load config during the row that starts now so that the row after it carries config."""
+    start = case.now
+    update = ring_cycle_at(core_time(start) + 2 * CORE_PERIOD) + SEGMENT_BITS + 1
+    case.configure_at(config, max(update, case.ring_now + SEGMENT_BITS))
+    return start
+
+
+def coreg():
+    case = Case("coreg", 13)
+    base = Config.of(c0=1024, a1=1, b2=32, zeff_threshold=255)
+    shifts = list(range(-8, 9)) + [-16, -12, -9, 9, 12, 15]
+    plan = [(base.replace(delay=1, shift=shift), False) for shift in shifts]
+    # a core reset, so that the first row after it pairs with zeros
+    plan.append((base.replace(delay=1, shift=3), True))
+    plan += [(base.replace(delay=0, shift=shift), False) for shift in shifts]
+    plan.append((base.replace(delay=1, shift=-5), False))
+
+    def row():
+        hi = case.numbers.integers(0, 1021, COLUMNS)
+        lo = case.numbers.integers(1, 256, COLUMNS)
+        case.row(hi, lo)
+
+    case.start(plan[0][0])
+    for index, (config, reset) in enumerate(plan):
+        if reset:
+            case.reset(5)
+            case.idle(5)
+        case.wait_pending(config)
+        if index + 1 < len(plan):
+            next_set(case, plan[index + 1][0])
+        row()
+    case.wait_certain()
+    row()
+    case.finish()
+    return case, None
+
+
+def arithmetic_sets(case):
+    sets = []
+    pairs = []
+    sweep = np.arange(COLUMNS)
+
+    # rounding of the thickness code and Zeff ties at odd H
+    sets.append(Config.of(c0=1, a1=1, b2=16))
+    pairs.append((np.concatenate([[0, 511, 512, 513, 1535, 1536, 2559, 2560, 4095], sweep[9:] * 4 % 4096]),
+                  np.concatenate([np.arange(0, 600), np.arange(600, 1024) * 4 % 4096])))
+    # negative thickness, N below zero, D of zero
+    sets.append(Config.of(c0=-1, c1=1, a0=1, a2=-2048, b1=1))
+    pairs.append((np.concatenate([[2047, 2048, 2049, 0, 4095, 512, 513, 1536], sweep[8:] * 4 % 4096]),
+                  np.concatenate([[0, 0, 1, 0, 0, 0, 0, 0], (sweep[8:] * 37) % 4096])))
+    # the 8-bit limit of the thickness code, D of one
+    sets.append(Config.of(c0=1024, a1=1, b2=1))
+    pairs.append((np.concatenate([np.arange(248, 264), np.arange(504, 520), np.arange(1016, 1032), [4095] * 8,
+                                  sweep[56:] % 300]),
+                  np.concatenate([np.arange(0, 56), sweep[56:] % 48])))
+    # all coefficients at their extremes
+    for value in (2047, -2048):
+        sets.append(Config.of(c0=value, c1=value, a0=value, a1=value, a2=value, b0=value, b1=value, b2=value))
+        pairs.append(None)
+    sets.append(Config.of(c0=2047, c1=-2048, a0=-2048, a1=2047, a2=-2048, b0=2047, b1=-2048, b2=2047))
+    pairs.append(None)
+    sets.append(Config.of(c0=-2048, c1=2047, a0=2047, a1=-2048, a2=2047, b0=-2048, b1=2047, b2=-2048))
+    pairs.append(None)
+    # D changes sign at L = H, thickness ties at odd L - H
+    sets.append(Config.of(c0=512, c1=-512, a1=1, b0=1, b1=-1))
+    low = np.concatenate([sweep[:512] % 64, (sweep[512:] * 13) % 4096])
+    high = np.concatenate([(sweep[:512] // 64) + (sweep[:512] % 64) - 4, (sweep[512:] * 7) % 4096])
+    pairs.append((low, np.clip(high, 0, 4095)))
+    # N changes sign at H = L
+    sets.append(Config.of(c0=3, c1=5, a0=-1, a1=1, b2=2047))
+    low = (sweep * 29) % 4096
+    pairs.append((low, np.clip(low + (sweep % 5) - 2, 0, 4095)))
+    # ties of 8N/D with a large D: H = 16m - 1 gives L / (2m)
+    sets.append(Config.of(c0=7, a0=2047, b1=2047, b2=2047))
+    multiple = 1 + sweep % 4
+    pairs.append((sweep % 520, 16 * multiple - 1))
+    # saturated and vanishing quotients
+    sets.append(Config.of(c0=1024, c1=1024, a0=2047, a1=2047, a2=2047, b2=1))
+    sums = np.array([254, 255, 256, 257, 511, 512, 513, 1023, 1024, 8190] * 103)[:COLUMNS]
+    pairs.append((sums // 2, np.clip(sums - sums // 2, 0, 4095)))
+    sets.append(Config.of(c0=-1024, c1=2047, a2=1, b0=2047, b1=2047, b2=2047))
+    pairs.append(None)
+    sets.append(Config.of(c0=1, c1=1, a0=1, a1=1, a2=2047, b0=-1, b1=-1, b2=2047))
+    pairs.append(((sweep * 5) % 4096, (sweep * 3) % 4096))
+
+    # random sets
+    for _ in range(5):
+        values = {name: case.random.randint(-2048, 2047) for name in ("c0", "c1", "a0", "a1", "a2", "b0", "b1", "b2")}
+        sets.append(Config.of(**values))
+        pairs.append(None)
+
+    rows = []
+    for config, pair in zip(sets, pairs):
+        if pair is None:
+            extremes = case.numbers.choice([0, 1, 2, 2047, 2048, 4094, 4095], COLUMNS)
+            spread = case.numbers.integers(0, 4096, COLUMNS)
+            pick = case.numbers.random(COLUMNS) < 0.3
+            low = np.where(pick, extremes, spread)
+            pick = case.numbers.random(COLUMNS) < 0.3
+            high = np.where(pick, case.numbers.choice([0, 1, 2, 2047, 2048, 4094, 4095], COLUMNS),
+                            case.numbers.integers(0, 4096, COLUMNS))
+            pair = (low, high)
+        rows.append((np.asarray(pair[0], dtype=np.int64), np.asarray(pair[1], dtype=np.int64)))
+    return sets, rows
+
+
+def arith():
+    case = Case("arith", 14)
+    sets, rows = arithmetic_sets(case)
+    # few flags: the thickness threshold keeps labeling out of the way
+    thresholds = [dict(zeff_threshold=case.random.randint(0, 255), thickness_threshold=case.random.randint(200, 255),
+                       min_area=case.random.randint(0, 4095)) for _ in sets]
+    sets = [config.replace(**extra) for config, extra in zip(sets, thresholds)]
+    case.start(sets[0])
+    for index, (config, (low, high)) in enumerate(zip(sets, rows)):
+        case.wait_pending(config)
+        if index + 1 < len(sets):
+            next_set(case, sets[index + 1])
+        case.row(high, low)
+    # medians among codes 0 to 63 with a few high codes whose flags depend on the exact median
+    median = DIRECT.replace(min_area=0)
+    case.wait_certain()
+    next_set(case, median)
+    case.row(*rows[0][::-1])
+    case.wait_pending(median)
+    for number in range(14):
+        if number % 4 == 1:
+            following = median.replace(zeff_threshold=case.random.randint(60, 140))
+            case.wait_certain()
+            next_set(case, following)
+            median = following
+        zeff = case.numbers.integers(0, 64, COLUMNS)
+        high = case.numbers.random(COLUMNS) < 0.05
+        zeff = np.where(high, case.numbers.integers(64, 256, COLUMNS), zeff)
+        case.wait_certain()
+        case.row(*direct_row(zeff, np.full(COLUMNS, 100)))
+    case.wait_certain()
+    case.row(*direct_row(np.zeros(COLUMNS), np.zeros(COLUMNS)))
+    case.finish()
+    return case, None
+
+
+class Mask:
+    def __init__(self, rows):
+        self.cells = np.zeros((rows, COLUMNS), dtype=bool)
+
+    def dot(self, row, column):
+        self.cells[row, column] = True
+
+    def vertical(self, column, first, last):
+        self.cells[first:last + 1, column] = True
+
+    def horizontal(self, row, first, last):
+        self.cells[row, first:last + 1] = True
+
+    def diagonal(self, row, column, length, step):
+        for index in range(length):
+            self.cells[row + index, column + step * index] = True
+
+
+def label_shapes(mask):
+    # U shapes: left arm first, right arm first, both together
+    mask.vertical(40, 2, 6)
+    mask.vertical(46, 3, 6)
+    mask.horizontal(7, 40, 46)
+    mask.vertical(66, 2, 6)
+    mask.vertical(60, 3, 6)
+    mask.horizontal(7, 60, 66)
+    mask.vertical(80, 2, 6)
+    mask.vertical(86, 2, 6)
+    mask.horizontal(7, 80, 86)
+
+    # V shapes in both orders
+    mask.diagonal(2, 100, 6, 1)
+    mask.diagonal(3, 110, 5, -1)
+    mask.diagonal(3, 120, 5, 1)
+    mask.diagonal(2, 130, 6, -1)
+
+    # W shapes: middle arm first, outer arms first
+    for left, early in ((150, 1), (180, 0)):
+        mask.vertical(left, 3 - (1 - early), 7)
+        mask.vertical(left + 8, 3 - early, 7)
+        mask.vertical(left + 16, 3 - (1 - early), 9)
+        mask.horizontal(8, left, left + 8)
+        mask.horizontal(10, left + 8, left + 16)
+        mask.vertical(left + 8, 8, 10)
+
+    # the merge chain: column 18 in a first blob, 20..23 in a second and 24..25 in a third that met the second
+    mask.diagonal(3, 16, 3, 1)
+    mask.vertical(20, 3, 4)
+    mask.horizontal(5, 20, 23)
+    mask.vertical(25, 3, 4)
+    mask.horizontal(5, 24, 25)
+    mask.dot(6, 19)
+    mask.dot(6, 21)
+
+    # merges on the last beat of a row, lanes 0 and 1
+    mask.vertical(1019, 2, 5)
+    mask.vertical(1023, 2, 5)
+    mask.horizontal(6, 1020, 1022)
+    mask.vertical(1016, 10, 13)
+    mask.diagonal(9, 1021, 3, 1)
+    mask.vertical(1023, 11, 13)
+    mask.horizontal(14, 1017, 1018)
+    mask.dot(14, 1022)
+    mask.dot(15, 1019)
+    mask.dot(15, 1021)
+    mask.dot(16, 1020)
+
+    # a split that stays one blob, and an H that merges and goes on
+    mask.horizontal(12, 220, 230)
+    mask.vertical(220, 13, 20)
+    mask.vertical(230, 13, 17)
+    mask.vertical(250, 12, 21)
+    mask.vertical(258, 13, 19)
+    mask.horizontal(16, 250, 258)
+
+    # diagonal links only, to the north-west and to the north-east
+    mask.diagonal(12, 280, 9, 1)
+    mask.diagonal(12, 310, 9, -1)
+
+    # blobs at both ends of the row
+    mask.horizontal(18, 0, 2)
+    mask.horizontal(20, 1021, 1023)
+    mask.dot(21, 0)
+
+    # two arms merging in one beat while a blob beside them closes
+    mask.vertical(400, 14, 16)
+    mask.vertical(404, 14, 16)
+    mask.vertical(406, 14, 16)
+    mask.dot(17, 405)
+
+    # a spiral whose inner turns merge into the older outer labels
+    mask.horizontal(2, 440, 456)
+    mask.vertical(456, 2, 14)
+    mask.horizontal(14, 432, 456)
+    mask.vertical(432, 5, 14)
+    mask.horizontal(5, 432, 450)
+    mask.vertical(450, 5, 11)
+    mask.horizontal(11, 438, 450)
+    mask.vertical(438, 8, 11)
+    mask.horizontal(8, 438, 446)
+
+    # many small blobs
+    for column in range(480, 1000, 3):
+        mask.dot(22, column)
+    for column in range(481, 1000, 4):
+        mask.vertical(column, 25, 26)
+    for column in range(482, 1000, 5):
+        mask.diagonal(29, column, 2, 1)
+
+
+def label_waves(mask, row):
+    # 60 V shapes, then 60 more that merge while the first are judged, on labels up to 240
+    for wave in range(2):
+        for index in range(60):
+            column = 4 + 16 * index + 8 * wave
+            mask.dot(row + 2 * wave, column)
+            mask.dot(row + 2 * wave, column + 2)
+            mask.dot(row + 2 * wave + 1, column + 1)
+
+
+def labels():
+    case = Case("labels", 15)
+    config = DIRECT.replace(min_area=0)
+    case.start(config)
+    mask = Mask(42)
+    label_shapes(mask)
+    label_waves(mask, 34)
+    for hi, lo in mask_rows(mask.cells):
+        case.row(hi, lo)
+    case.finish()
+    return case, lambda case, expected: check_flags(case, expected, mask.cells[:-1])
+
+
+def pressure():
+    case = Case("pressure", 16)
+    case.start(DIRECT.replace(min_area=0))
+    mask = Mask(48)
+
+    # 300 open blobs: the last 45 lines find no label in any of their four rows
+    for column in range(0, 900, 3):
+        mask.vertical(column, 2, 5)
+
+    # 40 blobs that close on one row
+    for column in range(10, 1000, 25):
+        mask.vertical(column, 11, 12)
+        mask.dot(12, column + 1)
+
+    # small blobs with blob_ready toggling
+    for row in range(16, 25, 2):
+        for column in case.random.sample(range(5, 1015, 7), 30):
+            mask.dot(row, column)
+            if case.random.random() < 0.5:
+                mask.dot(row + 1, column + case.random.choice([-1, 0, 1]))
+
+    # one blob of more than 4095 pixels
+    for row in range(28, 41, 3):
+        mask.horizontal(row, 10, 1010)
+    mask.vertical(10, 28, 40)
+
+    starts = []
+    for hi, lo in mask_rows(mask.cells):
+        starts.append(case.now)
+        case.row(hi, lo)
+    case.read_status(ring_cycle_at(core_time(case.now + 1200)))
+    case.finish(2500)
+
+    # blob_ready low from the end of result row 13, where the 40 blobs close, for 110 cycles
+    closing = starts[14] + BEATS - 1 + 5 + model.LATENCY
+    for cycle in range(closing - 4, closing + 106):
+        case.core[cycle].ready = 0
+    for cycle in range(starts[17], starts[27]):
+        case.core[cycle].ready = int(case.random.random() < 0.5)
+    return case, lambda case, expected: check_flags(case, expected, mask.cells[:-1])
+
+
+def conveyor_set(case, shift_range=3):
+    """A set near CONVEYOR with every field changed."""
+    spread = lambda value: int(round(value * case.random.uniform(0.85, 1.15)))
+    return Config.of(delay=case.random.randint(0, 1), shift=case.random.randint(-shift_range, shift_range),
+                     c0=spread(64), c1=spread(48), a0=spread(28), a1=spread(-21), a2=case.random.randint(-40, 40),
+                     b0=case.random.randint(-1, 1), b1=2, b2=case.random.randint(0, 60),
+                     zeff_threshold=case.random.randint(14, 26), thickness_threshold=case.random.randint(8, 16),
+                     min_area=case.random.randint(0, 3))
+
+
+def config():
+    case = Case("config", 17)
+    scene = Conveyor(case.numbers, 400, products=120, bodies=200)
+    rows = iter(range(400))
+
+    def row(gaps=None, beats=BEATS):
+        case.row(*scene.row(next(rows)), gaps=gaps, beats=beats)
+
+    first = conveyor_set(case)
+    case.start(first)
+    row()
+
+    # updates at the start, middle and end of a row
+    for phase in (2, 10, 20, 29, 240, 256, 271, 483, 495, 505, 511):
+        while True:
+            update = ring_cycle_at(core_time(case.now + phase))
+            if update - SEGMENT_BITS > case.ring_now:
+                break
+            row()
+        case.configure_at(conveyor_set(case), update)
+        row()
+        case.wait_certain()
+        row()
+        row()
+
+    # a row start in the first cycle after a core reset, with a set that is not the reset value
+    case.settle()
+    case.wait_certain()
+    case.reset(3)
+    case.idle(2)
+    row()
+    row()
+    row()
+    row()
+
+    # two updates while the core is held in reset
+    case.settle()
+    case.reset(5)
+    second = conveyor_set(case)
+    third = conveyor_set(case)
+    first_update = max(case.ring_now, ring_cycle_at(core_time(case.now))) + SEGMENT_BITS
+    case.configure_at(second, first_update)
+    last_update = case.configure_at(third, first_update + SEGMENT_BITS + 3)
+    case.reset(model.core_cycle_at(ring_time(last_update) + 500000) - case.now)
+    case.idle(2)
+    case.wait_pending(third)
+    row()
+    row()
+
+    # an update in each core cycle around the release of a core reset
+    for offset in range(-6, 7):
+        target = conveyor_set(case)
+        update = max(case.ring_now + SEGMENT_BITS, ring_cycle_at(core_time(case.now + 40)) + 1)
+        begin = model.core_cycle_at(ring_time(update) - offset * CORE_PERIOD) - 4
+        while begin < case.now + 8:
+            update += 1
+            begin = model.core_cycle_at(ring_time(update) - offset * CORE_PERIOD) - 4
+        case.configure_at(target, update)
+        case.settle()
+        if case.now + 8 > begin:
+            raise model.ModelError(f"{case.name}: no time to settle before the reset at offset {offset}")
+        case.idle_until(begin)
+        case.reset(3)
+        case.idle(2)
+        case.wait_pending(target)
+        row()
+        row()
+
+    # min_area changing every second row at full rate, with blobs of 2 to 5 pixels closing on every row
+    case.settle()
+    mask = Mask(13)
+    for line in range(12):
+        for index in range(24):
+            column = 10 + 40 * index + 6 * (line % 2)
+            size = 2 + index % 4
+            mask.horizontal(line, column, column + size - 1)
+    images = mask_rows(mask.cells)
+    areas = (1, 3, 2, 4, 0, 3, 1)
+    case.wait_certain()
+    case.ring_idle_until(max(case.ring_now, ring_cycle_at(core_time(case.now))))
+    case.ring_configure(DIRECT.replace(min_area=areas[0]))
+    case.wait_pending(DIRECT.replace(min_area=areas[0]))
+    begin = case.now + 120
+    for pair in range(1, len(areas)):
+        middle = begin + (2 * pair - 1) * BEATS + BEATS // 2
+        case.configure_at(DIRECT.replace(min_area=areas[pair]), ring_cycle_at(core_time(middle)))
+    case.idle_until(begin)
+    for number, image in enumerate(images):
+        if case.pending() != DIRECT.replace(min_area=areas[number // 2]):
+            raise model.ModelError(f"{case.name}: min_area row {number} does not carry its set")
+        case.row(*image)
+    case.settle()
+
+    # capture and shift in one cycle: the capture wins
+    case.wait_certain()
+    case.ring_idle_until(ring_cycle_at(core_time(case.now)) + 2)
+    case.ring_word(capture=1, shift=1, serial_in=1)
+    case.ring_load(conveyor_set(case))
+    row()
+    row()
+
+    # update with capture: the shadow takes the loaded set, the segment the old shadow
+    loaded = conveyor_set(case)
+    case.ring_load(loaded)
+    case.ring_word(update=1, capture=1)
+    case.ring_load(Config(0))
+    case.wait_certain()
+    row()
+    row()
+    case.wait_pending(loaded)
+    row()
+
+    # update with shift: the shadow takes the segment before the shift
+    wanted = conveyor_set(case).replace(delay=0)
+    case.ring_shift_in(config_bits(wanted)[1:])
+    case.ring_word(shift=1, update=1, serial_in=1)
+    case.wait_certain()
+    row()
+    row()
+    case.wait_pending(wanted)
+    row()
+
+    # a second update while the first transfer is open: only the last set is carried
+    last = conveyor_set(case)
+    stream = [case.random.randint(0, 1) for _ in range(3)] + config_bits(last)
+    case.ring_shift_in(stream[:SEGMENT_BITS])
+    case.ring_update()
+    case.ring_shift_in(stream[SEGMENT_BITS:])
+    case.ring_update()
+    case.wait_certain()
+    row()
+    row()
+    case.wait_pending(last)
+    row()
+    row()
+    case.finish()
+    return case, None
+
+
+def protocol():
+    case = Case("protocol", 18)
+    scene = Conveyor(case.numbers, 200, products=60, bodies=80, shift=2)
+    numbers = iter(range(200))
+    case.start(CONVEYOR.replace(delay=1, shift=2))
+
+    def words():
+        hi, lo = scene.row(next(numbers))
+        return pack_row(hi), pack_row(lo)
+
+    def good(count=1):
+        for _ in range(count):
+            hi, lo = scene.row(next(numbers))
+            case.row(hi, lo)
+
+    def partial(beats, start=True, skip=None, first=0):
+        hi, lo = words()
+        for index in range(first, beats):
+            if index == skip:
+                case.idle()
+                continue
+            case.beat(hi[index], lo[index], int(start and index == first))
+
+    def read():
+        case.read_status(max(case.ring_now, ring_cycle_at(core_time(case.now))) + 2)
+
+    good(3)
+    read()
+
+    # short row, then a row start: the start is early, padding completes the row and the next row is dropped
+    partial(500)
+    case.idle(50)
+    good()
+    good(2)
+
+    # long row: the 513th beat is counted once and dropped with the beats after it
+    hi, lo = words()
+    for index in range(BEATS + 3):
+        case.beat(hi[index % BEATS], lo[index % BEATS], int(index == 0))
+    case.idle(20)
+    good(2)
+    read()
+
+    # missing row start after a complete row
+    partial(BEATS, start=False)
+    good(2)
+
+    # early row start inside a row at full rate
+    partial(300)
+    good()
+    good(2)
+
+    # valids apart inside a row
+    hi, lo = words()
+    for index in range(BEATS):
+        if index == 100:
+            case.word(hi_data=hi[index], hi_valid=1, lo_data=lo[index], lo_valid=0)
+        else:
+            case.beat(hi[index], lo[index], int(index == 0))
+    good(2)
+    read()
+
+    # valids apart while waiting after a complete row, then a good row
+    case.word(hi_valid=0, lo_valid=1)
+    case.idle(3)
+    good(2)
+
+    # row start flags apart on the first beat, then the rest of that row
+    hi, lo = words()
+    case.word(hi_data=hi[0], hi_valid=1, hi_user=1, lo_data=lo[0], lo_valid=1, lo_user=0)
+    for index in range(1, BEATS):
+        case.beat(hi[index], lo[index])
+    good(2)
+
+    # row start flags apart inside a row
+    hi, lo = words()
+    for index in range(BEATS):
+        if index == 333:
+            case.word(hi_data=hi[index], hi_valid=1, hi_user=0, lo_data=lo[index], lo_valid=1, lo_user=1)
+        else:
+            case.beat(hi[index], lo[index], int(index == 0))
+    good(2)
+    read()
+
+    # one beat lost at full rate: the next row start is early and that row is dropped
+    partial(BEATS, skip=200)
+    good()
+    good(2)
+
+    # a row start and valids apart while padding is owed
+    partial(450)
+    case.word(hi_valid=1, lo_valid=0)
+    case.idle(5)
+    hi, lo = words()
+    case.beat(hi[0], lo[0], 1)
+    case.beat(hi[1], lo[1])
+    case.word(hi_valid=1, hi_user=1, lo_valid=1, lo_user=0)
+    case.idle(80)
+    good(3)
+
+    # errors while waiting after a protocol error are counted, beats are dropped silently
+    partial(100)
+    case.word(hi_valid=1)
+    case.idle(3)
+    case.word(lo_valid=1)
+    partial(40, start=False)
+    case.idle(700)
+    case.word(hi_valid=1)
+    partial(10, start=False)
+    case.idle(3)
+    good(3)
+    case.idle(700)
+    read()
+    case.idle(1200)
+    case.finish()
+    return case, None
+
+
+def random_pixels(case):
+    return case.numbers.integers(0, 4096, COLUMNS), case.numbers.integers(0, 4096, COLUMNS)
+
+
+def resets():
+    case = Case("resets", 19)
+    scene = Conveyor(case.numbers, 100, products=30, bodies=40)
+    numbers = iter(range(100))
+    first = conveyor_set(case)
+    case.start(first)
+
+    def row(beats=BEATS):
+        case.row(*scene.row(next(numbers)), beats=beats)
+
+    def catch_up():
+        case.ring_idle_until(max(case.ring_now, ring_cycle_at(core_time(case.now)) + 1))
+
+    row()
+    row()
+    row()
+
+    # core reset at its minimum length in the middle of a row; valids apart in the first cycle after it
+    case.settle()
+    hi, lo = scene.row(next(numbers))
+    words_hi, words_lo = pack_row(hi), pack_row(lo)
+    for index in range(200):
+        case.beat(words_hi[index], words_lo[index], int(index == 0))
+    case.reset(3)
+    # the two release cycles ignore their inputs, the first cycle after them counts an error
+    case.word(hi_valid=1, lo_valid=0)
+    case.word(hi_valid=0, lo_valid=1)
+    case.word(hi_valid=1, lo_valid=0)
+    for index in range(206, BEATS):
+        case.beat(words_hi[index], words_lo[index])
+    case.wait_pending(first)
+    row()
+    row()
+    catch_up()
+    case.read_status(case.ring_now + 60)
+    row()
+    row()
+
+    # ring reset at its minimum length while the segment is shifted out; the core runs on
+    catch_up()
+    case.ring_capture()
+    case.ring_shift_in([0] * 78)
+    for _ in range(3):
+        case.ring_word(reset_n=0, shift=1, update=1, capture=1, serial_in=1, reset_delay=13)
+    case.ring_word(shift=1, serial_in=1, reset_delay=13)
+    case.ring_word(shift=1, serial_in=1)
+    second = conveyor_set(case)
+    case.ring_load(second)
+    case.ring_update()
+    row()
+    case.wait_certain()
+    row()
+    case.wait_pending(second)
+    row()
+    row()
+    catch_up()
+    case.read_status(case.ring_now + 40)
+    row()
+
+    # both resets together, at their minimum lengths; the core then asks for the cleared shadow
+    case.settle()
+    catch_up()
+    hi, lo = scene.row(next(numbers))
+    words_hi, words_lo = pack_row(hi), pack_row(lo)
+    for index in range(300):
+        case.beat(words_hi[index], words_lo[index], int(index == 0))
+    case.ring_idle_until(ring_cycle_at(core_time(case.now)))
+    case.ring_reset(3, 31)
+    case.ring_word(update=1, shift=1, serial_in=1)
+    third = conveyor_set(case)
+    case.ring_load(third)
+    case.ring_update()
+    case.idle_until(model.core_cycle_at(ring_time(case.ring_now - SEGMENT_BITS - 3)) + 1)
+    case.reset(3)
+    case.idle(2)
+    row()
+    case.wait_pending(Config(0))
+    row()
+    row()
+    case.wait_pending(third)
+    row()
+    row()
+
+    # a ring reset in each core cycle of a transfer to the core; the new set is chosen so that no pixel flags
+    case.settle()
+    zero = Config(0)
+    catch_up()
+    case.ring_load(zero)
+    case.ring_update()
+    case.wait_pending(zero)
+    row()
+    for step in range(58):
+        delay = 3 + (87 * step) // 10
+        if delay % 40 < 2:
+            delay += 2
+        if delay % 40 > 38:
+            delay -= 2
+        target = conveyor_set(case, 8).replace(thickness_threshold=255, delay=1)
+        update = max(case.ring_now + SEGMENT_BITS, ring_cycle_at(core_time(case.now)))
+        case.configure_at(target, update)
+        asserted = ring_time(update) + delay * 1000
+        edge = (asserted - model.RING_OFFSET) // model.RING_PERIOD - 1
+        case.ring_idle_until(edge + 1)
+        case.ring_reset(3, (asserted - ring_time(edge)) // 1000)
+        case.idle_until(model.core_cycle_at(asserted) + 1)
+        case.wait_certain()
+        start = case.now
+        case.row(*random_pixels(case))
+        case.ring_idle_until(max(case.ring_now + 1, ring_cycle_at(core_time(start)) + 1))
+        case.ring_update()
+        case.wait_certain()
+        case.row(*random_pixels(case))
+    case.settle()
+    catch_up()
+    case.read_status(case.ring_now + 40)
+    case.idle(1500)
+    case.wait_certain()
+    row()
+    row()
+    case.finish()
+    return case, None
+
+
+def dots(case, mask, row, count, spacing=4):
+    for column in case.random.sample(range(2, COLUMNS - 2, spacing), count):
+        mask.dot(row, column)
+
+
+def reads_between(case, first, last, gap=1):
+    """Status reads back to back on the ring, clear of core resets."""
+    resets = model.core_resets(case.core)
+    cycle = first
+    while ring_time(cycle + SEGMENT_BITS + 2) < core_time(last):
+        time = ring_time(cycle)
+        clear = all(not (asserted - model.STATUS_AGE <= time <= (released or 10 ** 15) + model.STATUS_AGE +
+                         model.STATUS_SETTLE + 100000) for asserted, released in resets)
+        if clear:
+            case.read_status(cycle)
+            cycle = case.ring_now + gap
+        else:
+            cycle += 5
+
+
+def status():
+    case = Case("status", 20)
+    config = DIRECT.replace(min_area=1)
+    case.start(config)
+    begin = case.now
+    mask = Mask(40)
+    for row in range(0, 8):
+        dots(case, mask, row, 20)
+        if row % 3 == 0:
+            for column in case.random.sample(range(3, COLUMNS - 3, 9), 8):
+                mask.dot(row + 1, column + 1)
+    for column in range(0, 900, 3):
+        mask.vertical(column, 10, 13)
+    for row in range(17, 26):
+        dots(case, mask, row, 25)
+        for column in case.random.sample(range(3, COLUMNS - 3, 11), 10):
+            mask.dot(row, column)
+            mask.dot(row, column + 1)
+    images = mask_rows(mask.cells)
+    for number in range(26):
+        case.row(*images[number])
+        if number % 4 == 1:
+            case.word(hi_valid=1)
+            case.idle(2)
+        if number % 5 == 2:
+            case.word(lo_valid=1, hi_valid=1, lo_user=1)
+    case.settle()
+    case.reset(3)
+    case.idle(2)
+    case.wait_pending(config)
+    second = Mask(16)
+    for row in range(0, 12):
+        dots(case, second, row, 30)
+    for number, image in enumerate(mask_rows(second.cells)):
+        case.row(*image)
+        if number % 3 == 0:
+            case.word(hi_valid=1, lo_valid=0)
+    case.idle(3000)
+    reads_between(case, ring_cycle_at(core_time(begin)) + 2, case.now)
+    case.finish()
+    return case, None
+
+
+def random_mix():
+    case = Case("random", 21)
+    scene = Conveyor(case.numbers, 400, products=140, bodies=220)
+    numbers = iter(range(400))
+    current = conveyor_set(case, 6).replace(min_area=1)
+    case.start(current)
+    updates = 0
+
+    def catch_up():
+        case.ring_idle_until(max(case.ring_now, ring_cycle_at(core_time(case.now)) + 1))
+
+    def ring_free():
+        return case.ring_now <= ring_cycle_at(core_time(case.now)) + 1
+
+    def image():
+        kind = case.random.random()
+        if kind < 0.75:
+            return scene.row(next(numbers))
+        mask = Mask(1)
+        dots(case, mask, 0, case.random.randint(0, 40))
+        return mask_rows(mask.cells)[0]
+
+    def gaps():
+        probability = case.random.choice([0, 0, 0, 0.05, 0.3, 0.7])
+        return random_gaps(case, probability, case.random.choice([1, 2, 8, 40])) if probability else None
+
+    for step in range(100):
+        action = case.random.random()
+        case.ready = 1 if case.random.random() < 0.7 else 0
+        if 0.65 <= action < 0.9 and not ring_free():
+            action = 0
+        if action < 0.55 or step < 3:
+            case.wait_certain()
+            case.row(*image(), gaps=gaps())
+            case.idle(case.random.choice([0, 0, 0, 1, 3, 20, 200]))
+            continue
+        if action < 0.65:
+            # a protocol error of some kind
+            hi, lo = (pack_row(part) for part in image())
+            kind = case.random.randint(0, 5)
+            length = case.random.randint(1, BEATS)
+            case.wait_certain()
+            for index in range(length):
+                if kind == 0 and index == length // 2:
+                    case.word(hi_valid=1, hi_data=hi[index])
+                elif kind == 1 and index == length // 2:
+                    case.word(hi_valid=1, lo_valid=1, hi_user=1, hi_data=hi[index], lo_data=lo[index])
+                elif kind == 2 and index == length // 2:
+                    case.idle()
+                else:
+                    case.beat(hi[index], lo[index], int(index == 0 and kind != 3))
+            if kind == 4:
+                case.wait_certain()
+                case.row(*image())
+                for index in range(case.random.randint(1, 5)):
+                    case.beat(hi[index], lo[index])
+            case.idle(case.random.randint(0, 30))
+            continue
+        if action < 0.75 and ring_free():
+            current = conveyor_set(case, case.random.choice([3, 8, 15])).replace(min_area=1)
+            catch_up()
+            update = case.ring_now + SEGMENT_BITS + 1 + case.random.randint(0, 20)
+            read = case.random.random() < 0.5 and case.capture_ok(update - SEGMENT_BITS - 1)
+            case.configure_at(current, update, read=read)
+            case.idle_until(model.core_cycle_at(ring_time(update - SEGMENT_BITS)) + 1)
+            updates += 1
+            continue
+        if action < 0.85 and ring_free():
+            catch_up()
+            cycle = case.ring_now + case.random.randint(0, 10)
+            if case.capture_ok(cycle):
+                case.read_status(cycle)
+                case.idle_until(model.core_cycle_at(ring_time(cycle)) + 1)
+            continue
+        if action < 0.9 and ring_free() and case.pending() is not UNCERTAIN:
+            catch_up()
+            case.ring_reset(case.random.randint(3, 6), case.random.randint(2, 38))
+            case.ring_idle(40)
+            current = conveyor_set(case, 8).replace(min_area=1)
+            case.ring_load(current)
+            case.ring_update()
+            continue
+        if action < 0.93:
+            case.ready = 1
+            case.settle()
+            case.reset(case.random.randint(3, 12))
+            case.idle(2)
+            access = case.random.randint(0, 2)
+            if access == 0:
+                case.word(hi_valid=1)
+            elif access == 1:
+                case.row(*image())
+            continue
+        case.ready = 1
+        case.idle(case.random.randint(100, 1000))
+    case.ready = 1
+    case.wait_certain()
+    case.row(*image())
+    case.wait_certain()
+    case.row(*image())
+    case.settle()
+    case.idle(300)
+    catch_up()
+    case.read_status()
+    case.finish()
+    return case, None
+
+
+BUILDERS = [workload, gaps, coreg, arith, labels, pressure, config, protocol, resets, status, random_mix]
+
+
+def main(names):
+    for builder in BUILDERS:
+        if names and builder.__name__ not in names:
+            continue
+        case, check = builder()
+        expected = model.simulate(case.core, case.ring)
+        if check is not None:
+            check(case, expected)
+        lines = write_case(case, expected)
+        print(summary(case, expected, lines))
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])

@@ -1,0 +1,537 @@
+`timescale 1ns/1ps
+
+module fbd_tb;
+
+  localparam int CORE_DEPTH = 262144;
+  localparam int RING_DEPTH = 65536;
+  localparam int RECORD_DEPTH = 8192;
+  localparam int STATUS_DEPTH = 1024;
+  localparam int REPORT_LIMIT = 8;
+
+  // CASE FILES
+  logic [171:0] core_mem [0:CORE_DEPTH-1];
+  logic [47:0] ring_mem [0:RING_DEPTH-1];
+  logic [71:0] record_mem [0:RECORD_DEPTH];
+  logic [95:0] status_mem [0:STATUS_DEPTH-1];
+  logic [31:0] head_mem [0:15];
+
+  string case_name;
+  real period_ns;
+  int core_lines;
+  int core_cycles;
+  int ring_lines;
+  int ring_cycles;
+  int status_count;
+  int record_count;
+  bit show_figure;
+
+  // PORTS
+  logic clk;
+  logic rst_n;
+  logic [23:0] hi_tdata;
+  logic hi_tvalid;
+  logic hi_tuser;
+  logic [23:0] lo_tdata;
+  logic lo_tvalid;
+  logic lo_tuser;
+  logic [39:0] px_tdata;
+  logic px_tvalid;
+  logic px_tuser;
+  logic [63:0] blob_data;
+  logic blob_valid;
+  logic blob_ready;
+  logic ring_clk;
+  logic ring_rst_n;
+  logic ring_si;
+  logic ring_so;
+  logic ring_shift;
+  logic ring_update;
+  logic ring_capture;
+  logic [8:0] scan_in;
+  logic [8:0] scan_out;
+
+  fbd dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .hi_tdata     (hi_tdata),
+    .hi_tvalid    (hi_tvalid),
+    .hi_tuser     (hi_tuser),
+    .lo_tdata     (lo_tdata),
+    .lo_tvalid    (lo_tvalid),
+    .lo_tuser     (lo_tuser),
+    .px_tdata     (px_tdata),
+    .px_tvalid    (px_tvalid),
+    .px_tuser     (px_tuser),
+    .blob_data    (blob_data),
+    .blob_valid   (blob_valid),
+    .blob_ready   (blob_ready),
+    .ring_clk     (ring_clk),
+    .ring_rst_n   (ring_rst_n),
+    .ring_si      (ring_si),
+    .ring_so      (ring_so),
+    .ring_shift   (ring_shift),
+    .ring_update  (ring_update),
+    .ring_capture (ring_capture),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // RESULTS
+  int failures;
+  int px_failures;
+  int ring_failures;
+  int status_failures;
+  int record_failures;
+  int px_checked;
+  int ring_checked;
+  int status_checked;
+  bit core_done;
+  bit ring_done;
+
+  task automatic fail(input string message);
+    failures++;
+    if (failures <= 4 * REPORT_LIMIT) begin
+      $display("%0t ns: %s", $realtime, message);
+    end
+  endtask
+
+  // CLOCKS
+  initial begin
+    clk = 1'b0;
+    #(period_ns / 2.0);
+    forever begin
+      #(period_ns / 2.0) clk = 1'b1;
+      #(period_ns / 2.0) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #23;
+    forever begin
+      #20 ring_clk = 1'b1;
+      #20 ring_clk = 1'b0;
+    end
+  end
+
+  // CASE LOADING
+  initial begin
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case_name = "workload";
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 8.7;
+    end
+    $readmemh($sformatf("tests/cases/%0s/head.hex", case_name), head_mem);
+    $readmemh($sformatf("tests/cases/%0s/core.hex", case_name), core_mem);
+    $readmemh($sformatf("tests/cases/%0s/ring.hex", case_name), ring_mem);
+    $readmemh($sformatf("tests/cases/%0s/records.hex", case_name), record_mem);
+    $readmemh($sformatf("tests/cases/%0s/status.hex", case_name), status_mem);
+    core_lines = head_mem[0];
+    core_cycles = head_mem[1];
+    ring_lines = head_mem[2];
+    ring_cycles = head_mem[3];
+    status_count = head_mem[4];
+    record_count = head_mem[5];
+    show_figure = head_mem[6][0];
+    if (core_lines <= 0 || core_lines > CORE_DEPTH || ring_lines <= 0 || ring_lines > RING_DEPTH ||
+        record_count > RECORD_DEPTH || status_count > STATUS_DEPTH || record_mem[0] != 72'(record_count)) begin
+      $display("BENCH FAIL case %0s: case files missing or too large", case_name);
+      $finish;
+    end
+    $display("case %0s: %0d core cycles, %0d ring cycles, %0d records, %0d status reads",
+             case_name, core_cycles, ring_cycles, record_count, status_count);
+  end
+
+  // WATCHDOG
+  initial begin
+    #1;
+    #((core_cycles + 200) * period_ns + (ring_cycles + 10) * 40.0 + 1000.0);
+    $display("BENCH FAIL case %0s: watchdog (core done %0d, ring done %0d)", case_name, core_done, ring_done);
+    $finish;
+  end
+
+  // CORE STIMULUS AND PIXEL CHECK
+  logic [171:0] core_word;
+  int core_cycle;
+  int epoch;
+  int group_choice [0:255];
+  int tuser_cycles;
+  longint tuser_first;
+  longint tuser_last;
+
+  task automatic apply_core(input logic [171:0] word);
+    hi_tdata = word[23:0];
+    hi_tvalid = word[24];
+    hi_tuser = word[25];
+    lo_tdata = word[49:26];
+    lo_tvalid = word[50];
+    lo_tuser = word[51];
+    blob_ready = word[52];
+    if (rst_n && !word[53]) begin
+      epoch++;
+    end
+    rst_n = word[53];
+  endtask
+
+  task automatic check_px(input logic [171:0] word, input int cycle);
+    logic [39:0] expected;
+    logic [39:0] alternative;
+    int group;
+    bit match;
+    bit match_alternative;
+    if (px_tvalid && px_tuser) begin
+      if (tuser_cycles == 0) begin
+        tuser_first = cycle;
+      end
+      tuser_last = cycle;
+      tuser_cycles++;
+    end
+    if (!word[106]) begin
+      return;
+    end
+    px_checked++;
+    expected = word[103:64];
+    alternative = word[171:132];
+    group = int'(word[115:108]);
+    if (px_tvalid !== word[104]) begin
+      px_failures++;
+      if (px_failures <= REPORT_LIMIT) begin
+        fail($sformatf("cycle %0d: px_tvalid %b, expected %b", cycle, px_tvalid, word[104]));
+      end
+      return;
+    end
+    if (!word[104]) begin
+      return;
+    end
+    match = px_tdata === expected;
+    match_alternative = group != 0 && px_tdata === alternative;
+    if (group != 0 && expected != alternative) begin
+      if (group_choice[group] == 0 && match != match_alternative) begin
+        group_choice[group] = match ? 1 : 2;
+      end
+      if (group_choice[group] == 1) begin
+        match_alternative = 1'b0;
+      end
+      if (group_choice[group] == 2) begin
+        match = 1'b0;
+      end
+    end
+    if (px_tuser !== word[105] || !(match || match_alternative)) begin
+      px_failures++;
+      if (px_failures <= REPORT_LIMIT) begin
+        if (group != 0) begin
+          fail($sformatf("cycle %0d: px_tdata %h tuser %b, expected %h or %h (group %0d, choice %0d) tuser %b",
+                         cycle, px_tdata, px_tuser, expected, alternative, group, group_choice[group], word[105]));
+        end else begin
+          fail($sformatf("cycle %0d: px_tdata %h tuser %b, expected %h tuser %b",
+                         cycle, px_tdata, px_tuser, expected, word[105]));
+        end
+      end
+    end
+  endtask
+
+  initial begin
+    int line;
+    int repeat_count;
+    rst_n = 1'b1;
+    epoch = -1;
+    hi_tdata = '0;
+    hi_tvalid = 1'b0;
+    hi_tuser = 1'b0;
+    lo_tdata = '0;
+    lo_tvalid = 1'b0;
+    lo_tuser = 1'b0;
+    blob_ready = 1'b0;
+    scan_in = '0;
+    #0.5;
+    line = 0;
+    core_word = core_mem[0];
+    repeat_count = int'(core_word[131:116]);
+    apply_core(core_word);
+    for (core_cycle = 0; core_cycle < core_cycles; core_cycle++) begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+      check_px(core_word, core_cycle);
+      #(period_ns / 4.0);
+      if (core_cycle + 1 < core_cycles) begin
+        if (repeat_count == 0) begin
+          line++;
+          core_word = core_mem[line];
+          repeat_count = int'(core_word[131:116]);
+        end else begin
+          repeat_count--;
+        end
+        apply_core(core_word);
+      end
+    end
+    core_done = 1'b1;
+  end
+
+  // RING STIMULUS AND SEGMENT CHECK
+  logic [47:0] ring_word;
+  logic [47:0] status_read;
+  int ring_cycle;
+  int status_index;
+
+  task automatic check_ring(input logic [47:0] word, input int cycle);
+    logic [95:0] bounds;
+    logic [15:0] value;
+    string names [3];
+    names = '{"protocol_errors", "lost_labels", "records"};
+    if (word[6]) begin
+      ring_checked++;
+      if (ring_so !== word[5]) begin
+        ring_failures++;
+        if (ring_failures <= REPORT_LIMIT) begin
+          fail($sformatf("ring cycle %0d: ring_so %b, expected %b", cycle, ring_so, word[5]));
+        end
+      end
+    end
+    if (word[7]) begin
+      status_read[word[21:16]] = ring_so;
+    end
+    if (word[8]) begin
+      if (status_index >= status_count) begin
+        fail($sformatf("ring cycle %0d: more status reads than listed", cycle));
+        return;
+      end
+      bounds = status_mem[status_index];
+      status_checked++;
+      for (int field = 0; field < 3; field++) begin
+        value = status_read[16 * field +: 16];
+        if (value < bounds[32 * field +: 16] || value > bounds[32 * field + 16 +: 16]) begin
+          status_failures++;
+          if (status_failures <= REPORT_LIMIT) begin
+            fail($sformatf("ring cycle %0d: status read %0d %s = %0d, expected %0d to %0d", cycle, status_index,
+                           names[field], value, bounds[32 * field +: 16], bounds[32 * field + 16 +: 16]));
+          end
+        end
+      end
+      status_index++;
+    end
+  endtask
+
+  task automatic apply_ring_controls(input logic [47:0] word);
+    ring_shift = word[1];
+    ring_update = word[2];
+    ring_capture = word[3];
+    ring_si = word[4];
+  endtask
+
+  initial begin
+    int line;
+    int repeat_count;
+    int reset_delay;
+    logic [47:0] next_word;
+    ring_rst_n = 1'b1;
+    ring_shift = 1'b0;
+    ring_update = 1'b0;
+    ring_capture = 1'b0;
+    ring_si = 1'b0;
+    status_index = 0;
+    #0.5;
+    line = 0;
+    ring_word = ring_mem[0];
+    repeat_count = int'(ring_word[47:32]);
+    ring_rst_n = ring_word[0];
+    apply_ring_controls(ring_word);
+    for (ring_cycle = 0; ring_cycle < ring_cycles; ring_cycle++) begin
+      @(posedge ring_clk);
+      #1;
+      check_ring(ring_word, ring_cycle);
+      if (ring_cycle + 1 < ring_cycles) begin
+        if (repeat_count == 0) begin
+          line++;
+          next_word = ring_mem[line];
+          repeat_count = int'(next_word[47:32]);
+        end else begin
+          next_word = ring_word;
+          repeat_count--;
+        end
+        reset_delay = int'(next_word[31:24]);
+        if (reset_delay < 2 || reset_delay > 38) begin
+          reset_delay = 20;
+        end
+        if (reset_delay < 20) begin
+          #(reset_delay - 1);
+          ring_rst_n = next_word[0];
+          #(20 - reset_delay);
+          apply_ring_controls(next_word);
+        end else begin
+          #19;
+          apply_ring_controls(next_word);
+          #(reset_delay - 20);
+          ring_rst_n = next_word[0];
+        end
+        ring_word = next_word;
+      end
+    end
+    ring_done = 1'b1;
+  end
+
+  // BLOB RECORDS
+  logic [63:0] received [0:RECORD_DEPTH-1];
+  int received_epoch [0:RECORD_DEPTH-1];
+  int received_count;
+  int sequence_expected;
+  int sequence_epoch;
+  bit held_valid;
+  logic [63:0] held_data;
+
+  initial begin
+    received_count = 0;
+    sequence_expected = 0;
+    sequence_epoch = -1;
+    held_valid = 1'b0;
+    forever begin
+      @(posedge clk);
+      #(period_ns * 7.0 / 8.0);
+      if (core_cycle < 2) begin
+        continue;
+      end
+      if (!rst_n) begin
+        if (blob_valid !== 1'b0 || px_tvalid !== 1'b0) begin
+          fail($sformatf("cycle %0d: blob_valid %b px_tvalid %b while rst_n is low", core_cycle, blob_valid, px_tvalid));
+        end
+        held_valid = 1'b0;
+        continue;
+      end
+      if (blob_valid === 1'bx) begin
+        fail($sformatf("cycle %0d: blob_valid unknown", core_cycle));
+      end
+      if (held_valid && blob_valid && blob_data !== held_data) begin
+        record_failures++;
+        if (record_failures <= REPORT_LIMIT) begin
+          fail($sformatf("cycle %0d: blob_data changed from %h to %h while blob_ready was low", core_cycle,
+                         held_data, blob_data));
+        end
+      end
+      held_valid = blob_valid && !blob_ready;
+      held_data = blob_data;
+      if (blob_valid && blob_ready) begin
+        if (sequence_epoch != epoch) begin
+          sequence_epoch = epoch;
+          sequence_expected = 0;
+        end
+        if (blob_data[63:48] !== 16'(sequence_expected)) begin
+          record_failures++;
+          if (record_failures <= REPORT_LIMIT) begin
+            fail($sformatf("cycle %0d: record %h has sequence number %0d, expected %0d", core_cycle, blob_data,
+                           blob_data[63:48], sequence_expected));
+          end
+        end
+        sequence_expected++;
+        if (received_count < RECORD_DEPTH) begin
+          received[received_count] = blob_data;
+          received_epoch[received_count] = epoch;
+        end
+        received_count++;
+      end
+    end
+  end
+
+  // END OF CASE
+  function automatic bit record_fits(input logic [71:0] wanted, input logic [63:0] got, input int got_epoch);
+    return wanted[31:0] == got[31:0] && int'(wanted[71:64]) == got_epoch &&
+           got[47:32] >= wanted[47:32] && got[47:32] <= wanted[63:48];
+  endfunction
+
+  task automatic match_records();
+    bit used [0:RECORD_DEPTH-1];
+    bit found;
+    int missing;
+    for (int index = 0; index < RECORD_DEPTH; index++) begin
+      used[index] = 1'b0;
+    end
+    missing = 0;
+    if (received_count > RECORD_DEPTH) begin
+      fail($sformatf("%0d records received, more than the bench keeps", received_count));
+      return;
+    end
+    // most constrained first, so a record with a loose row bound does not take a tight one's match
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int index = 1; index <= record_count; index++) begin
+        if ((record_mem[index][63:48] == 16'hffff) != (pass == 1)) begin
+          continue;
+        end
+        found = 1'b0;
+        for (int other = 0; other < received_count && !found; other++) begin
+          if (!used[other] && record_fits(record_mem[index], received[other], received_epoch[other])) begin
+            used[other] = 1'b1;
+            found = 1'b1;
+          end
+        end
+        if (!found) begin
+          missing++;
+          record_failures++;
+          if (missing <= REPORT_LIMIT) begin
+            fail($sformatf("record missing: area %0d columns %0d..%0d, row %0d..%0d, epoch %0d",
+                           record_mem[index][11:0], record_mem[index][21:12], record_mem[index][31:22],
+                           record_mem[index][47:32], record_mem[index][63:48], record_mem[index][71:64]));
+          end
+        end
+      end
+    end
+    missing = 0;
+    for (int other = 0; other < received_count; other++) begin
+      if (!used[other]) begin
+        missing++;
+        record_failures++;
+        if (missing <= REPORT_LIMIT) begin
+          fail($sformatf("record not expected: %h (area %0d columns %0d..%0d row %0d sequence %0d) epoch %0d",
+                         received[other], received[other][11:0], received[other][21:12], received[other][31:22],
+                         received[other][47:32], received[other][63:48], received_epoch[other]));
+        end
+      end
+    end
+  endtask
+
+  initial begin
+    real mean;
+    core_done = 1'b0;
+    ring_done = 1'b0;
+    failures = 0;
+    px_failures = 0;
+    ring_failures = 0;
+    status_failures = 0;
+    record_failures = 0;
+    px_checked = 0;
+    ring_checked = 0;
+    status_checked = 0;
+    tuser_cycles = 0;
+    for (int group = 0; group < 256; group++) begin
+      group_choice[group] = 0;
+    end
+    wait (core_done && ring_done);
+    #1;
+    match_records();
+    if (status_index != status_count) begin
+      fail($sformatf("%0d status reads compared, %0d listed", status_index, status_count));
+    end
+    $display("case %0s: %0d px cycles checked (%0d failed), %0d ring cycles checked (%0d failed), %0d status reads (%0d failed), %0d records received of %0d (%0d failed)",
+             case_name, px_checked, px_failures, ring_checked, ring_failures, status_checked, status_failures,
+             received_count, record_count, record_failures);
+    if (show_figure) begin
+      if (tuser_cycles < 2) begin
+        fail("fewer than two result rows, no row_cycles figure");
+      end else begin
+        mean = real'(tuser_last - tuser_first) / real'(tuser_cycles - 1);
+        if (mean == real'(int'(mean))) begin
+          $display("FIGURE row_cycles %0d", int'(mean));
+        end else begin
+          $display("FIGURE row_cycles %0.2f", mean);
+        end
+      end
+    end
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL case %0s: %0d mismatches", case_name, failures);
+    end
+    $finish;
+  end
+
+endmodule

@@ -271,7 +271,7 @@ module fbd_coreg (
   // PIXEL SELECT
   logic [SLOTS-1:0]         in_row;
   logic [SLOTS-1:0][23:0]   slot_source;
-  logic [2*SLOTS-1:0][11:0] window_pixel;
+  logic [31:0][11:0]        window_pixel;   // indexed by the 5-bit shift; entries past the window read zero
 
   always_comb begin
     in_row[CENTRE] = 1'b1;
@@ -287,6 +287,7 @@ module fbd_coreg (
     for (int i = 0; i < SLOTS; i++) begin
       slot_source[i] = slot_lo[i] & {24{in_row[i]}};
     end
+    window_pixel = '0;
     for (int j = 0; j < SLOTS; j++) begin
       window_pixel[2*j] = slot_source[SLOTS-1-j][11:0];
       window_pixel[2*j+1] = slot_source[SLOTS-1-j][23:12];

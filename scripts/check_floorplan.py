@@ -1,0 +1,316 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import re
+import sys
+
+from floorplan import MACRO_PLAN, read_lef_sizes, read_settings
+
+LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+ORIENT = {"R0": "N", "MX": "FS"}
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
+IGNORED = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antennanp")
+
+
+def section(text, name):
+    match = re.search(r"^%s\s+\d+\s*;(.*?)^END %s" % (name, name), text, re.S | re.M)
+    return match.group(1) if match else ""
+
+
+def statements(body):
+    return [s.strip() for s in body.split(";") if s.strip().startswith("-")]
+
+
+def read_def(path):
+    text = open(path).read()
+    design = {"components": {}, "pins": {}, "blockages": [], "nets": {}, "special_layers": set(), "routed_layers": set()}
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not units or not die:
+        sys.exit(f"check_floorplan: {path} has no UNITS or DIEAREA")
+    scale = float(units.group(1))
+    design["die"] = tuple(int(v) / scale for v in die.groups())
+
+    for item in statements(section(text, "COMPONENTS")):
+        words = item.split()
+        place = re.search(r"\+\s*(PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", item)
+        halo = re.search(r"\+\s*HALO\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)", item)
+        design["components"][words[1]] = {
+            "master": words[2],
+            "place": (int(place.group(2)) / scale, int(place.group(3)) / scale, place.group(4)) if place else None,
+            "halo": tuple(int(v) / scale for v in halo.groups()) if halo else None,
+        }
+
+    for item in statements(section(text, "PINS")):
+        name = item.split()[1]
+        layer = re.search(r"\+\s*LAYER\s+(\w+)", item)
+        place = re.search(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
+        use = re.search(r"\+\s*USE\s+(\w+)", item)
+        design["pins"][name] = {
+            "layer": layer.group(1) if layer else None,
+            "place": (int(place.group(2)) / scale, int(place.group(3)) / scale) if place else None,
+            "use": use.group(1) if use else "SIGNAL",
+        }
+
+    for item in statements(section(text, "BLOCKAGES")):
+        if "PLACEMENT" not in item:
+            continue
+        rect = re.search(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
+        partial = re.search(r"\+\s*PARTIAL\s+([\d.]+)", item)
+        design["blockages"].append({
+            "box": tuple(int(v) / scale for v in rect.groups()),
+            "density": float(partial.group(1)) if partial else None,
+            "soft": "SOFT" in item,
+        })
+
+    for item in statements(section(text, "NETS")):
+        name = item.split()[1]
+        design["nets"][name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item.split("+")[0])
+        design["routed_layers"].update(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", item))
+    for item in statements(section(text, "SPECIALNETS")):
+        design["special_layers"].update(re.findall(r"(?:ROUTED|NEW|LAYER)\s+(\w+)", item))
+    return design
+
+
+def covers(outer, inner, slack=0.01):
+    return (outer[0] <= inner[0] + slack and outer[1] <= inner[1] + slack and
+            outer[2] >= inner[2] - slack and outer[3] >= inner[3] - slack)
+
+
+class Check:
+    def __init__(self):
+        self.failures = 0
+
+    def expect(self, condition, message):
+        print(("ok    " if condition else "FAIL  ") + message)
+        if not condition:
+            self.failures += 1
+
+
+def check_macros(design, settings, sizes, core, check):
+    halo = float(settings["macro_halo"])
+    band = float(settings["pin_edge_band"])
+    density = float(settings["pin_edge_density"])
+    macros = {}
+    for label, key, master, side, orient in MACRO_PLAN:
+        found = [name for name, c in design["components"].items()
+                 if c["master"] == master and key in re.split(r"[./]", name.replace("\\", ""))]
+        check.expect(len(found) == 1, f"{label} {master} under {key}: one instance")
+        if len(found) != 1:
+            continue
+        component = design["components"][found[0]]
+        check.expect(component["place"] is not None, f"{label} is placed")
+        if component["place"] is None:
+            continue
+        x, y, placed = component["place"]
+        width, height = sizes[master]
+        box = (x, y, x + width, y + height)
+        macros[label] = box
+        check.expect(placed == ORIENT[orient], f"{label} orientation {placed}, planned {ORIENT[orient]} (pins face the core)")
+        if side == "north":
+            check.expect(abs(box[3] - core[3]) < 0.01, f"{label} stands on the north edge of the core")
+        else:
+            check.expect(abs(box[1] - core[1]) < 0.01, f"{label} stands on the south edge of the core")
+        check.expect(component["halo"] == (halo,) * 4, f"{label} halo {component['halo']}, planned {halo} um")
+
+        ring = (max(box[0] - halo, core[0]), max(box[1] - halo, core[1]),
+                min(box[2] + halo, core[2]), min(box[3] + halo, core[3]))
+        hard = [b for b in design["blockages"] if b["density"] is None and not b["soft"]]
+        check.expect(any(covers(b["box"], ring) for b in hard), f"{label} keep-out of {halo} um is blocked")
+        if side == "north":
+            edge = (ring[0], ring[1] - band, ring[2], ring[1])
+        else:
+            edge = (ring[0], ring[3], ring[2], ring[3] + band)
+        partial = [b for b in design["blockages"] if b["density"] == density]
+        check.expect(any(covers(b["box"], edge) for b in partial),
+                     f"{label} pin edge has a partial blockage at {density:.0f} %")
+    return macros
+
+
+def check_slivers(design, settings, macros, core, check):
+    sliver = float(settings["sliver_limit"])
+    hard = [b["box"] for b in design["blockages"] if b["density"] is None and not b["soft"]]
+    for side in ("north", "south"):
+        boxes = sorted(macros[label] for label, _, _, s, _ in MACRO_PLAN if s == side and label in macros)
+        edges = [core[0]] + [v for box in boxes for v in (box[0], box[2])] + [core[2]]
+        for left, right in zip(edges[0::2], edges[1::2]):
+            if 0.01 < right - left < sliver:
+                low = min(box[1] for box in boxes)
+                high = max(box[3] for box in boxes)
+                gap = (left, max(low, core[1]), right, min(high, core[3]))
+                check.expect(any(covers(b, gap) for b in hard), f"sliver {left:.1f}..{right:.1f} um on the {side} strip is blocked")
+
+
+def check_pins(design, settings, macros, core, check):
+    die = design["die"]
+    reach = float(settings["pin_length"])
+    south_top = max(macros[label][3] for label in ("M2", "M4") if label in macros) if macros else core[1]
+    north_bottom = min(macros[label][1] for label in ("M0", "M1", "M3") if label in macros) if macros else core[3]
+    rules = [
+        (["hi_*", "lo_*"], "west", lambda x, y: x <= die[0] + reach and south_top < y < north_bottom),
+        (["px_*", "blob_*"], "east", lambda x, y: x >= die[2] - reach and south_top < y < north_bottom),
+    ]
+    if "M2" in macros and "M4" in macros:
+        rules.append((["ring_*", "scan_*", "test_mode"], "south, west of M2",
+                      lambda x, y: y <= die[1] + reach and x < macros["M2"][0]))
+        rules.append((["clk", "rst_n"], "south, between M2 and M4",
+                      lambda x, y: y <= die[1] + reach and macros["M2"][2] < x < macros["M4"][0]))
+    signals = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    claimed = set()
+    for patterns, side, rule in rules:
+        names = [n for n in signals if any(fnmatch.fnmatchcase(n, p) for p in patterns)]
+        claimed.update(names)
+        wrong = [n for n in names if signals[n]["place"] is None or not rule(*signals[n]["place"])]
+        check.expect(names and not wrong, f"{len(names)} pins {' '.join(patterns)} on the {side} edge"
+                     + (f"; misplaced: {' '.join(sorted(wrong)[:6])}" if wrong else ""))
+    stray = sorted(set(signals) - claimed)
+    check.expect(not stray, "every signal pin has a planned edge" + (f"; unplanned: {' '.join(stray[:6])}" if stray else ""))
+
+
+def check_layers(design, settings, check):
+    top = LAYERS.index(settings["signal_layer_max"])
+    check.expect(settings["signal_layer_max"] == "Metal5", f"signal routing ends at {settings['signal_layer_max']}, planned Metal5")
+    check.expect(settings["top_supply_layer"] == "TopMetal1", f"supply pins on {settings['top_supply_layer']}, planned TopMetal1")
+    high = [n for n, p in design["pins"].items()
+            if p["use"] not in ("POWER", "GROUND") and (p["layer"] not in LAYERS or LAYERS.index(p["layer"]) > top)]
+    check.expect(not high, "signal pins on Metal5 or below" + (f"; above: {' '.join(high[:6])}" if high else ""))
+    above = [l for l in design["routed_layers"] if l not in LAYERS or LAYERS.index(l) > top]
+    check.expect(not above, "signal wires on Metal5 or below" + (f"; found {' '.join(above)}" if above else ""))
+    check.expect("TopMetal2" not in design["special_layers"], "no supply wire on TopMetal2")
+
+
+def check_utilization(design, settings, sizes, macros, core, check):
+    cells = 0.0
+    unknown = set()
+    for c in design["components"].values():
+        if c["master"].startswith(IGNORED):
+            continue
+        if c["master"] not in sizes:
+            unknown.add(c["master"])
+            continue
+        cells += sizes[c["master"]][0] * sizes[c["master"]][1]
+    check.expect(not unknown, "every master has a LEF size" + (f"; unknown: {' '.join(sorted(unknown))}" if unknown else ""))
+    area = (core[2] - core[0]) * (core[3] - core[1])
+    utilization = cells / area
+    target = float(settings["core_utilization"])
+    tolerance = float(settings["utilization_tolerance"])
+    check.expect(abs(utilization - target) <= tolerance,
+                 f"utilization {100 * utilization:.1f} % (cells and macros over core), target {100 * target:.0f} +- {100 * tolerance:.0f} %")
+    aspect = (core[2] - core[0]) / (core[3] - core[1])
+    planned = float(settings["core_aspect"])
+    check.expect(abs(aspect - planned) <= float(settings["aspect_tolerance"]),
+                 f"core {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um, aspect {aspect:.2f}, planned {planned}")
+
+
+def check_chains(design, settings, check):
+    nets = design["nets"]
+    components = design["components"]
+    pin_net = {}
+    loads = {}
+    for net, pins in nets.items():
+        for component, pin in pins:
+            pin_net[(component, pin)] = net
+            if component != "PIN" and pin not in OUTPUT_PINS:
+                loads.setdefault(net, []).append((component, pin))
+    inputs = [n for n in design["pins"] if n.startswith("scan_in[")]
+    stitched = [n for n in inputs if loads.get(pin_net.get(("PIN", n)))]
+    if not stitched:
+        print("      scan chains not stitched yet: chain count not judged")
+        return
+    wanted = settings["scan_chains"].split()
+    wanted = dict(zip(wanted[0::2], (int(v) for v in wanted[1::2])))
+    first_stage = settings["synchronizer_first_stage"]
+
+    def clock_of(component):
+        net = pin_net.get((component, "CLK"))
+        for _ in range(64):
+            driver = [(c, p) for c, p in nets.get(net, []) if c == "PIN" or p in OUTPUT_PINS]
+            if not driver:
+                return None
+            c, p = driver[0]
+            if c == "PIN":
+                return p
+            net = pin_net.get((c, "CLK" if p == "GCLK" else "A"))
+        return None
+
+    found = {}
+    chained = set()
+    for port in sorted(inputs):
+        net = pin_net.get(("PIN", port))
+        flops = []
+        end = None
+        for _ in range(100000):
+            if any(c == "PIN" and p.startswith("scan_out[") for c, p in nets.get(net, [])):
+                end = [p for c, p in nets[net] if c == "PIN"][0]
+                break
+            # The next flop may sit behind buffers that repair put on a busy output
+            frontier = [net]
+            following = None
+            seen = set()
+            while frontier and following is None:
+                current = frontier.pop()
+                seen.add(current)
+                if any(c == "PIN" and p.startswith("scan_out[") for c, p in nets.get(current, [])):
+                    following = "PORT"
+                    break
+                for c, p in loads.get(current, []):
+                    if p == "SCD":
+                        following = c
+                    elif components[c]["master"].startswith(("sg13g2_buf", "sg13g2_inv")):
+                        out = pin_net.get((c, "X"), pin_net.get((c, "Y")))
+                        if out and out not in seen:
+                            frontier.append(out)
+            if following is None:
+                break
+            if following == "PORT":
+                end = [p for c, p in nets[current] if c == "PIN"][0]
+                break
+            flops.append(following)
+            net = pin_net.get((following, "Q"))
+        chained.update(flops)
+        clocks = {clock_of(f) for f in flops}
+        clock = clocks.pop() if len(clocks) == 1 else None
+        ok = end is not None and clock is not None and flops
+        check.expect(ok, f"chain {port} -> {end}: {len(flops)} flops on {clock or 'mixed clocks'}")
+        if flops:
+            last = flops[-1].replace("\\", "")
+            check.expect(not fnmatch.fnmatchcase(last, first_stage), f"chain {port} does not end on a synchronizer's first stage")
+        if ok:
+            found[clock] = found.get(clock, 0) + 1
+    check.expect(found == wanted, f"chains by clock {found}, planned {wanted}")
+    scan_flops = [n for n, c in components.items() if c["master"].startswith("sg13g2_sdf")]
+    check.expect(len(chained) == len(scan_flops), f"{len(chained)} of {len(scan_flops)} scan flops lie on a chain")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--outline", help="the floorplan report, printed beside the checks")
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    lefs = [settings["cell_lef"]] + [f"{settings['sram_dir']}/lef/{m}.lef" for m in settings["sram_masters"].split()]
+    sizes = read_lef_sizes(lefs)
+    design = read_def(args.def_file)
+    die = design["die"]
+    core = (die[0] + float(settings["die_margin_x"]), die[1] + float(settings["die_margin_y"]),
+            die[2] - float(settings["die_margin_x"]), die[3] - float(settings["die_margin_y"]))
+    if args.outline:
+        print(open(args.outline).read(), end="")
+
+    check = Check()
+    macros = check_macros(design, settings, sizes, core, check)
+    check_slivers(design, settings, macros, core, check)
+    check_pins(design, settings, macros, core, check)
+    check_layers(design, settings, check)
+    check_utilization(design, settings, sizes, macros, core, check)
+    check_chains(design, settings, check)
+    if check.failures:
+        print(f"floorplan check: {check.failures} failures in {args.def_file}")
+        sys.exit(1)
+    print(f"floorplan check: passed on {args.def_file}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,247 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import os
+import re
+import sys
+
+# Macro strips by data flow: co-registration, row buffers and labels along the north edge, the second row buffer and the
+# label table along the south edge. Pins on the bottom edge of every SRAM face the core.
+MACRO_PLAN = [
+    ("M0", "u_coreg_ram", "RM_IHPSG13_2P_512x32_c2_bm_bist", "north", "R0"),
+    ("M1", "u_line1_ram", "RM_IHPSG13_2P_512x32_c2_bm_bist", "north", "R0"),
+    ("M3", "u_label_ram", "RM_IHPSG13_2P_512x16_c2_bm_bist", "north", "R0"),
+    ("M2", "u_line2_ram", "RM_IHPSG13_2P_512x32_c2_bm_bist", "south", "MX"),
+    ("M4", "u_table_ram", "RM_IHPSG13_2P_256x32_c2_bm_bist", "south", "MX"),
+]
+
+GRID = 0.005
+
+
+def snap(value, step):
+    return round(math.floor(value / step + 1e-9) * step, 3)
+
+
+def on_grid(value):
+    return round(round(value / GRID) * GRID, 3)
+
+
+def read_settings(path):
+    text = open(path).read()
+    settings = {}
+    for match in re.finditer(r"^set\s+(\w+)\s+(\{.*?\}|\S+)", text, re.S | re.M):
+        value = match.group(2)
+        if value.startswith("{"):
+            value = value[1:-1]
+        settings[match.group(1)] = " ".join(value.split())
+
+    def expand(value):
+        value = value.replace("$::env(PDK_ROOT)", os.environ["PDK_ROOT"])
+        value = value.replace("$::env(FLOW_HOME)", os.environ.get("FLOW_HOME", ""))
+        return re.sub(r"\$(\w+)", lambda m: settings.get(m.group(1), m.group(0)), value)
+
+    for _ in range(4):
+        settings = {key: expand(value) for key, value in settings.items()}
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_netlist(path, masters):
+    instances = []
+    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(")
+    for line in open(path):
+        match = pattern.match(line)
+        if match and match.group(1) in masters:
+            instances.append((match.group(1), match.group(2).lstrip("\\")))
+    return instances
+
+
+def spread(names, start, end, pitch_min, step):
+    count = len(names)
+    pitch = (end - start) / (count + 1)
+    if pitch < pitch_min:
+        sys.exit(f"floorplan: {count} pins do not fit between {start:.1f} and {end:.1f} um at a pitch of {pitch_min} um")
+    return [(name, snap(start + (index + 1) * pitch, step)) for index, name in enumerate(names)]
+
+
+def bus(name, width):
+    return [f"{name}[{bit}]" for bit in range(width)]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    sram_lefs = [f"{settings['sram_dir']}/lef/{name}.lef" for name in settings["sram_masters"].split()]
+    sizes = read_lef_sizes([settings["cell_lef"]] + sram_lefs)
+    twins = settings["scan_twins"].split()
+    twin_of = dict(zip(twins[0::2], twins[1::2]))
+
+    # CELL AREA
+    # Flops count at the size of their scan twins, which replace them before placement.
+    instances = read_netlist(args.netlist, set(sizes))
+    cell_area = 0.0
+    cell_count = 0
+    macro_names = {}
+    for master, name in instances:
+        if master in settings["sram_masters"].split():
+            macro_names.setdefault(master, []).append(name)
+            continue
+        width, height = sizes[twin_of.get(master, master)]
+        cell_area += width * height
+        cell_count += 1
+
+    macros = []
+    for label, key, master, side, orient in MACRO_PLAN:
+        found = [name for name in macro_names.get(master, []) if key in name.split(".")]
+        if len(found) != 1:
+            sys.exit(f"floorplan: expected one {master} under {key}, found {found}")
+        width, height = sizes[master]
+        macros.append({"label": label, "key": key, "master": master, "side": side, "orient": orient,
+                       "name": found[0], "width": width, "height": height})
+    macro_area = sum(m["width"] * m["height"] for m in macros)
+
+    # OUTLINE
+    utilization = float(settings["core_utilization"])
+    aspect = float(settings["core_aspect"])
+    halo = float(settings["macro_halo"])
+    channel = float(settings["clock_channel"])
+    pitch_x = float(settings["track_pitch_x"])
+    pitch_y = float(settings["track_pitch_y"])
+    row_height = 3.78
+    margin_x = float(settings["die_margin_x"])
+    margin_y = float(settings["die_margin_y"])
+    pin_length = float(settings["pin_length"])
+    pin_pitch = float(settings["pin_pitch_min"])
+
+    north = [m for m in macros if m["side"] == "north"]
+    south = [m for m in macros if m["side"] == "south"]
+    ring_pins = ["ring_clk", "ring_rst_n", "ring_si", "ring_shift", "ring_update", "ring_capture", "ring_so",
+                 "test_mode", "scan_en"] + [pin for bit in range(9) for pin in (f"scan_in[{bit}]", f"scan_out[{bit}]")]
+    ring_room = (len(ring_pins) + 1) * pin_pitch + 2 * halo
+    core_target = (cell_area + macro_area) / utilization
+    width = math.sqrt(core_target * aspect)
+    width = max(width, sum(m["width"] for m in north) + 2 * 2 * halo,
+                sum(m["width"] for m in south) + channel + ring_room)
+    width = snap(width + pitch_x, pitch_x)
+    height = snap(core_target / width + row_height, row_height)
+    core = (margin_x, margin_y, margin_x + width, margin_y + height)
+    die = (0.0, 0.0, round(core[2] + margin_x, 3), round(core[3] + margin_y, 3))
+    band_bottom = core[1] + max(m["height"] for m in south)
+    band_top = core[3] - max(m["height"] for m in north)
+
+    # MACROS
+    # The north strip is packed from the west with the halos touching, and M3 stands flush east, so any width left
+    # over opens one notch of rows above labeling. The south strip is flush east, with the clock channel between M2
+    # and M4 and the ring pins west of M2.
+    x = core[0]
+    for macro in north[:-1]:
+        macro["x"] = on_grid(x)
+        macro["y"] = on_grid(core[3] - macro["height"])
+        x += macro["width"] + 2 * halo
+    north[-1]["x"] = on_grid(core[2] - north[-1]["width"])
+    north[-1]["y"] = on_grid(core[3] - north[-1]["height"])
+    x = core[2]
+    for macro in reversed(south):
+        x -= macro["width"]
+        macro["x"] = on_grid(x)
+        macro["y"] = on_grid(core[1])
+        x -= channel
+    for macro in macros:
+        macro["box"] = (macro["x"], macro["y"], macro["x"] + macro["width"], macro["y"] + macro["height"])
+
+    # KEEP-OUTS
+    def clip(box):
+        return (max(box[0], core[0]), max(box[1], core[1]), min(box[2], core[2]), min(box[3], core[3]))
+
+    hard = []
+    partial = []
+    band = float(settings["pin_edge_band"])
+    density = int(settings["pin_edge_density"])
+    sliver = float(settings["sliver_limit"])
+    for macro in macros:
+        x1, y1, x2, y2 = macro["box"]
+        hard.append(clip((x1 - halo, y1 - halo, x2 + halo, y2 + halo)))
+        if macro["side"] == "north":
+            partial.append(clip((x1 - halo, y1 - halo - band, x2 + halo, y1 - halo)) + (density,))
+        else:
+            partial.append(clip((x1 - halo, y2 + halo, x2 + halo, y2 + halo + band)) + (density,))
+    for strip in (north, south):
+        edges = [core[0]] + [v for m in sorted(strip, key=lambda m: m["x"]) for v in (m["box"][0], m["box"][2])] + [core[2]]
+        low = min(m["box"][1] for m in strip)
+        high = max(m["box"][3] for m in strip)
+        for left, right in zip(edges[0::2], edges[1::2]):
+            if 0.01 < right - left < sliver:
+                hard.append(clip((left, low - halo, right, high + halo)))
+
+    # PINS
+    # Inputs enter on the west edge beside the decomposition, results and records leave on the east edge, and the
+    # clock and reset of the core come up through the channel between M2 and M4.
+    horizontal = settings["pin_layer_horizontal"]
+    vertical = settings["pin_layer_vertical"]
+    west = ["hi_tvalid", "lo_tvalid", "hi_tuser", "lo_tuser"]
+    west += [pin for bit in range(24) for pin in (f"hi_tdata[{bit}]", f"lo_tdata[{bit}]")]
+    east = ["px_tvalid", "px_tuser"] + bus("px_tdata", 40) + ["blob_valid", "blob_ready"] + bus("blob_data", 64)
+    pins = []
+    for name, y in spread(list(reversed(west)), band_bottom + halo, band_top - halo, pin_pitch, pitch_y):
+        pins.append((name, horizontal, die[0] + pin_length / 2, y))
+    for name, y in spread(list(reversed(east)), band_bottom + halo, band_top - halo, pin_pitch, pitch_y):
+        pins.append((name, horizontal, die[2] - pin_length / 2, y))
+    m2 = next(m for m in macros if m["label"] == "M2")
+    m4 = next(m for m in macros if m["label"] == "M4")
+    for name, x in spread(ring_pins, core[0], m2["box"][0] - halo, pin_pitch, pitch_x):
+        pins.append((name, vertical, x, die[1] + pin_length / 2))
+    middle = (m2["box"][2] + m4["box"][0]) / 2
+    pins.append(("clk", vertical, snap(middle - 4 * pitch_x, pitch_x), die[1] + pin_length / 2))
+    pins.append(("rst_n", vertical, snap(middle + 4 * pitch_x, pitch_x), die[1] + pin_length / 2))
+
+    # OUTPUT
+    with open(args.out, "w") as out:
+        out.write(f"set die_area {{{die[0]} {die[1]} {die[2]} {die[3]}}}\n")
+        out.write(f"set core_area {{{core[0]} {core[1]} {core[2]} {core[3]}}}\n\n")
+        out.write("set macro_places {\n")
+        for m in macros:
+            out.write(f"    {{{m['master']} {m['key']} {m['x']} {m['y']} {m['orient']}}}\n")
+        out.write("}\n\nset hard_blockages {\n")
+        for box in hard:
+            out.write("    {%.3f %.3f %.3f %.3f}\n" % box)
+        out.write("}\n\nset partial_blockages {\n")
+        for box in partial:
+            out.write("    {%.3f %.3f %.3f %.3f %d}\n" % box)
+        out.write("}\n\nset pin_places {\n")
+        for name, layer, x, y in pins:
+            out.write(f"    {{{name} {layer} {x} {y}}}\n")
+        out.write("}\n")
+
+    with open(args.report, "w") as report:
+        report.write(f"standard cells        {cell_count}\n")
+        report.write(f"cell area (scan)      {cell_area:.0f} um2\n")
+        report.write(f"macro area            {macro_area:.0f} um2\n")
+        report.write(f"core                  {width:.2f} x {height:.2f} um ({width * height:.0f} um2)\n")
+        report.write(f"aspect                {width / height:.3f}\n")
+        report.write(f"utilization           {100 * (cell_area + macro_area) / (width * height):.1f} %\n")
+        report.write(f"middle band           {band_top - band_bottom:.1f} um\n")
+        for m in macros:
+            report.write(f"{m['label']} {m['name']:40s} {m['x']:9.3f} {m['y']:9.3f} {m['orient']}\n")
+    print(open(args.report).read(), end="")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,57 @@
+# TOOLS
+SYNTHESIS := gatesyn
+LAYOUT := laypnr
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+
+THREADS ?= 8
+LAYOUT_RUN = $(LAYOUT) -threads $(THREADS) -no_splash -exit
+SRAM_MASTERS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(foreach master,$(SRAM_MASTERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
+TIME := /usr/bin/time -f "%e s %M KB"
+
+# LAYOUT STAGES
+# A stage fails when the constraints name an object that the design lacks, which the tool only warns of.
+UNMATCHED := \[WARNING STA-[0-9]+\] .*(not found|does nothing)
+define layout_stage
+	mkdir -p $(BUILD)/$(1)
+	$(TIME) -o $(BUILD)/$(1)/runtime.txt $(LAYOUT_RUN) -log $(BUILD)/$(1)/log.txt flow/$(1).tcl > /dev/null
+	! grep -E '$(UNMATCHED)' $(BUILD)/$(1)/log.txt
+endef
+
+# SYNTHESIS
+$(BUILD)/synth/$(TOP).v: tools/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(CONSTRAINTS)
+	mkdir -p $(@D)
+	$(TIME) -o $(@D)/runtime.txt $(SYNTHESIS) tools/synth.tcl $(DESIGN_JSON) constraints/$(TOP).sdc $(@D) $(THREADS) > $(@D)/log.txt 2>&1 \
+	  || { tail -20 $(@D)/log.txt; exit 1; }
+	grep -E 'FLOW-040|^(cells|registers|area|worst slack)' $(@D)/log.txt
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real build folder with the
+# reference and the netlist one level below. The scan outputs leave both sides; scan_en is held low.
+EQUIV_DIR = $(realpath $(BUILD))/eqcheck
+EQUIV_NETLIST ?= $(BUILD)/scan_stitch/$(TOP).v
+
+$(BUILD)/eqcheck/ref/$(TOP).v: $(DESIGN_JSON) $(RTL_FILES)
+	mkdir -p $(@D)
+	$(SYNTHESIS) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	  --findings $(@D)/findings.txt -o $@ $(RTL_FILES) > $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; exit 1; }
+
+# Data registers without a reset may power up as the proof needs once the reset has been seen. Where the reference
+# holds an x (the findings name it), the netlist may take any value there; otherwise it must match every value.
+$(BUILD)/eqcheck/job.yaml: tools/eqcheck.yaml $(BUILD)/synth/$(TOP).v $(BUILD)/eqcheck/ref/$(TOP).v
+	mkdir -p $(@D)
+	golden_x=$$(grep -q '^x ' $(BUILD)/eqcheck/ref/findings.txt && echo dont_care || echo free); \
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(foreach lib,$(SLOW_LIBS),'\''$(lib)'\'',)|' -e 's|,\]|]|' \
+	  -e "s|@GOLDEN_X@|$$golden_x|" -e 's|@STAGES@|$(realpath $(BUILD))/synth/stages|' -e 's|@THREADS@|$(THREADS)|' \
+	  tools/eqcheck.yaml > $@
+	grep -E '^(golden_x|unset_registers):' $@
+
+equivalence-run: $(BUILD)/eqcheck/ref/$(TOP).v $(BUILD)/eqcheck/job.yaml $(EQUIV_NETLIST)
+	mkdir -p $(BUILD)/eqcheck/net
+	python3 scripts/netlist_without_ports.py $(EQUIV_NETLIST) $(BUILD)/eqcheck/net/$(TOP).v scan_out
+	cd $(EQUIV_DIR) && $(TIME) -o runtime.txt $(EQUIVALENCE) --config job.yaml > run.txt 2>&1; status=$$?; \
+	  grep -E 'Verdict|VERIFIED' run.txt; exit $$status
+
+.PHONY: equivalence-run

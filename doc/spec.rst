@@ -172,7 +172,9 @@ The lower label survives. When m merges into s, m points to s, and every entry t
 lookup always gives a live label, and labels held in the pipeline are rewritten alike.
 Merged chains therefore never arise. For example, with label 3 merged into 2 on row 5, and 2 merged into 1 on row 6, label 3 points to 1 before any
 later pixel of row 6 reads it.
-At a merge the survivor takes the merged label's row marks, and the merged label never closes and gives no record of its own.
+A merge always comes from a pixel of the current row that takes the survivor's label, so the survivor is marked in the
+current row and cannot close at the end of it. The merged label's own marks are therefore not needed: it never closes
+and gives no record of its own.
 
 Features and M4
 ~~~~~~~~~~~~~~~

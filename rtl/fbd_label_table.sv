@@ -1,0 +1,181 @@
+// Per-label state of the labeling unit, its merge forwarding and the free-label search.
+module fbd_label_table (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic [7:0]   lookup_label,
+  output logic [7:0]   lookup_forward,
+  output logic         lookup_merged,
+  input  logic         merge_valid,
+  input  logic [7:0]   merge_label,      // the higher label, which stops being live
+  input  logic [7:0]   merge_survivor,
+  input  logic         mark_valid,       // a pixel of the current row carries mark_label
+  input  logic [7:0]   mark_label,
+  input  logic         row_end,
+  input  logic         allocate,
+  output logic         free_valid,
+  output logic [7:0]   free_label,
+  input  logic [7:0]   fresh_label,
+  output logic         fresh_state,
+  input  logic         fresh_clear,
+  input  logic [7:0]   scan_operand,
+  output logic [255:0] group_hit,
+  input  logic         select,
+  input  logic [7:0]   select_label,
+  output logic         pending_any,
+  output logic [7:0]   pending_label,
+  input  logic         release_valid,
+  input  logic [7:0]   release_label,
+  input  logic         release_group     // release the merged members as well
+);
+
+  localparam logic [255:0] LABELS = {{255{1'b1}}, 1'b0};
+
+  logic [255:0] allocated;
+  logic [255:0] merged;
+  logic [255:0] in_previous;
+  logic [255:0] in_current;
+  logic [255:0] pending_close;
+  logic [255:0] fresh;
+  logic [255:1][7:0] forward;
+  logic [255:0][7:0] forward_read;
+
+  logic [255:0] merge_onehot;
+  logic [255:0] mark_onehot;
+  logic [255:0] allocate_onehot;
+  logic [255:0] candidate_onehot;
+  logic [255:0] release_onehot;
+  logic [255:0] select_onehot;
+  logic [255:0] fresh_clear_onehot;
+  logic [7:0]   bank_operand;
+  logic [255:0] bank_hit;
+  logic [255:0] current_effective;
+  logic [255:0] merged_effective;
+  logic [255:0] closed;
+  logic [255:0] release_set;
+  logic [255:0] free_map;
+  logic         first_any;
+  logic [7:0]   first_label;
+  logic         second_any;
+  logic [7:0]   second_label;
+
+  function automatic logic [255:0] decode(input logic enable, input logic [7:0] label);
+    logic [255:0] onehot;
+    for (int i = 0; i < 256; i++) begin
+      onehot[i] = enable && label == 8'(i);
+    end
+    return onehot;
+  endfunction
+
+  // DECODERS
+  assign merge_onehot       = decode(merge_valid, merge_label);
+  assign mark_onehot        = decode(mark_valid, mark_label);
+  assign allocate_onehot    = decode(allocate, free_label);
+  assign candidate_onehot   = decode(1'b1, free_label);
+  assign release_onehot     = decode(release_valid, release_label);
+  assign select_onehot      = decode(select, select_label);
+  assign fresh_clear_onehot = decode(fresh_clear, fresh_label);
+
+  // COMPARATOR BANK
+  // A merge rewrites every label that forwards to the merged one; otherwise the scan uses the bank to find a group.
+  assign bank_operand = merge_valid ? merge_label : scan_operand;
+
+  always_comb begin
+    bank_hit = '0;
+    for (int i = 1; i < 256; i++) begin
+      bank_hit[i] = merged[i] && forward[i] == bank_operand;
+    end
+  end
+
+  assign group_hit = bank_hit;
+
+  // ROW MARKS
+  // Marks do not move at a merge. The merging pixel marks the survivor in the current row, and a merged label never
+  // closes and has no marks left when its group is released.
+  assign current_effective = in_current | mark_onehot;
+  assign merged_effective  = merged | merge_onehot;
+  assign closed            = row_end ? allocated & in_previous & ~current_effective & ~merged_effective : '0;
+
+  assign release_set = release_onehot | (release_valid && release_group ? bank_hit : '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      allocated     <= '0;
+      merged        <= '0;
+      in_previous   <= '0;
+      in_current    <= '0;
+      pending_close <= '0;
+      fresh         <= '0;
+    end else begin
+      allocated     <= (allocated | allocate_onehot) & ~release_set & LABELS;
+      merged        <= merged_effective & ~release_set & LABELS;
+      in_previous   <= row_end ? current_effective & LABELS : in_previous;
+      in_current    <= row_end ? '0 : current_effective & LABELS;
+      pending_close <= (pending_close | closed) & ~select_onehot & LABELS;
+      fresh         <= (fresh | allocate_onehot) & ~fresh_clear_onehot & LABELS;
+    end
+  end
+
+  // FORWARD TABLE
+  // Each entry has its own clock gate, opened by its write enable, in place of a hold multiplexer on every bit.
+  for (genvar i = 1; i < 256; i++) begin : g_forward
+    logic       entry_clk;
+    logic [7:0] entry_survivor;
+
+    fbd_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (merge_valid && (bank_hit[i] || merge_onehot[i])),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_survivor <= merge_survivor;
+    end
+
+    assign forward[i] = entry_survivor;
+  end
+
+  // LOOKUP
+  assign forward_read   = {forward, 8'd0};
+  assign lookup_forward = forward_read[lookup_label];
+  assign lookup_merged = merged[lookup_label];
+  assign fresh_state   = fresh[fresh_label];
+
+  // FREE LABEL SEARCH
+  // The next candidate is found a cycle ahead, both for the case that the current one is taken and for the case that it is not.
+  assign free_map = ~allocated & LABELS;
+
+  fbd_label_lowest u_first_free (
+    .bits  (free_map),
+    .any   (first_any),
+    .more  (),
+    .index (first_label)
+  );
+
+  fbd_label_lowest u_second_free (
+    .bits  (free_map & ~candidate_onehot),
+    .any   (second_any),
+    .more  (),
+    .index (second_label)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_valid <= 1'b0;
+      free_label <= '0;
+    end else begin
+      free_valid <= allocate ? second_any : first_any;
+      free_label <= allocate ? second_label : first_label;
+    end
+  end
+
+  // PENDING SEARCH
+  fbd_label_lowest u_first_pending (
+    .bits  (pending_close),
+    .any   (pending_any),
+    .more  (),
+    .index (pending_label)
+  );
+
+endmodule

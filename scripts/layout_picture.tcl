@@ -8,12 +8,5 @@ foreach master {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist 
 }
 read_def $::env(DEF)
 
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/Metal5" visible true
-gui::set_display_controls "Layers/TopMetal1" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
 set die [ord::get_die_area]
-save_image -area $die -resolution 2.0 $::env(PNG)
+save_image -area $die -resolution 3.0 $::env(PNG)

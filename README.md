@@ -12,18 +12,18 @@ sign-off run are still open (see Open work).
 
 ## Targets and measured results
 
-Figures come from run r01 (commit given in [runs/README.rst](runs/README.rst)) unless the row says otherwise.
+Figures come from run r01 at commit ed072bc ([runs/README.rst](runs/README.rst)) unless the row says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 8.70 ns | WNS +0.67 ns after placement, ideal clocks | r01 |
+| Core clock, slow corner | 8.70 ns | WNS +0.49 ns after placement, ideal clocks | r01 |
 | Hold, fast corner | 0.05 ns uncertainty | not measured (no clock tree yet) | |
 | Throughput | one row per 512 cycles | 512 cycles (`FIGURE row_cycles`) | testbench `workload` |
 | Decomposition latency | at most 10 cycles | 7 cycles | specification, testbench |
 | Pixel-to-flag latency | one row plus a fixed constant | one row plus 5 beats plus 19 cycles, checked on every beat | testbench |
-| Decomposition stage balance | within 1.5 ns | 0.54 ns spread after placement | r01 |
-| Outline | about 1.5:1 at 56% | 2025.1 x 1353.2 um core, 1.50:1, 55.8% | r01 |
-| Cells | 31,000 estimated, 62,000 ceiling | 46,416 at synthesis | r01 |
+| Decomposition stage balance | within 1.5 ns | 0.53 ns spread after placement | r01 |
+| Outline | about 1.5:1 at 56% | 2001.6 x 1334.3 um core, 1.50:1, 56.0% | r01 |
+| Cells | 31,000 estimated, 62,000 ceiling | 41,530 at synthesis (8,439 registers) | r01 |
 | Static IR drop | 3% per rail | not measured | |
 | Ring clock, scan shift | 25 MHz | constrained; not yet timed after routing | |
 

@@ -66,6 +66,7 @@
       "+case=arith",
       "+case=labels",
       "+case=pressure",
+      "+case=reuse",
       "+case=config",
       "+case=protocol",
       "+case=resets",

@@ -751,6 +751,64 @@ def pressure():
     return case, lambda case, expected: check_flags(case, expected, mask.cells[:-1])
 
 
+def high_merge(mask, row):
+    # 219 dots, then a line that joins the 120 rightmost into the 100th
+    for index in range(219):
+        mask.dot(row, 3 * index)
+    mask.horizontal(row + 1, 297, 654)
+
+
+def last_free(mask, row, label, length=8, probe=4):
+    """255 lines hold every label, then the line that took label ends and frees it; a later row asks for two labels."""
+    # Lines at columns 3k + 1 take their labels in pairs on neighbouring beats
+    for index in range(model.LABELS):
+        mask.vertical(3 * index + 1, row, row if index == label - 1 else row + length - 1)
+    mask.dot(row + probe, 1000)
+    mask.dot(row + probe, 1010)
+
+
+def merge_while_releasing(mask, row):
+    # 40 V shapes close while the line below the left half merges a new dot on every second beat
+    for index in range(40):
+        column = 520 + 12 * index
+        mask.dot(row, column)
+        mask.dot(row, column + 2)
+        mask.dot(row + 1, column + 1)
+    for column in range(2, 483, 4):
+        mask.dot(row + 2, column)
+    mask.horizontal(row + 3, 1, 483)
+
+
+def reuse():
+    case = Case("reuse", 22)
+    case.start(DIRECT.replace(min_area=0))
+    mask = Mask(40)
+    high_merge(mask, 1)
+    last_free(mask, 6, 177)
+    last_free(mask, 17, 174)
+    merging = 28
+    merge_while_releasing(mask, merging)
+
+    # 200 dots on the labels that the V shapes gave back
+    for column in range(1, 600, 3):
+        mask.dot(35, column)
+
+    starts = []
+    for hi, lo in mask_rows(mask.cells):
+        starts.append(case.now)
+        case.row(hi, lo)
+    case.read_status(ring_cycle_at(core_time(case.now + 1200)))
+    case.finish(2500)
+
+    # the queue fills as the V shapes close and then takes a record at random cycles while the line merges
+    closing = starts[merging + 3] + BEATS - 1 + 5 + model.LATENCY
+    for cycle in range(closing - 4, closing + 60):
+        case.core[cycle].ready = 0
+    for cycle in range(closing + 60, closing + 300):
+        case.core[cycle].ready = int(case.random.random() < 0.1)
+    return case, lambda case, expected: check_flags(case, expected, mask.cells[:-1])
+
+
 def conveyor_set(case, shift_range=3):
     """A set near CONVEYOR with every field changed."""
     spread = lambda value: int(round(value * case.random.uniform(0.85, 1.15)))
@@ -1316,7 +1374,7 @@ def random_mix():
     return case, None
 
 
-BUILDERS = [workload, gaps, coreg, arith, labels, pressure, config, protocol, resets, status, random_mix]
+BUILDERS = [workload, gaps, coreg, arith, labels, pressure, reuse, config, protocol, resets, status, random_mix]
 
 
 def main(names):

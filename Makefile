@@ -123,7 +123,7 @@ SIGNOFF := signoff run signoff/$(TOP).toml
 CORES ?= 15
 
 signoff-function:
-	$(SIGNOFF) -j $(CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff-function
+	$(SIGNOFF) -j $(CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 
 signoff-early: stitch
 	$(SIGNOFF) -j $(CORES) --early $(BUILD)/scan_stitch/$(TOP).def --out $(BUILD)/signoff-early
@@ -135,3 +135,63 @@ signoff-full: gds
 	$(SIGNOFF) -j $(CORES) --out build/signoff-full
 
 .PHONY: signoff-function signoff-early ci signoff-full
+
+# OWN CHECKS
+# What the sign-off command does not run: a scan shift through every chain, a four-state run in which no control
+# output is unknown after reset, and TM2.bR on the GDS. Each has a bad case that must fail.
+KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
+SCAN_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SCAN_TRACE = python3 scripts/scan_shift_sim.py --liberty $(SCAN_LIBERTY) --settings $(SETTINGS) --models tb/models \
+  --clocks clk,ring_clk
+FINAL_NETLIST := $(BUILD)/final/$(TOP).v
+SCAN_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(BUILD)/scan_stitch/$(TOP).v)
+SCAN_NETLIST_STAGE := $(if $(wildcard $(FINAL_NETLIST)),final,stitch)
+SCAN_FAULT = python3 scripts/scan_fault_netlist.py --liberty $(SCAN_LIBERTY) --settings $(SETTINGS) --netlist $(SCAN_NETLIST) \
+  --chain 3
+TOPMETAL2_GDS ?= $(BUILD)/final/$(TOP).gds
+
+scan-sim: $(SCAN_NETLIST_STAGE)
+	$(SCAN_TRACE) --netlist $(SCAN_NETLIST) --out $(BUILD)/scan_sim
+	$(call scan_simulation,$(SCAN_NETLIST),$(BUILD)/scan_sim)
+
+# A chain cut in the middle must stop the trace, and a flop whose scan enable is tied low must fail the shift
+scan-sim-bad: $(SCAN_NETLIST_STAGE)
+	mkdir -p $(BUILD)/tests/scan_cut $(BUILD)/tests/scan_enable
+	$(SCAN_FAULT) --fault cut --out $(BUILD)/tests/scan_cut/$(TOP).v
+	! $(SCAN_TRACE) --netlist $(BUILD)/tests/scan_cut/$(TOP).v --out $(BUILD)/tests/scan_cut > $(BUILD)/tests/scan_cut/trace.txt 2>&1
+	grep 'chain 3 breaks' $(BUILD)/tests/scan_cut/trace.txt
+	$(SCAN_FAULT) --fault enable --out $(BUILD)/tests/scan_enable/$(TOP).v
+	$(SCAN_TRACE) --netlist $(BUILD)/tests/scan_enable/$(TOP).v --out $(BUILD)/tests/scan_enable > /dev/null
+	! $(call scan_simulation,$(BUILD)/tests/scan_enable/$(TOP).v,$(BUILD)/tests/scan_enable)
+	grep -q 'SCAN FAIL: 1 of 9 chains' $(BUILD)/tests/scan_enable/sim.txt
+
+xcheck:
+	$(call xcheck_simulation,$(BUILD)/xcheck)
+
+# With blob_ready unknown, blob_valid must be seen unknown
+xcheck-bad:
+	! $(call xcheck_simulation,$(BUILD)/tests/xcheck_undriven,blob_ready)
+	grep -q 'XCHECK FAIL: a control output was unknown' $(BUILD)/tests/xcheck_undriven/sim.txt
+
+topmetal2:
+	$(KLAYOUT_PYTHON) scripts/topmetal2_check.py $(TOPMETAL2_GDS)
+
+topmetal2-bad:
+	$(KLAYOUT_PYTHON) scripts/topmetal2_bad_gds.py $(BUILD)/tests/topmetal2_bad.gds
+	! $(KLAYOUT_PYTHON) scripts/topmetal2_check.py $(BUILD)/tests/topmetal2_bad.gds > $(BUILD)/tests/topmetal2_bad.txt
+	cat $(BUILD)/tests/topmetal2_bad.txt
+	grep -q '^TM2.bR violations: 1 ' $(BUILD)/tests/topmetal2_bad.txt
+
+own-checks: scan-sim scan-sim-bad xcheck xcheck-bad topmetal2 topmetal2-bad
+
+.PHONY: scan-sim scan-sim-bad xcheck xcheck-bad topmetal2 topmetal2-bad own-checks
+
+# SIGN-OFF
+# The whole sign-off from the committed files: the layout to GDS, the hand-off views, the sign-off command and the
+# project's own checks on the routed layout.
+stage-slack-final: $(BUILD)/final/$(TOP).odb
+	STAGE=final $(LAYOUT_RUN) scripts/stage_slack.tcl
+
+signoff: signoff-full views clock-report stage-slack-final own-checks
+
+.PHONY: stage-slack-final signoff

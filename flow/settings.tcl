@@ -65,6 +65,36 @@ set place_density 0.66
 set place_pad_left 0
 set place_pad_right 0
 
+# CLOCK TREE
+set port_buffer sg13g2_buf_2
+set port_buffer_pattern {sg13g2_buf_*}
+set fast_corner fast_1p32V_m40C
+set fast_libs $platform_dir/lib/sg13g2_stdcell_$fast_corner.lib
+set sram_fast_corner fast_1p32V_m55C
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+# The library's fanout limit of 8 holds on the leaves of the tree too
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_max_skew 0.15
+set setup_margin 0.05
+# Hold slack that repair aims for beyond the constraints, so that the SRAM inputs keep some at sign-off
+set hold_margin 0.1
+set hold_buffer_percent 30
+
+# ROUTE
+# Metal2 and Metal3 keep room for pin access and detours. At 0.65 and 0.5 the label table's forward logic left
+# about 90 gcell edges over capacity, and Metal3 at 0.3 still left some after the repairs.
+set layer_adjustments {Metal2 0.45 Metal3 0.25 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set route_iterations 64
+set rc_rules $platform_dir/rcx_patterns.rules
+
+# FINISH
+# Decap cells break the kit's Metal1 spacing rule M1.b, so the rows get plain fill only
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 # SESSION
 proc read_views {} {
     read_liberty $::slow_libs
@@ -102,4 +132,82 @@ proc write_register_timing {file} {
         puts $out [format "%s %d %.4f" [string map {\\ {}} [get_full_name $cell]] $fanout $slack]
     }
     close $out
+}
+
+# Both corners in one session, so that repair sees setup at the slow one and hold at the fast one together
+proc read_corner_views {} {
+    define_corners slow fast
+    read_liberty -corner slow $::slow_libs
+    read_liberty -corner fast $::fast_libs
+    foreach master $::sram_masters {
+        read_liberty -corner slow $::sram_dir/lib/${master}_$::slow_corner.lib
+        read_liberty -corner fast $::sram_dir/lib/${master}_$::sram_fast_corner.lib
+    }
+}
+
+proc open_corner_stage {stage} {
+    read_corner_views
+    read_db $::build_dir/$stage/$::design.odb
+    read_sdc $::sdc_func
+    source $::rc_file
+    set_routing_layers -signal $::signal_layer_min-$::signal_layer_max -clock $::signal_layer_min-$::signal_layer_max
+}
+
+# Repair times the scan paths as well, so that the chains get hold repair; sign-off holds scan_en in each mode.
+proc time_scan_paths {} {
+    unset_case_analysis [get_ports $::scan_enable_port]
+    # scan_en itself is static in both modes, so its own paths into every flop and clock gate are not timed here
+    set_false_path -from [get_ports $::scan_enable_port]
+}
+
+# Standard cells without fill: count and area in square microns
+proc cell_figures {} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    set count 0
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
+            continue
+        }
+        incr count
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    }
+    return [list $count $area]
+}
+
+# Standard cells and macros over the core, in percent
+proc utilization {cell_area} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set area $cell_area
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+        }
+    }
+    set core [$block getCoreArea]
+    return [expr {100.0 * $area * $dbu * $dbu / ([$core dx] * double([$core dy]))}]
+}
+
+# Markers in a congestion or violation report of the router; a missing report has none
+proc marker_count {file} {
+    if {![file exists $file]} {
+        return 0
+    }
+    return [regexp -all -line {^violation type} [read [open $file]]]
+}
+
+# One line of figures a stage, for the run records
+proc write_stage_summary {stage overflow violations antennas} {
+    set file $::build_dir/$stage/summary.txt
+    set out [open $file w]
+    puts $out [format "%-8s %9s %9s %10s %9s %6s %9s %8s %11s %7s" stage wns_ns tns_ns hold_ns overflow drc antennas cells cell_um2 util_%]
+    lassign [cell_figures] cells area
+    puts $out [format "%-8s %9.3f %9.3f %10.3f %9s %6s %9s %8d %11.0f %7.1f" $stage \
+        [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] [worst_slack -min -corner fast] \
+        $overflow $violations $antennas $cells $area [utilization $area]]
+    close $out
+    puts [read [open $file]]
 }

@@ -11,6 +11,11 @@ if {[info exists ::env(NETLIST)]} {
     set build_dir [file dirname $::env(REPORT)]
     set stage [file tail $::env(REPORT)]
     file mkdir $build_dir/$stage
+} elseif {$stage eq "final"} {
+    # The routed layout, with its propagated clock tree and extracted parasitics
+    set ::clock_tree_built 1
+    open_stage $stage
+    read_spef $build_dir/final/$design.spef
 } else {
     open_stage $stage
     estimate_parasitics -placement

@@ -1,0 +1,77 @@
+source flow/settings.tcl
+open_corner_stage scan_stitch
+set_dont_use $layout_dont_use
+file mkdir $build_dir/cts
+time_scan_paths
+
+# SCAN PORTS
+# The chains were stitched after the ports got their buffers, so scan ports that still meet logic get one here.
+# An antenna diode on the net does not count as logic. Repair would take out buffers put in by hand, so these are
+# marked to stay.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]] && ![string match scan_out* [$bterm getName]]} {
+        continue
+    }
+    set net [$bterm getNet]
+    set cells [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
+    set cells [lsearch -all -inline -not -exact $cells $antenna_cell]
+    if {[llength $cells] == 1 && [string match $port_buffer_pattern [lindex $cells 0]]} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    if {[$bterm getIoType] eq "INPUT"} {
+        set buffer [insert_buffer -buffer_cell $port_buffer -net [$net getName] -location $location \
+            -buffer_name scan_port_buffer -net_name scan_port_net]
+    } else {
+        set buffer [insert_buffer -buffer_cell $port_buffer -load_pins [get_ports [$bterm getName]] -location $location \
+            -buffer_name scan_port_buffer -net_name scan_port_net]
+    }
+    set_dont_touch $buffer
+}
+global_connect
+detailed_placement
+
+# CLOCK TREE
+# Both clocks get a tree. Sinks are clustered by eight, the library's fanout limit, and the SRAM clock pins are
+# sinks of the same tree as the registers, so the capture registers and the macros see one edge.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter -max_skew $clock_max_skew
+global_connect
+detailed_placement
+
+# PORT BUDGETS FOLLOW THE TREE
+estimate_parasitics -placement
+set clock_tree_built 1
+read_sdc $sdc_func
+time_scan_paths
+
+report_clock_latency -digits 3 > $build_dir/cts/clock.txt
+report_clock_skew -digits 3 >> $build_dir/cts/clock.txt
+report_worst_slack -max -digits 3 > $build_dir/cts/before_repair.txt
+report_tns -digits 3 >> $build_dir/cts/before_repair.txt
+report_worst_slack -min -digits 3 >> $build_dir/cts/before_repair.txt
+
+# REPAIR
+repair_design
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+global_connect
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_worst_slack -max -digits 3 > $build_dir/cts/timing.txt
+report_tns -digits 3 >> $build_dir/cts/timing.txt
+report_worst_slack -min -digits 3 >> $build_dir/cts/timing.txt
+report_checks -path_delay max -corner slow -group_path_count 5 -format end >> $build_dir/cts/timing.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -format end >> $build_dir/cts/timing.txt
+report_checks -path_delay max -corner slow -digits 3 -fields {slew cap fanout} > $build_dir/cts/worst_path.txt
+report_checks -path_delay min -corner fast -digits 3 -fields {slew cap fanout} >> $build_dir/cts/worst_path.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/cts/electrical.txt
+report_design_area > $build_dir/cts/area.txt
+write_stage_summary cts - - -
+
+save_stage cts

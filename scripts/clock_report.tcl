@@ -1,0 +1,69 @@
+source flow/settings.tcl
+set corner $::env(CORNER)
+if {$corner eq "slow"} {
+    read_liberty $slow_libs
+    set sram_corner $slow_corner
+} elseif {$corner eq "fast"} {
+    read_liberty $fast_libs
+    set sram_corner $sram_fast_corner
+} else {
+    error "unknown corner $corner"
+}
+foreach master $sram_masters {
+    read_liberty $sram_dir/lib/${master}_$sram_corner.lib
+}
+read_db $build_dir/final/$design.odb
+set clock_tree_built 1
+read_sdc $sdc_func
+read_spef $build_dir/final/$design.spef
+
+# SINKS
+# Late arrival of the rising edge at each register and SRAM clock pin, derates included; the clocks have no
+# source latency, so this is the insertion delay of the tree.
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+set lines [list "clock insertion delay and skew at the $corner corner, routed and extracted (ns)" ""]
+lappend lines [format "%-9s %-10s %6s %7s %7s %7s %7s" clock sinks count min mean max spread]
+set macro_gaps {}
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set registers {}
+    foreach pin [all_registers -rise_clock $name -clock_pins] {
+        lappend registers [get_property $pin arrival_max_rise]
+    }
+    set macros {}
+    foreach master $sram_masters {
+        foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $master"] -filter "direction == input"] {
+            if {$name in [lmap found [get_property $pin clocks] { get_name $found }]} {
+                lappend macros [get_property $pin arrival_max_rise]
+            }
+        }
+    }
+    if {![llength $registers]} {
+        error "clock $name reaches no register"
+    }
+    foreach {kind values} [list registers $registers macros $macros] {
+        if {![llength $values]} {
+            continue
+        }
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        lappend lines [format "%-9s %-10s %6d %7.3f %7.3f %7.3f %7.3f" $name $kind [llength $values] $low [mean $values] $high [expr {$high - $low}]]
+    }
+    if {[llength $macros]} {
+        lappend macro_gaps [format "%-9s SRAM clock pins against the register mean: %+.3f ns" $name [expr {[mean $macros] - [mean $registers]}]]
+    }
+}
+lappend lines "" {*}$macro_gaps
+
+set report $build_dir/final/clock_$corner.txt
+set out [open $report w]
+puts $out [join $lines \n]
+puts $out ""
+close $out
+
+# Skew between registers joined by a path, with uncertainty and reconvergence credit, as the timer reports it
+report_clock_skew -digits 3 >> $report
+puts [read [open $report]]

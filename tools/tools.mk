@@ -20,6 +20,13 @@ define layout_stage
 	! grep -E '$(UNMATCHED)' $(BUILD)/$(1)/log.txt
 endef
 
+# A layout script whose folder is not named after it; the third argument sets its environment
+define layout_script
+	mkdir -p $(BUILD)/$(1)
+	$(3) $(TIME) -o $(BUILD)/$(1)/runtime.txt $(LAYOUT_RUN) -log $(BUILD)/$(1)/log.txt $(2) > /dev/null
+	! grep -E '$(UNMATCHED)' $(BUILD)/$(1)/log.txt
+endef
+
 # SYNTHESIS
 $(BUILD)/synth/$(TOP).v: tools/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(CONSTRAINTS)
 	mkdir -p $(@D)
@@ -55,3 +62,22 @@ equivalence-run: $(BUILD)/eqcheck/ref/$(TOP).v $(BUILD)/eqcheck/job.yaml $(EQUIV
 	  grep -E 'Verdict|VERIFIED' run.txt; exit $$status
 
 .PHONY: equivalence-run
+
+# OWN SIMULATIONS
+# Both runs are four-state. The SRAMs run their functional models.
+SIMULATE = timeout 1800 $(SIMULATOR) sim --seed 1 --threads 4 --build-threads 4 --timescale 1ns/1ps -DFUNCTIONAL
+KIT_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODELS := $(foreach master,$(SRAM_MASTERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(master).v) \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# Scan shift of netlist $(1) with the chains traced into folder $(2). The kit's cells come from a library file, so
+# the models in tb/models take the place of its scan flops and clock gate: the kit's flops update in the same
+# step as their clock, and a flop behind a clock gate could then take its neighbour's new value.
+scan_simulation = ( $(SIMULATE) -nospecify --top fbd_scan_tb -f $(2)/chains.f $(wildcard tb/models/*.v) $(1) $(SRAM_MODELS) \
+  -v $(KIT_CELL_MODELS)/sg13g2_stdcell.v -v $(KIT_CELL_MODELS)/sg13g2_udp.v tb/scan/fbd_scan_tb.sv > $(2)/sim.txt 2>&1 \
+  && grep -q '^SCAN PASS' $(2)/sim.txt; status=$$?; grep -E '^(chain|SCAN)|ERROR' $(2)/sim.txt; exit $$status )
+
+# Four-state run of the RTL into folder $(1); $(2), when given, names an input that the bench leaves unknown
+xcheck_simulation = ( mkdir -p $(1) && $(SIMULATE) $(if $(2),-DUNDRIVEN=$(2)) --top fbd_xcheck_tb tb/models/sg13g2_slgcp_1.v \
+  $(RTL_FILES) $(SRAM_MODELS) tb/xcheck/fbd_xcheck_tb.sv > $(1)/sim.txt 2>&1 \
+  && grep -q '^XCHECK PASS' $(1)/sim.txt; status=$$?; tail -4 $(1)/sim.txt; exit $$status )

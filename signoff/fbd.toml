@@ -66,3 +66,8 @@ reason = "the snapshot is held while the status request is high; the ring side c
 what = "constant_output"
 names = ["px_tdata[17]", "px_tdata[18]", "px_tdata[19]", "px_tdata[37]", "px_tdata[38]", "px_tdata[39]"]
 reason = "byte padding of the 40-bit result stream, zero by the interface's result layout"
+
+# The kit's extra rules take about an hour at this size, and a release of over 10,000 cells leaves them out too.
+# They are run on their own on the routed GDS and recorded in the run records.
+[decks]
+extra_rules = false

@@ -84,8 +84,9 @@ set hold_buffer_percent 30
 
 # ROUTE
 # Metal2 and Metal3 keep room for pin access and detours. At 0.65 and 0.5 the label table's forward logic left
-# about 90 gcell edges over capacity, and Metal3 at 0.3 still left some after the repairs.
-set layer_adjustments {Metal2 0.45 Metal3 0.25 Metal4 0.15 Metal5 0.15}
+# about 90 gcell edges over capacity, and Metal3 at 0.3 still left some after the repairs. Metal4 at 0.15 left one
+# vertical gcell over the same logic at 9 of 8 tracks while the layer as a whole was 28% used, so it keeps 0.1.
+set layer_adjustments {Metal2 0.45 Metal3 0.25 Metal4 0.10 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set route_iterations 64

@@ -321,8 +321,33 @@ data flow runs from west to east.
   straps that are the block's supply pins. TopMetal2 is not used.
 - Signals route on Metal1 to Metal5. TopMetal1 carries power only.
 
-The outline is derived from the first synthesis: the core area is the macro area plus the standard-cell area at placement start, divided by the
-56% starting utilization, as a rectangle about 1.5:1. The figures are in the run records and fixed at RTL freeze.
+Outline
+~~~~~~~
+
+The outline is derived from the synthesis of the frozen RTL. The core area is the macro area plus the standard-cell area at
+placement start (with scan flops), divided by the 56% starting utilization, as a rectangle of 1.5:1 on the row and site grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - standard-cell area at placement start
+     - 858,799 um2 (41,525 cells)
+   * - macro area
+     - 636,699 um2
+   * - core
+     - 2001.60 x 1334.34 um, 2.671 mm2, 1.50:1, 56.0%
+   * - die
+     - 2021.76 x 1357.02 um, 2.744 mm2
+   * - middle band between the macro strips
+     - 894.8 um
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 2e9952d, and the outline above is fixed with it. Any later RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
 
 Clock tree
 ----------

@@ -2,7 +2,7 @@ Runs
 ====
 
 One row for every run that decided something. Slacks are at the slow corner (setup) with 5% derates and the locked
-uncertainty; hold is at the slow corner with ideal clocks until a clock tree exists. Area is the design area that the
+uncertainty; hold is at the slow corner with ideal clocks until a clock tree exists, and at the fast corner after it. Area is the design area that the
 layout tool reports, standard cells and macros.
 
 .. list-table::
@@ -28,3 +28,23 @@ layout tool reports, standard cells and macros.
      - not routed
      - 1,536,862 (58%)
      - `r01_placement.rst <r01_placement.rst>`_
+   * - r02
+     - 2ef5384 to 2e9952d (working build), flow 581edaf
+     - routed, GDS; timing, layout and decks alone
+     - +1.070
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 971,889 cells (58.7%)
+     - `r02_first_route.rst <r02_first_route.rst>`_
+   * - r03
+     - 4c6cae9
+     - whole sign-off, SIGNOFF PASS
+     - +0.596
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 942,490 cells (59.1%)
+     - `r03_signoff.rst <r03_signoff.rst>`_

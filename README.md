@@ -76,3 +76,5 @@ TopMetal2 spacing). It takes about 25 minutes on 15 cores.
   cells against the 31,000 estimate.
 - Three mutants survive, each unobservable under the interface (listed in `tests/README.rst`).
 - The kit's extra DRC rules were run on the r02 layout, not on r03's.
+- The twelve testbench runs take 36 to 43 s together, at or a little over the 40 s that the sign-off command asks for.
+- CI (`make ci`) took 8.5 minutes from a clean clone.

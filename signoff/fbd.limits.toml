@@ -78,3 +78,7 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_row_cycles"         # FIGURE row_cycles of the workload run
 max = 512
+
+[[goal]]
+figure = "die_area_um2"             # outline fixed at RTL freeze: 2021.76 x 1357.02 um, 1.5:1 core at 56% starting utilization
+max = 2744000

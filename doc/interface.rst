@@ -130,19 +130,18 @@ Input stream
 
 A beat is a cycle in which ``hi_tvalid`` and ``lo_tvalid`` are both high.
 A beat with ``hi_tuser`` and ``lo_tuser`` both high is a row start.
-A row has 512 beats (1,024 pixels), at most one beat a cycle, with gaps anywhere.
+A row has up to 512 beats (1,024 pixels), at most one beat a cycle, with gaps anywhere.
 Pixel values are unsigned 12-bit log attenuations.
 
-The input unit hands on exactly 512 beats for every row that it accepts.
-It is in one of three states.
+The input unit hands on the beats of every row that it accepts, in order, as columns 0, 1, 2 and so on.
+A row ends at its 512th beat, or earlier when the next row start arrives. A row that ends early is a short row, and its length
+n is the number of beats handed on for it (1 to 511). The next row start is accepted in the same cycle, so a lost beat costs
+no more than the pixels near it. Nothing is added to a short row, and nothing of the next row is lost.
+The input unit is either waiting or in a row.
 
-- Waiting: after reset, after a protocol error, and after the 512th beat of a row.
-  A row start is accepted when a configuration set is pending (see Configuration).
-  In waiting after reset or after an error, beats without a row start are dropped.
-- In a row: beats are handed on in order as columns 0 to 511.
-- Padding: after a protocol error inside a row, the unit hands on padding beats (all pixels zero), one in every cycle,
-  until the row has 512 beats, and drops all input meanwhile. It then waits for the next row start.
-  A row start that arrives while padding is still owed is dropped.
+- Waiting: after reset and after the 512th beat of a row. A row start is accepted when a configuration set is pending
+  (see Configuration). Other beats are dropped, and the first of them after a 512th beat is an error.
+- In a row: beats are handed on as the row's next columns. A row start is accepted at once and begins a new row.
 
 Protocol errors, each counted once in ``protocol_errors``:
 
@@ -154,27 +153,28 @@ Protocol errors, each counted once in ``protocol_errors``:
      - Then
    * - ``hi_tvalid`` differs from ``lo_tvalid``
      - every such cycle, in any state
-     - in a row, the row is completed with padding
+     - no beat in that cycle; a row goes on
    * - both valid, ``hi_tuser`` differs from ``lo_tuser``
      - every such beat, in any state
-     - the beat is dropped; in a row, the row is completed with padding
+     - the beat is dropped; a row goes on
    * - row start before the 512th beat of a row
      - once
-     - the row start is dropped and the row is completed with padding
+     - the row ends as a short row, and the row start is accepted
    * - beat without row start after the 512th beat
      - once, then the unit waits
      - dropped until the next row start
 
-A padding beat takes the cycle in which it is handed on, so its timing is that of an input beat in the same cycle.
-In the padding cycle that starts at the error, the padding beat takes the error's cycle.
-
 A row start that is not accepted because no configuration set is pending is dropped with its row, and is not an error.
+After the first accepted row start a set is always pending, so this happens only after a core reset.
 
 Pixel results
 -------------
 
-Every accepted row r, except the first after a core reset, produces the results of row r-1, as 512 result beats.
-Result beat k holds columns 2k (lane 0) and 2k+1 (lane 1).
+Every accepted row r, except the first after a core reset, produces the results of row r-1.
+Result row r-1 has min(n(r-1), n(r)) beats, where n is a row's length: its result beat k holds columns 2k (lane 0) and 2k+1 (lane 1)
+of row r-1. When row r is shorter than row r-1, the columns of row r-1 from 2n(r) on give no result, because at full rate every cycle of
+row r and of the rows after it is taken by their own beats. A single lost beat in row r therefore costs the results of the last two
+columns of row r-1, besides the columns of row r that moved up by one.
 ``px_tuser`` is high on result beat 0.
 
 .. list-table::
@@ -202,21 +202,28 @@ Result beat k holds columns 2k (lane 0) and 2k+1 (lane 1).
 Latency
 ~~~~~~~
 
-Number the beats handed on by the input unit, padding included, and let E(r, j) be the clock edge at which beat j of row r is sampled at the ports
-(for a padding beat, the edge of its cycle).
-For j from 512 to 516 let E(r, j) = E(r, 511) + (j - 511) edges, whatever happens in those cycles.
+Let E(r, j) be the clock edge at which beat j of row r is sampled at the ports, for j below the row's length n.
+Past the end of the row the windowed units advance once a cycle, so for i from 0 to 4 let E(r, n + i) = S(r) + i edges, where S(r) is
+the first edge at which the row is known to have ended: E(r, 511) + 1 for a row of 512 beats, and for a short row the edge at which the
+next row start is sampled. These edges count whatever happens in those cycles, beats of the next row included.
 Result beat k of row r leaves at edge E(r+1, k+5) + 19: ``px_tvalid`` is high and ``px_tdata`` holds the beat in the cycle after that edge.
-At full rate this is one row plus 5 beats plus 19 cycles, 536 cycles after the pixel's own beat.
 In every other cycle ``px_tvalid`` is low.
-Results of the last row before the input stops leave only when another row is accepted.
+
+- At full rate with rows of 512 beats this is one row plus 5 beats plus 19 cycles, 536 cycles after the pixel's own beat.
+- A result beat whose column c + 10 is missing from row r+1 (because k + 5 is at or above n(r+1)) leaves on the edges that follow the
+  end of row r+1, so at full rate every result beat still leaves 5 beats plus 19 cycles after the beat of row r+1 in its own column,
+  counting the next row's beats on from the end of row r+1.
+- A short row's results leave on the same rule from the row after it, and the row after a short row is timed from its own beats.
+- Results of the last row before the input stops leave only when another row is accepted. A short row is known to have ended only when
+  the next row start arrives, so the last results of the row before it wait for that row start.
 
 Co-registration
 ~~~~~~~~~~~~~~~
 
 The lo pixel paired with hi column c of row r is lo column c + s of row r (``delay`` = 0) or of the previous accepted row (``delay`` = 1),
 where s is the row's ``shift`` limited to -8 .. +8.
-A column outside 0 .. 1023, or a previous row that was not accepted since reset, gives a lo pixel of zero.
-Padding beats count as rows' columns like any other beat.
+A column outside the row that it is taken from (0 .. 2n - 1 for a row of n beats), or a previous row that was not accepted since reset,
+gives a lo pixel of zero.
 
 Thickness and Zeff codes
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -232,7 +239,8 @@ Background and detection
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The median of pixel (r, c) is the 8th smallest of the 15 Zeff codes at rows r-1, r, r+1 and columns c-2 .. c+2.
-Entries at columns outside 0 .. 1023, and rows r-1 that were not accepted since reset, count as Zeff code 0.
+Entries at columns outside their own row (0 .. 2n - 1 for a row of n beats), and rows r-1 that were not accepted since reset, count as
+Zeff code 0. Rows r-1 and r+1 may be shorter or longer than row r.
 The flag is set when Zeff(r, c) - median > ``zeff_threshold`` (a signed difference, so a negative one never flags) and
 thickness(r, c) > ``thickness_threshold``, with both thresholds from the set carried by row r.
 
@@ -240,9 +248,15 @@ Blob records
 ------------
 
 Flagged pixels are grouped into 8-connected blobs.
+Neighbours are taken column by column, so where two result rows differ in length, a pixel has no neighbour at a column beyond the other
+row's end. A result row of fewer than 8 beats is not connected to the result row after it, because the labeling unit reads a row's labels
+back before a row that short has written them. A blob that crosses such a row therefore gives two records.
 A blob closes when a result row without any of its pixels has been processed, and then gives one record if its area is above ``min_area``.
-``min_area`` is the value carried by that first row without its pixels; if earlier blobs are still being judged when a later row ends,
-blobs not yet judged use the later row's value.
+
+A blob is judged with the ``min_area`` carried by the result row on which it closed (its first result row without its pixels).
+While its judging waits, for example on a full record queue, the end of each later result row replaces that value with the later
+row's own. A result row ends for this purpose between the edge at which its last result beat leaves and 8 cycles after it, so a blob
+judged in that window may use either value.
 Records of blobs that close on the same row may leave in any order.
 When the judging of one row's blobs runs past the end of the next row, the two rows' records may also mix.
 
@@ -269,9 +283,11 @@ The unit has 255 labels. A blob holds one label from its first pixel until its r
 and blobs that merged hold all their labels until then.
 When a flagged pixel needs a new label and none is free, the pixel joins no blob, later pixels treat it as background, and
 ``lost_labels`` counts the attempt.
-Judging uses only the label table's read cycles that the pixel side leaves free. With ``blob_ready`` high, and no more than 64 flagged
-runs in the following row, the records of blobs that close at the end of a row are queued within 600 cycles after that row's last result
+Judging uses only the label table's read cycles that the pixel side leaves free. With ``blob_ready`` high, rows of 512 beats, and no
+more than 64 flagged runs in the following row, the records of blobs that close at the end of a row are queued within 600 cycles after that row's last result
 beat, so their queued-row field is at most two above the closing row.
+Short rows leave fewer free cycles, since every result row end writes its last run to the table, so judging may then run further
+behind. It still covers every closed blob, and no label is freed before its blob's record is queued or judged too small.
 
 Configuration ring
 ------------------
@@ -363,7 +379,9 @@ When no transfer is open, the ring side sends the shadow to the core, where it b
 An update made while a transfer is open is sent after it, so the last update always reaches the core.
 The pending set is in the core no later than 100 ns after the ``ring_update`` edge when no transfer was open, and a transfer
 takes at most 320 ns from its start to the point where the next can start.
-The input unit takes the pending set at every row start that it accepts, and that row carries it.
+The input unit takes the pending set at a row start that it accepts when the previous accepted row start was at least 20 cycles earlier,
+and that row carries it. A row that starts sooner, which only a short row before it allows, carries the same set as that short row, and
+the pending set waits for the next row start. The first row start after a core reset always takes the pending set.
 Every field acts on exactly the rows that carry it, at the point named in the register map.
 
 Status
@@ -425,3 +443,7 @@ Where requests meet
      - the labeling unit waits; no record is lost
    * - ``blob_ready`` high with ``blob_valid`` low
      - nothing happens
+   * - a row start before the 512th beat of a row
+     - the row ends short and the row start is accepted in the same cycle; one protocol error
+   * - a row start less than 20 cycles after the previous accepted row start
+     - the row carries the previous row's set; the pending set waits

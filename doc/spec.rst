@@ -21,7 +21,7 @@ Units
      - Edges
    * - input
      - ``fbd_input``
-     - pairs hi and lo beats, hands on exactly 512 beats a row, takes the pending configuration at each row start
+     - pairs hi and lo beats, hands on rows of up to 512 beats, takes the pending configuration at row starts
      -
      - 0 (its register samples the ports)
    * - co-registration
@@ -63,8 +63,8 @@ Pipeline
 Every unit is beat-driven.
 Arithmetic stages run every cycle with a valid bit, and a window advances when a beat enters it.
 After the last beat of a row a windowed unit also advances on cycles without a beat, pushing padding, until its look-ahead is used up.
-A beat of the next row counts as such an advance too, so the tail of a row always completes a fixed number of cycles after the row's last beat,
-whether the next row follows at once, later, or never.
+A beat of the next row counts as such an advance too, so the tail of a row always completes a fixed number of cycles after the row is
+known to have ended, whether the next row follows at once, later, or never.
 
 Edge budget, counted from the edge E0 at which the input unit samples a beat:
 
@@ -99,8 +99,28 @@ Edge budget, counted from the edge E0 at which the input unit samples a beat:
 The result of beat k of row r therefore leaves 19 edges after the input beat k + 5 of row r + 1, which is the latency rule of the interface note.
 The decomposition latency is 7 cycles from the co-registered pair to the registered codes, against a bound of 10.
 
+Short rows
+~~~~~~~~~~
+
+A row ends at its 512th beat or at the next row start, and nothing is inserted into the stream for a short row.
+Every windowed unit finds the end of a row from the start flag of the next beat that it takes, and every line buffer keeps the
+length of the rows that it holds, so a column at or beyond a row's length is treated as outside the row, like a column beyond the image edge.
+
+- Co-registration starts its four-cycle tail when a row start follows a row that has not reached its 512th beat, counting the row start's
+  own push as the first cycle of the tail. A padding push holds the beats of the newest row only (up to its start), so older short rows
+  in the window still move to the centre. M0's previous-row length masks lo columns beyond it.
+- Background keeps the lengths of the centre and the above row beside M1 and M2. An entry beyond its own row's length enters the sort as
+  code 0, and a centre column beyond the centre row's length gives no result, so result row r-1 has min(n(r-1), n(r)) beats. The beat
+  that leaves the window carries a last flag when the next column of the same result row does not exist.
+- Labeling takes the row end from that last flag instead of from column 511, and keeps the previous result row's length beside M3.
+  A read of M3 at or beyond that length gives background. A previous result row of fewer than 8 beats counts as empty, because M3 is read
+  one beat ahead at stage 1 and written at the result stage, 6 cycles later, so a row that short has not written its words when the next
+  row reads them back.
+- The 512x32 wrapper returns the write data when a read and a write meet on one address. This happens only after a row of one beat,
+  whose column 0 is written in the cycle in which the next row reads it (M0 with ``delay``, and M1 or M2).
+
 Configuration travels with its row.
-The input unit takes the pending set at every accepted row start and holds it as the row's set.
+The input unit takes the pending set at an accepted row start, and holds it as the row's set.
 Each unit copies the fields that it reads when the row's first beat reaches the point where they act.
 
 - Co-registration copies ``delay`` and ``shift`` when the start beat enters, and moves them to its output side when that beat reaches the output.
@@ -110,8 +130,10 @@ Each unit copies the fields that it reads when the row's first beat reaches the 
   at the next row's start. Detection uses the centre-row copy.
 - Labeling latches ``min_area`` from the centre-row copy at each row end.
 
-Rows are at least 512 cycles apart, and no unit holds a row's start longer than 20 cycles before its copy is loaded, so the input unit's row set is
-still that row's when every copy is taken.
+No unit holds a row's start longer than 14 cycles before its copy is loaded (the background's window entry at E13 is the last).
+Short rows can start rows a single cycle apart, so the input unit takes a new set only when the previous accepted row start is at least
+20 cycles old, and otherwise gives the new row the same set. The row set register therefore never changes while a copy of it is due, and
+rows that start close together carry one set.
 
 Decomposition
 -------------
@@ -210,7 +232,9 @@ Memories
 All five are the kit's two-port macros behind ``fbd_sram_*`` wrappers. Port A writes and port B reads, both on ``clk``.
 The wrappers tie the BIST pins low and the bit masks high, and A_DLY and B_DLY high as the datasheet requires.
 DOUT goes only into the wrapper's capture register, which is placed at the macro pins, because read data arrive 6.6 ns after the clock at the
-slow corner. No unit reads and writes one address in one cycle, and an assertion in each wrapper checks it.
+slow corner. The macros have no read-write collision logic. The 512x32 wrapper registers a collision and its write data and selects them after
+the capture register, so the macro's read data are ignored in that cycle and the DOUT path gains no logic. The other wrappers assert that
+no read and write meet on one address.
 
 .. list-table::
    :header-rows: 1

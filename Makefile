@@ -134,7 +134,11 @@ ci: signoff-function ci-flow signoff-early
 signoff-full: gds
 	$(SIGNOFF) -j $(CORES) --out build/signoff-full
 
-.PHONY: signoff-function signoff-early ci signoff-full
+# The kit's extra DRC rules alone, on the routed GDS; the whole sign-off leaves them out at this size
+drc-extra: gds
+	signoff run signoff/$(TOP)_drc_extra.toml -j $(CORES) --only drc --out build/signoff-drc-extra
+
+.PHONY: signoff-function signoff-early ci signoff-full drc-extra
 
 # OWN CHECKS
 # What the sign-off command does not run: a scan shift through every chain, a four-state run in which no control

@@ -1,9 +1,10 @@
 Design review
 =============
 
-The plan was reviewed by engineers who had no part in it, working concrete cases through it.
+Concrete cases were worked through the plan by reviewers who had no part in it and had only the requirements and the plan.
 Each row gives the failing case found, its severity, the fix now in the specification, and the test or run that covers it.
-A second set of cases, found later by reading the plan, follows in its own table.
+A second set of cases, found later by reading the plan, follows in its own table, and a third set comes from the review of the
+short-row change (R2-3).
 Testbench runs are named by their ``+case`` argument.
 
 First review

@@ -1,0 +1,4 @@
+include = "signoff/fbd_common.toml"
+
+[decks]
+extra_rules = true

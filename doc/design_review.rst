@@ -104,3 +104,60 @@ Second review
      - Open. Accepting the early row start needs row lengths in every line buffer and a labeling scan that fits short rows, which is an
        architecture change with its own review. The present behaviour is specified and tested.
      - ``protocol``: a lost beat at full rate, checked against the specified behaviour (the next row is dropped).
+
+Short-row review
+----------------
+
+The change for R2-3 lets a row start end a short row at once, carries row lengths in the line buffers and treats columns beyond a
+row's length as outside the row. Its review worked rows of 511, 500, 2 and 1 beats, a short row before a long one, a short row at the
+end of a frame, a short row carrying a new set, and short rows during merges and a busy closure scan through the changed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - Rows of 512, 512, 1 beats at full rate put two labeling row ends one cycle apart. A blob whose last run was still being written to
+       M4 closed on the second, and the closure scan read its entry before the write landed, so the blob came out too small (or the
+       read met the write on one address).
+     - high
+     - The scan does not read a member's entry while an update of that label is in flight in the read, add and write pipeline.
+     - ``short_rows``: a blob ending at the last columns of a row followed by a row of one beat.
+   * - R3-2
+     - After a row of 511 beats the last result beat's window reached columns 1022 and 1023 of the older rows, but the only cycle left to
+       read them was the next row's beat 0, which needs the macro's read port for column 0. The same held for M0 with ``delay`` and a
+       +8 shift, and for the north-east label of M3.
+     - high
+     - Columns at or beyond the end of the newest row of a window count as outside it in every unit, and the last beat of a result row has
+       no north-east neighbour.
+     - ``short_rows`` and ``protocol``: a lost beat at full rate with a +8 shift and ``delay`` 1, and with blobs at the row's last columns.
+   * - R3-3
+     - A row of two beats holds its start beat in co-registration until the next row start. A set taken 20 cycles after that row's start,
+       by a row that started later, reached the decomposition and background copies first, so the short row ran with the next row's set.
+     - medium
+     - A new set is taken only 20 cycles after the previous row's fifth advance (the interface's E(r, 4)), so the row after a row of
+       fewer than five beats always carries its set.
+     - ``short_rows``: a new set pending across rows of two beats and a row start 20 cycles after a short row's start.
+   * - R3-4
+     - Result rows that begin on consecutive cycles after short rows changed the background's centre copy while the earlier row's first
+       beat was still in the median stages, so it was detected with the later row's thresholds.
+     - medium
+     - Each result row's thresholds and ``min_area`` travel through the median stages with its first beat.
+     - ``short_rows``: rows of one and two beats with different thresholds back to back.
+   * - R3-5
+     - After a result row of seven beats every M3 read of the next row met a write of the same word.
+     - low
+     - M3 is not read while the previous result row counts as empty (fewer than 8 beats).
+     - ``short_rows``: rows of 7, 8 and 9 beats; the wrapper's assertion runs in every testbench run.
+   * - R3-6
+     - A short row is known to have ended only at the next row start, so after a row of two beats and a 512-cycle gap the previous row's
+       last results left one row late, and at the end of a frame they wait for the next frame.
+     - low
+     - None. A gap inside a row and the end of a short row cannot be told apart until the next row start, and a time-out would cut rows
+       with long gaps, which the interface allows. The latency rule states it.
+     - ``short_rows``: a short row as the last row before the input stops, then a row start after a gap.

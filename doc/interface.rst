@@ -222,8 +222,9 @@ Co-registration
 
 The lo pixel paired with hi column c of row r is lo column c + s of row r (``delay`` = 0) or of the previous accepted row (``delay`` = 1),
 where s is the row's ``shift`` limited to -8 .. +8.
-A column outside the row that it is taken from (0 .. 2n - 1 for a row of n beats), or a previous row that was not accepted since reset,
-gives a lo pixel of zero.
+A column outside the row that it is taken from (0 .. 2n - 1 for a row of n beats), a column at or beyond the end of hi row r (2n(r)),
+or a previous row that was not accepted since reset, gives a lo pixel of zero. Columns past the end of row r are never read from the
+line buffer, because at full rate the cycles after row r belong to the next row's own reads.
 
 Thickness and Zeff codes
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -239,8 +240,10 @@ Background and detection
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The median of pixel (r, c) is the 8th smallest of the 15 Zeff codes at rows r-1, r, r+1 and columns c-2 .. c+2.
-Entries at columns outside their own row (0 .. 2n - 1 for a row of n beats), and rows r-1 that were not accepted since reset, count as
-Zeff code 0. Rows r-1 and r+1 may be shorter or longer than row r.
+Entries at columns outside their own row (0 .. 2n - 1 for a row of n beats), entries of all three rows at columns at or beyond the end
+of row r+1 (2n(r+1)), and rows r-1 that were not accepted since reset, count as Zeff code 0.
+Rows r-1 and r+1 may be shorter or longer than row r. Columns past the end of row r+1 are not read from the line buffers, for the same
+reason as in co-registration.
 The flag is set when Zeff(r, c) - median > ``zeff_threshold`` (a signed difference, so a negative one never flags) and
 thickness(r, c) > ``thickness_threshold``, with both thresholds from the set carried by row r.
 
@@ -248,8 +251,8 @@ Blob records
 ------------
 
 Flagged pixels are grouped into 8-connected blobs.
-Neighbours are taken column by column, so where two result rows differ in length, a pixel has no neighbour at a column beyond the other
-row's end. A result row of fewer than 8 beats is not connected to the result row after it, because the labeling unit reads a row's labels
+Neighbours are taken column by column. A pixel of result row r and one of result row r-1 are neighbours only when both columns lie inside
+both rows, so the last pixel of a result row has no north-east neighbour, as at column 1023. A result row of fewer than 8 beats is not connected to the result row after it, because the labeling unit reads a row's labels
 back before a row that short has written them. A blob that crosses such a row therefore gives two records.
 A blob closes when a result row without any of its pixels has been processed, and then gives one record if its area is above ``min_area``.
 
@@ -379,9 +382,11 @@ When no transfer is open, the ring side sends the shadow to the core, where it b
 An update made while a transfer is open is sent after it, so the last update always reaches the core.
 The pending set is in the core no later than 100 ns after the ``ring_update`` edge when no transfer was open, and a transfer
 takes at most 320 ns from its start to the point where the next can start.
-The input unit takes the pending set at a row start that it accepts when the previous accepted row start was at least 20 cycles earlier,
-and that row carries it. A row that starts sooner, which only a short row before it allows, carries the same set as that short row, and
-the pending set waits for the next row start. The first row start after a core reset always takes the pending set.
+The input unit takes the pending set at an accepted row start only when the start is sampled at least 20 edges after E(r, 4) of
+the previous accepted row r (see Latency), and that row then carries it. E(r, 4) is the edge of row r's fifth beat, or for a row of
+fewer than five beats an edge of its tail, which lies after the next row start, so the row after such a short row always carries the
+same set as that row. Otherwise the new row carries the previous row's set and the pending set waits for a later row start. The first row
+start after a core reset always takes the pending set.
 Every field acts on exactly the rows that carry it, at the point named in the register map.
 
 Status
@@ -445,5 +450,5 @@ Where requests meet
      - nothing happens
    * - a row start before the 512th beat of a row
      - the row ends short and the row start is accepted in the same cycle; one protocol error
-   * - a row start less than 20 cycles after the previous accepted row start
+   * - a row start less than 20 edges after E(r, 4) of the previous row
      - the row carries the previous row's set; the pending set waits

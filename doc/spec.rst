@@ -106,6 +106,9 @@ A row ends at its 512th beat or at the next row start, and nothing is inserted i
 Every windowed unit finds the end of a row from the start flag of the next beat that it takes, and every line buffer keeps the
 length of the rows that it holds, so a column at or beyond a row's length is treated as outside the row, like a column beyond the image edge.
 
+- Columns past the end of the newest row in a window are never read from a line buffer. At full rate the cycle after a row's last beat
+  is the next row's beat 0, which needs the macro's only read port for its own column 0, so those columns are outside the window, like
+  columns beyond the image edge.
 - Co-registration starts its four-cycle tail when a row start follows a row that has not reached its 512th beat, counting the row start's
   own push as the first cycle of the tail. A padding push holds the beats of the newest row only (up to its start), so older short rows
   in the window still move to the centre. M0's previous-row length masks lo columns beyond it.
@@ -113,9 +116,13 @@ length of the rows that it holds, so a column at or beyond a row's length is tre
   code 0, and a centre column beyond the centre row's length gives no result, so result row r-1 has min(n(r-1), n(r)) beats. The beat
   that leaves the window carries a last flag when the next column of the same result row does not exist.
 - Labeling takes the row end from that last flag instead of from column 511, and keeps the previous result row's length beside M3.
-  A read of M3 at or beyond that length gives background. A previous result row of fewer than 8 beats counts as empty, because M3 is read
+  A read of M3 at or beyond that length gives background, and the last beat of a result row has no north-east neighbour, since its
+  read cycle fetches word 0 for the next row. A previous result row of fewer than 8 beats counts as empty, because M3 is read
   one beat ahead at stage 1 and written at the result stage, 6 cycles later, so a row that short has not written its words when the next
-  row reads them back.
+  row reads them back. M3 is not read at all then, so no read meets a write.
+- A row end of labeling can come on every beat, and each one sends the running label's features to M4 by a read, add and write. The
+  closure scan can then close a label whose last update is still in flight, so the scan does not read a member's M4 entry while an
+  update of that label is in the read, add and write pipeline, and waits for it to land.
 - The 512x32 wrapper returns the write data when a read and a write meet on one address. This happens only after a row of one beat,
   whose column 0 is written in the cycle in which the next row reads it (M0 with ``delay``, and M1 or M2).
 
@@ -130,10 +137,15 @@ Each unit copies the fields that it reads when the row's first beat reaches the 
   at the next row's start. Detection uses the centre-row copy.
 - Labeling latches ``min_area`` from the centre-row copy at each row end.
 
-No unit holds a row's start longer than 14 cycles before its copy is loaded (the background's window entry at E13 is the last).
-Short rows can start rows a single cycle apart, so the input unit takes a new set only when the previous accepted row start is at least
-20 cycles old, and otherwise gives the new row the same set. The row set register therefore never changes while a copy of it is due, and
-rows that start close together carry one set.
+A row's start beat leaves co-registration at the push of the row's fifth advance, which for a row of fewer than five beats is a tail
+push after the next row start, and every copy is taken within 14 cycles after that push (the background's window entry is the last).
+The input unit therefore takes a new set only when at least 20 cycles have passed since that fifth advance of the previous row (the
+interface's E(r, 4)), and otherwise gives the new row the same set. It counts the previous row's beats to five, and after a short row's
+end one advance a cycle. The row set register never changes while a copy of it is due.
+
+Detection latches the centre row's thresholds when a result row's first beat reaches it. Result rows can begin on consecutive cycles after
+short rows, so the background hands each result row's thresholds and ``min_area`` to the median pipeline with its first beat, and they
+travel through the median stages beside it instead of being read from the background's centre copy at detection.
 
 Decomposition
 -------------

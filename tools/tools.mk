@@ -81,3 +81,17 @@ scan_simulation = ( $(SIMULATE) -nospecify --top fbd_scan_tb -f $(2)/chains.f $(
 xcheck_simulation = ( mkdir -p $(1) && $(SIMULATE) $(if $(2),-DUNDRIVEN=$(2)) --top fbd_xcheck_tb tb/models/sg13g2_slgcp_1.v \
   $(RTL_FILES) $(SRAM_MODELS) tb/xcheck/fbd_xcheck_tb.sv > $(1)/sim.txt 2>&1 \
   && grep -q '^XCHECK PASS' $(1)/sim.txt; status=$$?; tail -4 $(1)/sim.txt; exit $$status )
+
+# CELLS BY UNIT
+# Each unit is synthesized alone, so the sum differs a little from the whole block's count.
+UNIT_MODULES := fbd_input fbd_coreg fbd_decomp fbd_background fbd_label fbd_blob_queue fbd_ring fbd_config
+
+unit-cells: $(BUILD)/synth/$(TOP).v
+	mkdir -p $(BUILD)/units
+	for unit in $(UNIT_MODULES); do \
+	  $(SYNTHESIS) tools/unit_cells.tcl $(DESIGN_JSON) $$unit $(BUILD)/units/$$unit.txt $(THREADS) > $(BUILD)/units/$$unit.log 2>&1 \
+	    || { tail -20 $(BUILD)/units/$$unit.log; exit 1; }; \
+	done
+	python3 tools/unit_table.py $(BUILD)/units $(BUILD)/synth/cells.txt | tee $(BUILD)/units/table.txt
+
+.PHONY: unit-cells

@@ -24,9 +24,7 @@ write_verilog $build_dir/final/$design.v
 write_sdc $build_dir/final/$design.sdc
 
 # PARASITICS
-extract_parasitics -ext_model_file $rc_rules
-write_spef $build_dir/final/$design.spef
-read_spef $build_dir/final/$design.spef
+extract_corner_parasitics $build_dir/final/$design
 
 # REPORTS
 report_worst_slack -max -digits 3 > $build_dir/final/timing.txt

@@ -91,6 +91,9 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set route_iterations 64
 set rc_rules $platform_dir/rcx_patterns.rules
+# The rules hold one nominal model. Sign-off times the slow corner at 1.12 times its capacitance and the fast corner
+# at 0.88 times, so each extraction is written once for each corner, scaled alike.
+set extraction_scale {slow 1.12 fast 0.88}
 
 # FINISH
 # Decap cells break the kit's Metal1 spacing rule M1.b, so the rows get plain fill only
@@ -152,6 +155,59 @@ proc open_corner_stage {stage} {
     read_sdc $::sdc_func
     source $::rc_file
     set_routing_layers -signal $::signal_layer_min-$::signal_layer_max -clock $::signal_layer_min-$::signal_layer_max
+}
+
+# The platform's RC script sets every via to a tenth of the technology LEF's resistance, and the database keeps
+# that value. Extraction takes the LEF's cut resistances again, as sign-off does, because at a tenth of them the SRAM
+# clock pins arrived 0.01 ns early against their launch registers.
+proc use_lef_cut_resistance {} {
+    set tech [ord::get_db_tech]
+    set layer ""
+    set count 0
+    set in [open $::tech_lef]
+    foreach line [split [read $in] \n] {
+        if {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
+            set cut 0
+        } elseif {$layer ne "" && [regexp {^\s+TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$layer ne "" && $cut && [regexp {^\s+RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+            [$tech findLayer $layer] setResistance $ohms
+            incr count
+        } elseif {[regexp {^END\s} $line]} {
+            set layer ""
+        }
+    }
+    close $in
+    if {$count == 0} {
+        error "no cut resistance found in $::tech_lef"
+    }
+}
+
+# Extraction with the LEF's cut resistances into STEM.spef at nominal and STEM_CORNER.spef for each corner, which
+# each corner then reads
+proc extract_corner_parasitics {stem} {
+    use_lef_cut_resistance
+    extract_parasitics -ext_model_file $::rc_rules
+    write_spef $stem.spef
+    foreach {corner scale} $::extraction_scale {
+        set in [open $stem.spef]
+        set out [open ${stem}_$corner.spef w]
+        set scaled 0
+        while {!$scaled && [gets $in line] >= 0} {
+            if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
+                set line [format "*C_UNIT %g %s" [expr {$value * $scale}] $unit]
+                set scaled 1
+            }
+            puts $out $line
+        }
+        fcopy $in $out
+        close $in
+        close $out
+        if {!$scaled} {
+            error "$stem.spef has no capacitance unit to scale"
+        }
+        read_spef -corner $corner ${stem}_$corner.spef
+    }
 }
 
 # Repair times the scan paths as well, so that the chains get hold repair; sign-off holds scan_en in each mode.

@@ -42,7 +42,7 @@ foreach file [glob constraints/*.sdc] {
 }
 set clock_tree_built 1
 read_sdc $sdc_dir/[file tail $sdc_func]
-read_spef $build_dir/final/$design.spef
+read_spef $build_dir/final/${design}_$view.spef
 
 write_timing_model -library_name ${design}_$view $view_dir/${design}_$view.lib
 report_worst_slack -max -digits 3 > $sdc_dir/timing.txt

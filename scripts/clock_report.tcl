@@ -15,7 +15,7 @@ foreach master $sram_masters {
 read_db $build_dir/final/$design.odb
 set clock_tree_built 1
 read_sdc $sdc_func
-read_spef $build_dir/final/$design.spef
+read_spef $build_dir/final/${design}_$corner.spef
 
 # SINKS
 # Late arrival of the rising edge at each register and SRAM clock pin, derates included; the clocks have no

@@ -15,7 +15,7 @@ if {[info exists ::env(NETLIST)]} {
     # The routed layout, with its propagated clock tree and extracted parasitics
     set ::clock_tree_built 1
     open_stage $stage
-    read_spef $build_dir/final/$design.spef
+    read_spef $build_dir/final/${design}_slow.spef
 } else {
     open_stage $stage
     estimate_parasitics -placement

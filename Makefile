@@ -57,10 +57,17 @@ $(BUILD)/route/$(TOP).odb: flow/route.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/ct
 	$(call layout_stage,route)
 	cat $(BUILD)/route/summary.txt
 
+# HOLD REPAIR ON THE ROUTED LAYOUT
+hold: $(BUILD)/hold/$(TOP).odb
+
+$(BUILD)/hold/$(TOP).odb: flow/hold_repair.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/route/$(TOP).odb
+	$(call layout_script,hold,flow/hold_repair.tcl)
+	cat $(BUILD)/hold/summary.txt
+
 # FINISH AND HAND-OFF VIEWS
 final: $(BUILD)/final/$(TOP).odb
 
-$(BUILD)/final/$(TOP).odb: flow/finish.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/route/$(TOP).odb
+$(BUILD)/final/$(TOP).odb: flow/finish.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/hold/$(TOP).odb
 	$(call layout_script,final,flow/finish.tcl)
 	cat $(BUILD)/final/summary.txt
 
@@ -89,7 +96,7 @@ clock-report: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/clock_$(corner).tx
 $(BUILD)/final/clock_%.txt: scripts/clock_report.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/final/$(TOP).odb
 	$(call layout_script,final/clock_$*,scripts/clock_report.tcl,CORNER=$*)
 
-.PHONY: cts route final gds views clock-report
+.PHONY: cts route hold final gds views clock-report
 
 # CHECKS
 check-floorplan: $(BUILD)/scan_stitch/$(TOP).odb

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 set clock_tree_built 1
-open_corner_stage route
+open_corner_stage hold
 file mkdir $build_dir/final
 file delete $build_dir/final/drc.rpt
 

@@ -78,7 +78,8 @@ set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_max_skew 0.15
 set setup_margin 0.05
-# Hold slack that repair aims for beyond the constraints, so that the SRAM inputs keep some at sign-off
+# Hold slack that repair aims for beyond the constraints before detailed routing. Routing and extraction took about
+# 0.06 ns of it at the SRAM inputs, which the repair on the routed layout makes up.
 set hold_margin 0.1
 set hold_buffer_percent 30
 
@@ -94,6 +95,12 @@ set rc_rules $platform_dir/rcx_patterns.rules
 # The rules hold one nominal model. Sign-off times the slow corner at 1.12 times its capacitance and the fast corner
 # at 0.88 times, so each extraction is written once for each corner, scaled alike.
 set extraction_scale {slow 1.12 fast 0.88}
+
+# HOLD REPAIR ON THE ROUTED LAYOUT
+# Hold slack that the repair on the routed layout aims for at the fast corner. It times the parasitics that sign-off
+# extracts, so the margin only covers the wires of the new cells, which the repair has to estimate. Their route took
+# up to 0.01 ns of slack, and 0.05 ns leaves room for a larger repair after a netlist change.
+set routed_hold_margin 0.05
 
 # FINISH
 # Decap cells break the kit's Metal1 spacing rule M1.b, so the rows get plain fill only

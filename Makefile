@@ -77,16 +77,27 @@ $(BUILD)/final/$(TOP).gds: scripts/gds_merge.py $(BUILD)/final/$(TOP).odb
 	$(PYTHON_EXE) scripts/gds_merge.py --def $(BUILD)/final/$(TOP).def --out $@ > $(BUILD)/final/gds.txt 2>&1 \
 	  || { tail -20 $(BUILD)/final/gds.txt; exit 1; }
 
-# Each corner's timing view is written in a session of its own, since with several corners loaded the fast view
-# takes the slow clock-to-output times.
+# Hand-off views of the final database. Each corner's timing view is written in a session of its own, since with
+# several corners loaded the fast view takes the slow clock-to-output times.
+VIEW_DIR := $(BUILD)/views
 VIEW_CORNERS := slow fast
+VIEW_MODES := func shift
+VIEWS := $(addprefix $(VIEW_DIR)/$(TOP),.gds .lef .v _slow.spef _fast.spef) $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib) \
+         $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
 
-views: $(BUILD)/views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib)
+views: $(VIEWS)
 
-$(BUILD)/views/$(TOP).lef: flow/views.tcl $(SETTINGS) $(BUILD)/final/$(TOP).odb
-	$(call layout_script,views/abstract,flow/views.tcl,VIEW=abstract)
+$(VIEW_DIR)/$(TOP).gds: $(BUILD)/final/$(TOP).gds
+	mkdir -p $(@D)
+	cp $< $@
 
-$(BUILD)/views/$(TOP)_%.lib: flow/views.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/final/$(TOP).odb
+$(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_slow.spef $(VIEW_DIR)/$(TOP)_fast.spef &: flow/views.tcl $(SETTINGS) $(BUILD)/final/$(TOP).odb
+	$(call layout_script,views/layout,flow/views.tcl,VIEW=layout)
+
+$(VIEW_DIR)/$(TOP)_%.lib: flow/views.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/final/$(TOP).odb $(VIEW_DIR)/$(TOP)_slow.spef $(VIEW_DIR)/$(TOP)_fast.spef
+	$(call layout_script,views/$*,flow/views.tcl,VIEW=$*)
+
+$(VIEW_DIR)/$(TOP)_%.sdc: flow/views.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/final/$(TOP).odb $(VIEW_DIR)/$(TOP)_slow.spef $(VIEW_DIR)/$(TOP)_fast.spef
 	$(call layout_script,views/$*,flow/views.tcl,VIEW=$*)
 
 # Insertion delay and skew of each clock on the routed layout

@@ -12,6 +12,7 @@ set slow_libs $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set rc_file $platform_dir/setRC.tcl
 set netlist $build_dir/synth/$design.v
 set sdc_func constraints/fbd.sdc
+set sdc_shift constraints/fbd_shift.sdc
 set site CoreSite
 set layout_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_ebufn_* sg13g2_einvn_*}
 
@@ -143,6 +144,40 @@ proc write_register_timing {file} {
         puts $out [format "%s %d %.4f" [string map {\\ {}} [get_full_name $cell]] $fanout $slack]
     }
     close $out
+}
+
+# One corner alone, for views and reports that must not mix corners
+proc read_corner_views_alone {corner} {
+    if {$corner eq "slow"} {
+        read_liberty $::slow_libs
+        set sram_corner $::slow_corner
+    } elseif {$corner eq "fast"} {
+        read_liberty $::fast_libs
+        set sram_corner $::sram_fast_corner
+    } else {
+        error "unknown corner $corner"
+    }
+    foreach master $::sram_masters {
+        read_liberty $::sram_dir/lib/${master}_$sram_corner.lib
+    }
+}
+
+# The constraints without set_driving_cell, from copies in folder $dir. A timing model would otherwise count the
+# port's driving cell into every arc.
+proc read_model_constraints {sdc dir} {
+    file mkdir $dir
+    foreach file [glob [file dirname $sdc]/*.sdc] {
+        set in [open $file]
+        set out [open $dir/[file tail $file] w]
+        foreach line [split [read $in] \n] {
+            if {![string match set_driving_cell* $line]} {
+                puts $out $line
+            }
+        }
+        close $in
+        close $out
+    }
+    read_sdc $dir/[file tail $sdc]
 }
 
 # Both corners in one session, so that repair sees setup at the slow one and hold at the fast one together

@@ -208,12 +208,95 @@ own-checks: scan-sim scan-sim-bad xcheck xcheck-bad topmetal2 topmetal2-bad
 
 .PHONY: scan-sim scan-sim-bad xcheck xcheck-bad topmetal2 topmetal2-bad own-checks
 
+# VIEW CHECKS
+# The abstract against the layout and the floorplan's pin rules, each timing view against the block's own port
+# timing at its corner, the netlist and the parasitics against the final database, and each constraint view against
+# the committed constraints of its mode. Each has a bad case that must fail.
+VIEW_TESTS := $(BUILD)/tests/views
+FINAL_DEF := $(BUILD)/final/$(TOP).def
+SDC_func := constraints/$(TOP).sdc
+SDC_shift := constraints/$(TOP)_shift.sdc
+
+check-abstract: $(VIEW_DIR)/$(TOP).lef
+	python3 scripts/check_lef_view.py --settings $(SETTINGS) --lef $< --def $(FINAL_DEF)
+
+# A pin moved from the east edge to the west edge
+check-abstract-bad: $(VIEW_DIR)/$(TOP).lef
+	mkdir -p $(VIEW_TESTS)
+	python3 scripts/view_bad_cases.py abstract --in $< --out $(VIEW_TESTS)/$(TOP).lef
+	! python3 scripts/check_lef_view.py --settings $(SETTINGS) --lef $(VIEW_TESTS)/$(TOP).lef --def $(FINAL_DEF) \
+	  > $(VIEW_TESTS)/abstract.txt
+	grep 'FAIL .* on the east edge; misplaced' $(VIEW_TESTS)/abstract.txt
+
+$(VIEW_DIR)/check_%/port_timing.txt: scripts/port_timing.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/final/$(TOP).odb \
+  $(VIEW_DIR)/$(TOP)_%.spef
+	$(call layout_script,views/check_$*,scripts/port_timing.tcl,CORNER=$* REPORT=$@)
+
+LIBERTY_CHECKS := $(addprefix check-liberty-,$(VIEW_CORNERS))
+
+check-liberty: $(LIBERTY_CHECKS)
+
+$(LIBERTY_CHECKS): check-liberty-%: $(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/check_%/port_timing.txt
+	python3 scripts/check_liberty_view.py --liberty $< --timing $(word 2,$^)
+
+# One setup arc 100 ps longer than the block's
+check-liberty-bad: $(VIEW_DIR)/$(TOP)_slow.lib $(VIEW_DIR)/check_slow/port_timing.txt
+	mkdir -p $(VIEW_TESTS)
+	python3 scripts/view_bad_cases.py liberty --in $< --out $(VIEW_TESTS)/$(TOP)_slow.lib
+	! python3 scripts/check_liberty_view.py --liberty $(VIEW_TESTS)/$(TOP)_slow.lib --timing $(word 2,$^) \
+	  > $(VIEW_TESTS)/liberty.txt
+	grep 'FAIL  setup at inputs: worst difference 100.0 ps' $(VIEW_TESTS)/liberty.txt
+
+$(VIEW_DIR)/check_netlist/database.txt: scripts/database_connections.tcl $(SETTINGS) $(BUILD)/final/$(TOP).odb
+	$(call layout_script,views/check_netlist,scripts/database_connections.tcl,REPORT=$@)
+
+check-netlist: $(VIEW_DIR)/check_netlist/database.txt $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_slow.spef $(VIEW_DIR)/$(TOP)_fast.spef
+	python3 scripts/check_netlist_view.py --database $< --netlist $(word 2,$^) --spef $(word 3,$^)
+	python3 scripts/check_netlist_view.py --database $< --spef $(word 4,$^)
+
+# One cell swapped for its twin in the netlist, one connection missing from the parasitics
+check-netlist-bad: $(VIEW_DIR)/check_netlist/database.txt $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_slow.spef
+	mkdir -p $(VIEW_TESTS)
+	python3 scripts/view_bad_cases.py netlist --in $(word 2,$^) --out $(VIEW_TESTS)/$(TOP).v
+	! python3 scripts/check_netlist_view.py --database $< --netlist $(VIEW_TESTS)/$(TOP).v > $(VIEW_TESTS)/netlist.txt
+	grep 'FAIL  netlist: every instance of the database.s cell; ' $(VIEW_TESTS)/netlist.txt
+	python3 scripts/view_bad_cases.py parasitics --in $(word 3,$^) --out $(VIEW_TESTS)/$(TOP).spef
+	! python3 scripts/check_netlist_view.py --database $< --spef $(VIEW_TESTS)/$(TOP).spef > $(VIEW_TESTS)/parasitics.txt
+	grep 'FAIL  parasitics: .* 1 unmatched' $(VIEW_TESTS)/parasitics.txt
+
+$(VIEW_DIR)/check_%/committed.txt: scripts/endpoint_slacks.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/final/$(TOP).odb \
+  $(VIEW_DIR)/$(TOP)_slow.spef
+	$(call layout_script,views/check_$*,scripts/endpoint_slacks.tcl,SDC=$(SDC_$*) REPORT=$@)
+
+CONSTRAINT_CHECKS := $(addprefix check-constraints-,$(VIEW_MODES))
+
+check-constraints: $(CONSTRAINT_CHECKS)
+
+$(CONSTRAINT_CHECKS): check-constraints-%: $(VIEW_DIR)/$(TOP)_%.sdc $(VIEW_DIR)/check_%/committed.txt
+	$(call layout_script,views/check_$*_view,scripts/endpoint_slacks.tcl,SDC=$< REFERENCE=$(word 2,$^) \
+	  REPORT=$(VIEW_DIR)/check_$*_view/slacks.txt)
+	grep 'constraints check: passed' $(VIEW_DIR)/check_$*_view/log.txt
+
+# One late output delay 1 ns longer than committed
+check-constraints-bad: $(VIEW_DIR)/$(TOP)_func.sdc $(VIEW_DIR)/check_func/committed.txt
+	mkdir -p $(VIEW_TESTS)
+	python3 scripts/view_bad_cases.py constraints --in $< --out $(VIEW_TESTS)/$(TOP)_func.sdc
+	! SDC=$(VIEW_TESTS)/$(TOP)_func.sdc REFERENCE=$(word 2,$^) REPORT=$(VIEW_TESTS)/slacks.txt \
+	  $(LAYOUT_RUN) -log $(VIEW_TESTS)/constraints.txt scripts/endpoint_slacks.tcl > /dev/null
+	grep '1 endpoints time otherwise' $(VIEW_TESTS)/constraints.txt
+
+view-checks: check-abstract check-abstract-bad check-liberty check-liberty-bad check-netlist check-netlist-bad \
+  check-constraints check-constraints-bad
+
+.PHONY: check-abstract check-abstract-bad check-liberty $(LIBERTY_CHECKS) check-liberty-bad check-netlist \
+  check-netlist-bad check-constraints $(CONSTRAINT_CHECKS) check-constraints-bad view-checks
+
 # SIGN-OFF
-# The whole sign-off from the committed files: the layout to GDS, the hand-off views, the sign-off command and the
-# project's own checks on the routed layout.
+# The whole sign-off from the committed files: the layout to GDS, the hand-off views and their checks, the sign-off
+# command and the project's own checks on the routed layout.
 stage-slack-final: $(BUILD)/final/$(TOP).odb
 	STAGE=final $(LAYOUT_RUN) scripts/stage_slack.tcl
 
-signoff: signoff-full views clock-report stage-slack-final own-checks
+signoff: signoff-full views view-checks clock-report stage-slack-final own-checks
 
 .PHONY: stage-slack-final signoff

@@ -46,10 +46,12 @@ def read_def(path):
         layer = re.search(r"\+\s*LAYER\s+(\w+)", item)
         place = re.search(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
         use = re.search(r"\+\s*USE\s+(\w+)", item)
+        direction = re.search(r"\+\s*DIRECTION\s+(\w+)", item)
         design["pins"][name] = {
             "layer": layer.group(1) if layer else None,
             "place": (int(place.group(2)) / scale, int(place.group(3)) / scale) if place else None,
             "use": use.group(1) if use else "SIGNAL",
+            "direction": direction.group(1) if direction else None,
         }
 
     for item in statements(section(text, "BLOCKAGES")):
@@ -87,14 +89,39 @@ class Check:
             self.failures += 1
 
 
+def core_of(die, settings):
+    return (die[0] + float(settings["die_margin_x"]), die[1] + float(settings["die_margin_y"]),
+            die[2] - float(settings["die_margin_x"]), die[3] - float(settings["die_margin_y"]))
+
+
+def find_macro(design, key, master):
+    return [name for name, c in design["components"].items()
+            if c["master"] == master and key in re.split(r"[./]", name.replace("\\", ""))]
+
+
+def macro_box(component, sizes):
+    x, y, _ = component["place"]
+    width, height = sizes[component["master"]]
+    return (x, y, x + width, y + height)
+
+
+# Boxes of the planned macros that are found once and placed, by label
+def macro_boxes(design, sizes):
+    boxes = {}
+    for label, key, master, _, _ in MACRO_PLAN:
+        found = find_macro(design, key, master)
+        if len(found) == 1 and design["components"][found[0]]["place"] is not None:
+            boxes[label] = macro_box(design["components"][found[0]], sizes)
+    return boxes
+
+
 def check_macros(design, settings, sizes, core, check):
     halo = float(settings["macro_halo"])
     band = float(settings["pin_edge_band"])
     density = float(settings["pin_edge_density"])
     macros = {}
     for label, key, master, side, orient in MACRO_PLAN:
-        found = [name for name, c in design["components"].items()
-                 if c["master"] == master and key in re.split(r"[./]", name.replace("\\", ""))]
+        found = find_macro(design, key, master)
         check.expect(len(found) == 1, f"{label} {master} under {key}: one instance")
         if len(found) != 1:
             continue
@@ -102,9 +129,8 @@ def check_macros(design, settings, sizes, core, check):
         check.expect(component["place"] is not None, f"{label} is placed")
         if component["place"] is None:
             continue
-        x, y, placed = component["place"]
-        width, height = sizes[master]
-        box = (x, y, x + width, y + height)
+        placed = component["place"][2]
+        box = macro_box(component, sizes)
         macros[label] = box
         check.expect(placed == ORIENT[orient], f"{label} orientation {placed}, planned {ORIENT[orient]} (pins face the core)")
         if side == "north":
@@ -141,28 +167,38 @@ def check_slivers(design, settings, macros, core, check):
                 check.expect(any(covers(b, gap) for b in hard), f"sliver {left:.1f}..{right:.1f} um on the {side} strip is blocked")
 
 
-def check_pins(design, settings, macros, core, check):
+# Which ports go on which edge and layer: patterns, edge, a test of the pin's centre, layer
+def pin_rules(design, settings, macros, core):
     die = design["die"]
     reach = float(settings["pin_length"])
+    horizontal = settings["pin_layer_horizontal"]
+    vertical = settings["pin_layer_vertical"]
     south_top = max(macros[label][3] for label in ("M2", "M4") if label in macros) if macros else core[1]
     north_bottom = min(macros[label][1] for label in ("M0", "M1", "M3") if label in macros) if macros else core[3]
     rules = [
-        (["hi_*", "lo_*"], "west", lambda x, y: x <= die[0] + reach and south_top < y < north_bottom),
-        (["px_*", "blob_*"], "east", lambda x, y: x >= die[2] - reach and south_top < y < north_bottom),
+        (["hi_*", "lo_*"], "west", lambda x, y: x <= die[0] + reach and south_top < y < north_bottom, horizontal),
+        (["px_*", "blob_*"], "east", lambda x, y: x >= die[2] - reach and south_top < y < north_bottom, horizontal),
     ]
     if "M2" in macros and "M4" in macros:
         rules.append((["ring_*", "scan_*", "test_mode"], "south, west of M2",
-                      lambda x, y: y <= die[1] + reach and x < macros["M2"][0]))
+                      lambda x, y: y <= die[1] + reach and x < macros["M2"][0], vertical))
         rules.append((["clk", "rst_n"], "south, between M2 and M4",
-                      lambda x, y: y <= die[1] + reach and macros["M2"][2] < x < macros["M4"][0]))
+                      lambda x, y: y <= die[1] + reach and macros["M2"][2] < x < macros["M4"][0], vertical))
+    return rules
+
+
+def check_pins(design, settings, macros, core, check):
     signals = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
     claimed = set()
-    for patterns, side, rule in rules:
+    for patterns, side, rule, layer in pin_rules(design, settings, macros, core):
         names = [n for n in signals if any(fnmatch.fnmatchcase(n, p) for p in patterns)]
         claimed.update(names)
         wrong = [n for n in names if signals[n]["place"] is None or not rule(*signals[n]["place"])]
         check.expect(names and not wrong, f"{len(names)} pins {' '.join(patterns)} on the {side} edge"
                      + (f"; misplaced: {' '.join(sorted(wrong)[:6])}" if wrong else ""))
+        other = [n for n in names if signals[n]["layer"] != layer]
+        check.expect(names and not other, f"{len(names)} pins {' '.join(patterns)} on {layer}"
+                     + (f"; other layers: {' '.join(sorted(other)[:6])}" if other else ""))
     stray = sorted(set(signals) - claimed)
     check.expect(not stray, "every signal pin has a planned edge" + (f"; unplanned: {' '.join(stray[:6])}" if stray else ""))
 
@@ -293,9 +329,7 @@ def main():
     lefs = [settings["cell_lef"]] + [f"{settings['sram_dir']}/lef/{m}.lef" for m in settings["sram_masters"].split()]
     sizes = read_lef_sizes(lefs)
     design = read_def(args.def_file)
-    die = design["die"]
-    core = (die[0] + float(settings["die_margin_x"]), die[1] + float(settings["die_margin_y"]),
-            die[2] - float(settings["die_margin_x"]), die[3] - float(settings["die_margin_y"]))
+    core = core_of(design["die"], settings)
     if args.outline:
         print(open(args.outline).read(), end="")
 

@@ -294,7 +294,7 @@ view-checks: check-abstract check-abstract-bad check-liberty check-liberty-bad c
 # SIGN-OFF
 # The whole sign-off from the committed files: the layout to GDS, the hand-off views and their checks, the sign-off
 # command and the project's own checks on the routed layout.
-stage-slack-final: $(BUILD)/final/$(TOP).odb
+stage-slack-final: $(BUILD)/final/$(TOP).odb $(VIEW_DIR)/$(TOP)_slow.spef
 	STAGE=final $(LAYOUT_RUN) scripts/stage_slack.tcl
 
 signoff: signoff-full views view-checks clock-report stage-slack-final own-checks

@@ -12,10 +12,11 @@ if {[info exists ::env(NETLIST)]} {
     set stage [file tail $::env(REPORT)]
     file mkdir $build_dir/$stage
 } elseif {$stage eq "final"} {
-    # The routed layout, with its propagated clock tree and extracted parasitics
+    # The routed layout at the slow corner with the parasitics that ship in the SPEF view, its propagated clock tree,
+    # and the derates and uncertainty of the functional constraints
     set ::clock_tree_built 1
     open_stage $stage
-    read_spef $build_dir/final/${design}_slow.spef
+    read_spef $build_dir/views/${design}_slow.spef
 } else {
     open_stage $stage
     estimate_parasitics -placement

@@ -1,47 +1,177 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``fbd`` in the inspection chip.
-The behaviour at the ports is in the interface note, and the architecture in the specification.
+These notes are for the chip team that places ``fbd`` in the inspection chip. The block is 2021.76 x 1357.02 um, uses
+Metal1 to Metal5 for signals and TopMetal1 for its supply, and leaves TopMetal2 to the chip. The behaviour at the ports
+is in the interface note (*Portico-FBD interface*), and the architecture in the specification (*Portico-FBD
+specification*). Figures below come from the signed-off run r03 unless a line says otherwise.
 
-Block views
------------
+Hand-off views
+--------------
+
+``make views`` writes every view from the final database into ``build/fbd/views/``, and ``make view-checks`` checks
+each one against what it stands for. ``make signoff`` runs both. Each check has a bad case that it must refuse (a pin
+moved to another edge, one setup arc 100 ps too long, one cell swapped, one connection left out of the parasitics, one
+output delay 1 ns too long), and each was seen to fail on it.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Make target
-     - Notes
+     - File
+     - Made by
+     - Checked against
+     - Result on r03
    * - GDS
-     - ``make gds``
-     - no TopMetal2 shapes
+     - ``fbd.gds``
+     - the merge of the final layout with the kit's cells (``make gds``)
+     - DRC and LVS of the sign-off command
+     - no DRC error, LVS clean
    * - LEF abstract
-     - ``make views``
-     - supply pins on TopMetal1, signal pins on Metal2 and Metal3
-   * - Liberty, slow and fast
-     - ``make views``
-     - each corner written in a session of its own
-   * - netlist, SPEF, SDC per mode
-     - ``make views``
-     - ``constraints/fbd.sdc`` (``func``), ``constraints/fbd_shift.sdc`` (``shift``)
+     - ``fbd.lef``
+     - abstract of the final database, every layer up to TopMetal1 obstructed over the whole block
+     - the layout's pins (place, layer, direction), the floorplan's rules for pin edges and layers, supply pins on
+       TopMetal1, nothing on TopMetal2
+     - 189 signal and 2 supply pins, passed
+   * - Liberty, slow
+     - ``fbd_slow.lib``
+     - timing model of the functional mode, slow libraries alone
+     - the block's own port timing at the slow corner, within 10 ps
+     - worst difference 3.9 ps over 710 arcs
+   * - Liberty, fast
+     - ``fbd_fast.lib``
+     - as above, fast libraries alone
+     - as above, at the fast corner
+     - worst difference 2.8 ps over 710 arcs
+   * - netlist
+     - ``fbd.v``
+     - the final database written as Verilog, fill cells included
+     - every instance with its cell and every signal net with all its pins in the database
+     - 133,542 instances and 50,880 nets, passed
+   * - SPEF, slow and fast
+     - ``fbd_slow.spef``, ``fbd_fast.spef``
+     - extraction of the final database with the kit's rules and the technology LEF's cut resistances, capacitance scaled
+       for each corner
+     - every database net of two or more pins, with the same pins
+     - 50,727 nets, passed
+   * - SDC, ``func`` and ``shift``
+     - ``fbd_func.sdc``, ``fbd_shift.sdc``
+     - the committed constraints of each mode, written back flat by the timer
+     - the slack of every register input and output under the committed constraints, at the slow corner
+     - 35,261 endpoints in each mode, all equal
+
+The constraint views stand alone. They source no other file, and give each port delay against the register clock pin
+that stands for the mean clock arrival.
+
+Parasitics and corners
+----------------------
+
+The kit gives one calibrated set of extraction rules for the router's extractor, with one corner model. The kit also holds
+minimum, nominal and maximum rules derived for Magic, but on this layout their nominal set gives 1223 pF of wire capacitance
+against 470 pF from the calibrated set, so they are not a spread around it. The sign-off command extracts afresh and times
+the slow corner with about 12% more and the fast corner with about 12% less wire capacitance than nominal (514, 459 and
+404 pF in r03), and it takes the via resistances of the technology LEF, ten times those of the flow platform's RC script.
+
+We therefore extract the final database once with the calibrated rules and the LEF's via resistances, and write a SPEF for
+each corner with the capacitance scaled by 1.12 (slow) and 0.88 (fast). Each timing view and each own timing check reads its
+own corner's SPEF. The scale factors are read from the sign-off command's extraction, so the corner SPEFs are an estimate of
+the corners, not an extraction at them.
+
+Timing views
+------------
+
+The models describe the ``func`` mode and count from the edge at the clock pin. Their checks are tables over the clock
+and data slews, and their clock-to-output arcs tables over the clock slew and the load. They contain no clock
+uncertainty, which the chip adds for its own clock. The setup and hold checks include the block's 5% on-chip
+variation. The clock-to-output and clock tree arcs have none, so the chip's derates apply to them as to any cell. Each
+output has a late and an early clock-to-output arc, and the early one is in the timing group with an ``sdf_cond``. The
+table gives the worst figures of each group of ports at ideal slews.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Slow corner (ns)
+     - Fast corner (ns)
+   * - ``hi_*``, ``lo_*``
+     - ``clk``
+     - setup 1.66, hold 0.96
+     - setup 0.62, hold 0.46
+   * - ``blob_ready``
+     - ``clk``
+     - setup 0.81, hold 0.63
+     - setup 0.28, hold 0.30
+   * - ``px_*``
+     - ``clk``
+     - 2.29 to 3.00 out
+     - 0.99 to 1.27 out
+   * - ``blob_data``, ``blob_valid``
+     - ``clk``
+     - 2.21 to 4.24 out
+     - 0.96 to 1.79 out
+   * - ``ring_si``, ``ring_shift``, ``ring_update``, ``ring_capture``
+     - ``ring_clk``
+     - setup 3.99, hold 0.44
+     - setup 1.60, hold 0.22
+   * - ``ring_so``
+     - ``ring_clk``
+     - 1.96 to 2.02 out
+     - 0.84 to 0.86 out
+
+Output figures are at 30 fF. The mean clock insertion delay at the registers is 1.66 ns (slow) and 0.73 ns (fast) on
+``clk``, and 1.24 ns and 0.54 ns on ``ring_clk``. An input that changes no earlier than the mean clock arrival, as the
+budgets' minimum delay of 0 ns allows, therefore meets the hold figures above.
+
+- ``rst_n`` and ``ring_rst_n`` have a setup arc only, the recovery check at their synchronizers. The block's own
+  constraints bound them instead by 8.70 ns from the pin and time no hold, and the chip must keep that bound.
+- ``scan_en`` and ``test_mode`` have no arcs, since the ``func`` mode holds them low. For scan shift, the chip times
+  the block from the netlist, the SPEF and ``fbd_shift.sdc``.
+- The kit's fast SRAM views are characterized at -55 C, and the standard cells at -40 C. The fast view mixes the two,
+  as the block's own flow does.
 
 Placement in the chip
 ---------------------
 
-- Inputs ``hi_*`` and ``lo_*`` are on the west edge, next to the link receiver.
-- Results ``px_*`` and records ``blob_*`` are on the east edge, toward the frame packer.
-- The ring, scan and test pins are on the south edge west of the second row buffer, and ``clk`` and ``rst_n`` enter on
-  the south edge in the channel between the two southern macros.
-- The block uses Metal1 to Metal5 for signals and TopMetal1 for its supply straps. TopMetal2 is left to the chip, which
-  joins the block's TopMetal1 supply pins from above. Keep 5 um between TopMetal2 lines where one is wider than 5 um and
-  they run side by side for over 50 um (the kit's TM2.bR).
+Pins are 1.0 um by 0.2 um and stand on the die edge. The macros stand in strips along the north and south edges, and
+the band between them carries the data flow from west to east.
 
-Timing budgets
---------------
+.. list-table::
+   :header-rows: 1
 
-The block meets these budgets, counted from the mean clock arrival at its registers. The chip must deliver inputs and
-take outputs within them.
+   * - Ports
+     - Edge
+     - Layer
+     - Pins
+   * - ``hi_*``, ``lo_*``
+     - west, between the macro strips
+     - Metal3
+     - 52
+   * - ``px_*``, ``blob_*``
+     - east, between the macro strips
+     - Metal3
+     - 108
+   * - ``ring_*``, ``scan_*``, ``test_mode``
+     - south, west of the second row buffer
+     - Metal2
+     - 27
+   * - ``clk``, ``rst_n``
+     - south, in the channel between the two southern macros
+     - Metal2
+     - 2
+   * - ``VDD``, ``VSS``
+     - vertical straps across the whole block
+     - TopMetal1
+     - 26 and 27 straps
+
+The chip joins the TopMetal1 straps from TopMetal2 above. Where the chip runs TopMetal2 lines wider than 5 um side by
+side for over 50 um, in its supply too, they must stand 5 um apart (the kit's TM2.bR).
+
+Port budgets
+------------
+
+The block meets these budgets at both corners, counted from the mean clock arrival at its registers, and the chip must
+deliver inputs and take outputs within them.
 
 .. list-table::
    :header-rows: 1
@@ -49,35 +179,48 @@ take outputs within them.
    * - Ports
      - Clock
      - Outside the block
+     - Load
    * - ``hi_*``, ``lo_*``
      - ``clk``
-     - 3.5 ns input delay, driver ``sg13g2_buf_4``
+     - 3.5 ns input delay
+     -
    * - ``px_*``
      - ``clk``
-     - 4.3 ns output delay, 30 fF
-   * - ``blob_*`` (``blob_ready`` too)
+     - 4.3 ns output delay
+     - 30 fF
+   * - ``blob_data``, ``blob_valid``, ``blob_ready``
      - ``clk``
-     - 3.9 ns, 30 fF
+     - 3.9 ns
+     - 30 fF on the outputs
    * - ``ring_*``
      - ``ring_clk``
      - 16 ns
-   * - ``scan_*``
-     - both
+     - 15 fF on ``ring_so``
+   * - ``scan_in``, ``scan_out``
+     - ``clk`` (chains 0 to 7), ``ring_clk`` (chain 8)
      - 25% of the period
+     - 15 fF on the outputs
 
-Minimum delays are 0 ns, so the block holds its own hold margins.
+Every input is driven by ``sg13g2_buf_4``. Minimum delays are 0 ns, so the block keeps its own hold margins.
 
 Clocks, resets and modes
 ------------------------
 
-- ``clk`` runs at 115 MHz and ``ring_clk`` at 25 MHz, asynchronous to each other. Both must run while the block is used.
-- ``rst_n`` and ``ring_rst_n`` may be asserted at any time; the interface note gives their minimum low times. The core
+- ``clk`` runs at 115 MHz (8.70 ns) and ``ring_clk`` at 25 MHz (40 ns), asynchronous to each other. Both must run
+  while the block is used.
+- ``rst_n`` and ``ring_rst_n`` may be asserted at any time. The interface note gives their minimum low times. The core
   needs a configuration set after every core reset, which the ring side sends by itself.
-- In functional mode ``scan_en`` and ``test_mode`` must be held low. In scan shift both are high, both resets are held
-  inactive, and both clocks run at 25 MHz. Chains 0 to 7 shift on ``clk`` and chain 8 on ``ring_clk``.
+- In ``func``, ``scan_en`` and ``test_mode`` are held low. In ``shift`` both are high, both resets are held inactive,
+  and both clocks run at 25 MHz. Chains 0 to 7 shift on ``clk`` and chain 8 on ``ring_clk``.
 
 Power
 -----
 
-The static IR-drop limit of 3% per rail applies to the block and the chip's grid together, so the chip's share must be
-agreed with the block's measured drop, which the run records give once the block is routed.
+Rails on Metal1 (0.44 um) and horizontal Metal5 straps (2.2 um wide at a 37.8 um pitch) hang from vertical TopMetal1
+straps (4.0 um wide at a 75.6 um pitch), which are the block's supply pins. Over the SRAMs the Metal5 straps cross the
+macros' Metal4 supply pins.
+
+The static IR drop in r03 was 0.098% (1.18 mV) on VDD and 0.030% (0.36 mV) on VSS, at the 51.0 mW of the workload run,
+with ideal supplies on the TopMetal1 straps. The 3% limit per rail holds for the block and the chip's grid together, so
+about 2.9% is left to the chip. This drop is an estimate in one respect: the SRAMs are abstracts, so their current is
+drawn at their supply pins and the drop inside the macros is not counted.

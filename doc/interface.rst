@@ -286,8 +286,8 @@ The unit has 255 labels. A blob holds one label from its first pixel until its r
 and blobs that merged hold all their labels until then.
 When a flagged pixel needs a new label and none is free, the pixel joins no blob, later pixels treat it as background, and
 ``lost_labels`` counts the attempt.
-Judging uses only the label table's read cycles that the pixel side leaves free. With ``blob_ready`` high, rows of 512 beats, and no
-more than 64 flagged runs in the following row, the records of blobs that close at the end of a row are queued within 600 cycles after that row's last result
+Judging uses only the label table's read cycles that the pixel side leaves free. With ``blob_ready`` high, a closing row and a following
+row of 512 beats each, and no more than 64 flagged runs in the following row, the records of blobs that close at the end of a row are queued within 600 cycles after that row's last result
 beat, so their queued-row field is at most two above the closing row.
 Short rows leave fewer free cycles, since every result row end writes its last run to the table, so judging may then run further
 behind. It still covers every closed blob, and no label is freed before its blob's record is queued or judged too small.
@@ -381,7 +381,33 @@ Configuration transfer
 When no transfer is open, the ring side sends the shadow to the core, where it becomes the pending set.
 An update made while a transfer is open is sent after it, so the last update always reaches the core.
 The pending set is in the core no later than 100 ns after the ``ring_update`` edge when no transfer was open, and a transfer
-takes at most 320 ns from its start to the point where the next can start.
+takes at most 320 ns from its start to the point where the next can start. These figures, and the others of this section and of
+Resets, hold at the nominal periods. Both crossings are four-phase handshakes through two-stage synchronizers, so they work at any
+ratio of the two clocks, and with Tc the ``clk`` period and Tr the ``ring_clk`` period the bounds are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Any periods
+     - At 8.70 ns and 40 ns
+   * - pending set after ``ring_update``, no transfer open
+     - Tr + 4 Tc
+     - 100 ns (74.8 ns)
+   * - transfer start to the next start
+     - 6 Tr + 7 Tc
+     - 320 ns (300.9 ns)
+   * - age of the captured snapshot
+     - 9 Tr + 6 Tc
+     - 600 ns (412.2 ns)
+   * - first set pending after a core reset
+     - 14 Tc + 10 Tr
+     - 600 ns (521.8 ns)
+   * - status valid after the later reset release
+     - 2 (9 Tr + 6 Tc) + 16 Tc
+     - 1,000 ns (963.6 ns)
+
+Each formula counts a level that crosses a two-stage synchronizer as acted on at most three periods of the receiving clock later.
 The input unit takes the pending set at an accepted row start only when the start is sampled at least 20 edges after E(r, 4) of
 the previous accepted row r (see Latency), and that row then carries it. E(r, 4) is the edge of row r's fifth beat, or for a row of
 fewer than five beats an edge of its tail, which lies after the next row start, so the row after such a short row always carries the

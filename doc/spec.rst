@@ -103,8 +103,10 @@ Short rows
 ~~~~~~~~~~
 
 A row ends at its 512th beat or at the next row start, and nothing is inserted into the stream for a short row.
-Every windowed unit finds the end of a row from the start flag of the next beat that it takes, and every line buffer keeps the
-length of the rows that it holds, so a column at or beyond a row's length is treated as outside the row, like a column beyond the image edge.
+Co-registration finds the end of a row from the start flag of the next beat that it takes and marks the row's last beat on its
+output, which carries through decomposition as ``code_last``. Background takes the row end from that mark, not from the next start,
+because co-registration may hold the next row's first beat until its fifth beat arrives. Every line buffer keeps the length of the
+rows that it holds, so a column at or beyond a row's length is treated as outside the row, like a column beyond the image edge.
 
 - Columns past the end of the newest row in a window are never read from a line buffer. At full rate the cycle after a row's last beat
   is the next row's beat 0, which needs the macro's only read port for its own column 0, so those columns are outside the window, like
@@ -124,7 +126,8 @@ length of the rows that it holds, so a column at or beyond a row's length is tre
   closure scan can then close a label whose last update is still in flight, so the scan does not read a member's M4 entry while an
   update of that label is in the read, add and write pipeline, and waits for it to land.
 - The 512x32 wrapper returns the write data when a read and a write meet on one address. This happens only after a row of one beat,
-  whose column 0 is written in the cycle in which the next row reads it (M0 with ``delay``, and M1 or M2).
+  whose column 0 is written in the cycle in which the next row reads it (M0 with ``delay``, and M1 or M2). Rows of one beat back to
+  back make M0 collide on consecutive cycles, so its wrapper keeps two such registers; M1 and M2 take rows in turn and need one.
 
 Configuration travels with its row.
 The input unit takes the pending set at an accepted row start, and holds it as the row's set.
@@ -134,14 +137,15 @@ Each unit copies the fields that it reads when the row's first beat reaches the 
 - The decomposition coefficients are one bank in the top, loaded when the start beat enters S1 and shared by both lanes. S1 multiplies in the
   cycle in which the beat arrives, so during the start beat's own cycle the bank's output is bypassed by the row's set.
 - Background copies the thresholds and ``min_area`` when the start beat of the current row enters its window, and moves them to the centre-row copy
-  at the next row's start. Detection uses the centre-row copy.
+  at the next row's start. Detection uses the copy that travels with the result row (below).
 - Labeling latches ``min_area`` from the centre-row copy at each row end.
 
 A row's start beat leaves co-registration at the push of the row's fifth advance, which for a row of fewer than five beats is a tail
 push after the next row start, and every copy is taken within 14 cycles after that push (the background's window entry is the last).
 The input unit therefore takes a new set only when at least 20 cycles have passed since that fifth advance of the previous row (the
-interface's E(r, 4)), and otherwise gives the new row the same set. It counts the previous row's beats to five, and after a short row's
-end one advance a cycle. The row set register never changes while a copy of it is due.
+interface's E(r, 4)), and otherwise gives the new row the same set. For a row of fewer than five beats the fifth advance comes after
+the next row start, so the row after it never takes a new set, and the input unit only has to time the fifth beat of a row of five or
+more. The row set register never changes while a copy of it is due.
 
 Detection latches the centre row's thresholds when a result row's first beat reaches it. Result rows can begin on consecutive cycles after
 short rows, so the background hands each result row's thresholds and ``min_area`` to the median pipeline with its first beat, and they
@@ -245,7 +249,7 @@ All five are the kit's two-port macros behind ``fbd_sram_*`` wrappers. Port A wr
 The wrappers tie the BIST pins low and the bit masks high, and A_DLY and B_DLY high as the datasheet requires.
 DOUT goes only into the wrapper's capture register, which is placed at the macro pins, because read data arrive 6.6 ns after the clock at the
 slow corner. The macros have no read-write collision logic. The 512x32 wrapper registers a collision and its write data and selects them after
-the capture register, so the macro's read data are ignored in that cycle and the DOUT path gains no logic. The other wrappers assert that
+the capture register (two deep for M0, see Short rows), so the macro's read data are ignored in that cycle and the DOUT path gains no logic. The other wrappers assert that
 no read and write meet on one address.
 
 .. list-table::

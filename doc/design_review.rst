@@ -150,9 +150,11 @@ end of a frame, a short row carrying a new set, and short rows during merges and
      - Each result row's thresholds and ``min_area`` travel through the median stages with its first beat.
      - ``short_rows``: rows of one and two beats with different thresholds back to back.
    * - R3-5
-     - After a result row of seven beats every M3 read of the next row met a write of the same word.
+     - After a short result row every M3 read of the next row met or came before the write of the same word (at six beats, at full
+       rate).
      - low
-     - M3 is not read while the previous result row counts as empty (fewer than 8 beats).
+     - A previous result row of fewer than 8 beats counts as empty and M3 is not read for it; 8 leaves one beat of margin over the
+       collision at six.
      - ``short_rows``: rows of 7, 8 and 9 beats; the wrapper's assertion runs in every testbench run.
    * - R3-6
      - A short row is known to have ended only at the next row start, so after a row of two beats and a 512-cycle gap the previous row's

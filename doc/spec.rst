@@ -119,9 +119,9 @@ rows that it holds, so a column at or beyond a row's length is treated as outsid
   that leaves the window carries a last flag when the next column of the same result row does not exist.
 - Labeling takes the row end from that last flag instead of from column 511, and keeps the previous result row's length beside M3.
   A read of M3 at or beyond that length gives background, and the last beat of a result row has no north-east neighbour, since its
-  read cycle fetches word 0 for the next row. A previous result row of fewer than 8 beats counts as empty, because M3 is read
-  one beat ahead at stage 1 and written at the result stage, 6 cycles later, so a row that short has not written its words when the next
-  row reads them back. M3 is not read at all then, so no read meets a write.
+  read cycle fetches word 0 for the next row. A previous result row of fewer than 8 beats counts as empty. Word k is read at
+  stage 1 of the next row's beat k - 1 and written at the result stage of beat k, so at full rate a row of six beats or fewer would be
+  read back before it is written; 8 leaves one beat of margin. M3 is not read at all then, so no read meets a write.
 - A row end of labeling can come on every beat, and each one sends the running label's features to M4 by a read, add and write. The
   closure scan can then close a label whose last update is still in flight, so the scan does not read a member's M4 entry while an
   update of that label is in the read, add and write pipeline, and waits for it to land.

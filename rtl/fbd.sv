@@ -83,6 +83,7 @@ module fbd #(
 
   logic        pair_valid;
   logic        pair_start;
+  logic        pair_last;
   logic [23:0] pair_hi;
   logic [23:0] pair_lo;
 
@@ -99,7 +100,8 @@ module fbd #(
     .pair_valid (pair_valid),
     .pair_start (pair_start),
     .pair_hi    (pair_hi),
-    .pair_lo    (pair_lo)
+    .pair_lo    (pair_lo),
+    .pair_last  (pair_last)
   );
 
   // DECOMPOSITION COEFFICIENTS
@@ -129,8 +131,8 @@ module fbd #(
 
   logic       code_valid;
   logic       code_start;
+  logic       code_last;
   logic       lane1_valid;   // equal to lane 0's
-  logic       lane1_start;   // equal to lane 0's
   logic [7:0] zeff0;
   logic [7:0] thickness0;
   logic [7:0] zeff1;
@@ -158,12 +160,13 @@ module fbd #(
     .out_thickness (thickness0)
   );
 
+  // Lane 1's start flag would repeat lane 0's, so it carries the row's last beat through the seven stages.
   fbd_decomp u_decomp1 (
     .clk           (clk),
     .rst_n         (core_rst_sync_n),
     .scan_en       (scan_en),
     .in_valid      (pair_valid),
-    .in_start      (pair_start),
+    .in_start      (pair_last),
     .in_hi         (pair_hi[23:12]),
     .in_lo         (pair_lo[23:12]),
     .c0            (coefficients[11:0]),
@@ -175,7 +178,7 @@ module fbd #(
     .b1            (coefficients[83:72]),
     .b2            (coefficients[95:84]),
     .out_valid     (lane1_valid),
-    .out_start     (lane1_start),
+    .out_start     (code_last),
     .out_zeff      (zeff1),
     .out_thickness (thickness1)
   );
@@ -184,6 +187,7 @@ module fbd #(
 
   logic        flag_valid;
   logic        flag_start;
+  logic        flag_last;
   logic [1:0]  flag;
   logic [11:0] centre_min_area;
 
@@ -193,6 +197,7 @@ module fbd #(
     .scan_en             (scan_en),
     .code_valid          (code_valid),
     .code_start          (code_start),
+    .code_last           (code_last),
     .zeff0               (zeff0),
     .thickness0          (thickness0),
     .zeff1               (zeff1),
@@ -205,6 +210,7 @@ module fbd #(
     .px_data             (px_tdata),
     .flag_valid          (flag_valid),
     .flag_start          (flag_start),
+    .flag_last           (flag_last),
     .flag                (flag),
     .centre_min_area     (centre_min_area)
   );
@@ -223,6 +229,7 @@ module fbd #(
     .scan_en          (scan_en),
     .flag_valid       (flag_valid),
     .flag_start       (flag_start),
+    .flag_last        (flag_last),
     .flag             (flag),
     .min_area         (centre_min_area),
     .record_valid     (record_valid),

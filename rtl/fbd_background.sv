@@ -5,6 +5,7 @@ module fbd_background (
   input  logic        scan_en,
   input  logic        code_valid,
   input  logic        code_start,
+  input  logic        code_last,
   input  logic [7:0]  zeff0,
   input  logic [7:0]  thickness0,
   input  logic [7:0]  zeff1,
@@ -17,6 +18,7 @@ module fbd_background (
   output logic [39:0] px_data,
   output logic        flag_valid,
   output logic        flag_start,
+  output logic        flag_last,
   output logic [1:0]  flag,
   output logic [11:0] centre_min_area
 );
@@ -31,18 +33,21 @@ module fbd_background (
 
   // COLUMN AND ROW TRACKING
   // Rows alternate between the line buffers, so each row overwrites the one from two rows before.
+  // A word at or beyond the length of the row that it belongs to still holds an older row.
   logic [8:0] next_column;
   logic [8:0] read_column;
   logic       row_parity;
   logic       beat_parity;
-  logic [2:0] rows_seen;   // the current row and the two before it were accepted
+  logic [2:0] rows_seen;     // the current row and the two before it were accepted
+  logic [8:0] centre_last;   // last column of the centre row
+  logic [8:0] above_last;    // last column of the row above it
   logic       beat_centre_valid;
   logic       beat_above_valid;
 
   assign read_column = code_start ? 9'd0 : next_column;
   assign beat_parity = code_start ? ~row_parity : row_parity;
-  assign beat_centre_valid = code_start ? rows_seen[0] : rows_seen[1];
-  assign beat_above_valid = code_start ? rows_seen[1] : rows_seen[2];
+  assign beat_centre_valid = code_start ? rows_seen[0] : (rows_seen[1] & (next_column <= centre_last));
+  assign beat_above_valid = code_start ? rows_seen[1] : (rows_seen[2] & (next_column <= above_last));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -58,11 +63,19 @@ module fbd_background (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (code_valid & code_start) begin
+      centre_last <= next_column - 9'd1;
+      above_last <= centre_last;
+    end
+  end
+
   // ALIGN 1
   logic        align1_valid;
   logic        align1_start;
   logic [31:0] align1_codes;   // lane 1 Zeff, thickness, lane 0 Zeff, thickness
   logic [8:0]  align1_column;
+  logic        align1_last;
   logic        align1_parity;
   logic        align1_centre_valid;
   logic        align1_above_valid;
@@ -87,6 +100,7 @@ module fbd_background (
     align1_start <= code_start;
     align1_codes <= {zeff1, thickness1, zeff0, thickness0};
     align1_column <= read_column;
+    align1_last <= code_last;
     align1_parity <= beat_parity;
     align1_centre_valid <= beat_centre_valid;
     align1_above_valid <= beat_above_valid;
@@ -94,11 +108,15 @@ module fbd_background (
 
   // LINE BUFFERS
   // Both are read at a beat's column, and the one holding the older row takes the beat
-  // one cycle later, so no cycle reads and writes one address.
+  // one cycle later. A read meets that write on one address only when the previous row
+  // has one beat, and the wrapper then returns the write data. Rows alternate between
+  // the two, so neither sees collisions in consecutive cycles.
   logic [31:0] line1_word;
   logic [31:0] line2_word;
 
-  fbd_sram_512x32 u_line1_ram (
+  fbd_sram_512x32 #(
+    .BACK_TO_BACK (1'b0)
+  ) u_line1_ram (
     .clk           (clk),
     .test_enable   (scan_en),
     .write_enable  (align1_valid & ~align1_parity),
@@ -109,7 +127,9 @@ module fbd_background (
     .read_data     (line1_word)
   );
 
-  fbd_sram_512x32 u_line2_ram (
+  fbd_sram_512x32 #(
+    .BACK_TO_BACK (1'b0)
+  ) u_line2_ram (
     .clk           (clk),
     .test_enable   (scan_en),
     .write_enable  (align1_valid & align1_parity),
@@ -151,19 +171,21 @@ module fbd_background (
     align2_parity <= align1_parity;
     align2_centre_valid <= align1_centre_valid;
     align2_above_valid <= align1_above_valid;
-    align2_last <= &align1_column;
+    align2_last <= align1_last;
   end
 
   // WINDOW
   // Slot 0 is the newest push and slot 1 the centre beat. Each column is sorted once as
-  // it enters, so a slot holds the minimum, median and maximum of its three rows. A row
-  // without a centre row pushes absent slots, so the first row after reset gives no
-  // results. After a row's last beat the window advances once more, with a padding slot
-  // if no beat arrives.
+  // it enters, so a slot holds the minimum, median and maximum of its three rows, with
+  // entries outside their own row as 0. A beat without a centre column pushes an absent
+  // slot, so the first row after reset gives no results and a centre row shorter than
+  // the row below it ends early. After a row's last beat the window advances once more,
+  // with a padding slot if no beat arrives.
   logic             push;
   logic             tail_pending;
   logic             fresh;
-  logic             slot0_present;
+  logic             slot0_beat;      // a beat, not padding
+  logic             slot0_present;   // a beat with a centre column
   logic [1:0]       slot_start;
   logic [2:0][15:0] slot_low;     // lane 1, lane 0
   logic [2:0][15:0] slot_mid;
@@ -189,7 +211,7 @@ module fbd_background (
       logic [7:0] first_high;
       logic [7:0] second_low;
       above = above_word[16*lane+8 +: 8] & {8{align2_above_valid}};
-      centre = centre_word[16*lane+8 +: 8];
+      centre = centre_word[16*lane+8 +: 8] & {8{align2_centre_valid}};
       below = align2_zeff[8*lane +: 8];
       first_low = minimum(above, centre);
       first_high = maximum(above, centre);
@@ -203,11 +225,13 @@ module fbd_background (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tail_pending <= 1'b0;
+      slot0_beat <= 1'b0;
       slot0_present <= 1'b0;
       fresh <= 1'b0;
     end else begin
       if (push) begin
         tail_pending <= align2_valid & align2_last;
+        slot0_beat <= align2_valid;
         slot0_present <= align2_valid & align2_centre_valid;
       end
       fresh <= push & slot0_present;
@@ -231,15 +255,18 @@ module fbd_background (
 
   // MEDIAN INPUTS
   // Columns of a neighbour beat from another row, or of a padding slot, count as Zeff 0.
+  // A neighbour beat of the same row keeps its entries even where the centre row has ended.
   logic             left_in_row;
   logic             right_in_row;
+  logic             result_last;
   logic [2:0][15:0] slot_mask;
   logic [47:0]      column_low;
   logic [47:0]      column_mid;
   logic [47:0]      column_high;
 
   assign left_in_row = ~slot_start[1];
-  assign right_in_row = slot0_present & ~slot_start[0];
+  assign right_in_row = slot0_beat & ~slot_start[0];
+  assign result_last = ~(slot0_present & ~slot_start[0]);
   assign slot_mask[0] = {16{right_in_row}};
   assign slot_mask[1] = 16'hffff;
   assign slot_mask[2] = {16{left_in_row}};
@@ -254,18 +281,27 @@ module fbd_background (
 
   // ROW SETTINGS
   // Taken when a row's first beat enters the window as the current row, and handed to
-  // the centre copy when the next row's first beat enters.
+  // the centre copy when the next row's first beat enters. The result copy takes the centre
+  // copy as a result row's first beat leaves the window and holds it for the whole result
+  // row, because the next row's first beat may enter the window in that same cycle.
+  logic        settings_load;
   logic        settings_clk;
+  logic        result_load;
+  logic        result_clk;
   logic [7:0]  current_zeff_threshold;
   logic [7:0]  current_thickness_threshold;
   logic [11:0] current_min_area;
   logic [7:0]  centre_zeff_threshold;
   logic [7:0]  centre_thickness_threshold;
   logic [11:0] centre_row_min_area;
+  logic [27:0] result_settings;   // min_area, thickness and Zeff thresholds
+
+  assign settings_load = align2_valid & align2_start;
+  assign result_load = push & slot0_present & slot_start[0];
 
   fbd_clock_gate u_settings_gate (
     .clk         (clk),
-    .enable      (align2_valid & align2_start),
+    .enable      (settings_load),
     .test_enable (scan_en),
     .gated_clk   (settings_clk)
   );
@@ -279,28 +315,47 @@ module fbd_background (
     centre_row_min_area <= current_min_area;
   end
 
+  fbd_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_settings <= {centre_row_min_area, centre_thickness_threshold, centre_zeff_threshold};
+  end
+
   // MEDIAN AND DETECTION
+  // The row settings travel through the median stages beside the beats, since result rows
+  // can begin on consecutive cycles after short rows.
   logic        median_valid;
   logic        median_start;
+  logic        median_last;
+  logic [27:0] median_settings;
   logic [31:0] median_codes;
   logic [7:0]  median0;
   logic [7:0]  median1;
 
   fbd_median u_median (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .in_valid    (fresh),
-    .in_start    (slot_start[1]),
-    .in_codes    (slot_codes[1]),
-    .column_low  (column_low),
-    .column_mid  (column_mid),
-    .column_high (column_high),
-    .out_valid   (median_valid),
-    .out_start   (median_start),
-    .out_codes   (median_codes),
-    .median0     (median0),
-    .median1     (median1)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .in_valid     (fresh),
+    .in_start     (slot_start[1]),
+    .in_last      (result_last),
+    .in_settings  (result_settings),
+    .in_codes     (slot_codes[1]),
+    .column_low   (column_low),
+    .column_mid   (column_mid),
+    .column_high  (column_high),
+    .out_valid    (median_valid),
+    .out_start    (median_start),
+    .out_last     (median_last),
+    .out_settings (median_settings),
+    .out_codes    (median_codes),
+    .median0      (median0),
+    .median1      (median1)
   );
 
   fbd_detect u_detect (
@@ -309,17 +364,19 @@ module fbd_background (
     .scan_en             (scan_en),
     .in_valid            (median_valid),
     .in_start            (median_start),
+    .in_last             (median_last),
     .in_codes            (median_codes),
     .median0             (median0),
     .median1             (median1),
-    .zeff_threshold      (centre_zeff_threshold),
-    .thickness_threshold (centre_thickness_threshold),
-    .min_area            (centre_row_min_area),
+    .zeff_threshold      (median_settings[7:0]),
+    .thickness_threshold (median_settings[15:8]),
+    .min_area            (median_settings[27:16]),
     .px_valid            (px_valid),
     .px_start            (px_start),
     .px_data             (px_data),
     .flag_valid          (flag_valid),
     .flag_start          (flag_start),
+    .flag_last           (flag_last),
     .flag                (flag),
     .centre_min_area     (centre_min_area)
   );

@@ -12,20 +12,23 @@ module fbd_coreg (
   output logic        pair_valid,
   output logic        pair_start,
   output logic [23:0] pair_hi,
-  output logic [23:0] pair_lo
+  output logic [23:0] pair_lo,
+  output logic        pair_last
 );
 
   localparam int SLOTS = 9;
   localparam int CENTRE = 4;
 
   // COLUMN AND ROW TRACKING
+  // M0 words at or beyond the previous row's length still hold an older row, so they read as zero.
   logic [8:0] next_column;
   logic [8:0] read_column;
-  logic [1:0] rows_seen;   // bit 1 set once the current row has a previous row
+  logic [1:0] rows_seen;       // bit 1 set once the current row has a previous row
+  logic [8:0] previous_last;   // last column of the previous row
   logic       beat_previous;
 
   assign read_column = beat_start ? 9'd0 : next_column;
-  assign beat_previous = beat_start ? rows_seen[0] : rows_seen[1];
+  assign beat_previous = beat_start ? rows_seen[0] : (rows_seen[1] & (next_column <= previous_last));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -36,6 +39,12 @@ module fbd_coreg (
       if (beat_start) begin
         rows_seen <= {rows_seen[0], 1'b1};
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid & beat_start) begin
+      previous_last <= next_column - 9'd1;
     end
   end
 
@@ -103,7 +112,8 @@ module fbd_coreg (
 
   // PREVIOUS ROW MEMORY
   // Every beat is written, and read first only in rows with delay. A column is written one
-  // cycle after it is read, so no cycle reads and writes one address.
+  // cycle after it is read, so a read meets a write on one address only when the previous
+  // row has one beat, and the wrapper then returns the write data.
   logic [31:0] previous_word;
 
   fbd_sram_512x32 u_coreg_ram (
@@ -155,14 +165,16 @@ module fbd_coreg (
   // Slot 0 is the newest push and slot CENTRE the beat being emitted. A beat enters with
   // the lo pixels of its own row's delay, and only slots of the centre's row are used, so
   // one window serves both delays across a change between rows. The window advances
-  // in each of the four cycles after a row's last beat. A padding slot then enters behind
-  // the beats of the next row that arrived meanwhile, and those hold, so that row's beats
-  // stay adjacent. At most three such beats exist, in slots 0 to HEAD-1.
+  // in each of the four cycles after a row ends: after its 512th beat, or from the push
+  // of the next row start on. A padding slot then enters behind the beats of the newest
+  // row, which hold, so that row's beats stay adjacent while older rows move on. At most
+  // three such beats exist, in slots 0 to HEAD-1.
   localparam int HEAD = 3;
 
   logic                   push;
   logic                   pad_push;
   logic [2:0]             tail_count;
+  logic                   row_open;   // the newest row has not reached its 512th beat
   logic                   fresh;
   logic [CENTRE-1:0]      slot_present;
   logic [HEAD-1:0]        head;
@@ -180,25 +192,40 @@ module fbd_coreg (
   assign push = align2_valid | (tail_count != 3'd0);
   assign pad_push = ~align2_valid & (tail_count != 3'd0);
 
+  // The held slots run from slot 0 to the lowest slot holding a row start.
   always_comb begin
-    head[HEAD-1] = slot_present[HEAD-1] & slot_start[HEAD-1];
-    for (int i = HEAD - 2; i >= 0; i--) begin
-      head[i] = slot_present[i] & (slot_start[i] | head[i+1]);
+    logic searching;
+    searching = 1'b1;
+    for (int i = 0; i < HEAD; i++) begin
+      head[i] = searching & slot_present[i];
+      searching = searching & slot_present[i] & ~slot_start[i];
+    end
+    if (searching) begin
+      head = '0;
     end
   end
 
   assign slot_hold = head & {HEAD{pad_push}};
 
+  // A row start that ends a short row begins the tail with its own push.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tail_count <= '0;
+      row_open <= 1'b0;
       slot_present <= '0;
       fresh <= 1'b0;
     end else begin
       if (align2_valid & align2_last) begin
         tail_count <= 3'd4;
+      end else if (align2_valid & align2_start & row_open) begin
+        tail_count <= 3'd3;
       end else if (tail_count != 3'd0) begin
         tail_count <= tail_count - 3'd1;
+      end
+      if (align2_valid & align2_last) begin
+        row_open <= 1'b0;
+      end else if (align2_valid & align2_start) begin
+        row_open <= 1'b1;
       end
       if (push) begin
         slot_present[0] <= slot_hold[0] | align2_valid;
@@ -295,6 +322,7 @@ module fbd_coreg (
   end
 
   // OUTPUT
+  // The centre beat is its row's last when the slot behind it holds no beat of the same row.
   logic output_clk;
 
   fbd_clock_gate u_output_gate (
@@ -308,9 +336,11 @@ module fbd_coreg (
     if (!rst_n) begin
       pair_valid <= 1'b0;
       pair_start <= 1'b0;
+      pair_last <= 1'b0;
     end else begin
       pair_valid <= fresh;
       pair_start <= fresh & slot_start[CENTRE];
+      pair_last <= fresh & ~(slot_present[CENTRE-1] & ~slot_start[CENTRE-1]);
     end
   end
 

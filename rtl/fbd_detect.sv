@@ -5,10 +5,11 @@ module fbd_detect (
   input  logic        scan_en,
   input  logic        in_valid,
   input  logic        in_start,
+  input  logic        in_last,
   input  logic [31:0] in_codes,              // lane 1 Zeff, thickness, lane 0 Zeff, thickness
   input  logic [7:0]  median0,
   input  logic [7:0]  median1,
-  input  logic [7:0]  zeff_threshold,        // of the centre row
+  input  logic [7:0]  zeff_threshold,        // of the result row
   input  logic [7:0]  thickness_threshold,
   input  logic [11:0] min_area,
   output logic        px_valid,
@@ -16,37 +17,10 @@ module fbd_detect (
   output logic [39:0] px_data,
   output logic        flag_valid,
   output logic        flag_start,
+  output logic        flag_last,
   output logic [1:0]  flag,
   output logic [11:0] centre_min_area
 );
-
-  // ROW THRESHOLDS
-  // The centre copy switches up to five beats before the row's first beat gets here,
-  // so the row's values are held from that beat on.
-  logic       row_load;
-  logic       row_clk;
-  logic [7:0] row_zeff_threshold;
-  logic [7:0] row_thickness_threshold;
-  logic [7:0] zeff_limit;
-  logic [7:0] thickness_limit;
-
-  assign row_load = in_valid & in_start;
-
-  fbd_clock_gate u_row_gate (
-    .clk         (clk),
-    .enable      (row_load),
-    .test_enable (scan_en),
-    .gated_clk   (row_clk)
-  );
-
-  always_ff @(posedge row_clk) begin
-    row_zeff_threshold <= zeff_threshold;
-    row_thickness_threshold <= thickness_threshold;
-    centre_min_area <= min_area;
-  end
-
-  assign zeff_limit = in_start ? zeff_threshold : row_zeff_threshold;
-  assign thickness_limit = in_start ? thickness_threshold : row_thickness_threshold;
 
   // FLAGS
   logic [1:0]      flag_next;
@@ -62,12 +36,14 @@ module fbd_detect (
       logic [8:0] background;
       thickness = in_codes[16*lane +: 8];
       zeff = in_codes[16*lane+8 +: 8];
-      background = {1'b0, median[lane]} + {1'b0, zeff_limit};
-      flag_next[lane] = ({1'b0, zeff} > background) & (thickness > thickness_limit);
+      background = {1'b0, median[lane]} + {1'b0, zeff_threshold};
+      flag_next[lane] = ({1'b0, zeff} > background) & (thickness > thickness_threshold);
     end
   end
 
   // RESULT REGISTERS
+  // The thresholds and min_area arrive with every beat of their result row, so min_area
+  // changes for labeling with the row's first result beat.
   logic        result_clk;
   logic [31:0] px_codes;
   logic [1:0]  px_flag;
@@ -83,15 +59,18 @@ module fbd_detect (
     if (!rst_n) begin
       px_valid <= 1'b0;
       px_start <= 1'b0;
+      flag_last <= 1'b0;
     end else begin
       px_valid <= in_valid;
-      px_start <= row_load;
+      px_start <= in_valid & in_start;
+      flag_last <= in_valid & in_last;
     end
   end
 
   always_ff @(posedge result_clk) begin
     px_codes <= in_codes;
     px_flag <= flag_next;
+    centre_min_area <= min_area;
   end
 
   assign px_data = {3'b000, px_flag[1], px_codes[31:16], 3'b000, px_flag[0], px_codes[15:0]};

@@ -1,4 +1,4 @@
-// Pairs the hi and lo input streams into rows of exactly 512 beats.
+// Pairs the hi and lo input streams into rows of up to 512 beats.
 module fbd_input (
   input  logic         clk,
   input  logic         rst_n,
@@ -20,10 +20,9 @@ module fbd_input (
 );
 
   typedef enum logic [1:0] {
-    WAIT_QUIET,   // after reset or an error, stray beats are dropped
-    WAIT_ARMED,   // after the 512th beat, a stray beat is an error
-    IN_ROW,
-    PADDING
+    WAIT_QUIET,   // after reset or a dropped beat, stray beats are dropped silently
+    WAIT_ARMED,   // after the 512th beat, the first stray beat is an error
+    IN_ROW
   } state_t;
 
   state_t     state;
@@ -39,7 +38,6 @@ module fbd_input (
   logic       waiting;
   logic       accept;
   logic       pass;
-  logic       pad;
   logic       error;
   logic       cfg_clk;
 
@@ -52,10 +50,11 @@ module fbd_input (
   assign last_column = &column;
 
   // ROW FRAMING
+  // A row start inside a row ends that row short and begins the next one in the same cycle.
+  // A set is always pending once a row has been accepted.
   assign waiting = (state == WAIT_QUIET) | (state == WAIT_ARMED);
-  assign accept = waiting & row_start & cfg_pending_valid;
+  assign accept = row_start & cfg_pending_valid;
   assign pass = accept | ((state == IN_ROW) & plain_beat);
-  assign pad = (state == PADDING) | ((state == IN_ROW) & (valid_mismatch | user_mismatch | row_start));
 
   // Errors of two kinds in one cycle give one pulse.
   assign error = valid_mismatch | user_mismatch
@@ -64,30 +63,13 @@ module fbd_input (
 
   always_comb begin
     state_next = state;
-    case (state)
-      WAIT_QUIET,
-      WAIT_ARMED: begin
-        if (accept) begin
-          state_next = IN_ROW;
-        end else if (error | row_start) begin
-          state_next = WAIT_QUIET;
-        end
-      end
-      IN_ROW: begin
-        if (pass & last_column) begin
-          state_next = WAIT_ARMED;
-        end else if (pad & last_column) begin
-          state_next = WAIT_QUIET;
-        end else if (pad) begin
-          state_next = PADDING;
-        end
-      end
-      default: begin
-        if (last_column) begin
-          state_next = WAIT_QUIET;
-        end
-      end
-    endcase
+    if (accept) begin
+      state_next = IN_ROW;
+    end else if (waiting & both_valid) begin
+      state_next = WAIT_QUIET;
+    end else if ((state == IN_ROW) & pass & last_column) begin
+      state_next = WAIT_ARMED;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -98,7 +80,7 @@ module fbd_input (
       state <= state_next;
       if (accept) begin
         column <= 9'd1;
-      end else if (pass | pad) begin
+      end else if (pass) begin
         column <= column + 9'd1;
       end
     end
@@ -111,22 +93,51 @@ module fbd_input (
       beat_start <= 1'b0;
       error_pulse <= 1'b0;
     end else begin
-      beat_valid <= pass | pad;
+      beat_valid <= pass;
       beat_start <= accept;
       error_pulse <= error;
     end
   end
 
-  // Pixels load in every cycle, as zero for padding and idle cycles, so they need no enable.
+  // Pixels load in every cycle, as zero for idle cycles, so they need no enable.
   always_ff @(posedge clk) begin
     beat_hi <= hi_tdata & {24{pass}};
     beat_lo <= lo_tdata & {24{pass}};
   end
 
   // ROW CONFIGURATION
+  // Co-registration holds a row's start beat until the row's fifth beat, or for a shorter row until after the next
+  // row start, and every copy of the row's set is taken within 14 cycles after that. A new set is therefore taken only
+  // 20 cycles or more after the previous row's fifth beat, so the row after a row of fewer than five beats keeps its set.
+  logic [4:0] settle;       // cycles until a new set may be taken
+  logic       fifth_seen;   // the previous row has five beats
+  logic       fifth_beat;
+  logic       take;
+
+  assign fifth_beat = pass & ~accept & (column == 9'd4);
+  assign take = accept & fifth_seen & (settle == 5'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= '0;
+      fifth_seen <= 1'b1;
+    end else begin
+      if (accept) begin
+        fifth_seen <= 1'b0;
+      end else if (fifth_beat) begin
+        fifth_seen <= 1'b1;
+      end
+      if (fifth_beat) begin
+        settle <= 5'd19;
+      end else if (settle != 5'd0) begin
+        settle <= settle - 5'd1;
+      end
+    end
+  end
+
   fbd_clock_gate u_cfg_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (take),
     .test_enable (scan_en),
     .gated_clk   (cfg_clk)
   );

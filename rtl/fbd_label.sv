@@ -5,6 +5,7 @@ module fbd_label (
   input  logic        scan_en,
   input  logic        flag_valid,
   input  logic        flag_start,
+  input  logic        flag_last,
   input  logic [1:0]  flag,
   input  logic [11:0] min_area,
   output logic        record_valid,
@@ -14,9 +15,16 @@ module fbd_label (
   output logic        record_pulse
 );
 
+  // A result row shorter than this counts as empty for the next row. Word k is read at stage 1 of beat k - 1 of the next
+  // row and written at the result stage of beat k, so at full rate a row of six beats or fewer would be read before it
+  // is written; eight leaves one beat of margin.
+  localparam int LINKED_ROW_BEATS = 8;
+
   // input
   logic        started;
-  logic        previous_row_valid;
+  logic        previous_row_valid;   // the previous result row is linked to this one
+  logic [8:0]  previous_last;        // its last word
+  logic        read_ok;
   logic [8:0]  beat_count;
   logic [15:0] row_number;
   logic [11:0] end_min_area;
@@ -28,7 +36,8 @@ module fbd_label (
   logic        stage_valid   [1:5];
   logic [1:0]  stage_flag    [1:5];
   logic [8:0]  stage_index   [1:5];
-  logic        stage_read_ok [1:3];
+  logic        stage_last    [1:5];
+  logic        stage_read_ok [1:5];
 
   // previous row
   logic        label_read_enable;
@@ -163,6 +172,7 @@ module fbd_label (
   logic         release_group;
   logic         scan_read;
   logic [7:0]   scan_read_label;
+  logic         scan_blocked;
 
   function automatic logic [7:0] rename(input logic [7:0] label, input logic valid, input logic [7:0] merged,
                                         input logic [7:0] survivor);
@@ -178,21 +188,25 @@ module fbd_label (
     if (!rst_n) begin
       started            <= 1'b0;
       previous_row_valid <= 1'b0;
+      previous_last      <= '0;
       beat_count         <= '0;
       row_number         <= 16'hffff;  // the first row start brings it to 0
     end else if (accept) begin
       started    <= 1'b1;
       beat_count <= beat_index + 9'd1;
       if (flag_start) begin
-        previous_row_valid <= started;
-        row_number         <= row_number + 16'd1;
+        row_number <= row_number + 16'd1;
+      end
+      if (flag_last) begin
+        previous_row_valid <= beat_index >= 9'(LINKED_ROW_BEATS - 1);
+        previous_last      <= beat_index;
       end
     end
   end
 
   // Minimum area carried by the row, taken with its last beat and judged from that row's end until the next row ends
   always_ff @(posedge clk) begin
-    if (accept && beat_index == 9'd511) begin
+    if (accept && flag_last) begin
       end_min_area <= min_area;
     end
     if (result_valid && result_last) begin
@@ -212,22 +226,26 @@ module fbd_label (
       for (int n = 2; n <= 5; n++) begin
         stage_valid[n] <= stage_valid[n-1];
       end
-      label_read_enable <= accept;
+      label_read_enable <= accept && read_ok;
     end
   end
 
-  // The last beat reads word 0 back for the next row, which this row wrote long before.
+  // The last beat reads word 0 back for the next row, so it has no north-east neighbour. Words at or beyond the previous
+  // row's length, and every word of a row too short to be linked, are not read and count as background.
+  assign read_ok = flag_last ? beat_index >= 9'(LINKED_ROW_BEATS - 1) : previous_row_valid && beat_index < previous_last;
+
   always_ff @(posedge clk) begin
-    label_read_address <= beat_index + 9'd1;
+    label_read_address <= flag_last ? 9'd0 : beat_index + 9'd1;
     stage_flag[1]      <= accept ? flag : 2'b00;
     stage_index[1]     <= beat_index;
-    stage_read_ok[1]   <= beat_index == 9'd511 || (flag_start ? started : previous_row_valid);
+    stage_last[1]      <= flag_last;
+    stage_read_ok[1]   <= read_ok;
     for (int n = 2; n <= 5; n++) begin
-      stage_flag[n]  <= stage_flag[n-1];
-      stage_index[n] <= stage_index[n-1];
+      stage_flag[n]    <= stage_flag[n-1];
+      stage_index[n]   <= stage_index[n-1];
+      stage_last[n]    <= stage_last[n-1];
+      stage_read_ok[n] <= stage_read_ok[n-1];
     end
-    stage_read_ok[2] <= stage_read_ok[1];
-    stage_read_ok[3] <= stage_read_ok[2];
   end
 
   // PREVIOUS ROW
@@ -268,7 +286,7 @@ module fbd_label (
   // The neighbours fall in a left group (west, north-west, north of lane 0) and a right group (north of lane 1, north-east).
   // Every set label within a group is the same, so an OR picks it, and a beat makes at most one merge or one new label.
   assign decide_first = stage_index[5] == 9'd0;
-  assign decide_last  = stage_index[5] == 9'd511;
+  assign decide_last  = stage_last[5];
   assign decide_any   = stage_flag[5][0] || stage_flag[5][1];
 
   assign west_column      = decide_first ? 8'd0 : west_label;
@@ -300,6 +318,8 @@ module fbd_label (
   end
 
   // WINDOW
+  // Labels of the two rows are neighbours only where both columns lie inside both rows, so the north-west label of the
+  // next beat is dropped when that beat's own word lies beyond the previous row, which this beat did not read.
   fbd_clock_gate u_window_gate (
     .clk         (clk),
     .enable      (stage_valid[5]),
@@ -310,7 +330,7 @@ module fbd_label (
   always_ff @(posedge window_clk) begin
     west_label     <= stage_flag[5][1] ? beat_label : 8'd0;
     previous_label <= rename(current_label, beat_merge, beat_merged, beat_survivor);
-    previous_high  <= current_present[1];
+    previous_high  <= current_present[1] && stage_read_ok[5];
     current_label  <= rename(next_label, beat_merge, beat_merged, beat_survivor);
   end
 
@@ -550,6 +570,10 @@ module fbd_label (
   );
 
   // SCAN
+  // A group can close on the row end right after its last run, and the scan then reaches its first member in the cycle
+  // in which that run is written, so the read waits a cycle. No earlier stage can still hold a member by then.
+  assign scan_blocked = pixel_read || (write_valid && write_label == scan_read_label);
+
   fbd_label_scan u_scan (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -564,7 +588,7 @@ module fbd_label (
     .release_valid (release_valid),
     .release_label (release_label),
     .release_group (release_group),
-    .port_busy     (pixel_read),
+    .port_busy     (scan_blocked),
     .read_valid    (scan_read),
     .read_label    (scan_read_label),
     .read_data     (table_read_data),
@@ -575,5 +599,12 @@ module fbd_label (
     .record_ready  (record_ready),
     .record_pulse  (record_pulse)
   );
+
+  // No member is read while an update of it is in flight
+  always_ff @(posedge clk) begin
+    assert (!(scan_read && ((run_valid && run_label == scan_read_label) || (issue_valid && issue_label == scan_read_label)
+                            || (wait_valid && wait_label == scan_read_label)
+                            || (update_valid && update_label == scan_read_label))));
+  end
 
 endmodule

@@ -13,7 +13,7 @@ module fbd_label_scan (
   output logic         release_valid,
   output logic [7:0]   release_label,
   output logic         release_group,
-  input  logic         port_busy,       // the pixel side reads the table memory this cycle
+  input  logic         port_busy,       // a pixel-side read, or the member being written
   output logic         read_valid,
   output logic [7:0]   read_label,
   input  logic [31:0]  read_data,

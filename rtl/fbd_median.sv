@@ -5,12 +5,16 @@ module fbd_median (
   input  logic        scan_en,
   input  logic        in_valid,
   input  logic        in_start,
+  input  logic        in_last,
+  input  logic [27:0] in_settings,   // the result row's thresholds and min_area
   input  logic [31:0] in_codes,
   input  logic [47:0] column_low,    // sorted columns 2k-2 .. 2k+3, the first in bits 7:0
   input  logic [47:0] column_mid,
   input  logic [47:0] column_high,
   output logic        out_valid,
   output logic        out_start,
+  output logic        out_last,
+  output logic [27:0] out_settings,
   output logic [31:0] out_codes,
   output logic [7:0]  median0,
   output logic [7:0]  median1
@@ -87,6 +91,8 @@ module fbd_median (
 
   logic            s1_valid;
   logic            s1_start;
+  logic            s1_last;
+  logic [27:0]     s1_settings;
   logic [31:0]     s1_codes;
   logic [7:0]      s1_low_third;
   logic [7:0]      s1_mid_second;
@@ -109,6 +115,8 @@ module fbd_median (
 
   always_ff @(posedge s1_clk) begin
     s1_start <= in_start;
+    s1_last <= in_last;
+    s1_settings <= in_settings;
     s1_codes <= in_codes;
     s1_low_third <= low_third;
     s1_mid_second <= mid_second;
@@ -148,6 +156,8 @@ module fbd_median (
 
   logic            s2_valid;
   logic            s2_start;
+  logic            s2_last;
+  logic [27:0]     s2_settings;
   logic [31:0]     s2_codes;
   logic [7:0]      s2_mid_second;
   logic [7:0]      s2_mid_third;
@@ -165,6 +175,8 @@ module fbd_median (
 
   always_ff @(posedge s2_clk) begin
     s2_start <= s1_start;
+    s2_last <= s1_last;
+    s2_settings <= s1_settings;
     s2_codes <= s1_codes;
     s2_mid_second <= s1_mid_second;
     s2_mid_third <= s1_mid_third;
@@ -190,6 +202,8 @@ module fbd_median (
 
   logic            s3_valid;
   logic            s3_start;
+  logic            s3_last;
+  logic [27:0]     s3_settings;
   logic [31:0]     s3_codes;
   logic [1:0][7:0] s3_low;
   logic [1:0][7:0] s3_high;
@@ -204,6 +218,8 @@ module fbd_median (
 
   always_ff @(posedge s3_clk) begin
     s3_start <= s2_start;
+    s3_last <= s2_last;
+    s3_settings <= s2_settings;
     s3_codes <= s2_codes;
     s3_low <= three_low;
     s3_high <= three_high;
@@ -221,6 +237,8 @@ module fbd_median (
 
   always_ff @(posedge s4_clk) begin
     out_start <= s3_start;
+    out_last <= s3_last;
+    out_settings <= s3_settings;
     out_codes <= s3_codes;
     median0 <= minimum(s3_low[0], s3_high[0]);
     median1 <= minimum(s3_low[1], s3_high[1]);

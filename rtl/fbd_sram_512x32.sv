@@ -1,5 +1,7 @@
-// Two-port 512x32 SRAM macro with its read data held in a capture register.
-module fbd_sram_512x32 (
+// Two-port 512x32 SRAM macro with its read data held in a capture register and collisions bypassed.
+module fbd_sram_512x32 #(
+  parameter bit BACK_TO_BACK = 1'b1   // collisions can come in consecutive cycles
+) (
   input  logic        clk,
   input  logic        test_enable,
   input  logic        write_enable,
@@ -11,6 +13,7 @@ module fbd_sram_512x32 (
 );
 
   logic [31:0] macro_data;
+  logic [31:0] macro_word;
   logic        read_done;
   logic        capture_clk;
 
@@ -67,13 +70,58 @@ module fbd_sram_512x32 (
   );
 
   always_ff @(posedge capture_clk) begin
-    read_data <= macro_data;
+    macro_word <= macro_data;
   end
 
-  // CONFLICT CHECK
-  // The macro has no read-write collision logic.
+  // COLLISION BYPASS
+  // The macro has no read-write collision logic, so a read that meets a write on one address
+  // returns the write data instead. Both are registered beside the capture register and
+  // selected after it, which leaves the DOUT path bare. Where collisions can come in
+  // consecutive cycles, the write data pass a second register with the capture.
+  logic        collision;
+  logic        collision_done;
+  logic        collision_selected;
+  logic        collision_clk;
+  logic [31:0] collision_data;
+  logic [31:0] collision_word;
+
+  assign collision = write_enable & read_enable & (write_address == read_address);
+
   always_ff @(posedge clk) begin
-    assert (!(write_enable && read_enable && write_address == read_address));
+    collision_done <= collision;
+  end
+
+  fbd_clock_gate u_collision_gate (
+    .clk         (clk),
+    .enable      (collision),
+    .test_enable (test_enable),
+    .gated_clk   (collision_clk)
+  );
+
+  always_ff @(posedge collision_clk) begin
+    collision_data <= write_data;
+  end
+
+  always_ff @(posedge capture_clk) begin
+    collision_selected <= collision_done;
+  end
+
+  if (BACK_TO_BACK) begin : g_second_stage
+    always_ff @(posedge capture_clk) begin
+      collision_word <= collision_data;
+    end
+  end else begin : g_one_stage
+    assign collision_word = collision_data;
+  end
+
+  assign read_data = collision_selected ? collision_word : macro_word;
+
+  // CONFLICT CHECK
+  // One bypass register holds the write data only until the next collision.
+  if (!BACK_TO_BACK) begin : g_spacing_check
+    always_ff @(posedge clk) begin
+      assert (!(collision && collision_done));
+    end
   end
 
 endmodule

@@ -62,16 +62,16 @@
     "plusargs": [
       "+case=workload",
       "+case=gaps",
-      "+case=coreg",
-      "+case=arith",
+      "+case=coreg,arith",
       "+case=labels",
-      "+case=pressure",
-      "+case=reuse",
+      "+case=pressure,reuse",
       "+case=config",
       "+case=protocol",
+      "+case=short_rows",
       "+case=resets",
       "+case=status",
-      "+case=random"
+      "+case=random",
+      "+case=ratio"
     ]
   },
   "spec": "doc/spec.rst",

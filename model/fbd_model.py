@@ -15,24 +15,56 @@ COUNTER_MAX = 0xFFFF
 
 # Times are integer picoseconds. Core edge n is at (n + 1) * CORE_PERIOD and ring edge i at
 # (i + 1) * RING_PERIOD + RING_OFFSET; inputs change half a period after an edge.
-CORE_PERIOD = 8700
+NOMINAL_CORE_PERIOD = 8700
 RING_PERIOD = 40000
 RING_OFFSET = 3000
-UPDATE_BOUND = 250000
-TRANSFER_BOUND = 500000
-STATUS_AGE = 1000000
 
 # Bounds the interface leaves open. They are wide on purpose, and a case that lands inside
 # one of them is rejected rather than given a guessed outcome.
-REQUEST_BOUND = 2000000
 RING_RESET_SETTLE = 500000
-STATUS_SETTLE = 200000
 ERROR_COUNT_DELAY = 20
 LABEL_COUNT_DELAY = 40
 JUDGE_BOUND = 1200
 JUDGE_PROMISE = 600
 PROMISE_RUNS = 64
 RECORD_LEAVE = 40
+RECORD_QUEUE = 8
+MIN_AREA_WINDOW = 8
+SET_HOLD = 20
+UNCONNECTED_BELOW = 8
+
+
+def crossing_bounds(core, ring):
+    # A level that changes just after an edge of one clock is acted on by a register of the other clock
+    # at most three of its periods later: a missed first sample, the second stage, the register.
+    update = ring + 4 * core                    # dirty to request, request to holding, commit
+    transfer = 6 * ring + 7 * core              # commit, request low, acknowledge low, next request
+    status = 9 * ring + 6 * core                # one snapshot round trip plus the copy of the next
+    request = 3 * core + 3 * ring + transfer + update
+    status_start = 2 * status + 16 * core
+    return dict(update=update, transfer=transfer, status=status, request=request, status_start=status_start)
+
+
+def set_core_period(period):
+    """Time the crossings for a core period; the nominal one uses the interface's figures."""
+    global CORE_PERIOD, UPDATE_BOUND, TRANSFER_BOUND, STATUS_AGE, REQUEST_BOUND, STATUS_START
+    CORE_PERIOD = period
+    if period == NOMINAL_CORE_PERIOD:
+        UPDATE_BOUND = 100000
+        TRANSFER_BOUND = 320000
+        STATUS_AGE = 600000
+        REQUEST_BOUND = 600000
+        STATUS_START = 1000000
+    else:
+        bounds = crossing_bounds(period, RING_PERIOD)
+        UPDATE_BOUND = bounds["update"]
+        TRANSFER_BOUND = bounds["transfer"]
+        STATUS_AGE = bounds["status"]
+        REQUEST_BOUND = bounds["request"]
+        STATUS_START = bounds["status_start"]
+
+
+set_core_period(NOMINAL_CORE_PERIOD)
 
 
 class ModelError(Exception):
@@ -297,19 +329,21 @@ class PendingTimeline:
             windows.append(Window(asserted, asserted, asserted, None))
             if released is not None:
                 windows.append(Window(released + RING_PERIOD, released + REQUEST_BOUND, released, shadow_at(released)))
+        # A transfer starts no later than its set is pending, and the next may start TRANSFER_BOUND after that.
+        # An update made while one may be open is timed as if made when the next may start.
         open_until = -1
         for time, value in ring.updates:
             start = max(time, open_until)
             high = start + UPDATE_BOUND
-            open_until = start + TRANSFER_BOUND
+            open_until = high + TRANSFER_BOUND
             for asserted, released in core_resets:
                 if asserted <= high and (released is None or released + REQUEST_BOUND >= time):
                     later = (released if released is not None else 10 ** 15) + REQUEST_BOUND + UPDATE_BOUND
                     high = max(high, later)
-                    open_until = max(open_until, later)
+                    open_until = max(open_until, later + TRANSFER_BOUND)
             for asserted, released in ring.resets:
-                if released is not None and asserted <= time <= released + TRANSFER_BOUND:
-                    high = max(high, released + TRANSFER_BOUND + UPDATE_BOUND)
+                if released is not None and asserted <= time <= released + UPDATE_BOUND + TRANSFER_BOUND:
+                    high = max(high, released + UPDATE_BOUND + TRANSFER_BOUND + UPDATE_BOUND)
             windows.append(Window(time, high, time, value, 1))
         windows.sort(key=lambda window: window.low)
 
@@ -368,9 +402,11 @@ class CoreWord:
 @dataclass
 class Row:
     config: object
+    start: int = 0
     cycles: list = field(default_factory=list)
     hi: list = field(default_factory=list)
     lo: list = field(default_factory=list)
+    end: int = None             # S(r): first edge at which the row is known to have ended
 
 
 @dataclass
@@ -398,7 +434,7 @@ def core_resets(words):
 def simulate_input(words, timeline):
     epochs = []
     epoch = None
-    state = "clean"
+    state = "waiting"
     row = None
     for cycle, word in enumerate(words):
         functional = cycle >= 2 and word.reset_n and words[cycle - 1].reset_n and words[cycle - 2].reset_n
@@ -410,7 +446,7 @@ def simulate_input(words, timeline):
         if epoch is None:
             epoch = Epoch(len(epochs), cycle, core_time(cycle - 1))
             epochs.append(epoch)
-            state = "clean"
+            state = "waiting"
             row = None
 
         def hand_on(hi, lo):
@@ -419,7 +455,8 @@ def simulate_input(words, timeline):
             row.hi.append(hi)
             row.lo.append(lo)
             if len(row.cycles) == BEATS:
-                state = "end" if state == "row" else "clean"
+                row.end = cycle + 1
+                state = "end"
 
         def error(lowest=1, highest=1):
             epoch.errors.append((cycle, lowest, highest))
@@ -427,50 +464,39 @@ def simulate_input(words, timeline):
         beat = word.hi_valid and word.lo_valid
         if word.hi_valid != word.lo_valid:
             error()
-            if state in ("row", "pad"):
-                state = "pad"
-                hand_on(0, 0)
-            elif state in ("end", "end?"):
-                state = "end?"
         elif beat and word.hi_user != word.lo_user:
+            # after a 512th beat the unit may also take this beat as the first one without a row start
             error()
-            if state in ("row", "pad"):
-                state = "pad"
-                hand_on(0, 0)
-            elif state in ("end", "end?"):
+            if state in ("end", "end?"):
                 state = "end?"
         elif beat and word.hi_user:
             if state == "row":
                 error()
-                state = "pad"
-                hand_on(0, 0)
-            elif state == "pad":
-                error(0, 1)
-                hand_on(0, 0)
+            if row is not None and row.end is None:
+                row.end = cycle
+            # a new set only at a start 20 edges or more after E(r, 4) of the previous row
+            if row is not None and cycle - beat_edge(row, SPAN - 1) < SET_HOLD:
+                config = row.config
             else:
-                pending = timeline.at(core_time(cycle))
-                if pending is UNCERTAIN:
+                config = timeline.at(core_time(cycle))
+                if config is UNCERTAIN:
                     raise ModelError(f"core cycle {cycle}: row start while the pending set is uncertain")
-                if pending is None:
-                    state = "clean"
-                else:
-                    row = Row(pending)
-                    epoch.rows.append(row)
-                    state = "row"
-                    hand_on(word.hi_data, word.lo_data)
+            if config is None:
+                state = "waiting"
+                continue
+            row = Row(config, cycle)
+            epoch.rows.append(row)
+            state = "row"
+            hand_on(word.hi_data, word.lo_data)
         elif beat:
             if state == "row":
                 hand_on(word.hi_data, word.lo_data)
-            elif state == "pad":
-                hand_on(0, 0)
             elif state == "end":
                 error()
-                state = "clean"
+                state = "waiting"
             elif state == "end?":
                 error(0, 1)
-                state = "clean"
-        elif state == "pad":
-            hand_on(0, 0)
+                state = "waiting"
     return epochs
 
 
@@ -484,10 +510,11 @@ def row_pixels(words):
 
 
 def beat_edge(row, index):
+    """E(r, j): a beat's own edge, then one edge a cycle from S(r) on."""
     if index < len(row.cycles):
         return row.cycles[index]
-    if len(row.cycles) == BEATS:
-        return row.cycles[BEATS - 1] + index - (BEATS - 1)
+    if row.end is not None:
+        return row.end + index - len(row.cycles)
     return None
 
 
@@ -495,44 +522,58 @@ def beat_edge(row, index):
 class ResultRow:
     number: int
     config: Config
-    flags: np.ndarray
+    length: int                 # min(n(r), n(r+1)) beats
+    flags: np.ndarray           # zero from column 2 * length on
     cycles: list                # output cycle of each result beat that leaves
     words: list
+    codes: tuple = None         # thickness, Zeff and median arrays
+
+    @property
+    def complete(self):
+        return len(self.cycles) == self.length
 
 
 def compute_results(epoch, choice, stop_cycle):
     rows = epoch.rows
+    lengths = [len(row.cycles) for row in rows]
     his = [row_pixels(row.hi) for row in rows]
     los = [row_pixels(row.lo) for row in rows]
     configs = [resolve(row.config, choice) for row in rows]
     thickness = []
     zeff = []
+    columns = np.arange(COLUMNS)
     for index, config in enumerate(configs):
+        # columns beyond the source row are zero in row_pixels already, and those past the hi row's end are never read
+        inside = columns < 2 * lengths[index]
         if config.delay == 0:
             source = los[index]
         elif index > 0:
-            source = los[index - 1]
+            source = np.where(inside, los[index - 1], 0)
         else:
             source = np.zeros(COLUMNS, dtype=np.int64)
         low = coregister(source, config.limited_shift)
         thickness.append(thickness_codes(low, his[index], config))
-        zeff.append(zeff_codes(low, his[index], config))
+        zeff.append(np.where(inside, zeff_codes(low, his[index], config), 0))
     limit = stop_cycle if epoch.end_cycle is None else min(stop_cycle, epoch.end_cycle)
     results = []
     for index in range(len(rows) - 1):
         previous = zeff[index - 1] if index > 0 else np.zeros(COLUMNS, dtype=np.int64)
-        median = medians(previous, zeff[index], zeff[index + 1])
-        flags = detect(zeff[index], median, thickness[index], configs[index])
+        # every entry at or beyond the end of the newest row counts as zero
+        newest = columns < 2 * lengths[index + 1]
+        median = medians(np.where(newest, previous, 0), np.where(newest, zeff[index], 0), zeff[index + 1])
+        length = min(lengths[index], lengths[index + 1])
+        flags = detect(zeff[index], median, thickness[index], configs[index]) & (columns < 2 * length)
         cycles = []
         words = []
-        for beat in range(BEATS):
+        for beat in range(length):
             edge = beat_edge(rows[index + 1], beat + SPAN)
             if edge is None or edge + LATENCY >= limit:
                 break
             cycles.append(edge + LATENCY)
-            columns = slice(2 * beat, 2 * beat + 2)
-            words.append(pack_result(thickness[index][columns], zeff[index][columns], flags[columns]))
-        results.append(ResultRow(index, configs[index], flags, cycles, words))
+            pair = slice(2 * beat, 2 * beat + 2)
+            words.append(pack_result(thickness[index][pair], zeff[index][pair], flags[pair]))
+        results.append(ResultRow(index, configs[index], length, flags, cycles, words,
+                                 (thickness[index], zeff[index], median)))
     return results
 
 
@@ -562,9 +603,22 @@ def ready_low_prefix(words):
 
 
 def low_cycles(prefix, first, last):
+    """Cycles from first up to last (exclusive) with blob_ready low."""
     first = max(0, min(first, len(prefix) - 1))
     last = max(first, min(last, len(prefix) - 1))
     return prefix[last] - prefix[first]
+
+
+def high_cycles(prefix, first, last):
+    first = max(0, min(first, len(prefix) - 1))
+    last = max(first, min(last, len(prefix) - 1))
+    return last - first - (prefix[last] - prefix[first])
+
+
+def first_high(prefix, cycle):
+    while cycle < len(prefix) - 1 and prefix[cycle + 1] > prefix[cycle]:
+        cycle += 1
+    return cycle
 
 
 def label_epoch(epoch, results, ready_prefix):
@@ -574,6 +628,9 @@ def label_epoch(epoch, results, ready_prefix):
     open_roots = set()
     closures = []
     records = []
+    queued = []                 # (earliest, latest) queueing cycle of each record so far
+    queued_lows = []
+    live = []                   # records that may still be in the queue
     lost = []
     next_label = 1
 
@@ -583,21 +640,32 @@ def label_epoch(epoch, results, ready_prefix):
             label = parent[label]
         return label
 
-    complete = [result for result in results if len(result.cycles) == BEATS]
-    complete = complete[:next((i for i, r in enumerate(complete) if r.number != i), len(complete))]
+    complete = []
+    for result in results:
+        if not result.complete:
+            break
+        complete.append(result)
+    short_ends = [result.cycles[-1] for result in complete if result.length < BEATS]
+
+    def gone(record, cycle):
+        # it leaves by cycle if blob_ready was high after its queueing for every record that may be ahead of it
+        ahead = bisect.bisect_right(queued_lows, record[1])
+        return high_cycles(ready_prefix, record[1] + 2, cycle + 1) >= ahead
+
     previous = [0] * COLUMNS
+    previous_end = 0
     open_labels = 0
     for position, result in enumerate(complete):
-        following = complete[position + 1] if position + 1 < len(complete) else None
+        following = results[position + 1] if position + 1 < len(results) else None
         current = [0] * COLUMNS
+        # pixels of two result rows are neighbours only at columns inside both rows
+        common_end = min(previous_end, 2 * result.length)
         for column in np.flatnonzero(result.flags):
             column = int(column)
             time = core_time(result.cycles[column // 2])
-            neighbours = [previous[column]]
-            if column > 0:
-                neighbours += [current[column - 1], previous[column - 1]]
-            if column < COLUMNS - 1:
-                neighbours.append(previous[column + 1])
+            neighbours = [current[column - 1]] if column > 0 else []
+            if column < common_end:
+                neighbours += [previous[other] for other in (column - 1, column, column + 1) if 0 <= other < common_end]
             roots = {find(label) for label in neighbours if label}
             if not roots:
                 held_low = open_labels + sum(item.labels for item in closures if item.free_low > time)
@@ -635,28 +703,50 @@ def label_epoch(epoch, results, ready_prefix):
         # closing at the end of the row
         end_cycle = result.cycles[-1]
         free_low = core_time(end_cycle) - 2 * CORE_PERIOD
-        runs = count_runs(following.flags) if following is not None else 0
-        promise_end = end_cycle + JUDGE_PROMISE
-        promised = runs <= PROMISE_RUNS and low_cycles(ready_prefix, end_cycle - 2, promise_end + 1) == 0
-        if promised:
-            free_high = core_time(promise_end)
-        else:
-            span = JUDGE_BOUND
-            for _ in range(50):
-                extended = JUDGE_BOUND + low_cycles(ready_prefix, end_cycle, end_cycle + span + 1)
-                if extended == span:
-                    break
-                span = extended
-            free_high = core_time(end_cycle + span)
         closing = [root for root in open_roots if blobs[root].last_row == result.number - 1]
-        if closing and not promised:
-            areas = [result.config.min_area]
-            for later in complete[position + 1:]:
-                if core_time(later.cycles[-1]) > free_high:
-                    break
-                areas.append(later.config.min_area)
+
+        # judging window: a full queue holds it, a queue that cannot fill does not
+        live = [record for record in live if not gone(record, end_cycle)]
+        ahead = len(live)
+        blockable = ahead + len(closing) > RECORD_QUEUE
+        stuck = [record for record in live
+                 if record[1] <= end_cycle and low_cycles(ready_prefix, record[0], end_cycle + 1) == end_cycle + 1 - record[0]]
+        judge_low = first_high(ready_prefix, end_cycle + 1) if len(stuck) >= RECORD_QUEUE else end_cycle
+        # The promise needs the following row, which a later short row would shorten, and a short row after
+        # that one could end inside the promise and move the queued-row field up by one more.
+        promise_end = end_cycle + JUDGE_PROMISE
+        after = results[position + 2] if position + 2 < len(results) else None
+        promised = (following is not None and result.length == BEATS and following.length == BEATS
+                    and count_runs(following.flags) <= PROMISE_RUNS
+                    and low_cycles(ready_prefix, end_cycle - 2, promise_end + 1) == 0
+                    and (after is None or not after.complete or after.cycles[-1] > promise_end))
+        if promised:
+            judge_high = promise_end
         else:
-            areas = [result.config.min_area]
+            # short result rows leave the scan few free cycles, so each one restarts the bound
+            judge_high = end_cycle + JUDGE_BOUND
+            for _ in range(200):
+                base = max([end_cycle] + [cycle for cycle in short_ends if end_cycle < cycle <= judge_high])
+                waiting = low_cycles(ready_prefix, end_cycle, judge_high + 1) if blockable else 0
+                extended = base + JUDGE_BOUND + waiting
+                if extended == judge_high:
+                    break
+                judge_high = extended
+            else:
+                raise ModelError(f"epoch {epoch.index} row {result.number}: no bound on judging")
+        free_high = core_time(judge_high)
+
+        # min_area: the closing row's, replaced at each later row end that judging may wait for
+        areas = [result.config.min_area]
+        for later in complete[position + 1:]:
+            later_end = later.cycles[-1]
+            if later_end > judge_high:
+                break
+            if later_end + MIN_AREA_WINDOW < judge_low:
+                areas = [later.config.min_area]
+            else:
+                areas.append(later.config.min_area)
+
         for root in closing:
             blob = blobs.pop(root)
             open_roots.discard(root)
@@ -666,14 +756,19 @@ def label_epoch(epoch, results, ready_prefix):
             if blob.area > 4095 and max(areas) >= 4095:
                 raise ModelError(f"epoch {epoch.index} row {result.number}: area {blob.area} against min_area 4095")
             if any(kept) != all(kept):
-                raise ModelError(f"epoch {epoch.index} row {result.number}: min_area of the judging row is open")
+                raise ModelError(f"epoch {epoch.index} row {result.number}: min_area of the judging row is open "
+                                 f"(area {blob.area}, values {areas})")
             if all(kept):
                 fields = min(blob.area, 4095) | blob.first << 12 | blob.last << 22
                 records.append(Record(fields, result.number & 0xFFFF,
                                       (result.number + 2) & 0xFFFF if promised else 0xFFFF,
-                                      epoch.index, free_low, free_high))
+                                      epoch.index, free_low, free_high, areas))
+                queued.append((end_cycle - 2, judge_high))
+                queued_lows.append(end_cycle - 2)
+                live.append(queued[-1])
         closures = [item for item in closures if item.free_high >= free_low]
         previous = current
+        previous_end = 2 * result.length if result.length >= UNCONNECTED_BELOW else 0
     return records, lost
 
 
@@ -685,6 +780,7 @@ class Record:
     epoch: int
     time_low: int
     time_high: int
+    areas: list = None
 
 
 # WHOLE BLOCK
@@ -766,12 +862,12 @@ def simulate(core_words, ring_words, strict=True):
         if epoch is None or (epoch.end_cycle is not None and epoch.end_cycle * CORE_PERIOD <= time):
             captures[index] = None
             continue
-        if time < epoch.release_time + STATUS_AGE + STATUS_SETTLE:
+        if time < epoch.release_time + STATUS_START:
             captures[index] = None
             continue
         ring_release = max((released for asserted, released in ring.resets if released is not None
                             and released <= time), default=0)
-        if time < ring_release + STATUS_AGE + STATUS_SETTLE:
+        if time < ring_release + STATUS_START:
             captures[index] = None
             continue
         bounds = []

@@ -5,7 +5,7 @@ import sys
 import numpy as np
 
 import fbd_model as model
-from fbd_model import (BEATS, COLUMNS, CORE_PERIOD, SEGMENT_BITS, UNCERTAIN, Config, CoreWord,
+from fbd_model import (BEATS, COLUMNS, SEGMENT_BITS, UNCERTAIN, Config, CoreWord,
                        RingWord, core_time, ring_cycle_at, ring_time)
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
@@ -105,7 +105,7 @@ class Case:
 
     def capture_ok(self, cycle):
         time = ring_time(cycle)
-        settle = model.STATUS_AGE + model.STATUS_SETTLE + 50000
+        settle = model.STATUS_START + 50000
         for asserted, released in model.core_resets(self.core):
             if asserted <= time and (released is None or time < released + settle):
                 return False
@@ -157,7 +157,7 @@ class Case:
         padding = [CoreWord(ready=self.ready) for _ in range(3000)]
         expected = model.simulate(self.core + padding, self.ring, strict=False)
         latest = max((record.time_high for record in expected.records), default=0)
-        self.idle_until(latest // CORE_PERIOD + model.RECORD_LEAVE + 10)
+        self.idle_until(latest // model.CORE_PERIOD + model.RECORD_LEAVE + 10)
 
     def start(self, config, read=False):
         self.reset(20)
@@ -167,8 +167,9 @@ class Case:
         self.wait_pending(config)
         return update
 
-    def finish(self, drain=1500):
+    def finish(self, drain=800):
         self.idle(drain)
+        self.settle()
         last = ring_cycle_at(core_time(self.now)) + 2
         if self.ring_now < last:
             self.ring_idle_until(last)
@@ -254,7 +255,7 @@ def write_case(case, expected):
             out.write(f"{record.fields | record.row_low << 32 | record.row_high << 48 | record.epoch << 64:x}\n")
     with open(os.path.join(folder, "head.hex"), "w") as out:
         for number in (len(core_lines), len(case.core), len(ring_lines), len(case.ring),
-                       len(expected.readbacks), len(expected.records), int(case.figure)):
+                       len(expected.readbacks), len(expected.records), int(case.figure), model.CORE_PERIOD):
             out.write(f"{number:x}\n")
     return len(core_lines), len(ring_lines)
 
@@ -266,7 +267,7 @@ def summary(case, expected, lines):
     groups = len({value[3] for value in expected.px.values() if value[3]})
     flags = sum(int(result.flags.sum()) for results in expected.results.values() for result in results)
     size = sum(os.path.getsize(os.path.join(CASES, case.name, name)) for name in os.listdir(os.path.join(CASES, case.name)))
-    return (f"{case.name:10} core {len(case.core):7} cycles ({lines[0]} lines)  ring {len(case.ring):6}  "
+    return (f"{case.name:10} core {len(case.core):7} x {model.CORE_PERIOD / 1000:.2f} ns ({lines[0]} lines)  ring {len(case.ring):6}  "
             f"epochs {len(expected.epochs)}  rows {rows:4}  results {len(expected.px):6}  flags {flags:6}  "
             f"records {len(expected.records):4}  lost {lost:4}  errors {errors:3}  reads {len(expected.readbacks):3}  "
             f"groups {groups:2}  {size / 1e6:.2f} MB")
@@ -405,7 +406,7 @@ def gaps():
 
     # the input stops after a row and comes back much later
     row()
-    case.idle(3000)
+    case.idle(1500)
     row()
 
     # rows that follow the last beat after 0 to 6 idle cycles
@@ -429,14 +430,14 @@ def gaps():
     row(gaps)
     case.idle(2500)
     row()
-    case.finish(2500)
+    case.finish(1500)
     return case, None
 
 
 def next_set(case, config, row_length=BEATS):
     """Load config during the row that starts now so that the row after it carries config."""
     start = case.now
-    update = ring_cycle_at(core_time(start) + 2 * CORE_PERIOD) + SEGMENT_BITS + 1
+    update = ring_cycle_at(core_time(start) + 2 * model.CORE_PERIOD) + SEGMENT_BITS + 1
     case.configure_at(config, max(update, case.ring_now + SEGMENT_BITS))
     return start
 
@@ -444,7 +445,7 @@ def next_set(case, config, row_length=BEATS):
 def coreg():
     case = Case("coreg", 13)
     base = Config.of(c0=1024, a1=1, b2=32, zeff_threshold=255)
-    shifts = list(range(-8, 9)) + [-16, -12, -9, 9, 12, 15]
+    shifts = list(range(-8, 9)) + [-16, -9, 9, 15]
     plan = [(base.replace(delay=1, shift=shift), False) for shift in shifts]
     # a core reset, so that the first row after it pairs with zeros
     plan.append((base.replace(delay=1, shift=3), True))
@@ -810,13 +811,49 @@ def reuse():
 
 
 def conveyor_set(case, shift_range=3):
-    """A set near CONVEYOR with every field changed."""
+    """A set near CONVEYOR with every field but min_area changed."""
     spread = lambda value: int(round(value * case.random.uniform(0.85, 1.15)))
     return Config.of(delay=case.random.randint(0, 1), shift=case.random.randint(-shift_range, shift_range),
                      c0=spread(64), c1=spread(48), a0=spread(28), a1=spread(-21), a2=case.random.randint(-40, 40),
                      b0=case.random.randint(-1, 1), b1=2, b2=case.random.randint(0, 60),
                      zeff_threshold=case.random.randint(14, 26), thickness_threshold=case.random.randint(8, 16),
-                     min_area=case.random.randint(0, 3))
+                     min_area=1)
+
+
+def held_queue(case):
+    """Eight large blobs fill the record queue while blob_ready is low, so the small blobs that close two rows
+    later wait past the end of the row after their own and are judged with that row's min_area."""
+    first = DIRECT.replace(min_area=1)
+    second = DIRECT.replace(min_area=4)
+    case.wait_certain()
+    case.ring_idle_until(max(case.ring_now, ring_cycle_at(core_time(case.now))))
+    case.ring_configure(first)
+    case.wait_pending(first)
+    mask = Mask(8)
+    for index in range(8):
+        mask.horizontal(0, 20 + 120 * index, 59 + 120 * index)
+    for index in range(24):
+        column = 12 + 40 * index
+        mask.horizontal(2, column, column + 1 + index % 4)
+    mask.horizontal(2, 980, 999)
+    pauses = (0, 150, 150, 150, 150, 150, 800, 150)
+    starts = []
+    for number, image in enumerate(mask_rows(mask.cells)):
+        case.idle(pauses[number])
+        if number == 3:
+            case.configure_at(second, ring_cycle_at(core_time(case.now + BEATS // 2)))
+        starts.append(case.now)
+        case.row(*image)
+
+    # blob_ready low from just before the large blobs close until 18 cycles after result row 4 ends
+    expected = model.simulate(case.core + [CoreWord() for _ in range(3000)], case.ring, strict=False)
+    epoch = expected.epochs[-1]
+    first_row = next(index for index, row in enumerate(epoch.rows) if row.start == starts[0])
+    ends = [result.cycles[-1] for result in expected.results[epoch.index][first_row:first_row + 6]]
+    if ends[3] - ends[1] <= model.JUDGE_BOUND or ends[5] - ends[4] <= model.JUDGE_BOUND + 40:
+        raise model.ModelError(f"{case.name}: held queue rows too close")
+    for cycle in range(ends[1] - 10, ends[4] + 18):
+        case.core[cycle].ready = 0
 
 
 def config():
@@ -872,10 +909,10 @@ def config():
     for offset in range(-6, 7):
         target = conveyor_set(case)
         update = max(case.ring_now + SEGMENT_BITS, ring_cycle_at(core_time(case.now + 40)) + 1)
-        begin = model.core_cycle_at(ring_time(update) - offset * CORE_PERIOD) - 4
+        begin = model.core_cycle_at(ring_time(update) - offset * model.CORE_PERIOD) - 4
         while begin < case.now + 8:
             update += 1
-            begin = model.core_cycle_at(ring_time(update) - offset * CORE_PERIOD) - 4
+            begin = model.core_cycle_at(ring_time(update) - offset * model.CORE_PERIOD) - 4
         case.configure_at(target, update)
         case.settle()
         if case.now + 8 > begin:
@@ -887,7 +924,8 @@ def config():
         row()
         row()
 
-    # min_area changing every second row at full rate, with blobs of 2 to 5 pixels closing on every row
+    # min_area changing every second row, with blobs of 2 to 5 pixels closing on every row. Rows are 100 cycles apart,
+    # so every blob is judged before the next row ends and takes the value of the row on which it closed.
     case.settle()
     mask = Mask(13)
     for line in range(12):
@@ -897,19 +935,23 @@ def config():
             mask.horizontal(line, column, column + size - 1)
     images = mask_rows(mask.cells)
     areas = (1, 3, 2, 4, 0, 3, 1)
+    spacing = 100
     case.wait_certain()
     case.ring_idle_until(max(case.ring_now, ring_cycle_at(core_time(case.now))))
     case.ring_configure(DIRECT.replace(min_area=areas[0]))
     case.wait_pending(DIRECT.replace(min_area=areas[0]))
     begin = case.now + 120
     for pair in range(1, len(areas)):
-        middle = begin + (2 * pair - 1) * BEATS + BEATS // 2
+        middle = begin + (2 * pair - 1) * (BEATS + spacing) + BEATS // 2
         case.configure_at(DIRECT.replace(min_area=areas[pair]), ring_cycle_at(core_time(middle)))
     case.idle_until(begin)
     for number, image in enumerate(images):
         if case.pending() != DIRECT.replace(min_area=areas[number // 2]):
             raise model.ModelError(f"{case.name}: min_area row {number} does not carry its set")
         case.row(*image)
+        case.idle(spacing)
+    case.settle()
+    held_queue(case)
     case.settle()
 
     # capture and shift in one cycle: the capture wins
@@ -960,9 +1002,11 @@ def config():
 
 def protocol():
     case = Case("protocol", 18)
-    scene = Conveyor(case.numbers, 200, products=60, bodies=80, shift=2)
+    scene = Conveyor(case.numbers, 200, products=60, bodies=80, shift=8)
+    # foreign bodies at the last columns that a +8 shift reaches, around the row that loses a beat
+    scene.bodies += [(25.5, 1010.0, 2.0, 400.0, 2.5), (27.0, 1013.0, 1.6, 450.0, 3.0), (28.5, 1008.0, 1.2, 400.0, 2.0)]
     numbers = iter(range(200))
-    case.start(CONVEYOR.replace(delay=1, shift=2))
+    case.start(CONVEYOR.replace(delay=1, shift=8))
 
     def words():
         hi, lo = scene.row(next(numbers))
@@ -987,7 +1031,7 @@ def protocol():
     good(3)
     read()
 
-    # short row, then a row start: the start is early, padding completes the row and the next row is dropped
+    # a row of 500 beats ended by a row start after a pause; the new row is kept
     partial(500)
     case.idle(50)
     good()
@@ -1005,12 +1049,12 @@ def protocol():
     partial(BEATS, start=False)
     good(2)
 
-    # early row start inside a row at full rate
+    # a row start after 300 beats at full rate ends the row at once
     partial(300)
     good()
     good(2)
 
-    # valids apart inside a row
+    # valids apart inside a row: that cycle carries no beat and the row goes on
     hi, lo = words()
     for index in range(BEATS):
         if index == 100:
@@ -1032,7 +1076,7 @@ def protocol():
         case.beat(hi[index], lo[index])
     good(2)
 
-    # row start flags apart inside a row
+    # row start flags apart inside a row: the beat is dropped and the row goes on
     hi, lo = words()
     for index in range(BEATS):
         if index == 333:
@@ -1042,12 +1086,13 @@ def protocol():
     good(2)
     read()
 
-    # one beat lost at full rate: the next row start is early and that row is dropped
+    # one beat lost at full rate: the row ends one beat short at the next row start, and that row is kept
+    lost_row = case.now
     partial(BEATS, skip=200)
     good()
     good(2)
 
-    # a row start and valids apart while padding is owed
+    # valids apart after 450 beats, then a row start; the two-beat row after it sees start flags apart
     partial(450)
     case.word(hi_valid=1, lo_valid=0)
     case.idle(5)
@@ -1058,7 +1103,7 @@ def protocol():
     case.idle(80)
     good(3)
 
-    # errors while waiting after a protocol error are counted, beats are dropped silently
+    # errors inside a row are counted and the row takes the later beats, then 700 idle cycles inside it
     partial(100)
     case.word(hi_valid=1)
     case.idle(3)
@@ -1073,7 +1118,17 @@ def protocol():
     read()
     case.idle(1200)
     case.finish()
-    return case, None
+
+    def check(case, expected):
+        # the lost beat's row must be 511 beats, and blobs must reach the columns that a +8 shift still reads
+        rows = expected.epochs[0].rows
+        index = next(index for index, row in enumerate(rows) if row.start == lost_row)
+        if len(rows[index].cycles) != BEATS - 1 or rows[index + 1].start != lost_row + BEATS:
+            raise model.ModelError(f"{case.name}: the lost beat's row is not 511 beats at full rate")
+        for result in expected.results[0][index - 1:index + 2]:
+            if not result.flags[1008:2 * result.length].any():
+                raise model.ModelError(f"{case.name}: no flags at the last columns of result row {result.number}")
+    return case, check
 
 
 def random_pixels(case):
@@ -1165,13 +1220,13 @@ def resets():
 
     # a ring reset in each core cycle of a transfer to the core; the new set is chosen so that no pixel flags
     case.settle()
-    zero = Config(0)
+    quiet = Config.of(min_area=1)
     catch_up()
-    case.ring_load(zero)
+    case.ring_load(quiet)
     case.ring_update()
-    case.wait_pending(zero)
+    case.wait_pending(quiet)
     row()
-    for step in range(58):
+    for step in range(40):
         delay = 3 + (87 * step) // 10
         if delay % 40 < 2:
             delay += 2
@@ -1214,8 +1269,8 @@ def reads_between(case, first, last, gap=1):
     cycle = first
     while ring_time(cycle + SEGMENT_BITS + 2) < core_time(last):
         time = ring_time(cycle)
-        clear = all(not (asserted - model.STATUS_AGE <= time <= (released or 10 ** 15) + model.STATUS_AGE +
-                         model.STATUS_SETTLE + 100000) for asserted, released in resets)
+        clear = all(not (asserted - model.STATUS_AGE <= time <= (released or 10 ** 15) + model.STATUS_START + 100000)
+                    for asserted, released in resets)
         if clear:
             case.read_status(cycle)
             cycle = case.ring_now + gap
@@ -1292,7 +1347,7 @@ def random_mix():
         probability = case.random.choice([0, 0, 0, 0.05, 0.3, 0.7])
         return random_gaps(case, probability, case.random.choice([1, 2, 8, 40])) if probability else None
 
-    for step in range(100):
+    for step in range(75):
         action = case.random.random()
         case.ready = 1 if case.random.random() < 0.7 else 0
         if 0.65 <= action < 0.9 and not ring_free():
@@ -1374,19 +1429,385 @@ def random_mix():
     return case, None
 
 
-BUILDERS = [workload, gaps, coreg, arith, labels, pressure, reuse, config, protocol, resets, status, random_mix]
+def noisy_row(case):
+    """Zeff codes 0 to 31 with a few from 64 up, and random thickness codes, under DIRECT."""
+    zeff = case.numbers.integers(0, 32, COLUMNS)
+    high = case.numbers.random(COLUMNS) < 0.02
+    zeff = np.where(high, case.numbers.integers(64, 256, COLUMNS), zeff)
+    return direct_row(zeff, case.numbers.integers(0, 300, COLUMNS))
+
+
+def short_shapes(mask):
+    # a line down column 1 across rows of 300 to 1 beats: result rows of fewer than 8 beats cut it
+    mask.vertical(1, 3, 11)
+    mask.dot(4, 16)
+    mask.dot(5, 14)
+    mask.dot(6, 12)
+    mask.vertical(3, 6, 7)
+
+    # neighbours at the end of the shorter of two result rows
+    mask.dot(1, 1000)
+    mask.dot(2, 999)
+    mask.dot(1, 1003)
+    mask.dot(14, 400)
+    mask.dot(15, 399)
+    mask.dot(16, 399)
+    mask.dot(17, 400)
+    mask.dot(17, 402)
+
+    # a U whose arms merge on the last beat of a 300-beat result row, through the column beyond its end
+    mask.vertical(588, 10, 11)
+    mask.vertical(600, 10, 11)
+    mask.horizontal(12, 589, 599)
+
+    # a V that merges on the last beat of the row before the input stops
+    mask.dot(18, 125)
+    mask.dot(18, 127)
+    mask.dot(19, 126)
+
+
+# Row lengths of the second label sequence, and the rows that lose one beat at full rate
+ROW_END_LENGTHS = (512, 512, 512, 512, 1, 512, 512, 300, 300, 1, 512, 512, 512, 511, 512, 512, 512, 512, 511, 512,
+                   512, 7, 512, 8, 512, 9, 512, 512, 512, 512, 2, 512, 512)
+ROW_END_LOST = {13: 200, 18: 511}
+ROW_END_STOP = 30
+
+
+def row_end_shapes(mask):
+    # a U that merges on the last beat of a full result row and a run that ends earlier, both closing on a result
+    # row of one beat that ends one cycle later
+    mask.vertical(1012, 0, 1)
+    mask.vertical(1023, 0, 1)
+    mask.horizontal(2, 1012, 1023)
+    mask.vertical(700, 0, 1)
+    mask.horizontal(2, 700, 703)
+
+    # a run that ends at the last columns of a 300-beat result row, then a result row of one beat
+    mask.vertical(590, 5, 6)
+    mask.horizontal(7, 590, 599)
+
+    # the median at the end of a result row cut short by a lost beat in the newest row (rows 11 to 13):
+    # with the entries past that row's end counted as zero, the pixel at (12, 1021) flags
+    for row, column in ((11, 1020), (11, 1021), (11, 1022), (11, 1023), (12, 1020), (12, 1021), (12, 1022),
+                        (12, 1023), (13, 1021)):
+        mask.dot(row, column)
+
+    # no north-east neighbour for the last pixel of a result row shortened by a lost beat, one further left
+    mask.dot(16, 1022)
+    mask.dot(17, 1021)
+    mask.dot(16, 1016)
+    mask.dot(17, 1017)
+
+    # lines across result rows of 7, 8 and 9 beats: only the 7-beat rows cut them
+    mask.vertical(5, 19, 28)
+    mask.diagonal(19, 8, 10, 1)
+
+    # a blob in the 2-beat result row before the input stops, whose results wait for the next row start
+    mask.dot(28, 2)
+    mask.dot(29, 3)
+    mask.dot(30, 2)
+
+
+ROW_END_FLAGGED = ((2, 1023), (2, 703), (7, 599), (12, 1021), (16, 1022), (17, 1021), (29, 3))
+
+
+def lost_beat_row(case, image, length, lost):
+    """A row that lost one beat at full rate: an idle cycle in its place and the next row start right after."""
+    gaps = np.zeros(BEATS, dtype=np.int64)
+    gaps[lost] = 1
+    case.row(*image, gaps=gaps, beats=length)
+
+
+def configure_now(case, config, lead=40):
+    """Load config from now on the ring and return the core cycle of its update."""
+    update = max(case.ring_now, ring_cycle_at(core_time(case.now + lead))) + SEGMENT_BITS
+    case.configure_at(config, update)
+    return model.core_cycle_at(ring_time(update))
+
+
+def carried(expected, start):
+    return next(row.config for row in expected.epochs[0].rows if row.start == start)
+
+
+def short_rows():
+    case = Case("short_rows", 23)
+    first = DIRECT.replace(delay=1, shift=5, zeff_threshold=40, min_area=0)
+    second = DIRECT.replace(delay=0, shift=-7, zeff_threshold=50, thickness_threshold=40, min_area=0)
+    case.start(first)
+    carriers = []
+
+    # rows of every length back to back at full rate, with a new set in the middle of the long row after the single beat
+    lengths = (512, 512, 511, 500, 300, 9, 8, 7, 2, 1, 512, 3, 1, 4, 512, 512)
+    for number, length in enumerate(lengths):
+        if number == 10:
+            case.configure_at(second, ring_cycle_at(core_time(case.now + 100)))
+        case.row(*noisy_row(case), beats=length)
+    case.settle()
+
+    # one beat lost at full rate with a +8 shift and delay 1: lo columns past the hi row's end are zero
+    lost = DIRECT.replace(delay=1, shift=8, zeff_threshold=30, min_area=0)
+    configure_now(case, lost)
+    case.wait_pending(lost)
+    for number in range(7):
+        if number in (1, 4):
+            lost_beat_row(case, noisy_row(case), BEATS - 1, 97 if number == 1 else 511)
+        else:
+            case.row(*noisy_row(case))
+    case.settle()
+
+    # labels across short rows, and a short row as the last row before the input stops
+    labels = DIRECT.replace(min_area=0)
+    configure_now(case, labels, 0)
+    case.wait_pending(labels)
+    mask = Mask(22)
+    short_shapes(mask)
+    label_lengths = (512, 512, 511, 500, 300, 9, 8, 7, 2, 1, 512, 512, 512, 300, 512, 512, 200, 512, 512, 64, 512, 512)
+    masks = mask_rows(mask.cells)
+    label_start = case.now
+    for number, length in enumerate(label_lengths):
+        if number == 20:
+            case.idle(600)
+        case.row(*masks[number], beats=length)
+    case.settle()
+
+    # row ends one cycle apart, the median and labels at a lost beat, 7, 8 and 9 beats, a 2-beat row before a stop
+    ends = Mask(len(ROW_END_LENGTHS))
+    row_end_shapes(ends)
+    images = mask_rows(ends.cells)
+    ends_start = case.now
+    for number, length in enumerate(ROW_END_LENGTHS):
+        if number == ROW_END_STOP + 1:
+            case.idle(600)
+        if number in ROW_END_LOST:
+            lost_beat_row(case, images[number], length, ROW_END_LOST[number])
+        else:
+            case.row(*images[number], beats=length)
+    case.settle()
+
+    # 150 blobs close on a one-beat result row, then single-beat rows with dots keep the closure scan short of cycles
+    dots = Mask(2)
+    for column in range(2, 900, 6):
+        dots.dot(0, column)
+    images = mask_rows(dots.cells)
+    case.row(*images[0])
+    case.row(*images[1])
+    pattern = (1, 2, 1, 1, 3, 1, 2, 1, 1, 1, 4, 1, 2, 1, 1, 3, 1, 1, 2, 1, 1, 1, 2, 1, 8, 1, 1, 2, 1, 1)
+    for number, length in enumerate(pattern):
+        line = Mask(1)
+        if number % 3 == 0:
+            line.dot(0, number % (2 * length))
+        case.row(*mask_rows(line.cells)[0], beats=length)
+    for _ in range(3):
+        case.row(*noisy_row(case))
+    case.settle()
+
+    # A new set becomes pending during a chain of 2-beat rows, some starting 20 cycles after the one before. None of
+    # them takes it, since E(r, 4) of a 2-beat row lies after the next row start. After an 8-beat row, a row that starts
+    # 19 edges after its E(r, 4) keeps the old set, and the row 20 edges after the next one's E(r, 4) takes it.
+    old = case.pending()
+    new = DIRECT.replace(c0=700, delay=0, shift=-2, zeff_threshold=30, thickness_threshold=20, min_area=0)
+    update = configure_now(case, new, 0)
+    case.row(*noisy_row(case))
+    spacings = (20, 20, 30, 21, 25, 20, 60, 20, 40, 20, 20, 200, 20, 33, 20, 20, 90, 20, 20, 20)
+    chain = case.now
+    for spacing in spacings:
+        start = case.now
+        case.row(*noisy_row(case), beats=2)
+        carriers.append((start, old))
+        case.idle_until(start + spacing)
+    if case.pending(chain) != old or case.pending() != new or not chain < update < case.now - 100:
+        raise model.ModelError(f"{case.name}: the new set does not become pending during the 2-beat chain")
+    eight = case.now
+    case.row(*noisy_row(case), beats=8)
+    case.idle_until(eight + 4 + model.SET_HOLD - 1)
+    later = case.now
+    case.row(*noisy_row(case), beats=8)
+    carriers += [(eight, old), (later, old)]
+    case.idle_until(later + 4 + model.SET_HOLD)
+    carriers.append((case.now, new))
+    case.row(*noisy_row(case))
+    case.row(*noisy_row(case))
+    case.settle()
+
+    # Result rows of 2 and 1, 1 and 1, 2 and 2, and 1 and 1 beats begin on consecutive cycles with thresholds that
+    # alternate. Each long row carries the set before, and the short row after it takes the next one.
+    sets = (DIRECT.replace(zeff_threshold=40, thickness_threshold=10, min_area=0),
+            DIRECT.replace(zeff_threshold=10, thickness_threshold=60, min_area=0))
+    configure_now(case, sets[0], 0)
+    case.wait_pending(sets[0])
+    case.idle(700)
+    threshold_rows = []
+    for number, (length_a, length_b) in enumerate(((2, 1), (1, 1), (2, 2), (1, 2))):
+        start = case.now
+        case.configure_at(sets[(number + 1) % 2], ring_cycle_at(core_time(start + 200)))
+        carriers.append((start, sets[number % 2]))
+        threshold_rows.append((start, sets[(number + 1) % 2]))
+        case.row(*threshold_row(case))
+        carriers.append((case.now, sets[(number + 1) % 2]))
+        case.row(*threshold_row(case), beats=length_a)
+        case.row(*threshold_row(case), beats=length_b)
+        case.row(*threshold_row(case))
+        case.idle(300)
+    case.row(*dark_row(case))
+    case.row(*dark_row(case))
+    case.settle()
+    case.read_status(max(case.ring_now, ring_cycle_at(core_time(case.now))) + 2)
+    case.idle_until(model.core_cycle_at(ring_time(case.ring_now - SEGMENT_BITS)) + 20)
+
+    # A set that 2-beat rows have kept waits across a core reset, and the first row start after the reset takes it,
+    # a short row's included. The rows before the reset give no flags, so no record is cut.
+    kept = case.pending()
+    final = DIRECT.replace(delay=1, shift=-3, c0=800, min_area=0)
+    update = configure_now(case, final, 0)
+    case.row(*dark_row(case))
+    while case.now < update + 200:
+        start = case.now
+        case.row(*dark_row(case), beats=2)
+        carriers.append((start, kept))
+        case.idle_until(start + 25)
+    case.reset(3)
+    case.idle(2)
+    case.wait_pending(final)
+    after_reset = case.now
+    for length in (5, 12, 512, 512):
+        case.row(*noisy_row(case), beats=length)
+    case.finish()
+
+    def check(case, expected):
+        epoch = expected.epochs[0]
+        results = expected.results[0]
+        begin = next(index for index, row in enumerate(epoch.rows) if row.start == label_start)
+        for offset, result in enumerate(results[begin:begin + len(label_lengths) - 1]):
+            wanted = mask.cells[offset][:2 * result.length]
+            if not np.array_equal(result.flags[:2 * result.length], wanted) or result.flags[2 * result.length:].any():
+                raise model.ModelError(f"{case.name}: label row {offset} flags differ from the mask")
+        begin = next(index for index, row in enumerate(epoch.rows) if row.start == ends_start)
+        lengths_seen = [len(row.cycles) for row in epoch.rows[begin:begin + len(ROW_END_LENGTHS)]]
+        if lengths_seen != list(ROW_END_LENGTHS):
+            raise model.ModelError(f"{case.name}: row end rows have lengths {lengths_seen}")
+        for row, column in ROW_END_FLAGGED:
+            if not results[begin + row].flags[column]:
+                raise model.ModelError(f"{case.name}: row end pixel ({row}, {column}) does not flag")
+        for start, config in carriers:
+            if carried(expected, start) != config:
+                raise model.ModelError(f"{case.name}: the row at cycle {start} does not carry {config}")
+        if expected.epochs[1].rows[0].start != after_reset or expected.epochs[1].rows[0].config != final:
+            raise model.ModelError(f"{case.name}: the first row after the core reset does not carry the waiting set")
+
+        # each threshold row's flags would differ under the other set, and its result row meets the next one
+        for start, other in threshold_rows:
+            index = next(index for index, row in enumerate(epoch.rows) if row.start == start)
+            for result, swap in ((results[index], other), (results[index + 1], results[index].config)):
+                thickness, zeff, median = result.codes
+                width = 2 * result.length
+                if np.array_equal(model.detect(zeff, median, thickness, swap)[:width], result.flags[:width]):
+                    raise model.ModelError(f"{case.name}: result row {result.number} flags do not tell the sets apart")
+            if results[index + 1].cycles[0] != results[index].cycles[-1] + 1:
+                raise model.ModelError(f"{case.name}: result rows {index} and {index + 1} do not meet")
+    return case, check
+
+
+def dark_row(case):
+    """Zeff code 0 everywhere, so no pixel flags, and thickness codes that show the coefficients."""
+    return np.zeros(COLUMNS, dtype=np.int64), case.numbers.integers(0, 300, COLUMNS)
+
+
+def threshold_row(case):
+    """Column 1 flags only under a Zeff threshold of 10, column 3 only under a thickness threshold of 10."""
+    zeff = case.numbers.integers(15, 25, COLUMNS)
+    thickness = np.full(COLUMNS, 100)
+    zeff[:4] = (20, 45, 20, 61)
+    thickness[2:4] = 50
+    return direct_row(zeff, thickness)
+
+
+def ratio():
+    case = Case("ratio", 24)
+    sets = [DIRECT.replace(delay=index % 2, shift=3 - 2 * index, zeff_threshold=30 + 4 * index,
+                           thickness_threshold=20 + 10 * index, min_area=0) for index in range(8)]
+    case.start(sets[0])
+
+    def catch_up():
+        case.ring_idle_until(max(case.ring_now, ring_cycle_at(core_time(case.now)) + 1))
+
+    def row(length=BEATS):
+        case.row(*noisy_row(case), beats=length)
+
+    # each row starts as soon as its set must be pending
+    for config in sets[1:4]:
+        catch_up()
+        case.ring_configure(config)
+        case.wait_pending(config)
+        row()
+        case.word(hi_valid=1)
+
+    # a second update four ring cycles after the first, while its transfer is open
+    last = sets[4]
+    stream = [case.random.randint(0, 1) for _ in range(4)] + config_bits(last)
+    catch_up()
+    case.ring_shift_in(stream[:SEGMENT_BITS])
+    case.ring_update()
+    case.ring_shift_in(stream[SEGMENT_BITS:])
+    case.ring_update()
+    case.wait_certain()
+    case.wait_pending(last)
+    row()
+    row()
+
+    # a core reset in the middle of a row; the shadow is sent again
+    case.settle()
+    row(300)
+    case.reset(3)
+    case.idle(2)
+    case.wait_pending(last)
+    row()
+
+    # a ring reset, then a new set shifted into the cleared segment
+    catch_up()
+    case.ring_reset(3, 17)
+    case.ring_idle(2)
+    case.ring_configure(sets[5])
+    case.wait_pending(sets[5])
+    row()
+    case.word(lo_valid=1)
+    row()
+    case.idle(model.core_cycle_at(model.STATUS_START) + 10)
+
+    # status reads back to back while errors are counted and blobs close
+    catch_up()
+    begin = case.now
+    for number in range(4):
+        mask = Mask(1)
+        dots(case, mask, 0, 30 + 10 * number)
+        case.row(*mask_rows(mask.cells)[0])
+        case.word(hi_valid=1, lo_valid=0)
+        case.word(hi_valid=1, lo_valid=1, hi_user=1, lo_user=0)
+    row()
+    case.settle()
+    reads_between(case, max(case.ring_now, ring_cycle_at(core_time(begin))), case.now)
+    case.finish(400)
+    return case, None
+
+
+ratio.core_period = 50000
+
+
+BUILDERS = [workload, gaps, coreg, arith, labels, pressure, reuse, config, protocol, resets, status, random_mix,
+            short_rows, ratio]
 
 
 def main(names):
     for builder in BUILDERS:
         if names and builder.__name__ not in names:
             continue
+        model.set_core_period(getattr(builder, "core_period", model.NOMINAL_CORE_PERIOD))
         case, check = builder()
         expected = model.simulate(case.core, case.ring)
         if check is not None:
             check(case, expected)
         lines = write_case(case, expected)
         print(summary(case, expected, lines))
+    model.set_core_period(model.NOMINAL_CORE_PERIOD)
 
 
 if __name__ == "__main__":

@@ -15,8 +15,11 @@ module fbd_tb;
   logic [95:0] status_mem [0:STATUS_DEPTH-1];
   logic [31:0] head_mem [0:15];
 
+  string case_list;
+  string case_names [$];
   string case_name;
   real period_ns;
+  real period_plusarg;
   int core_lines;
   int core_cycles;
   int ring_lines;
@@ -79,7 +82,7 @@ module fbd_tb;
   );
 
   // RESULTS
-  int failures;
+  int failures = 0;
   int px_failures;
   int ring_failures;
   int status_failures;
@@ -98,8 +101,11 @@ module fbd_tb;
   endtask
 
   // CLOCKS
+  bit clocks_on = 1'b0;
+
   initial begin
     clk = 1'b0;
+    wait (clocks_on);
     #(period_ns / 2.0);
     forever begin
       #(period_ns / 2.0) clk = 1'b1;
@@ -117,18 +123,17 @@ module fbd_tb;
   end
 
   // CASE LOADING
-  initial begin
-    if (!$value$plusargs("case=%s", case_name)) begin
-      case_name = "workload";
+  function automatic bit load_case(input string name);
+    real period;
+    for (int index = 0; index < 16; index++) begin
+      head_mem[index] = '0;
     end
-    if (!$value$plusargs("period_ns=%f", period_ns)) begin
-      period_ns = 8.7;
-    end
-    $readmemh($sformatf("tests/cases/%0s/head.hex", case_name), head_mem);
-    $readmemh($sformatf("tests/cases/%0s/core.hex", case_name), core_mem);
-    $readmemh($sformatf("tests/cases/%0s/ring.hex", case_name), ring_mem);
-    $readmemh($sformatf("tests/cases/%0s/records.hex", case_name), record_mem);
-    $readmemh($sformatf("tests/cases/%0s/status.hex", case_name), status_mem);
+    record_mem[0] = '1;
+    $readmemh($sformatf("tests/cases/%0s/head.hex", name), head_mem);
+    $readmemh($sformatf("tests/cases/%0s/core.hex", name), core_mem);
+    $readmemh($sformatf("tests/cases/%0s/ring.hex", name), ring_mem);
+    $readmemh($sformatf("tests/cases/%0s/records.hex", name), record_mem);
+    $readmemh($sformatf("tests/cases/%0s/status.hex", name), status_mem);
     core_lines = head_mem[0];
     core_cycles = head_mem[1];
     ring_lines = head_mem[2];
@@ -136,26 +141,41 @@ module fbd_tb;
     status_count = head_mem[4];
     record_count = head_mem[5];
     show_figure = head_mem[6][0];
+    period = real'(head_mem[7]) / 1000.0;
     if (core_lines <= 0 || core_lines > CORE_DEPTH || ring_lines <= 0 || ring_lines > RING_DEPTH ||
-        record_count > RECORD_DEPTH || status_count > STATUS_DEPTH || record_mem[0] != 72'(record_count)) begin
-      $display("BENCH FAIL case %0s: case files missing or too large", case_name);
-      $finish;
+        record_count > RECORD_DEPTH || status_count > STATUS_DEPTH || record_mem[0] != 72'(record_count) ||
+        period <= 0.0) begin
+      $display("case %0s: case files missing or too large", name);
+      return 1'b0;
     end
-    $display("case %0s: %0d core cycles, %0d ring cycles, %0d records, %0d status reads",
-             case_name, core_cycles, ring_cycles, record_count, status_count);
-  end
+    // every case is timed for its own core period, so the cases of one run must share it
+    if (clocks_on && period != period_ns) begin
+      $display("case %0s: core period %0.2f ns, the run's is %0.2f ns", name, period, period_ns);
+      return 1'b0;
+    end
+    period_ns = period;
+    $display("case %0s: %0d core cycles of %0.2f ns, %0d ring cycles, %0d records, %0d status reads",
+             name, core_cycles, period_ns, ring_cycles, record_count, status_count);
+    return 1'b1;
+  endfunction
 
   // WATCHDOG
+  real deadline = 1.0e4;
+
   initial begin
-    #1;
-    #((core_cycles + 200) * period_ns + (ring_cycles + 10) * 40.0 + 1000.0);
-    $display("BENCH FAIL case %0s: watchdog (core done %0d, ring done %0d)", case_name, core_done, ring_done);
-    $finish;
+    forever begin
+      #1000;
+      if ($realtime > deadline) begin
+        $display("BENCH FAIL case %0s: watchdog (core done %0d, ring done %0d)", case_name, core_done, ring_done);
+        $finish;
+      end
+    end
   end
 
   // CORE STIMULUS AND PIXEL CHECK
   logic [171:0] core_word;
-  int core_cycle;
+  int core_cycle = 0;
+  bit core_running = 1'b0;
   int epoch;
   int group_choice [0:255];
   int tuser_cycles;
@@ -234,10 +254,7 @@ module fbd_tb;
   endtask
 
   initial begin
-    int line;
-    int repeat_count;
     rst_n = 1'b1;
-    epoch = -1;
     hi_tdata = '0;
     hi_tvalid = 1'b0;
     hi_tuser = 1'b0;
@@ -246,16 +263,25 @@ module fbd_tb;
     lo_tuser = 1'b0;
     blob_ready = 1'b0;
     scan_in = '0;
+  end
+
+  // Case time 0 is a core edge, so edge 0 of the case is the next one. Outputs are checked and the next inputs
+  // applied in one step half a period after each edge, at the falling edge, because every extra time step per cycle
+  // costs the simulator as much as the design does.
+  task automatic run_core();
+    int line;
+    int repeat_count;
     #0.5;
     line = 0;
     core_word = core_mem[0];
     repeat_count = int'(core_word[131:116]);
     apply_core(core_word);
+    core_running = 1'b1;
     for (core_cycle = 0; core_cycle < core_cycles; core_cycle++) begin
       @(posedge clk);
-      #(period_ns / 4.0);
+      #(period_ns / 2.0);
       check_px(core_word, core_cycle);
-      #(period_ns / 4.0);
+      check_outputs(core_cycle);
       if (core_cycle + 1 < core_cycles) begin
         if (repeat_count == 0) begin
           line++;
@@ -266,9 +292,11 @@ module fbd_tb;
         end
         apply_core(core_word);
       end
+      check_take(core_cycle);
     end
+    core_running = 1'b0;
     core_done = 1'b1;
-  end
+  endtask
 
   // RING STIMULUS AND SEGMENT CHECK
   logic [47:0] ring_word;
@@ -322,15 +350,19 @@ module fbd_tb;
   endtask
 
   initial begin
-    int line;
-    int repeat_count;
-    int reset_delay;
-    logic [47:0] next_word;
     ring_rst_n = 1'b1;
     ring_shift = 1'b0;
     ring_update = 1'b0;
     ring_capture = 1'b0;
     ring_si = 1'b0;
+  end
+
+  // ring edge 0 of a case is 43 ns after its time 0; a later case starts 3 ns before a ring edge, which it skips
+  task automatic run_ring(input bit later);
+    int line;
+    int repeat_count;
+    int reset_delay;
+    logic [47:0] next_word;
     status_index = 0;
     #0.5;
     line = 0;
@@ -338,39 +370,43 @@ module fbd_tb;
     repeat_count = int'(ring_word[47:32]);
     ring_rst_n = ring_word[0];
     apply_ring_controls(ring_word);
+    if (later) begin
+      @(posedge ring_clk);
+    end
+    // ring_so is checked just before the next inputs change, at the falling edge unless ring_rst_n changes earlier
     for (ring_cycle = 0; ring_cycle < ring_cycles; ring_cycle++) begin
       @(posedge ring_clk);
-      #1;
-      check_ring(ring_word, ring_cycle);
+      next_word = ring_word;
       if (ring_cycle + 1 < ring_cycles) begin
         if (repeat_count == 0) begin
           line++;
           next_word = ring_mem[line];
           repeat_count = int'(next_word[47:32]);
         end else begin
-          next_word = ring_word;
           repeat_count--;
         end
-        reset_delay = int'(next_word[31:24]);
-        if (reset_delay < 2 || reset_delay > 38) begin
-          reset_delay = 20;
-        end
-        if (reset_delay < 20) begin
-          #(reset_delay - 1);
-          ring_rst_n = next_word[0];
-          #(20 - reset_delay);
-          apply_ring_controls(next_word);
-        end else begin
-          #19;
-          apply_ring_controls(next_word);
-          #(reset_delay - 20);
-          ring_rst_n = next_word[0];
-        end
-        ring_word = next_word;
       end
+      reset_delay = int'(next_word[31:24]);
+      if (reset_delay < 2 || reset_delay > 38) begin
+        reset_delay = 20;
+      end
+      if (reset_delay < 20) begin
+        #(reset_delay);
+        check_ring(ring_word, ring_cycle);
+        ring_rst_n = next_word[0];
+        #(20 - reset_delay);
+        apply_ring_controls(next_word);
+      end else begin
+        #20;
+        check_ring(ring_word, ring_cycle);
+        apply_ring_controls(next_word);
+        #(reset_delay - 20);
+        ring_rst_n = next_word[0];
+      end
+      ring_word = next_word;
     end
     ring_done = 1'b1;
-  end
+  endtask
 
   // BLOB RECORDS
   logic [63:0] received [0:RECORD_DEPTH-1];
@@ -380,55 +416,71 @@ module fbd_tb;
   int sequence_epoch;
   bit held_valid;
   logic [63:0] held_data;
+  real last_check = -1.0;
 
+  // outputs after an edge, against rst_n as it was before that edge
+  task automatic check_outputs(input int cycle);
+    if (cycle < 2) begin
+      return;
+    end
+    if (!rst_n) begin
+      if (blob_valid !== 1'b0 || px_tvalid !== 1'b0) begin
+        fail($sformatf("cycle %0d: blob_valid %b px_tvalid %b while rst_n is low", cycle, blob_valid, px_tvalid));
+      end
+      held_valid = 1'b0;
+      return;
+    end
+    if (blob_valid === 1'bx) begin
+      fail($sformatf("cycle %0d: blob_valid unknown", cycle));
+    end
+    if (held_valid && blob_valid && blob_data !== held_data) begin
+      record_failures++;
+      if (record_failures <= REPORT_LIMIT) begin
+        fail($sformatf("cycle %0d: blob_data changed from %h to %h while blob_ready was low", cycle,
+                       held_data, blob_data));
+      end
+    end
+  endtask
+
+  // a record is taken at the next edge when blob_valid is high now and the blob_ready just applied is high
+  task automatic check_take(input int cycle);
+    last_check = $realtime;
+    if (cycle < 2 || !rst_n) begin
+      held_valid = 1'b0;
+      return;
+    end
+    held_valid = blob_valid && !blob_ready;
+    held_data = blob_data;
+    if (blob_valid && blob_ready) begin
+      if (sequence_epoch != epoch) begin
+        sequence_epoch = epoch;
+        sequence_expected = 0;
+      end
+      if (blob_data[63:48] !== 16'(sequence_expected)) begin
+        record_failures++;
+        if (record_failures <= REPORT_LIMIT) begin
+          fail($sformatf("cycle %0d: record %h has sequence number %0d, expected %0d", cycle, blob_data,
+                         blob_data[63:48], sequence_expected));
+        end
+      end
+      sequence_expected++;
+      if (received_count < RECORD_DEPTH) begin
+        received[received_count] = blob_data;
+        received_epoch[received_count] = epoch;
+      end
+      received_count++;
+    end
+  endtask
+
+  // between the cases of a run
   initial begin
-    received_count = 0;
-    sequence_expected = 0;
-    sequence_epoch = -1;
     held_valid = 1'b0;
     forever begin
       @(posedge clk);
-      #(period_ns * 7.0 / 8.0);
-      if (core_cycle < 2) begin
-        continue;
-      end
-      if (!rst_n) begin
-        if (blob_valid !== 1'b0 || px_tvalid !== 1'b0) begin
-          fail($sformatf("cycle %0d: blob_valid %b px_tvalid %b while rst_n is low", core_cycle, blob_valid, px_tvalid));
-        end
-        held_valid = 1'b0;
-        continue;
-      end
-      if (blob_valid === 1'bx) begin
-        fail($sformatf("cycle %0d: blob_valid unknown", core_cycle));
-      end
-      if (held_valid && blob_valid && blob_data !== held_data) begin
-        record_failures++;
-        if (record_failures <= REPORT_LIMIT) begin
-          fail($sformatf("cycle %0d: blob_data changed from %h to %h while blob_ready was low", core_cycle,
-                         held_data, blob_data));
-        end
-      end
-      held_valid = blob_valid && !blob_ready;
-      held_data = blob_data;
-      if (blob_valid && blob_ready) begin
-        if (sequence_epoch != epoch) begin
-          sequence_epoch = epoch;
-          sequence_expected = 0;
-        end
-        if (blob_data[63:48] !== 16'(sequence_expected)) begin
-          record_failures++;
-          if (record_failures <= REPORT_LIMIT) begin
-            fail($sformatf("cycle %0d: record %h has sequence number %0d, expected %0d", core_cycle, blob_data,
-                           blob_data[63:48], sequence_expected));
-          end
-        end
-        sequence_expected++;
-        if (received_count < RECORD_DEPTH) begin
-          received[received_count] = blob_data;
-          received_epoch[received_count] = epoch;
-        end
-        received_count++;
+      #(period_ns / 2.0);
+      if (!core_running && $realtime != last_check) begin
+        check_outputs(core_cycle);
+        check_take(core_cycle);
       end
     end
   end
@@ -489,24 +541,8 @@ module fbd_tb;
     end
   endtask
 
-  initial begin
+  task automatic report_case(input int case_failures);
     real mean;
-    core_done = 1'b0;
-    ring_done = 1'b0;
-    failures = 0;
-    px_failures = 0;
-    ring_failures = 0;
-    status_failures = 0;
-    record_failures = 0;
-    px_checked = 0;
-    ring_checked = 0;
-    status_checked = 0;
-    tuser_cycles = 0;
-    for (int group = 0; group < 256; group++) begin
-      group_choice[group] = 0;
-    end
-    wait (core_done && ring_done);
-    #1;
     match_records();
     if (status_index != status_count) begin
       fail($sformatf("%0d status reads compared, %0d listed", status_index, status_count));
@@ -526,10 +562,85 @@ module fbd_tb;
         end
       end
     end
+    if (failures != case_failures) begin
+      $display("case %0s: %0d mismatches", case_name, failures - case_failures);
+    end
+  endtask
+
+  task automatic clear_case();
+    core_done = 1'b0;
+    ring_done = 1'b0;
+    px_failures = 0;
+    ring_failures = 0;
+    status_failures = 0;
+    record_failures = 0;
+    px_checked = 0;
+    ring_checked = 0;
+    status_checked = 0;
+    tuser_cycles = 0;
+    received_count = 0;
+    sequence_epoch = -1;
+    epoch = -1;
+    for (int group = 0; group < 256; group++) begin
+      group_choice[group] = 0;
+    end
+  endtask
+
+  // CASE SEQUENCE
+  // A run lists cases separated by commas. A later case starts at a common edge of both clocks, so that it sees
+  // the phases for which it was written.
+  initial begin
+    longint period_ps;
+    longint common_ps;
+    longint start_ps;
+    int first;
+    int case_failures;
+    clear_case();
+    if (!$value$plusargs("case=%s", case_list)) begin
+      case_list = "workload";
+    end
+    first = 0;
+    for (int index = 0; index <= case_list.len(); index++) begin
+      if (index == case_list.len() || case_list[index] == ",") begin
+        case_names.push_back(case_list.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+    for (int index = 0; index < case_names.size(); index++) begin
+      case_name = case_names[index];
+      if (!load_case(case_name)) begin
+        failures++;
+        break;
+      end
+      // records that leave between two cases count against the later one
+      case_failures = failures;
+      deadline = $realtime + (core_cycles + 200) * period_ns + (ring_cycles + 10) * 40.0 + 5000.0;
+      if (index == 0) begin
+        if ($value$plusargs("period_ns=%f", period_plusarg) && period_plusarg != period_ns) begin
+          $display("note: the core clock runs at the cases' %0.2f ns, not at +period_ns=%0.2f", period_ns, period_plusarg);
+        end
+        clocks_on = 1'b1;
+      end else begin
+        period_ps = longint'(head_mem[7]);
+        common_ps = period_ps;
+        while (common_ps % 40000 != 0) begin
+          common_ps += period_ps;
+        end
+        start_ps = (longint'($realtime * 1000.0) / common_ps + 1) * common_ps;
+        #(real'(start_ps) / 1000.0 - $realtime);
+      end
+      fork
+        run_core();
+        run_ring(index > 0);
+      join
+      #1;
+      report_case(case_failures);
+      clear_case();
+    end
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL case %0s: %0d mismatches", case_name, failures);
+      $display("BENCH FAIL case %0s: %0d mismatches", case_list, failures);
     end
     $finish;
   end

@@ -65,7 +65,8 @@ First review
    * - DR-9
      - A short row left an older row in words 500 to 511 of the line buffers, giving results for pixels that never arrived and reviving freed labels.
      - medium
-     - The input unit hands on exactly 512 beats a row, padding short rows and dropping extra beats, and counts each protocol error.
+     - The line buffers keep each row's length and never use a word beyond it; extra beats are dropped and each protocol error is
+       counted. (This replaced an earlier fix that padded short rows to 512 beats, which R2-3 showed to lose the next row.)
      - ``protocol``: short, long, missing and early row starts and misaligned valids, each followed by good rows matching the model.
    * - DR-10
      - Clock gates on the unit's beat valid stopped the pipelines, so the last row's codes left 48 cycles late after a gap.
@@ -101,9 +102,9 @@ Second review
      - One beat lost at full rate makes the next row start early; the padding beat needs that same cycle, so the next row is dropped and the
        earlier row's flags leave one row late.
      - high
-     - Open. Accepting the early row start needs row lengths in every line buffer and a labeling scan that fits short rows, which is an
-       architecture change with its own review. The present behaviour is specified and tested.
-     - ``protocol``: a lost beat at full rate, checked against the specified behaviour (the next row is dropped).
+     - Fixed. A row start ends a short row at once and is accepted in the same cycle; rows carry their lengths, and columns beyond a
+       row's end count as outside it (see the short-row review below).
+     - ``protocol``: a lost beat at full rate keeps the next row; ``short_rows``: rows of 511 down to 1 beat back to back.
 
 Short-row review
 ----------------

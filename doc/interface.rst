@@ -290,7 +290,7 @@ Judging uses only the label table's read cycles that the pixel side leaves free.
 row of 512 beats each, and no more than 64 flagged runs in the following row, the records of blobs that close at the end of a row are queued within 600 cycles after that row's last result
 beat, so their queued-row field is at most two above the closing row.
 Short rows leave fewer free cycles, since every result row end writes its last run to the table, so judging may then run further
-behind. It still covers every closed blob, and no label is freed before its blob's record is queued or judged too small.
+behind, and no bound is given for blobs that close near short rows. It still covers every closed blob, and no label is freed before its blob's record is queued or judged too small.
 
 Configuration ring
 ------------------

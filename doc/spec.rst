@@ -119,7 +119,8 @@ rows that it holds, so a column at or beyond a row's length is treated as outsid
   that leaves the window carries a last flag when the next column of the same result row does not exist.
 - Labeling takes the row end from that last flag instead of from column 511, and keeps the previous result row's length beside M3.
   A read of M3 at or beyond that length gives background, and the last beat of a result row has no north-east neighbour, since its
-  read cycle fetches word 0 for the next row. A previous result row of fewer than 8 beats counts as empty. Word k is read at
+  read cycle fetches word 0 for the next row. The first pixel past the end of a shorter previous row has no north-west neighbour
+  either, so two pixels of neighbouring rows link only where both columns lie inside both rows, as the interface states. A previous result row of fewer than 8 beats counts as empty. Word k is read at
   stage 1 of the next row's beat k - 1 and written at the result stage of beat k, so at full rate a row of six beats or fewer would be
   read back before it is written; 8 leaves one beat of margin. M3 is not read at all then, so no read meets a write.
 - A row end of labeling can come on every beat, and each one sends the running label's features to M4 by a read, add and write. The

@@ -339,6 +339,42 @@ advance, the record queue by push, and the label tables by their write enables.
      - 1
      - both 40 ns
 
+Size
+----
+
+The plan counted about 31,000 cells. The units were then synthesized alone with the block's settings (``make unit-cells``; figures
+from commit 4c569de, the short-row RTL), which gives the counts below. The whole block synthesizes to 42,356 cells, well inside the
+62,000-cell ceiling of the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Planned cells
+     - Measured cells
+   * - decomposition (two lanes)
+     - 14,000
+     - 12,142
+   * - background and detection
+     - 3,000
+     - 3,697
+   * - labeling
+     - 6,000
+     - 22,127
+   * - ring and configuration
+     - 2,500
+     - 1,429
+   * - input, co-registration, blob output
+     - 5,500
+     - 2,881
+
+Labeling is almost four times its plan because its label state is held in registers. The plan sized it for M4 and a small table,
+but merges, closure and judging need every label's state at once in one cycle: a forward table of 255 survivors (2,040 flops),
+six state bits per label (allocated, merged, present in the previous and in the current row, pending closure, fresh), and for each
+label a comparator that rewrites its survivor at every merge and one that finds the members of a group. That is 4,334 registers and
+the logic beside them. Holding the table in an SRAM instead would need several reads a cycle for the rewrite on merge, which the
+two-port macros cannot give. No function was added or removed to move the count.
+
 Floorplan
 ---------
 

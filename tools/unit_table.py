@@ -2,18 +2,14 @@
 import re
 import sys
 
-# unit, module, instances in the block, planned cells
+# unit, modules with their instances in the block, planned cells
 PLAN = [
-    ("input", "fbd_input", 1, None),
-    ("co-registration", "fbd_coreg", 1, None),
-    ("decomposition", "fbd_decomp", 2, 14000),
-    ("background and detection", "fbd_background", 1, 3000),
-    ("labeling", "fbd_label", 1, 6000),
-    ("blob output", "fbd_blob_queue", 1, None),
-    ("ring", "fbd_ring", 1, None),
-    ("configuration", "fbd_config", 1, None),
+    ("decomposition", [("fbd_decomp", 2)], 14000),
+    ("background and detection", [("fbd_background", 1)], 3000),
+    ("labeling", [("fbd_label", 1)], 6000),
+    ("ring and configuration", [("fbd_ring", 1), ("fbd_config", 1)], 2500),
+    ("input, co-registration, blob output", [("fbd_input", 1), ("fbd_coreg", 1), ("fbd_blob_queue", 1)], 5500),
 ]
-
 
 def standard_cells(path):
     total = None
@@ -32,15 +28,12 @@ def standard_cells(path):
 
 folder, block_report = sys.argv[1], sys.argv[2]
 block = standard_cells(block_report)
-rows = []
-counted = 0
-for name, module, copies, plan in PLAN:
-    cells = standard_cells(f"{folder}/{module}.txt") * copies
-    counted += cells
-    rows.append((name, module if copies == 1 else f"{module} x{copies}", plan, cells))
-rows.append(("top (coefficient bank, status glue)", "fbd", None, block - counted))
 print("# written by tools/unit_table.py from each unit synthesized alone (make unit-cells)")
-print(f"{'unit':38} {'module':20} {'planned':>8} {'measured':>9}")
-for name, module, plan, cells in rows:
-    print(f"{name:38} {module:20} {plan if plan else '-':>8} {cells:>9}")
-print(f"{'block, synthesized whole':38} {'fbd':20} {31000:>8} {block:>9}")
+print(f"{'unit':38} {'planned':>8} {'measured':>9}")
+counted = 0
+for name, modules, plan in PLAN:
+    cells = sum(standard_cells(f"{folder}/{module}.txt") * copies for module, copies in modules)
+    counted += cells
+    print(f"{name:38} {plan:>8} {cells:>9}")
+print(f"{'top glue (whole block less the units)':38} {'':>8} {block - counted:>9}")
+print(f"{'block, synthesized whole':38} {31000:>8} {block:>9}")

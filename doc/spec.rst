@@ -368,8 +368,8 @@ from commit 4c569de, the short-row RTL), which gives the counts below. The whole
      - 5,500
      - 2,881
 
-Labeling is almost four times its plan because its label state is held in registers. The plan sized it for M4 and a small table,
-but merges, closure and judging need every label's state at once in one cycle: a forward table of 255 survivors (2,040 flops),
+Labeling is almost four times its plan because its label state is held in registers. Merges, closure and judging need every
+label's state at once in one cycle: a forward table of 255 survivors (2,040 flops),
 six state bits per label (allocated, merged, present in the previous and in the current row, pending closure, fresh), and for each
 label a comparator that rewrites its survivor at every merge and one that finds the members of a group. That is 4,334 registers and
 the logic beside them. Holding the table in an SRAM instead would need several reads a cycle for the rewrite on merge, which the

@@ -4,30 +4,40 @@ set_dont_use $layout_dont_use
 file mkdir $build_dir/cts
 time_scan_paths
 
-# SCAN PORTS
-# The chains were stitched after the ports got their buffers, so scan ports that still meet logic get one here.
-# An antenna diode on the net does not count as logic. Repair would take out buffers put in by hand, so these are
-# marked to stay.
+# PORT BUFFERS
+# The chains were stitched after the ports got their buffers, so scan ports that still meet logic get one here, and
+# so does any other port whose buffer an earlier repair took out (ring_rst_n lost its buffer so once). An antenna
+# diode on the net does not count as logic. Repair would take out these buffers too, so every port buffer is marked
+# to stay. The clock ports are left to the tree.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 foreach bterm [$block getBTerms] {
-    if {![string match scan_in* [$bterm getName]] && ![string match scan_out* [$bterm getName]]} {
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {clk ring_clk}} {
         continue
     }
     set net [$bterm getNet]
-    set cells [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
-    set cells [lsearch -all -inline -not -exact $cells $antenna_cell]
-    if {[llength $cells] == 1 && [string match $port_buffer_pattern [lindex $cells 0]]} {
+    set cells {}
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {$master ne $antenna_cell} {
+            lappend cells [$iterm getInst] $master
+        }
+    }
+    if {[llength $cells] == 2 && [string match sg13g2_tie* [lindex $cells 1]]} {
+        continue
+    }
+    if {[llength $cells] == 2 && [string match $port_buffer_pattern [lindex $cells 1]]} {
+        set_dont_touch [get_cells [[lindex $cells 0] getName]]
         continue
     }
     set box [$bterm getBBox]
     set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     if {[$bterm getIoType] eq "INPUT"} {
         set buffer [insert_buffer -buffer_cell $port_buffer -net [$net getName] -location $location \
-            -buffer_name scan_port_buffer -net_name scan_port_net]
+            -buffer_name port_buffer -net_name port_net]
     } else {
         set buffer [insert_buffer -buffer_cell $port_buffer -load_pins [get_ports [$bterm getName]] -location $location \
-            -buffer_name scan_port_buffer -net_name scan_port_net]
+            -buffer_name port_buffer -net_name port_net]
     }
     set_dont_touch $buffer
 }

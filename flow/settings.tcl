@@ -18,6 +18,9 @@ set layout_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 
 # FLOORPLAN
 set core_utilization 0.56
+# The outline was derived from the frozen RTL at 56% and is fixed with it (the specification's Outline section)
+set core_width 2001.60
+set core_height 1334.34
 set core_aspect 1.5
 set utilization_tolerance 0.04
 set aspect_tolerance 0.2

@@ -136,12 +136,17 @@ def main():
     ring_pins = ["ring_clk", "ring_rst_n", "ring_si", "ring_shift", "ring_update", "ring_capture", "ring_so",
                  "test_mode", "scan_en"] + [pin for bit in range(9) for pin in (f"scan_in[{bit}]", f"scan_out[{bit}]")]
     ring_room = (len(ring_pins) + 1) * pin_pitch + 2 * halo
-    core_target = (cell_area + macro_area) / utilization
-    width = math.sqrt(core_target * aspect)
-    width = max(width, sum(m["width"] for m in north) + 2 * 2 * halo,
-                sum(m["width"] for m in south) + channel + ring_room)
-    width = snap(width + pitch_x, pitch_x)
-    height = snap(core_target / width + row_height, row_height)
+    if "core_width" in settings:
+        # The outline fixed at RTL freeze; later RTL changes must fit inside it
+        width = float(settings["core_width"])
+        height = float(settings["core_height"])
+    else:
+        core_target = (cell_area + macro_area) / utilization
+        width = math.sqrt(core_target * aspect)
+        width = max(width, sum(m["width"] for m in north) + 2 * 2 * halo,
+                    sum(m["width"] for m in south) + channel + ring_room)
+        width = snap(width + pitch_x, pitch_x)
+        height = snap(core_target / width + row_height, row_height)
     core = (margin_x, margin_y, margin_x + width, margin_y + height)
     die = (0.0, 0.0, round(core[2] + margin_x, 3), round(core[3] + margin_y, 3))
     band_bottom = core[1] + max(m["height"] for m in south)

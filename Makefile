@@ -7,7 +7,7 @@ SETTINGS := flow/settings.tcl
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place stitch ci-flow equivalence check-floorplan check-floorplan-bad stage-slack stage-slack-bad clean
+.PHONY: all synth floorplan place duplicate duplication-table duplicate-loose duplicate-bad stitch ci-flow equivalence check-floorplan check-floorplan-bad stage-slack stage-slack-bad clean
 
 all: ci-flow
 
@@ -38,9 +38,48 @@ $(BUILD)/place/$(TOP).odb: flow/place.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/pd
 	$(call layout_stage,place)
 	cat $(BUILD)/place/global.txt
 
+$(BUILD)/place/$(TOP).v: $(BUILD)/place/$(TOP).odb ;
+
+# REGISTER DUPLICATION
+duplicate: $(BUILD)/duplicate/$(TOP).odb
+
+$(BUILD)/duplicate/$(TOP).odb: flow/duplicate.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/place/$(TOP).odb
+	$(call layout_stage,duplicate)
+	grep -E '^(duplication criterion|no register|[0-9]+ registers meet)' $(BUILD)/duplicate/log.txt
+
+duplication-table: $(BUILD)/duplicate/$(TOP).odb
+	python3 scripts/duplication_table.py $(BUILD)/duplicate/before.txt $(BUILD)/duplicate/after.txt \
+	  $(BUILD)/duplicate/copies.txt --out runs/duplication.rst
+
+# The stage with a criterion loosened to every watched register that a copy can serve, in a folder of its own:
+# the copies must reach the scan chains and pass the equivalence check. It shares the checker's folder with the
+# main check, so it waits for that.
+LOOSE := $(BUILD)/tests/duplicate
+LOOSE_CRITERION := DUPLICATION_SPAN=0 DUPLICATION_SLACK=9 DUPLICATION_GROUPS="coefficients thresholds counters"
+
+duplicate-loose: $(BUILD)/place/$(TOP).odb $(BUILD)/place/$(TOP).v | equivalence
+	rm -rf $(LOOSE)
+	mkdir -p $(LOOSE)/place $(LOOSE)/duplicate $(LOOSE)/scan_stitch
+	ln -s $(realpath $(BUILD))/place/$(TOP).odb $(LOOSE)/place/$(TOP).odb
+	BUILD_DIR=$(LOOSE) $(LOOSE_CRITERION) $(LAYOUT_RUN) -log $(LOOSE)/duplicate/log.txt flow/duplicate.tcl > /dev/null
+	grep -E '^[0-9]+ registers meet the criterion, [1-9][0-9]* copies' $(LOOSE)/duplicate/log.txt
+	BUILD_DIR=$(LOOSE) $(LAYOUT_RUN) -log $(LOOSE)/scan_stitch/log.txt flow/scan_stitch.tcl > /dev/null
+	grep -E '^scan chain' $(LOOSE)/scan_stitch/log.txt
+	test $$(grep -c '_copy[0-9]' $(LOOSE)/scan_stitch/$(TOP).def) -gt 0
+	$(MAKE) equivalence-run EQUIV_NETLIST=$(LOOSE)/scan_stitch/$(TOP).v EQUIV_COPIES=$(LOOSE)/duplicate/copies.txt
+
+# A copy whose data input comes from another register must fail the equivalence check. The check took one to eight
+# minutes to find it, so this runs outside CI.
+duplicate-bad: duplicate-loose
+	mkdir -p $(LOOSE)/bad
+	python3 scripts/copy_fault_netlist.py --netlist $(LOOSE)/scan_stitch/$(TOP).v --copies $(LOOSE)/duplicate/copies.txt \
+	  --out $(LOOSE)/bad/$(TOP).v
+	! $(MAKE) equivalence-run EQUIV_NETLIST=$(LOOSE)/bad/$(TOP).v EQUIV_COPIES=$(LOOSE)/duplicate/copies.txt
+	$(equivalence_differs)
+
 stitch: $(BUILD)/scan_stitch/$(TOP).odb
 
-$(BUILD)/scan_stitch/$(TOP).odb: flow/scan_stitch.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/place/$(TOP).odb
+$(BUILD)/scan_stitch/$(TOP).odb: flow/scan_stitch.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/duplicate/$(TOP).odb
 	$(call layout_stage,scan_stitch)
 
 # CLOCK TREE
@@ -118,8 +157,8 @@ check-floorplan: $(BUILD)/scan_stitch/$(TOP).odb
 check-floorplan-bad:
 	! python3 scripts/check_floorplan.py --settings $(SETTINGS) --def tests/cases/floorplan_bad.def
 
-stage-slack: $(BUILD)/place/$(TOP).odb
-	STAGE=place $(LAYOUT_RUN) scripts/stage_slack.tcl
+stage-slack: $(BUILD)/duplicate/$(TOP).odb
+	STAGE=duplicate $(LAYOUT_RUN) scripts/stage_slack.tcl
 
 # A netlist without a seventh stage must be refused
 stage-slack-bad:
@@ -129,7 +168,7 @@ stage-slack-bad:
 equivalence: stitch
 	$(MAKE) equivalence-run EQUIV_NETLIST=$(BUILD)/scan_stitch/$(TOP).v
 
-ci-flow: stitch check-floorplan check-floorplan-bad stage-slack stage-slack-bad equivalence
+ci-flow: stitch check-floorplan check-floorplan-bad stage-slack stage-slack-bad equivalence duplicate-loose
 
 clean:
 	rm -rf $(BUILD)

@@ -58,7 +58,6 @@ report_checks -path_delay max -group_path_count 5 -format end >> $build_dir/plac
 report_checks -path_delay max -digits 3 -fields {slew cap fanout} > $build_dir/place/worst_path.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/place/electrical.txt
 report_design_area > $build_dir/place/area.txt
-write_register_timing $build_dir/place/register_timing.txt
 
 # SUPPLIES
 foreach net {VDD VSS} {

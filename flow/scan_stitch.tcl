@@ -1,5 +1,5 @@
 source flow/settings.tcl
-open_stage place
+open_stage duplicate
 set_dont_use $layout_dont_use
 set block [ord::get_db_block]
 file mkdir $build_dir/scan_stitch
@@ -152,6 +152,7 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3 > $build_dir/scan_stitch/timing.txt
 report_tns -digits 3 >> $build_dir/scan_stitch/timing.txt
 report_worst_slack -min -digits 3 >> $build_dir/scan_stitch/timing.txt
+write_register_figures [register_figures] $build_dir/scan_stitch/register_figures.txt
 
 save_stage scan_stitch
 write_verilog $build_dir/scan_stitch/$design.v

@@ -1,6 +1,7 @@
 # COMMON
 set design fbd
-set build_dir build/$design
+# A test run keeps its stages in a folder of its own
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
 # Technology and cell views are the kit's as the flow platform packs them, which the sign-off reads too
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
@@ -69,6 +70,21 @@ set place_density 0.66
 set place_pad_left 0
 set place_pad_right 0
 
+# DUPLICATION
+# A register is copied when its sinks span more than duplication_span um (half perimeter of their box) and its slack
+# after placement is under duplication_slack ns. The specification derives both from the slow corner's wire delay.
+set duplication_span 1200.0
+set duplication_slack 0.55
+set duplication_max_copies 3
+# Copies of a synchronizer stage could resolve apart, so these are never copied
+set duplication_keep {*.stage1$* *.stage2$*}
+# Registers watched for fanout across the die, by name
+set duplication_watch {
+    coefficients {coefficient_bank*}
+    thresholds {u_background.*threshold* u_background.*min_area*}
+    counters {*column* *beat_count* *row_number* *rows_seen* *row_parity*}
+}
+
 # CLOCK TREE
 set port_buffer sg13g2_buf_2
 set port_buffer_pattern {sg13g2_buf_*}
@@ -132,19 +148,165 @@ proc save_stage {stage} {
     write_def $::build_dir/$stage/$::design.def
 }
 
-# Each register's fanout and worst setup slack at its output, for the table of duplicated registers
-proc write_register_timing {file} {
-    set out [open $file w]
-    puts $out "# register fanout slack_ns"
-    foreach cell [all_registers -cells] {
-        set output [get_pins -quiet [get_full_name $cell]/Q]
-        if {$output eq ""} {
+# LOGICAL FANOUT
+# Cells that only repeat or invert a signal, as a dict of master name to buffer or inverter
+proc repeater_masters {} {
+    set masters {}
+    foreach cell [get_lib_cells */*] {
+        if {[get_property $cell is_buffer]} {
+            dict set masters [get_name $cell] buffer
+        } elseif {[get_property $cell is_inverter]} {
+            dict set masters [get_name $cell] inverter
+        }
+    }
+    return $masters
+}
+
+# Place of a pin or port in DBU
+proc pin_place {term} {
+    if {[catch {$term getInst}]} {
+        set box [$term getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    lassign [$term getAvgXY] found x y
+    if {!$found} {
+        set box [[$term getInst] getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return [list $x $y]
+}
+
+# Input pins and output ports that a net reaches through buffers and inverters, each as {term x y} in DBU.
+# Scan inputs are left out, because the chains are stitched after duplication and are static in function.
+proc logical_sinks {net repeaters} {
+    set sinks {}
+    set seen [dict create $net 1]
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend sinks [list $bterm {*}[pin_place $bterm]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![dict exists $repeaters [[$inst getMaster] getName]]} {
+                lappend sinks [list $iterm {*}[pin_place $iterm]]
+                continue
+            }
+            foreach output [$inst getITerms] {
+                set next [$output getNet]
+                if {[$output isOutputSignal] && $next ne "NULL" && ![dict exists $seen $next]} {
+                    dict set seen $next 1
+                    lappend pending $next
+                }
+            }
+        }
+    }
+    return $sinks
+}
+
+# Width and height of the box around sinks, in microns
+proc sink_box {sinks} {
+    if {![llength $sinks]} {
+        return {0.0 0.0}
+    }
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set dbu [[ord::get_db_block] getDefUnits]
+    return [list [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $dbu}] \
+        [expr {double([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]]
+}
+
+# The watched group that a register name falls in, or -
+proc watch_group {name} {
+    dict for {group patterns} $::duplication_watch {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                return $group
+            }
+        }
+    }
+    return -
+}
+
+# Whether a clear or preset of the register comes from a port or logic, not from a tie
+proc has_reset {inst repeaters} {
+    foreach pin {RESET_B SET_B} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
             continue
         }
-        set net [get_nets -quiet -of_objects $output]
-        set fanout [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]}]
-        set slack [get_property $output slack_max]
-        puts $out [format "%s %d %.4f" [string map {\\ {}} [get_full_name $cell]] $fanout $slack]
+        set net [$iterm getNet]
+        while 1 {
+            if {[$net getBTermCount] > 0} {
+                return 1
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set inputs {}
+            foreach input [[$driver getInst] getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend inputs $input
+                }
+            }
+            # A cell without inputs is a tie
+            if {![llength $inputs]} {
+                break
+            }
+            if {[llength $inputs] > 1 || ![dict exists $repeaters [[[$driver getInst] getMaster] getName]]} {
+                return 1
+            }
+            set net [[lindex $inputs 0] getNet]
+        }
+    }
+    return 0
+}
+
+# Each flip-flop's logical fanout, sink box and worst setup slack through its outputs, as a list of
+# {name inst group fanout width_um height_um slack_ns reset}
+proc register_figures {} {
+    set repeaters [repeater_masters]
+    set figures {}
+    foreach cell [all_registers -cells] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set sinks {}
+        set slack ""
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            lappend sinks {*}[logical_sinks [$iterm getNet] $repeaters]
+            set pin_slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
+            if {$slack eq "" || $pin_slack < $slack} {
+                set slack $pin_slack
+            }
+        }
+        if {$slack eq ""} {
+            continue
+        }
+        set name [string map {\\ {}} [get_full_name $cell]]
+        lappend figures [list $name $inst [watch_group $name] [llength $sinks] {*}[sink_box $sinks] $slack \
+            [has_reset $inst $repeaters]]
+    }
+    return $figures
+}
+
+proc write_register_figures {figures file} {
+    set out [open $file w]
+    puts $out "# register group fanout width_um height_um slack_ns reset"
+    foreach record $figures {
+        lassign $record name inst group fanout width height slack reset
+        puts $out [format "%s %s %d %.1f %.1f %.4f %s" $name $group $fanout $width $height $slack [expr {$reset ? "yes" : "no"}]]
     }
     close $out
 }

@@ -1,5 +1,5 @@
 source flow/settings.tcl
-set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "duplicate"}]
 if {[info exists ::env(NETLIST)]} {
     # A bare netlist, timed with ideal wires, for the test of this report
     read_lef $tech_lef

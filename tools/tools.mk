@@ -36,9 +36,13 @@ $(BUILD)/synth/$(TOP).v: tools/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(CONSTRAIN
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real build folder with the
-# reference and the netlist one level below. The scan outputs leave both sides; scan_en is held low.
+# reference and the netlists one level below. The scan outputs leave every side; scan_en is held low.
+# It pairs registers one to one, so the proof runs in two jobs: the reference against the netlist that enters
+# duplication, and that netlist against the last one, with a hint that maps each copy to its register.
 EQUIV_DIR = $(realpath $(BUILD))/eqcheck
 EQUIV_NETLIST ?= $(BUILD)/scan_stitch/$(TOP).v
+EQUIV_SINGLE ?= $(BUILD)/place/$(TOP).v
+EQUIV_COPIES ?= $(BUILD)/duplicate/copies.txt
 
 $(BUILD)/eqcheck/ref/$(TOP).v: $(DESIGN_JSON) $(RTL_FILES)
 	mkdir -p $(@D)
@@ -47,21 +51,33 @@ $(BUILD)/eqcheck/ref/$(TOP).v: $(DESIGN_JSON) $(RTL_FILES)
 
 # Data registers without a reset may power up as the proof needs once the reset has been seen. Where the reference
 # holds an x (the findings name it), the netlist may take any value there; otherwise it must match every value.
+EQUIV_LIBS = -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(foreach lib,$(SLOW_LIBS),'\''$(lib)'\'',)|' -e 's|,\]|]|' -e 's|@THREADS@|$(THREADS)|'
+
 $(BUILD)/eqcheck/job.yaml: tools/eqcheck.yaml $(BUILD)/synth/$(TOP).v $(BUILD)/eqcheck/ref/$(TOP).v
 	mkdir -p $(@D)
 	golden_x=$$(grep -q '^x ' $(BUILD)/eqcheck/ref/findings.txt && echo dont_care || echo free); \
-	sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(foreach lib,$(SLOW_LIBS),'\''$(lib)'\'',)|' -e 's|,\]|]|' \
-	  -e "s|@GOLDEN_X@|$$golden_x|" -e 's|@STAGES@|$(realpath $(BUILD))/synth/stages|' -e 's|@THREADS@|$(THREADS)|' \
-	  tools/eqcheck.yaml > $@
+	sed $(EQUIV_LIBS) -e "s|@GOLDEN_X@|$$golden_x|" -e 's|@STAGES@|$(realpath $(BUILD))/synth/stages|' tools/eqcheck.yaml > $@
 	grep -E '^(golden_x|unset_registers):' $@
 
-equivalence-run: $(BUILD)/eqcheck/ref/$(TOP).v $(BUILD)/eqcheck/job.yaml $(EQUIV_NETLIST)
-	mkdir -p $(BUILD)/eqcheck/net
-	python3 scripts/netlist_without_ports.py $(EQUIV_NETLIST) $(BUILD)/eqcheck/net/$(TOP).v scan_out
-	cd $(EQUIV_DIR) && $(TIME) -o runtime.txt $(EQUIVALENCE) --config job.yaml > run.txt 2>&1; status=$$?; \
-	  grep -E 'Verdict|VERIFIED' run.txt; exit $$status
+$(BUILD)/eqcheck/copies.yaml: tools/eqcheck_copies.yaml
+	mkdir -p $(@D)
+	sed $(EQUIV_LIBS) tools/eqcheck_copies.yaml > $@
 
-.PHONY: equivalence-run
+# Job $(1) with its output in $(2)
+equivalence_job = cd $(EQUIV_DIR) && $(TIME) -o runtime_$(2).txt $(EQUIVALENCE) --config $(1) > $(2).txt 2>&1; status=$$?; \
+  grep -E 'Verdict|VERIFIED' $(2).txt; exit $$status
+
+equivalence-run: $(BUILD)/eqcheck/ref/$(TOP).v $(BUILD)/eqcheck/job.yaml $(BUILD)/eqcheck/copies.yaml $(EQUIV_NETLIST) \
+  $(EQUIV_SINGLE) $(EQUIV_COPIES)
+	mkdir -p $(BUILD)/eqcheck/single $(BUILD)/eqcheck/net $(BUILD)/eqcheck/copies
+	python3 scripts/netlist_without_ports.py $(EQUIV_SINGLE) $(BUILD)/eqcheck/single/$(TOP).v scan_out
+	python3 scripts/netlist_without_ports.py $(EQUIV_NETLIST) $(BUILD)/eqcheck/net/$(TOP).v scan_out
+	python3 tools/copy_hints.py $(EQUIV_COPIES) $(BUILD)/eqcheck/copies/hints.lec
+	$(call equivalence_job,job.yaml,run)
+	$(call equivalence_job,copies.yaml,run_copies)
+
+# The second job found a difference, not only no proof
+equivalence_differs = grep -E 'Verdict: NOT-EQUIVALENT' $(BUILD)/eqcheck/run_copies.txt
 
 # OWN SIMULATIONS
 # Both runs are four-state. The SRAMs run their functional models.

@@ -317,7 +317,7 @@ needs two edges with the pin low to start from a cleared state.
 Test
 ----
 
-Every flop is a scan flop. Chains are stitched by location after global placement: eight on ``clk`` and one on ``ring_clk``. No chain crosses a
+Every flop is a scan flop. Chains are stitched by location after global placement and register duplication: eight on ``clk`` and one on ``ring_clk``. No chain crosses a
 clock, and none ends on a synchronizer's first stage.
 Clock gates are ``sg13g2_slgcp_1`` behind ``fbd_clock_gate``, with ``scan_en`` on the test enable.
 Each pipeline stage is gated by the valid entering it, and the valid bits themselves are not gated. Windows and line buffers are gated by their
@@ -425,6 +425,85 @@ RTL freeze
 
 The RTL is frozen at commit 2e9952d, and the outline above is fixed with it. Any later RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
+
+Register duplication
+--------------------
+
+A register whose loads are spread across the die can be copied after global placement, each copy driving the loads
+near it. The named risk is the configuration and the counters. We avoid most of it in the architecture: every unit
+keeps its own column and row counters and its own copy of the fields that it reads, and the coefficient bank drives
+only the bypass multiplexer in front of the products. The multiplexer's output, which reaches every product of both
+lanes, is a combinational net that placement repair buffers. Duplication is therefore kept for what placement shows.
+
+Fanout and span
+~~~~~~~~~~~~~~~
+
+The logical fanout of a register is the number of input pins and output ports that its output reaches through
+buffers and inverters. Scan inputs are not counted, because the chains are stitched after duplication and are static
+in function. The span is the half perimeter of the box around those pins. The slack is the worst setup slack at the
+slow corner of the paths that start at the register, after placement, with ideal clocks and estimated wires.
+
+Criterion
+~~~~~~~~~
+
+A register is copied when its span is over D and its slack is under S, with both derived from the budget below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - signal wire (platform average of Metal2 to Metal5)
+     - 2.07 ohm/um, 0.173 fF/um
+   * - ``sg13g2_buf_8`` at the slow corner
+     - 0.13 ns intrinsic, 0.61 kohm drive, 8.0 fF input
+   * - repeated wire at the slow corner
+     - 0.43 ns/mm, repeaters about 0.86 mm apart
+   * - clock tree on the worst path after placement, run r03
+     - 0.18 ns (placement 0.503 ns, clock tree before repair 0.325 ns)
+   * - sign-off extraction against the flow's estimate, run r03
+     - 0.30 ns (flow 0.899 ns, sign-off 0.596 ns on the routed layout)
+   * - setup margin of repair
+     - 0.05 ns
+   * - D
+     - 1,200 um
+   * - S
+     - 0.55 ns
+
+- A copy takes half of the loads and stands at their centroid, so the longest wire from a register shortens by
+  about a quarter of the span. At 0.43 ns/mm this gains 0.11 ns for each millimetre of span.
+- A copy adds a load to the data input's net and a sink to the clock tree, which costs about one buffer delay
+  (0.13 ns). The copy pays for itself above a span of 0.13 / 0.11 = 1.2 mm, so D is 1,200 um.
+- After placement a path still has to carry the clock tree, the difference between the flow's estimate and the
+  sign-off's extraction, and repair's margin: 0.18 + 0.30 + 0.05 = 0.53 ns. S is 0.55 ns.
+
+The figures are ``duplication_span`` and ``duplication_slack`` in the flow settings.
+
+Stage
+~~~~~
+
+The duplication stage runs between global placement and scan stitching and finds its registers by query on the placed
+layout.
+
+- The buffers behind the register are removed, and its direct loads are cut along the longer side of their box into
+  as many groups of equal size as the span holds D, at least two and at most four.
+- The group nearest the register stays with it. Every other group gets a copy with the register's cell, data input,
+  clock, reset and scan enable, placed at the group's centroid.
+- Repair buffers the split nets again, and the cells are legalized. Scan stitching then takes the copies into the
+  chains like any other scan flop.
+- Registers without a reset are never copied. A copy of such a register can power up with another value than its
+  register and keep it until its first load, so macro pins that the two drive see values that the RTL cannot give.
+  The equivalence check found exactly this with copies of the column registers in front of M0 and M1. Synchronizer
+  stages are never copied either, because two copies could resolve differently.
+- If no register meets the criterion, the stage saves the placed layout unchanged and says so.
+
+The equivalence check proves the reference against the placed netlist, and that netlist against the stitched one with
+each copy mapped to its register. A test run with the criterion loosened to every watched register that has a reset
+(``make duplicate-loose``) copies the column and row counters of every unit and passes scan stitching and both
+equivalence steps. A copy whose data input is moved to another register fails the second step (``make duplicate-bad``).
+
+The table of the duplicated and the watched registers, with fanout, span and slack before and after, is generated
+from the stage's reports into the run records (*Register duplication*).
 
 Clock tree
 ----------

@@ -188,8 +188,9 @@ signoff-early: stitch
 ci: signoff-function ci-flow signoff-early
 
 # The whole sign-off on the routed layout and its GDS
+# RECORD=--record renews runs/signoff.csv from this run; RELEASE=--release applies the release bars
 signoff-full: gds
-	$(SIGNOFF) -j $(CORES) --out build/signoff-full
+	$(SIGNOFF) -j $(CORES) $(RECORD) $(RELEASE) --out build/signoff-full
 
 # The kit's extra DRC rules alone, on the routed GDS; the whole sign-off leaves them out at this size
 drc-extra: gds

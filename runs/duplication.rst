@@ -7,9 +7,7 @@ Criterion of the run: span over 1200.0 um, slack below 0.550 ns.
 
 No register met the criterion, so no register was duplicated and the layout after the stage is the placed layout.
 
-Sinks spanning more than 1200 um: 17 registers, the lowest slack among them 2.607 ns (``u_label.merge_survivor[5]$_DFF_P_``, fanout 257, span 1414 um).
-
-Slack under 0.550 ns: 1 register, the widest span among them 52 um (``u_label.u_label_ram.read_data[8]$_DFF_P_``, fanout 2, slack 0.503 ns).
+Sinks spanning more than 1200 um: 17 registers, the lowest slack among them 3.024 ns (``u_label.merge_survivor[2]$_DFF_P_``, fanout 257, span 1598 um).
 
 Watched registers, with the largest fanout and span and the lowest slack of their bits:
 
@@ -30,178 +28,160 @@ Watched registers, with the largest fanout and span and the lowest slack of thei
      - 96
      - no
      - 2
-     - 5
-     - 1.387
+     - 3
+     - 1.091
      - 0
-     - 1.387
+     - 1.091
    * - counters
      - ``u_background.align1_column``
      - 9
      - no
      - 3
-     - 1052
-     - 5.648
+     - 1064
+     - 4.934
      - 0
-     - 5.648
+     - 4.934
    * - counters
      - ``u_background.next_column``
      - 9
      - yes
-     - 5
-     - 33
-     - 4.820
+     - 10
+     - 69
+     - 4.107
      - 0
-     - 4.820
+     - 4.107
    * - counters
      - ``u_background.row_parity``
      - 1
      - yes
      - 2
-     - 14
-     - 7.500
+     - 13
+     - 7.480
      - 0
-     - 7.500
+     - 7.480
    * - counters
      - ``u_background.rows_seen``
      - 3
      - yes
-     - 4
-     - 20
-     - 7.164
+     - 3
+     - 5
+     - 7.310
      - 0
-     - 7.164
+     - 7.310
    * - counters
      - ``u_coreg.align1_column``
      - 9
      - no
-     - 2
-     - 83
-     - 6.553
+     - 3
+     - 177
+     - 6.499
      - 0
-     - 6.553
+     - 6.499
    * - counters
      - ``u_coreg.next_column``
      - 9
      - yes
-     - 5
-     - 41
-     - 5.512
+     - 8
+     - 53
+     - 5.689
      - 0
-     - 5.512
+     - 5.689
    * - counters
      - ``u_coreg.rows_seen``
      - 2
      - yes
-     - 2
-     - 16
-     - 7.274
+     - 3
+     - 17
+     - 7.276
      - 0
-     - 7.274
+     - 7.276
    * - counters
      - ``u_input.column``
      - 9
      - yes
      - 4
-     - 14
-     - 5.752
+     - 22
+     - 6.450
      - 0
-     - 5.752
+     - 6.450
    * - counters
      - ``u_label.beat_count``
      - 9
      - yes
      - 3
-     - 23
-     - 3.633
+     - 30
+     - 5.395
      - 0
-     - 3.633
+     - 5.395
    * - counters
      - ``u_label.row_number``
      - 16
      - yes
-     - 12
-     - 150
-     - 4.301
+     - 10
+     - 139
+     - 4.162
      - 0
-     - 4.301
+     - 4.162
    * - thresholds
      - ``u_background.centre_row_min_area``
      - 12
      - no
      - 1
      - 0
-     - 7.683
+     - 7.725
      - 0
-     - 7.683
+     - 7.725
    * - thresholds
      - ``u_background.centre_thickness_threshold``
      - 8
      - no
-     - 3
-     - 18
-     - 5.373
+     - 1
      - 0
-     - 5.373
+     - 7.715
+     - 0
+     - 7.715
    * - thresholds
      - ``u_background.centre_zeff_threshold``
      - 8
      - no
-     - 2
-     - 23
-     - 5.173
+     - 1
      - 0
-     - 5.173
+     - 7.705
+     - 0
+     - 7.705
    * - thresholds
      - ``u_background.current_min_area``
      - 12
      - no
      - 1
      - 0
-     - 7.700
+     - 7.733
      - 0
-     - 7.700
+     - 7.733
    * - thresholds
      - ``u_background.current_thickness_threshold``
      - 8
      - no
      - 1
      - 0
-     - 7.705
+     - 7.645
      - 0
-     - 7.705
+     - 7.645
    * - thresholds
      - ``u_background.current_zeff_threshold``
      - 8
      - no
      - 1
      - 0
-     - 7.712
+     - 7.727
      - 0
-     - 7.712
+     - 7.727
    * - thresholds
      - ``u_background.u_detect.centre_min_area``
      - 12
      - no
      - 1
      - 0
-     - 7.331
+     - 7.335
      - 0
-     - 7.331
-   * - thresholds
-     - ``u_background.u_detect.row_thickness_threshold``
-     - 8
-     - no
-     - 2
-     - 10
-     - 5.694
-     - 0
-     - 5.694
-   * - thresholds
-     - ``u_background.u_detect.row_zeff_threshold``
-     - 8
-     - no
-     - 1
-     - 0
-     - 5.499
-     - 0
-     - 5.499
+     - 7.335

@@ -48,3 +48,13 @@ layout tool reports, standard cells and macros.
      - 0
      - 942,490 cells (59.1%)
      - `r03_signoff.rst <r03_signoff.rst>`_
+   * - r04
+     - d079af9
+     - whole sign-off from a clean clone, SIGNOFF PASS, recorded
+     - +0.998
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 969,594 cells (60.1%)
+     - `r04_short_rows.rst <r04_short_rows.rst>`_

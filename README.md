@@ -5,31 +5,33 @@ It aligns high- and low-energy rows of 1,024 pixels, decomposes every pixel pair
 atomic number (Zeff) code, compares Zeff with its 3 x 5 median background, flags the outliers and labels the flagged
 pixels into blobs in a single pass. It is one flat block, `fbd`, on IHP SG13G2 at 115 MHz, with five two-port SRAMs.
 
-![Routed layout](runs/pictures/r03_routed.png)
+![Routed layout](runs/pictures/r04_routed.png)
 
-**Status: signed off.** Run r03 at commit 4c6cae9 gave SIGNOFF PASS from a clean checkout, and the project's own
-checks passed. The RTL is frozen at commit 2e9952d. The kit's extra DRC rules were left out of that run, as a release of
-this size does; they passed on the r02 layout only.
+**Status: signed off.** Run r04, a whole `make signoff` from a clean checkout of commit d079af9, gave SIGNOFF PASS
+with the recorded figures, and every own check passed. The RTL is the frozen RTL of commit 2e9952d with one reviewed
+change since, for short rows (design review case R2-3). The kit's extra DRC rules are left out of the whole run at this
+size; they run on their own (`make drc-extra`), and the release record gives the result.
 
 ## Targets and measured results
 
-Figures come from run r03 at commit 4c6cae9 ([runs/README.rst](runs/README.rst)) unless the row says otherwise.
+Figures come from run r04 at commit d079af9 ([runs/r04_short_rows.rst](runs/r04_short_rows.rst)) unless the row says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 8.70 ns | setup slack +0.596 ns | r03 sign-off |
-| Hold, fast corner | 0.05 ns uncertainty | hold slack +0.037 ns | r03 sign-off |
-| Ring clock, scan shift | 25 MHz | setup slack +7.31 ns in `shift` | r03 sign-off |
-| Throughput | one row per 512 cycles | 512 cycles (`bench_row_cycles`) | r03 sign-off |
+| Core clock, slow corner | 8.70 ns | setup slack +0.998 ns | r04 sign-off |
+| Hold, fast corner | 0.05 ns uncertainty | hold slack +0.085 ns (flow margin 0.05 ns) | r04 sign-off |
+| Ring clock, scan shift | 25 MHz | setup slack +7.66 ns in `shift` | r04 sign-off |
+| Throughput | one row per 512 cycles | 512 cycles (`bench_row_cycles`) | r04 sign-off |
 | Decomposition latency | at most 10 cycles | 7 cycles | specification, testbench |
-| Pixel-to-flag latency | one row plus a fixed constant | one row plus 5 beats plus 19 cycles, checked on every beat | testbench |
-| Decomposition stage balance | within 1.5 ns | 0.36 ns spread, routed | r03 `make stage-slack-final` |
-| Register duplication table | fanout and slack before and after | no register needed duplication; lowest register slack +0.50 ns after placement | r03 record |
-| Outline | about 1.5:1 at 56% | core 2001.6 x 1334.3 um, 1.50:1, 56.0% at placement start; die 2.744 mm2 | r01, r03 |
-| Static IR drop | 3% per rail | 0.10% | r03 sign-off |
-| Cells | 31,000 estimated, 62,000 ceiling | 41,525 at synthesis, 50,520 placed | r03 sign-off |
-| Power | | 51.0 mW in the workload run | r03 sign-off |
-| Layers | Metal1 to Metal5 and TopMetal1 | signals on Metal2 to Metal5; no TopMetal2 shape | r03 sign-off, own check |
+| Pixel-to-flag latency | one row plus a fixed constant | one row plus 5 beats plus 19 cycles, checked on every beat, short rows included | testbench |
+| Decomposition stage balance | within 1.5 ns | 0.21 ns spread, routed with the shipped SPEF | r04 `make stage-slack-final` |
+| Register duplication table | fanout and slack before and after | criterion derived in the specification; no register met it, table in [runs/duplication.rst](runs/duplication.rst) | r04 |
+| Outline | about 1.5:1 at 56%, fixed at RTL freeze | core 2001.6 x 1334.3 um, 1.50:1, 56.8% at placement start; die 2.744 mm2 (goal at most 2.744 mm2) | r04 sign-off |
+| Static IR drop | 3% per rail | 0.05% | r04 sign-off |
+| Cells | 31,000 estimated, 62,000 ceiling | 42,356 at synthesis, 52,260 placed; by unit in the specification | r04 sign-off |
+| Power | | 53.6 mW in the workload run | r04 sign-off |
+| Layers | Metal1 to Metal5 and TopMetal1 | signals on Metal2 to Metal5; no TopMetal2 shape | r04 sign-off, own check |
+| Hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | all built by `make views` and checked by `make view-checks` | r04 |
 
 ## Use
 
@@ -44,9 +46,11 @@ placement with its own checks (floorplan targets, decomposition stage slack, equ
 RTL), and the sign-off command's early check of the constraints on the placed layout.
 
 `make signoff` rebuilds everything from the committed files to GDS and the hand-off views (`make gds`, `make views`:
-GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC per mode), runs the whole sign-off and the project's
-own checks (scan shift through every chain, four-state reset run, clock insertion delay and skew, stage slack,
-TopMetal2 spacing). It takes about 25 minutes on 15 cores.
+GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF for each corner, SDC per mode), runs the whole sign-off, the
+checks of every view, and the project's own checks (scan shift through every chain, four-state reset run, clock insertion
+delay and skew, routed stage slack, TopMetal2 spacing). It took 29 minutes on 15 cores. `RECORD=--record` renews
+`runs/signoff.csv`, and `RELEASE=--release` applies the release bars. `make drc-extra` runs the kit's extra DRC rules alone
+on the GDS, which takes over an hour.
 
 ## Tools
 
@@ -69,12 +73,10 @@ TopMetal2 spacing). It takes about 25 minutes on 15 cores.
 
 ## Open work
 
-- Case R2-3 of the design review: one lost input beat at full rate drops the next row. It is specified and tested as it
-  stands; its fix is an architecture change.
-- The hold margin after routing is 0.037 ns, since nothing repairs hold after detailed routing.
-- The labeling unit is about four times its planned size (255 labels held in registers), which makes the block 41,525
-  cells against the 31,000 estimate.
-- Three mutants survive, each unobservable under the interface (listed in `tests/README.rst`).
-- The kit's extra DRC rules were run on the r02 layout, not on r03's.
-- The twelve testbench runs take 36 to 43 s together, at or a little over the 40 s that the sign-off command asks for.
-- CI (`make ci`) took 8.5 minutes from a clean clone.
+- The closing latency of a short row: a short row is known to have ended only at the next row start, so after a short
+  row followed by a gap, or at the end of a frame, the last results of the row before it wait for that row start
+  (review case R3-6, specified in the interface).
+- Two mutants survive, each shown unobservable under the interface (listed in `tests/README.rst`).
+- The corner SPEFs and the Liberty views rest on the kit's single nominal extraction rules scaled by the sign-off
+  command's corner factors, and the fast SRAM views are characterized at -55 C; both are estimates (integration notes).
+- The crossing bounds of the interface hold at the nominal clock periods; other periods follow the stated formulas.

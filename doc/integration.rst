@@ -4,7 +4,7 @@ Integration notes
 These notes are for the chip team that places ``fbd`` in the inspection chip. The block is 2021.76 x 1357.02 um, uses
 Metal1 to Metal5 for signals and TopMetal1 for its supply, and leaves TopMetal2 to the chip. The behaviour at the ports
 is in the interface note (*Portico-FBD interface*), and the architecture in the specification (*Portico-FBD
-specification*). Figures below come from the signed-off run r03 unless a line says otherwise.
+specification*). Figures below come from run r04, the signed-off build of commit d079af9, unless a line says otherwise.
 
 Hand-off views
 --------------
@@ -21,7 +21,7 @@ output delay 1 ns too long), and each was seen to fail on it.
      - File
      - Made by
      - Checked against
-     - Result on r03
+     - Result on r04
    * - GDS
      - ``fbd.gds``
      - the merge of the final layout with the kit's cells (``make gds``)
@@ -37,28 +37,28 @@ output delay 1 ns too long), and each was seen to fail on it.
      - ``fbd_slow.lib``
      - timing model of the functional mode, slow libraries alone
      - the block's own port timing at the slow corner, within 10 ps
-     - worst difference 3.9 ps over 710 arcs
+     - worst difference 4.0 ps over 710 arcs
    * - Liberty, fast
      - ``fbd_fast.lib``
      - as above, fast libraries alone
      - as above, at the fast corner
-     - worst difference 2.8 ps over 710 arcs
+     - worst difference 2.4 ps over 710 arcs
    * - netlist
      - ``fbd.v``
      - the final database written as Verilog, fill cells included
      - every instance with its cell and every signal net with all its pins in the database
-     - 133,542 instances and 50,880 nets, passed
+     - 132,808 instances and 52,620 nets, passed
    * - SPEF, slow and fast
      - ``fbd_slow.spef``, ``fbd_fast.spef``
      - extraction of the final database with the kit's rules and the technology LEF's cut resistances, capacitance scaled
        for each corner
      - every database net of two or more pins, with the same pins
-     - 50,727 nets, passed
+     - 52,467 nets in each, passed
    * - SDC, ``func`` and ``shift``
      - ``fbd_func.sdc``, ``fbd_shift.sdc``
      - the committed constraints of each mode, written back flat by the timer
      - the slack of every register input and output under the committed constraints, at the slow corner
-     - 35,261 endpoints in each mode, all equal
+     - 36,489 endpoints in each mode, all equal
 
 The constraint views stand alone. They source no other file, and give each port delay against the register clock pin
 that stands for the mean clock arrival.
@@ -67,10 +67,10 @@ Parasitics and corners
 ----------------------
 
 The kit gives one calibrated set of extraction rules for the router's extractor, with one corner model. The kit also holds
-minimum, nominal and maximum rules derived for Magic, but on this layout their nominal set gives 1223 pF of wire capacitance
+minimum, nominal and maximum rules derived for Magic, but on the r03 layout their nominal set gave 1223 pF of wire capacitance
 against 470 pF from the calibrated set, so they are not a spread around it. The sign-off command extracts afresh and times
-the slow corner with about 12% more and the fast corner with about 12% less wire capacitance than nominal (514, 459 and
-404 pF in r03), and it takes the via resistances of the technology LEF, ten times those of the flow platform's RC script.
+the slow corner with about 12% more and the fast corner with about 12% less wire capacitance than nominal (520, 464 and
+409 pF in r04), and it takes the via resistances of the technology LEF, ten times those of the flow platform's RC script.
 
 We therefore extract the final database once with the calibrated rules and the LEF's via resistances, and write a SPEF for
 each corner with the capacitance scaled by 1.12 (slow) and 0.88 (fast). Each timing view and each own timing check reads its
@@ -96,37 +96,37 @@ table gives the worst figures of each group of ports at ideal slews.
      - Fast corner (ns)
    * - ``hi_*``, ``lo_*``
      - ``clk``
-     - setup 1.66, hold 0.96
-     - setup 0.62, hold 0.46
+     - setup 1.40, hold 1.18
+     - setup 0.48, hold 0.55
    * - ``blob_ready``
      - ``clk``
-     - setup 0.81, hold 0.63
-     - setup 0.28, hold 0.30
+     - setup 0.65, hold 0.80
+     - setup 0.12, hold 0.43
    * - ``px_*``
      - ``clk``
-     - 2.29 to 3.00 out
-     - 0.99 to 1.27 out
+     - 2.39 to 3.47 out
+     - 1.04 to 1.38 out
    * - ``blob_data``, ``blob_valid``
      - ``clk``
-     - 2.21 to 4.24 out
-     - 0.96 to 1.79 out
+     - 2.40 to 4.29 out
+     - 1.06 to 1.76 out
    * - ``ring_si``, ``ring_shift``, ``ring_update``, ``ring_capture``
      - ``ring_clk``
-     - setup 3.99, hold 0.44
-     - setup 1.60, hold 0.22
+     - setup 3.59, hold 0.52
+     - setup 1.24, hold 0.27
    * - ``ring_so``
      - ``ring_clk``
-     - 1.96 to 2.02 out
-     - 0.84 to 0.86 out
+     - 2.31 to 2.42 out
+     - 0.93 to 0.97 out
 
-Output figures are at 30 fF. The mean clock insertion delay at the registers is 1.66 ns (slow) and 0.73 ns (fast) on
-``clk``, and 1.24 ns and 0.54 ns on ``ring_clk``. An input that changes no earlier than the mean clock arrival, as the
+Output figures are at 30 fF. The mean clock insertion delay at the registers is 1.84 ns (slow) and 0.82 ns (fast) on
+``clk``, and 1.24 ns and 0.55 ns on ``ring_clk``. An input that changes no earlier than the mean clock arrival, as the
 budgets' minimum delay of 0 ns allows, therefore meets the hold figures above.
 
 - ``rst_n`` and ``ring_rst_n`` have a setup arc only, the recovery check at their synchronizers. The block's own
   constraints bound them instead by 8.70 ns from the pin and time no hold, and the chip must keep that bound.
 - ``scan_en`` and ``test_mode`` have no arcs, since the ``func`` mode holds them low. For scan shift, the chip times
-  the block from the netlist, the SPEF and ``fbd_shift.sdc``.
+  the block from the netlist, the SPEF of each corner and ``fbd_shift.sdc``.
 - The kit's fast SRAM views are characterized at -55 C, and the standard cells at -40 C. The fast view mixes the two,
   as the block's own flow does.
 
@@ -220,7 +220,7 @@ Rails on Metal1 (0.44 um) and horizontal Metal5 straps (2.2 um wide at a 37.8 um
 straps (4.0 um wide at a 75.6 um pitch), which are the block's supply pins. Over the SRAMs the Metal5 straps cross the
 macros' Metal4 supply pins.
 
-The static IR drop in r03 was 0.098% (1.18 mV) on VDD and 0.030% (0.36 mV) on VSS, at the 51.0 mW of the workload run,
+The static IR drop in r04 was 0.048% (0.58 mV) on VDD and 0.043% (0.52 mV) on VSS, at the 53.6 mW of the workload run,
 with ideal supplies on the TopMetal1 straps. The 3% limit per rail holds for the block and the chip's grid together, so
-about 2.9% is left to the chip. This drop is an estimate in one respect: the SRAMs are abstracts, so their current is
+about 2.95% is left to the chip. This drop is an estimate in one respect: the SRAMs are abstracts, so their current is
 drawn at their supply pins and the drop inside the macros is not counted.

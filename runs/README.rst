@@ -58,3 +58,13 @@ layout tool reports, standard cells and macros.
      - 0
      - 969,594 cells (60.1%)
      - `r04_short_rows.rst <r04_short_rows.rst>`_
+   * - r05
+     - d4479f5
+     - release: whole sign-off with ``--release`` from a clean clone, SIGNOFF PASS; extra DRC rules alone, passed
+     - +0.998
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 969,594 cells (60.1%)
+     - `r05_release.rst <r05_release.rst>`_

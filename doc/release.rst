@@ -3,8 +3,8 @@ Portico-FBD release 1.0
 
 Release 1.0 hands over ``fbd``, the foreign-body detection block of the inspection chip, on IHP SG13G2 at 115 MHz: co-registration,
 decomposition into thickness and Zeff codes, the 3 x 5 median background, detection and single-pass labeling, with five two-port
-SRAMs. The figures below come from run r04 at commit d079af9 (``make signoff`` from a clean checkout); the run records in
-``runs/`` give the reports behind them.
+SRAMs. The figures below come from run r05, ``make signoff RELEASE=--release`` from a clean checkout of commit d4479f5, and equal
+those of run r04 at commit d079af9; the run records in ``runs/`` give the reports behind them.
 
 Figures
 -------
@@ -43,9 +43,9 @@ Figures
      -
      - 53.6 mW
 
-The whole sign-off gave SIGNOFF PASS in run r04. The release run r05 repeats it from a clean checkout of the release commit
-with the release bars, and the kit's extra DRC rules run once on the same GDS; the release record in ``runs/`` gives both
-results.
+The whole sign-off gave SIGNOFF PASS in run r04 and again in the release run r05 with the release bars, with nothing on the
+pending list. The kit's extra DRC rules, which the whole run leaves out at this size, ran once on the same layout and found
+no marker (862 rules, 62 minutes).
 
 Hand-off views
 --------------

@@ -7,31 +7,33 @@ pixels into blobs in a single pass. It is one flat block, `fbd`, on IHP SG13G2 a
 
 ![Routed layout](runs/pictures/r04_routed.png)
 
-**Status: signed off.** Run r04, a whole `make signoff` from a clean checkout of commit d079af9, gave SIGNOFF PASS
-with the recorded figures, and every own check passed. The RTL is the frozen RTL of commit 2e9952d with one reviewed
-change since, for short rows (design review case R2-3). The kit's extra DRC rules are left out of the whole run at this
-size; they run on their own (`make drc-extra`), and the release record gives the result.
+**Status: signed off, release 1.0.** Run r05, `make signoff RELEASE=--release` from a clean checkout of the release
+commit d4479f5, gave SIGNOFF PASS with the release bars and the recorded figures, and every view check and own check
+passed. The kit's extra DRC rules, which the whole run leaves out at this size, passed on the same layout
+(`make drc-extra`). The RTL is the frozen RTL of commit 2e9952d with one reviewed change since, for short rows (design
+review case R2-3). Release note: [doc/release.rst](doc/release.rst).
 
 ## Targets and measured results
 
-Figures come from run r04 at commit d079af9 ([runs/r04_short_rows.rst](runs/r04_short_rows.rst)) unless the row says otherwise.
+Figures come from run r05 at commit d4479f5 ([runs/r05_release.rst](runs/r05_release.rst)); run r04 at commit d079af9
+([runs/r04_short_rows.rst](runs/r04_short_rows.rst)) gave the same figures and holds the paths and the comparison with r03.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 8.70 ns | setup slack +0.998 ns | r04 sign-off |
-| Hold, fast corner | 0.05 ns uncertainty | hold slack +0.085 ns (flow margin 0.05 ns) | r04 sign-off |
-| Ring clock, scan shift | 25 MHz | setup slack +7.66 ns in `shift` | r04 sign-off |
-| Throughput | one row per 512 cycles | 512 cycles (`bench_row_cycles`) | r04 sign-off |
+| Core clock, slow corner | 8.70 ns | setup slack +0.998 ns | r05 sign-off |
+| Hold, fast corner | 0.05 ns uncertainty | hold slack +0.085 ns (flow margin 0.05 ns) | r05 sign-off |
+| Ring clock, scan shift | 25 MHz | setup slack +7.66 ns in `shift` | r05 sign-off |
+| Throughput | one row per 512 cycles | 512 cycles (`bench_row_cycles`) | r05 sign-off |
 | Decomposition latency | at most 10 cycles | 7 cycles | specification, testbench |
 | Pixel-to-flag latency | one row plus a fixed constant | one row plus 5 beats plus 19 cycles, checked on every beat, short rows included | testbench |
-| Decomposition stage balance | within 1.5 ns | 0.21 ns spread, routed with the shipped SPEF | r04 `make stage-slack-final` |
-| Register duplication table | fanout and slack before and after | criterion derived in the specification; no register met it, table in [runs/duplication.rst](runs/duplication.rst) | r04 |
-| Outline | about 1.5:1 at 56%, fixed at RTL freeze | core 2001.6 x 1334.3 um, 1.50:1, 56.8% at placement start; die 2.744 mm2 (goal at most 2.744 mm2) | r04 sign-off |
-| Static IR drop | 3% per rail | 0.05% | r04 sign-off |
-| Cells | 31,000 estimated, 62,000 ceiling | 42,356 at synthesis, 52,260 placed; by unit in the specification | r04 sign-off |
-| Power | | 53.6 mW in the workload run | r04 sign-off |
-| Layers | Metal1 to Metal5 and TopMetal1 | signals on Metal2 to Metal5; no TopMetal2 shape | r04 sign-off, own check |
-| Hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | all built by `make views` and checked by `make view-checks` | r04 |
+| Decomposition stage balance | within 1.5 ns | 0.21 ns spread, routed with the shipped SPEF | r05 `make stage-slack-final` |
+| Register duplication table | fanout and slack before and after | criterion derived in the specification; no register met it, table in [runs/duplication.rst](runs/duplication.rst) | r05 |
+| Outline | about 1.5:1 at 56%, fixed at RTL freeze | core 2001.6 x 1334.3 um, 1.50:1, 56.8% at placement start; die 2.744 mm2 (goal at most 2.744 mm2) | r05 sign-off |
+| Static IR drop | 3% per rail | 0.05% | r05 sign-off |
+| Cells | 31,000 estimated, 62,000 ceiling | 42,356 at synthesis, 52,260 placed; by unit in the specification | r05 sign-off |
+| Power | | 53.6 mW in the workload run | r05 sign-off |
+| Layers | Metal1 to Metal5 and TopMetal1 | signals on Metal2 to Metal5; no TopMetal2 shape | r05 sign-off, own check |
+| Hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | all built by `make views` and checked by `make view-checks` | r05 |
 
 ## Use
 
@@ -42,13 +44,15 @@ make ci
 ```
 
 It runs the sign-off command's lock, design, testbench, coverage and mutant checks on the RTL, the flow through global
-placement with its own checks (floorplan targets, decomposition stage slack, equivalence of the placed netlist with the
-RTL), and the sign-off command's early check of the constraints on the placed layout.
+placement and the duplication stage with its own checks (floorplan targets, decomposition stage slack, equivalence of the
+stitched netlist with the RTL, and a duplication run with a loosened criterion whose copies must stitch and prove equal),
+and the sign-off command's early check of the constraints on the placed layout. It took 8 minutes from a clean clone with
+an empty HOME at commit 5bb89ff.
 
 `make signoff` rebuilds everything from the committed files to GDS and the hand-off views (`make gds`, `make views`:
 GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF for each corner, SDC per mode), runs the whole sign-off, the
 checks of every view, and the project's own checks (scan shift through every chain, four-state reset run, clock insertion
-delay and skew, routed stage slack, TopMetal2 spacing). It took 29 minutes on 15 cores. `RECORD=--record` renews
+delay and skew, routed stage slack, TopMetal2 spacing). It took 25 to 29 minutes on 15 cores (r04, r05). `RECORD=--record` renews
 `runs/signoff.csv`, and `RELEASE=--release` applies the release bars. `make drc-extra` runs the kit's extra DRC rules alone
 on the GDS, which takes over an hour.
 

@@ -70,7 +70,7 @@ on the GDS, which takes over an hour.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `tests/`, `model/` | testbench, generated cases, reference model and case generator, own-check benches |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/`, `scripts/`, `tools/` | layout stages, Python and Tcl helpers, tool-specific files |
+| `flow/`, `scripts/`, `tools/` | layout stages, Python and Tcl scripts, tool-specific files |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, pictures, recorded sign-off figures |
 | `signoff/` | sign-off configuration and locked limits |

@@ -160,6 +160,9 @@ Clock insertion delay and skew on the routed, extracted layout (``make clock-rep
     clk       macros         10   1.575   1.647   1.696   0.121
     ring_clk  registers     498   1.215   1.239   1.285   0.070
 
+Decomposition stages after placement, with estimated wires (``make stage-slack`` in CI, commit dd8dee7, same design):
+worst slacks 0.626 to 1.051 ns, spread 0.426 ns; utilization at placement start 56.8%, 58.5% after placement repair.
+
 Decomposition stages on the routed layout with the slow-corner SPEF, 5% derate and the setup uncertainty
 (``make stage-slack-final``):
 

@@ -198,6 +198,18 @@ drc-extra: gds
 
 .PHONY: signoff-function signoff-early ci signoff-full drc-extra
 
+# POWER RECORD
+# Power by class, clock tree region, unit and SRAM from a whole sign-off run's power report
+POWER_RUN ?= build/signoff-full
+POWER_RECORD ?= runs/power_record.rst
+RUN_NAME ?= this run
+
+power-record:
+	python3 scripts/power_record.py --instances $(POWER_RUN)/power/instances.tsv --netlist $(FINAL_NETLIST) \
+	  --activity $(POWER_RUN)/activity/activity.tcl --run "$(RUN_NAME)" --out $(POWER_RECORD)
+
+.PHONY: power-record
+
 # OWN CHECKS
 # What the sign-off command does not run: a scan shift through every chain, a four-state run in which no control
 # output is unknown after reset, and TM2.bR on the GDS. Each has a bad case that must fail.

@@ -322,6 +322,9 @@ clock, and none ends on a synchronizer's first stage.
 Clock gates are ``sg13g2_slgcp_1`` behind ``fbd_clock_gate``, with ``scan_en`` on the test enable.
 Each pipeline stage is gated by the valid entering it, and the valid bits themselves are not gated. Windows and line buffers are gated by their
 advance, the record queue by push, and the label tables by their write enables.
+The six state vectors of the label table have one gate for each vector and group of 16 labels, opened at a row end and
+by the events that can change a bit of the group (allocation, release, merge, mark, selection for closure and flush).
+Assertions in the RTL check on every cycle that a group's next value equals its held value while its gate is closed.
 
 .. list-table::
    :header-rows: 1

@@ -53,6 +53,11 @@ module fbd_label_table (
   logic [255:0] merged_effective;
   logic [255:0] closed;
   logic [255:0] release_set;
+  logic [255:0] allocated_next;
+  logic [255:0] merged_next;
+  logic [255:0] current_next;
+  logic [255:0] pending_next;
+  logic [255:0] fresh_next;
   logic [255:0] free_map;
   logic         first_any;
   logic [7:0]   first_label;
@@ -98,21 +103,82 @@ module fbd_label_table (
 
   assign release_set = release_onehot | (release_valid && release_group ? bank_hit : '0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      allocated     <= '0;
-      merged        <= '0;
-      in_previous   <= '0;
-      in_current    <= '0;
-      pending_close <= '0;
-      fresh         <= '0;
-    end else begin
-      allocated     <= (allocated | allocate_onehot) & ~release_set & LABELS;
-      merged        <= merged_effective & ~release_set & LABELS;
-      in_previous   <= row_end ? current_effective & LABELS : in_previous;
-      in_current    <= row_end ? '0 : current_effective & LABELS;
-      pending_close <= (pending_close | closed) & ~select_onehot & LABELS;
-      fresh         <= (fresh | allocate_onehot) & ~fresh_clear_onehot & LABELS;
+  assign allocated_next = (allocated | allocate_onehot) & ~release_set & LABELS;
+  assign merged_next    = merged_effective & ~release_set & LABELS;
+  assign current_next   = current_effective & LABELS;
+  assign pending_next   = (pending_close | closed) & ~select_onehot & LABELS;
+  assign fresh_next     = (fresh | allocate_onehot) & ~fresh_clear_onehot & LABELS;
+
+  // STATE VECTORS
+  // Each vector has a clock gate for every group of 16 labels. A group's gate opens only for the events that can
+  // change one of its bits, so the state holds its clock still between labeling events.
+  for (genvar g = 0; g < 16; g++) begin : g_state
+    localparam logic [3:0] GROUP = 4'(g);
+
+    logic release_hit;
+    logic allocate_hit;
+    logic [5:0] enable;
+    logic [5:0] state_clk;
+
+    assign release_hit  = release_valid && (release_label[7:4] == GROUP || (release_group && |bank_hit[16*g +: 16]));
+    assign allocate_hit = allocate && free_label[7:4] == GROUP;
+
+    assign enable[0] = allocate_hit || release_hit;
+    assign enable[1] = (merge_valid && merge_label[7:4] == GROUP) || release_hit;
+    assign enable[2] = row_end;
+    assign enable[3] = row_end || (mark_valid && mark_label[7:4] == GROUP);
+    assign enable[4] = row_end || (select && select_label[7:4] == GROUP);
+    assign enable[5] = allocate_hit || (fresh_clear && fresh_label[7:4] == GROUP);
+
+    for (genvar v = 0; v < 6; v++) begin : g_vector
+      fbd_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (enable[v]),
+        .test_enable (scan_en),
+        .gated_clk   (state_clk[v])
+      );
+    end
+
+    always_ff @(posedge state_clk[0] or negedge rst_n) begin
+      if (!rst_n) allocated[16*g +: 16] <= '0;
+      else        allocated[16*g +: 16] <= allocated_next[16*g +: 16];
+    end
+
+    always_ff @(posedge state_clk[1] or negedge rst_n) begin
+      if (!rst_n) merged[16*g +: 16] <= '0;
+      else        merged[16*g +: 16] <= merged_next[16*g +: 16];
+    end
+
+    always_ff @(posedge state_clk[2] or negedge rst_n) begin
+      if (!rst_n) in_previous[16*g +: 16] <= '0;
+      else        in_previous[16*g +: 16] <= current_next[16*g +: 16];
+    end
+
+    always_ff @(posedge state_clk[3] or negedge rst_n) begin
+      if (!rst_n)       in_current[16*g +: 16] <= '0;
+      else if (row_end) in_current[16*g +: 16] <= '0;
+      else              in_current[16*g +: 16] <= current_next[16*g +: 16];
+    end
+
+    always_ff @(posedge state_clk[4] or negedge rst_n) begin
+      if (!rst_n) pending_close[16*g +: 16] <= '0;
+      else        pending_close[16*g +: 16] <= pending_next[16*g +: 16];
+    end
+
+    always_ff @(posedge state_clk[5] or negedge rst_n) begin
+      if (!rst_n) fresh[16*g +: 16] <= '0;
+      else        fresh[16*g +: 16] <= fresh_next[16*g +: 16];
+    end
+
+    // A closed gate never holds back a change
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (enable[0] || allocated_next[16*g +: 16] == allocated[16*g +: 16]);
+        assert (enable[1] || merged_next[16*g +: 16] == merged[16*g +: 16]);
+        assert (enable[3] || current_next[16*g +: 16] == in_current[16*g +: 16]);
+        assert (enable[4] || pending_next[16*g +: 16] == pending_close[16*g +: 16]);
+        assert (enable[5] || fresh_next[16*g +: 16] == fresh[16*g +: 16]);
+      end
     end
   end
 

@@ -92,7 +92,7 @@ $(BUILD)/cts/$(TOP).odb: flow/cts.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/scan_s
 # ROUTING
 route: $(BUILD)/route/$(TOP).odb
 
-$(BUILD)/route/$(TOP).odb: flow/route.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/cts/$(TOP).odb
+$(BUILD)/route/$(TOP).odb: flow/route.tcl flow/decap.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/cts/$(TOP).odb
 	$(call layout_stage,route)
 	cat $(BUILD)/route/summary.txt
 

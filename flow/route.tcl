@@ -52,6 +52,9 @@ global_connect
 check_placement
 check_antennas -report_file $build_dir/route/antenna_global.txt
 
+# DECAP
+source flow/decap.tcl
+
 # DETAILED ROUTE
 detailed_route -output_drc $build_dir/route/drc.rpt -droute_end_iter $route_iterations -verbose 1
 set violations [marker_count $build_dir/route/drc.rpt]

@@ -122,8 +122,12 @@ set extraction_scale {slow 1.12 fast 0.88}
 # up to 0.01 ns of slack, and 0.05 ns leaves room for a larger repair after a netlist change.
 set routed_hold_margin 0.05
 
+# DECAP
+# Decap cells go in before detailed routing, beside the clock tree's drivers, so that the router sees their Metal1.
+# The rest of each row gets plain fill after routing.
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+
 # FINISH
-# Decap cells break the kit's Metal1 spacing rule M1.b, so the rows get plain fill only
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # SESSION

@@ -80,7 +80,7 @@ equivalence-run: $(BUILD)/eqcheck/ref/$(TOP).v $(BUILD)/eqcheck/job.yaml $(BUILD
 equivalence_differs = grep -E 'Verdict: NOT-EQUIVALENT' $(BUILD)/eqcheck/run_copies.txt
 
 # OWN SIMULATIONS
-# Both runs are four-state. The SRAMs run their functional models.
+# Every run is four-state. The SRAMs run their functional models.
 SIMULATE = timeout 1800 $(SIMULATOR) sim --seed 1 --threads 4 --build-threads 4 --timescale 1ns/1ps -DFUNCTIONAL
 KIT_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_MODELS := $(foreach master,$(SRAM_MASTERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(master).v) \
@@ -97,6 +97,15 @@ scan_simulation = ( $(SIMULATE) -nospecify --top fbd_scan_tb -f $(2)/chains.f $(
 xcheck_simulation = ( mkdir -p $(1) && $(SIMULATE) $(if $(2),-DUNDRIVEN=$(2)) --top fbd_xcheck_tb tb/models/sg13g2_slgcp_1.v \
   $(RTL_FILES) $(SRAM_MODELS) tb/xcheck/fbd_xcheck_tb.sv > $(1)/sim.txt 2>&1 \
   && grep -q '^XCHECK PASS' $(1)/sim.txt; status=$$?; tail -4 $(1)/sim.txt; exit $$status )
+
+# Workload run of netlist $(1) for the power estimate, with the activity of the design under test dumped into
+# $(2)/activity.vcd. The models in tb/models replace the kit's scan flops and clock gate, as in the scan shift. A dump
+# from a run without BENCH PASS is removed, so that no estimate can be made from it.
+power_simulation = ( mkdir -p $(2) && rm -f $(2)/activity.vcd && $(TIME) -o $(2)/sim_runtime.txt $(SIMULATE) -nospecify \
+  --top fbd_tb --top fbd_activity_dump $(wildcard tb/models/*.v) $(1) $(SRAM_MODELS) -v $(KIT_CELL_MODELS)/sg13g2_stdcell.v \
+  -v $(KIT_CELL_MODELS)/sg13g2_udp.v tb/fbd_tb.sv scripts/activity_dump.sv +case=workload +period_ns=8.7 \
+  +vcd=$(2)/activity.vcd > $(2)/sim.txt 2>&1 && grep -q '^BENCH PASS' $(2)/sim.txt; status=$$?; tail -3 $(2)/sim.txt; \
+  [ $$status -eq 0 ] || rm -f $(2)/activity.vcd; exit $$status )
 
 # CELLS BY UNIT
 # Each unit is synthesized alone, so the sum differs a little from the whole block's count.

@@ -148,6 +148,61 @@ $(BUILD)/final/clock_%.txt: scripts/clock_report.tcl $(SETTINGS) $(CONSTRAINTS) 
 
 .PHONY: cts route hold final gds views clock-report
 
+# POWER ESTIMATE
+# The workload on the netlist of a placed, clock tree or final stage (STAGE), priced at the typical corner with the
+# stage's parasitics, into $(BUILD)/power/STAGE.txt
+STAGE ?= cts
+POWER_DIR := $(BUILD)/power
+POWER_TESTS := $(BUILD)/tests/power
+
+power-estimate: $(POWER_DIR)/$(STAGE).txt
+	cat $<
+
+$(BUILD)/cts/$(TOP).v: scripts/stage_netlist.tcl $(BUILD)/cts/$(TOP).odb
+	$(call layout_script,power/cts/netlist,scripts/stage_netlist.tcl,STAGE=cts)
+
+$(BUILD)/final/$(TOP).v: $(BUILD)/final/$(TOP).odb ;
+
+$(POWER_DIR)/%/activity.vcd: $(BUILD)/%/$(TOP).v tb/fbd_tb.sv scripts/activity_dump.sv
+	$(call power_simulation,$<,$(@D))
+
+$(POWER_DIR)/final.txt: $(BUILD)/final/$(TOP).spef
+
+$(POWER_DIR)/%.txt: private THREADS = 4
+$(POWER_DIR)/%.txt: scripts/power_estimate.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/%/$(TOP).odb $(POWER_DIR)/%/activity.vcd
+	grep -q '^BENCH PASS' $(POWER_DIR)/$*/sim.txt
+	$(call layout_script,power/$*,scripts/power_estimate.tcl,STAGE=$*)
+
+# A run whose bench fails must leave no dump, here with px_tvalid cut from its port buffer. A dump of the design's
+# ports alone annotates almost no pin, and must be refused, as must a dump without the design's scope and a missing
+# dump.
+POWER_VCD_HEAD := $$timescale 1 ps $$end\n$$scope module fbd_tb $$end\n
+POWER_VCD_CLOCK := $$var wire 1 ! clk $$end\n
+POWER_VCD_TAIL := $$upscope $$end\n$$enddefinitions $$end\n\#0\n0!\n\#4350\n1!\n\#8700\n0!\n
+power_estimate_test = ! STAGE=place VCD=$(POWER_TESTS)/$(1).vcd REPORT=$(POWER_TESTS)/$(1).txt \
+  $(LAYOUT_RUN) -log $(POWER_TESTS)/$(1)_log.txt scripts/power_estimate.tcl > /dev/null
+
+power-estimate-bad: private THREADS = 4
+power-estimate-bad: $(BUILD)/place/$(TOP).odb $(BUILD)/place/$(TOP).v
+	mkdir -p $(POWER_TESTS)/cut
+	sed 's/\.X(px_tvalid)/.X(px_tvalid_cut)/' $(BUILD)/place/$(TOP).v > $(POWER_TESTS)/cut/$(TOP).v
+	grep -q 'px_tvalid_cut' $(POWER_TESTS)/cut/$(TOP).v
+	! $(call power_simulation,$(POWER_TESTS)/cut/$(TOP).v,$(POWER_TESTS)/cut)
+	grep -q '^BENCH FAIL' $(POWER_TESTS)/cut/sim.txt
+	test ! -e $(POWER_TESTS)/cut/activity.vcd
+	printf '$(POWER_VCD_HEAD)$$scope module dut $$end\n$(POWER_VCD_CLOCK)$$upscope $$end\n$(POWER_VCD_TAIL)' > $(POWER_TESTS)/ports.vcd
+	$(call power_estimate_test,ports)
+	grep 'power estimate: the dump annotates 0.00% of the pins' $(POWER_TESTS)/ports_log.txt
+	test ! -e $(POWER_TESTS)/ports.txt
+	printf '$(POWER_VCD_HEAD)$(POWER_VCD_CLOCK)$(POWER_VCD_TAIL)' > $(POWER_TESTS)/no_scope.vcd
+	$(call power_estimate_test,no_scope)
+	grep 'power estimate: no activity read from .* under fbd_tb/dut' $(POWER_TESTS)/no_scope_log.txt
+	rm -f $(POWER_TESTS)/missing.vcd
+	$(call power_estimate_test,missing)
+	grep 'power estimate: no activity dump' $(POWER_TESTS)/missing_log.txt
+
+.PHONY: power-estimate power-estimate-bad
+
 # CHECKS
 check-floorplan: $(BUILD)/scan_stitch/$(TOP).odb
 	python3 scripts/check_floorplan.py --settings $(SETTINGS) --def $(BUILD)/scan_stitch/$(TOP).def \
@@ -168,7 +223,7 @@ stage-slack-bad:
 equivalence: stitch
 	$(MAKE) equivalence-run EQUIV_NETLIST=$(BUILD)/scan_stitch/$(TOP).v
 
-ci-flow: stitch check-floorplan check-floorplan-bad stage-slack stage-slack-bad equivalence duplicate-loose
+ci-flow: stitch check-floorplan check-floorplan-bad stage-slack stage-slack-bad equivalence duplicate-loose power-estimate-bad
 
 clean:
 	rm -rf $(BUILD)

@@ -1,0 +1,15 @@
+module fbd_activity_dump;
+
+  string file;
+
+  // The power tool matches a signal to a cell pin by its instance path, so the cells' own ports are dumped, one level
+  // below the netlist's nets. The cells' insides and the testbench stay out of the file.
+  initial begin
+    if (!$value$plusargs("vcd=%s", file)) begin
+      $fatal(1, "no +vcd= file given for the activity dump");
+    end
+    $dumpfile(file);
+    $dumpvars(2, fbd_tb.dut);
+  end
+
+endmodule

@@ -45,9 +45,10 @@ make ci
 
 It runs the sign-off command's lock, design, testbench, coverage and mutant checks on the RTL, the flow through global
 placement and the duplication stage with its own checks (floorplan targets, decomposition stage slack, equivalence of the
-stitched netlist with the RTL, and a duplication run with a loosened criterion whose copies must stitch and prove equal),
-and the sign-off command's early check of the constraints on the placed layout. It took 8 minutes from a clean clone with
-an empty HOME at commit 5bb89ff.
+stitched netlist with the RTL, a duplication run with a loosened criterion whose copies must stitch and prove equal, and
+the refusals of the power estimate), and the sign-off command's early check of the constraints on the placed layout. It
+took 8 minutes from a clean clone with an empty HOME at commit 5bb89ff, before the power estimate's refusals (33 s) were
+added.
 
 `make signoff` rebuilds everything from the committed files to GDS and the hand-off views (`make gds`, `make views`:
 GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF for each corner, SDC per mode), runs the whole sign-off, the
@@ -55,6 +56,14 @@ checks of every view, and the project's own checks (scan shift through every cha
 delay and skew, routed stage slack, TopMetal2 spacing). It took 25 to 29 minutes on 15 cores (r04, r05). `RECORD=--record` renews
 `runs/signoff.csv`, and `RELEASE=--release` applies the release bars. `make drc-extra` runs the kit's extra DRC rules alone
 on the GDS, which takes over an hour.
+
+`make power-estimate STAGE=place|cts|final` (default `cts`) runs the workload case on that stage's netlist and prices its
+activity at the typical corner with the stage's parasitics, into `build/fbd/power/STAGE.txt`: the clock network above and
+below the clock gates, registers by unit and gating, logic, and each SRAM. It takes one to two minutes and fails when the
+bench fails or the dump annotates under 95% of the pins. Clock network, logic and SRAMs agree with the sign-off within
+1.2%, but registers read 0.58 of it, because the layout tool prices the flops' state-dependent clock power differently
+([runs/power_estimate.rst](runs/power_estimate.rst)). Compare stages and ideas with each other, and take the sign-off
+for absolute figures.
 
 ## Tools
 

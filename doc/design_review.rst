@@ -3,8 +3,8 @@ Design review
 
 Concrete cases were worked through the plan by reviewers who had no part in it and had only the requirements and the plan.
 Each row gives the failing case found, its severity, the fix now in the specification, and the test or run that covers it.
-A second set of cases, found later by reading the plan, follows in its own table, and a third set comes from the review of the
-short-row change (R2-3).
+A second set of cases, found later by reading the plan, follows in its own table, a third set comes from the review of the
+short-row change (R2-3), and a fourth from the review of the clock gates and SRAM enables.
 Testbench runs are named by their ``+case`` argument.
 
 First review
@@ -164,3 +164,158 @@ end of a frame, a short row carrying a new set, and short rows during merges and
      - None. A gap inside a row and the end of a short row cannot be told apart until the next row start, and a time-out would cut rows
        with long gaps, which the interface allows. The latency rule states it.
      - ``short_rows``: a short row as the last row before the input stops, then a row start after a gap.
+
+Clock gate and SRAM enable review
+---------------------------------
+
+We read every clock gate (416 instances) and every SRAM read and write enable in the RTL against the Test section of the
+specification and the Plan of *Portico-FBD power*.
+Where a fault planted in a copy of the RTL shows coverage, the testbench runs that fail are named. No case is an open fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 32 22
+
+   * - Item
+     - Case
+     - Finding
+     - Reason or action
+     - Covered by
+   * - R4-1
+     - Pipeline stage gates (co-registration align and output, decomposition S1 to S7, background align, median, detection, the
+       labeling table-memory stages) around a gap, a row start and a row end.
+     - safe
+     - Each stage's data registers are clocked by the valid that enters the stage at the same edge, and the valid bits are
+       ungated, so a beat is taken in the cycle in which it arrives whatever the spacing. Clocking the divider's S5 from the S3
+       valid fails eight runs, and clocking the median's S2 from its input valid fails ten.
+     - ``gaps``, ``config``, ``protocol``, ``short_rows`` and ``resets`` fail on both planted faults.
+   * - R4-2
+     - Windows after a row's last beat, after the start beat that ends a short row, and with a gap inside that tail.
+     - safe
+     - The window gates open on the push, which includes the co-registration tail count and the background's pending pad. In a
+       padding push the head gates hold the beats of the newest row. Planted faults fail nine runs without the tail in the
+       co-registration window gate, two without the tail that a short row's end starts, four with the head slots not held, and
+       nine without the background pad.
+     - ``gaps``, ``protocol``, ``short_rows``
+   * - R4-3
+     - Labeling window (west, north-west and north labels) during a gap, and while it holds word 0 across a gap between rows.
+     - safe
+     - The window moves only with a decided beat. The north-east label runs ungated at a fixed latency, merges come only with
+       decided beats, and the label held for word 0 has pixels in the row that just ended, so closure cannot free it during the
+       gap. A window clocked on every cycle fails ``gaps`` only.
+     - ``gaps``
+   * - R4-4
+     - A new set at a row start, for the row set register, the coefficient bank and its bypass in the start beat's S1 cycle, the
+       background's current, centre and result copies, and result rows that begin on consecutive cycles.
+     - safe
+     - Every copy loads when the row's start beat reaches the point where it acts, and the row set register loads only 20 cycles
+       after the previous row's fifth advance, when the last copy has been taken. Without the S1 bypass all twelve runs fail.
+       Thresholds read from the centre copy at detection (R3-4) and a set taken at every accepted row start (R3-3) each fail
+       ``short_rows`` only.
+     - ``config``, ``short_rows``
+   * - R4-5
+     - The first cycles after the core reset is released, and a row start in the first cycle after release.
+     - safe
+     - All gate enables come from state that the reset clears, and no register without reset (row set, coefficient bank,
+       thresholds, window slots, forward table, queue entries, holding register, snapshot) is read before its first load. The
+       first accepted row takes the pending set because the fifth-beat flag resets high. With that flag reset low all twelve
+       runs fail.
+     - ``resets``, ``config``, ``coreg``
+   * - R4-6
+     - Ring clock gates (segment, shadow, transfer register, status copy) through a ring reset in mid-transfer and in the first
+       ring cycle after it.
+     - safe, partly uncovered
+     - The transfer gate needs the dirty bit or the need level, which the ring reset clears, so the transfer register holds
+       through the reset. Its other term (request and acknowledge low) keeps the set still while the core copies it. Without
+       that term all twelve runs pass, because no locked update lands between a request and the core's copy, and an RTL run
+       cannot show a torn copy. The core's eight-cycle wait before the first snapshot after a reset is in the same position, and
+       its gate without the wait also passes all twelve runs.
+     - ``resets`` for the ring reset. No locked case for the two handshake terms. The transfer term would need an update in the
+       ring cycle after a request rises with the core clock slower than the ring clock (``ratio``). The interface leaves a
+       status copy that close to a core reset open, so the wait rests on this review.
+   * - R4-7
+     - Scan shift with ``scan_en`` and ``test_mode`` high.
+     - safe
+     - All 416 gates, including the capture and bypass gates inside the SRAM wrappers, take ``scan_en`` on the test enable, so
+       the gated flops shift. The macro enables follow scan data during shift and write random words, which no unit uses after
+       the reset that follows a test.
+     - No locked run, since the testbench holds ``scan_en`` low in all runs. The scan shift simulation through every chain (the
+       ``scan-sim`` target) covers it and was not run in this review.
+   * - R4-8
+     - M0 read only in delay rows and written on every beat. After a one-beat row the next row's column 0 read meets the write,
+       in consecutive cycles when one-beat rows come back to back.
+     - safe, not covered
+     - The writes must stay on every beat, since the next row may take ``delay`` 1, and writing only in delay rows fails six
+       runs. A collision returns the write data through the wrapper's bypass, two deep for M0. The one M0 collision in the
+       locked cases (``short_rows``) falls on lo pixels that the row's shift of +5 leaves unused, and no case collides twice in
+       a row, so a wrapper without any M0 bypass passes all twelve runs.
+     - Writes by ``gaps``, ``coreg``, ``config``, ``short_rows``, ``resets`` and ``ratio``. No locked case for the bypass. It
+       would need two one-beat rows and then a row, all with ``delay`` 1 and ``shift`` 0 (``short_rows``).
+   * - R4-9
+     - M1 and M2 read at each beat and the older one written a cycle later, including a read past the centre row's end but
+       inside the row above.
+     - safe, partly uncovered
+     - That read is needed, because the column is the right neighbour of the centre row's last result beat and holds the above
+       row's entry. Reading only inside the centre row passes all twelve runs. ``protocol``, ``random`` and ``short_rows`` make
+       such reads (1,037, 1,231 and 3,818 of them) but none changes a median. Without the collision bypass ``short_rows`` fails.
+     - ``short_rows`` for collisions. No locked case for the read past the centre row. It would need a short row between two
+       longer ones whose Zeff changes across the cut (``short_rows``).
+   * - R4-10
+     - M3 read one word ahead, word 0 read at the previous row's last beat, and each result beat written.
+     - safe
+     - A read is left out only where the word lies beyond the previous row or that row is too short to link, and those words
+       count as background. Dropping the word-0 read at a row's last beat fails four runs.
+     - ``pressure``, ``protocol``, ``short_rows``, ``status``
+   * - R4-11
+     - M3 written only where the word changes, as planned in *Portico-FBD power* (Plan).
+     - safe with a condition
+     - The write of word k can be skipped when the read of word k at the previous beat (for word 0, at the previous row's last
+       beat) returned the same 16 bits, since no other write reaches the word in between. The skip must also require that this
+       read was made. A trial with that condition passes all twelve runs, and without it five runs fail. The condition is to be
+       kept when the change is made.
+     - ``config``, ``short_rows``, ``resets``, ``status``, ``random``
+   * - R4-12
+     - M4 update that skips the read when its label is fresh or still in flight, and scan reads in free cycles through the same
+       capture register.
+     - safe, partly uncovered
+     - An update one, two or three cycles behind an earlier update of the same label takes that result from the write, recent or
+       older register instead of reading, since the read would meet or precede the earlier write. Only the two-cycle path is
+       taken in the locked cases (three times, in ``short_rows``), and removing the one- or the three-cycle path passes all
+       twelve runs. The fresh path fails all twelve runs when removed, and a scan read let through in the cycle of its member's
+       write fails ``short_rows``.
+     - All runs for the fresh path, ``short_rows`` for the two-cycle path and the scan. No locked case for the one- and
+       three-cycle paths. They would need a blob that holds the last run of one row and the first run of the next at full rate,
+       with a run of another label on the next row's second or fourth beat (``labels``).
+   * - R4-13
+     - Blob queue entries and the scan's sum and record registers.
+     - safe
+     - An entry gate opens on push, which needs ready, and the sum gate opens only on arriving read data, which the read-slot
+       rule keeps from meeting a finished sum. An entry gate opened on ``record_valid`` alone fails ``pressure`` and ``config``.
+     - ``pressure``, ``config``
+   * - R4-14
+     - State vector gates of the label table, by event (allocation, release of one label or of a group whose merged members lie
+       in other groups of 16, merge, mark, selection, closure at a row end, flush).
+     - safe
+     - Each vector's gate opens on each term of its next-state function. A one-step SAT proof with every state bit and input
+       free shows that none of the 96 gates holds back a change while closed (label 0 taken as clear, as reset and the mask keep
+       it). The same proof fails when a release in a row-end cycle is dropped. Removing one event from its gate trips the
+       assertions in all twelve runs for allocation, release, mark, selection, closure and flush, in eight for merge and for
+       release of merged labels, and in five for release of members in other groups.
+     - All runs. Members in other groups by ``labels``, ``pressure``, ``config``, ``protocol`` and ``random``.
+   * - R4-15
+     - State vector events that meet in one cycle (a release or a selection at a row end, an allocation with a release, a merge
+       with a release).
+     - safe, row-end release seen by assertions only
+     - A release at a row end and a selection at a row end occur only in ``short_rows``. A release lost there leaks a label
+       without changing any output in the locked cases, so only the assertions show it. An allocation with a release in another
+       group trips four runs. A merge never meets a release that changes the merged vector, because a group release waits for
+       the comparator bank and a single label has no merged bit.
+     - ``short_rows`` for both row-end cases. ``coreg``, ``short_rows``, ``status`` and ``ratio`` for an allocation with a
+       release. Gate-level runs carry no assertions, and the equivalence check ties the netlist to the RTL.
+   * - R4-16
+     - Timing of the new enables. A release reaches 16 gates through the comparator bank and a 16-input OR, and a gate samples
+       its enable before its flops see the clock edge.
+     - not checked
+     - Before the change this path ended on the flops' data inputs. A late enable would hold back a release in silicon. No
+       layout was built or read in this review.
+     - No testbench run. The setup checks at the gates' enable pins in sign-off timing on the next routed layout.

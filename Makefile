@@ -240,7 +240,7 @@ signoff-function:
 signoff-early: stitch
 	$(SIGNOFF) -j $(CORES) --early $(BUILD)/scan_stitch/$(TOP).def --out $(BUILD)/signoff-early
 
-ci: signoff-function ci-flow signoff-early
+ci: signoff-function ci-flow signoff-early gate-proof gate-proof-bad
 
 # The whole sign-off on the routed layout and its GDS
 # RECORD=--record renews runs/signoff.csv from this run; RELEASE=--release applies the release bars
@@ -252,6 +252,25 @@ drc-extra: gds
 	signoff run signoff/$(TOP)_drc_extra.toml -j $(CORES) --only drc --out build/signoff-drc-extra
 
 .PHONY: signoff-function signoff-early ci signoff-full drc-extra
+
+# GATE PROOF
+# No state-vector gate of the label table holds back a change while closed: the RTL's gate assertions, made
+# combinational, proved in one step with every state bit and input free. Dropping the release from the allocated
+# vector's gate must fail the proof.
+GATE_PROOF := $(BUILD)/tests/gate_proof
+gate_proof = ( mkdir -p $(GATE_PROOF)/$(1) && python3 scripts/gate_proof.py --rtl rtl/fbd_label_table.sv \
+  --gate-model tb/models/sg13g2_slgcp_1.v --sources rtl/fbd_clock_gate.sv rtl/fbd_label_lowest.sv --out $(GATE_PROOF)/$(1) $(2) \
+  && timeout 900 yosys -q -l $(GATE_PROOF)/$(1)/log.txt -s $(GATE_PROOF)/$(1)/proof.ys > /dev/null 2>&1 )
+
+gate-proof:
+	$(call gate_proof,good)
+	grep -m1 'SAT proof finished - no model found: SUCCESS' $(GATE_PROOF)/good/log.txt
+
+gate-proof-bad:
+	! $(call gate_proof,bad,--drop-release)
+	grep -m1 'proof did fail' $(GATE_PROOF)/bad/log.txt
+
+.PHONY: gate-proof gate-proof-bad
 
 # POWER RECORD
 # Power by class, clock tree region, unit and SRAM from a whole sign-off run's power report
@@ -311,7 +330,7 @@ topmetal2-bad:
 	cat $(BUILD)/tests/topmetal2_bad.txt
 	grep -q '^TM2.bR violations: 1 ' $(BUILD)/tests/topmetal2_bad.txt
 
-own-checks: scan-sim scan-sim-bad xcheck xcheck-bad topmetal2 topmetal2-bad
+own-checks: scan-sim scan-sim-bad xcheck xcheck-bad topmetal2 topmetal2-bad gate-proof gate-proof-bad
 
 .PHONY: scan-sim scan-sim-bad xcheck xcheck-bad topmetal2 topmetal2-bad own-checks
 

@@ -298,7 +298,8 @@ Where a fault planted in a copy of the RTL shows coverage, the testbench runs th
      - safe
      - Each vector's gate opens on each term of its next-state function. A one-step SAT proof with every state bit and input
        free shows that none of the 96 gates holds back a change while closed (label 0 taken as clear, as reset and the mask keep
-       it). The same proof fails when a release in a row-end cycle is dropped. Removing one event from its gate trips the
+       it). The same proof fails when a release in a row-end cycle is dropped. ``make gate-proof`` repeats the proof on the
+       RTL's own assertions, and ``make gate-proof-bad`` shows it failing without the release term of the allocated vector. Removing one event from its gate trips the
        assertions in all twelve runs for allocation, release, mark, selection, closure and flush, in eight for merge and for
        release of merged labels, and in five for release of members in other groups.
      - All runs. Members in other groups by ``labels``, ``pressure``, ``config``, ``protocol`` and ``random``.

@@ -3,7 +3,7 @@ Power estimate: calibration on the released layout
 
 ``make power-estimate`` runs the workload case of the testbench on a stage's netlist, dumps the activity of the design
 under test, and prices it at the typical corner with the stage's parasitics (placement estimates for ``place`` and
-``cts``, the final SPEF for ``final``). We ran it at commit 782b398 on the place, clock tree and final stages of the
+``cts``, the final SPEF for ``final``). We ran it at commit 6d6e7fc on the place, clock tree and final stages of the
 release build. The final layout is the one whose sign-off power check gave the recorded 53.558 mW (its DEF has sha256
 75589bdc...). Every run passed the bench and annotated every pin from the dump.
 

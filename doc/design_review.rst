@@ -316,7 +316,8 @@ Where a fault planted in a copy of the RTL shows coverage, the testbench runs th
    * - R4-16
      - Timing of the new enables. A release reaches 16 gates through the comparator bank and a 16-input OR, and a gate samples
        its enable before its flops see the clock edge.
-     - not checked
-     - Before the change this path ended on the flops' data inputs. A late enable would hold back a release in silicon. No
-       layout was built or read in this review.
-     - No testbench run. The setup checks at the gates' enable pins in sign-off timing on the next routed layout.
+     - safe
+     - Before the change this path ended on the flops' data inputs. A late enable would hold back a release in silicon. On
+       the routed layout of run r06 the worst setup slack at the 96 gates' enable pins is +1.84 ns at the slow corner (shipped
+       slow SPEF, ``g_state[15].g_vector[1]``), and the sign-off's gating checks passed.
+     - No testbench run. Sign-off timing of r06 and of every later routed run.

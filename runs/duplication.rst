@@ -7,7 +7,7 @@ Criterion of the run: span over 1200.0 um, slack below 0.550 ns.
 
 No register met the criterion, so no register was duplicated and the layout after the stage is the placed layout.
 
-Sinks spanning more than 1200 um: 17 registers, the lowest slack among them 3.024 ns (``u_label.merge_survivor[2]$_DFF_P_``, fanout 257, span 1598 um).
+Sinks spanning more than 1200 um: 23 registers, the lowest slack among them 3.379 ns (``u_label.merge_survivor[3]$_DFF_P_``, fanout 257, span 1477 um).
 
 Watched registers, with the largest fanout and span and the lowest slack of their bits:
 
@@ -27,161 +27,161 @@ Watched registers, with the largest fanout and span and the lowest slack of thei
      - ``coefficient_bank``
      - 96
      - no
-     - 2
-     - 3
-     - 1.091
+     - 1
      - 0
-     - 1.091
+     - 1.427
+     - 0
+     - 1.427
    * - counters
      - ``u_background.align1_column``
      - 9
      - no
      - 3
-     - 1064
-     - 4.934
+     - 1049
+     - 5.357
      - 0
-     - 4.934
+     - 5.357
    * - counters
      - ``u_background.next_column``
      - 9
      - yes
-     - 10
-     - 69
-     - 4.107
+     - 9
+     - 83
+     - 4.872
      - 0
-     - 4.107
+     - 4.872
    * - counters
      - ``u_background.row_parity``
      - 1
      - yes
      - 2
-     - 13
-     - 7.480
+     - 11
+     - 7.499
      - 0
-     - 7.480
+     - 7.499
    * - counters
      - ``u_background.rows_seen``
      - 3
      - yes
      - 3
-     - 5
-     - 7.310
+     - 26
+     - 7.115
      - 0
-     - 7.310
+     - 7.115
    * - counters
      - ``u_coreg.align1_column``
      - 9
      - no
      - 3
-     - 177
-     - 6.499
+     - 155
+     - 6.576
      - 0
-     - 6.499
+     - 6.576
    * - counters
      - ``u_coreg.next_column``
      - 9
      - yes
      - 8
-     - 53
-     - 5.689
+     - 57
+     - 5.408
      - 0
-     - 5.689
+     - 5.408
    * - counters
      - ``u_coreg.rows_seen``
      - 2
      - yes
      - 3
-     - 17
-     - 7.276
+     - 35
+     - 7.399
      - 0
-     - 7.276
+     - 7.399
    * - counters
      - ``u_input.column``
      - 9
      - yes
-     - 4
-     - 22
-     - 6.450
+     - 5
+     - 20
+     - 6.165
      - 0
-     - 6.450
+     - 6.165
    * - counters
      - ``u_label.beat_count``
      - 9
      - yes
      - 3
-     - 30
-     - 5.395
+     - 27
+     - 5.369
      - 0
-     - 5.395
+     - 5.369
    * - counters
      - ``u_label.row_number``
      - 16
      - yes
-     - 10
-     - 139
-     - 4.162
+     - 11
+     - 164
+     - 4.376
      - 0
-     - 4.162
+     - 4.376
    * - thresholds
      - ``u_background.centre_row_min_area``
      - 12
      - no
      - 1
      - 0
-     - 7.725
+     - 7.724
      - 0
-     - 7.725
+     - 7.724
    * - thresholds
      - ``u_background.centre_thickness_threshold``
      - 8
      - no
      - 1
      - 0
-     - 7.715
+     - 7.669
      - 0
-     - 7.715
+     - 7.669
    * - thresholds
      - ``u_background.centre_zeff_threshold``
      - 8
      - no
      - 1
      - 0
-     - 7.705
+     - 7.728
      - 0
-     - 7.705
+     - 7.728
    * - thresholds
      - ``u_background.current_min_area``
      - 12
      - no
      - 1
      - 0
-     - 7.733
+     - 7.732
      - 0
-     - 7.733
+     - 7.732
    * - thresholds
      - ``u_background.current_thickness_threshold``
      - 8
      - no
      - 1
      - 0
-     - 7.645
+     - 7.627
      - 0
-     - 7.645
+     - 7.627
    * - thresholds
      - ``u_background.current_zeff_threshold``
      - 8
      - no
      - 1
      - 0
-     - 7.727
+     - 7.739
      - 0
-     - 7.727
+     - 7.739
    * - thresholds
      - ``u_background.u_detect.centre_min_area``
      - 12
      - no
      - 1
      - 0
-     - 7.335
+     - 7.244
      - 0
-     - 7.335
+     - 7.244

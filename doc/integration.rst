@@ -4,7 +4,8 @@ Integration notes
 These notes are for the chip team that places ``fbd`` in the inspection chip. The block is 2021.76 x 1357.02 um, uses
 Metal1 to Metal5 for signals and TopMetal1 for its supply, and leaves TopMetal2 to the chip. The behaviour at the ports
 is in the interface note (*Portico-FBD interface*), and the architecture in the specification (*Portico-FBD
-specification*). Figures below come from run r04, the signed-off build of commit d079af9, unless a line says otherwise.
+specification*). Figures below come from run r06, whose layout the release run r08 rebuilt unchanged (the same DEF),
+unless a line says otherwise.
 
 Hand-off views
 --------------
@@ -21,7 +22,7 @@ output delay 1 ns too long), and each was seen to fail on it.
      - File
      - Made by
      - Checked against
-     - Result on r04
+     - Result on r06
    * - GDS
      - ``fbd.gds``
      - the merge of the final layout with the kit's cells (``make gds``)
@@ -37,23 +38,23 @@ output delay 1 ns too long), and each was seen to fail on it.
      - ``fbd_slow.lib``
      - timing model of the functional mode, slow libraries alone
      - the block's own port timing at the slow corner, within 10 ps
-     - worst difference 4.0 ps over 710 arcs
+     - worst difference 5.8 ps over 710 arcs
    * - Liberty, fast
      - ``fbd_fast.lib``
      - as above, fast libraries alone
      - as above, at the fast corner
-     - worst difference 2.4 ps over 710 arcs
+     - worst difference 4.2 ps over 710 arcs
    * - netlist
      - ``fbd.v``
      - the final database written as Verilog, fill cells included
      - every instance with its cell and every signal net with all its pins in the database
-     - 132,808 instances and 52,620 nets, passed
+     - 131,922 instances and 52,001 nets, passed
    * - SPEF, slow and fast
      - ``fbd_slow.spef``, ``fbd_fast.spef``
      - extraction of the final database with the kit's rules and the technology LEF's cut resistances, capacitance scaled
        for each corner
      - every database net of two or more pins, with the same pins
-     - 52,467 nets in each, passed
+     - 51,849 nets in each, passed
    * - SDC, ``func`` and ``shift``
      - ``fbd_func.sdc``, ``fbd_shift.sdc``
      - the committed constraints of each mode, written back flat by the timer
@@ -69,8 +70,8 @@ Parasitics and corners
 The kit gives one calibrated set of extraction rules for the router's extractor, with one corner model. The kit also holds
 minimum, nominal and maximum rules derived for Magic, but on the r03 layout their nominal set gave 1223 pF of wire capacitance
 against 470 pF from the calibrated set, so they are not a spread around it. The sign-off command extracts afresh and times
-the slow corner with about 12% more and the fast corner with about 12% less wire capacitance than nominal (520, 464 and
-409 pF in r04), and it takes the via resistances of the technology LEF, ten times those of the flow platform's RC script.
+the slow corner with about 12% more and the fast corner with about 12% less wire capacitance than nominal (516, 461 and
+406 pF in r06), and it takes the via resistances of the technology LEF, ten times those of the flow platform's RC script.
 
 We therefore extract the final database once with the calibrated rules and the LEF's via resistances, and write a SPEF for
 each corner with the capacitance scaled by 1.12 (slow) and 0.88 (fast). Each timing view and each own timing check reads its
@@ -96,31 +97,31 @@ table gives the worst figures of each group of ports at ideal slews.
      - Fast corner (ns)
    * - ``hi_*``, ``lo_*``
      - ``clk``
-     - setup 1.40, hold 1.18
-     - setup 0.48, hold 0.55
+     - setup 1.60, hold 1.01
+     - setup 0.57, hold 0.47
    * - ``blob_ready``
      - ``clk``
-     - setup 0.65, hold 0.80
-     - setup 0.12, hold 0.43
+     - setup 0.86, hold 0.67
+     - setup 0.21, hold 0.37
    * - ``px_*``
      - ``clk``
-     - 2.39 to 3.47 out
-     - 1.04 to 1.38 out
+     - 2.35 to 3.11 out
+     - 1.00 to 1.26 out
    * - ``blob_data``, ``blob_valid``
      - ``clk``
-     - 2.40 to 4.29 out
-     - 1.06 to 1.76 out
+     - 2.30 to 4.32 out
+     - 1.00 to 1.74 out
    * - ``ring_si``, ``ring_shift``, ``ring_update``, ``ring_capture``
      - ``ring_clk``
-     - setup 3.59, hold 0.52
-     - setup 1.24, hold 0.27
+     - setup 3.46, hold 0.47
+     - setup 1.24, hold 0.24
    * - ``ring_so``
      - ``ring_clk``
-     - 2.31 to 2.42 out
-     - 0.93 to 0.97 out
+     - 2.42 to 2.54 out
+     - 0.96 to 1.00 out
 
-Output figures are at 30 fF. The mean clock insertion delay at the registers is 1.84 ns (slow) and 0.82 ns (fast) on
-``clk``, and 1.24 ns and 0.55 ns on ``ring_clk``. An input that changes no earlier than the mean clock arrival, as the
+Output figures are at 30 fF. The mean clock insertion delay at the registers is 1.73 ns (slow) and 0.76 ns (fast) on
+``clk``, and 1.21 ns and 0.53 ns on ``ring_clk``. An input that changes no earlier than the mean clock arrival, as the
 budgets' minimum delay of 0 ns allows, therefore meets the hold figures above.
 
 - ``rst_n`` and ``ring_rst_n`` have a setup arc only, the recovery check at their synchronizers. The block's own
@@ -220,7 +221,7 @@ Rails on Metal1 (0.44 um) and horizontal Metal5 straps (2.2 um wide at a 37.8 um
 straps (4.0 um wide at a 75.6 um pitch), which are the block's supply pins. Over the SRAMs the Metal5 straps cross the
 macros' Metal4 supply pins.
 
-The static IR drop in r04 was 0.048% (0.58 mV) on VDD and 0.043% (0.52 mV) on VSS, at the 53.6 mW of the workload run,
+The static IR drop in r06 was 0.112% (1.34 mV) on VDD and 0.040% (0.48 mV) on VSS, at the 45.0 mW of the workload run,
 with ideal supplies on the TopMetal1 straps. The 3% limit per rail holds for the block and the chip's grid together, so
-about 2.95% is left to the chip. This drop is an estimate in one respect: the SRAMs are abstracts, so their current is
+about 2.89% is left to the chip. This drop is an estimate in one respect: the SRAMs are abstracts, so their current is
 drawn at their supply pins and the drop inside the macros is not counted.

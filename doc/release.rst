@@ -1,13 +1,82 @@
-Portico-FBD release 1.0
-=======================
+Portico-FBD release notes
+=========================
+
+Release 1.1
+-----------
+
+Release 1.1 lowers the power of ``fbd`` in the workload run from 53.6 mW to 45.0 mW, below the 48.0 mW that it aims at,
+and keeps every target of release 1.0. The figures come from run r08, ``make signoff RELEASE=--release`` from a clean
+checkout of commit 7aaa4cd, with the figures recorded by run r07. The testbench and its cases are those of release 1.0
+and pass unchanged.
+
+Changes:
+
+- The label table's six state vectors have a clock gate for every vector and group of 16 labels (96 gates), opened only
+  by the events that can change a bit of the group. Assertions in the RTL check every cycle that a closed gate holds back
+  no change, and ``make gate-proof`` proves it for any state and input. A fresh review of every clock gate and SRAM enable
+  found no fault (design review R4-1 to R4-16).
+- Decap cells stand beside the clock tree's drivers (2,525 cells), placed before detailed routing.
+- ``make power-record`` and ``make power-estimate`` report power by class, clock tree region, unit and SRAM, from the
+  sign-off's report and from the flow's own estimate at placement, after the clock tree and on the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Specification
+     - Release 1.0 (r05)
+     - Release 1.1 (r08)
+   * - power, workload run
+     - at most 48.0 mW (1.1)
+     - 53.6 mW
+     - 45.0 mW
+   * - core clock, slow corner
+     - 8.70 ns
+     - setup slack +0.998 ns
+     - +0.567 ns
+   * - hold, fast corner
+     - 0.05 ns uncertainty
+     - +0.085 ns
+     - +0.092 ns
+   * - scan shift and ring clock
+     - 25 MHz
+     - setup slack +7.66 ns
+     - +7.31 ns
+   * - throughput
+     - one row per 512 cycles
+     - 512 cycles
+     - 512 cycles
+   * - decomposition stage balance
+     - within 1.5 ns
+     - 0.21 ns
+     - 0.32 ns
+   * - outline
+     - fixed at RTL freeze
+     - die 2.744 mm2, 56.8% at placement start
+     - die 2.744 mm2, 56.7%
+   * - static IR drop
+     - 3% per rail
+     - 0.05%
+     - 0.11%
+   * - cells
+     - 62,000 ceiling
+     - 42,356 at synthesis, 52,260 placed
+     - 41,544, 51,641
+
+The hand-off views are the same set as in release 1.0. Open items are those of release 1.0, plus the paths that no
+locked case exercises (design review R4-6, R4-8, R4-9, R4-12) and the power steps that were planned but not made
+(*Portico-FBD power*, Results).
+
+Release 1.0
+-----------
 
 Release 1.0 hands over ``fbd``, the foreign-body detection block of the inspection chip, on IHP SG13G2 at 115 MHz: co-registration,
 decomposition into thickness and Zeff codes, the 3 x 5 median background, detection and single-pass labeling, with five two-port
 SRAMs. The figures below come from run r05, ``make signoff RELEASE=--release`` from a clean checkout of commit d4479f5, and equal
 those of run r04 at commit d079af9; the run records in ``runs/`` give the reports behind them.
 
-Figures
--------
+Figures of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +117,7 @@ pending list. The kit's extra DRC rules, which the whole run leaves out at this 
 no marker (862 rules, 62 minutes).
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make views`` writes every view from the final database into ``build/fbd/views/``, and ``make view-checks`` checks each against
 what it stands for. The integration notes list how each is made and checked.
@@ -57,8 +126,8 @@ what it stands for. The integration notes list how each is made and checked.
 - final netlist, SPEF for the slow and the fast corner
 - SDC for ``func`` and ``shift``
 
-Open items and known limits
----------------------------
+Open items and known limits of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - After a short row that ends in a gap, and at the end of a frame, the last results of the row before it leave only at
   the next row start (design review case R3-6); the interface states the rule.

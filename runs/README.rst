@@ -68,3 +68,33 @@ layout tool reports, standard cells and macros.
      - 0
      - 969,594 cells (60.1%)
      - `r05_release.rst <r05_release.rst>`_
+   * - r06
+     - d495daa (working build)
+     - whole sign-off, views and own checks; every check passed but ``record``, whose power and setup figures had moved
+     - +0.567
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 972,366 cells (60.2%)
+     - `r08_release_1_1.rst <r08_release_1_1.rst>`_
+   * - r07
+     - 205a509
+     - whole sign-off from a clean clone with ``--record``, SIGNOFF PASS, views and own checks passed
+     - +0.567
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 972,366 cells (60.2%)
+     - `r08_release_1_1.rst <r08_release_1_1.rst>`_
+   * - r08
+     - 7aaa4cd
+     - release 1.1: whole sign-off with ``--release`` from a clean clone, SIGNOFF PASS, views and own checks passed
+     - +0.567
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 972,366 cells (60.2%)
+     - `r08_release_1_1.rst <r08_release_1_1.rst>`_

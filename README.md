@@ -5,35 +5,36 @@ It aligns high- and low-energy rows of 1,024 pixels, decomposes every pixel pair
 atomic number (Zeff) code, compares Zeff with its 3 x 5 median background, flags the outliers and labels the flagged
 pixels into blobs in a single pass. It is one flat block, `fbd`, on IHP SG13G2 at 115 MHz, with five two-port SRAMs.
 
-![Routed layout](runs/pictures/r04_routed.png)
+![Routed layout](runs/pictures/r08_routed.png)
 
-**Status: signed off, release 1.0.** Run r05, `make signoff RELEASE=--release` from a clean checkout of the release
-commit d4479f5, gave SIGNOFF PASS with the release bars and the recorded figures, and every view check and own check
-passed. The kit's extra DRC rules, which the whole run leaves out at this size, passed on the same layout
-(`make drc-extra`). The RTL is the frozen RTL of commit 2e9952d with one reviewed change since, for short rows (design
-review case R2-3). Release note: [doc/release.rst](doc/release.rst).
+**Status: signed off, release 1.1.** Run r08, `make signoff RELEASE=--release` from a clean checkout of the release
+commit 7aaa4cd, gave SIGNOFF PASS with the release bars and the figures recorded by run r07, and every view check and
+own check passed. Release 1.1 takes the workload power from 53.6 mW to 45.0 mW (target at most 48.0 mW) with clock gates
+on the label table's state vectors, and places decap cells beside the clock tree's drivers; the power record, the plan
+and the results are in [doc/power.rst](doc/power.rst). The locked testbench passes unchanged. Release 1.0 (run r05,
+commit d4479f5) stays nameable and rebuildable from its commit. Release note: [doc/release.rst](doc/release.rst).
 
 ## Targets and measured results
 
-Figures come from run r05 at commit d4479f5 ([runs/r05_release.rst](runs/r05_release.rst)); run r04 at commit d079af9
-([runs/r04_short_rows.rst](runs/r04_short_rows.rst)) gave the same figures and holds the paths and the comparison with r03.
+Figures come from run r08 at commit 7aaa4cd ([runs/r08_release_1_1.rst](runs/r08_release_1_1.rst)), which rebuilt the
+layout of runs r06 and r07 unchanged (the same final DEF).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 8.70 ns | setup slack +0.998 ns | r05 sign-off |
-| Hold, fast corner | 0.05 ns uncertainty | hold slack +0.085 ns (flow margin 0.05 ns) | r05 sign-off |
-| Ring clock, scan shift | 25 MHz | setup slack +7.66 ns in `shift` | r05 sign-off |
-| Throughput | one row per 512 cycles | 512 cycles (`bench_row_cycles`) | r05 sign-off |
+| Core clock, slow corner | 8.70 ns | setup slack +0.567 ns | r08 sign-off |
+| Hold, fast corner | 0.05 ns uncertainty | hold slack +0.092 ns (flow margin 0.05 ns) | r08 sign-off |
+| Ring clock, scan shift | 25 MHz | setup slack +7.31 ns in `shift` | r08 sign-off |
+| Throughput | one row per 512 cycles | 512 cycles (`bench_row_cycles`) | r08 sign-off |
 | Decomposition latency | at most 10 cycles | 7 cycles | specification, testbench |
 | Pixel-to-flag latency | one row plus a fixed constant | one row plus 5 beats plus 19 cycles, checked on every beat, short rows included | testbench |
-| Decomposition stage balance | within 1.5 ns | 0.21 ns spread, routed with the shipped SPEF | r05 `make stage-slack-final` |
-| Register duplication table | fanout and slack before and after | criterion derived in the specification; no register met it, table in [runs/duplication.rst](runs/duplication.rst) | r05 |
-| Outline | about 1.5:1 at 56%, fixed at RTL freeze | core 2001.6 x 1334.3 um, 1.50:1, 56.8% at placement start; die 2.744 mm2 (goal at most 2.744 mm2) | r05 sign-off |
-| Static IR drop | 3% per rail | 0.05% | r05 sign-off |
-| Cells | 31,000 estimated, 62,000 ceiling | 42,356 at synthesis, 52,260 placed; by unit in the specification | r05 sign-off |
-| Power | | 53.6 mW in the workload run | r05 sign-off |
-| Layers | Metal1 to Metal5 and TopMetal1 | signals on Metal2 to Metal5; no TopMetal2 shape | r05 sign-off, own check |
-| Hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | all built by `make views` and checked by `make view-checks` | r05 |
+| Decomposition stage balance | within 1.5 ns | 0.32 ns spread, routed with the shipped SPEF | r08 `make stage-slack-final` |
+| Register duplication table | fanout and slack before and after | criterion derived in the specification; no register met it, table in [runs/duplication.rst](runs/duplication.rst) | r08 |
+| Outline | about 1.5:1 at 56%, fixed at RTL freeze | core 2001.6 x 1334.3 um, 1.50:1, 56.7% at placement start; die 2.744 mm2 (goal at most 2.744 mm2) | r08 sign-off |
+| Static IR drop | 3% per rail | 0.11% | r08 sign-off |
+| Cells | 31,000 estimated, 62,000 ceiling | 41,544 at synthesis, 51,641 placed; by unit in the specification | r08 sign-off |
+| Power | at most 48.0 mW in the workload run (release 1.1) | 45.0 mW | r08 sign-off |
+| Layers | Metal1 to Metal5 and TopMetal1 | signals on Metal2 to Metal5; no TopMetal2 shape | r08 sign-off, own check |
+| Hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | all built by `make views` and checked by `make view-checks` | r08 |
 
 ## Use
 
@@ -46,14 +47,15 @@ make ci
 It runs the sign-off command's lock, design, testbench, coverage and mutant checks on the RTL, the flow through global
 placement and the duplication stage with its own checks (floorplan targets, decomposition stage slack, equivalence of the
 stitched netlist with the RTL, a duplication run with a loosened criterion whose copies must stitch and prove equal, and
-the refusals of the power estimate), and the sign-off command's early check of the constraints on the placed layout. It
-took 8 minutes from a clean clone with an empty HOME at commit 5bb89ff, before the power estimate's refusals (33 s) were
-added.
+the refusals of the power estimate), the sign-off command's early check of the constraints on the placed layout, and the
+proof of the label table's state-vector gates with its bad case (`make gate-proof`, `make gate-proof-bad`). It took
+@CI_TIME@ from a clean clone with an empty HOME at commit @CI_COMMIT@.
 
 `make signoff` rebuilds everything from the committed files to GDS and the hand-off views (`make gds`, `make views`:
 GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF for each corner, SDC per mode), runs the whole sign-off, the
 checks of every view, and the project's own checks (scan shift through every chain, four-state reset run, clock insertion
-delay and skew, routed stage slack, TopMetal2 spacing). It took 25 to 29 minutes on 15 cores (r04, r05). `RECORD=--record` renews
+delay and skew, routed stage slack, TopMetal2 spacing, the gate proof). It took 25 to 29 minutes on 15 cores in r04 and
+r05, and 25 minutes in r08. `RECORD=--record` renews
 `runs/signoff.csv`, and `RELEASE=--release` applies the release bars. `make drc-extra` runs the kit's extra DRC rules alone
 on the GDS, which takes over an hour.
 
@@ -64,6 +66,11 @@ bench fails or the dump annotates under 95% of the pins. Clock network, logic an
 1.2%, but registers read 0.58 of it, because the layout tool prices the flops' state-dependent clock power differently
 ([runs/power_estimate.rst](runs/power_estimate.rst)). Compare stages and ideas with each other, and take the sign-off
 for absolute figures.
+
+`make power-record POWER_RUN=build/signoff-full RUN_NAME=NAME POWER_RECORD=FILE` turns a whole sign-off run's power
+report into the tables of a power record: classes, the clock network above and below the gates, buffers under each
+gate, registers by unit and group, and SRAM accesses ([runs/power_r05.rst](runs/power_r05.rst),
+[runs/power_r08.rst](runs/power_r08.rst)).
 
 ## Tools
 
@@ -90,6 +97,14 @@ for absolute figures.
   row followed by a gap, or at the end of a frame, the last results of the row before it wait for that row start
   (review case R3-6, specified in the interface).
 - Two mutants survive, each shown unobservable under the interface (listed in `tests/README.rst`).
+- Some paths are correct by review but exercised by no locked case: the co-registration line buffer's collision bypass,
+  line-buffer reads past a short centre row that change a median, the label table update's one- and three-cycle
+  paths, the ring transfer gate's handshake term and the snapshot gate's wait after a core reset (design review R4-6,
+  R4-8, R4-9, R4-12). The testbench is locked, so each row names the case that would cover it.
+- Setup slack fell from +0.998 ns (release 1.0) to +0.567 ns, on the label scan's search, whose comparator bank now also
+  drives the state gates' release enables. It still meets the clock with the flow's margins.
+- Further power steps are planned but not made: smaller root buffers under the clock gates (about 0.3 mW) and M3 writes
+  only where a word changes (up to 1.5 mW, under the condition of review row R4-11).
 - The corner SPEFs and the Liberty views rest on the kit's single nominal extraction rules scaled by the sign-off
   command's corner factors, and the fast SRAM views are characterized at -55 C; both are estimates (integration notes).
 - The crossing bounds of the interface hold at the nominal clock periods; other periods follow the stated formulas.

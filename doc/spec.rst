@@ -346,8 +346,8 @@ Size
 ----
 
 The plan counted about 31,000 cells. The units were then synthesized alone with the block's settings (``make unit-cells``; figures
-from commit 4c569de, the short-row RTL), which gives the counts below. The whole block synthesizes to 42,356 cells, well inside the
-62,000-cell ceiling of the specification.
+from commit 21a9c0e, the RTL of release 1.1), which gives the counts below. The whole block synthesizes to 41,544 cells, well inside
+the 62,000-cell ceiling of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -363,7 +363,7 @@ from commit 4c569de, the short-row RTL), which gives the counts below. The whole
      - 3,697
    * - labeling
      - 6,000
-     - 22,127
+     - 21,509
    * - ring and configuration
      - 2,500
      - 1,429

@@ -49,7 +49,7 @@ placement and the duplication stage with its own checks (floorplan targets, deco
 stitched netlist with the RTL, a duplication run with a loosened criterion whose copies must stitch and prove equal, and
 the refusals of the power estimate), the sign-off command's early check of the constraints on the placed layout, and the
 proof of the label table's state-vector gates with its bad case (`make gate-proof`, `make gate-proof-bad`). It took
-@CI_TIME@ from a clean clone with an empty HOME at commit @CI_COMMIT@.
+8 minutes from a clean clone with an empty HOME at commit d1fb8a5.
 
 `make signoff` rebuilds everything from the committed files to GDS and the hand-off views (`make gds`, `make views`:
 GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF for each corner, SDC per mode), runs the whole sign-off, the

@@ -154,9 +154,12 @@ Before and after
      - 96.7%, 95%
      - 96.7%, 95% (the same two survivors)
 
-The IR drop doubled while the power fell. Its worst nodes now lie in the strip west of the first supply strap (x under
-62 um), in four rows that hold active clock buffers and port buffers, where the Metal1 rails reach the strap over a longer
-path. It stays far inside the 3% per rail of the specification.
+The IR drop doubled while the power fell. Its worst nodes now lie in four rows of the strip west of the first supply
+strap (x under 62 um). In each of them the sign-off's drop map steps by 0.4 to 1.1 mV between a clock buffer and the decap
+cell placed beside it, and every cell west of that point sits at the lower voltage. The flow's own grid analysis of the
+same layout (default activity) shows a smooth drop along those rails, and removing the four decap cells changed nothing
+in it. We have not found the cause of the step. The drop stays far inside the 3% per rail of the specification, and
+DRC and LVS are clean.
 
 Decap cells
 -----------

@@ -103,6 +103,9 @@ gate, registers by unit and group, and SRAM accesses ([runs/power_r05.rst](runs/
   R4-8, R4-9, R4-12). The testbench is locked, so each row names the case that would cover it.
 - Setup slack fell from +0.998 ns (release 1.0) to +0.567 ns, on the label scan's search, whose comparator bank now also
   drives the state gates' release enables. It still meets the clock with the flow's margins.
+- The static IR drop rose from 0.05% to 0.11%. Its worst nodes sit in the strip west of the first supply strap, where
+  the sign-off's drop map steps between a clock buffer and the decap cell beside it; the flow's own grid analysis shows
+  no such step, and the cause is not found (run record of r08).
 - Further power steps are planned but not made: smaller root buffers under the clock gates (about 0.3 mW) and M3 writes
   only where a word changes (up to 1.5 mW, under the condition of review row R4-11).
 - The corner SPEFs and the Liberty views rest on the kit's single nominal extraction rules scaled by the sign-off

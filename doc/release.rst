@@ -15,7 +15,8 @@ Changes:
   by the events that can change a bit of the group. Assertions in the RTL check every cycle that a closed gate holds back
   no change, and ``make gate-proof`` proves it for any state and input. A fresh review of every clock gate and SRAM enable
   found no fault (design review R4-1 to R4-16).
-- Decap cells stand beside the clock tree's drivers (2,525 cells), placed before detailed routing.
+- Decap cells stand beside the clock tree's drivers (2,525 cells), placed before detailed routing. The sign-off's DRC and
+  the kit's extra rules (``make drc-extra``, 862 rules) found no marker.
 - ``make power-record`` and ``make power-estimate`` report power by class, clock tree region, unit and SRAM, from the
   sign-off's report and from the flow's own estimate at placement, after the clock tree and on the final layout.
 

@@ -168,4 +168,16 @@ The flow settings said that decap cells break the kit's Metal1 rule M1.b, with n
 now places them before detailed routing, beside each clock buffer where its row has room, strongest buffers first. The
 router ended with no violation and the sign-off's DRC found no marker in r06, r07 and r08.
 
+The kit's extra rules, which the whole run leaves out at this size, ran on their own with ``make drc-extra`` on the GDS of
+the r06 build, whose DEF equals r08's (the GDS differs only in its time stamps). 141 minutes on one core beside the other
+runs.
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 8435 s
+      gds/wires  0 shapes of the database are missing from the GDS
+      gds/cells  0 cells differ between the GDS and the database
+      deck       ran 862 KLayout rules
+      note: density was not checked
+
 .. image:: pictures/r08_routed.png

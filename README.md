@@ -9,7 +9,7 @@ pixels into blobs in a single pass. It is one flat block, `fbd`, on IHP SG13G2 a
 
 **Status: signed off, release 1.1.** Run r08, `make signoff RELEASE=--release` from a clean checkout of the release
 commit 7aaa4cd, gave SIGNOFF PASS with the release bars and the figures recorded by run r07, and every view check and
-own check passed. Release 1.1 takes the workload power from 53.6 mW to 45.0 mW (target at most 48.0 mW) with clock gates
+own check passed. The kit's extra DRC rules passed on the same layout (`make drc-extra`). Release 1.1 takes the workload power from 53.6 mW to 45.0 mW (target at most 48.0 mW) with clock gates
 on the label table's state vectors, and places decap cells beside the clock tree's drivers; the power record, the plan
 and the results are in [doc/power.rst](doc/power.rst). The locked testbench passes unchanged. Release 1.0 (run r05,
 commit d4479f5) stays nameable and rebuildable from its commit. Release note: [doc/release.rst](doc/release.rst).

@@ -1,7 +1,15 @@
 DESIGN_JSON ?= design.json
 TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
-BUILD := build/$(TOP)
+
+# SPEED GRADE
+# GRADE=130 builds the 130 MHz grade (configuration fbd_130), GRADE=115 the 115 MHz grade (fbd). Each grade has its
+# own constraints, sign-off configuration and build folder; the RTL and the layout scripts are shared.
+GRADE ?= 130
+CONFIG := $(if $(filter 115,$(GRADE)),$(TOP),$(TOP)_$(GRADE))
+BUILD := build/$(CONFIG)
+WORKLOAD_CASE := $(if $(filter 115,$(GRADE)),workload,workload_$(GRADE))
+export CONFIG
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 SETTINGS := flow/settings.tcl
 
@@ -231,7 +239,7 @@ clean:
 # CONTINUOUS INTEGRATION
 # The testbench, mutants and coverage on the RTL; the flow through global placement with its checks;
 # the early sign-off of the constraints on the placed layout.
-SIGNOFF := signoff run signoff/$(TOP).toml
+SIGNOFF := signoff run signoff/$(CONFIG).toml
 CORES ?= 15
 
 signoff-function:
@@ -245,11 +253,11 @@ ci: signoff-function ci-flow signoff-early gate-proof gate-proof-bad
 # The whole sign-off on the routed layout and its GDS
 # RECORD=--record renews runs/signoff.csv from this run; RELEASE=--release applies the release bars
 signoff-full: gds
-	$(SIGNOFF) -j $(CORES) $(RECORD) $(RELEASE) --out build/signoff-full
+	$(SIGNOFF) -j $(CORES) $(RECORD) $(RELEASE) --out build/signoff-full-$(CONFIG)
 
 # The kit's extra DRC rules alone, on the routed GDS; the whole sign-off leaves them out at this size
 drc-extra: gds
-	signoff run signoff/$(TOP)_drc_extra.toml -j $(CORES) --only drc --out build/signoff-drc-extra
+	signoff run signoff/$(CONFIG)_drc_extra.toml -j $(CORES) --only drc --out build/signoff-drc-extra-$(CONFIG)
 
 .PHONY: signoff-function signoff-early ci signoff-full drc-extra
 
@@ -274,7 +282,7 @@ gate-proof-bad:
 
 # POWER RECORD
 # Power by class, clock tree region, unit and SRAM from a whole sign-off run's power report
-POWER_RUN ?= build/signoff-full
+POWER_RUN ?= build/signoff-full-$(CONFIG)
 POWER_RECORD ?= runs/power_record.rst
 RUN_NAME ?= this run
 
@@ -340,8 +348,8 @@ own-checks: scan-sim scan-sim-bad xcheck xcheck-bad topmetal2 topmetal2-bad gate
 # the committed constraints of its mode. Each has a bad case that must fail.
 VIEW_TESTS := $(BUILD)/tests/views
 FINAL_DEF := $(BUILD)/final/$(TOP).def
-SDC_func := constraints/$(TOP).sdc
-SDC_shift := constraints/$(TOP)_shift.sdc
+SDC_func := constraints/$(CONFIG).sdc
+SDC_shift := constraints/$(CONFIG)_shift.sdc
 
 check-abstract: $(VIEW_DIR)/$(TOP).lef
 	python3 scripts/check_lef_view.py --settings $(SETTINGS) --lef $< --def $(FINAL_DEF)
@@ -423,6 +431,14 @@ view-checks: check-abstract check-abstract-bad check-liberty check-liberty-bad c
 stage-slack-final: $(BUILD)/final/$(TOP).odb $(VIEW_DIR)/$(TOP)_slow.spef
 	STAGE=final $(LAYOUT_RUN) scripts/stage_slack.tcl
 
-signoff: signoff-full views view-checks clock-report stage-slack-final own-checks
+signoff-grade: signoff-full views view-checks clock-report stage-slack-final own-checks
 
-.PHONY: stage-slack-final signoff
+# Both grades from the same commit
+SIGNOFF_GRADES := $(addprefix signoff-,115 130)
+
+signoff: $(SIGNOFF_GRADES)
+
+$(SIGNOFF_GRADES): signoff-%:
+	$(MAKE) GRADE=$* signoff-grade
+
+.PHONY: stage-slack-final signoff-grade signoff $(SIGNOFF_GRADES)

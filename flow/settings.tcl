@@ -1,7 +1,9 @@
 # COMMON
 set design fbd
+# Each speed grade has its own constraints and build folder, named after its sign-off configuration
+set config [expr {[info exists ::env(CONFIG)] ? $::env(CONFIG) : $design}]
 # A test run keeps its stages in a folder of its own
-set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$config"}]
 # Technology and cell views are the kit's as the flow platform packs them, which the sign-off reads too
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
@@ -12,8 +14,8 @@ set slow_corner slow_1p08V_125C
 set slow_libs $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set rc_file $platform_dir/setRC.tcl
 set netlist $build_dir/synth/$design.v
-set sdc_func constraints/fbd.sdc
-set sdc_shift constraints/fbd_shift.sdc
+set sdc_func constraints/$config.sdc
+set sdc_shift constraints/${config}_shift.sdc
 set site CoreSite
 set layout_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_ebufn_* sg13g2_einvn_*}
 

@@ -1,11 +1,9 @@
-include = "signoff/fbd.limits.toml"
-name = "fbd"
-design = "design.json"
+design = "$design_file"
 
 [files]
-synth = "build/fbd/synth/fbd.v"
-def = "build/fbd/final/fbd.def"
-gds = "build/fbd/final/fbd.gds"
+synth = "build/$grade/synth/fbd.v"
+def = "build/$grade/final/fbd.def"
+gds = "build/$grade/final/fbd.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -18,11 +16,11 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/fbd.sdc"]
+sdc = ["constraints/$grade.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/fbd_shift.sdc"]
+sdc = ["constraints/${grade}_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -17,7 +17,7 @@ set_timing_derate -late 1.05 -net_delay
 # four-phase handshake holds stable until its request has been synchronized, so the setup relation of the two edges
 # means nothing. Each path is held to one functional core period instead, in every mode, so the data settle before a
 # synchronized level can select them, and hold has no edge to refer to.
-set crossing_bound 8.70
+set crossing_bound $functional_period
 # Core to ring: data held by the handshake settle within one core period
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Ring to core: data held by the handshake settle within one core period

@@ -1,0 +1,2 @@
+# 130 MHz speed grade
+set functional_period 7.69

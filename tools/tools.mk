@@ -30,7 +30,7 @@ endef
 # SYNTHESIS
 $(BUILD)/synth/$(TOP).v: tools/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(CONSTRAINTS)
 	mkdir -p $(@D)
-	$(TIME) -o $(@D)/runtime.txt $(SYNTHESIS) tools/synth.tcl $(DESIGN_JSON) constraints/$(TOP).sdc $(@D) $(THREADS) > $(@D)/log.txt 2>&1 \
+	$(TIME) -o $(@D)/runtime.txt $(SYNTHESIS) tools/synth.tcl $(DESIGN_JSON) constraints/$(CONFIG).sdc $(@D) $(THREADS) > $(@D)/log.txt 2>&1 \
 	  || { tail -20 $(@D)/log.txt; exit 1; }
 	grep -E 'FLOW-040|^(cells|registers|area|worst slack)' $(@D)/log.txt
 
@@ -103,7 +103,7 @@ xcheck_simulation = ( mkdir -p $(1) && $(SIMULATE) $(if $(2),-DUNDRIVEN=$(2)) --
 # from a run without BENCH PASS is removed, so that no estimate can be made from it.
 power_simulation = ( mkdir -p $(2) && rm -f $(2)/activity.vcd && $(TIME) -o $(2)/sim_runtime.txt $(SIMULATE) -nospecify \
   --top fbd_tb --top fbd_activity_dump $(wildcard tb/models/*.v) $(1) $(SRAM_MODELS) -v $(KIT_CELL_MODELS)/sg13g2_stdcell.v \
-  -v $(KIT_CELL_MODELS)/sg13g2_udp.v tb/fbd_tb.sv scripts/activity_dump.sv +case=workload +period_ns=8.7 \
+  -v $(KIT_CELL_MODELS)/sg13g2_udp.v tb/fbd_tb.sv scripts/activity_dump.sv +case=$(WORKLOAD_CASE) \
   +vcd=$(2)/activity.vcd > $(2)/sim.txt 2>&1 && grep -q '^BENCH PASS' $(2)/sim.txt; status=$$?; tail -3 $(2)/sim.txt; \
   [ $$status -eq 0 ] || rm -f $(2)/activity.vcd; exit $$status )
 

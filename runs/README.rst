@@ -98,3 +98,13 @@ layout tool reports, standard cells and macros.
      - 0
      - 972,366 cells (60.2%)
      - `r08_release_1_1.rst <r08_release_1_1.rst>`_
+   * - r09
+     - 8ebb1d5, RTL of 7aaa4cd, 130 MHz grade (working build)
+     - routed, extracted, hold repaired; the flow's own timing at 7.69 ns
+     - -0.087
+     - -0.293
+     - +0.092
+     - 0
+     - 0
+     - 979,589 cells (60.5%)
+     - `r09_timing_130.rst <r09_timing_130.rst>`_

@@ -45,6 +45,23 @@ def crossing_bounds(core, ring):
     return dict(update=update, transfer=transfer, status=status, request=request, status_start=status_start)
 
 
+def crossing_floor(core, ring):
+    # Both synchronizer stages sample a level before a register of the other clock acts on it, so that takes at
+    # least two of its periods.
+    commit = 3 * core                           # request to holding register, commit
+    transfer = 5 * core + 4 * ring              # commit with acknowledge, request low, acknowledge low, next request
+    return dict(commit=commit, transfer=transfer)
+
+
+TRANSFER_FLOOR = False
+
+
+def set_transfer_floor(enabled):
+    """Let a set updated with no transfer open stay certain until the next set can arrive, at the earliest."""
+    global TRANSFER_FLOOR
+    TRANSFER_FLOOR = enabled
+
+
 def set_core_period(period):
     """Time the crossings for a core period; the nominal one uses the interface's figures."""
     global CORE_PERIOD, UPDATE_BOUND, TRANSFER_BOUND, STATUS_AGE, REQUEST_BOUND, STATUS_START
@@ -332,7 +349,18 @@ class PendingTimeline:
         # A transfer starts no later than its set is pending, and the next may start TRANSFER_BOUND after that.
         # An update made while one may be open is timed as if made when the next may start.
         open_until = -1
+        sent = None             # an update made with no transfer open and no reset near, which is sent at once
         for time, value in ring.updates:
+            low = time
+            if TRANSFER_FLOOR and sent is not None:
+                # its request rises one ring cycle after it, and the next set needs a whole transfer after that
+                floor = crossing_floor(CORE_PERIOD, RING_PERIOD)
+                low = max(time, sent + RING_PERIOD + floor["transfer"] + floor["commit"])
+            quiet = time > open_until and not any(
+                asserted <= time + 2 * TRANSFER_BOUND + UPDATE_BOUND
+                and (released is None or released + REQUEST_BOUND + TRANSFER_BOUND >= time)
+                for asserted, released in list(core_resets) + list(ring.resets))
+            sent = time if quiet else None
             start = max(time, open_until)
             high = start + UPDATE_BOUND
             open_until = high + TRANSFER_BOUND
@@ -344,7 +372,7 @@ class PendingTimeline:
             for asserted, released in ring.resets:
                 if released is not None and asserted <= time <= released + UPDATE_BOUND + TRANSFER_BOUND:
                     high = max(high, released + UPDATE_BOUND + TRANSFER_BOUND + UPDATE_BOUND)
-            windows.append(Window(time, high, time, value, 1))
+            windows.append(Window(low, high, time, value, 1))
         windows.sort(key=lambda window: window.low)
 
         merged = []

@@ -1,3 +1,4 @@
+import copy
 import os
 import random
 import sys
@@ -352,8 +353,8 @@ CONVEYOR = Config.of(shift=3, c0=64, c1=48, a0=28, a1=-21, b1=2, zeff_threshold=
 
 # CASES
 
-def workload():
-    case = Case("workload", 11)
+def workload(name="workload"):
+    case = Case(name, 11)
     case.figure = True
     case.start(CONVEYOR)
     scene = Conveyor(case.numbers, 24, products=7, bodies=14, shift=3)
@@ -361,6 +362,14 @@ def workload():
         case.row(*scene.row(number))
     case.finish()
     return case, None
+
+
+def workload_130():
+    """The workload's rows at the 130 MHz grade's core period; only the ring timing moves with it."""
+    return workload("workload_130")
+
+
+workload_130.core_period = 7690
 
 
 def random_gaps(case, probability, longest=4, first=0, last=BEATS):
@@ -1792,8 +1801,178 @@ def ratio():
 ratio.core_period = 50000
 
 
+# CASES FOR THE CLOCK GATE AND SRAM ENABLE REVIEW
+
+def collisions():
+    case = Case("collisions", 25)
+    config = DIRECT.replace(delay=1, shift=0, min_area=0)
+    case.start(config)
+    used = []
+
+    def row(length):
+        # thickness codes show the lo pixels paired from the row before, and columns 0 and 1 differ from every
+        # earlier row's, so a word read from the macro instead of the write in flight gives other codes
+        zeff = case.numbers.integers(0, 32, COLUMNS)
+        low = case.numbers.integers(1, 256, COLUMNS)
+        while (low[0], low[1]) in used or low[0] == low[1]:
+            low[:2] = case.numbers.integers(1, 256, 2)
+        used.append((low[0], low[1]))
+        case.row(np.clip(4 * zeff, 0, 4095), low, beats=length)
+
+    # one-beat rows back to back: each next row reads word 0 in the cycle in which it is written
+    lengths = (512, 1, 1, 512, 512, 300, 1, 1, 1, 64, 512, 1, 1, 2, 512)
+    starts = []
+    for length in lengths:
+        starts.append(case.now)
+        row(length)
+    case.finish()
+
+    def check(case, expected):
+        rows = expected.epochs[0].rows
+        if [len(row.cycles) for row in rows] != list(lengths) or [row.start for row in rows] != starts:
+            raise model.ModelError(f"{case.name}: rows are not the planned lengths at full rate")
+        for first, second in zip(rows, rows[1:]):
+            if len(first.cycles) == 1 and second.start != first.start + 1:
+                raise model.ModelError(f"{case.name}: the row after a one-beat row does not start in the next cycle")
+    return case, check
+
+
+def overhang():
+    case = Case("overhang", 27)
+    config = DIRECT.replace(min_area=0)
+    case.start(config)
+    rows = [case.numbers.integers(20, 31, COLUMNS) for _ in range(7)]
+    thickness = np.full(COLUMNS, 100)
+
+    # Result beat 99 of the 100-beat row 2: its window holds columns 200 and 201 of row 1, which lie past the
+    # centre row's end but inside the row above. Row 1's Zeff rises there, and those two entries keep the median
+    # of column 199 at 90, so its flag stays low. Taken as padding, or as the beat before them, they make the
+    # median 10 and the pixel flags.
+    rows[1][197:202] = (10, 10, 10, 200, 200)
+    rows[2][197:200] = (90, 90, 100)
+    rows[3][197:202] = (10, 10, 90, 90, 90)
+    # The same for lane 0: column 600 of the 301-beat row 4, with column 602 of row 3 past its end.
+    rows[3][598:603] = (90, 90, 10, 90, 200)
+    rows[4][598:602] = (90, 90, 100, 90)
+    rows[5][598:603] = 10
+    lengths = (512, 512, 100, 512, 301, 512, 512)
+    for zeff, length in zip(rows, lengths):
+        case.row(*direct_row(zeff, thickness), beats=length)
+    case.finish()
+
+    def check(case, expected):
+        results = expected.results[0]
+        for number, column in ((2, 199), (4, 600)):
+            result = results[number]
+            end = 2 * result.length
+            if end != 2 * lengths[number] or column not in (end - 1, end - 2):
+                raise model.ModelError(f"{case.name}: column {column} is not in the last result beat of row {number}")
+            thickness_codes, zeff, median = result.codes
+            above = results[number - 1].codes[1]
+            newest = results[number + 1].codes[1]
+            padded = np.where(np.arange(COLUMNS) < end, above, 0)
+            held = np.concatenate([above[:end], above[end - 2:end], above[end + 2:]])
+            for other in (padded, held):
+                flags = model.detect(zeff, model.medians(other, zeff, newest), thickness_codes, result.config)
+                if result.flags[column] or not flags[column] or median[column] != 90:
+                    raise model.ModelError(f"{case.name}: the entries past row {number}'s end do not decide "
+                                           f"column {column}")
+    return case, check
+
+
+def features():
+    case = Case("features", 28)
+    case.start(DIRECT.replace(min_area=0))
+    mask = Mask(13)
+
+    # One blob holds a full row and then the first and last columns of every row below it, so its last run of one
+    # row and its first run of the next are written to M4 back to back. A dot of another label on the next row's
+    # second, third, fourth or fifth beat ends that first run one to four cycles after the row end's write. The
+    # row below the full one has no dot, since the full row would hold its median high.
+    mask.horizontal(1, 0, COLUMNS - 1)
+    mask.dot(2, 0)
+    mask.dot(2, COLUMNS - 1)
+    ladder = (((0,), 2), ((0,), 6), ((0, 1), 3), ((0, 1), 7), ((0,), 4), ((0,), 8), ((0, 1), 5), ((0,), 9))
+    for offset, (columns, dot) in enumerate(ladder):
+        row = 3 + offset
+        for column in columns:
+            mask.dot(row, column)
+        mask.dot(row, COLUMNS - 1)
+        mask.dot(row, dot)
+    for hi, lo in mask_rows(mask.cells):
+        case.row(hi, lo)
+    case.finish()
+
+    def check(case, expected):
+        check_flags(case, expected, mask.cells[:-1])
+        areas = sorted(record.fields & 0xFFF for record in expected.records)
+        ladder_area = COLUMNS + 2 + sum(len(columns) + 1 for columns, _ in ladder)
+        if areas != [1] * len(ladder) + [ladder_area]:
+            raise model.ModelError(f"{case.name}: records of areas {areas}")
+    return case, check
+
+
+def handshake():
+    case = Case("handshake", 26)
+    case.start(DIRECT.replace(min_area=0))
+    trials = []
+
+    def catch_up():
+        case.ring_idle_until(max(case.ring_now, ring_cycle_at(core_time(case.now)) + 1))
+
+    def row(length):
+        case.row(*noisy_row(case), beats=length)
+
+    row(16)
+    row(16)
+    for trial in range(5):
+        # The segment holds one set, and one shift later another. The first update is sent at once; the second
+        # lands in the ring cycle after the request rises, while the core still waits for the request. The first
+        # update comes 3, 13, 23, 33 and 43 ns after a core edge in turn.
+        later = DIRECT.replace(c0=200 + 150 * trial, zeff_threshold=20 + trial, thickness_threshold=10, min_area=0)
+        stream = [trial % 2] + config_bits(later)[:SEGMENT_BITS - 1]
+        earlier = Config(sum(bit << position for position, bit in enumerate(stream[:model.CONFIG_BITS])))
+        case.idle(40)
+        catch_up()
+        while ring_time(case.ring_now + SEGMENT_BITS) // 1000 % 50 != 3 + 10 * trial:
+            case.ring_idle()
+        case.ring_shift_in(stream)
+        case.ring_update()
+        case.ring_shift_in([0])
+        case.ring_update()
+
+        # a row that starts while only the first set can be pending, and a row that keeps its set
+        case.wait_pending(earlier)
+        trials.append((case.now, earlier, later))
+        row(8)
+        kept = case.now
+        row(8)
+        case.idle_until(kept + 4 + model.SET_HOLD)
+        case.wait_pending(later)
+        row(16)
+        row(16)
+    case.finish(400)
+
+    def check(case, expected):
+        epoch = expected.epochs[0]
+        for start, earlier, later in trials:
+            index = next(index for index, row in enumerate(epoch.rows) if row.start == start)
+            if epoch.rows[index].config != earlier or epoch.rows[index + 2].config != later:
+                raise model.ModelError(f"{case.name}: the rows at cycle {start} do not carry the two sets in turn")
+            swapped = copy.deepcopy(epoch)
+            swapped.rows[index].config = later
+            other = model.compute_results(swapped, {}, len(case.core))[index]
+            if other.words == expected.results[0][index].words:
+                raise model.ModelError(f"{case.name}: the row at cycle {start} gives the same results with either set")
+    return case, check
+
+
+handshake.core_period = 50000
+handshake.transfer_floor = True
+
+
 BUILDERS = [workload, gaps, coreg, arith, labels, pressure, reuse, config, protocol, resets, status, random_mix,
-            short_rows, ratio]
+            short_rows, ratio, workload_130, collisions, overhang, features, handshake]
 
 
 def main(names):
@@ -1801,6 +1980,7 @@ def main(names):
         if names and builder.__name__ not in names:
             continue
         model.set_core_period(getattr(builder, "core_period", model.NOMINAL_CORE_PERIOD))
+        model.set_transfer_floor(getattr(builder, "transfer_floor", False))
         case, check = builder()
         expected = model.simulate(case.core, case.ring)
         if check is not None:
@@ -1808,6 +1988,7 @@ def main(names):
         lines = write_case(case, expected)
         print(summary(case, expected, lines))
     model.set_core_period(model.NOMINAL_CORE_PERIOD)
+    model.set_transfer_floor(False)
 
 
 if __name__ == "__main__":

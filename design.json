@@ -61,17 +61,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+case=workload",
+      "+case=workload_130",
       "+case=gaps",
       "+case=coreg,arith",
-      "+case=labels",
+      "+case=labels,features",
       "+case=pressure,reuse",
       "+case=config",
-      "+case=protocol",
-      "+case=short_rows",
+      "+case=protocol,status",
+      "+case=short_rows,collisions,overhang",
       "+case=resets",
-      "+case=status",
       "+case=random",
-      "+case=ratio"
+      "+case=ratio,handshake"
     ]
   },
   "spec": "doc/spec.rst",

@@ -171,6 +171,9 @@ Clock gate and SRAM enable review
 We read every clock gate (416 instances) and every SRAM read and write enable in the RTL against the Test section of the
 specification and the Plan of *Portico-FBD power*.
 Where a fault planted in a copy of the RTL shows coverage, the testbench runs that fail are named. No case is an open fault.
+Rows R4-6, R4-8, R4-9 and R4-12 first had no locked case for some of their paths. Cases were then added for them, and the
+sign-off's fault check plants each of those faults and names the run that must fail. The figures of these four rows come
+from that check at commit b09fb35.
 
 .. list-table::
    :header-rows: 1
@@ -224,15 +227,18 @@ Where a fault planted in a copy of the RTL shows coverage, the testbench runs th
    * - R4-6
      - Ring clock gates (segment, shadow, transfer register, status copy) through a ring reset in mid-transfer and in the first
        ring cycle after it.
-     - safe, partly uncovered
+     - safe, snapshot wait uncovered
      - The transfer gate needs the dirty bit or the need level, which the ring reset clears, so the transfer register holds
        through the reset. Its other term (request and acknowledge low) keeps the set still while the core copies it. Without
-       that term all twelve runs pass, because no locked update lands between a request and the core's copy, and an RTL run
-       cannot show a torn copy. The core's eight-cycle wait before the first snapshot after a reset is in the same position, and
-       its gate without the wait also passes all twelve runs.
-     - ``resets`` for the ring reset. No locked case for the two handshake terms. The transfer term would need an update in the
-       ring cycle after a request rises with the core clock slower than the ring clock (``ratio``). The interface leaves a
-       status copy that close to a core reset open, so the wait rests on this review.
+       that term the twelve locked runs pass, because no locked update lands between a request and the core's copy, and an RTL
+       run cannot show a torn copy. The ``handshake`` case updates the set again in the ring cycle after a request rises, with
+       the core at 50 ns, and starts a row while only the first set can be pending. With the term removed the transfer
+       register takes the second set before the core copies it, so that row carries the wrong set. 80 result beats of the
+       case differ, and of its 11 records one is missing and three others come instead. The core's eight-cycle wait before
+       the first snapshot after a reset is in the same position, and its gate without the wait also passes all twelve
+       locked runs.
+     - ``resets`` for the ring reset, ``handshake`` (run ``ratio,handshake``) for the transfer term. No case for the
+       snapshot wait: the interface leaves a status copy that close to a core reset open, so the wait rests on this review.
    * - R4-7
      - Scan shift with ``scan_en`` and ``test_mode`` high.
      - safe
@@ -244,22 +250,28 @@ Where a fault planted in a copy of the RTL shows coverage, the testbench runs th
    * - R4-8
      - M0 read only in delay rows and written on every beat. After a one-beat row the next row's column 0 read meets the write,
        in consecutive cycles when one-beat rows come back to back.
-     - safe, not covered
+     - safe
      - The writes must stay on every beat, since the next row may take ``delay`` 1, and writing only in delay rows fails six
        runs. A collision returns the write data through the wrapper's bypass, two deep for M0. The one M0 collision in the
-       locked cases (``short_rows``) falls on lo pixels that the row's shift of +5 leaves unused, and no case collides twice in
-       a row, so a wrapper without any M0 bypass passes all twelve runs.
-     - Writes by ``gaps``, ``coreg``, ``config``, ``short_rows``, ``resets`` and ``ratio``. No locked case for the bypass. It
-       would need two one-beat rows and then a row, all with ``delay`` 1 and ``shift`` 0 (``short_rows``).
+       locked cases (``short_rows``) falls on lo pixels that the row's shift of +5 leaves unused, and no locked case collides
+       twice in a row, so a wrapper without any M0 bypass passes the twelve locked runs. The ``collisions`` case runs one-beat
+       rows back to back with ``delay`` 1 and ``shift`` 0, two and three in a row, and without the M0 bypass 7 of its result
+       beats differ.
+     - Writes by ``gaps``, ``coreg``, ``config``, ``short_rows``, ``resets`` and ``ratio``. The bypass by ``collisions``
+       (run ``short_rows,collisions,overhang``).
    * - R4-9
      - M1 and M2 read at each beat and the older one written a cycle later, including a read past the centre row's end but
        inside the row above.
-     - safe, partly uncovered
+     - safe
      - That read is needed, because the column is the right neighbour of the centre row's last result beat and holds the above
-       row's entry. Reading only inside the centre row passes all twelve runs. ``protocol``, ``random`` and ``short_rows`` make
-       such reads (1,037, 1,231 and 3,818 of them) but none changes a median. Without the collision bypass ``short_rows`` fails.
-     - ``short_rows`` for collisions. No locked case for the read past the centre row. It would need a short row between two
-       longer ones whose Zeff changes across the cut (``short_rows``).
+       row's entry. ``protocol``, ``random`` and ``short_rows`` make such reads (1,037, 1,231 and 3,818 of them). Leaving the
+       read out, so that the capture register keeps the previous word, passes the twelve locked runs. Counting the above row
+       as padding there instead fails ``short_rows`` already, on a one-beat result row under a two-beat row (one result beat
+       and one record). The ``overhang`` case puts rows of 100 and 301 beats between rows of 512, with the above row's Zeff
+       rising just past the cut, so that those entries decide the last pixel's flag in each lane. Both faults change both
+       flags and the records of the blobs around them. Without the collision bypass ``short_rows`` fails.
+     - ``short_rows`` for collisions, ``overhang`` (run ``short_rows,collisions,overhang``) for the read past the centre
+       row.
    * - R4-10
      - M3 read one word ahead, word 0 read at the previous row's last beat, and each result beat written.
      - safe
@@ -277,15 +289,16 @@ Where a fault planted in a copy of the RTL shows coverage, the testbench runs th
    * - R4-12
      - M4 update that skips the read when its label is fresh or still in flight, and scan reads in free cycles through the same
        capture register.
-     - safe, partly uncovered
+     - safe
      - An update one, two or three cycles behind an earlier update of the same label takes that result from the write, recent or
        older register instead of reading, since the read would meet or precede the earlier write. Only the two-cycle path is
-       taken in the locked cases (three times, in ``short_rows``), and removing the one- or the three-cycle path passes all
-       twelve runs. The fresh path fails all twelve runs when removed, and a scan read let through in the cycle of its member's
-       write fails ``short_rows``.
-     - All runs for the fresh path, ``short_rows`` for the two-cycle path and the scan. No locked case for the one- and
-       three-cycle paths. They would need a blob that holds the last run of one row and the first run of the next at full rate,
-       with a run of another label on the next row's second or fourth beat (``labels``).
+       taken in the locked cases (three times, in ``short_rows``), and removing the one- or the three-cycle path passes the
+       twelve locked runs. The ``features`` case has a blob whose last run of one row and first run of the next meet at full
+       rate, with a dot of another label on the next row's second to fifth beat. Its record of 1,045 pixels comes out with
+       1,042 without the one-cycle path and with 13 without the three-cycle path. The fresh path fails all twelve runs when
+       removed, and a scan read let through in the cycle of its member's write fails ``short_rows``.
+     - All runs for the fresh path, ``short_rows`` for the two-cycle path and the scan, ``features`` (run ``labels,features``)
+       for the one- and three-cycle paths.
    * - R4-13
      - Blob queue entries and the scan's sum and record registers.
      - safe

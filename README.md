@@ -97,10 +97,9 @@ gate, registers by unit and group, and SRAM accesses ([runs/power_r05.rst](runs/
   row followed by a gap, or at the end of a frame, the last results of the row before it wait for that row start
   (review case R3-6, specified in the interface).
 - Two mutants survive, each shown unobservable under the interface (listed in `tests/README.rst`).
-- Some paths are correct by review but exercised by no locked case: the co-registration line buffer's collision bypass,
-  line-buffer reads past a short centre row that change a median, the label table update's one- and three-cycle
-  paths, the ring transfer gate's handshake term and the snapshot gate's wait after a core reset (design review R4-6,
-  R4-8, R4-9, R4-12). The testbench is locked, so each row names the case that would cover it.
+- The snapshot gate's wait after a core reset is correct by review but exercised by no case, because the interface
+  leaves a status copy that close to a core reset open (design review R4-6). The other paths that no locked case
+  exercised (R4-6, R4-8, R4-9, R4-12) now have cases of their own, and each case's run fails on its planted fault.
 - Setup slack fell from +0.998 ns (release 1.0) to +0.567 ns, on the label scan's search, whose comparator bank now also
   drives the state gates' release enables. It still meets the clock with the flow's margins.
 - The static IR drop rose from 0.05% to 0.11%. Its worst nodes sit in the strip west of the first supply strap, where

@@ -1,3 +1,5 @@
+include = "signoff/fbd_faults.toml"
+
 design = "$design_file"
 
 [files]

@@ -1,3 +1,4 @@
+# The planted faults of the design review's uncovered rows, each of which a new case catches
 [[fault]]
 patch = "tests/faults/m0_bypass.patch"
 fails = "bench:run/case=short_rows,collisions,overhang"

@@ -33,9 +33,12 @@ module fbd_label_scan (
   logic         take;
   logic         search_active;
   logic [7:0]   search_label;
-  logic [7:0]   search_last;
+  logic [15:0]  above_high;       // groups of 16 labels above the last member's group
+  logic [15:0]  at_high;          // the last member's group of 16 labels
+  logic [15:0]  above_low;        // places in a group above the last member's place
   logic         search_first;
   logic [255:0] candidates;
+  logic         above_clk;
   logic         candidate_more;
   logic [7:0]   candidate_label;
   logic         find;
@@ -105,10 +108,12 @@ module fbd_label_scan (
   assign release_owns_bank = record_busy && !record_single;
   assign scan_operand      = release_owns_bank ? record_label : search_label;
 
+  // The last member found is held decoded by halves, so that each label's greater-than term is one gate away from
+  // the registers and no register drives all 256 comparisons.
   always_comb begin
     candidates = '0;
     for (int i = 1; i < 256; i++) begin
-      candidates[i] = (group_hit[i] || search_label == 8'(i)) && 8'(i) > search_last;
+      candidates[i] = (group_hit[i] || search_label == 8'(i)) && (above_high[i / 16] || (at_high[i / 16] && above_low[i % 16]));
     end
   end
 
@@ -153,18 +158,42 @@ module fbd_label_scan (
     if (!rst_n) begin
       search_active <= 1'b0;
       search_label  <= '0;
-      search_last   <= '0;
       search_first  <= 1'b0;
     end else if (take) begin
       search_active <= 1'b1;
       search_label  <= group_next_label;
-      search_last   <= '0;
       search_first  <= 1'b1;
     end else if (search_done) begin
       search_active <= 1'b0;
     end else if (find) begin
-      search_last  <= candidate_label;
       search_first <= 1'b0;
+    end
+  end
+
+  // LAST MEMBER
+  // A take starts above label 0. The gate opens only on a take or a find, so a find needs no hold multiplexer.
+  fbd_clock_gate u_last_gate (
+    .clk         (clk),
+    .enable      (take || find),
+    .test_enable (scan_en),
+    .gated_clk   (above_clk)
+  );
+
+  always_ff @(posedge above_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      above_high <= 16'hfffe;
+      at_high    <= 16'h0001;
+      above_low  <= 16'hfffe;
+    end else if (take) begin
+      above_high <= 16'hfffe;
+      at_high    <= 16'h0001;
+      above_low  <= 16'hfffe;
+    end else begin
+      for (int n = 0; n < 16; n++) begin
+        above_high[n] <= 4'(n) > candidate_label[7:4];
+        at_high[n]    <= 4'(n) == candidate_label[7:4];
+        above_low[n]  <= 4'(n) > candidate_label[3:0];
+      end
     end
   end
 

@@ -24,7 +24,9 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
+# Setup first, on the extracted wires that routing left, and then hold, which keeps the setup margin
 global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -setup_margin $setup_margin -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent
 
 # PLACE THE NEW CELLS

@@ -26,8 +26,8 @@ foreach net [$block getNets] {
 # REPAIR
 # Setup first, on the extracted wires that routing left, and then hold, which keeps the setup margin
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -setup_margin $setup_margin -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -setup -setup_margin $routed_setup_margin
+repair_timing -hold -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent
 
 # PLACE THE NEW CELLS
 # Cells that kept their master are locked, so that the legalizer moves only the new and resized ones.

@@ -118,11 +118,15 @@ set rc_rules $platform_dir/rcx_patterns.rules
 # at 0.88 times, so each extraction is written once for each corner, scaled alike.
 set extraction_scale {slow 1.12 fast 0.88}
 
-# HOLD REPAIR ON THE ROUTED LAYOUT
+# TIMING REPAIR ON THE ROUTED LAYOUT
 # Hold slack that the repair on the routed layout aims for at the fast corner. It times the parasitics that sign-off
 # extracts, so the margin only covers the wires of the new cells, which the repair has to estimate. Their route took
 # up to 0.01 ns of slack, and 0.05 ns leaves room for a larger repair after a netlist change.
 set routed_hold_margin 0.05
+# Setup slack that the same repair aims for first. Detailed routing lengthened single nets behind drive-1 cells by
+# up to 0.5 ns against the global-route estimate (run r10, u_label.looked_forward), which the repair before routing
+# could not see, so paths under 0.3 ns are resized or buffered on the extracted wires.
+set routed_setup_margin 0.3
 
 # DECAP
 # Decap cells go in before detailed routing, beside the clock tree's drivers, so that the router sees their Metal1.

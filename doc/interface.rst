@@ -19,7 +19,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 8.70 ns
+     - core clock, 8.70 ns (7.69 ns in the 130 MHz grade)
    * - ``rst_n``
      - in
      - 1
@@ -391,21 +391,27 @@ ratio of the two clocks, and with Tc the ``clk`` period and Tr the ``ring_clk`` 
    * - Bound
      - Any periods
      - At 8.70 ns and 40 ns
+     - At 7.69 ns and 40 ns
    * - pending set after ``ring_update``, no transfer open
      - Tr + 4 Tc
      - 100 ns (74.8 ns)
+     - 100 ns (70.8 ns)
    * - transfer start to the next start
      - 6 Tr + 7 Tc
      - 320 ns (300.9 ns)
+     - 320 ns (293.8 ns)
    * - age of the captured snapshot
      - 9 Tr + 6 Tc
      - 600 ns (412.2 ns)
+     - 600 ns (406.1 ns)
    * - first set pending after a core reset
      - 14 Tc + 10 Tr
      - 600 ns (521.8 ns)
+     - 600 ns (507.7 ns)
    * - status valid after the later reset release
      - 2 (9 Tr + 6 Tc) + 16 Tc
      - 1,000 ns (963.6 ns)
+     - 1,000 ns (935.3 ns)
 
 Each formula counts a level that crosses a two-stage synchronizer as acted on at most three periods of the receiving clock later.
 The input unit takes the pending set at an accepted row start only when the start is sampled at least 20 edges after E(r, 4) of

@@ -5,7 +5,8 @@ Portico-FBD finds foreign bodies in dual-energy X-ray line scans.
 It takes a high- and a low-energy row of 1,024 pixels, aligns them, turns every pixel pair into a thickness code and an effective
 atomic number (Zeff) code, compares Zeff with the median of its 3-row by 5-column neighbourhood, flags the outliers and groups the flagged
 pixels into blobs, which leave as records.
-It is one flat block ``fbd`` on IHP SG13G2, closed at 115 MHz (8.70 ns) at the slow corner, with five two-port SRAMs.
+It is one flat block ``fbd`` on IHP SG13G2 with five two-port SRAMs, closed at the slow corner in two speed grades: 115 MHz (8.70 ns) and
+130 MHz (7.69 ns).
 What is seen at the ports and registers is fixed in the interface note (*Portico-FBD interface*), which this document does not repeat.
 
 Units
@@ -230,6 +231,9 @@ Closure and judging
 At each row end, a label that had pixels in the previous row and none in this one, and is not merged, is closed and marked for judging.
 A scan takes the lowest marked label, finds its group (itself and every label that points to it), reads each member's M4 entry, sums them, and
 queues a record when the area is above ``min_area``. It then frees the whole group.
+Members are found one per free cycle in increasing order, as the lowest label of the group above the last one found. The last member is held
+decoded by halves (the groups of 16 labels above it, its own group, and the places above it in a group), so that each label's comparison
+is one gate from a register.
 The scan uses only the M4 read cycles that the pixel side leaves free, and waits while the record queue is full, holding the group's labels.
 Freeing a merged label then is safe: its survivor had pixels in the merge row, so it closes at the end of the next row at the earliest, and
 every row written after the merge names only the survivor.
@@ -286,7 +290,7 @@ SRAMs have no reset state. Every unit tracks which rows and labels it has writte
 Clocks and crossings
 --------------------
 
-``clk`` (8.70 ns) clocks everything but the ring segment, the shadow, the transfer register and the status copy, which run on ``ring_clk``
+``clk`` (8.70 ns, or 7.69 ns in the 130 MHz grade) clocks everything but the ring segment, the shadow, the transfer register and the status copy, which run on ``ring_clk``
 (40 ns, asynchronous).
 
 - Configuration. ``ring_update`` loads the shadow and sets a dirty bit. When the handshake is idle (request low, synchronized acknowledge low) and
@@ -336,11 +340,40 @@ Assertions in the RTL check on every cycle that a group's next value equals its 
    * - ``func``
      - 0
      - 0
-     - ``clk`` 8.70 ns, ``ring_clk`` 40 ns
+     - ``clk`` 8.70 ns (7.69 ns in the 130 MHz grade), ``ring_clk`` 40 ns
    * - ``shift``
      - 1
      - 1
      - both 40 ns
+
+Speed grades
+------------
+
+The block is built and signed off in two speed grades from the same RTL, floorplan, power grid, pin places and layout
+scripts. A grade differs only in the core period, which one constraint file per grade sets and which the functional
+and shift constraints of the grade read. Crossings and asynchronous inputs are bounded by the grade's period. Every
+latency counted in cycles is the same in both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Configuration
+     - ``clk``
+     - Crossing bound
+     - Power, workload run
+   * - 115 MHz
+     - ``fbd``
+     - 8.70 ns
+     - 8.70 ns
+     - at most 48.0 mW
+   * - 130 MHz
+     - ``fbd_130``
+     - 7.69 ns
+     - 7.69 ns
+     - at most 54.0 mW
+
+``make GRADE=115`` and ``make GRADE=130`` build the grades into their own folders; ``make signoff`` signs off both.
 
 Size
 ----
@@ -481,6 +514,12 @@ A register is copied when its span is over D and its slack is under S, with both
   sign-off's extraction, and repair's margin: 0.18 + 0.30 + 0.05 = 0.53 ns. S is 0.55 ns.
 
 The figures are ``duplication_span`` and ``duplication_slack`` in the flow settings.
+
+At 7.69 ns (the 130 MHz grade) no item of the budget depends on the period. D follows from the wire and the buffer
+alone, so it stays 1,200 um. For S we measured the two layout terms again on the 130 MHz grade's first routed run
+(r09): the clock tree took 0.07 ns from the worst path (placement +0.205 ns, clock tree +0.138 ns), and extraction
+0.29 ns against the global-route estimate (+0.198 ns, routed -0.087 ns). That gives 0.07 + 0.29 + 0.05 = 0.41 ns,
+under the 0.53 ns of the 115 MHz grade, so S = 0.55 ns holds for both grades and the settings do not differ.
 
 Stage
 ~~~~~

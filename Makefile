@@ -55,9 +55,12 @@ $(BUILD)/duplicate/$(TOP).odb: flow/duplicate.tcl $(SETTINGS) $(CONSTRAINTS) $(B
 	$(call layout_stage,duplicate)
 	grep -E '^(duplication criterion|no register|[0-9]+ registers meet)' $(BUILD)/duplicate/log.txt
 
+DUPLICATION_TABLE := runs/duplication$(if $(filter 115,$(GRADE)),,_$(GRADE)).rst
+DUPLICATION_TITLE := Register duplication, $(GRADE) MHz grade
+
 duplication-table: $(BUILD)/duplicate/$(TOP).odb
 	python3 scripts/duplication_table.py $(BUILD)/duplicate/before.txt $(BUILD)/duplicate/after.txt \
-	  $(BUILD)/duplicate/copies.txt --out runs/duplication.rst
+	  $(BUILD)/duplicate/copies.txt --out $(DUPLICATION_TABLE) --title "$(DUPLICATION_TITLE)"
 
 # The stage with a criterion loosened to every watched register that a copy can serve, in a folder of its own:
 # the copies must reach the scan chains and pass the equivalence check. It shares the checker's folder with the
@@ -329,7 +332,7 @@ xcheck-bad:
 	! $(call xcheck_simulation,$(BUILD)/tests/xcheck_undriven,blob_ready)
 	grep -q 'XCHECK FAIL: a control output was unknown' $(BUILD)/tests/xcheck_undriven/sim.txt
 
-topmetal2:
+topmetal2: $(TOPMETAL2_GDS)
 	$(KLAYOUT_PYTHON) scripts/topmetal2_check.py $(TOPMETAL2_GDS)
 
 topmetal2-bad:
@@ -431,7 +434,10 @@ view-checks: check-abstract check-abstract-bad check-liberty check-liberty-bad c
 stage-slack-final: $(BUILD)/final/$(TOP).odb $(VIEW_DIR)/$(TOP)_slow.spef
 	STAGE=final $(LAYOUT_RUN) scripts/stage_slack.tcl
 
-signoff-grade: signoff-full views view-checks clock-report stage-slack-final own-checks
+# The own checks run in a make of their own once the final netlist and GDS exist, so that the scan shift takes the
+# final netlist, which this make could not see when it started
+signoff-grade: signoff-full views view-checks clock-report stage-slack-final
+	$(MAKE) own-checks
 
 # Both grades from the same commit
 SIGNOFF_GRADES := $(addprefix signoff-,115 130)

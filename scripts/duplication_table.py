@@ -72,6 +72,7 @@ def main():
     parser.add_argument("after", help="register figures after duplication")
     parser.add_argument("copies", help="copies made by the duplication stage")
     parser.add_argument("--out", help="reStructuredText file; printed when not given")
+    parser.add_argument("--title", default="Register duplication", help="title of the table's page")
     args = parser.parse_args()
 
     before = read_figures(args.before)
@@ -86,7 +87,7 @@ def main():
         return min([after[name]["slack"]] + [after[copy]["slack"] for copy in copies.get(name, [])])
 
     lines = [".. Written by scripts/duplication_table.py from the duplication stage's reports (make duplication-table).", ""]
-    lines += ["Register duplication", "====================", ""]
+    lines += [args.title, "=" * len(args.title), ""]
     lines += [f"Criterion of the run: {criterion}.", ""]
 
     met = sorted(set(copies) | set(skipped), key=lambda name: before[name]["slack"] if name in before else 0.0)

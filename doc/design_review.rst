@@ -4,7 +4,8 @@ Design review
 Concrete cases were worked through the plan by reviewers who had no part in it and had only the requirements and the plan.
 Each row gives the failing case found, its severity, the fix now in the specification, and the test or run that covers it.
 A second set of cases, found later by reading the plan, follows in its own table, a third set comes from the review of the
-short-row change (R2-3), and a fourth from the review of the clock gates and SRAM enables.
+short-row change (R2-3), a fourth from the review of the clock gates and SRAM enables, and a fifth from the review of the
+130 MHz grade.
 Testbench runs are named by their ``+case`` argument.
 
 First review
@@ -334,3 +335,143 @@ from that check at commit b09fb35.
        the routed layout of run r06 the worst setup slack at the 96 gates' enable pins is +1.84 ns at the slow corner (shipped
        slow SPEF, ``g_state[15].g_vector[1]``), and the sign-off's gating checks passed.
      - No testbench run. Sign-off timing of r06 and of every later routed run.
+
+130 MHz grade review
+--------------------
+
+The 130 MHz grade changes one RTL module, the closure scan's search, which now holds its last member decoded by halves
+in place of ``search_last``, and the flow's repair on the routed layout, which now repairs setup before hold with a
+0.3 ns margin. A reviewer with no part in the change read the requirements, the specification, the plan in the record
+of r09 and the diff, and looked for the faults that retiming brings. Equality of the old and new search was proved by
+k-induction on the module with the old register beside the new ones (Yices and Z3, outside the repository), and the
+old module ran as a shadow beside the new one in all twelve testbench runs with no differing cycle. No functional
+fault was found. Two faults were in documents (R5-9, R5-13) and are fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 32 22
+
+   * - Item
+     - Case
+     - Finding
+     - Reason or action
+     - Covered by
+   * - R5-1
+     - ``candidates`` against the old ``(i > search_last)`` form during a search, including the first find after a
+       take, later members in the same group of 16 and in a higher one, and the last member.
+     - safe
+     - While ``search_active`` is high the registers always hold the decode of the old ``search_last``. Each search
+       starts with a take, which loads label 0 in both forms. A find that does not end the search loads the same
+       ``candidate_label`` into both, and a closed gate holds both. The decode is exact for all labels, because
+       ``i > L`` holds exactly when the high half of i is above that of L, or equal with the low half above.
+     - The proof. Shadow in all twelve runs with no differing cycle. Later members in another group of 16 occur in
+       ``labels`` (22), ``pressure,reuse`` (19), ``protocol`` (6), ``config`` and ``random``. Later members in
+       the same group occur in eight runs.
+   * - R5-2
+     - The claim of identical behaviour in every cycle, after a search ends with a find and no take. Example: a
+       group of one label, 164.
+     - safe, claim too wide
+     - The old scan keeps ``search_last`` at 0 when ``search_done`` is set, but the new gate opens on that find
+       and loads the decode of 164. Until the next take, ``candidates`` differs from the old form. No output can
+       see it, because ``candidates`` acts only through ``find``, which needs ``search_active``, and the next take
+       reloads label 0. The outputs and all other registers stay the same. The run record of the
+       change should claim the same member in the same cycle and the same outputs, not identical state.
+     - A cover trace of the proof reaches the difference at the third clock edge after reset. The testbench runs show
+       it in idle cycles of all twelve runs (8,317 in ``labels``) and never while a search is active.
+   * - R5-3
+     - A take in the cycle of a find that ends the search, and a take with the scan idle.
+     - safe
+     - A take and a find meet only when ``search_done`` is set. The take arm comes first in both forms, so both
+       load label 0. A take on an idle scan opens the gate through ``take`` alone. With the gate enabled by ``find``
+       alone, all twelve runs fail. Without the take arm in the gated block, all twelve fail. With the gate
+       enabled by ``take`` alone, eight fail.
+     - The proof. A take in the cycle of ``search_done`` occurs in ``labels`` (125), ``pressure,reuse`` (53),
+       ``config`` (16), ``protocol`` (12), ``random`` (3), ``gaps`` and ``coreg,arith``. Idle takes occur in all
+       twelve runs.
+   * - R5-4
+     - A find held back by ``bank_busy``, by ``release_owns_bank`` or by a member waiting for its read slot.
+     - safe
+     - Each stall clears ``find``, so the gate stays closed and the registers hold, as ``search_last`` did.
+     - The proof. During an active search ``bank_busy`` is high in ``labels`` (25 cycles) and ``pressure,reuse``
+       (120), ``release_owns_bank`` in ``labels`` (135) and ``pressure,reuse`` (138), and a member waits for its
+       slot in ``config`` (671), ``pressure,reuse`` (107), ``labels`` (34) and ``coreg,arith`` (2).
+   * - R5-5
+     - Label 255 as a member, and label 0.
+     - safe
+     - After label 255 the registers hold no bit above it (``at_high`` bit 15 alone), so the next find ends the
+       search, as ``i > 255`` did. Label 0 is never a candidate in either form. ``above_high[0]`` and
+       ``above_low[0]`` can only hold 0, so the netlist keeps them as two flops whose data input is tied low,
+       like the label-0 bits of the label table's vectors.
+     - The proof. Finds of label 255 occur in ``pressure,reuse`` (3) and ``status`` (1).
+   * - R5-6
+     - Core reset, in mid-search and before the first search, and the reset values of the three registers.
+     - safe
+     - A reset clears ``search_active``, so the reset values are never read before a take loads label 0. Reset
+       values of all ones in the three registers pass all twelve runs, and the proof still holds with them.
+     - The proof with ``rst_n`` free, and again with reset values of all ones. ``resets`` passes, and the
+       four-state reset run passes with no unknown control output.
+   * - R5-7
+     - Scan shift through the new flops, with ``scan_en`` on the new gate's test enable.
+     - safe
+     - The gate takes ``scan_en`` on its test enable like the other 416 gates. All 8,786 scan flops of the routed
+       130 MHz netlist, the 48 new ones included, lie on the nine chains. After a shift the registers can hold a
+       pattern that is no decode, but no search starts before a take reloads them.
+     - The scan shift simulation on the routed 130 MHz netlist passes on all nine chains (257 bits each, none
+       wrong). No testbench run raises ``scan_en``.
+   * - R5-8
+     - Timing of the new gate's enable, which comes through the search loop (``candidate_more`` to
+       ``search_done`` to ``take``) and is sampled at the gate's clock pin, earlier than at the flops it drives.
+     - safe
+     - On the routed 130 MHz database the gate's clock arrives at 1.097 ns and the clock of ``above_low[15]`` at
+       1.760 ns, so the enable has about 0.66 ns less time than a data input of the loop. Its setup slack is
+       still +0.300 ns at the slow corner, against +0.248 ns for the worst register of the scan class
+       (``search_label[0]`` through the comparator bank to ``above_low[15]``). Hold at the gate is +0.549 ns at
+       the fast corner. The class was -0.087 ns in r09.
+     - Static timing of that database at the slow and fast corners with the flow's extraction, recorded in r10.
+   * - R5-9
+     - The Plan of r09 against the RTL.
+     - fault, low
+     - The Plan describes a 256-bit mask register updated from a prefix OR of the candidates, with 256 more flops
+       and about 0.7% more utilization. The RTL instead holds 48 flops of decoded halves and adds 412 cells in
+       synthesis. The Plan's expected gain and risk describe the design that was not built. The record of r10
+       now describes the decoded halves and their cost, and why the mask form was dropped (global routing
+       overflowed).
+     - Record of r10.
+   * - R5-10
+     - Mutants in the new logic, for example ``at_high`` compared with ``>=`` instead of ``==``, ``at_high[15]``
+       stuck at 1, ``above_high[0]`` or ``above_low[0]`` stuck at 0, or a changed reset value.
+     - safe, not all catchable
+     - Each changes no output. ``above_high`` already covers each group that an ``at_high`` of ``>=`` adds, bits 0
+       of ``above_high`` and ``above_low`` are constant, and the reset values are never read (R5-6). No test can
+       catch them. If the sign-off draws one and its proof does not finish, the survivor must be listed with this
+       reason, since the design is not changed to remove a mutant. The sign-off's draw in r10 left only the two
+       survivors of release 1.1.
+     - The proof repeated with ``at_high`` compared with ``>=`` passes. Both the ``>=`` fault and the reset value
+       fault pass all twelve runs. The faults of R5-3 and a ``>=`` in ``above_low`` (eight runs fail) or a lost
+       ``above_high`` term (ten runs fail) are caught.
+   * - R5-11
+     - Valid bits, row starts, short-row flags, configuration sets, window and line-buffer bypasses, the label
+       table's read, add and write pipeline, crossings and resets after the change. Decomposition latency and
+       pixel-to-flag latency.
+     - safe
+     - No other RTL file changed, and the scan's outputs (selection, release, M4 read requests, records) are the
+       same in each cycle (R5-1). The decomposition stays at 7 cycles and the pixel-to-flag latency at one row
+       plus 5 beats plus 19 cycles.
+     - All twelve runs pass on the new RTL, each checking latency on every result beat. The shadow shows no
+       differing cycle.
+   * - R5-12
+     - Setup repair before hold repair on the routed layout, and the hold repair now bound by the 0.3 ns setup
+       margin, in both grades.
+     - safe at 130 MHz, not run at 115 MHz
+     - At 7.69 ns the routed stage resized 12 cells, WNS went from +0.055 to +0.168 ns with the SRAM read paths
+       binding, and the hold repair still reached +0.097 ns at the fast corner. The same script runs at 8.70 ns,
+       where a hold endpoint with less than 0.3 ns of setup slack would now get no buffer. The 115 MHz grade is
+       rebuilt with this flow and RTL and signed off in the runs after r10.
+     - The routed 130 MHz database above, and the whole sign-off of both grades (run table).
+   * - R5-13
+     - The routed setup margin's reason in the flow settings names run r10.
+     - fault, low
+     - No r10 record is committed, on the branch or on main, so the figure of up to 0.5 ns that justifies the
+       0.3 ns margin, and the +0.055 to +0.168 ns result, have no record to name. The record of r10 now gives
+       them.
+     - Record of r10.

@@ -108,3 +108,14 @@ layout tool reports, standard cells and macros.
      - 0
      - 979,589 cells (60.5%)
      - `r09_timing_130.rst <r09_timing_130.rst>`_
+   * - r10
+     - 4553e77 (working build)
+     - 130 MHz grade: whole sign-off, every check passed but ``record`` (no figures recorded yet); 115 MHz grade not
+       built (make stopped on an own check without its GDS)
+     - +0.168
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 973,596 cells (60.3%)
+     - `r10_scan_search.rst <r10_scan_search.rst>`_

@@ -184,3 +184,7 @@ Plan
 Cycle accounting. The change adds no pipeline stage and moves no register between stages: the search finds the same
 member in the same cycle as before. Decomposition latency stays at 7 cycles (S1 to S7) and the pixel-to-flag latency at
 one row plus 5 beats plus 19 cycles, so the locked cases, which check every beat, hold both.
+
+The mask register of the first row was built and dropped before routing: it added 1,179 cells, and global routing
+overflowed over the label table. The change as made holds the last member decoded by halves in 48 flops (record of
+r10).

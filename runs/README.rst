@@ -119,3 +119,14 @@ layout tool reports, standard cells and macros.
      - 0
      - 973,596 cells (60.3%)
      - `r10_scan_search.rst <r10_scan_search.rst>`_
+   * - r11
+     - bafb787
+     - both grades: whole sign-off from a clean clone with ``--record``, SIGNOFF PASS for ``fbd`` and ``fbd_130``,
+       views and own checks passed; figures below are the 130 MHz grade's (115 MHz: +0.737, +0.088, 969,552 cells)
+     - +0.168
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 973,596 cells (60.3%)
+     - `r12_release_2_0.rst <r12_release_2_0.rst>`_

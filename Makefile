@@ -107,7 +107,7 @@ $(BUILD)/route/$(TOP).odb: flow/route.tcl flow/decap.tcl $(SETTINGS) $(CONSTRAIN
 	$(call layout_stage,route)
 	cat $(BUILD)/route/summary.txt
 
-# HOLD REPAIR ON THE ROUTED LAYOUT
+# SETUP AND HOLD REPAIR ON THE ROUTED LAYOUT
 hold: $(BUILD)/hold/$(TOP).odb
 
 $(BUILD)/hold/$(TOP).odb: flow/hold_repair.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/route/$(TOP).odb

@@ -1,5 +1,5 @@
 r10: the scan's decoded last member, and setup repair on the routed layout
-=========================================================================
+==========================================================================
 
 Working build of both grades with ``make -j2 signoff CORES=7`` at commit 4553e77 (RTL a1a943f). The 130 MHz grade
 went through the whole sign-off; every check passed except ``record``, which has no recorded figures for

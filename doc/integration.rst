@@ -4,13 +4,49 @@ Integration notes
 These notes are for the chip team that places ``fbd`` in the inspection chip. The block is 2021.76 x 1357.02 um, uses
 Metal1 to Metal5 for signals and TopMetal1 for its supply, and leaves TopMetal2 to the chip. The behaviour at the ports
 is in the interface note (*Portico-FBD interface*), and the architecture in the specification (*Portico-FBD
-specification*). Figures below come from run r06, whose layout the release run r08 rebuilt unchanged (the same DEF),
-unless a line says otherwise.
+specification*). The block comes in two speed grades with the same outline, pins, macro places and supply grid:
+``fbd_130`` at 130 MHz and ``fbd`` at 115 MHz. Each grade has its own layout and its own set of views.
+
+Figures below come from run r06, the 115 MHz layout of release 1.1, unless a line says otherwise. Release 2.0 rebuilt
+both grades (run r11): every view of each grade was built and passed the checks in the table below, and the figures
+of release 2.0 that differ are given in the section on speed grades. The port timing table was not derived again
+for release 2.0, so the chip must read each grade's Liberty views, not that table, for the 130 MHz grade.
+
+Speed grades
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (r11)
+     - ``fbd_130``
+     - ``fbd``
+   * - ``clk`` period
+     - 7.69 ns
+     - 8.70 ns
+   * - bound on crossings and on the reset inputs
+     - 7.69 ns
+     - 8.70 ns
+   * - views
+     - ``build/fbd_130/views/``
+     - ``build/fbd/views/``
+   * - mean clock insertion delay at the registers, slow corner (``clk``, ``ring_clk``)
+     - 1.87 ns, 1.24 ns
+     - 1.85 ns, 1.23 ns
+   * - power, workload run
+     - 49.9 mW
+     - 44.5 mW
+   * - static IR drop, worst rail
+     - 0.06% (0.73 mV)
+     - 0.13% (1.50 mV)
+
+The grades share the RTL, so their function, ports and cycle counts are equal. The timing views of one grade must not
+stand in for the other's.
 
 Hand-off views
 --------------
 
-``make views`` writes every view from the final database into ``build/fbd/views/``, and ``make view-checks`` checks
+``make views`` writes every view from the final database into the grade's ``views`` folder, and ``make view-checks`` checks
 each one against what it stands for. ``make signoff`` runs both. Each check has a bad case that it must refuse (a pin
 moved to another edge, one setup arc 100 ps too long, one cell swapped, one connection left out of the parasitics, one
 output delay 1 ns too long), and each was seen to fail on it.
@@ -125,7 +161,8 @@ Output figures are at 30 fF. The mean clock insertion delay at the registers is 
 budgets' minimum delay of 0 ns allows, therefore meets the hold figures above.
 
 - ``rst_n`` and ``ring_rst_n`` have a setup arc only, the recovery check at their synchronizers. The block's own
-  constraints bound them instead by 8.70 ns from the pin and time no hold, and the chip must keep that bound.
+  constraints bound them instead by one core period from the pin (8.70 ns, or 7.69 ns in ``fbd_130``) and time no
+  hold, and the chip must keep that bound.
 - ``scan_en`` and ``test_mode`` have no arcs, since the ``func`` mode holds them low. For scan shift, the chip times
   the block from the netlist, the SPEF of each corner and ``fbd_shift.sdc``.
 - The kit's fast SRAM views are characterized at -55 C, and the standard cells at -40 C. The fast view mixes the two,
@@ -207,7 +244,8 @@ Every input is driven by ``sg13g2_buf_4``. Minimum delays are 0 ns, so the block
 Clocks, resets and modes
 ------------------------
 
-- ``clk`` runs at 115 MHz (8.70 ns) and ``ring_clk`` at 25 MHz (40 ns), asynchronous to each other. Both must run
+- ``clk`` runs at 115 MHz (8.70 ns) in ``fbd`` or 130 MHz (7.69 ns) in ``fbd_130``, and ``ring_clk`` at 25 MHz
+  (40 ns), asynchronous to each other. Both must run
   while the block is used.
 - ``rst_n`` and ``ring_rst_n`` may be asserted at any time. The interface note gives their minimum low times. The core
   needs a configuration set after every core reset, which the ring side sends by itself.
@@ -221,7 +259,8 @@ Rails on Metal1 (0.44 um) and horizontal Metal5 straps (2.2 um wide at a 37.8 um
 straps (4.0 um wide at a 75.6 um pitch), which are the block's supply pins. Over the SRAMs the Metal5 straps cross the
 macros' Metal4 supply pins.
 
-The static IR drop in r06 was 0.112% (1.34 mV) on VDD and 0.040% (0.48 mV) on VSS, at the 45.0 mW of the workload run,
+The static IR drop in r06 was 0.112% (1.34 mV) on VDD and 0.040% (0.48 mV) on VSS, at the 45.0 mW of the workload run
+(release 2.0: see Speed grades),
 with ideal supplies on the TopMetal1 straps. The 3% limit per rail holds for the block and the chip's grid together, so
 about 2.89% is left to the chip. This drop is an estimate in one respect: the SRAMs are abstracts, so their current is
 drawn at their supply pins and the drop inside the macros is not counted.

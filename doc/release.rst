@@ -1,6 +1,83 @@
 Portico-FBD release notes
 =========================
 
+Release 2.0
+-----------
+
+Release 2.0 adds a 130 MHz speed grade of ``fbd`` in the released outline, with the same function, ports, cycle counts,
+macro places and supply grid, and keeps the 115 MHz grade signed off from the same commit. Run r12, ``make signoff
+RELEASE=--release`` from a clean checkout of commit 2cc5e4c, signed off both grades with the figures recorded by run
+r11. The locked testbench and cases pass unchanged on both grades, beside five new cases.
+
+Changes:
+
+- A sign-off configuration for each grade (``signoff/fbd_130.toml``, ``signoff/fbd.toml``) with the shared settings in
+  one file, and one constraint file for each grade's period. ``make GRADE=130`` and ``make GRADE=115`` build the
+  grades, and ``make signoff`` signs off both.
+- The closure scan holds its last member decoded by halves, which took the only failing path at 7.69 ns (-0.087 ns in
+  r09) to +0.25 ns. The search finds the same member in the same cycle; a fresh review found no functional fault
+  (design review R5-1 to R5-13).
+- The repair after routing repairs setup on the extracted wires before hold.
+- New cases for the paths that no locked case exercised (design review R4-6, R4-8, R4-9, R4-12), each seen to fail on
+  its planted fault in every sign-off run, and the workload at 7.69 ns for the 130 MHz grade's power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Specification
+     - Release 1.1 (r08)
+     - 2.0, 130 MHz (r11)
+     - 2.0, 115 MHz (r11)
+   * - core clock, slow corner
+     - 8.70 ns or 7.69 ns
+     - setup slack +0.567 ns
+     - +0.168 ns
+     - +0.737 ns
+   * - hold, fast corner
+     - 0.05 ns uncertainty
+     - +0.092 ns
+     - +0.094 ns
+     - +0.088 ns
+   * - power, workload run
+     - at most 48.0 mW (115 MHz), 54.0 mW (130 MHz)
+     - 45.0 mW
+     - 49.9 mW
+     - 44.5 mW
+   * - scan shift and ring clock
+     - 25 MHz
+     - setup slack +7.31 ns
+     - +6.51 ns
+     - +7.45 ns
+   * - throughput
+     - one row per 512 cycles
+     - 512 cycles
+     - 512 cycles
+     - 512 cycles
+   * - decomposition stage balance
+     - within 1.5 ns
+     - 0.32 ns
+     - 0.53 ns
+     - 0.19 ns
+   * - outline
+     - fixed at RTL freeze
+     - die 2.744 mm2, 56.7%
+     - die 2.744 mm2, 57.0%
+     - die 2.744 mm2, 56.8%
+   * - static IR drop
+     - 3% per rail
+     - 0.11%
+     - 0.06%
+     - 0.13%
+   * - cells
+     - 62,000 ceiling
+     - 41,544, 51,641
+     - 42,206, 52,107
+     - 41,538, 51,441
+
+Each grade's hand-off views are the set of release 1.0, in the grade's own folder. The kit's extra DRC rules did not
+run on the layouts of this release.
+
 Release 1.1
 -----------
 

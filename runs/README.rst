@@ -130,3 +130,14 @@ layout tool reports, standard cells and macros.
      - 0
      - 973,596 cells (60.3%)
      - `r12_release_2_0.rst <r12_release_2_0.rst>`_
+   * - r12
+     - 2cc5e4c
+     - release 2.0: both grades, whole sign-off with ``--release`` from a clean clone, SIGNOFF PASS for ``fbd`` and
+       ``fbd_130``, views and own checks passed; the same DEFs as r11
+     - +0.168
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 973,596 cells (60.3%)
+     - `r12_release_2_0.rst <r12_release_2_0.rst>`_

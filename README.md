@@ -3,38 +3,62 @@
 Portico-FBD is the foreign-body detection unit of a dual-energy X-ray inspection chip.
 It aligns high- and low-energy rows of 1,024 pixels, decomposes every pixel pair into a thickness code and an effective
 atomic number (Zeff) code, compares Zeff with its 3 x 5 median background, flags the outliers and labels the flagged
-pixels into blobs in a single pass. It is one flat block, `fbd`, on IHP SG13G2 at 115 MHz, with five two-port SRAMs.
+pixels into blobs in a single pass. It is one flat block, `fbd`, on IHP SG13G2 with five two-port SRAMs, built in two
+speed grades from the same RTL and layout scripts: 130 MHz (`fbd_130`) and 115 MHz (`fbd`).
 
-![Routed layout](runs/pictures/r08_routed.png)
+![Routed layout of the 130 MHz grade](runs/pictures/r11_routed_130.png)
 
-**Status: signed off, release 1.1.** Run r08, `make signoff RELEASE=--release` from a clean checkout of the release
-commit 7aaa4cd, gave SIGNOFF PASS with the release bars and the figures recorded by run r07, and every view check and
-own check passed. The kit's extra DRC rules passed on the same layout (`make drc-extra`). Release 1.1 takes the workload power from 53.6 mW to 45.0 mW (target at most 48.0 mW) with clock gates
-on the label table's state vectors, and places decap cells beside the clock tree's drivers; the power record, the plan
-and the results are in [doc/power.rst](doc/power.rst). The locked testbench passes unchanged. Release 1.0 (run r05,
-commit d4479f5) stays nameable and rebuildable from its commit. Release note: [doc/release.rst](doc/release.rst).
+**Status: signed off, release 2.0, both grades.** Run r12, `make signoff RELEASE=--release` from a clean checkout of
+the release commit 2cc5e4c, gave SIGNOFF PASS for `fbd_130` and `fbd` with the release bars and the figures recorded by
+run r11, and every view check and own check passed for both. Release 2.0 adds the 130 MHz grade in the released outline:
+the closure scan's search holds its last member decoded (design review R5-1 to R5-13), and the repair after routing
+now repairs setup as well as hold ([runs/r09_timing_130.rst](runs/r09_timing_130.rst),
+[runs/r10_scan_search.rst](runs/r10_scan_search.rst), [runs/r12_release_2_0.rst](runs/r12_release_2_0.rst)). The
+locked testbench passes unchanged, with five new cases beside it. Releases 1.0 (r05, d4479f5) and 1.1 (r08, 7aaa4cd)
+stay rebuildable from their commits. Release note: [doc/release.rst](doc/release.rst).
 
 ## Targets and measured results
 
-Figures come from run r08 at commit 7aaa4cd ([runs/r08_release_1_1.rst](runs/r08_release_1_1.rst)), which rebuilt the
-layout of runs r06 and r07 unchanged (the same final DEF).
+Figures of both grades come from run r11 at commit bafb787, which recorded them, and which r12 at commit 2cc5e4c
+rebuilt from the same files.
+
+### 130 MHz grade (`fbd_130`)
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 8.70 ns | setup slack +0.567 ns | r08 sign-off |
-| Hold, fast corner | 0.05 ns uncertainty | hold slack +0.092 ns (flow margin 0.05 ns) | r08 sign-off |
-| Ring clock, scan shift | 25 MHz | setup slack +7.31 ns in `shift` | r08 sign-off |
-| Throughput | one row per 512 cycles | 512 cycles (`bench_row_cycles`) | r08 sign-off |
+| Core clock, slow corner | 7.69 ns | setup slack +0.168 ns | r11 sign-off |
+| Hold, fast corner | 0.05 ns uncertainty | hold slack +0.094 ns (flow margin 0.05 ns) | r11 sign-off |
+| Ring clock, scan shift | 25 MHz | setup slack +6.51 ns in `shift` | r11 sign-off |
+| Throughput | one row per 512 cycles | 512 cycles (`bench_row_cycles`, `workload_130` at 7.69 ns) | r11 sign-off |
+| Decomposition latency | at most 10 cycles | 7 cycles | specification, testbench |
+| Pixel-to-flag latency | one row plus a fixed constant | one row plus 5 beats plus 19 cycles, checked on every beat | testbench |
+| Decomposition stage balance | within 1.5 ns | 0.53 ns spread, routed with the shipped SPEF | r11 `make stage-slack-final` |
+| Register duplication table | fanout and slack before and after | criterion derived for 7.69 ns in the specification; no register met it, table in [runs/duplication_130.rst](runs/duplication_130.rst) | r11 |
+| Outline | the released outline | core 2001.6 x 1334.3 um, 57.0% at placement start; die 2.744 mm2 (goal at most 2.744 mm2) | r11 sign-off |
+| Static IR drop | 3% per rail | 0.06% | r11 sign-off |
+| Cells | 62,000 ceiling | 42,206 at synthesis, 52,107 placed | r11 sign-off |
+| Power | at most 54.0 mW in the workload run at 7.69 ns | 49.9 mW | r11 sign-off |
+| Layers | Metal1 to Metal5 and TopMetal1 | signals on Metal2 to Metal5; no TopMetal2 shape | r11 sign-off, own check |
+| Hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | all built by `make views` and checked by `make view-checks` | r11 |
+
+### 115 MHz grade (`fbd`)
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Core clock, slow corner | 8.70 ns | setup slack +0.737 ns | r11 sign-off |
+| Hold, fast corner | 0.05 ns uncertainty | hold slack +0.088 ns (flow margin 0.05 ns) | r11 sign-off |
+| Ring clock, scan shift | 25 MHz | setup slack +7.45 ns in `shift` | r11 sign-off |
+| Throughput | one row per 512 cycles | 512 cycles (`bench_row_cycles`) | r11 sign-off |
 | Decomposition latency | at most 10 cycles | 7 cycles | specification, testbench |
 | Pixel-to-flag latency | one row plus a fixed constant | one row plus 5 beats plus 19 cycles, checked on every beat, short rows included | testbench |
-| Decomposition stage balance | within 1.5 ns | 0.32 ns spread, routed with the shipped SPEF | r08 `make stage-slack-final` |
-| Register duplication table | fanout and slack before and after | criterion derived in the specification; no register met it, table in [runs/duplication.rst](runs/duplication.rst) | r08 |
-| Outline | about 1.5:1 at 56%, fixed at RTL freeze | core 2001.6 x 1334.3 um, 1.50:1, 56.7% at placement start; die 2.744 mm2 (goal at most 2.744 mm2) | r08 sign-off |
-| Static IR drop | 3% per rail | 0.11% | r08 sign-off |
-| Cells | 31,000 estimated, 62,000 ceiling | 41,544 at synthesis, 51,641 placed; by unit in the specification | r08 sign-off |
-| Power | at most 48.0 mW in the workload run (release 1.1) | 45.0 mW | r08 sign-off |
-| Layers | Metal1 to Metal5 and TopMetal1 | signals on Metal2 to Metal5; no TopMetal2 shape | r08 sign-off, own check |
-| Hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | all built by `make views` and checked by `make view-checks` | r08 |
+| Decomposition stage balance | within 1.5 ns | 0.19 ns spread, routed with the shipped SPEF | r11 `make stage-slack-final` |
+| Register duplication table | fanout and slack before and after | criterion derived in the specification; no register met it, table in [runs/duplication.rst](runs/duplication.rst) | r11 |
+| Outline | about 1.5:1 at 56%, fixed at RTL freeze | core 2001.6 x 1334.3 um, 1.50:1, 56.8% at placement start; die 2.744 mm2 (goal at most 2.744 mm2) | r11 sign-off |
+| Static IR drop | 3% per rail | 0.13% | r11 sign-off |
+| Cells | 31,000 estimated, 62,000 ceiling | 41,538 at synthesis, 51,441 placed; by unit in the specification | r11 sign-off |
+| Power | at most 48.0 mW in the workload run (release 1.1) | 44.5 mW | r11 sign-off |
+| Layers | Metal1 to Metal5 and TopMetal1 | signals on Metal2 to Metal5; no TopMetal2 shape | r11 sign-off, own check |
+| Hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | all built by `make views` and checked by `make view-checks` | r11 |
 
 ## Use
 
@@ -44,37 +68,41 @@ The test command, which CI runs:
 make ci
 ```
 
-It runs the sign-off command's lock, design, testbench, coverage and mutant checks on the RTL, the flow through global
+Every target takes the grade from `GRADE=130` (the default, configuration `fbd_130`) or `GRADE=115` (`fbd`); each
+grade builds into `build/fbd_130` or `build/fbd`. `make ci` takes the 130 MHz grade. It runs the sign-off command's lock, design, testbench, coverage and mutant checks on the RTL, the flow through global
 placement and the duplication stage with its own checks (floorplan targets, decomposition stage slack, equivalence of the
 stitched netlist with the RTL, a duplication run with a loosened criterion whose copies must stitch and prove equal, and
 the refusals of the power estimate), the sign-off command's early check of the constraints on the placed layout, and the
 proof of the label table's state-vector gates with its bad case (`make gate-proof`, `make gate-proof-bad`). It took
-8 minutes from a clean clone with an empty HOME at commit d1fb8a5.
+11 minutes from a clean clone with an empty HOME at commit bafb787, beside a sign-off run.
 
-`make signoff` rebuilds everything from the committed files to GDS and the hand-off views (`make gds`, `make views`:
+`make signoff` runs `make signoff-grade` for both grades. Each rebuilds everything from the committed files to GDS and the hand-off views (`make gds`, `make views`:
 GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF for each corner, SDC per mode), runs the whole sign-off, the
 checks of every view, and the project's own checks (scan shift through every chain, four-state reset run, clock insertion
-delay and skew, routed stage slack, TopMetal2 spacing, the gate proof). It took 25 to 29 minutes on 15 cores in r04 and
-r05, and 25 minutes in r08. `RECORD=--record` renews
-`runs/signoff.csv`, and `RELEASE=--release` applies the release bars. `make drc-extra` runs the kit's extra DRC rules alone
-on the GDS, which takes over an hour.
+delay and skew, routed stage slack, TopMetal2 spacing, the gate proof). Both grades side by side (`make -j2 signoff
+CORES=7`) took 35 minutes on 15 cores in r11. `RECORD=--record` renews both grades' rows of `runs/signoff.csv`, and
+`RELEASE=--release` applies the release bars. `make drc-extra` runs the kit's extra DRC rules alone on a grade's GDS,
+which takes over an hour.
 
 `make power-estimate STAGE=place|cts|final` (default `cts`) runs the workload case on that stage's netlist and prices its
-activity at the typical corner with the stage's parasitics, into `build/fbd/power/STAGE.txt`: the clock network above and
+activity at the typical corner with the stage's parasitics, into `build/fbd_130/power/STAGE.txt` (or `build/fbd/`): the clock network above and
 below the clock gates, registers by unit and gating, logic, and each SRAM. It takes one to two minutes and fails when the
 bench fails or the dump annotates under 95% of the pins. Clock network, logic and SRAMs agree with the sign-off within
 1.2%, but registers read 0.58 of it, because the layout tool prices the flops' state-dependent clock power differently
 ([runs/power_estimate.rst](runs/power_estimate.rst)). Compare stages and ideas with each other, and take the sign-off
 for absolute figures.
 
-`make power-record POWER_RUN=build/signoff-full RUN_NAME=NAME POWER_RECORD=FILE` turns a whole sign-off run's power
+`make power-record POWER_RUN=build/signoff-full-fbd_130 RUN_NAME=NAME POWER_RECORD=FILE` turns a whole sign-off run's power
 report into the tables of a power record: classes, the clock network above and below the gates, buffers under each
 gate, registers by unit and group, and SRAM accesses ([runs/power_r05.rst](runs/power_r05.rst),
-[runs/power_r08.rst](runs/power_r08.rst)).
+[runs/power_r08.rst](runs/power_r08.rst), [runs/power_r11_130.rst](runs/power_r11_130.rst),
+[runs/power_r11_115.rst](runs/power_r11_115.rst)).
 
 ## Tools
 
-- `signoff` (the machine's sign-off command), configured in `signoff/fbd.toml` with the locked limits `signoff/fbd.limits.toml`.
+- `signoff` (the machine's sign-off command), configured in `signoff/fbd_130.toml` and `signoff/fbd.toml` with the
+  locked limits `signoff/fbd_130.limits.toml` and `signoff/fbd.limits.toml`; the settings they share are in
+  `signoff/fbd_common.toml`, the planted faults in `signoff/fbd_faults.toml`.
 - Synthesis, layout, four-state simulation and equivalence tools: see [tools/README.rst](tools/README.rst).
 - OpenROAD for pictures, Verilator, Python 3 and KLayout.
 - The IHP SG13G2 kit in `$PDK_ROOT`, and its technology and cell views as the flow platform in `$FLOW_HOME` packs them.
@@ -100,13 +128,17 @@ gate, registers by unit and group, and SRAM accesses ([runs/power_r05.rst](runs/
 - The snapshot gate's wait after a core reset is correct by review but exercised by no case, because the interface
   leaves a status copy that close to a core reset open (design review R4-6). The other paths that no locked case
   exercised (R4-6, R4-8, R4-9, R4-12) now have cases of their own, and each case's run fails on its planted fault.
-- Setup slack fell from +0.998 ns (release 1.0) to +0.567 ns, on the label scan's search, whose comparator bank now also
-  drives the state gates' release enables. It still meets the clock with the flow's margins.
-- The static IR drop rose from 0.05% to 0.11%. Its worst nodes sit in the strip west of the first supply strap, where
-  the sign-off's drop map steps between a clock buffer and the decap cell beside it; the flow's own grid analysis shows
-  no such step, and the cause is not found (run record of r08).
+- The 130 MHz grade meets its clock by +0.168 ns, on the SRAM read paths: the macros' clock-to-output is 6.97 ns at the
+  slow corner, and each read word goes straight into a capture register. Only the clock tree's arrival at the macros
+  can widen that margin; no useful skew is built.
+- The static IR drop of the 115 MHz grade is 0.13% (0.11% in release 1.1). Its worst nodes sat in the strip west of the
+  first supply strap in release 1.1, where the sign-off's drop map steps between a clock buffer and the decap cell
+  beside it; the flow's own grid analysis shows no such step, and the cause is not found (run record of r08). The
+  worst nodes of release 2.0 were not located.
+- The kit's extra DRC rules did not run on the layouts of release 2.0 (they passed on release 1.1's).
 - Further power steps are planned but not made: smaller root buffers under the clock gates (about 0.3 mW) and M3 writes
   only where a word changes (up to 1.5 mW, under the condition of review row R4-11).
 - The corner SPEFs and the Liberty views rest on the kit's single nominal extraction rules scaled by the sign-off
   command's corner factors, and the fast SRAM views are characterized at -55 C; both are estimates (integration notes).
-- The crossing bounds of the interface hold at the nominal clock periods; other periods follow the stated formulas.
+- The crossing bounds of the interface hold at the nominal clock periods of both grades; other periods follow the
+  stated formulas.

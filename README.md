@@ -19,8 +19,8 @@ stay rebuildable from their commits. Release note: [doc/release.rst](doc/release
 
 ## Targets and measured results
 
-Figures of both grades come from run r11 at commit bafb787, which recorded them, and which r12 at commit 2cc5e4c
-rebuilt from the same files.
+Figures of both grades come from run r11 at commit bafb787, which recorded them. r12 at commit 2cc5e4c rebuilt both
+layouts from the same files with the same final DEFs.
 
 ### 130 MHz grade (`fbd_130`)
 
@@ -74,7 +74,7 @@ placement and the duplication stage with its own checks (floorplan targets, deco
 stitched netlist with the RTL, a duplication run with a loosened criterion whose copies must stitch and prove equal, and
 the refusals of the power estimate), the sign-off command's early check of the constraints on the placed layout, and the
 proof of the label table's state-vector gates with its bad case (`make gate-proof`, `make gate-proof-bad`). It took
-11 minutes from a clean clone with an empty HOME at commit bafb787, beside a sign-off run.
+8 minutes from a clean clone with an empty HOME at commit 3b699c3 (11 minutes at bafb787, beside a sign-off run).
 
 `make signoff` runs `make signoff-grade` for both grades. Each rebuilds everything from the committed files to GDS and the hand-off views (`make gds`, `make views`:
 GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF for each corner, SDC per mode), runs the whole sign-off, the

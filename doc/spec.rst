@@ -379,8 +379,9 @@ Size
 ----
 
 The plan counted about 31,000 cells. The units were then synthesized alone with the block's settings (``make unit-cells``; figures
-from commit 21a9c0e, the RTL of release 1.1), which gives the counts below. The whole block synthesizes to 41,544 cells, well inside
-the 62,000-cell ceiling of the specification.
+from commit 21a9c0e, the RTL of release 1.1), which gives the counts below. The whole block of release 2.0 synthesizes to 41,538
+cells at 8.70 ns and 42,206 cells at 7.69 ns (run r11), well inside the 62,000-cell ceiling of the specification. The
+change of release 2.0 (the scan's decoded last member) was not counted by unit.
 
 .. list-table::
    :header-rows: 1

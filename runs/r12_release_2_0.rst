@@ -186,9 +186,22 @@ Those are r11's lines, with ``--record``. r12, with ``--release`` and the record
 The final DEF of each grade in r12 equals r11's. Every view check, the clock report, the routed stage report and
 every own check passed for both grades (``make signoff`` ended without error).
 
+Extra DRC rules
+---------------
+
+The kit's extra rules, which the whole run leaves out at this size, ran on their own with ``make drc-extra`` for each
+grade on r11's GDS, whose DEFs equal r12's (the GDS differ only in their time stamps): 151 minutes at 130 MHz and 149
+minutes at 115 MHz, on one core each beside other runs.
+
+.. code-block:: text
+
+    fbd_130  PASS  drc  3 of 3 items passed, 9083 s
+               gds/wires  0 shapes of the database are missing from the GDS
+               gds/cells  0 cells differ between the GDS and the database
+               deck       ran 862 KLayout rules
+    fbd      PASS  drc  3 of 3 items passed, 8962 s
+
 Not run
 -------
 
-- The kit's extra DRC rules (``make drc-extra``) did not run on either layout of this release; they take one to
-  two and a half hours on one core. They passed on the release 1.1 layout.
 - The power figures rest on the workload run without cell delays (no glitch power), as in release 1.1.

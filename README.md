@@ -10,7 +10,8 @@ speed grades from the same RTL and layout scripts: 130 MHz (`fbd_130`) and 115 M
 
 **Status: signed off, release 2.0, both grades.** Run r12, `make signoff RELEASE=--release` from a clean checkout of
 the release commit 2cc5e4c, gave SIGNOFF PASS for `fbd_130` and `fbd` with the release bars and the figures recorded by
-run r11, and every view check and own check passed for both. Release 2.0 adds the 130 MHz grade in the released outline:
+run r11, and every view check and own check passed for both. The kit's extra DRC rules passed on both layouts
+(`make drc-extra`). Release 2.0 adds the 130 MHz grade in the released outline:
 the closure scan's search holds its last member decoded (design review R5-1 to R5-13), and the repair after routing
 now repairs setup as well as hold ([runs/r09_timing_130.rst](runs/r09_timing_130.rst),
 [runs/r10_scan_search.rst](runs/r10_scan_search.rst), [runs/r12_release_2_0.rst](runs/r12_release_2_0.rst)). The
@@ -135,7 +136,6 @@ gate, registers by unit and group, and SRAM accesses ([runs/power_r05.rst](runs/
   first supply strap in release 1.1, where the sign-off's drop map steps between a clock buffer and the decap cell
   beside it; the flow's own grid analysis shows no such step, and the cause is not found (run record of r08). The
   worst nodes of release 2.0 were not located.
-- The kit's extra DRC rules did not run on the layouts of release 2.0 (they passed on release 1.1's).
 - Further power steps are planned but not made: smaller root buffers under the clock gates (about 0.3 mW) and M3 writes
   only where a word changes (up to 1.5 mW, under the condition of review row R4-11).
 - The corner SPEFs and the Liberty views rest on the kit's single nominal extraction rules scaled by the sign-off

@@ -1,0 +1,104 @@
+M3 written only where the word changes (design review R4-11, release 2.1)
+
+--- a/rtl/fbd_label.sv
++++ b/rtl/fbd_label.sv
+@@ -53,6 +53,9 @@
+   logic [7:0]  resolved;
+   logic [7:0]  resolved_older;
+   logic [7:0]  resolved_recent;
++  logic        looked_read;          // the beat at stage 4 read its word
++  logic        next_read;
++  logic [7:0]  next_raw;             // the word's label as read, before renaming
+ 
+   // window, one previous-row word a beat
+   logic [7:0]  west_label;
+@@ -63,6 +66,8 @@
+   logic [7:0]  next_label;
+   logic [1:0]  next_present;
+   logic        window_clk;
++  logic        current_read;
++  logic [7:0]  current_raw;
+ 
+   // label decision
+   logic        decide_first;
+@@ -92,6 +97,12 @@
+   logic [1:0]  result_flag;
+   logic [8:0]  result_index;
+   logic        result_last;
++  logic [15:0] result_word;
++  logic        north_read;           // the previous beat read this beat's word
++  logic [7:0]  north_raw;
++  logic [1:0]  north_present;
++  logic [15:0] north_word;
++  logic        write_skip;
+   logic        merge_valid;
+   logic [7:0]  merge_label;
+   logic [7:0]  merge_survivor;
+@@ -252,9 +263,9 @@
+   fbd_sram_512x16 u_label_ram (
+     .clk           (clk),
+     .test_enable   (scan_en),
+-    .write_enable  (result_valid),
++    .write_enable  (result_valid && !write_skip),
+     .write_address (result_index),
+-    .write_data    ({result_flag[1] ? result_label : 8'd0, result_flag[0] ? result_label : 8'd0}),
++    .write_data    (result_word),
+     .read_enable   (label_read_enable),
+     .read_address  (label_read_address),
+     .read_data     (label_read_data)
+@@ -270,6 +281,7 @@
+     looked_merged     <= lookup_merged;
+     looked_present[0] <= stage_read_ok[3] && label_read_data[7:0] != 8'd0;
+     looked_present[1] <= stage_read_ok[3] && label_read_data[15:8] != 8'd0;
++    looked_read       <= stage_read_ok[3];
+   end
+ 
+   // Merges not yet in the table when it was read: the older one being written then, the one decided then, and this cycle's
+@@ -280,6 +292,8 @@
+   always_ff @(posedge clk) begin
+     next_label   <= rename(resolved_recent, beat_merge, beat_merged, beat_survivor);
+     next_present <= looked_present;
++    next_read    <= looked_read;
++    next_raw     <= looked_label;
+   end
+ 
+   // LABEL DECISION
+@@ -332,14 +346,17 @@
+     previous_label <= rename(current_label, beat_merge, beat_merged, beat_survivor);
+     previous_high  <= current_present[1] && stage_read_ok[5];
+     current_label  <= rename(next_label, beat_merge, beat_merged, beat_survivor);
++    current_raw    <= next_raw;
+   end
+ 
+   // Cleared by reset so that the first row after reset starts from an empty word 0
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       current_present <= '0;
++      current_read    <= 1'b0;
+     end else if (stage_valid[5]) begin
+       current_present <= next_present;
++      current_read    <= next_read;
+     end
+   end
+ 
+@@ -367,8 +384,20 @@
+     merge_survivor       <= beat_survivor;
+     merge_older_label    <= merge_label;
+     merge_older_survivor <= merge_survivor;
++    north_read           <= current_read;
++    north_raw            <= current_raw;
++    north_present        <= current_present;
+   end
+ 
++  // M3 WRITE SKIP
++  // A write is skipped when the read of the same word at the previous beat (for word 0, the last beat of the row
++  // before) was made and returned the word to be written. No other write reaches the word between that read and
++  // this write. Both halves of every word written hold the same label or zero, so the label as read and the two
++  // presence bits give back all 16 bits of the word.
++  assign result_word = {result_flag[1] ? result_label : 8'd0, result_flag[0] ? result_label : 8'd0};
++  assign north_word  = {north_present[1] ? north_raw : 8'd0, north_present[0] ? north_raw : 8'd0};
++  assign write_skip  = north_read && north_word == result_word;
++
+   // LABEL TABLE
+   fbd_label_table u_table (
+     .clk            (clk),

@@ -1,7 +1,8 @@
-include = ["signoff/fbd.limits.toml", "signoff/fbd_common.toml"]
+include = ["signoff/fbd.limits.toml", "signoff/fbd_common.toml", "signoff/fbd_faults.toml"]
 
 [vars]
 grade = "fbd"
+level = "fbd"
 design_file = "design.json"
 
 # Power bound of release 1.1 for the workload run

@@ -3,6 +3,7 @@ name = "fbd_130"
 
 [vars]
 grade = "fbd_130"
+level = "fbd_130"
 design_file = "design_130.json"
 
 [decks]

@@ -1,11 +1,9 @@
-include = "signoff/fbd_faults.toml"
-
 design = "$design_file"
 
 [files]
-synth = "build/$grade/synth/fbd.v"
-def = "build/$grade/final/fbd.def"
-gds = "build/$grade/final/fbd.gds"
+synth = "build/$level/synth/fbd.v"
+def = "build/$level/final/fbd.def"
+gds = "build/$level/final/fbd.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

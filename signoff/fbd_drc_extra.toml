@@ -3,6 +3,7 @@ name = "fbd"
 
 [vars]
 grade = "fbd"
+level = "fbd"
 design_file = "design.json"
 
 [decks]

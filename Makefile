@@ -1,4 +1,7 @@
-DESIGN_JSON ?= design.json
+# ECO=1 takes a grade's ECO level of release 2.1 (configuration fbd_eco or fbd_130_eco). Its RTL is a copy of rtl/
+# with the patches in eco/ applied, and its layout starts from the base level's final database.
+ECO ?=
+DESIGN_JSON ?= $(if $(ECO),design_eco.json,design.json)
 TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
@@ -7,7 +10,12 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 # own constraints, sign-off configuration and build folder; the RTL and the layout scripts are shared.
 GRADE ?= 130
 CONFIG := $(if $(filter 115,$(GRADE)),$(TOP),$(TOP)_$(GRADE))
-BUILD := build/$(CONFIG)
+LEVEL := $(CONFIG)$(if $(ECO),_eco)
+BUILD := build/$(LEVEL)
+BASE_BUILD := build/$(CONFIG)
+ifneq ($(ECO),)
+export BUILD_DIR := $(BUILD)
+endif
 WORKLOAD_CASE := $(if $(filter 115,$(GRADE)),workload,workload_$(GRADE))
 export CONFIG
 CONSTRAINTS := $(wildcard constraints/*.sdc)
@@ -110,9 +118,42 @@ $(BUILD)/route/$(TOP).odb: flow/route.tcl flow/decap.tcl $(SETTINGS) $(CONSTRAIN
 # SETUP AND HOLD REPAIR ON THE ROUTED LAYOUT
 hold: $(BUILD)/hold/$(TOP).odb
 
+ifeq ($(ECO),)
 $(BUILD)/hold/$(TOP).odb: flow/hold_repair.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/route/$(TOP).odb
 	$(call layout_script,hold,flow/hold_repair.tcl)
 	cat $(BUILD)/hold/summary.txt
+else
+# ECO
+# The change list compares the patched RTL's netlist with the base's. The ECO stage takes the changed logic into the
+# base's final database, places and routes it, and the repair stage repairs timing on the new cells. The finish stage
+# is the base's.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+BASE_RTL_FILES := $(patsubst build/eco/%,%,$(RTL_FILES))
+
+$(RTL_FILES) &: $(BASE_RTL_FILES) $(ECO_PATCHES)
+	rm -rf build/eco
+	mkdir -p build/eco/rtl
+	cp $(BASE_RTL_FILES) build/eco/rtl/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d build/eco --no-backup-if-mismatch < $$patch || exit 1; done
+
+eco-rtl: $(RTL_FILES)
+
+$(BUILD)/eco_change/change.tcl: scripts/eco_change.py $(BASE_BUILD)/synth/$(TOP).v $(BUILD)/synth/$(TOP).v
+	mkdir -p $(@D)
+	python3 scripts/eco_change.py --base $(BASE_BUILD)/synth/$(TOP).v --patched $(BUILD)/synth/$(TOP).v \
+	  $(addprefix --liberty ,$(SLOW_LIBS)) --out $@ --report $(@D)/report.txt
+	cat $(@D)/report.txt
+
+$(BUILD)/eco/$(TOP).odb: flow/eco.tcl $(SETTINGS) $(CONSTRAINTS) $(BASE_BUILD)/final/$(TOP).odb $(BUILD)/eco_change/change.tcl
+	$(call layout_stage,eco)
+	cat $(BUILD)/eco/summary.txt
+
+$(BUILD)/hold/$(TOP).odb: flow/eco_repair.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/eco/$(TOP).odb
+	$(call layout_script,hold,flow/eco_repair.tcl)
+	cat $(BUILD)/hold/summary.txt
+
+.PHONY: eco-rtl
+endif
 
 # FINISH AND HAND-OFF VIEWS
 final: $(BUILD)/final/$(TOP).odb
@@ -242,7 +283,7 @@ clean:
 # CONTINUOUS INTEGRATION
 # The testbench, mutants and coverage on the RTL; the flow through global placement with its checks;
 # the early sign-off of the constraints on the placed layout.
-SIGNOFF := signoff run signoff/$(CONFIG).toml
+SIGNOFF := signoff run signoff/$(LEVEL).toml
 CORES ?= 15
 
 signoff-function:
@@ -256,11 +297,11 @@ ci: signoff-function ci-flow signoff-early gate-proof gate-proof-bad
 # The whole sign-off on the routed layout and its GDS
 # RECORD=--record renews runs/signoff.csv from this run; RELEASE=--release applies the release bars
 signoff-full: gds
-	$(SIGNOFF) -j $(CORES) $(RECORD) $(RELEASE) --out build/signoff-full-$(CONFIG)
+	$(SIGNOFF) -j $(CORES) $(RECORD) $(RELEASE) --out build/signoff-full-$(LEVEL)
 
 # The kit's extra DRC rules alone, on the routed GDS; the whole sign-off leaves them out at this size
 drc-extra: gds
-	signoff run signoff/$(CONFIG)_drc_extra.toml -j $(CORES) --only drc --out build/signoff-drc-extra-$(CONFIG)
+	signoff run signoff/$(LEVEL)_drc_extra.toml -j $(CORES) --only drc --out build/signoff-drc-extra-$(LEVEL)
 
 .PHONY: signoff-function signoff-early ci signoff-full drc-extra
 
@@ -285,7 +326,7 @@ gate-proof-bad:
 
 # POWER RECORD
 # Power by class, clock tree region, unit and SRAM from a whole sign-off run's power report
-POWER_RUN ?= build/signoff-full-$(CONFIG)
+POWER_RUN ?= build/signoff-full-$(LEVEL)
 POWER_RECORD ?= runs/power_record.rst
 RUN_NAME ?= this run
 

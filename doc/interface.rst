@@ -456,6 +456,16 @@ While ``ring_rst_n`` is low, ``ring_so`` is low and the ring inputs are ignored.
 A ring reset during a transfer leaves the core's pending set either as it was or as the complete new set, never a mixture.
 The core's status counters restart at zero after a core reset; snapshots taken before it may still be captured until a new one arrives.
 
+Label memory writes
+-------------------
+
+Nothing at the ports depends on the SRAM accesses. Release 2.1 (the ECO levels ``fbd_eco`` and ``fbd_130_eco``)
+changes one of them: the label memory M3 is written at a result beat only when the word changes. The write of word k is
+skipped when the read of word k at the previous result beat (for word 0, at the last beat of the result row before)
+was made and returned the same 16 bits. After a core reset, after a result row of fewer than 8 beats and beyond the
+previous result row's length no such read is made, and the word is written. Releases 1.0 to 2.0 write M3 at every
+result beat.
+
 Where requests meet
 -------------------
 

@@ -200,6 +200,14 @@ Labeling
 
 Label 0 is background and labels 1 to 255 are allocated lowest first.
 M3 holds the previous row's labels, two a word, read one beat ahead so that the north-east neighbour is ready.
+
+In release 2.1 M3 is written only where a word changes, as a functional ECO on the routed layouts of both grades (design
+review R4-11). The write of word k is skipped when the read of word k at the previous beat (for word 0, at the last beat
+of the row before) was made and returned the 16 bits to be written. No other write reaches word k between that read and
+this write. The read is carried to the result stage as its label before renaming and its two presence bits, which give
+back all 16 bits, since both halves of every word written hold the same label or zero. The carry adds 30 registers on
+the scan chains. A word that is not read at the previous beat, such as every word after a core reset until the first
+row's last beat, after a row too short to be linked, and beyond the previous row's length, is always written.
 The two labels of one word are equal whenever both are set, because the two pixels of a beat are neighbours, so one lookup resolves a word.
 Among the neighbours of one beat (west, and the previous row's columns 2k-1 to 2k+2) at most two blobs meet, so a beat makes at most one merge
 and at most one new label.
@@ -374,6 +382,32 @@ latency counted in cycles is the same in both grades.
      - at most 54.0 mW
 
 ``make GRADE=115`` and ``make GRADE=130`` build the grades into their own folders; ``make signoff`` signs off both.
+
+Release 2.1 adds an ECO level to each grade, which carries the M3 write skip of the Labeling section on the grade's
+released routed layout. The base levels keep their RTL, constraints, scripts and figures. An ECO level has the same
+limits as its base and its own power goal, the base's recorded figure of release 2.0 less 0.5 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Configuration
+     - Start
+     - Power, workload run
+   * - 115 MHz ECO
+     - ``fbd_eco``
+     - final database of ``fbd``
+     - at most 44.0 mW
+   * - 130 MHz ECO
+     - ``fbd_130_eco``
+     - final database of ``fbd_130``
+     - at most 49.4 mW
+
+``make ECO=1`` builds a grade's ECO level. It applies the patches in ``eco/`` to a copy of the RTL, synthesizes it with
+the block's settings, compares the netlist with the base's by random-pattern values of every net, copies the fan-in of
+the new registers and of the changed M3 pins into the base's final database, places the new cells in free sites
+without moving a base cell, routes the changed nets, and repairs timing on the new cells alone. The ECO levels are the
+hand-off views of release 2.1.
 
 Size
 ----

@@ -1971,8 +1971,42 @@ handshake.core_period = 50000
 handshake.transfer_floor = True
 
 
+def reset_word0():
+    case = Case("reset_word0", 41)
+    config = DIRECT.replace(min_area=0)
+    case.start(config)
+
+    # Before the reset: four lines take labels 1 to 4, and a dot in column 0 of the last result row takes label 5,
+    # so that M3 word 0 names label 5 when the core reset comes.
+    before = Mask(4)
+    for column in (100, 200, 300, 400):
+        before.vertical(column, 0, 2)
+    before.dot(2, 0)
+    for hi, lo in mask_rows(before.cells):
+        case.row(hi, lo)
+    case.idle(100)
+    case.reset(3)
+    case.wait_pending(config)
+
+    # After it: the first result row has no flag in word 0, and the second a dot in column 0 that must start a new
+    # blob of its own.
+    after = Mask(4)
+    after.dot(1, 0)
+    for hi, lo in mask_rows(after.cells):
+        case.row(hi, lo)
+    case.finish()
+
+    def check(case, expected):
+        check_flags(case, expected, before.cells[:-1], epoch=0)
+        check_flags(case, expected, after.cells[:-1], epoch=1)
+        areas = sorted(record.fields & 0xFFF for record in expected.records)
+        if areas != [1]:
+            raise model.ModelError(f"{case.name}: records of areas {areas}")
+    return case, check
+
+
 BUILDERS = [workload, gaps, coreg, arith, labels, pressure, reuse, config, protocol, resets, status, random_mix,
-            short_rows, ratio, workload_130, collisions, overhang, features, handshake]
+            short_rows, ratio, workload_130, collisions, overhang, features, handshake, reset_word0]
 
 
 def main(names):

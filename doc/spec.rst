@@ -205,7 +205,7 @@ In release 2.1 M3 is written only where a word changes, as a functional ECO on t
 review R4-11). The write of word k is skipped when the read of word k at the previous beat (for word 0, at the last beat
 of the row before) was made and returned the 16 bits to be written. No other write reaches word k between that read and
 this write. The read is carried to the result stage as its label before renaming and its two presence bits, which give
-back all 16 bits, since both halves of every word written hold the same label or zero. The carry adds 30 registers on
+back all 16 bits, since both halves of every word written hold the same label or zero. The carry adds 28 registers on
 the scan chains. A word that is not read at the previous beat, such as every word after a core reset until the first
 row's last beat, after a row too short to be linked, and beyond the previous row's length, is always written.
 The two labels of one word are equal whenever both are set, because the two pixels of a beat are neighbours, so one lookup resolves a word.

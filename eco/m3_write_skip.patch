@@ -1,27 +1,28 @@
 M3 written only where the word changes (design review R4-11, release 2.1)
 
+M3 was written at every result beat, although most words keep their labels from one row to the next. The
+write is skipped when the read of the same word at the previous beat was made and returned the word to be written.
+
 --- a/rtl/fbd_label.sv
 +++ b/rtl/fbd_label.sv
-@@ -53,6 +53,9 @@
+@@ -53,6 +53,7 @@
    logic [7:0]  resolved;
    logic [7:0]  resolved_older;
    logic [7:0]  resolved_recent;
-+  logic        looked_read;          // the beat at stage 4 read its word
-+  logic        next_read;
 +  logic [7:0]  next_raw;             // the word's label as read, before renaming
  
    // window, one previous-row word a beat
    logic [7:0]  west_label;
-@@ -63,6 +66,8 @@
+@@ -63,6 +64,8 @@
    logic [7:0]  next_label;
    logic [1:0]  next_present;
    logic        window_clk;
-+  logic        current_read;
++  logic        current_read;         // the beat that moved into the window read its word
 +  logic [7:0]  current_raw;
  
    // label decision
    logic        decide_first;
-@@ -92,6 +97,12 @@
+@@ -92,6 +95,12 @@
    logic [1:0]  result_flag;
    logic [8:0]  result_index;
    logic        result_last;
@@ -34,7 +35,7 @@ M3 written only where the word changes (design review R4-11, release 2.1)
    logic        merge_valid;
    logic [7:0]  merge_label;
    logic [7:0]  merge_survivor;
-@@ -252,9 +263,9 @@
+@@ -252,9 +261,9 @@
    fbd_sram_512x16 u_label_ram (
      .clk           (clk),
      .test_enable   (scan_en),
@@ -46,24 +47,15 @@ M3 written only where the word changes (design review R4-11, release 2.1)
      .read_enable   (label_read_enable),
      .read_address  (label_read_address),
      .read_data     (label_read_data)
-@@ -270,6 +281,7 @@
-     looked_merged     <= lookup_merged;
-     looked_present[0] <= stage_read_ok[3] && label_read_data[7:0] != 8'd0;
-     looked_present[1] <= stage_read_ok[3] && label_read_data[15:8] != 8'd0;
-+    looked_read       <= stage_read_ok[3];
-   end
- 
-   // Merges not yet in the table when it was read: the older one being written then, the one decided then, and this cycle's
-@@ -280,6 +292,8 @@
+@@ -280,6 +289,7 @@
    always_ff @(posedge clk) begin
      next_label   <= rename(resolved_recent, beat_merge, beat_merged, beat_survivor);
      next_present <= looked_present;
-+    next_read    <= looked_read;
 +    next_raw     <= looked_label;
    end
  
    // LABEL DECISION
-@@ -332,14 +346,17 @@
+@@ -332,14 +342,17 @@
      previous_label <= rename(current_label, beat_merge, beat_merged, beat_survivor);
      previous_high  <= current_present[1] && stage_read_ok[5];
      current_label  <= rename(next_label, beat_merge, beat_merged, beat_survivor);
@@ -77,11 +69,11 @@ M3 written only where the word changes (design review R4-11, release 2.1)
 +      current_read    <= 1'b0;
      end else if (stage_valid[5]) begin
        current_present <= next_present;
-+      current_read    <= next_read;
++      current_read    <= stage_read_ok[5];
      end
    end
  
-@@ -367,8 +384,20 @@
+@@ -367,8 +380,20 @@
      merge_survivor       <= beat_survivor;
      merge_older_label    <= merge_label;
      merge_older_survivor <= merge_survivor;

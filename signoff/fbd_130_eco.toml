@@ -18,5 +18,5 @@ extra_rules = false
 [frozen]
 start = "build/fbd_130/final/fbd.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_label.looked_read*", "u_label.next_read*", "u_label.next_raw*", "u_label.current_read*", "u_label.current_raw*", "u_label.north_*"]
-reason = "the 30 new registers of the write skip join the clock tree's leaves; fill under the new cells goes and the rest keeps its names and places"
+except = ["u_label.next_raw*", "u_label.current_read*", "u_label.current_raw*", "u_label.north_*"]
+reason = "the 28 new registers of the write skip join the clock tree's leaves; fill under the new cells goes and the rest keeps its names and places"

@@ -6,3 +6,7 @@ fails = "bench:run/case=short_rows,collisions,overhang"
 [[fault]]
 patch = "tests/faults/skip_bit0.patch"
 fails = "bench:run/case=labels,features"
+
+[[fault]]
+patch = "tests/faults/skip_reset.patch"
+fails = "bench:run/case=resets,reset_word0"

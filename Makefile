@@ -152,7 +152,16 @@ $(BUILD)/hold/$(TOP).odb: flow/eco_repair.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD
 	$(call layout_script,hold,flow/eco_repair.tcl)
 	cat $(BUILD)/hold/summary.txt
 
-.PHONY: eco-rtl
+# Placement picture of the region around M3 with the ECO's cells, the repair's included, marked
+ECO_PICTURE ?= runs/pictures/eco_$(LEVEL).png
+ECO_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+            $(foreach master,$(SRAM_MASTERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(master).lef)
+
+eco-picture: scripts/eco_picture.py $(BUILD)/final/$(TOP).odb
+	python3 scripts/eco_picture.py --def $(BUILD)/final/$(TOP).def $(addprefix --lef ,$(ECO_LEFS)) \
+	  --cells $(BUILD)/hold/added.txt --macro u_label.u_label_ram.u_macro --out $(ECO_PICTURE)
+
+.PHONY: eco-rtl eco-picture
 endif
 
 # FINISH AND HAND-OFF VIEWS
@@ -292,7 +301,12 @@ signoff-function:
 signoff-early: stitch
 	$(SIGNOFF) -j $(CORES) --early $(BUILD)/scan_stitch/$(TOP).def --out $(BUILD)/signoff-early
 
-ci: signoff-function ci-flow signoff-early gate-proof gate-proof-bad
+# The grade's ECO level on its patched RTL: lock, design and testbench
+signoff-eco-bench:
+	$(MAKE) ECO=1 eco-rtl
+	signoff run signoff/$(CONFIG)_eco.toml -j $(CORES) --only lock,design,bench --out build/$(CONFIG)_eco/signoff-bench
+
+ci: signoff-function signoff-eco-bench ci-flow signoff-early gate-proof gate-proof-bad
 
 # The whole sign-off on the routed layout and its GDS
 # RECORD=--record renews runs/signoff.csv from this run; RELEASE=--release applies the release bars
@@ -303,7 +317,7 @@ signoff-full: gds
 drc-extra: gds
 	signoff run signoff/$(LEVEL)_drc_extra.toml -j $(CORES) --only drc --out build/signoff-drc-extra-$(LEVEL)
 
-.PHONY: signoff-function signoff-early ci signoff-full drc-extra
+.PHONY: signoff-function signoff-eco-bench signoff-early ci signoff-full drc-extra
 
 # GATE PROOF
 # No state-vector gate of the label table holds back a change while closed: the RTL's gate assertions, made
@@ -480,12 +494,25 @@ stage-slack-final: $(BUILD)/final/$(TOP).odb $(VIEW_DIR)/$(TOP)_slow.spef
 signoff-grade: signoff-full views view-checks clock-report stage-slack-final
 	$(MAKE) own-checks
 
-# Both grades from the same commit
+# Both grades and their ECO levels from the same commit. A grade's layout is built first, since its ECO level starts
+# from its final database; then the base and the ECO level are signed off side by side.
 SIGNOFF_GRADES := $(addprefix signoff-,115 130)
+ECO_SIGNOFF_GRADES := $(addprefix signoff-eco-,115 130)
+LAYOUT_GRADES := $(addprefix layout-,115 130)
 
-signoff: $(SIGNOFF_GRADES)
+signoff: $(SIGNOFF_GRADES) $(ECO_SIGNOFF_GRADES)
 
-$(SIGNOFF_GRADES): signoff-%:
+$(LAYOUT_GRADES): layout-%:
+	$(MAKE) GRADE=$* gds
+
+$(SIGNOFF_GRADES): signoff-%: layout-%
 	$(MAKE) GRADE=$* signoff-grade
 
-.PHONY: stage-slack-final signoff-grade signoff $(SIGNOFF_GRADES)
+# Both ECO levels read one patched copy of the RTL, made once before them
+patched-rtl:
+	$(MAKE) ECO=1 eco-rtl
+
+$(ECO_SIGNOFF_GRADES): signoff-eco-%: layout-% patched-rtl
+	$(MAKE) GRADE=$* ECO=1 signoff-grade
+
+.PHONY: stage-slack-final signoff-grade signoff patched-rtl $(SIGNOFF_GRADES) $(ECO_SIGNOFF_GRADES) $(LAYOUT_GRADES)

@@ -27,6 +27,15 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
     set pins([$net getName]) [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
 }
+set base_pins {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            dict set base_pins [$iterm getName] [[$iterm getNet] getName]
+        }
+    }
+}
+set rewired_pins {}
 global_route -start_incremental
 
 # LOOKUP
@@ -158,29 +167,37 @@ foreach endpoint $eco_endpoints {
         set fixed($net) [pin_place [[find_inst $name] findITerm $pin]]
     }
 }
-for {set round 0} {$round < 30} {incr round} {
-    foreach inst $new_cells {
-        set name [$inst getName]
-        set points [expr {[info exists anchors($name)] ? $anchors($name) : {}}]
-        foreach entry $eco_pins {
-            lassign $entry other pin kind ref
-            if {$other eq $name && $kind eq "new"} {
-                foreach member $members($ref) {
-                    if {$member ne $name} {
-                        lappend points $first_place($member)
+# Each cell not yet pinned goes to the middle of its anchors and neighbours, round after round
+proc spread_places {} {
+    global new_cells anchors eco_pins members first_place fixed pinned
+    for {set round 0} {$round < 30} {incr round} {
+        foreach inst $new_cells {
+            set name [$inst getName]
+            if {[info exists pinned($name)]} {
+                continue
+            }
+            set points [expr {[info exists anchors($name)] ? $anchors($name) : {}}]
+            foreach entry $eco_pins {
+                lassign $entry other pin kind ref
+                if {$other eq $name && $kind eq "new"} {
+                    foreach member $members($ref) {
+                        if {$member ne $name} {
+                            lappend points $first_place($member)
+                        }
+                    }
+                    if {[info exists fixed($ref)]} {
+                        lappend points $fixed($ref)
                     }
                 }
-                if {[info exists fixed($ref)]} {
-                    lappend points $fixed($ref)
-                }
             }
-        }
-        if {[llength $points]} {
-            set first_place($name) [list [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points])}] \
-                [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points])}]]
+            if {[llength $points]} {
+                set first_place($name) [list [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points])}] \
+                    [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points])}]]
+            }
         }
     }
 }
+spread_places
 
 # Clock nets below a source, with their sinks: the leaves that buffers reach from it without a clock gate
 proc clock_leaves {net} {
@@ -215,10 +232,39 @@ proc clock_leaves {net} {
     return $leaves
 }
 
-# Connections. A base net is taken where its buffers bring it nearest with room under the library's fanout limit of 8,
-# and where none has room a new buffer repeats it; a clock pin joins the nearest leaf with room; each tied pin gets a
-# tie cell of its own.
+# Clock pins. Each new register joins the clock leaf with room under the library's fanout limit of 8 that lies nearest
+# its first place, and is placed beside the leaf's driver: a clock wire stretched over 300 um to a register broke the
+# sign-off's clock slew limit. The other new cells then find their places again.
 set max_fanout 8
+foreach entry $eco_pins {
+    lassign $entry name pin kind ref
+    if {$kind ne "clock"} {
+        continue
+    }
+    set best ""
+    foreach candidate [clock_leaves [base_net $ref]] {
+        set room [expr {$max_fanout - ([$candidate getITermCount] - 1) - [llength [array names joined $candidate,*]]}]
+        if {$room <= 0} {
+            continue
+        }
+        set gap [distance [driver_place $candidate] $first_place($name)]
+        if {$best eq "" || $gap < $best_gap} {
+            set best $candidate
+            set best_gap $gap
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no clock leaf below $ref has room for $name"
+    }
+    set joined($best,$name) 1
+    set clock_leaf($name) $best
+    set first_place($name) [driver_place $best]
+    set pinned($name) 1
+}
+spread_places
+
+# Connections. A base net is taken where its buffers bring it nearest with room under the fanout limit, and where none
+# has room a new buffer repeats it; each tied pin gets a tie cell of its own.
 set eco_buffer sg13g2_buf_2
 set buffers 0
 
@@ -264,6 +310,7 @@ proc roomy_net {source spot} {
         }
     }
     set first_place([$buffer getName]) [pin_place $moved]
+    lappend ::rewired_pins [$moved getName]
     $moved disconnect
     $moved connect $net
     [$buffer findITerm X] connect $net
@@ -285,21 +332,7 @@ foreach entry $eco_pins {
             set net [roomy_net [base_net $ref] $first_place($name)]
         }
         clock {
-            set best ""
-            foreach candidate [clock_leaves [base_net $ref]] {
-                if {[$candidate getITermCount] - 1 >= $max_fanout} {
-                    continue
-                }
-                set gap [distance [driver_place $candidate] $first_place($name)]
-                if {$best eq "" || $gap < $best_gap} {
-                    set best $candidate
-                    set best_gap $gap
-                }
-            }
-            if {$best eq ""} {
-                error "eco: no clock leaf below $ref has room for $name"
-            }
-            set net $best
+            set net $clock_leaf($name)
         }
         tie {
             set tie [odb::dbInst_create $block [$db findMaster $ref] eco_tie_$ties]
@@ -369,7 +402,8 @@ foreach endpoint $eco_endpoints {
     }
     $sink disconnect
     $sink connect $net
-    lappend rewired "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
+    lappend rewired [$sink getName]
+    lappend rewired_pins [$sink getName]
 }
 puts "eco: endpoints driven at [join $rewired {, }]"
 
@@ -412,7 +446,23 @@ foreach inst $order {
     set scan_in [[$inst findITerm Q] getNet]
 }
 [$chain_register findITerm SCD] connect $scan_in
+lappend rewired_pins [[$chain_register findITerm SCD] getName]
 puts "eco: [llength $order] registers enter the scan chain in front of [$chain_register getName]"
+
+# No other pin of a base cell may have changed its net
+set changed_pins {}
+dict for {name net} $base_pins {
+    set iterm [$block findITerm $name]
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net} {
+        if {$name ni $rewired_pins} {
+            lappend changed_pins $name
+        }
+    }
+}
+if {[llength $changed_pins]} {
+    error "eco: base pins on other nets than planned: [lrange $changed_pins 0 9]"
+}
+puts "eco: base pins moved to new nets: [llength $rewired_pins] ([join $rewired_pins {, }])"
 global_connect
 save_stage eco_logic
 

@@ -29,16 +29,30 @@ foreach inst [$block getInsts] {
         incr kept
     }
 }
+set base_nets {}
 set in [open $build_dir/eco/base_nets.txt]
 while {[gets $in name] >= 0} {
     set net [$block findNet $name]
     if {$net ne "NULL" && ![$net isSpecial]} {
         set_dont_touch [sta::db_to_sta_net $net]
+        dict set base_nets $name 1
     }
 }
 close $in
 foreach net [$block getNets] {
     set pins([$net getName]) [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+}
+# Pins of base cells on base nets must stay there. Those that the ECO put on its own nets may be buffered.
+set base_pins {}
+foreach inst [$block getInsts] {
+    if {![dict exists $added [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [dict exists $base_nets [$net getName]]} {
+                dict set base_pins [$iterm getName] [$net getName]
+            }
+        }
+    }
 }
 puts "eco repair: $kept base cells kept, [dict size $added] cells open to repair"
 
@@ -68,6 +82,23 @@ foreach inst [$block getInsts] {
 }
 check_placement
 puts "eco repair: cells added or resized: $changed"
+set changed_pins {}
+dict for {name net} $base_pins {
+    set iterm [$block findITerm $name]
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net} {
+        lappend changed_pins $name
+    }
+}
+if {[llength $changed_pins]} {
+    error "eco repair: the repair moved base pins to other nets: [lrange $changed_pins 0 9]"
+}
+set out [open $build_dir/hold/added.txt w]
+foreach inst [$block getInsts] {
+    if {![info exists before([$inst getName])] || [dict exists $added [$inst getName]]} {
+        puts $out [$inst getName]
+    }
+}
+close $out
 
 # INCREMENTAL ROUTE
 set touched 0

@@ -368,7 +368,7 @@ def main():
         report.write(f'endpoints changed: {len(endpoints)}\n')
         for name, pin, kind, ref in sorted(endpoints, key=str):
             report.write(f'  {name}/{pin} from {kind} {ref}\n')
-        gates = [name for name in cells if name not in added]
+        gates = [name for name in cells if name.startswith('eco_')]
         report.write(f'cells copied: {len(gates)}\n')
         report.write(f'base nets read: {len(boundary)}\n')
     if not added and not endpoints:

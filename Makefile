@@ -161,7 +161,11 @@ eco-picture: scripts/eco_picture.py $(BUILD)/final/$(TOP).odb
 	python3 scripts/eco_picture.py --def $(BUILD)/final/$(TOP).def $(addprefix --lef ,$(ECO_LEFS)) \
 	  --cells $(BUILD)/hold/added.txt --macro u_label.u_label_ram.u_macro --out $(ECO_PICTURE)
 
-.PHONY: eco-rtl eco-picture
+# Worst setup and hold paths through the ECO's cells on the final layout
+eco-paths: scripts/eco_paths.tcl $(BUILD)/final/$(TOP).odb
+	$(call layout_script,final/eco_paths,scripts/eco_paths.tcl)
+
+.PHONY: eco-rtl eco-picture eco-paths
 endif
 
 # FINISH AND HAND-OFF VIEWS

@@ -73,26 +73,33 @@ proc base_net {ref} {
     return $net
 }
 
-# A net and every net that buffers repeat from it, without clock nets
+# A net and every net that repeats it through buffers and inverter pairs, without clock nets. The repair built the
+# wide trees, such as the scan enable's, from both kinds.
 proc buffered_nets {net repeaters} {
     set found [list $net]
-    set pending [list $net]
+    set seen [dict create $net 0]
+    set pending [list [list $net 0]]
     while {[llength $pending]} {
-        set pending [lassign $pending current]
+        set pending [lassign $pending item]
+        lassign $item current inverted
         foreach iterm [$current getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
             }
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {![dict exists $repeaters $master] || [dict get $repeaters $master] ne "buffer"} {
+            if {![dict exists $repeaters $master]} {
                 continue
             }
+            set next_inverted [expr {[dict get $repeaters $master] eq "inverter" ? !$inverted : $inverted}]
             foreach output [$inst getITerms] {
                 set next [$output getNet]
-                if {[$output isOutputSignal] && $next ne "NULL" && [$next getSigType] ne "CLOCK" && $next ni $found} {
-                    lappend found $next
-                    lappend pending $next
+                if {[$output isOutputSignal] && $next ne "NULL" && [$next getSigType] ne "CLOCK" && ![dict exists $seen $next]} {
+                    dict set seen $next $next_inverted
+                    lappend pending [list $next $next_inverted]
+                    if {!$next_inverted} {
+                        lappend found $next
+                    }
                 }
             }
         }

@@ -475,3 +475,117 @@ fault was found. Two faults were in documents (R5-9, R5-13) and are fixed.
        0.3 ns margin, and the +0.055 to +0.168 ns result, have no record to name. The record of r10 now gives
        them.
      - Record of r10.
+
+Release 2.1 ECO review
+----------------------
+
+Release 2.1 carries the M3 write skip of R4-11 as a functional ECO on the released layouts. A reviewer with no part in
+the change read the requirements, the specification, the interface note, the patch and the ECO stage with its
+[frozen] table, and worked the cases below through them. A scratch copy of the label unit held a model of M3's
+contents beside the RTL and asserted, in all twelve runs, that every skipped write equals M3's word, that every read
+word was written since reset with equal or empty halves, and that every row start at the label unit follows a last
+beat. It is not part of the repository. No functional fault was found. The reset value of the read-made register had
+no test (R6-4), two registers were redundant (R6-7), and the ECO stage had three faults (R6-9 to R6-11). All are fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 32 22
+
+   * - Item
+     - Case
+     - Finding
+     - Reason or action
+     - Covered by
+   * - R6-1
+     - A skipped write whose word changed between the read at beat k-1 and the write at beat k.
+     - safe
+     - Only result-stage writes reach M3, one per word and row. When beat k-1 reads, the writes in flight are those of
+       beats k-6 to k-2 (lower words) or, just after a row start, of the previous row's last five beats, which reach
+       word k only if that row had 6 beats or fewer, and such a row is not linked, so no read was made. Renaming does
+       not touch M3, and the skip compares the label as read. The scratch model held on 310,978 writes after a read.
+     - All runs. The read-made term by ``config``, ``protocol,status``, ``short_rows,collisions,overhang``,
+       ``resets`` and ``random`` (planted fault ``skip_unread``).
+   * - R6-2
+     - Result rows of 1, 2 and 7 beats, of exactly 8 and 9 beats at full rate, and rows ended early by a row start.
+     - safe
+     - Rows under 8 beats are not linked and their last beat reads no word 0. In an 8-beat row word 0 is written two
+       edges before the last beat reads it. A row ended early reaches the label unit with its last beat flagged.
+     - ``short_rows,collisions,overhang``, ``ratio,handshake``, ``protocol,status``, ``random``
+   * - R6-3
+     - A gap of any length, or a configuration change, between the read and the write.
+     - safe
+     - The carried read moves only with a decided beat. The label unit takes only ``min_area`` from the configuration,
+       and M3 holds labels.
+     - ``gaps``, ``config``, ``random``
+   * - R6-4
+     - A core reset between the read and the write, and the first row after it. The last row before the reset names
+       label 5 in word 0, the first row after it has no flag there, and the second a dot in column 0.
+     - safe with a condition, no test before
+     - The reset clears the read-made register, so the first row writes every word. With that register reset to 1,
+       word 0 keeps label 5, the dot joins an unallocated label and its record is lost, yet all twelve runs passed.
+       New case ``reset_word0``, run beside ``resets`` in the ECO levels, and planted fault ``skip_reset``.
+     - ``resets,reset_word0`` (fault ``skip_reset``)
+   * - R6-5
+     - Can M3 hold a word whose set halves differ, or be read at a word not written since reset? The skip rebuilds the
+       16 bits from the label as read and the two presence bits.
+     - safe
+     - Every write puts the same label or zero in each half. A read needs a linked previous row of 8 or more beats
+       since reset, or is the row's own word 0 read at its last beat. After a scan test the first row after the reset
+       writes every word that is read later.
+     - All runs. Presence bits ignored fails ``config``, one bit ignored fails eleven runs (fault ``skip_bit0``).
+   * - R6-6
+     - Scan mode, ``scan_en`` and ``test_mode`` high.
+     - safe
+     - M3's enable is ``result_valid`` and not the skip, so it takes shifted writes as before. No clock gate was added.
+       The new registers sit on one chain of 1,064 flops (the others hold 1,036).
+     - Scan shift simulation of each ECO level (``make scan-sim``).
+   * - R6-7
+     - ``looked_read`` and ``next_read`` load ``stage_read_ok`` at stages 3 and 4 every cycle, as ``stage_read_ok[4]``
+       and ``[5]`` do.
+     - fault, low
+     - Two redundant registers and their clock sinks. The read-made register now takes ``stage_read_ok[5]``, and the
+       patch adds 28 registers.
+     - All runs on the patch as committed.
+   * - R6-8
+     - The ECO stage against the [frozen] table: base cells moved, removed or resized, ports, pins, outline, clock tree.
+     - safe
+     - No base cell moved, was removed or resized, and the ports are the same. Clock leaves gained only the new
+       registers, none over 8 sinks.
+     - Sign-off ``frozen`` of each ECO level.
+   * - R6-9
+     - The [frozen] start named the base's layout database.
+     - fault
+     - The sign-off cannot read the layout tool's database schema. The start is the base's final DEF.
+     - Sign-off ``frozen``.
+   * - R6-10
+     - The except list named the base's fill.
+     - fault
+     - The frozen check does not count fill, so the entry matched no change and failed. It was removed. The base's fill
+       comes back under its own names and places wherever no new cell took its sites.
+     - Sign-off ``frozen``.
+   * - R6-11
+     - The repair of the new cells with only base cells kept.
+     - fault
+     - The hold repair put buffers in front of base pins (33 in the review's run), most at the line buffers' SRAM
+       inputs in the background unit. Base nets are now kept as well, and the ECO stage and the repair fail when a base pin ends on another net
+       than planned. With base nets left open the repair stopped on that check.
+     - ``make ECO=1 final`` of each grade.
+   * - R6-12
+     - Timing of the new write enable, 7 logic levels from ``result_flag`` and ``result_label`` through the compare to
+       ``A_MEN`` and ``A_WEN``.
+     - safe
+     - The endpoint walk keeps the base's hold and slew buffers in front of the macro pins. Figures of the sign-off in
+       the ECO record.
+     - Sign-off timing of each ECO level.
+   * - R6-13
+     - The ECO netlist from random register and SRAM starts.
+     - safe
+     - Gate-level runs of the patched synthesis and of the ECO's final netlist, from three random starts and all ones.
+     - Sign-off ``gatesim`` of each ECO level.
+   * - R6-14
+     - The power goals, release 2.0's figures less 0.5 mW.
+     - safe
+     - In the workload run 95% of M3's writes are skipped, against 28 registers on the free-running clock. The
+       ``north_*`` registers could load only on a decided beat to save more, which was not done. Figures in the ECO
+       record.
+     - Sign-off ``power`` and ``goals`` of each ECO level.

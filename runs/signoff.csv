@@ -27,3 +27,31 @@ fbd_130,setup_slack_ns,0.167715
 fbd_130,synth_cells,42206
 fbd_130,timed_endpoints,39044
 fbd_130,wire_length_um,3.0848e+06
+fbd_130_eco,bench_row_cycles,512
+fbd_130_eco,cell_area_um2,976098
+fbd_130_eco,core_area_um2,2.67081e+06
+fbd_130_eco,die_area_um2,2.74357e+06
+fbd_130_eco,excepted_endpoints,744
+fbd_130_eco,exceptions,11
+fbd_130_eco,hold_slack_ns,0.09444
+fbd_130_eco,max_delays_ns,7.69
+fbd_130_eco,period_ns,7.69
+fbd_130_eco,power_mw,47.9344
+fbd_130_eco,setup_slack_ns,0.167715
+fbd_130_eco,synth_cells,41898
+fbd_130_eco,timed_endpoints,39157
+fbd_130_eco,wire_length_um,3.10508e+06
+fbd_eco,bench_row_cycles,512
+fbd_eco,cell_area_um2,972021
+fbd_eco,core_area_um2,2.67081e+06
+fbd_eco,die_area_um2,2.74357e+06
+fbd_eco,excepted_endpoints,744
+fbd_eco,exceptions,11
+fbd_eco,hold_slack_ns,0.08807
+fbd_eco,max_delays_ns,8.7
+fbd_eco,period_ns,8.7
+fbd_eco,power_mw,42.725
+fbd_eco,setup_slack_ns,0.719114
+fbd_eco,synth_cells,41796
+fbd_eco,timed_endpoints,39157
+fbd_eco,wire_length_um,3.20477e+06

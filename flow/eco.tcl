@@ -206,7 +206,8 @@ proc spread_places {} {
 }
 spread_places
 
-# Clock nets below a source, with their sinks: the leaves that buffers reach from it without a clock gate
+# Clock leaves below a source: nets that buffers reach from it without a clock gate, and that drive registers and
+# no buffer or gate of the tree, so that a new register takes the insertion delay of the registers beside it
 proc clock_leaves {net} {
     set leaves {}
     set pending [list $net]
@@ -214,15 +215,25 @@ proc clock_leaves {net} {
     while {[llength $pending]} {
         set pending [lassign $pending current]
         set registers 0
+        set tree_sinks 0
         foreach iterm [$current getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
             }
             set inst [$iterm getInst]
             set master [$inst getMaster]
-            if {[$master isSequential] || [$master isBlock]} {
+            set drives_clock 0
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+                    set drives_clock 1
+                }
+            }
+            if {$drives_clock} {
+                incr tree_sinks
+            } elseif {[$master isSequential] || [$master isBlock]} {
                 incr registers
-            } elseif {[string match sg13g2_buf_* [$master getName]]} {
+            }
+            if {[string match sg13g2_buf_* [$master getName]]} {
                 foreach output [$inst getITerms] {
                     set next [$output getNet]
                     if {[$output isOutputSignal] && $next ne "NULL" && $next ni $seen} {
@@ -232,7 +243,7 @@ proc clock_leaves {net} {
                 }
             }
         }
-        if {$registers > 0} {
+        if {$registers > 0 && $tree_sinks == 0} {
             lappend leaves $current
         }
     }

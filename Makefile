@@ -350,7 +350,8 @@ RUN_NAME ?= this run
 
 power-record:
 	python3 scripts/power_record.py --instances $(POWER_RUN)/power/instances.tsv --netlist $(FINAL_NETLIST) \
-	  --activity $(POWER_RUN)/activity/activity.tcl --run "$(RUN_NAME)" --out $(POWER_RECORD)
+	  --activity $(POWER_RUN)/activity/activity.tcl --run "$(RUN_NAME)" --out $(POWER_RECORD) \
+	  --period $(if $(filter 115,$(GRADE)),8.7,7.69)
 
 .PHONY: power-record
 

@@ -43,6 +43,31 @@ Speed grades
 The grades share the RTL, so their function, ports and cycle counts are equal. The timing views of one grade must not
 stand in for the other's.
 
+Release 2.1
+-----------
+
+The hand-off views of release 2.1 are the ECO levels', built by ``make views ECO=1`` into ``build/fbd_130_eco/views/``
+and ``build/fbd_eco/views/`` and checked by ``make view-checks ECO=1`` (run r15). The ECO adds 103 and 104 cells to the
+released layouts and moves none, so the outline, pins, macro places and supply grid are those of release 2.0, and
+nothing at the ports changes. The timing views are each ECO level's own, and must stand in for the base's. M3 is written at a result beat only where its word changes (interface note,
+*Label memory writes*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (r15)
+     - ``fbd_130_eco``
+     - ``fbd_eco``
+   * - mean clock insertion delay at the registers, slow corner (``clk``, ``ring_clk``)
+     - 1.87 ns, 1.24 ns
+     - 1.85 ns, 1.23 ns
+   * - power, workload run
+     - 47.9 mW
+     - 42.7 mW
+   * - static IR drop, worst rail
+     - 0.06% (0.73 mV)
+     - 0.13% (1.50 mV)
+
 Hand-off views
 --------------
 

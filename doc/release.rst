@@ -1,6 +1,85 @@
 Portico-FBD release notes
 =========================
 
+Release 2.1
+-----------
+
+Release 2.1 writes the label memory M3 only where a word changes, as a functional ECO on the routed layouts of
+release 2.0 in both grades. The hand-off levels are ``fbd_130_eco`` and ``fbd_eco``. The base levels ``fbd_130`` and
+``fbd`` build from the unchanged RTL, constraints and layout scripts and keep release 2.0's figures. Run r15, ``make
+signoff RELEASE=--release`` from a clean checkout of commit eb95606, signed off all four levels, and every view check
+and own check passed at each. Nothing at the ports changes.
+
+Changes:
+
+- One RTL patch (``eco/m3_write_skip.patch``) skips M3's write of a word when the read of the same word at the previous
+  beat was made and returned the word to be written (design review R4-11). It adds 28 registers. A fresh review found
+  no functional fault in it (R6-1 to R6-14); its findings on the ECO stage are fixed.
+- ``make ECO=1`` patches a copy of the RTL, synthesizes it with the block's settings, compares the netlist with the
+  base's by random-pattern values of every net, and takes the changed logic into the base's final database. New cells
+  go into free sites with every base cell locked, new registers join scan chain 6 and clock leaves beside their
+  drivers, the changed nets are routed incrementally, and the repair touches only the new cells and nets.
+- Sign-off configurations ``signoff/fbd_130_eco.toml`` and ``signoff/fbd_eco.toml`` with the locked limits, a
+  ``[frozen]`` table against the base's final layout, power goals of release 2.0's figures less 0.5 mW, and three
+  planted faults of the skip. A new case, ``reset_word0``, runs beside ``resets`` in the ECO levels.
+- CI also runs the 130 MHz ECO level's lock, design and testbench checks on the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Specification
+     - 2.0, 130 MHz (r11)
+     - 2.1, 130 MHz ECO (r15)
+     - 2.0, 115 MHz (r11)
+     - 2.1, 115 MHz ECO (r15)
+   * - core clock, slow corner
+     - 7.69 ns or 8.70 ns
+     - setup slack +0.168 ns
+     - +0.168 ns
+     - +0.737 ns
+     - +0.713 ns
+   * - hold, fast corner
+     - 0.05 ns uncertainty
+     - +0.094 ns
+     - +0.094 ns
+     - +0.088 ns
+     - +0.088 ns
+   * - power, workload run
+     - at most 49.4 or 44.0 mW (ECO levels)
+     - 49.9 mW
+     - 47.9 mW
+     - 44.5 mW
+     - 42.7 mW
+   * - M3 writes in 512 cycles, M3 power
+     -
+     - 428, 3.79 mW
+     - 21, 1.65 mW
+     - 432, 3.40 mW
+     - 21, 1.48 mW
+   * - cells placed
+     - 62,000 ceiling
+     - 52,107
+     - 52,210
+     - 51,441
+     - 51,545
+   * - static IR drop
+     - 3% per rail
+     - 0.06%
+     - 0.06%
+     - 0.13%
+     - 0.13%
+   * - decomposition stage spread
+     - within 1.5 ns
+     - 0.53 ns
+     - 0.53 ns
+     - 0.19 ns
+     - 0.19 ns
+
+Open at this release: the short-row closing latency (R3-6), two mutants that no case can separate from the design,
+the snapshot wait after a core reset (R4-6), the 130 MHz grade's margin on the SRAM read paths, the IR step's cause in
+the 115 MHz grade, and corner parasitics that rest on scaled nominal extraction. Records: r13, r14 and r15.
+
 Release 2.0
 -----------
 

@@ -141,3 +141,38 @@ layout tool reports, standard cells and macros.
      - 0
      - 973,596 cells (60.3%)
      - `r12_release_2_0.rst <r12_release_2_0.rst>`_
+   * - r13
+     - f12300b to ce544fc (working builds)
+     - first ECO levels of both grades on the release 2.0 databases; failed ``frozen`` (database start), ``parasitics``
+       (82 nets), ``electrical`` (scan enable slew, fanout 9) and then ``clocks`` (slew 217 ps); figures of the 130 MHz
+       level's whole run
+     - +0.168
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 976,280 cells (60.4%)
+     - `r13_eco_first.rst <r13_eco_first.rst>`_
+   * - r14
+     - f8d52cd
+     - both ECO levels: whole sign-off with ``--record``, SIGNOFF PASS for ``fbd_eco`` and ``fbd_130_eco``; clock skew
+       0.49 and 0.41 ns, then fixed in eb95606; figures are the 130 MHz level's (115 MHz: +0.719, +0.088)
+     - +0.168
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 976,098 cells (60.4%)
+     - `r14_eco_record.rst <r14_eco_record.rst>`_
+   * - r15
+     - eb95606
+     - release 2.1: all four levels, whole sign-off with ``--release`` from a clean clone, SIGNOFF PASS for ``fbd``,
+       ``fbd_eco``, ``fbd_130`` and ``fbd_130_eco``, views and own checks passed; figures are the 130 MHz ECO level's
+       (115 MHz ECO level: +0.713, +0.088, 972,030 cells)
+     - +0.168
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 976,062 cells (60.4%)
+     - `r15_release_2_1.rst <r15_release_2_1.rst>`_

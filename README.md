@@ -6,60 +6,66 @@ atomic number (Zeff) code, compares Zeff with its 3 x 5 median background, flags
 pixels into blobs in a single pass. It is one flat block, `fbd`, on IHP SG13G2 with five two-port SRAMs, built in two
 speed grades from the same RTL and layout scripts: 130 MHz (`fbd_130`) and 115 MHz (`fbd`).
 
-![Routed layout of the 130 MHz grade](runs/pictures/r11_routed_130.png)
+![Routed layout of the 130 MHz ECO level](runs/pictures/r15_routed_130_eco.png)
 
-**Status: signed off, release 2.0, both grades.** Run r12, `make signoff RELEASE=--release` from a clean checkout of
-the release commit 2cc5e4c, gave SIGNOFF PASS for `fbd_130` and `fbd` with the release bars and the figures recorded by
-run r11, and every view check and own check passed for both. The kit's extra DRC rules passed on both layouts
-(`make drc-extra`). Release 2.0 adds the 130 MHz grade in the released outline:
-the closure scan's search holds its last member decoded (design review R5-1 to R5-13), and the repair after routing
-now repairs setup as well as hold ([runs/r09_timing_130.rst](runs/r09_timing_130.rst),
-[runs/r10_scan_search.rst](runs/r10_scan_search.rst), [runs/r12_release_2_0.rst](runs/r12_release_2_0.rst)). The
-locked testbench passes unchanged, with five new cases beside it. Releases 1.0 (r05, d4479f5) and 1.1 (r08, 7aaa4cd)
-stay rebuildable from their commits. Release note: [doc/release.rst](doc/release.rst).
+**Status: signed off, release 2.1, all four levels.** Run r15, `make signoff RELEASE=--release` from a clean checkout
+of the release commit eb95606, gave SIGNOFF PASS for `fbd_130`, `fbd_130_eco`, `fbd` and `fbd_eco` under the release
+bars, and every view check and own check passed at every level. Release 2.1 writes the label memory M3 only where a
+word changes (design review R4-11), as a functional ECO on the routed layouts of release 2.0: the RTL change is one
+patch in `eco/`, and the ECO stage takes the changed logic into each grade's final database without moving a base cell
+([runs/r15_release_2_1.rst](runs/r15_release_2_1.rst), review rows R6-1 to R6-14). The ECO levels `fbd_130_eco` and
+`fbd_eco` are the hand-off of release 2.1. The base levels `fbd_130` and `fbd` still build from the unchanged RTL,
+constraints and scripts with release 2.0's figures. The locked testbench passes unchanged at every level, with one new
+case (`reset_word0`) in the ECO levels. Releases 1.0 (r05, d4479f5), 1.1 (r08, 7aaa4cd) and 2.0 (r12, 2cc5e4c) stay
+rebuildable from their commits. Release note: [doc/release.rst](doc/release.rst).
 
 ## Targets and measured results
 
-Figures of both grades come from run r11 at commit bafb787, which recorded them. r12 at commit 2cc5e4c rebuilt both
-layouts from the same files with the same final DEFs.
+Figures come from run r15 at commit eb95606. The ECO levels' recorded figures in `runs/signoff.csv` are r14's, which
+r15 met within the record's 2%; the base levels' are r11's, which r15 reproduced.
 
-### 130 MHz grade (`fbd_130`)
+### 130 MHz grade, hand-off level (`fbd_130_eco`)
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 7.69 ns | setup slack +0.168 ns | r11 sign-off |
-| Hold, fast corner | 0.05 ns uncertainty | hold slack +0.094 ns (flow margin 0.05 ns) | r11 sign-off |
-| Ring clock, scan shift | 25 MHz | setup slack +6.51 ns in `shift` | r11 sign-off |
-| Throughput | one row per 512 cycles | 512 cycles (`bench_row_cycles`, `workload_130` at 7.69 ns) | r11 sign-off |
+| Core clock, slow corner | 7.69 ns | setup slack +0.168 ns (base +0.168 ns) | r15 sign-off |
+| Hold, fast corner | 0.05 ns uncertainty | hold slack +0.094 ns (flow margin 0.05 ns) | r15 sign-off |
+| Ring clock, scan shift | 25 MHz | setup slack +6.51 ns in `shift` | r15 sign-off |
+| Throughput | one row per 512 cycles | 512 cycles (`bench_row_cycles`, `workload_130` at 7.69 ns) | r15 sign-off |
 | Decomposition latency | at most 10 cycles | 7 cycles | specification, testbench |
 | Pixel-to-flag latency | one row plus a fixed constant | one row plus 5 beats plus 19 cycles, checked on every beat | testbench |
-| Decomposition stage balance | within 1.5 ns | 0.53 ns spread, routed with the shipped SPEF | r11 `make stage-slack-final` |
-| Register duplication table | fanout and slack before and after | criterion derived for 7.69 ns in the specification; no register met it, table in [runs/duplication_130.rst](runs/duplication_130.rst) | r11 |
-| Outline | the released outline | core 2001.6 x 1334.3 um, 57.0% at placement start; die 2.744 mm2 (goal at most 2.744 mm2) | r11 sign-off |
-| Static IR drop | 3% per rail | 0.06% | r11 sign-off |
-| Cells | 62,000 ceiling | 42,206 at synthesis, 52,107 placed | r11 sign-off |
-| Power | at most 54.0 mW in the workload run at 7.69 ns | 49.9 mW | r11 sign-off |
-| Layers | Metal1 to Metal5 and TopMetal1 | signals on Metal2 to Metal5; no TopMetal2 shape | r11 sign-off, own check |
-| Hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | all built by `make views` and checked by `make view-checks` | r11 |
+| Decomposition stage balance | within 1.5 ns | 0.53 ns spread, routed with the shipped SPEF | r15 `make stage-slack-final` |
+| Register duplication table | fanout and slack before and after | base layout: no register met the criterion ([runs/duplication_130.rst](runs/duplication_130.rst)); the ECO duplicates none | r11 |
+| Outline | the released outline | core 2001.6 x 1334.3 um, 60.4% after the ECO; die 2.744 mm2 (goal at most 2.744 mm2) | r15 sign-off |
+| Static IR drop | 3% per rail | 0.06% | r15 sign-off |
+| Cells | 62,000 ceiling | 41,898 at synthesis of the patched RTL, 52,210 placed (base 52,107) | r15 sign-off |
+| Power | at most 49.4 mW in the workload run at 7.69 ns (release 2.0's 49.9 mW less 0.5 mW) | 47.9 mW | r15 sign-off |
+| ECO | no base cell moved, removed or resized; ports, pins, outline and clock tree kept | 103 cells added, 0 removed, 0 resized, 0 moved; 191 nets rerouted | r15 sign-off (`frozen`) |
+| Layers | Metal1 to Metal5 and TopMetal1 | signals on Metal2 to Metal5; no TopMetal2 shape | r15 sign-off, own check |
+| Hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | all built by `make views ECO=1` and checked by `make view-checks ECO=1` | r15 |
 
-### 115 MHz grade (`fbd`)
+### 115 MHz grade, hand-off level (`fbd_eco`)
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 8.70 ns | setup slack +0.737 ns | r11 sign-off |
-| Hold, fast corner | 0.05 ns uncertainty | hold slack +0.088 ns (flow margin 0.05 ns) | r11 sign-off |
-| Ring clock, scan shift | 25 MHz | setup slack +7.45 ns in `shift` | r11 sign-off |
-| Throughput | one row per 512 cycles | 512 cycles (`bench_row_cycles`) | r11 sign-off |
+| Core clock, slow corner | 8.70 ns | setup slack +0.713 ns (base +0.737 ns) | r15 sign-off |
+| Hold, fast corner | 0.05 ns uncertainty | hold slack +0.088 ns (flow margin 0.05 ns) | r15 sign-off |
+| Ring clock, scan shift | 25 MHz | setup slack +7.45 ns in `shift` | r15 sign-off |
+| Throughput | one row per 512 cycles | 512 cycles (`bench_row_cycles`) | r15 sign-off |
 | Decomposition latency | at most 10 cycles | 7 cycles | specification, testbench |
 | Pixel-to-flag latency | one row plus a fixed constant | one row plus 5 beats plus 19 cycles, checked on every beat, short rows included | testbench |
-| Decomposition stage balance | within 1.5 ns | 0.19 ns spread, routed with the shipped SPEF | r11 `make stage-slack-final` |
-| Register duplication table | fanout and slack before and after | criterion derived in the specification; no register met it, table in [runs/duplication.rst](runs/duplication.rst) | r11 |
-| Outline | about 1.5:1 at 56%, fixed at RTL freeze | core 2001.6 x 1334.3 um, 1.50:1, 56.8% at placement start; die 2.744 mm2 (goal at most 2.744 mm2) | r11 sign-off |
-| Static IR drop | 3% per rail | 0.13% | r11 sign-off |
-| Cells | 31,000 estimated, 62,000 ceiling | 41,538 at synthesis, 51,441 placed; by unit in the specification | r11 sign-off |
-| Power | at most 48.0 mW in the workload run (release 1.1) | 44.5 mW | r11 sign-off |
-| Layers | Metal1 to Metal5 and TopMetal1 | signals on Metal2 to Metal5; no TopMetal2 shape | r11 sign-off, own check |
-| Hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | all built by `make views` and checked by `make view-checks` | r11 |
+| Decomposition stage balance | within 1.5 ns | 0.19 ns spread, routed with the shipped SPEF | r15 `make stage-slack-final` |
+| Register duplication table | fanout and slack before and after | base layout: no register met the criterion ([runs/duplication.rst](runs/duplication.rst)); the ECO duplicates none | r11 |
+| Outline | about 1.5:1 at 56%, fixed at RTL freeze | core 2001.6 x 1334.3 um, 1.50:1, 56.8% at placement start, 60.2% after the ECO; die 2.744 mm2 (goal at most 2.744 mm2) | r15 sign-off |
+| Static IR drop | 3% per rail | 0.13% | r15 sign-off |
+| Cells | 31,000 estimated, 62,000 ceiling | 41,796 at synthesis of the patched RTL, 51,545 placed (base 51,441); by unit in the specification | r15 sign-off |
+| Power | at most 44.0 mW in the workload run (release 2.0's 44.5 mW less 0.5 mW) | 42.7 mW | r15 sign-off |
+| ECO | no base cell moved, removed or resized; ports, pins, outline and clock tree kept | 104 cells added, 0 removed, 0 resized, 0 moved; 238 nets rerouted | r15 sign-off (`frozen`) |
+| Layers | Metal1 to Metal5 and TopMetal1 | signals on Metal2 to Metal5; no TopMetal2 shape | r15 sign-off, own check |
+| Hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | all built by `make views ECO=1 GRADE=115` and checked by `make view-checks ECO=1 GRADE=115` | r15 |
+
+The base levels keep release 2.0's figures ([runs/r12_release_2_0.rst](runs/r12_release_2_0.rst)): `fbd_130` setup
++0.168 ns, hold +0.094 ns, 49.9 mW; `fbd` setup +0.737 ns, hold +0.088 ns, 44.5 mW.
 
 ## Use
 
@@ -70,19 +76,27 @@ make ci
 ```
 
 Every target takes the grade from `GRADE=130` (the default, configuration `fbd_130`) or `GRADE=115` (`fbd`); each
-grade builds into `build/fbd_130` or `build/fbd`. `make ci` takes the 130 MHz grade. It runs the sign-off command's lock, design, testbench, coverage and mutant checks on the RTL, the flow through global
+grade builds into `build/fbd_130` or `build/fbd`. `ECO=1` takes the grade's ECO level instead (configuration
+`fbd_130_eco` or `fbd_eco`, folder `build/fbd_130_eco` or `build/fbd_eco`): make applies the patches in `eco/` to a
+copy of the RTL in `build/eco/rtl`, synthesizes it with the block's settings, writes the change list against the
+base's netlist, and runs the ECO stage, the repair of the new cells and the base's finish stage on the base's final
+database, which must be built first. `make eco-picture ECO=1` and `make eco-paths ECO=1` draw the ECO's region and
+report the worst paths through its cells. `make ci` takes the 130 MHz grade. It runs the sign-off command's lock, design, testbench, coverage and mutant checks on the RTL, the flow through global
 placement and the duplication stage with its own checks (floorplan targets, decomposition stage slack, equivalence of the
 stitched netlist with the RTL, a duplication run with a loosened criterion whose copies must stitch and prove equal, and
-the refusals of the power estimate), the sign-off command's early check of the constraints on the placed layout, and the
-proof of the label table's state-vector gates with its bad case (`make gate-proof`, `make gate-proof-bad`). It took
-8 minutes from a clean clone with an empty HOME at commit 3b699c3 (11 minutes at bafb787, beside a sign-off run).
+the refusals of the power estimate), the sign-off command's early check of the constraints on the placed layout, the
+proof of the label table's state-vector gates with its bad case (`make gate-proof`, `make gate-proof-bad`), and the
+sign-off command's lock, design and testbench checks of the 130 MHz ECO level on its patched RTL. It took 7.5 minutes
+from a clean clone with an empty HOME at commit fdb3132. CI leaves out the ECO levels' layout, which needs the routed
+base.
 
-`make signoff` runs `make signoff-grade` for both grades. Each rebuilds everything from the committed files to GDS and the hand-off views (`make gds`, `make views`:
+`make signoff` runs `make signoff-grade` for both grades and for both ECO levels, each ECO level once its grade's
+layout is built. Each rebuilds everything from the committed files to GDS and the hand-off views (`make gds`, `make views`:
 GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF for each corner, SDC per mode), runs the whole sign-off, the
 checks of every view, and the project's own checks (scan shift through every chain, four-state reset run, clock insertion
-delay and skew, routed stage slack, TopMetal2 spacing, the gate proof). Both grades side by side (`make -j2 signoff
-CORES=7`) took 35 minutes on 15 cores in r11. `RECORD=--record` renews both grades' rows of `runs/signoff.csv`, and
-`RELEASE=--release` applies the release bars. `make drc-extra` runs the kit's extra DRC rules alone on a grade's GDS,
+delay and skew, routed stage slack, TopMetal2 spacing, the gate proof). All four levels (`make -j2 signoff CORES=6`)
+took 73 minutes on 15 cores in r15. `RECORD=--record` renews the levels' rows of `runs/signoff.csv`, and
+`RELEASE=--release` applies the release bars. `make drc-extra` runs the kit's extra DRC rules alone on a level's GDS,
 which takes over an hour.
 
 `make power-estimate STAGE=place|cts|final` (default `cts`) runs the workload case on that stage's netlist and prices its
@@ -97,13 +111,15 @@ for absolute figures.
 report into the tables of a power record: classes, the clock network above and below the gates, buffers under each
 gate, registers by unit and group, and SRAM accesses ([runs/power_r05.rst](runs/power_r05.rst),
 [runs/power_r08.rst](runs/power_r08.rst), [runs/power_r11_130.rst](runs/power_r11_130.rst),
-[runs/power_r11_115.rst](runs/power_r11_115.rst)).
+[runs/power_r11_115.rst](runs/power_r11_115.rst), [runs/power_r15_130_eco.rst](runs/power_r15_130_eco.rst),
+[runs/power_r15_115_eco.rst](runs/power_r15_115_eco.rst)).
 
 ## Tools
 
-- `signoff` (the machine's sign-off command), configured in `signoff/fbd_130.toml` and `signoff/fbd.toml` with the
-  locked limits `signoff/fbd_130.limits.toml` and `signoff/fbd.limits.toml`; the settings they share are in
-  `signoff/fbd_common.toml`, the planted faults in `signoff/fbd_faults.toml`.
+- `signoff` (the machine's sign-off command), configured in `signoff/fbd_130.toml`, `signoff/fbd.toml`,
+  `signoff/fbd_130_eco.toml` and `signoff/fbd_eco.toml`, each with its locked limits (`signoff/*.limits.toml`). The
+  settings they share are in `signoff/fbd_common.toml`, the planted faults in `signoff/fbd_faults.toml` (base levels)
+  and `signoff/fbd_eco_faults.toml` (ECO levels), and each ECO level's `[frozen]` table in its own file.
 - Synthesis, layout, four-state simulation and equivalence tools: see [tools/README.rst](tools/README.rst).
 - OpenROAD for pictures, Verilator, Python 3 and KLayout.
 - The IHP SG13G2 kit in `$PDK_ROOT`, and its technology and cell views as the flow platform in `$FLOW_HOME` packs them.
@@ -113,6 +129,7 @@ gate, registers by unit and group, and SRAM accesses ([runs/power_r05.rst](runs/
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
+| `eco/` | the RTL patch of release 2.1, applied to a copy in the build folder |
 | `tb/`, `tests/`, `model/` | testbench, generated cases, reference model and case generator, own-check benches |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `scripts/`, `tools/` | layout stages, Python and Tcl scripts, tool-specific files |
@@ -136,8 +153,11 @@ gate, registers by unit and group, and SRAM accesses ([runs/power_r05.rst](runs/
   first supply strap in release 1.1, where the sign-off's drop map steps between a clock buffer and the decap cell
   beside it; the flow's own grid analysis shows no such step, and the cause is not found (run record of r08). The
   worst nodes of release 2.0 were not located.
-- Further power steps are planned but not made: smaller root buffers under the clock gates (about 0.3 mW) and M3 writes
-  only where a word changes (up to 1.5 mW, under the condition of review row R4-11).
+- One planned power step is not made: smaller root buffers under the clock gates (about 0.3 mW). The M3 write skip is
+  made in release 2.1; its `north_*` registers could load only on a decided beat to save a little more (R6-14).
+- The ECO levels' worst setup path at 115 MHz is a base path that lost 22 ps in the ECO's incremental route, for a
+  cause not traced (r15 record). The new registers' clock leaves raised the worst clock slew to 108 ps, against the
+  sign-off's 150 ps.
 - The corner SPEFs and the Liberty views rest on the kit's single nominal extraction rules scaled by the sign-off
   command's corner factors, and the fast SRAM views are characterized at -55 C; both are estimates (integration notes).
 - The crossing bounds of the interface hold at the nominal clock periods of both grades; other periods follow the

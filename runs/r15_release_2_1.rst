@@ -147,6 +147,18 @@ session). The write enable, 7 levels from ``result_flag`` through the compare, i
        0.307    7.024 v load_slew9710/X (sg13g2_buf_8)
        0.164    7.188 v hold11779/X (sg13g2_buf_1)
 
+Bad cases of the ECO scripts
+----------------------------
+
+Each of the ECO scripts' own checks was seen to fail once on a bad input, outside make:
+
+- ``scripts/eco_change.py`` with the base netlist as the patched one stops with ``the patched netlist has no change
+  against the base``, and without M3's Liberty view with ``no library view of RM_IHPSG13_2P_512x16_c2_bm_bist``.
+- ``flow/eco.tcl`` with the scan chain's link left out of its planned pins stops with ``eco: base pins on other nets
+  than planned: {u_label.u_table.g_forward\[37\].entry_survivor\[7\]$_DFF_P_/SCD}``.
+- ``flow/eco_repair.tcl`` with the base nets left open to the repair stops with ``the repair moved base pins to other
+  nets`` (r13).
+
 Not run
 -------
 

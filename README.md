@@ -21,8 +21,9 @@ rebuildable from their commits. Release note: [doc/release.rst](doc/release.rst)
 
 ## Targets and measured results
 
-Figures come from run r15 at commit eb95606. The ECO levels' recorded figures in `runs/signoff.csv` are r14's, which
-r15 met within the record's 2%; the base levels' are r11's, which r15 reproduced.
+Figures come from run r15 at commit eb95606; the commits after it change documents, run records and the power
+record's table heading only. The ECO levels' recorded figures in `runs/signoff.csv` are r14's, which r15 met within
+the record's 2%; the base levels' are r11's, which r15 reproduced.
 
 ### 130 MHz grade, hand-off level (`fbd_130_eco`)
 

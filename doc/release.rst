@@ -8,7 +8,7 @@ Release 2.1 writes the label memory M3 only where a word changes, as a functiona
 release 2.0 in both grades. The hand-off levels are ``fbd_130_eco`` and ``fbd_eco``. The base levels ``fbd_130`` and
 ``fbd`` build from the unchanged RTL, constraints and layout scripts and keep release 2.0's figures. Run r15, ``make
 signoff RELEASE=--release`` from a clean checkout of commit eb95606, signed off all four levels, and every view check
-and own check passed at each. Nothing at the ports changes.
+and own check passed at each. The kit's extra DRC rules passed on both ECO layouts. Nothing at the ports changes.
 
 Changes:
 

@@ -167,8 +167,9 @@ layout tool reports, standard cells and macros.
    * - r15
      - eb95606
      - release 2.1: all four levels, whole sign-off with ``--release`` from a clean clone, SIGNOFF PASS for ``fbd``,
-       ``fbd_eco``, ``fbd_130`` and ``fbd_130_eco``, views and own checks passed; figures are the 130 MHz ECO level's
-       (115 MHz ECO level: +0.713, +0.088, 972,030 cells)
+       ``fbd_eco``, ``fbd_130`` and ``fbd_130_eco``, views and own checks passed; the kit's extra DRC rules passed on
+       both ECO layouts (same DEFs); figures are the 130 MHz ECO level's (115 MHz ECO level: +0.713, +0.088, 972,030
+       cells)
      - +0.168
      - 0
      - +0.094

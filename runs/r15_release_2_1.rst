@@ -159,10 +159,14 @@ Each of the ECO scripts' own checks was seen to fail once on a bad input, outsid
 - ``flow/eco_repair.tcl`` with the base nets left open to the repair stops with ``the repair moved base pins to other
   nets`` (r13).
 
-Not run
--------
+Not run, or run apart
+---------------------
 
-- The kit's extra DRC rules run on their own (``make drc-extra ECO=1``), on the ECO layouts of eb95606 built in the
-  project's folder; their results are in the run table.
+- The whole sign-off leaves out the kit's extra DRC rules at this size. They ran on their own (``make drc-extra
+  ECO=1``) on the ECO layouts of eb95606 built in the project's folder, whose final DEFs equal r15's, and passed on
+  both levels (862 rules, no marker; 9,426 s at 130 MHz and 9,414 s at 115 MHz, on one core each)::
+
+      PASS  drc          3 of 3 items passed, 9426 s      (fbd_130_eco)
+      PASS  drc          3 of 3 items passed, 9414 s      (fbd_eco)
 - Mutants and coverage on the patched RTL gave the base's figures (100% of lines, 99.7% of branches, 29 of 30 and 19
   of 20 mutants caught) with the same two survivors; no new test was needed.

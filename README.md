@@ -10,7 +10,8 @@ speed grades from the same RTL and layout scripts: 130 MHz (`fbd_130`) and 115 M
 
 **Status: signed off, release 2.1, all four levels.** Run r15, `make signoff RELEASE=--release` from a clean checkout
 of the release commit eb95606, gave SIGNOFF PASS for `fbd_130`, `fbd_130_eco`, `fbd` and `fbd_eco` under the release
-bars, and every view check and own check passed at every level. Release 2.1 writes the label memory M3 only where a
+bars, and every view check and own check passed at every level. The kit's extra DRC rules passed on both ECO
+layouts (`make drc-extra ECO=1`). Release 2.1 writes the label memory M3 only where a
 word changes (design review R4-11), as a functional ECO on the routed layouts of release 2.0: the RTL change is one
 patch in `eco/`, and the ECO stage takes the changed logic into each grade's final database without moving a base cell
 ([runs/r15_release_2_1.rst](runs/r15_release_2_1.rst), review rows R6-1 to R6-14). The ECO levels `fbd_130_eco` and

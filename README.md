@@ -89,7 +89,7 @@ stitched netlist with the RTL, a duplication run with a loosened criterion whose
 the refusals of the power estimate), the sign-off command's early check of the constraints on the placed layout, the
 proof of the label table's state-vector gates with its bad case (`make gate-proof`, `make gate-proof-bad`), and the
 sign-off command's lock, design and testbench checks of the 130 MHz ECO level on its patched RTL. It took 7.5 minutes
-from a clean clone with an empty HOME at commit fdb3132. CI leaves out the ECO levels' layout, which needs the routed
+from a clean clone with an empty HOME at commit eb95606. CI leaves out the ECO levels' layout, which needs the routed
 base.
 
 `make signoff` runs `make signoff-grade` for both grades and for both ECO levels, each ECO level once its grade's

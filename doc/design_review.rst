@@ -536,8 +536,13 @@ no test (R6-4), two registers were redundant (R6-7), and the ECO stage had three
    * - R6-6
      - Scan mode, ``scan_en`` and ``test_mode`` high.
      - safe
-     - M3's enable is ``result_valid`` and not the skip, so it takes shifted writes as before. No clock gate was added.
-       The new registers sit on one chain of 1,064 flops (the others hold 1,036).
+     - Corrected in release 3.0. The patch drives M3's write enable (``A_MEN`` and ``A_WEN``) with ``result_valid &&
+       !write_skip``, not with ``result_valid`` alone as this row first said, so in shift M3 is written wherever the
+       shifted state leaves ``result_valid`` high and the skip low, a subset of the writes of release 2.0. The finding
+       still holds. M3's contents after a scan test are arbitrary as before, and the first row after the core reset reads
+       none of them, because ``previous_row_valid`` resets low and the skip needs a read made, so that row writes every
+       word it reaches. No clock gate was added. The new registers sit on one chain of 1,064 flops (the others hold
+       1,036).
      - Scan shift simulation of each ECO level (``make scan-sim``).
    * - R6-7
      - ``looked_read`` and ``next_read`` load ``stage_read_ok`` at stages 3 and 4 every cycle, as ``stage_read_ok[4]``

@@ -20,6 +20,16 @@ set site CoreSite
 set layout_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_ebufn_* sg13g2_einvn_*}
 
 # FLOORPLAN
+# Macro strips by data flow, each macro as label, instance key, master, strip and orientation, west to east in its
+# strip: co-registration, row buffers and labels along the north edge, the second row buffer and the label table
+# along the south edge. Pins on the bottom edge of every SRAM face the core.
+set macro_plan {
+    M0 u_coreg_ram RM_IHPSG13_2P_512x32_c2_bm_bist north R0
+    M1 u_line1_ram RM_IHPSG13_2P_512x32_c2_bm_bist north R0
+    M3 u_label_ram RM_IHPSG13_2P_512x16_c2_bm_bist north R0
+    M2 u_line2_ram RM_IHPSG13_2P_512x32_c2_bm_bist south MX
+    M4 u_table_ram RM_IHPSG13_2P_256x32_c2_bm_bist south MX
+}
 set core_utilization 0.56
 # The outline was derived from the frozen RTL at 56% and is fixed with it (the specification's Outline section)
 set core_width 2001.60
@@ -71,6 +81,11 @@ set topmetal1_strap_offset 20.0
 set place_density 0.66
 set place_pad_left 0
 set place_pad_right 0
+
+# SPARE CELLS
+# A level that carries spare cells for metal-only ECOs sets their groups in its own settings
+set spare_groups 0
+set spare_pattern spare_*
 
 # DUPLICATION
 # A register is copied when its sinks span more than duplication_span um (half perimeter of their box) and its slack
@@ -135,6 +150,12 @@ set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 
 # FINISH
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# LEVEL
+# A level with a layout of its own overrides the settings above from the file that LEVEL_SETTINGS names
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+    source $::env(LEVEL_SETTINGS)
+}
 
 # SESSION
 proc read_views {} {

@@ -4,7 +4,7 @@ import fnmatch
 import re
 import sys
 
-from floorplan import MACRO_PLAN, read_lef_sizes, read_settings
+from floorplan import macro_plan, read_lef_sizes, read_settings
 
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 ORIENT = {"R0": "N", "MX": "FS"}
@@ -106,9 +106,9 @@ def macro_box(component, sizes):
 
 
 # Boxes of the planned macros that are found once and placed, by label
-def macro_boxes(design, sizes):
+def macro_boxes(design, settings, sizes):
     boxes = {}
-    for label, key, master, _, _ in MACRO_PLAN:
+    for label, key, master, _, _ in macro_plan(settings):
         found = find_macro(design, key, master)
         if len(found) == 1 and design["components"][found[0]]["place"] is not None:
             boxes[label] = macro_box(design["components"][found[0]], sizes)
@@ -120,7 +120,7 @@ def check_macros(design, settings, sizes, core, check):
     band = float(settings["pin_edge_band"])
     density = float(settings["pin_edge_density"])
     macros = {}
-    for label, key, master, side, orient in MACRO_PLAN:
+    for label, key, master, side, orient in macro_plan(settings):
         found = find_macro(design, key, master)
         check.expect(len(found) == 1, f"{label} {master} under {key}: one instance")
         if len(found) != 1:
@@ -157,7 +157,7 @@ def check_slivers(design, settings, macros, core, check):
     sliver = float(settings["sliver_limit"])
     hard = [b["box"] for b in design["blockages"] if b["density"] is None and not b["soft"]]
     for side in ("north", "south"):
-        boxes = sorted(macros[label] for label, _, _, s, _ in MACRO_PLAN if s == side and label in macros)
+        boxes = sorted(macros[label] for label, _, _, s, _ in macro_plan(settings) if s == side and label in macros)
         edges = [core[0]] + [v for box in boxes for v in (box[0], box[2])] + [core[2]]
         for left, right in zip(edges[0::2], edges[1::2]):
             if 0.01 < right - left < sliver:
@@ -173,17 +173,21 @@ def pin_rules(design, settings, macros, core):
     reach = float(settings["pin_length"])
     horizontal = settings["pin_layer_horizontal"]
     vertical = settings["pin_layer_vertical"]
-    south_top = max(macros[label][3] for label in ("M2", "M4") if label in macros) if macros else core[1]
-    north_bottom = min(macros[label][1] for label in ("M0", "M1", "M3") if label in macros) if macros else core[3]
+    plan = macro_plan(settings)
+    south = sorted((macros[label][0], label) for label, _, _, side, _ in plan if side == "south" and label in macros)
+    north = [label for label, _, _, side, _ in plan if side == "north" and label in macros]
+    south_top = max(macros[label][3] for _, label in south) if south else core[1]
+    north_bottom = min(macros[label][1] for label in north) if north else core[3]
     rules = [
         (["hi_*", "lo_*"], "west", lambda x, y: x <= die[0] + reach and south_top < y < north_bottom, horizontal),
         (["px_*", "blob_*"], "east", lambda x, y: x >= die[2] - reach and south_top < y < north_bottom, horizontal),
     ]
-    if "M2" in macros and "M4" in macros:
-        rules.append((["ring_*", "scan_*", "test_mode"], "south, west of M2",
-                      lambda x, y: y <= die[1] + reach and x < macros["M2"][0], vertical))
-        rules.append((["clk", "rst_n"], "south, between M2 and M4",
-                      lambda x, y: y <= die[1] + reach and macros["M2"][2] < x < macros["M4"][0], vertical))
+    if len(south) == 2:
+        west, east = (label for _, label in south)
+        rules.append((["ring_*", "scan_*", "test_mode"], f"south, west of {west}",
+                      lambda x, y: y <= die[1] + reach and x < macros[west][0], vertical))
+        rules.append((["clk", "rst_n"], f"south, between {west} and {east}",
+                      lambda x, y: y <= die[1] + reach and macros[west][2] < x < macros[east][0], vertical))
     return rules
 
 
@@ -314,13 +318,16 @@ def check_chains(design, settings, check):
         if ok:
             found[clock] = found.get(clock, 0) + 1
     check.expect(found == wanted, f"chains by clock {found}, planned {wanted}")
-    scan_flops = [n for n, c in components.items() if c["master"].startswith("sg13g2_sdf")]
+    spare = settings["spare_pattern"]
+    scan_flops = [n for n, c in components.items() if c["master"].startswith("sg13g2_sdf") and not fnmatch.fnmatchcase(n, spare)]
+    spares = [n for n in chained if fnmatch.fnmatchcase(n, spare)]
     check.expect(len(chained) == len(scan_flops), f"{len(chained)} of {len(scan_flops)} scan flops lie on a chain")
+    check.expect(not spares, f"no spare flop lies on a chain" + (f"; found {' '.join(spares[:6])}" if spares else ""))
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--outline", help="the floorplan report, printed beside the checks")
     args = parser.parse_args()

@@ -54,7 +54,7 @@ def read_lef_macro(path, name):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_file", required=True, help="the layout that the abstract was written from")
     args = parser.parse_args()
@@ -107,7 +107,7 @@ def main():
     # PINS AGAINST THE FLOORPLAN
     # The floorplan check's own rules, on the abstract's outline and the layout's macros
     design = {"die": (0.0, 0.0, width, height), "pins": pins}
-    check_pins(design, settings, macro_boxes(layout, sizes), core_of(design["die"], settings), check)
+    check_pins(design, settings, macro_boxes(layout, settings, sizes), core_of(design["die"], settings), check)
 
     # SUPPLY PINS
     supply_layer = settings["top_supply_layer"]

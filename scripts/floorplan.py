@@ -5,16 +5,6 @@ import os
 import re
 import sys
 
-# Macro strips by data flow: co-registration, row buffers and labels along the north edge, the second row buffer and the
-# label table along the south edge. Pins on the bottom edge of every SRAM face the core.
-MACRO_PLAN = [
-    ("M0", "u_coreg_ram", "RM_IHPSG13_2P_512x32_c2_bm_bist", "north", "R0"),
-    ("M1", "u_line1_ram", "RM_IHPSG13_2P_512x32_c2_bm_bist", "north", "R0"),
-    ("M3", "u_label_ram", "RM_IHPSG13_2P_512x16_c2_bm_bist", "north", "R0"),
-    ("M2", "u_line2_ram", "RM_IHPSG13_2P_512x32_c2_bm_bist", "south", "MX"),
-    ("M4", "u_table_ram", "RM_IHPSG13_2P_256x32_c2_bm_bist", "south", "MX"),
-]
-
 GRID = 0.005
 
 
@@ -26,14 +16,18 @@ def on_grid(value):
     return round(round(value / GRID) * GRID, 3)
 
 
-def read_settings(path):
-    text = open(path).read()
+# Settings files in order, a later one overriding an earlier one
+def read_settings(paths):
+    if isinstance(paths, str):
+        paths = [paths]
     settings = {}
-    for match in re.finditer(r"^set\s+(\w+)\s+(\{.*?\}|\S+)", text, re.S | re.M):
-        value = match.group(2)
-        if value.startswith("{"):
-            value = value[1:-1]
-        settings[match.group(1)] = " ".join(value.split())
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"^set\s+(\w+)\s+(\{.*?\}|\S+)", text, re.S | re.M):
+            value = match.group(2)
+            if value.startswith("{"):
+                value = value[1:-1]
+            settings[match.group(1)] = " ".join(value.split())
 
     def expand(value):
         value = value.replace("$::env(PDK_ROOT)", os.environ["PDK_ROOT"])
@@ -43,6 +37,14 @@ def read_settings(path):
     for _ in range(4):
         settings = {key: expand(value) for key, value in settings.items()}
     return settings
+
+
+# The macro plan of the settings, as (label, instance key, master, strip, orientation)
+def macro_plan(settings):
+    words = settings["macro_plan"].split()
+    if not words or len(words) % 5:
+        sys.exit("floorplan: macro_plan is not a list of label, key, master, strip and orientation")
+    return [tuple(words[index:index + 5]) for index in range(0, len(words), 5)]
 
 
 def read_lef_sizes(paths):
@@ -82,7 +84,7 @@ def bus(name, width):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
@@ -109,7 +111,7 @@ def main():
         cell_count += 1
 
     macros = []
-    for label, key, master, side, orient in MACRO_PLAN:
+    for label, key, master, side, orient in macro_plan(settings):
         found = [name for name in macro_names.get(master, []) if key in name.split(".")]
         if len(found) != 1:
             sys.exit(f"floorplan: expected one {master} under {key}, found {found}")
@@ -154,13 +156,17 @@ def main():
 
     # MACROS
     # The north strip is packed from the west with the halos touching, and M3 stands flush east, so any width left
-    # over opens one notch of rows above labeling. The south strip is flush east, with the clock channel between M2
+    # over opens one notch of rows above labeling. In a core too narrow for that, the macros share out the width
+    # left and the gaps between them are blocked. The south strip is flush east, with the clock channel between M2
     # and M4 and the ring pins west of M2.
+    north_gap = min(2 * halo, (width - sum(m["width"] for m in north)) / (len(north) - 1))
+    if north_gap < 0:
+        sys.exit(f"floorplan: the north macros need {sum(m['width'] for m in north):.1f} um of a {width:.1f} um core")
     x = core[0]
     for macro in north[:-1]:
         macro["x"] = on_grid(x)
         macro["y"] = on_grid(core[3] - macro["height"])
-        x += macro["width"] + 2 * halo
+        x += macro["width"] + north_gap
     north[-1]["x"] = on_grid(core[2] - north[-1]["width"])
     north[-1]["y"] = on_grid(core[3] - north[-1]["height"])
     x = core[2]
@@ -198,7 +204,7 @@ def main():
 
     # PINS
     # Inputs enter on the west edge beside the decomposition, results and records leave on the east edge, and the
-    # clock and reset of the core come up through the channel between M2 and M4.
+    # clock and reset of the core come up through the channel between the two south macros.
     horizontal = settings["pin_layer_horizontal"]
     vertical = settings["pin_layer_vertical"]
     west = ["hi_tvalid", "lo_tvalid", "hi_tuser", "lo_tuser"]
@@ -209,11 +215,10 @@ def main():
         pins.append((name, horizontal, die[0] + pin_length / 2, y))
     for name, y in spread(list(reversed(east)), band_bottom + halo, band_top - halo, pin_pitch, pitch_y):
         pins.append((name, horizontal, die[2] - pin_length / 2, y))
-    m2 = next(m for m in macros if m["label"] == "M2")
-    m4 = next(m for m in macros if m["label"] == "M4")
-    for name, x in spread(ring_pins, core[0], m2["box"][0] - halo, pin_pitch, pitch_x):
+    south_west, south_east = sorted(south, key=lambda m: m["x"])
+    for name, x in spread(ring_pins, core[0], south_west["box"][0] - halo, pin_pitch, pitch_x):
         pins.append((name, vertical, x, die[1] + pin_length / 2))
-    middle = (m2["box"][2] + m4["box"][0]) / 2
+    middle = (south_west["box"][2] + south_east["box"][0]) / 2
     pins.append(("clk", vertical, snap(middle - 4 * pitch_x, pitch_x), die[1] + pin_length / 2))
     pins.append(("rst_n", vertical, snap(middle + 4 * pitch_x, pitch_x), die[1] + pin_length / 2))
 
@@ -243,6 +248,7 @@ def main():
         report.write(f"aspect                {width / height:.3f}\n")
         report.write(f"utilization           {100 * (cell_area + macro_area) / (width * height):.1f} %\n")
         report.write(f"middle band           {band_top - band_bottom:.1f} um\n")
+        report.write(f"north macro gap       {north_gap:.2f} um\n")
         for m in macros:
             report.write(f"{m['label']} {m['name']:40s} {m['x']:9.3f} {m['y']:9.3f} {m['orient']}\n")
     print(open(args.report).read(), end="")

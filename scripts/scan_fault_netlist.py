@@ -16,7 +16,7 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--fault", choices=sorted(FAULT_PIN), required=True)
     parser.add_argument("--chain", type=int, required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 

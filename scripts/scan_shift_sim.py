@@ -359,13 +359,16 @@ def check_models(netlist, cells, models):
 
 
 # Chains per clock, as the flow settings plan them
-def read_plan(path):
-    match = re.search(r"^set scan_chains \{([^}]*)\}", open(path).read(), re.M)
+# The last of the settings files that sets them wins
+def read_plan(paths):
+    match = None
+    for path in paths:
+        match = re.search(r"^set scan_chains \{([^}]*)\}", open(path).read(), re.M) or match
     if not match:
-        fail(f"{path} sets no scan_chains")
+        fail(f"{' '.join(paths)} set no scan_chains")
     words = match.group(1).split()
     if len(words) % 2 or not all(word.isdigit() for word in words[1::2]):
-        fail(f"scan_chains in {path} is not a list of clocks and counts")
+        fail(f"scan_chains in {' '.join(paths)} is not a list of clocks and counts")
     return [(clock, int(count)) for clock, count in zip(words[0::2], words[1::2])]
 
 
@@ -373,7 +376,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+")
     parser.add_argument("--models", required=True)
     parser.add_argument("--clocks", required=True, help="clock ports in the order of the bench's clock numbers")
     parser.add_argument("--out", required=True)

@@ -36,8 +36,9 @@ proc clock_port {iterm} {
 
 set scan_masters [dict values $scan_twins]
 set flops [dict create]
+# Spare flops stay off the chains
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $scan_masters} {
+    if {[[$inst getMaster] getName] ni $scan_masters || [string match $spare_pattern [$inst getName]]} {
         continue
     }
     set clock [clock_port [$inst findITerm CLK]]

@@ -1,7 +1,11 @@
 # ECO=1 takes a grade's ECO level of release 2.1 (configuration fbd_eco or fbd_130_eco). Its RTL is a copy of rtl/
 # with the patches in eco/ applied, and its layout starts from the base level's final database.
+# COMPACT=1 takes the compact level of release 3.0 (configuration fbd_compact): the same patched RTL and the 115 MHz
+# grade's constraints, laid out afresh in a smaller die with the settings of flow/settings_compact.tcl.
 ECO ?=
-DESIGN_JSON ?= $(if $(ECO),design_eco.json,design.json)
+COMPACT ?=
+PATCHED := $(or $(ECO),$(COMPACT))
+DESIGN_JSON ?= $(if $(PATCHED),design_eco.json,design.json)
 TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
@@ -9,17 +13,21 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 # GRADE=130 builds the 130 MHz grade (configuration fbd_130), GRADE=115 the 115 MHz grade (fbd). Each grade has its
 # own constraints, sign-off configuration and build folder; the RTL and the layout scripts are shared.
 GRADE ?= 130
+ifneq ($(COMPACT),)
+override GRADE := 115
+endif
 CONFIG := $(if $(filter 115,$(GRADE)),$(TOP),$(TOP)_$(GRADE))
-LEVEL := $(CONFIG)$(if $(ECO),_eco)
+LEVEL := $(if $(COMPACT),$(TOP)_compact,$(CONFIG)$(if $(ECO),_eco))
 BUILD := build/$(LEVEL)
 BASE_BUILD := build/$(CONFIG)
-ifneq ($(ECO),)
+ifneq ($(PATCHED),)
 export BUILD_DIR := $(BUILD)
 endif
 WORKLOAD_CASE := $(if $(filter 115,$(GRADE)),workload,workload_$(GRADE))
 export CONFIG
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-SETTINGS := flow/settings.tcl
+export LEVEL_SETTINGS := $(if $(COMPACT),flow/settings_compact.tcl)
+SETTINGS := flow/settings.tcl $(LEVEL_SETTINGS)
 
 include tools/tools.mk
 
@@ -63,8 +71,8 @@ $(BUILD)/duplicate/$(TOP).odb: flow/duplicate.tcl $(SETTINGS) $(CONSTRAINTS) $(B
 	$(call layout_stage,duplicate)
 	grep -E '^(duplication criterion|no register|[0-9]+ registers meet)' $(BUILD)/duplicate/log.txt
 
-DUPLICATION_TABLE := runs/duplication$(if $(filter 115,$(GRADE)),,_$(GRADE)).rst
-DUPLICATION_TITLE := Register duplication, $(GRADE) MHz grade
+DUPLICATION_TABLE := runs/duplication$(if $(COMPACT),_compact,$(if $(filter 115,$(GRADE)),,_$(GRADE))).rst
+DUPLICATION_TITLE := Register duplication, $(if $(COMPACT),compact level of the 115 MHz grade,$(GRADE) MHz grade)
 
 duplication-table: $(BUILD)/duplicate/$(TOP).odb
 	python3 scripts/duplication_table.py $(BUILD)/duplicate/before.txt $(BUILD)/duplicate/after.txt \
@@ -118,15 +126,9 @@ $(BUILD)/route/$(TOP).odb: flow/route.tcl flow/decap.tcl $(SETTINGS) $(CONSTRAIN
 # SETUP AND HOLD REPAIR ON THE ROUTED LAYOUT
 hold: $(BUILD)/hold/$(TOP).odb
 
-ifeq ($(ECO),)
-$(BUILD)/hold/$(TOP).odb: flow/hold_repair.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/route/$(TOP).odb
-	$(call layout_script,hold,flow/hold_repair.tcl)
-	cat $(BUILD)/hold/summary.txt
-else
-# ECO
-# The change list compares the patched RTL's netlist with the base's. The ECO stage takes the changed logic into the
-# base's final database, places and routes it, and the repair stage repairs timing on the new cells. The finish stage
-# is the base's.
+# PATCHED RTL
+# The ECO and compact levels take a copy of rtl/ with the patches in eco/ applied
+ifneq ($(PATCHED),)
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 BASE_RTL_FILES := $(patsubst build/eco/%,%,$(RTL_FILES))
 
@@ -137,6 +139,19 @@ $(RTL_FILES) &: $(BASE_RTL_FILES) $(ECO_PATCHES)
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d build/eco --no-backup-if-mismatch < $$patch || exit 1; done
 
 eco-rtl: $(RTL_FILES)
+
+.PHONY: eco-rtl
+endif
+
+ifeq ($(ECO),)
+$(BUILD)/hold/$(TOP).odb: flow/hold_repair.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/route/$(TOP).odb
+	$(call layout_script,hold,flow/hold_repair.tcl)
+	cat $(BUILD)/hold/summary.txt
+else
+# ECO
+# The change list compares the patched RTL's netlist with the base's. The ECO stage takes the changed logic into the
+# base's final database, places and routes it, and the repair stage repairs timing on the new cells. The finish stage
+# is the base's.
 
 $(BUILD)/eco_change/change.tcl: scripts/eco_change.py $(BASE_BUILD)/synth/$(TOP).v $(BUILD)/synth/$(TOP).v
 	mkdir -p $(@D)
@@ -165,7 +180,7 @@ eco-picture: scripts/eco_picture.py $(BUILD)/final/$(TOP).odb
 eco-paths: scripts/eco_paths.tcl $(BUILD)/final/$(TOP).odb
 	$(call layout_script,final/eco_paths,scripts/eco_paths.tcl)
 
-.PHONY: eco-rtl eco-picture eco-paths
+.PHONY: eco-picture eco-paths
 endif
 
 # FINISH AND HAND-OFF VIEWS
@@ -505,7 +520,7 @@ SIGNOFF_GRADES := $(addprefix signoff-,115 130)
 ECO_SIGNOFF_GRADES := $(addprefix signoff-eco-,115 130)
 LAYOUT_GRADES := $(addprefix layout-,115 130)
 
-signoff: $(SIGNOFF_GRADES) $(ECO_SIGNOFF_GRADES)
+signoff: $(SIGNOFF_GRADES) $(ECO_SIGNOFF_GRADES) signoff-compact
 
 $(LAYOUT_GRADES): layout-%:
 	$(MAKE) GRADE=$* gds
@@ -520,4 +535,12 @@ patched-rtl:
 $(ECO_SIGNOFF_GRADES): signoff-eco-%: layout-% patched-rtl
 	$(MAKE) GRADE=$* ECO=1 signoff-grade
 
-.PHONY: stage-slack-final signoff-grade signoff patched-rtl $(SIGNOFF_GRADES) $(ECO_SIGNOFF_GRADES) $(LAYOUT_GRADES)
+# The compact level has a layout of its own on the patched RTL
+layout-compact: patched-rtl
+	$(MAKE) COMPACT=1 gds
+
+signoff-compact: layout-compact
+	$(MAKE) COMPACT=1 signoff-grade
+
+.PHONY: stage-slack-final signoff-grade signoff patched-rtl $(SIGNOFF_GRADES) $(ECO_SIGNOFF_GRADES) $(LAYOUT_GRADES) \
+  layout-compact signoff-compact

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Placement picture of an ECO's region: base cells in grey, the macro in blue, the ECO's cells in red."""
+"""Placement picture of an ECO's region or of the whole layout: cells in grey, macros in blue, marked cells in red."""
 
 import argparse
+import fnmatch
 import re
 import struct
 import sys
@@ -69,20 +70,30 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--def', dest='def_file', required=True)
     parser.add_argument('--lef', action='append', required=True)
-    parser.add_argument('--cells', required=True, help='file with the names of the ECO cells, one a line')
-    parser.add_argument('--macro', required=True)
+    marks = parser.add_mutually_exclusive_group(required=True)
+    marks.add_argument('--cells', help='file with the names of the cells to mark, one a line')
+    marks.add_argument('--pattern', help='names of the cells to mark, with * as wildcard')
+    parser.add_argument('--macro', help='the region is the marked cells and this macro; without it, the whole layout')
     parser.add_argument('--margin', type=float, default=30.0)
     parser.add_argument('--resolution', type=float, default=0.5, help='microns a pixel')
+    parser.add_argument('--grow', type=int, default=0, help='pixels added around each marked cell')
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
     cells = read_components(args.def_file)
-    marked = {line.strip() for line in open(args.cells) if line.strip()}
     by_name = {cell[0]: cell for cell in cells}
+    if args.cells:
+        marked = {line.strip() for line in open(args.cells) if line.strip()}
+    else:
+        marked = {name for name in by_name if fnmatch.fnmatchcase(name, args.pattern)}
+        if not marked:
+            sys.exit(f'eco picture: no cell matches {args.pattern}')
     missing = [name for name in marked if name not in by_name]
-    if missing or args.macro not in by_name:
-        sys.exit(f'eco picture: not in the layout: {(missing + [args.macro])[:5]}')
+    if args.macro and args.macro not in by_name:
+        missing.append(args.macro)
+    if missing:
+        sys.exit(f'eco picture: not in the layout: {missing[:5]}')
 
     def box(cell):
         name, master, x, y, orient = cell
@@ -91,7 +102,10 @@ def main():
             width, height = height, width
         return x, y, x + width, y + height
 
-    boxes = [box(by_name[name]) for name in marked] + [box(by_name[args.macro])]
+    if args.macro:
+        boxes = [box(by_name[name]) for name in marked] + [box(by_name[args.macro])]
+    else:
+        boxes = [box(cell) for cell in cells if cell[1] in sizes]
     left = min(b[0] for b in boxes) - args.margin
     bottom = min(b[1] for b in boxes) - args.margin
     right = max(b[2] for b in boxes) + args.margin
@@ -100,11 +114,11 @@ def main():
     height = int((top - bottom) / args.resolution) + 1
     rows = [bytearray(BACKGROUND * width) for _ in range(height)]
 
-    def paint(cell_box, colour, inset):
-        x0 = max(0, int((cell_box[0] - left) / args.resolution) + inset)
-        x1 = min(width, int((cell_box[2] - left) / args.resolution) - inset)
-        y0 = max(0, int((top - cell_box[3]) / args.resolution) + inset)
-        y1 = min(height, int((top - cell_box[1]) / args.resolution) - inset)
+    def paint(cell_box, colour, grow):
+        x0 = max(0, int((cell_box[0] - left) / args.resolution) - grow)
+        x1 = min(width, int((cell_box[2] - left) / args.resolution) + grow)
+        y0 = max(0, int((top - cell_box[3]) / args.resolution) - grow)
+        y1 = min(height, int((top - cell_box[1]) / args.resolution) + grow)
         for row in range(y0, y1):
             rows[row][3 * x0:3 * max(x0, x1)] = bytes(colour) * max(0, x1 - x0)
 
@@ -114,12 +128,12 @@ def main():
         cell_box = box(cell)
         if cell_box[2] < left or cell_box[0] > right or cell_box[3] < bottom or cell_box[1] > top:
             continue
-        if cell[0] == args.macro or sizes[cell[1]][1] > 10:
+        if sizes[cell[1]][1] > 10:
             paint(cell_box, MACRO, 0)
         else:
             paint(cell_box, FILL if 'fill' in cell[1] or 'decap' in cell[1] else BASE, 0)
     for name in marked:
-        paint(box(by_name[name]), ECO, 0)
+        paint(box(by_name[name]), ECO, args.grow)
     write_png(args.out, width, height, rows)
     print(f'eco picture: {len(marked)} cells marked in {right - left:.0f} x {top - bottom:.0f} um, {args.out}')
 

@@ -45,110 +45,158 @@ report_tns -digits 3 >> $build_dir/place/global.txt
 report_worst_slack -min -digits 3 >> $build_dir/place/global.txt
 
 # SPARE CELLS
-# Groups of spare cells for metal-only ECOs go to tiles of the core, each at the centre of its tile's cells. A tile's
-# share of the groups follows the cells that global placement put there and, with the weight spare_focus_share, the
-# registers of the units named in spare_focus, so that the groups lie denser there. Their inputs are tied, their
-# outputs stay open, and the flop stays off the clock tree and the scan chains.
+# Groups of spare cells for metal-only ECOs. One group stands at the centre of the cells of every coarse tile that
+# holds enough of them, so that the pool covers the standard-cell area. The rest are shared equally among the units
+# named in spare_focus and go to fine tiles in proportion to each unit's registers there, so that the pool is denser
+# where those units lie. Inputs are tied, outputs stay open, and the flop stays off the clock tree and the scan chains.
+proc spare_group {group x y} {
+    global block db spare_masters spare_flop spare_tie_fanout
+    set cursor $x
+    set cells {}
+    set gate_pins {}
+    set flop_pins {}
+    foreach master $spare_masters {
+        set inst [odb::dbInst_create $block [$db findMaster $master] "spare_${group}_[string map {sg13g2_ {}} $master]"]
+        $inst setLocation $cursor $y
+        $inst setPlacementStatus PLACED
+        lappend cells $inst
+        set cursor [expr {$cursor + [[$inst getMaster] getWidth]}]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] ni {POWER GROUND}} {
+                if {$master eq $spare_flop} {
+                    lappend flop_pins $iterm
+                } else {
+                    lappend gate_pins $iterm
+                }
+            }
+        }
+    }
+
+    # The flop's reset is held high and its clock low. The high tie takes gate inputs up to its fanout, and the rest
+    # go to low ties.
+    set high_pins {}
+    set low_pins {}
+    foreach iterm $flop_pins {
+        if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+            lappend high_pins $iterm
+        } else {
+            lappend low_pins $iterm
+        }
+    }
+    set room [expr {$spare_tie_fanout - [llength $high_pins]}]
+    lappend high_pins {*}[lrange $gate_pins 0 [expr {$room - 1}]]
+    lappend low_pins {*}[lrange $gate_pins $room end]
+    set ties [list $high_pins sg13g2_tiehi L_HI]
+    for {set first 0} {$first < [llength $low_pins]} {incr first $spare_tie_fanout} {
+        lappend ties [lrange $low_pins $first [expr {$first + $spare_tie_fanout - 1}]] sg13g2_tielo L_LO
+    }
+    set index 0
+    foreach {pins master output} $ties {
+        set tie [odb::dbInst_create $block [$db findMaster $master] "spare_${group}_tie$index"]
+        $tie setLocation $cursor $y
+        $tie setPlacementStatus PLACED
+        lappend cells $tie
+        set cursor [expr {$cursor + [[$tie getMaster] getWidth]}]
+        # A net may not share a cell's name, or the netlist declares one name twice
+        set net_name "spare_${group}_tie${index}_net"
+        if {[$block findInst $net_name] ne "NULL"} {
+            error "spare net $net_name has the name of a cell"
+        }
+        set net [odb::dbNet_create $block $net_name]
+        [$tie findITerm $output] connect $net
+        foreach iterm $pins {
+            $iterm connect $net
+        }
+        $net setDoNotTouch 1
+        incr index
+    }
+    return $cells
+}
+
 if {$spare_groups > 0} {
     set dbu [$block getDefUnits]
-    set tile [expr {round($spare_tile * $dbu)}]
-    set tile_cells [dict create]
-    set tile_focus [dict create]
+    set cover_tile [expr {round($spare_cover_tile * $dbu)}]
+    set focus_tile [expr {round($spare_focus_tile * $dbu)}]
+    set cover [dict create]
+    set focus [dict create]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
             continue
         }
         lassign [$inst getLocation] x y
-        set key [format "%03d %03d" [expr {($y - [$core yMin]) / $tile}] [expr {($x - [$core xMin]) / $tile}]]
-        dict incr tile_cells $key
-        dict incr tile_x $key $x
-        dict incr tile_y $key $y
+        set key [format "%03d %03d" [expr {($y - [$core yMin]) / $cover_tile}] [expr {($x - [$core xMin]) / $cover_tile}]]
+        dict update cover $key tile {
+            lassign [expr {[info exists tile] ? $tile : {0 0 0}}] count sum_x sum_y
+            set tile [list [incr count] [incr sum_x $x] [incr sum_y $y]]
+        }
         set name [string map {\\ {}} [$inst getName]]
-        foreach pattern $spare_focus {
+        foreach pattern [dict keys $spare_focus] {
             if {[string match $pattern $name]} {
-                dict incr tile_focus $key
+                set key [format "%s %03d %03d" $pattern [expr {($y - [$core yMin]) / $focus_tile}] [expr {($x - [$core xMin]) / $focus_tile}]]
+                dict update focus $key tile {
+                    lassign [expr {[info exists tile] ? $tile : {0 0 0}}] count sum_x sum_y
+                    set tile [list [incr count] [incr sum_x $x] [incr sum_y $y]]
+                }
                 break
             }
         }
     }
-    set total_cells [tcl::mathop::+ {*}[dict values $tile_cells]]
-    set total_focus [tcl::mathop::+ {*}[dict values $tile_focus]]
-    set running 0.0
-    set group 0
-    set spares {}
-    foreach key [lsort [dict keys $tile_cells]] {
-        set cells [dict get $tile_cells $key]
-        set focus [expr {[dict exists $tile_focus $key] ? [dict get $tile_focus $key] : 0}]
-        set x [expr {[dict get $tile_x $key] / $cells}]
-        set y [expr {[dict get $tile_y $key] / $cells}]
-        set running [expr {$running + $spare_groups * ((1.0 - $spare_focus_share) * $cells / $total_cells \
-            + $spare_focus_share * $focus / $total_focus)}]
-        set in_tile 0
-        while {$group < $spare_groups && $running >= $group + 0.5} {
-            set cursor $x
-            set group_y [expr {$y + $in_tile * round(15 * $dbu)}]
-            set gate_pins {}
-            set flop_pins {}
-            foreach master $spare_masters {
-                set inst [odb::dbInst_create $block [$db findMaster $master] "spare_${group}_[string map {sg13g2_ {}} $master]"]
-                $inst setLocation $cursor $group_y
-                $inst setPlacementStatus PLACED
-                lappend spares $inst
-                set cursor [expr {$cursor + [[$inst getMaster] getWidth]}]
-                foreach iterm [$inst getITerms] {
-                    if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] ni {POWER GROUND}} {
-                        if {$master eq $spare_flop} {
-                            lappend flop_pins $iterm
-                        } else {
-                            lappend gate_pins $iterm
-                        }
-                    }
-                }
-            }
 
-            # The flop's reset is held high and its clock low. The high tie takes gate inputs up to its fanout, and
-            # the rest go to low ties.
-            set high_pins {}
-            set low_pins {}
-            foreach iterm $flop_pins {
-                if {[[$iterm getMTerm] getName] eq "RESET_B"} {
-                    lappend high_pins $iterm
-                } else {
-                    lappend low_pins $iterm
-                }
-            }
-            set room [expr {$spare_tie_fanout - [llength $high_pins]}]
-            lappend high_pins {*}[lrange $gate_pins 0 [expr {$room - 1}]]
-            lappend low_pins {*}[lrange $gate_pins $room end]
-            set ties [list $high_pins sg13g2_tiehi L_HI]
-            for {set first 0} {$first < [llength $low_pins]} {incr first $spare_tie_fanout} {
-                lappend ties [lrange $low_pins $first [expr {$first + $spare_tie_fanout - 1}]] sg13g2_tielo L_LO
-            }
-            set tie_index 0
-            foreach {pins master output} $ties {
-                set name "spare_${group}_tie$tie_index"
-                set tie [odb::dbInst_create $block [$db findMaster $master] $name]
-                $tie setLocation $cursor $group_y
-                $tie setPlacementStatus PLACED
-                lappend spares $tie
-                set cursor [expr {$cursor + [[$tie getMaster] getWidth]}]
-                set net [odb::dbNet_create $block $name]
-                [$tie findITerm $output] connect $net
-                foreach iterm $pins {
-                    $iterm connect $net
-                }
-                $net setDoNotTouch 1
-                incr tie_index
-            }
-            incr group
-            incr in_tile
+    # Places of the groups: the covering ones first, then each unit's share of the rest
+    set places {}
+    foreach key [lsort [dict keys $cover]] {
+        lassign [dict get $cover $key] count sum_x sum_y
+        if {$count >= $spare_cover_cells} {
+            lappend places [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
         }
     }
+    set left [expr {$spare_groups - [llength $places]}]
+    set weights [tcl::mathop::+ {*}[dict values $spare_focus]]
+    set index 0
+    set shared 0
+    dict for {pattern weight} $spare_focus {
+        # The last unit takes what rounding leaves
+        if {[incr index] == [dict size $spare_focus]} {
+            set share [expr {$left - $shared}]
+        } else {
+            set share [expr {round(double($left) * $weight / $weights)}]
+        }
+        incr shared $share
+        if {$share < 1} {
+            error "the covering spare groups leave no group for $pattern"
+        }
+        set keys [lsort [dict keys $focus "$pattern *"]]
+        set total [tcl::mathop::+ 0 {*}[lmap key $keys { lindex [dict get $focus $key] 0 }]]
+        if {$total == 0} {
+            error "no register matches the spare focus $pattern"
+        }
+        set running 0.0
+        set placed 0
+        foreach key $keys {
+            lassign [dict get $focus $key] count sum_x sum_y
+            set running [expr {$running + double($share) * $count / $total}]
+            while {$placed < $share && $running >= $placed + 0.5} {
+                lappend places [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+                incr placed
+            }
+        }
+    }
+
+    # A second group at the same place stands above the first
+    set spares {}
+    set group 0
+    foreach place $places {
+        lassign $place x y
+        set above [llength [lsearch -all -exact [lrange $places 0 [expr {$group - 1}]] $place]]
+        lappend spares {*}[spare_group $group $x [expr {$y + $above * round(15 * $dbu)}]]
+        incr group
+    }
+
     # Repair and later stages leave them as they are
     foreach inst $spares {
         $inst setDoNotTouch 1
     }
-    puts "spare cells: $group groups, [llength $spares] cells"
+    puts "spare cells: $group groups, [llength $spares] cells, [expr {$group - $left}] covering the core"
 
     # The spare flops' clock pins are the only unclocked ones, and nothing else is left unconstrained
     check_setup -verbose -unconstrained_endpoints -multiple_clock -loops > $build_dir/place/check_spares.txt
@@ -171,6 +219,57 @@ repair_design
 global_connect
 detailed_placement
 check_placement
+
+# SPARE CELL REACH
+# No legalized cell may lie farther than spare_reach from the nearest spare flop. The median distance of all cells and
+# of each focus unit's registers shows where the pool is denser.
+proc median {values} {
+    set values [lsort -real $values]
+    return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+if {$spare_groups > 0} {
+    set points {}
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {[string match $spare_pattern [$inst getName]] && [[$inst getMaster] getName] eq $spare_flop} {
+            lappend points $x $y
+        } elseif {![string match $spare_pattern [$inst getName]]} {
+            lappend cells [list [string map {\\ {}} [$inst getName]] $x $y]
+        }
+    }
+    set farthest 0.0
+    set distances [dict create all {}]
+    foreach cell $cells {
+        lassign $cell name x y
+        set nearest Inf
+        foreach {group_x group_y} $points {
+            set nearest [expr {min($nearest, hypot($x - $group_x, $y - $group_y))}]
+        }
+        set nearest [expr {$nearest / $dbu}]
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set farthest_cell $cell
+        }
+        dict lappend distances all $nearest
+        foreach pattern [dict keys $spare_focus] {
+            if {[string match $pattern $name]} {
+                dict lappend distances $pattern $nearest
+            }
+        }
+    }
+    dict for {group values} $distances {
+        puts [format "spare cells: median distance to a spare flop, %s: %.0f um" $group [median $values]]
+    }
+    puts [format "spare cells: the farthest cell, %s at (%d, %d), lies %.0f um from a spare flop" {*}$farthest_cell $farthest]
+    if {$farthest > $spare_reach} {
+        error [format "a cell lies %.0f um from the nearest spare flop, over the %.0f um allowed" $farthest $spare_reach]
+    }
+}
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 3 > $build_dir/place/timing.txt

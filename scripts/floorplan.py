@@ -21,13 +21,21 @@ def read_settings(paths):
     if isinstance(paths, str):
         paths = [paths]
     settings = {}
-    for path in paths:
+
+    # A file may source another one first, as a level's trial settings source the level's own
+    def read(path):
         text = open(path).read()
-        for match in re.finditer(r"^set\s+(\w+)\s+(\{.*?\}|\S+)", text, re.S | re.M):
-            value = match.group(2)
+        for match in re.finditer(r"^(?:source\s+(\S+)|set\s+(\w+)\s+(\{.*?\}|\S+))", text, re.S | re.M):
+            if match.group(1):
+                read(match.group(1))
+                continue
+            value = match.group(3)
             if value.startswith("{"):
                 value = value[1:-1]
-            settings[match.group(1)] = " ".join(value.split())
+            settings[match.group(2)] = " ".join(value.split())
+
+    for path in paths:
+        read(path)
 
     def expand(value):
         value = value.replace("$::env(PDK_ROOT)", os.environ["PDK_ROOT"])

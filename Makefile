@@ -228,6 +228,30 @@ $(BUILD)/final/clock_%.txt: scripts/clock_report.tcl $(SETTINGS) $(CONSTRAINTS) 
 
 .PHONY: cts route hold final gds views clock-report
 
+# PICTURES
+# The routed layout; the congestion and placement density maps of the clock tree stage, from a global route with the
+# flow's layer adjustments; the placed spare cells. The maps need the viewer's display controls, so they run in its
+# window mode without a screen.
+PICTURE_DIR ?= runs/pictures
+PICTURE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+                $(foreach master,$(SRAM_MASTERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(master).lef)
+VIEWER := QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(realpath $(BUILD)) openroad -no_splash
+
+layout-picture: $(BUILD)/final/$(TOP).odb
+	DEF=$(BUILD)/final/$(TOP).def PNG=$(PICTURE_DIR)/$(LEVEL)_routed.png $(VIEWER) -exit scripts/layout_picture.tcl
+
+congestion-picture: scripts/congestion_picture.tcl $(BUILD)/cts/$(TOP).odb
+	mkdir -p $(BUILD)/pictures
+	DEF=$(BUILD)/cts/$(TOP).def REPORT=$(BUILD)/pictures/congestion.rpt CONGESTION_PNG=$(PICTURE_DIR)/$(LEVEL)_congestion.png \
+	  DENSITY_PNG=$(PICTURE_DIR)/$(LEVEL)_density.png $(VIEWER) -gui scripts/congestion_picture.tcl > $(BUILD)/pictures/congestion.txt 2>&1
+	grep -E 'GRT-0096|^Total|Tightest' $(BUILD)/pictures/congestion.txt
+
+spare-picture: scripts/eco_picture.py $(BUILD)/final/$(TOP).odb
+	python3 scripts/eco_picture.py --def $(BUILD)/final/$(TOP).def $(addprefix --lef ,$(PICTURE_LEFS)) --pattern 'spare_*' \
+	  --resolution 2.5 --margin 0 --grow 2 --out $(PICTURE_DIR)/$(LEVEL)_spares.png
+
+.PHONY: layout-picture congestion-picture spare-picture
+
 # POWER ESTIMATE
 # The workload on the netlist of a placed, clock tree or final stage (STAGE), priced at the typical corner with the
 # stage's parasitics, into $(BUILD)/power/STAGE.txt
@@ -325,7 +349,12 @@ signoff-eco-bench:
 	$(MAKE) ECO=1 eco-rtl
 	signoff run signoff/$(CONFIG)_eco.toml -j $(CORES) --only lock,design,bench --out build/$(CONFIG)_eco/signoff-bench
 
-ci: signoff-function signoff-eco-bench ci-flow signoff-early gate-proof gate-proof-bad
+# The compact level through scan stitching, with its floorplan check and the early sign-off
+ci-compact:
+	$(MAKE) ECO=1 eco-rtl
+	$(MAKE) COMPACT=1 check-floorplan signoff-early
+
+ci: signoff-function signoff-eco-bench ci-flow signoff-early gate-proof gate-proof-bad ci-compact
 
 # The whole sign-off on the routed layout and its GDS
 # RECORD=--record renews runs/signoff.csv from this run; RELEASE=--release applies the release bars
@@ -336,7 +365,7 @@ signoff-full: gds
 drc-extra: gds
 	signoff run signoff/$(LEVEL)_drc_extra.toml -j $(CORES) --only drc --out build/signoff-drc-extra-$(LEVEL)
 
-.PHONY: signoff-function signoff-eco-bench signoff-early ci signoff-full drc-extra
+.PHONY: signoff-function signoff-eco-bench signoff-early ci-compact ci signoff-full drc-extra
 
 # GATE PROOF
 # No state-vector gate of the label table holds back a change while closed: the RTL's gate assertions, made

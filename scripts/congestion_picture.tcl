@@ -1,20 +1,19 @@
-set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+source flow/settings.tcl
 
-read_lef $platform_dir/lef/sg13g2_tech.lef
-read_lef $platform_dir/lef/sg13g2_stdcell.lef
-foreach master {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $sram_masters {
     read_lef $sram_dir/lef/$master.lef
 }
 read_def $::env(DEF)
 
 # GLOBAL ROUTE
 # The flow's layers and adjustments, so that the map shows the capacity that the router was given
-set_routing_layers -signal Metal2-Metal5
-foreach {layer adjustment} $::env(ADJUSTMENTS) {
+set_routing_layers -signal $signal_layer_min-$signal_layer_max
+foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -allow_congestion -congestion_report_file $::env(REPORT)
+global_route -allow_congestion -verbose -congestion_report_file $::env(REPORT)
 
 # MAPS
 set die [ord::get_die_area]

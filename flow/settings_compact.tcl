@@ -1,9 +1,9 @@
 # FLOORPLAN
 # The compact outline keeps the die within 2.30 mm2 at about 1.5:1. The core is the largest on the site and row grid
-# that does so, which starts at 68% utilization (the specification's Compact outline section).
+# within 1% of that aspect that does so, which starts at 68% utilization (the specification's Compact outline section).
 set core_utilization 0.68
-set core_width 1829.28
-set core_height 1220.94
+set core_width 1823.52
+set core_height 1224.72
 
 # PLACE
 set place_density 0.70

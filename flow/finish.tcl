@@ -8,6 +8,9 @@ file delete $build_dir/final/drc.rpt
 filler_placement $fill_cells
 global_connect
 check_placement
+if {$spare_groups > 0} {
+    check_spare_reach
+}
 
 # CHECKS
 drt::check_drc -output_file $build_dir/final/drc.rpt

@@ -221,54 +221,14 @@ detailed_placement
 check_placement
 
 # SPARE CELL REACH
-# No legalized cell may lie farther than spare_reach from the nearest spare flop. The median distance of all cells and
-# of each focus unit's registers shows where the pool is denser.
-proc median {values} {
-    set values [lsort -real $values]
-    return [lindex $values [expr {[llength $values] / 2}]]
-}
-
+# The spare cells stay where legalization put them, so that later stages keep the reach checked here
 if {$spare_groups > 0} {
-    set points {}
-    set cells {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            continue
-        }
-        lassign [$inst getLocation] x y
-        if {[string match $spare_pattern [$inst getName]] && [[$inst getMaster] getName] eq $spare_flop} {
-            lappend points $x $y
-        } elseif {![string match $spare_pattern [$inst getName]]} {
-            lappend cells [list [string map {\\ {}} [$inst getName]] $x $y]
+        if {[string match $spare_pattern [$inst getName]]} {
+            $inst setPlacementStatus FIRM
         }
     }
-    set farthest 0.0
-    set distances [dict create all {}]
-    foreach cell $cells {
-        lassign $cell name x y
-        set nearest Inf
-        foreach {group_x group_y} $points {
-            set nearest [expr {min($nearest, hypot($x - $group_x, $y - $group_y))}]
-        }
-        set nearest [expr {$nearest / $dbu}]
-        if {$nearest > $farthest} {
-            set farthest $nearest
-            set farthest_cell $cell
-        }
-        dict lappend distances all $nearest
-        foreach pattern [dict keys $spare_focus] {
-            if {[string match $pattern $name]} {
-                dict lappend distances $pattern $nearest
-            }
-        }
-    }
-    dict for {group values} $distances {
-        puts [format "spare cells: median distance to a spare flop, %s: %.0f um" $group [median $values]]
-    }
-    puts [format "spare cells: the farthest cell, %s at (%d, %d), lies %.0f um from a spare flop" {*}$farthest_cell $farthest]
-    if {$farthest > $spare_reach} {
-        error [format "a cell lies %.0f um from the nearest spare flop, over the %.0f um allowed" $farthest $spare_reach]
-    }
+    check_spare_reach
 }
 
 estimate_parasitics -placement

@@ -342,6 +342,56 @@ proc write_register_figures {figures file} {
     close $out
 }
 
+# SPARE CELLS
+# No placed cell may lie farther than spare_reach from the nearest spare flop. The median distance of all cells and of
+# each focus unit's registers shows where the pool is denser.
+proc check_spare_reach {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set points {}
+    set cells {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller] || [string match sg13g2_decap* [$master getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {![string match $::spare_pattern [$inst getName]]} {
+            lappend cells [list [string map {\\ {}} [$inst getName]] $x $y]
+        } elseif {[$master getName] eq $::spare_flop} {
+            lappend points $x $y
+        }
+    }
+    set farthest 0.0
+    set distances [dict create all {}]
+    foreach cell $cells {
+        lassign $cell name x y
+        set nearest Inf
+        foreach {spare_x spare_y} $points {
+            set nearest [expr {min($nearest, hypot($x - $spare_x, $y - $spare_y))}]
+        }
+        set nearest [expr {$nearest / $dbu}]
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set farthest_cell $cell
+        }
+        dict lappend distances all $nearest
+        foreach pattern [dict keys $::spare_focus] {
+            if {[string match $pattern $name]} {
+                dict lappend distances $pattern $nearest
+            }
+        }
+    }
+    dict for {group values} $distances {
+        set values [lsort -real $values]
+        puts [format "spare cells: median distance to a spare flop, %s: %.0f um" $group [lindex $values [expr {[llength $values] / 2}]]]
+    }
+    puts [format "spare cells: the farthest cell, %s at (%d, %d), lies %.0f um from a spare flop" {*}$farthest_cell $farthest]
+    if {$farthest > $::spare_reach} {
+        error [format "a cell lies %.0f um from the nearest spare flop, over the %.0f um allowed" $farthest $::spare_reach]
+    }
+}
+
 # One corner alone, for views and reports that must not mix corners
 proc read_corner_views_alone {corner} {
     if {$corner eq "slow"} {

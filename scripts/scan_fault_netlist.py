@@ -3,7 +3,7 @@ import argparse
 import re
 import sys
 
-from scan_shift_sim import Design, Netlist, read_liberty, read_plan
+from scan_shift_sim import Design, Netlist, read_liberty, read_plan, read_spare_pattern
 
 # The scan input of the flop in the middle of the chain is tied low, so the chain is cut there (cut), or its scan
 # enable is, so it takes its functional input while the others shift (enable).
@@ -22,7 +22,8 @@ def main():
 
     cells = read_liberty(arguments.liberty)
     design = Design(Netlist(arguments.netlist), cells)
-    chains = design.chains(sum(count for clock, count in read_plan(arguments.settings)))
+    plan = read_plan(arguments.settings)
+    chains = design.chains(sum(count for clock, count in plan), read_spare_pattern(arguments.settings))
     chain = chains[arguments.chain]["flops"]
     flop = chain[len(chain) // 2]
     pin = cells[design.scan_flops[flop]]["scan"][FAULT_PIN[arguments.fault]]

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -296,9 +297,12 @@ class Design:
                 fail(f"clock of {instance} passes through {driver}, which is neither a buffer nor a clock gate")
         fail(f"clock of {instance} is driven through a loop")
 
-    def chains(self, count):
+    # Spare flops, named by the pattern spare, stay off the chains
+    def chains(self, count, spare=None):
+        scan_flops = {flop: cell for flop, cell in self.scan_flops.items()
+                      if spare is None or not fnmatch.fnmatchcase(flop, spare)}
         successors = {}
-        for flop, cell in self.scan_flops.items():
+        for flop, cell in scan_flops.items():
             origin, inverted = self.source(self.pin_net(flop, self.cells[cell]["scan"]["test_scan_in"]))
             successors.setdefault(origin, []).append((flop, inverted))
 
@@ -338,7 +342,7 @@ class Design:
                 fail(f"chain {index} crosses the clocks {', '.join(clocks)}")
             chains.append({"index": index, "flops": flops, "inverted": inverted, "clock": clocks[0]})
 
-        loose = sorted(set(self.scan_flops) - placed)
+        loose = sorted(set(scan_flops) - placed)
         if loose:
             fail(f"{len(loose)} scan flops are on no chain, among them {', '.join(loose[:5])}")
         for origin, following in successors.items():
@@ -372,6 +376,17 @@ def read_plan(paths):
     return [(clock, int(count)) for clock, count in zip(words[0::2], words[1::2])]
 
 
+# The name pattern of spare cells, from the last of the settings files that sets it
+def read_spare_pattern(paths):
+    pattern = None
+    for path in paths:
+        match = re.search(r"^set spare_pattern (\S+)", open(path).read(), re.M)
+        pattern = match.group(1) if match else pattern
+    if pattern is None:
+        fail(f"{' '.join(paths)} set no spare_pattern")
+    return pattern
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -387,7 +402,10 @@ def main():
     netlist = Netlist(arguments.netlist)
     design = Design(netlist, cells)
     models = check_models(netlist, cells, arguments.models)
-    chains = design.chains(sum(count for clock, count in plan))
+    spare = read_spare_pattern(arguments.settings)
+    chains = design.chains(sum(count for clock, count in plan), spare)
+    spares = [flop for flop in design.scan_flops if fnmatch.fnmatchcase(flop, spare)]
+    print(f"scan_shift_sim: {len(spares)} spare flops ({spare}) stay off the chains")
     for clock, count in plan:
         found = sum(1 for chain in chains if chain["clock"] == clock)
         if found != count:

@@ -5,6 +5,16 @@ set core_utilization 0.68
 set core_width 1823.52
 set core_height 1224.72
 
+# Macro strips by data flow: the two row buffers side by side on the south edge beside the median window, and the
+# label table and label memory on the north edge beside labeling, with co-registration at the north-west corner
+set macro_plan {
+    M0 u_coreg_ram RM_IHPSG13_2P_512x32_c2_bm_bist north R0
+    M4 u_table_ram RM_IHPSG13_2P_256x32_c2_bm_bist north R0
+    M3 u_label_ram RM_IHPSG13_2P_512x16_c2_bm_bist north R0
+    M1 u_line1_ram RM_IHPSG13_2P_512x32_c2_bm_bist south MX
+    M2 u_line2_ram RM_IHPSG13_2P_512x32_c2_bm_bist south MX
+}
+
 # PLACE
 set place_density 0.70
 

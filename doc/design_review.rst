@@ -594,3 +594,191 @@ no test (R6-4), two registers were redundant (R6-7), and the ECO stage had three
        ``north_*`` registers could load only on a decided beat to save more, which was not done. Figures in the ECO
        record.
      - Sign-off ``power`` and ``goals`` of each ECO level.
+
+Compact level review
+--------------------
+
+Release 3.0 lays the function of release 2.1 out again in a die of at most 2.30 mm2 (``fbd_compact``), with a pool of
+spare cells. A reviewer with no part in the plan read the requirements, the specification's Compact level sections,
+the floorplan, power grid, placement, scan and clock tree scripts with the level's settings, and the first compact
+layout (run r16) with its sign-off, and worked cases C-1 to C-18 through them with numbers read from that layout. The
+review came after r16, the first routed run of the level, and before the runs that decided the plan. When the plan
+changed from A to C (runs r17 and r18), a second reviewer with no part in it worked cases D-1 to D-11 through plan C's
+build before its sign-off in run r19.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 32 22
+
+   * - Item
+     - Case
+     - Finding
+     - Reason or action
+     - Covered by
+   * - C-1
+     - The netlist of r16: each spare tie net had its tie cell's name, 144 times.
+     - fault, high
+     - The netlist declared one name as a wire and a cell, which stopped every sign-off check that reads it. Tie nets
+       are now named ``spare_<group>_tie<n>_net``, and the placement stage refuses a net with a cell's name (seen to
+       fail on the old names).
+     - Sign-off of r19 (equiv, rtl, structure, crossings, gatesim, power, ir, parasitics).
+   * - C-2
+     - An ECO that clocks a spare flop from the nearest leaf of ``clk``.
+     - fault, medium
+     - For every spare flop of r16 the nearest leaf lay behind a clock gate, and 13 of those leaves already drove 8
+       loads. The integration notes now name the nearest ungated leaf with fewer than 8 loads; every ungated leaf of
+       r16 had room, the farthest 163 um from its flop.
+     - Integration notes, Release 3.0.
+   * - C-3
+     - Distance from the input and co-registration cells in the north-west corner to a spare flop.
+     - fault, medium
+     - The row-by-row share of the groups left that corner without one, 488 to 511 um away. One group now covers
+       every 250 um tile of at least 200 cells, and the placement stage stops when a cell lies over 250 um from a
+       spare flop (seen to fail at a bound of 150 um). In r19 the farthest cell lies 206 um away.
+     - Placement stage of r19.
+   * - C-4
+     - Spare density in the median window and the dividers.
+     - fault, low
+     - Shares in proportion to registers gave the label table 78% of the focused groups. The named units now take
+       shares of 2, 1 and 1. In r19 the median distance to a spare flop is 74 um over all cells, 71 um for the
+       label table's registers, 61 um for the median window's and 50 um for the dividers'.
+     - Placement stage of r19.
+   * - C-5
+     - The largest core of about 1.5:1 whose die stays within 2.30 mm2.
+     - fault, low
+     - 3,812 sites by 322 rows left 0.26% of the bound unused. A first fix of 3,811 sites by 323 rows gave a die of
+       2,300,000.6 um2, which the sign-off's goal refused (run r17). The core is now 3,799 sites by 324 rows, the
+       largest within 1% of 1.5:1 (die 2,299,806 um2).
+     - Floorplan stage and sign-off of r19 (goal die_area_um2).
+   * - C-6
+     - The settings that the compact level changes.
+     - fault, low
+     - The placement density of 0.70 was not named. The specification now names it with its reason.
+     - Specification, Compact outline.
+   * - C-7
+     - The plans cited for the floorplan.
+     - fault, low
+     - They had no records. Runs r17 and r18 now record plans B and C from committed settings files.
+     - Runs r17 and r18.
+   * - C-8
+     - The duplication criterion in the denser die.
+     - fault, low
+     - The compact sections said nothing of it. The reviewer's figures from r16 gave 0.03 ns for the clock tree and
+       0.11 ns for extraction, 0.20 ns with the margin, under S = 0.55 ns. The specification derives it again and the
+       table is generated for the level.
+     - Specification, Compact duplication and stage balance; duplication table of r19.
+   * - C-9
+     - Outline, utilization and die area recomputed from the layout.
+     - safe
+     - As planned.
+     - Floorplan check of r19.
+   * - C-10
+     - Macro places, gaps, halos and pin-edge bands.
+     - safe
+     - Pin edges face the core, the gaps are blocked whole, and the bands stand in front of every pin edge.
+     - Floorplan check of r19.
+   * - C-11
+     - Pin pitch and order on each edge against ``fbd``.
+     - safe
+     - Every spread pin is at least 4.2 um from the next, and the order along each edge equals that of ``fbd``.
+       ``clk`` and ``rst_n`` stand 3.84 um apart, as in every level (D-4).
+     - Abstract check of r19.
+   * - C-12
+     - The power grid over the new outline.
+     - safe
+     - Every row segment crosses at least five VDD straps, and Metal5 straps cross every macro.
+     - Sign-off grid and ir of r19.
+   * - C-13
+     - ``clk`` through the channel between M2 and M4.
+     - safe
+     - ``clk`` enters through the 42 um channel between the two south macros, and the clock checks pass.
+     - Sign-off clocks of r19; clock report.
+   * - C-14
+     - Structure of the spare pool.
+     - safe
+     - Tie nets of 8 or 5 loads, no spare output connected, the spare clock pins the only unclocked pins, no spare flop
+       in a chain or the tree.
+     - Placement stage; sign-off placement, structure, electrical, constrained of r19; floorplan check.
+   * - C-15
+     - Scan chains by place.
+     - safe
+     - Eight chains of 1,039 or 1,040 flops on ``clk`` and one of 498 on ``ring_clk``.
+     - Scan shift simulation of r19.
+   * - C-16
+     - Decomposition stage balance, routed.
+     - safe
+     - The reviewer read a spread of 0.13 ns from r16's sign-off timing, within 1.5 ns.
+     - Stage report of r19.
+   * - C-17
+     - The four levels of release 2.1 with the shared scripts changed.
+     - safe
+     - With no level settings and no spare groups, every changed path reduces to the old one.
+     - Final DEFs of the four levels equal to those of r15 (run r20).
+   * - C-18
+     - The compact level's constraints.
+     - safe
+     - The 115 MHz grade's files; port budgets count from this layout's own mean clock arrival.
+     - Sign-off sdc of r19.
+   * - D-1
+     - Plan C: orientation of the five macros.
+     - safe
+     - Every macro's signal pins lie on its bottom edge, so R0 on the north edge and MX on the south edge face the core,
+       and every macro stands flush on its core edge.
+     - Floorplan check of r19.
+   * - D-2
+     - Plan C: 1,790.9 um of north macros in a core of 1,823.5 um.
+     - safe
+     - The two gaps of 16.29 um are blocked whole, and no row piece lies in them.
+     - Floorplan check of r19.
+   * - D-3
+     - Plan C: the 22 rows under M4, 82.8 um lower than M0 and M3.
+     - safe
+     - They continue the middle band's rows, reach nine VDD and nine VSS TopMetal1 straps each, and route without
+       violation. M4's band takes their top 10 rows.
+     - Sign-off grid, ir, routing of r19.
+   * - D-4
+     - ``clk`` and ``rst_n`` at 3.84 um, under the 4.2 um pitch of the spread pins.
+     - finding, low
+     - The floorplan places the pair four tracks either side of the clock channel's middle, in every level. Both pins
+       route and pass DRC there, and the levels of release 2.1 must keep their pins, so the places stay.
+     - Sign-off DRC and routing of every level.
+   * - D-5
+     - Cells in the 50% bands in front of the pin edges.
+     - safe
+     - The placer leaves the bands empty in both plans, so the capture registers stand 60 to 90 um from the pin edges.
+       The macro read paths keep +1.16 ns of setup slack.
+     - Sign-off slack of r19.
+   * - D-6
+     - Plan C: the grid over M4 and the macros' Metal4 supply pins.
+     - safe
+     - Every supply pin of every macro has at least one via to a Metal5 strap, and every rail reaches TopMetal1.
+     - Sign-off grid and ir of r19 (0.05%).
+   * - D-7
+     - Plan C: the spare pool after the clock tree stage, whose repair placed every cell again.
+     - fault, medium
+     - 437 spare cells moved over 50 um, and three cells ended 251 um from a spare flop. The spare cells are now FIRM
+       once legalized, and the finish stage repeats the reach check (210 um in r19).
+     - Placement and finish stages of r19.
+   * - D-8
+     - Plan C: first-pass global-route overflow of 3,405 tracks against 1,392 in plan A.
+     - risk, low
+     - It clears in four iterations with a peak of 91%, and detailed routing ends clean. The route stage keeps its stop
+       on any overflow, so a change that tips it fails loudly.
+     - Route stage of r19 (first pass 3,408 tracks, peak 90%).
+   * - D-9
+     - Plan C: clock insertion and skew, measured before the clock tree stage's re-placement.
+     - safe
+     - The clock report of the routed layout gives a mean insertion of 1.694 ns and a spread of 0.332 ns at the
+       registers (``fbd_eco``: 1.851 ns and 0.321 ns), and the sign-off's clock checks pass.
+     - Clock report and sign-off clocks of r19.
+   * - D-10
+     - Plan C: scan chains.
+     - safe
+     - Eight chains of 1,039 or 1,040 flops on ``clk`` and one of 498 on ``ring_clk``; no spare flop on a chain.
+     - Scan shift simulation and floorplan check of r19.
+   * - D-11
+     - Plan C: evidence and documents before its sign-off.
+     - fault, low
+     - Only its power had been measured, and the specification still described plan A. Run r19 signs plan C off
+       whole, and the specification and records describe it.
+     - Run r19; specification, Compact floorplan.

@@ -463,8 +463,8 @@ data flow runs from west to east.
 
 - Inputs on the west edge below M0; results and records on the east edge between M3 and M4; the ring, scan and test pins on the south edge
   west of M2; ``clk`` and ``rst_n`` in the channel between M2 and M4.
-- Macro halos of 20 um, with the slivers between macros blocked. The capture registers sit along each pin edge, and a partial placement blockage
-  keeps other logic from crowding the pin edges.
+- Macro halos of 20 um, with the slivers between macros blocked. A partial placement blockage in front of each pin edge
+  keeps logic from crowding it. The placer leaves these bands empty, so the capture registers stand just beyond them.
 - Power: Metal1 rails, Metal5 horizontal straps across the core and over the macros, crossing their Metal4 supply pins, and TopMetal1 vertical
   straps that are the block's supply pins. TopMetal2 is not used.
 - Signals route on Metal1 to Metal5. TopMetal1 carries power only.
@@ -588,6 +588,179 @@ Clock tree
 Both clocks enter on the south edge. The tree for ``clk`` is built with a fanout of at most 8, which the library's fanout limit requires.
 The SRAM clock pins are balanced with the register tree so that the capture registers and the macros see the same edge.
 Insertion delay and skew are measured on the routed layout and recorded in the run records.
+
+Compact level
+-------------
+
+Release 3.0 adds ``fbd_compact``, a cost-down layout of the 115 MHz grade. It carries the function of release 2.1
+(``rtl/`` with the patches in ``eco/``, synthesized with the block's settings) and keeps the 115 MHz grade's
+constraints, port budgets, pin edges and pin order, layers and flow margins. The outline, the macro places, the
+keep-outs that follow from them, the global placement density and the spare cells differ. ``make COMPACT=1`` builds it
+with the settings of ``flow/settings_compact.tcl`` on top of the shared ones. Its power goal is that of ``fbd_eco``, at
+most 44.0 mW in the workload run at 8.70 ns, and its die may not exceed 2.30 mm2.
+
+Compact outline
+~~~~~~~~~~~~~~~
+
+We keep the die margins of the other levels (10.08 um and 11.34 um) and take the largest core within 1% of 1.5:1 on
+the site and row grid whose die stays within 2.30 mm2. Its starting utilization then follows from the synthesis of the
+patched RTL with scan flops. We take the largest core the bound allows because the cost goal is met there and the
+named risks (the median network and the dividers' remainders near the macro pin edges, and the label state) gain from
+every row. The clock tree, repair and scan stitching add about 4.5 points (68.1% to 72.6% in run r19), as they added 3
+to the 2.744 mm2 layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - standard-cell area at placement start (scan flops)
+     - 884,168 um2 (41,796 cells)
+   * - macro area
+     - 636,699 um2
+   * - core
+     - 1823.52 x 1224.72 um (3,799 sites, 324 rows), 2.233 mm2, 1.49:1
+   * - starting utilization
+     - 68.1%
+   * - die
+     - 1843.68 x 1247.40 um, 2,299,806 um2, 16.2% under the 2.744 mm2 of ``fbd``
+   * - middle band between the macro strips
+     - 785.2 um
+
+At 3,811 sites by 323 rows the die came to 2,300,000.6 um2, which the sign-off refused (run r17). Global placement runs
+at a target density of 0.70 instead of 0.66, since the cells fill 64% of the free area here and the placer needs a
+target above that.
+
+Compact floorplan
+~~~~~~~~~~~~~~~~~
+
+The data flow runs west to east as in the other levels: co-registration, decomposition, median window and detection,
+labeling and the blob queue. In the smaller core the macros are grouped by the unit that reads them. The two row
+buffers M1 and M2, which the median window reads together on every beat, stand side by side on the south edge. The
+label table M4 and the label memory M3 stand side by side on the north edge beside labeling, and M0 stays at the
+north-west corner over co-registration. The north strip holds 1,790.9 um of macros in a core of 1,823.5 um, so the 20
+um halos cannot meet. The macros share out the 32.6 um left, and the two gaps of 16.29 um are blocked whole. M4 is 82.8
+um lower than M0 and M3, so 22 rows of the middle band reach up under it.
+
+.. code-block:: text
+
+    north | M0 co-reg     |x| M4 label table   |x| M3 labels      |
+          |               |   (rows below M4)   |                  |
+    west  | decomposition | labeling                               | east
+    hi lo | lane 0, lane 1| median window, detection | blob queue  | px blob
+          | ring pins | M1 row buffer    |ch| M2 row buffer        |
+    south
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instance
+     - x, y (um)
+     - Orientation
+   * - M0
+     - ``u_coreg.u_coreg_ram.u_macro``
+     - 10.080, 1016.290
+     - R0
+   * - M4
+     - ``u_label.u_table_ram.u_macro``
+     - 711.865, 1099.090
+     - R0
+   * - M3
+     - ``u_label.u_label_ram.u_macro``
+     - 1430.990, 1016.290
+     - R0
+   * - M1
+     - ``u_background.u_line1_ram.u_macro``
+     - 420.620, 11.340
+     - MX
+   * - M2
+     - ``u_background.u_line2_ram.u_macro``
+     - 1148.110, 11.340
+     - MX
+
+- Halos of 20 um, partial blockages of 50% in a 40 um band in front of every pin edge, and the gaps between macros
+  blocked whole, as in the other levels.
+- The south strip stands flush east with the 42 um clock channel between M1 and M2, where ``clk`` and ``rst_n`` enter.
+  The ring, scan and test pins spread over the south edge west of M1's halo.
+- Inputs on the west edge and results and records on the east edge spread over the middle band, in the same order as in
+  the other levels.
+
+Three plans were judged at placement and global route, and then by the sign-off's power, since the power goal is the
+tightest (runs r17 and r18). Plan A kept the strips of the 2.744 mm2 levels (M0, M1, M3 north and M2, M4 south). It
+had 9% shorter wires at placement and a lower first-pass global-route overflow, but its sign-off power was 43.65 mW
+against the goal of 44.0 mW. Plan C, above, came to 42.69 mW with more setup slack and a lower congestion peak, for 2.7%
+more global-route wire, and to 42.14 mW once signed off in run r19. A core of 1.6:1 with plan A's strips (plan B) ran the label region over capacity at global
+route. The median window settles beside M2, so M1's capture registers lie about 900 um from it. Its paths still have the
+block's worst setup slack of +0.965 ns or more, and M1's read paths into their capture registers +1.16 ns (run r19).
+
+Compact power grid and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the one of the other levels, laid anew by the power grid stage for the outline: Metal1 rails, Metal5 straps
+of 2.2 um at a pitch of 37.8 um across the core and over the macros, crossing their Metal4 supply pins, and TopMetal1
+straps of 4.0 um at a pitch of 75.6 um, which are the block's supply pins. The worst static drop is 0.58 mV (0.05%) in
+run r19. The clock tree is built by the same stage with the same buffers, cluster size and skew bound for the new
+register places. On the routed layout of r19 the registers of ``clk`` see a mean insertion delay of 1.694 ns with a
+spread of 0.332 ns at the slow corner, and the SRAM clock pins arrive 0.169 ns before the register mean
+(``make COMPACT=1 clock-report``).
+
+The scan chains are stitched again by place: eight chains of 1,039 or 1,040 flops on ``clk`` and one of 498 flops on
+``ring_clk``.
+
+Spare cells
+~~~~~~~~~~~
+
+The compact level is a production base, so it carries a pool of spare cells for metal-only ECOs, about 1% of its placed
+cells. The pool is placed after global placement, so that it lies among the logic from the first legal placement on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Master
+     - Count
+   * - ``sg13g2_inv_2``, ``sg13g2_buf_2``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 48 each
+   * - ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``
+     - 48 each
+   * - ``sg13g2_sdfrbpq_1`` (scan flop with reset)
+     - 48
+   * - ``sg13g2_tiehi``
+     - 48
+   * - ``sg13g2_tielo``
+     - 96
+   * - total
+     - 528
+
+- One group stands at the centre of the cells of every 250 um tile of the core that holds at least 200 cells, so that
+  the pool covers the standard-cell area. The other groups go to the label table, the median window and the two
+  dividers, which hold most of the control and arithmetic that an ECO would touch, in shares of 2, 1 and 1. A unit's
+  groups go to 150 um tiles in proportion to its registers there, each at the centre of those registers. A second group
+  at one place stands 15 um above the first.
+- The spare cells are held in place (FIRM) once legalized. After legalization and again on the final layout, no cell
+  may lie farther than 250 um from a spare flop, or the stage stops. Both stages report the median distance to a spare
+  flop of all cells and of each named unit's registers.
+- Each group ties its inputs through one high and two low tie cells of at most 8 loads each. The flop's reset is held
+  high and its clock low, and its outputs, like those of every spare gate, stay open.
+- The spare flops stay off the scan chains and the clock tree, so that they add no sink, no chain length and no test
+  pattern.
+- Every spare cell and tie net is ``dont_touch``, so that repair neither removes nor resizes them. Spare cells are named
+  ``spare_<group>_<cell>`` and ``spare_<group>_tie<n>``, and a tie's net ``spare_<group>_tie<n>_net``.
+
+In run r19, 26 groups cover the core and 22 go to the named units. On the final layout the median distance to a spare
+flop is 76 um over all cells, 74 um for the label table's registers, 41 um for the median window's and 54 um for the
+dividers'. The farthest cell lies 210 um from one.
+
+Compact duplication and stage balance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The criterion of Register duplication is derived again from this level's own run r19. D follows from the wire and the
+buffer, not the outline, so it stays 1,200 um. For S, the clock tree took 0.27 ns from the worst path (placement
++0.944 ns, clock tree before repair +0.675 ns), the sign-off's extraction 0.08 ns against the global-route estimate
+(+1.041 ns, sign-off +0.965 ns), and repair keeps its 0.05 ns margin: 0.40 ns, under the 0.55 ns of the other levels,
+so S stays 0.55 ns. In the denser die no register met the criterion either (*Register duplication, compact level of the
+115 MHz grade*, ``make COMPACT=1 duplication-table``). The decomposition stages' worst setup slacks on the routed layout
+spread over 0.16 ns, within the 1.5 ns of the specification.
 
 Not applicable
 --------------

@@ -177,3 +177,44 @@ layout tool reports, standard cells and macros.
      - 0
      - 976,062 cells (60.4%)
      - `r15_release_2_1.rst <r15_release_2_1.rst>`_
+   * - r16
+     - 87c7d23
+     - ``fbd_compact`` plan A, routed; whole sign-off SIGNOFF FAIL (tie nets named like their cells); reviewed
+     - +0.934
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 984,033 cells (72.8%)
+     - `r16_compact_first.rst <r16_compact_first.rst>`_
+   * - r17
+     - 403cdeb
+     - ``fbd_compact`` plan A after the review, whole sign-off SIGNOFF PASS at 43.65 mW; own scan check stopped on the
+       spare flops
+     - +0.718
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 979,997 cells (72.4%)
+     - `r17_compact_plan_a.rst <r17_compact_plan_a.rst>`_
+   * - r18
+     - 403cdeb
+     - ``fbd_compact`` plans B and C, routed, and the sign-off's power alone; plan C taken; figures are plan C's (flow)
+     - +0.988
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 982,775 cells (72.5%)
+     - `r18_compact_plans.rst <r18_compact_plans.rst>`_
+   * - r19
+     - 0643ecc
+     - ``fbd_compact`` plan C, whole sign-off SIGNOFF PASS, views and own checks passed, recorded
+     - +0.965
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 983,802 cells (72.6%)
+     - `r19_compact_signoff.rst <r19_compact_signoff.rst>`_

@@ -68,6 +68,52 @@ nothing at the ports changes. The timing views are each ECO level's own, and mus
      - 0.06% (0.73 mV)
      - 0.13% (1.50 mV)
 
+Release 3.0
+-----------
+
+Release 3.0 adds ``fbd_compact``, the function of release 2.1 at 115 MHz in a die of 1843.68 x 1247.40 um (2.30 mm2),
+for the cost-down chip. Its views are built by ``make views COMPACT=1`` into ``build/fbd_compact/views/`` and checked by
+``make view-checks COMPACT=1`` (run r19). Function, ports, cycle counts, constraints, layers and the pin edges and the
+order of the pins along each edge are those of ``fbd_eco``, but the outline, the pin places, the macro places and the
+supply straps are the compact level's own, so the chip's floorplan must take them from its LEF view and not from
+``fbd``'s. The ECO levels of release 2.1 stay the hand-off at the 2.744 mm2 outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (r19)
+     - ``fbd_compact``
+   * - mean clock insertion delay at the registers, slow corner (``clk``, ``ring_clk``)
+     - 1.69 ns, 1.28 ns
+   * - power, workload run
+     - 42.1 mW
+   * - static IR drop, worst rail
+     - 0.05% (0.58 mV)
+
+Spare cells
+~~~~~~~~~~~
+
+The compact level carries 48 groups of spare cells for metal-only ECOs: in each, ``sg13g2_inv_2``, ``sg13g2_buf_2``,
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1`` and one scan flop
+with reset, ``sg13g2_sdfrbpq_1``, named ``spare_<group>_<cell>``, with their inputs on tie cells
+``spare_<group>_tie<n>`` (nets ``spare_<group>_tie<n>_net``) and their outputs open. The final DEF gives their places,
+and the specification (*Compact level*, *Spare cells*) the rule that placed them. A metal-only ECO uses them as follows.
+
+- Pick the spare cells nearest to the change. Every placed cell lies within 250 um of a spare flop.
+- Clear the cells' ``dont_touch``, disconnect the inputs that the change needs from their tie nets, connect them and
+  the outputs to the change's nets, and leave every other input tied. A tie cell that loses all its loads stays, with
+  its output open.
+- A spare flop's clock is tied low. Connect it to the nearest leaf net of ``clk`` that is not behind a clock gate and
+  drives fewer than 8 loads, the library's fanout limit, or to the gated leaf whose enable the change requires. Its
+  reset is tied high: connect it to the reset tree of the registers beside it where the change needs a reset. Its scan
+  input and scan enable stay tied, so the flop stays off the chains unless the ECO stitches it between two neighbours
+  of one chain.
+- Route only the changed nets, incrementally, without moving a cell or touching the base's other wires, and sign the
+  result off with a ``[frozen]`` table that keeps the placement and the base layers (the ECO stage of release 2.1 in
+  ``flow/eco.tcl`` shows the incremental route and the repair of antennas and fill on a routed database).
+- The spare flops are outside the chains and the clock tree in the base, so the scan patterns and the clock skew of
+  the base do not count them.
+
 Hand-off views
 --------------
 

@@ -4,7 +4,8 @@ Portico-FBD is the foreign-body detection unit of a dual-energy X-ray inspection
 It aligns high- and low-energy rows of 1,024 pixels, decomposes every pixel pair into a thickness code and an effective
 atomic number (Zeff) code, compares Zeff with its 3 x 5 median background, flags the outliers and labels the flagged
 pixels into blobs in a single pass. It is one flat block, `fbd`, on IHP SG13G2 with five two-port SRAMs, built in two
-speed grades from the same RTL and layout scripts: 130 MHz (`fbd_130`) and 115 MHz (`fbd`).
+speed grades from the same RTL and layout scripts: 130 MHz (`fbd_130`) and 115 MHz (`fbd`). A third layout of the 115
+MHz grade, `fbd_compact`, carries the same function in a die of 2.30 mm2 with a pool of spare cells.
 
 ![Routed layout of the 130 MHz ECO level](runs/pictures/r15_routed_130_eco.png)
 
@@ -19,6 +20,12 @@ patch in `eco/`, and the ECO stage takes the changed logic into each grade's fin
 constraints and scripts with release 2.0's figures. The locked testbench passes unchanged at every level, with one new
 case (`reset_word0`) in the ECO levels. Releases 1.0 (r05, d4479f5), 1.1 (r08, 7aaa4cd) and 2.0 (r12, 2cc5e4c) stay
 rebuildable from their commits. Release note: [doc/release.rst](doc/release.rst).
+
+**Compact level (release 3.0 in progress): `fbd_compact` signed off in run r19** at commit 0643ecc (SIGNOFF PASS,
+every view check and own check passed; [runs/r19_compact_signoff.rst](runs/r19_compact_signoff.rst)). It lays out
+release 2.1's function at 115 MHz in a die of 2,299,806 um2, 16.2% under the 2.744 mm2 outline, with its macros
+re-planned by data flow (plan C of three, runs r16 to r19, reviews C-1 to C-18 and D-1 to D-11) and 528 spare cells.
+The release run of all five levels from one commit, and the kit's extra DRC rules on the compact layout, are open.
 
 ## Targets and measured results
 
@@ -69,6 +76,31 @@ the record's 2%; the base levels' are r11's, which r15 reproduced.
 The base levels keep release 2.0's figures ([runs/r12_release_2_0.rst](runs/r12_release_2_0.rst)): `fbd_130` setup
 +0.168 ns, hold +0.094 ns, 49.9 mW; `fbd` setup +0.737 ns, hold +0.088 ns, 44.5 mW.
 
+### 115 MHz grade, compact level (`fbd_compact`)
+
+Figures come from run r19 at commit 0643ecc.
+
+![Routed layout of the compact level](runs/pictures/fbd_compact_routed.png)
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Die area | at most 2,300,000 um2 | 2,299,806 um2 (1843.68 x 1247.40 um); `fbd`: 2,743,569 um2 | r19 sign-off |
+| Outline | about 1.5:1 (1.4 to 1.6), starting utilization derived | core 1823.52 x 1224.72 um, 1.49:1, 68.1% at placement start, 72.6% final | r19 floorplan, flow |
+| Core clock, slow corner | 8.70 ns | setup slack +0.965 ns | r19 sign-off |
+| Hold, fast corner | 0.05 ns uncertainty | hold slack +0.076 ns | r19 sign-off |
+| Ring clock, scan shift | 25 MHz | setup slack +7.23 ns in `shift` | r19 sign-off |
+| Throughput | one row per 512 cycles | 512 cycles (`bench_row_cycles`) | r19 sign-off |
+| Decomposition stage balance | within 1.5 ns | 0.16 ns spread, routed with the shipped SPEF | r19 `make stage-slack-final` |
+| Register duplication table | fanout and slack before and after | no register met the criterion ([runs/duplication_compact.rst](runs/duplication_compact.rst)) | r19 |
+| Static IR drop | 3% per rail | 0.05% (0.58 mV) | r19 sign-off |
+| Power | at most 44.0 mW in the workload run | 42.1 mW | r19 sign-off |
+| Cells | 62,000 ceiling | 41,796 at synthesis; 52,391 placed: 40,730 function, 528 spare, 2,717 clock tree, 8,415 repair | r19 sign-off, `scripts/cell_classes.py` |
+| Spare cells | about 1% of placed cells, spread and denser in the label table, median window and dividers | 528 (1.0%) in 48 groups, 48 scan flops off the chains and the clock tree; every cell within 210 um of a spare flop | r19 flow |
+| Scan | chains re-ordered for the placement, balanced | 8 chains of 1,039 or 1,040 flops on `clk`, 498 on `ring_clk`; shift passes through all | r19 own check |
+| Layers | Metal1 to Metal5 and TopMetal1 | signals on Metal2 to Metal5; no TopMetal2 shape | r19 sign-off, own check |
+| Hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | built by `make views COMPACT=1` and checked by `make view-checks COMPACT=1` | r19 |
+| Kit's extra DRC rules | pass | running on the r19 layout | `make drc-extra COMPACT=1` |
+
 ## Use
 
 The test command, which CI runs:
@@ -83,17 +115,20 @@ grade builds into `build/fbd_130` or `build/fbd`. `ECO=1` takes the grade's ECO 
 copy of the RTL in `build/eco/rtl`, synthesizes it with the block's settings, writes the change list against the
 base's netlist, and runs the ECO stage, the repair of the new cells and the base's finish stage on the base's final
 database, which must be built first. `make eco-picture ECO=1` and `make eco-paths ECO=1` draw the ECO's region and
-report the worst paths through its cells. `make ci` takes the 130 MHz grade. It runs the sign-off command's lock, design, testbench, coverage and mutant checks on the RTL, the flow through global
+report the worst paths through its cells. `COMPACT=1` takes the compact level (configuration `fbd_compact`, folder
+`build/fbd_compact`), the patched RTL laid out afresh with the settings of `flow/settings_compact.tcl`; `make
+layout-picture`, `congestion-picture` and `spare-picture` draw its layout, congestion and density maps and spare cells,
+and `scripts/cell_classes.py` counts a DEF's cells by class. `make ci` takes the 130 MHz grade. It runs the sign-off command's lock, design, testbench, coverage and mutant checks on the RTL, the flow through global
 placement and the duplication stage with its own checks (floorplan targets, decomposition stage slack, equivalence of the
 stitched netlist with the RTL, a duplication run with a loosened criterion whose copies must stitch and prove equal, and
 the refusals of the power estimate), the sign-off command's early check of the constraints on the placed layout, the
 proof of the label table's state-vector gates with its bad case (`make gate-proof`, `make gate-proof-bad`), and the
-sign-off command's lock, design and testbench checks of the 130 MHz ECO level on its patched RTL. It took 7.5 minutes
-from a clean clone with an empty HOME at commit eb95606. CI leaves out the ECO levels' layout, which needs the routed
-base.
+sign-off command's lock, design and testbench checks of the 130 MHz ECO level on its patched RTL, and the compact
+level through scan stitching with its floorplan check and the sign-off command's early check. CI leaves out the ECO
+levels' layout, which needs the routed base.
 
-`make signoff` runs `make signoff-grade` for both grades and for both ECO levels, each ECO level once its grade's
-layout is built. Each rebuilds everything from the committed files to GDS and the hand-off views (`make gds`, `make views`:
+`make signoff` runs `make signoff-grade` for both grades, for both ECO levels, each ECO level once its grade's
+layout is built, and for the compact level. Each rebuilds everything from the committed files to GDS and the hand-off views (`make gds`, `make views`:
 GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF for each corner, SDC per mode), runs the whole sign-off, the
 checks of every view, and the project's own checks (scan shift through every chain, four-state reset run, clock insertion
 delay and skew, routed stage slack, TopMetal2 spacing, the gate proof). All four levels (`make -j2 signoff CORES=6`)
@@ -119,7 +154,8 @@ gate, registers by unit and group, and SRAM accesses ([runs/power_r05.rst](runs/
 ## Tools
 
 - `signoff` (the machine's sign-off command), configured in `signoff/fbd_130.toml`, `signoff/fbd.toml`,
-  `signoff/fbd_130_eco.toml` and `signoff/fbd_eco.toml`, each with its locked limits (`signoff/*.limits.toml`). The
+  `signoff/fbd_130_eco.toml`, `signoff/fbd_eco.toml` and `signoff/fbd_compact.toml`, each with its locked limits
+  (`signoff/*.limits.toml`). The
   settings they share are in `signoff/fbd_common.toml`, the planted faults in `signoff/fbd_faults.toml` (base levels)
   and `signoff/fbd_eco_faults.toml` (ECO levels), and each ECO level's `[frozen]` table in its own file.
 - Synthesis, layout, four-state simulation and equivalence tools: see [tools/README.rst](tools/README.rst).
@@ -131,12 +167,12 @@ gate, registers by unit and group, and SRAM accesses ([runs/power_r05.rst](runs/
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `eco/` | the RTL patch of release 2.1, applied to a copy in the build folder |
+| `eco/` | the RTL patch of release 2.1, applied to a copy in the build folder for the ECO and compact levels |
 | `tb/`, `tests/`, `model/` | testbench, generated cases, reference model and case generator, own-check benches |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `scripts/`, `tools/` | layout stages, Python and Tcl scripts, tool-specific files |
 | `doc/` | specification, interface, integration notes, design review |
-| `runs/` | run table, run records, pictures, recorded sign-off figures |
+| `runs/` | run table, run records, pictures, recorded sign-off figures, the compact level's trial plans |
 | `signoff/` | sign-off configuration and locked limits |
 
 ## Open work
@@ -164,3 +200,9 @@ gate, registers by unit and group, and SRAM accesses ([runs/power_r05.rst](runs/
   command's corner factors, and the fast SRAM views are characterized at -55 C; both are estimates (integration notes).
 - The crossing bounds of the interface hold at the nominal clock periods of both grades; other periods follow the
   stated formulas.
+- In the compact level the clock tree stage's legalization places every cell again (tracks estimated 103% full), so
+  the tree is built for places that then move; the routed skew and slew pass, but the tree is not rebuilt for the final
+  places (run r19). The first global route overflows 3,408 tracks before the router's own iterations clear them, so a
+  change to the compact layout may tip the route stage, which stops on any overflow (review D-8).
+- `clk` and `rst_n` stand 3.84 um apart on the south edge of every level, under the 4.2 um of the spread pins; both
+  route and pass DRC (review D-4).

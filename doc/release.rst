@@ -1,6 +1,74 @@
 Portico-FBD release notes
 =========================
 
+Release 3.0
+-----------
+
+Release 3.0 adds ``fbd_compact``, a cost-down layout of the 115 MHz grade that carries release 2.1's function in a die
+of 2,299,806 um2, 16.2% under the 2.744 mm2 outline, with a pool of spare cells for metal-only ECOs. The four levels of
+release 2.1 build from the same commit with release 2.1's final layouts. Nothing at the ports changes, but the compact
+level's outline, pin places and macro places are its own.
+
+Changes:
+
+- A level of its own, ``make COMPACT=1``, with ``signoff/fbd_compact.toml`` and its locked limits: die area at most
+  2,300,000 um2 and power at most 44.0 mW besides the 115 MHz grade's limits. Its settings
+  (``flow/settings_compact.tcl``) override the shared ones: a core of 1823.52 x 1224.72 um (68.1% at placement start),
+  the macro plan, the placement density and the spare pool.
+- The floorplan groups the macros by the unit that reads them: both row buffers side by side on the south edge, the
+  label table and label memory on the north edge, co-registration's memory at the north-west corner. Three plans were
+  compared at placement, global route and the sign-off's power (runs r16 to r19).
+- 48 spare groups of common gates and one scan flop with reset, 528 cells with their ties, placed after global placement
+  to cover the core and lie denser in the label table, the median window and the dividers, held in place once
+  legalized, and checked for a reach of 250 um to every cell after placement and on the final layout.
+- Two reviews of the compact plan (C-1 to C-18, D-1 to D-11). Review row R6-6 of release 2.1 is corrected: M3's write
+  enable carries the skip; its finding stands.
+- Shared scripts gained parameters only: the macro plan and a level's settings file, the north strip's gaps in a narrow
+  core, the spare pool, and the scan checks' spare pattern. The four levels of release 2.1 rebuild to their final DEFs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Specification
+     - ``fbd_eco`` (r15)
+     - ``fbd_compact`` (r19)
+   * - die
+     - at most 2,300,000 um2 (compact)
+     - 2021.76 x 1357.02 um, 2,743,569 um2
+     - 1843.68 x 1247.40 um, 2,299,806 um2
+   * - core, aspect, utilization at placement start and final
+     - about 1.5:1
+     - 2001.60 x 1334.34 um, 1.50, 56.8%, 60.2%
+     - 1823.52 x 1224.72 um, 1.49, 68.1%, 72.6%
+   * - core clock, slow corner
+     - 8.70 ns
+     - setup slack +0.713 ns
+     - +0.965 ns
+   * - hold, fast corner
+     - 0.05 ns uncertainty
+     - +0.088 ns
+     - +0.076 ns
+   * - power, workload run
+     - at most 44.0 mW
+     - 42.7 mW
+     - 42.1 mW
+   * - static IR drop
+     - 3% per rail
+     - 0.13%
+     - 0.05%
+   * - cells placed (spare)
+     - 62,000 ceiling
+     - 51,545 (0)
+     - 52,391 (528)
+   * - decomposition stage spread
+     - within 1.5 ns
+     - 0.19 ns
+     - 0.16 ns
+
+Open at this release: the items of release 2.1, and in the compact level a clock tree built before the clock tree
+stage's re-placement and a first global route that needs the router's iterations (review D-8). Records: r16 to r19.
+
 Release 2.1
 -----------
 

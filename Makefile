@@ -445,9 +445,21 @@ topmetal2-bad:
 	cat $(BUILD)/tests/topmetal2_bad.txt
 	grep -q '^TM2.bR violations: 1 ' $(BUILD)/tests/topmetal2_bad.txt
 
-own-checks: scan-sim scan-sim-bad xcheck xcheck-bad topmetal2 topmetal2-bad gate-proof gate-proof-bad
+# Static IR drop at the slow corner: the workload's activity on the final netlist, priced with the slow views and fed
+# at 1.08 V from the TopMetal1 straps; the sign-off command prices it at the typical corner. A limit of 0.001% must
+# fail.
+ir-slow: scripts/ir_slow.tcl $(BUILD)/final/$(TOP).odb $(POWER_DIR)/final/activity.vcd
+	$(call layout_script,final/ir_slow,scripts/ir_slow.tcl)
 
-.PHONY: scan-sim scan-sim-bad xcheck xcheck-bad topmetal2 topmetal2-bad own-checks
+ir-slow-bad: scripts/ir_slow.tcl $(BUILD)/final/$(TOP).odb $(POWER_DIR)/final/activity.vcd
+	mkdir -p $(BUILD)/tests/ir_slow
+	! LIMIT_PCT=0.001 REPORT=$(BUILD)/tests/ir_slow/ir_slow.txt $(LAYOUT_RUN) -log $(BUILD)/tests/ir_slow/log.txt \
+	  scripts/ir_slow.tcl > /dev/null
+	grep 'slow IR drop: .* over the 0.0% limit' $(BUILD)/tests/ir_slow/log.txt
+
+own-checks: scan-sim scan-sim-bad xcheck xcheck-bad topmetal2 topmetal2-bad gate-proof gate-proof-bad ir-slow ir-slow-bad
+
+.PHONY: scan-sim scan-sim-bad xcheck xcheck-bad topmetal2 topmetal2-bad ir-slow ir-slow-bad own-checks
 
 # VIEW CHECKS
 # The abstract against the layout and the floorplan's pin rules, each timing view against the block's own port

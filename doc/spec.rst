@@ -699,8 +699,10 @@ Compact power grid and clock tree
 
 The grid is the one of the other levels, laid anew by the power grid stage for the outline: Metal1 rails, Metal5 straps
 of 2.2 um at a pitch of 37.8 um across the core and over the macros, crossing their Metal4 supply pins, and TopMetal1
-straps of 4.0 um at a pitch of 75.6 um, which are the block's supply pins. The worst static drop is 0.58 mV (0.05%) in
-run r19. The clock tree is built by the same stage with the same buffers, cluster size and skew bound for the new
+straps of 4.0 um at a pitch of 75.6 um, which are the block's supply pins. In run r19 the sign-off's static drop at the
+typical corner is 0.58 mV (0.05%). At the slow corner, with the workload's activity priced by the slow views and each
+rail fed at 1.08 V from its straps (``make ir-slow``), VDD drops 4.2 mV (0.39%) at the west edge, in the 56 um strip
+west of the first TopMetal1 strap, and VSS 3.4 mV (0.32%) beside M1's west end. The clock tree is built by the same stage with the same buffers, cluster size and skew bound for the new
 register places. On the routed layout of r19 the registers of ``clk`` see a mean insertion delay of 1.694 ns with a
 spread of 0.332 ns at the slow corner, and the SRAM clock pins arrive 0.169 ns before the register mean
 (``make COMPACT=1 clock-report``).

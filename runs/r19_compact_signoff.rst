@@ -63,6 +63,20 @@ The spare cells, in red (``make COMPACT=1 spare-picture``):
 IR drop
 -------
 
-The worst nodes are 0.58 mV (0.048%) on VDD at (391.7, 97.8) um, the last decomposition stage's registers of lane 0
-in the south-west corner west of M1, and 0.57 mV on VSS at (1832.6, 911.0) um, the east edge's output buffers and the
-result registers beside them.
+The sign-off prices the workload at the typical corner and 1.2 V. Its worst nodes are 0.58 mV (0.048%) on VDD at
+(391.7, 97.8) um, the divider's last stage of lane 0 in the south-west corner west of M1, and 0.57 mV on VSS at
+(1832.6, 911.0) um, the east edge's output buffers and the result registers beside them.
+
+The slow corner was measured afterwards by the own check ``make ir-slow`` (commit b3a66e8) on this layout: the final
+netlist's workload activity priced with the slow views (29.7 mW), each rail solved at 1.08 V from its TopMetal1 straps
+with the technology LEF's cut resistances::
+
+    VDD worst drop 4.199 mV (0.389% of 1.08 V), 100014 nodes
+      4.199 mV at (11.0700, 612.0260) um, _60715_
+    VSS worst drop 3.415 mV (0.316% of 1.08 V), 100009 nodes
+      3.415 mV at (394.7360, 215.7650) um, clkbuf_leaf_1__00640_
+    worst rail 0.389%, limit 3.0%
+
+The VDD peak lies in the 56 um strip between the core's west edge and the first TopMetal1 strap, which is fed over
+Metal5 alone. The own solve reads about seven times the sign-off's drop on a lower power; the two place their sources
+differently, and the sign-off's figure is the one that its limit judges.

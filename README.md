@@ -92,7 +92,7 @@ Figures come from run r19 at commit 0643ecc.
 | Throughput | one row per 512 cycles | 512 cycles (`bench_row_cycles`) | r19 sign-off |
 | Decomposition stage balance | within 1.5 ns | 0.16 ns spread, routed with the shipped SPEF | r19 `make stage-slack-final` |
 | Register duplication table | fanout and slack before and after | no register met the criterion ([runs/duplication_compact.rst](runs/duplication_compact.rst)) | r19 |
-| Static IR drop | 3% per rail | 0.05% (0.58 mV) | r19 sign-off |
+| Static IR drop | 3% per rail, at the slow corner | 0.39% (4.2 mV of 1.08 V, VDD, west edge) at the slow corner; 0.05% (0.58 mV) at the sign-off's typical corner | `make ir-slow` on r19; r19 sign-off |
 | Power | at most 44.0 mW in the workload run | 42.1 mW | r19 sign-off |
 | Cells | 62,000 ceiling | 41,796 at synthesis; 52,391 placed: 40,730 function, 528 spare, 2,717 clock tree, 8,415 repair | r19 sign-off, `scripts/cell_classes.py` |
 | Spare cells | about 1% of placed cells, spread and denser in the label table, median window and dividers | 528 (1.0%) in 48 groups, 48 scan flops off the chains and the clock tree; every cell within 210 um of a spare flop | r19 flow |
@@ -131,7 +131,8 @@ levels' layout, which needs the routed base.
 layout is built, and for the compact level. Each rebuilds everything from the committed files to GDS and the hand-off views (`make gds`, `make views`:
 GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF for each corner, SDC per mode), runs the whole sign-off, the
 checks of every view, and the project's own checks (scan shift through every chain, four-state reset run, clock insertion
-delay and skew, routed stage slack, TopMetal2 spacing, the gate proof). All four levels (`make -j2 signoff CORES=6`)
+delay and skew, routed stage slack, TopMetal2 spacing, the gate proof, and the static IR drop at the slow corner,
+which the sign-off command prices at the typical corner). All four levels (`make -j2 signoff CORES=6`)
 took 73 minutes on 15 cores in r15. `RECORD=--record` renews the levels' rows of `runs/signoff.csv`, and
 `RELEASE=--release` applies the release bars. `make drc-extra` runs the kit's extra DRC rules alone on a level's GDS,
 which takes over an hour.

@@ -78,5 +78,5 @@ with the technology LEF's cut resistances::
     worst rail 0.389%, limit 3.0%
 
 The VDD peak lies in the 56 um strip between the core's west edge and the first TopMetal1 strap, which is fed over
-Metal5 alone. The own solve reads about seven times the sign-off's drop on a lower power; the two place their sources
-differently, and the sign-off's figure is the one that its limit judges.
+Metal5 alone. The own solve reads about seven times the sign-off's drop on a lower power. The cause of the difference was
+not traced; both lie far inside the 3% limit.

@@ -5,9 +5,11 @@ Release 3.0
 -----------
 
 Release 3.0 adds ``fbd_compact``, a cost-down layout of the 115 MHz grade that carries release 2.1's function in a die
-of 2,299,806 um2, 16.2% under the 2.744 mm2 outline, with a pool of spare cells for metal-only ECOs. The four levels of
-release 2.1 build from the same commit with release 2.1's final layouts. Nothing at the ports changes, but the compact
-level's outline, pin places and macro places are its own.
+of 2,299,806 um2, 16.2% under the 2.744 mm2 outline, with a pool of spare cells for metal-only ECOs. Run r20, ``make
+signoff RELEASE=--release`` from a clean checkout of commit b3a66e8, signed off all five levels, and every view check
+and own check passed at each. The four levels of release 2.1 rebuilt to final DEFs equal to release 2.1's, and the
+compact level to run r19's. The kit's extra DRC rules passed on the compact layout. Nothing at the ports changes, but
+the compact level's outline, pin places and macro places are its own.
 
 Changes:
 
@@ -25,14 +27,16 @@ Changes:
   enable carries the skip; its finding stands.
 - Shared scripts gained parameters only: the macro plan and a level's settings file, the north strip's gaps in a narrow
   core, the spare pool, and the scan checks' spare pattern. The four levels of release 2.1 rebuild to their final DEFs.
+- A new own check at every level, ``make ir-slow``: the static IR drop at the slow corner, which the sign-off command
+  prices at the typical corner (0.27% to 0.39% over the five levels).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Specification
-     - ``fbd_eco`` (r15)
-     - ``fbd_compact`` (r19)
+     - ``fbd_eco`` (r15, r20)
+     - ``fbd_compact`` (r19, r20)
    * - die
      - at most 2,300,000 um2 (compact)
      - 2021.76 x 1357.02 um, 2,743,569 um2
@@ -53,10 +57,10 @@ Changes:
      - at most 44.0 mW
      - 42.7 mW
      - 42.1 mW
-   * - static IR drop
+   * - static IR drop, typical corner (sign-off) and slow corner (own check)
      - 3% per rail
-     - 0.13%
-     - 0.05%
+     - 0.13%, 0.27%
+     - 0.05%, 0.39%
    * - cells placed (spare)
      - 62,000 ceiling
      - 51,545 (0)
@@ -67,7 +71,7 @@ Changes:
      - 0.16 ns
 
 Open at this release: the items of release 2.1, and in the compact level a clock tree built before the clock tree
-stage's re-placement and a first global route that needs the router's iterations (review D-8). Records: r16 to r19.
+stage's re-placement and a first global route that needs the router's iterations (review D-8). Records: r16 to r20.
 
 Release 2.1
 -----------

@@ -218,3 +218,15 @@ layout tool reports, standard cells and macros.
      - 0
      - 983,802 cells (72.6%)
      - `r19_compact_signoff.rst <r19_compact_signoff.rst>`_
+   * - r20
+     - b3a66e8
+     - release 3.0: all five levels, whole sign-off with ``--release`` from a clean clone, SIGNOFF PASS for ``fbd``,
+       ``fbd_eco``, ``fbd_130``, ``fbd_130_eco`` and ``fbd_compact``, views and own checks passed; final DEFs equal to
+       r15's and r19's; the kit's extra DRC rules passed on the compact layout; figures are the compact level's
+     - +0.965
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 983,802 cells (72.6%)
+     - `r20_release_3_0.rst <r20_release_3_0.rst>`_

@@ -9,29 +9,31 @@ MHz grade, `fbd_compact`, carries the same function in a die of 2.30 mm2 with a 
 
 ![Routed layout of the 130 MHz ECO level](runs/pictures/r15_routed_130_eco.png)
 
-**Status: signed off, release 2.1, all four levels.** Run r15, `make signoff RELEASE=--release` from a clean checkout
-of the release commit eb95606, gave SIGNOFF PASS for `fbd_130`, `fbd_130_eco`, `fbd` and `fbd_eco` under the release
-bars, and every view check and own check passed at every level. The kit's extra DRC rules passed on both ECO
-layouts (`make drc-extra ECO=1`). Release 2.1 writes the label memory M3 only where a
-word changes (design review R4-11), as a functional ECO on the routed layouts of release 2.0: the RTL change is one
-patch in `eco/`, and the ECO stage takes the changed logic into each grade's final database without moving a base cell
-([runs/r15_release_2_1.rst](runs/r15_release_2_1.rst), review rows R6-1 to R6-14). The ECO levels `fbd_130_eco` and
-`fbd_eco` are the hand-off of release 2.1. The base levels `fbd_130` and `fbd` still build from the unchanged RTL,
-constraints and scripts with release 2.0's figures. The locked testbench passes unchanged at every level, with one new
-case (`reset_word0`) in the ECO levels. Releases 1.0 (r05, d4479f5), 1.1 (r08, 7aaa4cd) and 2.0 (r12, 2cc5e4c) stay
-rebuildable from their commits. Release note: [doc/release.rst](doc/release.rst).
+**Status: signed off, release 3.0, all five levels.** Run r20, `make -j2 signoff RELEASE=--release` from a clean
+checkout of the release commit b3a66e8 beside the lock, gave SIGNOFF PASS for `fbd_130`, `fbd_130_eco`, `fbd`,
+`fbd_eco` and `fbd_compact` under the release bars, with the lock compared, and every view check and own check passed
+at every level ([runs/r20_release_3_0.rst](runs/r20_release_3_0.rst)). The four levels of release 2.1 rebuilt to
+final DEFs equal to those of release 2.1 (r15). The kit's extra DRC rules passed on the compact layout (`make
+drc-extra COMPACT=1`), and on both ECO layouts in release 2.1.
 
-**Compact level (release 3.0 in progress): `fbd_compact` signed off in run r19** at commit 0643ecc (SIGNOFF PASS,
-every view check and own check passed; [runs/r19_compact_signoff.rst](runs/r19_compact_signoff.rst)). It lays out
-release 2.1's function at 115 MHz in a die of 2,299,806 um2, 16.2% under the 2.744 mm2 outline, with its macros
-re-planned by data flow (plan C of three, runs r16 to r19, reviews C-1 to C-18 and D-1 to D-11) and 528 spare cells.
-The release run of all five levels from one commit, and the kit's extra DRC rules on the compact layout, are open.
+Release 3.0 adds `fbd_compact`: release 2.1's function at 115 MHz in a die of 2,299,806 um2, 16.2% under the 2.744
+mm2 outline, with its macros re-planned by data flow (plan C of three, runs r16 to r19, reviews C-1 to C-18 and D-1
+to D-11) and 528 spare cells for metal-only ECOs. The ECO levels `fbd_130_eco` and `fbd_eco` stay the hand-off at the
+statement's outline, and `fbd_compact` is the production base of the cost-down chip. Release 2.1 writes the label
+memory M3 only where a word changes (design review R4-11), as a functional ECO on the routed layouts of release 2.0
+([runs/r15_release_2_1.rst](runs/r15_release_2_1.rst), review rows R6-1 to R6-14). The base levels `fbd_130` and
+`fbd` still build from the unchanged RTL and constraints with release 2.0's figures. The locked testbench passes
+unchanged at every level, with one new case (`reset_word0`) in the ECO and compact levels. Releases 1.0 (r05,
+d4479f5), 1.1 (r08, 7aaa4cd), 2.0 (r12, 2cc5e4c) and 2.1 (r15, eb95606) stay rebuildable from their commits. Release
+note: [doc/release.rst](doc/release.rst).
 
 ## Targets and measured results
 
-Figures come from run r15 at commit eb95606; the commits after it change documents, run records and the power
-record's table heading only. The ECO levels' recorded figures in `runs/signoff.csv` are r14's, which r15 met within
-the record's 2%; the base levels' are r11's, which r15 reproduced.
+The figures of the four levels of release 2.1 come from run r15 at commit eb95606, which run r20 at commit b3a66e8
+reproduced on equal final DEFs; the slow-corner IR rows come from r20, whose own check is new. The compact level's
+figures come from run r19 at commit 0643ecc, which r20 reproduced on an equal final DEF. The commits after b3a66e8
+change documents and run records only. The ECO levels' recorded figures in `runs/signoff.csv` are r14's, the base
+levels' r11's and the compact level's r19's, all met by r20 within the record's 2%.
 
 ### 130 MHz grade, hand-off level (`fbd_130_eco`)
 
@@ -46,7 +48,7 @@ the record's 2%; the base levels' are r11's, which r15 reproduced.
 | Decomposition stage balance | within 1.5 ns | 0.53 ns spread, routed with the shipped SPEF | r15 `make stage-slack-final` |
 | Register duplication table | fanout and slack before and after | base layout: no register met the criterion ([runs/duplication_130.rst](runs/duplication_130.rst)); the ECO duplicates none | r11 |
 | Outline | the released outline | core 2001.6 x 1334.3 um, 60.4% after the ECO; die 2.744 mm2 (goal at most 2.744 mm2) | r15 sign-off |
-| Static IR drop | 3% per rail | 0.06% | r15 sign-off |
+| Static IR drop | 3% per rail | 0.06% at the sign-off's typical corner; 0.30% at the slow corner (VSS) | r15 sign-off; r20 `make ir-slow` |
 | Cells | 62,000 ceiling | 41,898 at synthesis of the patched RTL, 52,210 placed (base 52,107) | r15 sign-off |
 | Power | at most 49.4 mW in the workload run at 7.69 ns (release 2.0's 49.9 mW less 0.5 mW) | 47.9 mW | r15 sign-off |
 | ECO | no base cell moved, removed or resized; ports, pins, outline and clock tree kept | 103 cells added, 0 removed, 0 resized, 0 moved; 191 nets rerouted | r15 sign-off (`frozen`) |
@@ -66,7 +68,7 @@ the record's 2%; the base levels' are r11's, which r15 reproduced.
 | Decomposition stage balance | within 1.5 ns | 0.19 ns spread, routed with the shipped SPEF | r15 `make stage-slack-final` |
 | Register duplication table | fanout and slack before and after | base layout: no register met the criterion ([runs/duplication.rst](runs/duplication.rst)); the ECO duplicates none | r11 |
 | Outline | about 1.5:1 at 56%, fixed at RTL freeze | core 2001.6 x 1334.3 um, 1.50:1, 56.8% at placement start, 60.2% after the ECO; die 2.744 mm2 (goal at most 2.744 mm2) | r15 sign-off |
-| Static IR drop | 3% per rail | 0.13% | r15 sign-off |
+| Static IR drop | 3% per rail | 0.13% at the sign-off's typical corner; 0.27% at the slow corner (VDD, west edge) | r15 sign-off; r20 `make ir-slow` |
 | Cells | 31,000 estimated, 62,000 ceiling | 41,796 at synthesis of the patched RTL, 51,545 placed (base 51,441); by unit in the specification | r15 sign-off |
 | Power | at most 44.0 mW in the workload run (release 2.0's 44.5 mW less 0.5 mW) | 42.7 mW | r15 sign-off |
 | ECO | no base cell moved, removed or resized; ports, pins, outline and clock tree kept | 104 cells added, 0 removed, 0 resized, 0 moved; 238 nets rerouted | r15 sign-off (`frozen`) |
@@ -78,7 +80,7 @@ The base levels keep release 2.0's figures ([runs/r12_release_2_0.rst](runs/r12_
 
 ### 115 MHz grade, compact level (`fbd_compact`)
 
-Figures come from run r19 at commit 0643ecc.
+Figures come from run r19 at commit 0643ecc, reproduced by the release run r20 at b3a66e8.
 
 ![Routed layout of the compact level](runs/pictures/fbd_compact_routed.png)
 
@@ -92,14 +94,14 @@ Figures come from run r19 at commit 0643ecc.
 | Throughput | one row per 512 cycles | 512 cycles (`bench_row_cycles`) | r19 sign-off |
 | Decomposition stage balance | within 1.5 ns | 0.16 ns spread, routed with the shipped SPEF | r19 `make stage-slack-final` |
 | Register duplication table | fanout and slack before and after | no register met the criterion ([runs/duplication_compact.rst](runs/duplication_compact.rst)) | r19 |
-| Static IR drop | 3% per rail, at the slow corner | 0.39% (4.2 mV of 1.08 V, VDD, west edge) at the slow corner; 0.05% (0.58 mV) at the sign-off's typical corner | `make ir-slow` on r19; r19 sign-off |
+| Static IR drop | 3% per rail, at the slow corner | 0.39% (4.2 mV of 1.08 V, VDD, west edge) at the slow corner; 0.05% (0.58 mV) at the sign-off's typical corner | r20 `make ir-slow`; r19 sign-off |
 | Power | at most 44.0 mW in the workload run | 42.1 mW | r19 sign-off |
 | Cells | 62,000 ceiling | 41,796 at synthesis; 52,391 placed: 40,730 function, 528 spare, 2,717 clock tree, 8,415 repair | r19 sign-off, `scripts/cell_classes.py` |
 | Spare cells | about 1% of placed cells, spread and denser in the label table, median window and dividers | 528 (1.0%) in 48 groups, 48 scan flops off the chains and the clock tree; every cell within 210 um of a spare flop | r19 flow |
 | Scan | chains re-ordered for the placement, balanced | 8 chains of 1,039 or 1,040 flops on `clk`, 498 on `ring_clk`; shift passes through all | r19 own check |
 | Layers | Metal1 to Metal5 and TopMetal1 | signals on Metal2 to Metal5; no TopMetal2 shape | r19 sign-off, own check |
 | Hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | built by `make views COMPACT=1` and checked by `make view-checks COMPACT=1` | r19 |
-| Kit's extra DRC rules | pass | running on the r19 layout | `make drc-extra COMPACT=1` |
+| Kit's extra DRC rules | pass | passed on the r19 layout (same geometry as r20) in 117 minutes | `make drc-extra COMPACT=1` |
 
 ## Use
 

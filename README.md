@@ -210,8 +210,9 @@ gate, registers by unit and group, and SRAM accesses ([runs/power_r05.rst](runs/
   change to the compact layout may tip the route stage, which stops on any overflow (review D-8).
 - `clk` and `rst_n` stand 3.84 um apart on the south edge of every level, under the 4.2 um of the spread pins; both
   route and pass DRC (review D-4).
-- The own check of the static IR drop at the slow corner reads two (`fbd_eco`) to seven (`fbd_compact`) times the sign-off's drop at the typical
-  corner, on a lower power; the cause of the difference is not traced (r19 record). Both lie far under 3%.
+- The own check of the static IR drop at the slow corner reads two (`fbd_eco`) to seven (`fbd_compact`) times the
+  sign-off's drop at the typical corner, on a lower power; the cause of the difference is not traced (r19 record). Both
+  lie far under 3%.
 - The first review of the compact plan read the level's first routed run (r16) rather than coming before it, since the
   flow routes in about a minute and the first build ran through; the plan that is signed off (r19) was reviewed before
   its sign-off (design review, Compact level review).

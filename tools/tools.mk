@@ -120,3 +120,19 @@ unit-cells: $(BUILD)/synth/$(TOP).v
 	python3 tools/unit_table.py $(BUILD)/units $(BUILD)/synth/cells.txt | tee $(BUILD)/units/table.txt
 
 .PHONY: unit-cells
+
+# ROUTE MARGIN
+# The tightest area of the route stage's first global route once the router's own iterations end, as the router
+# reports it (GRT-9011), against ROUTE_MARGIN_PCT of what detailed routing can fill. A limit of 50% must fail.
+route_tightest = grep -m1 'GRT-9011' $(BUILD)/route/log.txt | sed -nE 's/.* um: ([0-9]+)% of what detailed routing can fill.*/\1/p'
+
+route-margin: $(BUILD)/route/$(TOP).odb
+	tightest=$$($(route_tightest)); echo "tightest global-route area: $${tightest:-not reported}%, limit $(or $(ROUTE_MARGIN_PCT),unset)%"; \
+	  [ -n "$$tightest" ] && [ -n "$(ROUTE_MARGIN_PCT)" ] && [ "$$tightest" -le "$(ROUTE_MARGIN_PCT)" ]
+
+route-margin-bad: $(BUILD)/route/$(TOP).odb
+	mkdir -p $(BUILD)/tests
+	! $(MAKE) --no-print-directory route-margin ROUTE_MARGIN_PCT=50 > $(BUILD)/tests/route_margin.txt 2>&1
+	grep -E '^tightest global-route area: [0-9]+%, limit 50%' $(BUILD)/tests/route_margin.txt
+
+.PHONY: route-margin route-margin-bad

@@ -457,9 +457,39 @@ ir-slow-bad: scripts/ir_slow.tcl $(BUILD)/final/$(TOP).odb $(POWER_DIR)/final/ac
 	  scripts/ir_slow.tcl > /dev/null
 	grep 'slow IR drop: .* over the 0.0% limit' $(BUILD)/tests/ir_slow/log.txt
 
-own-checks: scan-sim scan-sim-bad xcheck xcheck-bad topmetal2 topmetal2-bad gate-proof gate-proof-bad ir-slow ir-slow-bad
+# Moves after the clock tree: the places of every later stage against those that the tree was built for. The compact
+# level holds its sinks, clock gates and tree buffers in place once the tree stands, so none may move, and no stage may
+# move more than a tenth of the other cells, which a placement of every cell would. With the placement before the tree
+# standing in for the tree's places the check must fail.
+SINK_MOVE_LIMIT ?= 0
+MOVED_LIMIT_PCT ?= 10
+MOVE_STAGES := $(foreach stage,cts route hold final,--stage $(stage) $(BUILD)/$(stage)/$(TOP).def)
+placement_moves = python3 scripts/placement_moves.py --sink-limit $(SINK_MOVE_LIMIT) --moved-limit $(MOVED_LIMIT_PCT)
 
-.PHONY: scan-sim scan-sim-bad xcheck xcheck-bad topmetal2 topmetal2-bad ir-slow ir-slow-bad own-checks
+placement-moves: scripts/placement_moves.py $(BUILD)/final/$(TOP).odb
+	$(placement_moves) --stage tree $(BUILD)/cts/tree.def $(MOVE_STAGES) --out $(BUILD)/final/moves.txt
+
+placement-moves-bad: scripts/placement_moves.py $(BUILD)/cts/$(TOP).odb
+	mkdir -p $(BUILD)/tests/moves
+	! $(placement_moves) --stage tree $(BUILD)/place/$(TOP).def --stage cts $(BUILD)/cts/$(TOP).def \
+	  --out $(BUILD)/tests/moves/moves.txt > $(BUILD)/tests/moves/log.txt 2>&1
+	grep 'a clock sink or tree cell moved .* after the tree was built' $(BUILD)/tests/moves/log.txt
+
+# The route stage's tightest global-route area once the router's iterations end (tools/tools.mk)
+ROUTE_MARGIN_PCT ?= 95
+
+# Cell density beside each spare group on the final layout, the room in which a metal-only ECO routes; a report
+spare-room: scripts/spare_room.py $(BUILD)/final/$(TOP).odb
+	python3 scripts/spare_room.py --def $(BUILD)/final/$(TOP).def $(addprefix --lef ,$(PICTURE_LEFS)) \
+	  --out $(BUILD)/final/spare_room.txt
+
+COMPACT_CHECKS := $(if $(COMPACT),placement-moves placement-moves-bad route-margin route-margin-bad)
+
+own-checks: scan-sim scan-sim-bad xcheck xcheck-bad topmetal2 topmetal2-bad gate-proof gate-proof-bad ir-slow ir-slow-bad \
+  $(COMPACT_CHECKS)
+
+.PHONY: scan-sim scan-sim-bad xcheck xcheck-bad topmetal2 topmetal2-bad ir-slow ir-slow-bad placement-moves \
+  placement-moves-bad spare-room own-checks
 
 # VIEW CHECKS
 # The abstract against the layout and the floorplan's pin rules, each timing view against the block's own port

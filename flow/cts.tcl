@@ -52,6 +52,32 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 global_connect
 detailed_placement
 
+# The places that the tree was built for, against which the later stages' moves are measured
+write_def $build_dir/cts/tree.def
+
+# A level may keep the tree and its sinks where they were built. Repair and legalization then place new and resized
+# cells around the registers, the clock gates and the tree's buffers, which drive the nets that the tree marks.
+if {$clock_sinks_fixed} {
+    set tree_cells [lmap cell [all_registers -cells] { sta::sta_to_db_inst $cell }]
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend tree_cells [$iterm getInst]
+                }
+            }
+        }
+    }
+    set fixed 0
+    foreach inst [lsort -unique $tree_cells] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+            incr fixed
+        }
+    }
+    puts "clock sinks and tree cells fixed: $fixed"
+}
+
 # PORT BUDGETS FOLLOW THE TREE
 estimate_parasitics -placement
 set clock_tree_built 1

@@ -36,13 +36,61 @@ if {[string trim $gaps] ne ""} {
     error "the constraints leave gaps, see $build_dir/place/check_setup.txt"
 }
 
+# SYNCHRONIZERS
+# Placed by timing alone, a synchronizer's second stage can drift towards the loads of its output, and the placer's
+# repair then buffers the net between the stages, which eats into the settling time. So that net is kept from repair
+# while the cells are placed, and the second stage goes beside the first before legalization.
+set synchronizer_nets {}
+if {$synchronizer_adjacent} {
+    foreach inst [$block getInsts] {
+        if {[string match $synchronizer_first_stage [string map {\\ {}} [$inst getName]]]} {
+            set net [[$inst findITerm Q] getNet]
+            $net setDoNotTouch 1
+            lappend synchronizer_nets $net
+        }
+    }
+}
+
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density -pad_left $place_pad_left -pad_right $place_pad_right
+# A level may have the placer spread cells where routes crowd, aiming at a share of the routing capacity
+set routability {}
+if {$place_routability_target ne ""} {
+    set routability [list -routability_driven -routability_target_rc_metric $place_routability_target]
+    if {$place_routability_max_density ne ""} {
+        lappend routability -routability_max_density $place_routability_max_density
+    }
+}
+if {$place_overflow ne ""} {
+    lappend routability -overflow $place_overflow
+}
+if {$place_seed ne ""} {
+    lappend routability -random_seed $place_seed
+}
+foreach {pattern sites} $place_padding {
+    set_placement_padding -instances [get_cells $pattern] -left $sites -right $sites
+}
+global_placement -timing_driven -density $place_density -pad_left $place_pad_left -pad_right $place_pad_right {*}$routability
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 3 > $build_dir/place/global.txt
 report_tns -digits 3 >> $build_dir/place/global.txt
 report_worst_slack -min -digits 3 >> $build_dir/place/global.txt
+
+foreach net $synchronizer_nets {
+    set seconds {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set first [$iterm getInst]
+        } elseif {[[$iterm getMTerm] getName] eq "D"} {
+            lappend seconds [$iterm getInst]
+        }
+    }
+    if {[llength $seconds] != 1} {
+        error "synchronizer net [$net getName] drives [llength $seconds] second stages"
+    }
+    lassign [$first getLocation] x y
+    [lindex $seconds 0] setLocation [expr {$x + [[$first getMaster] getWidth]}] $y
+}
 
 # SPARE CELLS
 # Groups of spare cells for metal-only ECOs. One group stands at the centre of the cells of every coarse tile that
@@ -219,6 +267,9 @@ repair_design
 global_connect
 detailed_placement
 check_placement
+foreach net $synchronizer_nets {
+    $net setDoNotTouch 0
+}
 
 # SPARE CELL REACH
 # The spare cells stay where legalization put them, so that later stages keep the reach checked here

@@ -45,12 +45,16 @@ set clock_channel 42.0
 set sliver_limit 100.0
 set pin_edge_band 40.0
 set pin_edge_density 50
+set pin_edge_stripes 0
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 set pin_length 1.0
 set pin_pitch_min 4.2
+# Vertical tracks between clk and rst_n in the south channel. The released levels keep 8 (3.84 um), under the pitch
+# of the spread pins.
+set clock_reset_tracks 8
 set signal_layer_min Metal2
 set signal_layer_max Metal5
 set top_supply_layer TopMetal1
@@ -81,6 +85,18 @@ set topmetal1_strap_offset 20.0
 set place_density 0.66
 set place_pad_left 0
 set place_pad_right 0
+# Share of the routing capacity that a routability-driven placement aims at where routes crowd; empty keeps the
+# placer's default
+set place_routability_target ""
+# Highest density that the swelling of crowded cells may leave in a bin; empty keeps the placer's default
+set place_routability_max_density ""
+# Share of the cell area that may stay in overfull bins when global placement ends; empty keeps the placer's default
+set place_overflow ""
+# Seed of the placer's random choices; empty keeps the placer's default
+set place_seed ""
+# Sites of room on each side of the cells that match a pattern, as pattern and sites
+set place_padding {}
+set synchronizer_adjacent 0
 
 # SPARE CELLS
 # A level that carries spare cells for metal-only ECOs sets their groups in its own settings
@@ -114,6 +130,7 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_max_skew 0.15
+set clock_sinks_fixed 0
 set setup_margin 0.05
 # Hold slack that repair aims for beyond the constraints before detailed routing. Routing and extraction took about
 # 0.06 ns of it at the SRAM inputs, which the repair on the routed layout makes up.

@@ -15,8 +15,29 @@ set macro_plan {
     M2 u_line2_ram RM_IHPSG13_2P_512x32_c2_bm_bist south MX
 }
 
+# The detailed placer takes a partial blockage as hard, so the 50% bands in front of the pin edges stayed empty and
+# their cells piled up at 90 to 100% density against them, where the macros' wires leave. Every second row of a band
+# is blocked instead, which both placers keep to.
+set pin_edge_stripes 1
+
+# POWER GRID
+# The global router's gcells are 7.2 um wide. A TopMetal1 strap that lies inside one gcell leaves it 6 vertical tracks
+# under its via stacks, and the last overflowing gcells over the label table sat in such columns. Shifted by 0.62 um,
+# three straps in four straddle a gcell edge instead of two in four.
+set topmetal1_strap_offset 20.62
+
+# PINS
+# The clock and reset of the core stand at least the spread pins' pitch apart (4.8 um)
+set clock_reset_tracks 10
+
 # PLACE
 set place_density 0.70
+# The label table's logic under M4 asked 103% of the tracks after global placement, and the tree and its repair added
+# about 7 points there, until the repair placed every cell again. The placer aims at 85% where routes crowd, which
+# leaves that room. Seeds 1 to 4 all route with these settings; seed 3 gave the most setup slack and the least power.
+set place_routability_target 0.85
+set place_seed 3
+set synchronizer_adjacent 1
 
 # SPARE CELLS
 # Each group holds the common gates and one scan flop with reset, with tie cells for their inputs. One group covers
@@ -39,3 +60,11 @@ set spare_masters {
 }
 set spare_flop sg13g2_sdfrbpq_1
 set spare_tie_fanout 8
+
+# CLOCK TREE
+# The buffers above the clock gates took 4.4 mW and the buf_16 roots right under the gates 0.8 mW in r19. With the
+# fanout limit of 8 no tree cell drives more than eight loads, which a buf_8 drives within the slew aim, so the tree
+# uses no buf_16.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_root_buffer sg13g2_buf_8
+set clock_sinks_fixed 1

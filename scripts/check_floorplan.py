@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
+import math
 import re
 import sys
 
@@ -147,9 +148,22 @@ def check_macros(design, settings, sizes, core, check):
             edge = (ring[0], ring[1] - band, ring[2], ring[1])
         else:
             edge = (ring[0], ring[3], ring[2], ring[3] + band)
-        partial = [b for b in design["blockages"] if b["density"] == density]
-        check.expect(any(covers(b["box"], edge) for b in partial),
-                     f"{label} pin edge has a partial blockage at {density:.0f} %")
+        if settings["pin_edge_stripes"] == "1":
+            # Every row of the band either lies under a hard blockage or is free, in the planned shares
+            row_height = 3.78
+            first = math.ceil((edge[1] - core[1]) / row_height - 1e-6)
+            last = math.floor((edge[3] - core[1]) / row_height + 1e-6)
+            rows = [(edge[0], core[1] + row * row_height, edge[2], core[1] + (row + 1) * row_height)
+                    for row in range(first, last)]
+            blocked = [row for row in rows if any(covers(b["box"], row) for b in hard)]
+            share = len(blocked) / len(rows) if rows else 0.0
+            check.expect(len(rows) >= 2 and abs(share - (1 - density / 100)) <= 0.1,
+                         f"{label} pin edge has {len(blocked)} of {len(rows)} rows blocked, planned "
+                         f"{100 - density:.0f} %")
+        else:
+            partial = [b for b in design["blockages"] if b["density"] == density]
+            check.expect(any(covers(b["box"], edge) for b in partial),
+                         f"{label} pin edge has a partial blockage at {density:.0f} %")
     return macros
 
 
@@ -205,6 +219,11 @@ def check_pins(design, settings, macros, core, check):
                      + (f"; other layers: {' '.join(sorted(other)[:6])}" if other else ""))
     stray = sorted(set(signals) - claimed)
     check.expect(not stray, "every signal pin has a planned edge" + (f"; unplanned: {' '.join(stray[:6])}" if stray else ""))
+    placed = [signals.get(name, {}).get("place") for name in ("clk", "rst_n")]
+    planned = float(settings["clock_reset_tracks"]) * float(settings["track_pitch_x"])
+    apart = abs(placed[1][0] - placed[0][0]) if all(placed) else None
+    check.expect(apart is not None and abs(apart - planned) < 0.01,
+                 f"clk and rst_n {'unplaced' if apart is None else f'{apart:.2f} um'} apart, planned {planned:.2f} um")
 
 
 def check_layers(design, settings, check):

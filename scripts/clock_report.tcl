@@ -58,6 +58,55 @@ foreach clock [all_clocks] {
 }
 lappend lines "" {*}$macro_gaps
 
+# TREE CELLS
+# Buffers and inverters of each tree from its port, above the clock gates and below them, by master
+set block [ord::get_db_block]
+set repeaters [repeater_masters]
+lappend lines "" [format "%-9s %-12s %6s  %s" clock part cells masters]
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set tally [dict create above {} below {}]
+    set gates 0
+    set queue {}
+    foreach port [get_property $clock sources] {
+        lappend queue [list [[$block findBTerm [get_full_name $port]] getNet] above]
+    }
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item net side
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[dict exists $repeaters $master]} {
+                dict update tally $side counts {
+                    dict incr counts $master
+                }
+                set next $side
+            } elseif {[string match *lgcp* $master]} {
+                incr gates
+                set next below
+            } else {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [list [$output getNet] $next]
+                }
+            }
+        }
+    }
+    foreach side {above below} {
+        set counts [dict get $tally $side]
+        set total [tcl::mathop::+ 0 {*}[dict values $counts]]
+        set sizes [join [lmap master [lsort [dict keys $counts]] { set _ "[string map {sg13g2_ {}} $master] [dict get $counts $master]" }] ", "]
+        lappend lines [format "%-9s %-12s %6d  %s" $name "$side gates" $total $sizes]
+    }
+    lappend lines [format "%-9s %-12s %6d" $name "clock gates" $gates]
+}
+
 set report $build_dir/final/clock_$corner.txt
 set out [open $report w]
 puts $out [join $lines \n]

@@ -195,13 +195,33 @@ def main():
     band = float(settings["pin_edge_band"])
     density = int(settings["pin_edge_density"])
     sliver = float(settings["sliver_limit"])
+    # The detailed placer takes every placement blockage as hard, whatever its density, and pushes the cells that the
+    # global placer spread into a partial band out against its edge. A level may draw the band as hard blockages over
+    # rows instead, so that both placers leave the same share of it free.
+    stripes = settings["pin_edge_stripes"] == "1"
+    blocked_share = 1.0 - density / 100.0
+
+    def row_stripes(box):
+        first = math.ceil((box[1] - core[1]) / row_height - 1e-6)
+        last = math.floor((box[3] - core[1]) / row_height + 1e-6)
+        boxes = []
+        for row in range(first, last):
+            if math.floor((row - first + 1) * blocked_share + 1e-9) > math.floor((row - first) * blocked_share + 1e-9):
+                y = round(core[1] + row * row_height, 3)
+                boxes.append((box[0], y, box[2], round(y + row_height, 3)))
+        return boxes
+
     for macro in macros:
         x1, y1, x2, y2 = macro["box"]
         hard.append(clip((x1 - halo, y1 - halo, x2 + halo, y2 + halo)))
         if macro["side"] == "north":
-            partial.append(clip((x1 - halo, y1 - halo - band, x2 + halo, y1 - halo)) + (density,))
+            edge = clip((x1 - halo, y1 - halo - band, x2 + halo, y1 - halo))
         else:
-            partial.append(clip((x1 - halo, y2 + halo, x2 + halo, y2 + halo + band)) + (density,))
+            edge = clip((x1 - halo, y2 + halo, x2 + halo, y2 + halo + band))
+        if stripes:
+            hard.extend(row_stripes(edge))
+        else:
+            partial.append(edge + (density,))
     for strip in (north, south):
         edges = [core[0]] + [v for m in sorted(strip, key=lambda m: m["x"]) for v in (m["box"][0], m["box"][2])] + [core[2]]
         low = min(m["box"][1] for m in strip)
@@ -227,8 +247,9 @@ def main():
     for name, x in spread(ring_pins, core[0], south_west["box"][0] - halo, pin_pitch, pitch_x):
         pins.append((name, vertical, x, die[1] + pin_length / 2))
     middle = (south_west["box"][2] + south_east["box"][0]) / 2
-    pins.append(("clk", vertical, snap(middle - 4 * pitch_x, pitch_x), die[1] + pin_length / 2))
-    pins.append(("rst_n", vertical, snap(middle + 4 * pitch_x, pitch_x), die[1] + pin_length / 2))
+    offset = float(settings["clock_reset_tracks"]) / 2 * pitch_x
+    pins.append(("clk", vertical, snap(middle - offset, pitch_x), die[1] + pin_length / 2))
+    pins.append(("rst_n", vertical, snap(middle + offset, pitch_x), die[1] + pin_length / 2))
 
     # OUTPUT
     with open(args.out, "w") as out:

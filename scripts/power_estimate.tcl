@@ -132,6 +132,9 @@ foreach cell [get_cells *] {
         lappend sram_lines [list $name [[$inst getMaster] getName] [lindex $values 3]]
     } elseif {[dict exists $role $inst] && [dict get $role $inst] in {above gate below}} {
         set class [dict get $role $inst]
+    } elseif {[string match $spare_pattern $name]} {
+        # Spare flops are off the trees and only leak
+        set class logic
     } elseif {[sequential [get_property $cell ref_name]]} {
         set class register
         if {![dict exists $role $inst]} {

@@ -25,6 +25,27 @@ report_power > [file rootname $report_file]_power.txt
 # Each rail is fed from its TopMetal1 straps, which are the block's supply pins, at the slow corner's supply, with the
 # technology LEF's cut resistances as in the sign-off.
 use_lef_cut_resistance
+
+# The database keeps the wire resistances of the platform's RC script, which are fitted to signal routes and put
+# Metal1 at ten times its sheet resistance. The grid takes every routing layer's RPERSQ from the technology LEF.
+set tech [ord::get_db_tech]
+set layer ""
+set sheet_count 0
+set in [open $tech_lef]
+foreach line [split [read $in] \n] {
+    if {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
+        continue
+    }
+    if {$layer ne "" && [regexp {^\s+RESISTANCE\s+RPERSQ\s+([0-9.]+)\s*;} $line -> ohms]} {
+        [$tech findLayer $layer] setResistance $ohms
+        incr sheet_count
+    }
+}
+close $in
+if {$sheet_count == 0} {
+    error "slow IR drop: no sheet resistance found in $tech_lef"
+}
+
 set_pdnsim_net_voltage -net VDD -voltage $supply_volts
 set_pdnsim_net_voltage -net VSS -voltage 0
 set worst_pct 0.0

@@ -23,7 +23,8 @@ set pin_edge_stripes 1
 # POWER GRID
 # The global router's gcells are 7.2 um wide. A TopMetal1 strap that lies inside one gcell leaves it 6 vertical tracks
 # under its via stacks, and the last overflowing gcells over the label table sat in such columns. Shifted by 0.62 um,
-# three straps in four straddle a gcell edge instead of two in four.
+# three straps in four straddle a gcell edge instead of two in four, and placer seeds 1 to 4 route, where seed 1 did
+# not. The columns that overflowed still hold a strap inside one gcell, so how the shift helps is not established.
 set topmetal1_strap_offset 20.62
 
 # PINS
@@ -34,7 +35,8 @@ set clock_reset_tracks 10
 set place_density 0.70
 # The label table's logic under M4 asked 103% of the tracks after global placement, and the tree and its repair added
 # about 7 points there, until the repair placed every cell again. The placer aims at 85% where routes crowd, which
-# leaves that room. Seeds 1 to 4 all route with these settings; seed 3 gave the most setup slack and the least power.
+# leaves that room. Seeds 1 to 4 all route with these settings. Of the three that went through the sign-off's power
+# check, seed 3 gave the most setup slack and the least power.
 set place_routability_target 0.85
 set place_seed 3
 set synchronizer_adjacent 1

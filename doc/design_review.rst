@@ -782,3 +782,130 @@ build before its sign-off in run r19.
      - Only its power had been measured, and the specification still described plan A. Run r19 signs plan C off
        whole, and the specification and records describe it.
      - Run r19; specification, Compact floorplan.
+
+Release 3.1 review
+------------------
+
+Release 3.1 builds the compact level's clock tree on the places it keeps, makes the clock power step and gives the
+route stage a margin (runs r21 to r34). A reviewer with no part in the work read the requirements, the cause found for
+the placement of every cell after the tree, the new tree, the IR reconciliation (run record *Static IR drop: the own
+check against the sign-off*), the changed scripts and the trial layouts, before the level's first whole sign-off of the
+release. Only the sign-off's power item had been run on trial layouts by then. The review found cases E-1 to E-17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 32 22
+
+   * - Item
+     - Case
+     - Finding
+     - Reason or action
+     - Covered by
+   * - E-1
+     - The floorplan check against pin-edge bands drawn as blocked rows.
+     - fault, high
+     - The check still asked for a 50% partial blockage in front of every pin edge and failed on the new layout, so
+       CI would have failed. It now counts the band's rows under a hard blockage against the planned share, and
+       fails on release 3.0's compact layout read with the new settings (0 of 10 rows blocked at each macro).
+     - Floorplan check of r34; ``make ci``.
+   * - E-2
+     - The route margin check.
+     - fault, high
+     - ``ROUTE_MARGIN_PCT`` was set nowhere, so the check stopped on a shell error in every run. It is 95% in the
+       Makefile, and the check fails when the limit or the router's report is missing; its bad case (50%) fails.
+     - Own checks of r34.
+   * - E-3
+     - Routing that depended on the placer's seed.
+     - risk, high
+     - With the settings then under review only seed 2 routed; seeds 1 and 3 and release 3.0's flow at seed 3 left
+       one gcell over capacity. After the strap shift of E-4, seeds 1 to 4 route (tightest areas 96, 89, 90 and 97%),
+       and seed 3 was taken for its setup slack and power.
+     - Runs r31 to r33; route stage and route margin of r34.
+   * - E-4
+     - The gcells of the last overflow.
+     - finding, medium
+     - Each held a whole TopMetal1 strap with its via stacks and had 6 vertical tracks. The straps are shifted by 0.62
+       um in the compact level, so one strap in four lies inside a gcell instead of two in four; seeds 1 to 4 then
+       routed, where seed 1 had not, and the first global route's overflow fell from 1,321 to 1,041 tracks at seed 2.
+       The strap that still lies inside a gcell stands in the columns that had overflowed, so the shift's effect is
+       measured but its mechanism is not established.
+     - Run r33; route stage of r34.
+   * - E-5
+     - The cause of the placement of every cell after the tree.
+     - finding, medium
+     - The chain of 103, 112 and 110% holds in the window below M4; the 107% after stitching was in another window,
+       and the region split is coarse. The run record now says both. The layout tool's option that holds the
+       placement back is named in ``tools/README.rst`` and is not used, since it leaves the crowding that set it off.
+     - Run record of r21 to r33.
+   * - E-6
+     - The placement-moves check.
+     - risk, medium
+     - It passed by construction once the sinks were fixed. It now also fails when a clock gate or tree buffer moves,
+       or when a stage moves over 10% of the other cells (release 3.0's tree stage moved 58.7%), and its latch pattern
+       no longer takes delay cells for sinks.
+     - Own checks of r34.
+   * - E-7
+     - Holding the registers, clock gates and tree buffers in place.
+     - safe
+     - 12,091 cells fixed; none changed master after the tree; hold repair added its cells with no displacement; the
+       ECO and spare flows lock only placed cells, and the spare cells were fixed already.
+     - Sign-off of r34.
+   * - E-8
+     - The duplication criterion after the new tree.
+     - risk, medium
+     - The criterion is derived again from r34 in the specification (*Compact duplication and stage balance*) and the
+       table generated for it.
+     - Duplication table and stage report of r34.
+   * - E-9
+     - The power goal of 41.6 mW.
+     - risk, high
+     - The layout under review read 41.57 mW. The layout taken (seed 3 with the strap shift) reads 41.42 mW in the
+       sign-off's power item and in the whole sign-off.
+     - Sign-off power of r34.
+   * - E-10
+     - The new clock tree: insertion, skew, slew, SRAM clock pins.
+     - risk, low
+     - No tree cell drives over 8 loads and no slew, capacitance or fanout limit is broken. Insertion grows by about
+       0.2 ns with buf_8 as the largest buffer; the sign-off's clock checks judge skew and hold.
+     - Sign-off clocks, slack and electrical of r34; clock report.
+   * - E-11
+     - The spare-room script.
+     - fault, low
+     - It has no limit and was listed among the checks. It is now a report outside the own checks, and takes the
+       placement blockages out of the area.
+     - ``make spare-room`` on r34.
+   * - E-12
+     - The clk and rst_n spacing in the floorplan check.
+     - finding, low
+     - It was skipped when either pin was missing. It now fails then.
+     - Floorplan check and its bad case.
+   * - E-13
+     - The released levels with the shared scripts changed.
+     - safe
+     - Every new setting defaults to release 3.0's behaviour; ``fbd`` and ``fbd_130`` rebuilt to their final DEFs.
+     - Release run r35 (all four final DEFs against r15's).
+   * - E-14
+     - A buffer between a synchronizer's stages after the placement stage.
+     - risk, low
+     - The net is kept from repair only while the cells are placed. In r34 every pair connects directly; a later
+       buffer would not be caught before the floorplan check of a rebuilt stitching.
+     - Listed open.
+   * - E-15
+     - The IR hand figures.
+     - finding, low
+     - Recomputed and correct; two small cells in the strip were left out of the table, and the currents are the
+       layout tool's, which may read registers low.
+     - Run record of the IR reconciliation.
+   * - E-16
+     - The IR record's method and conclusion.
+     - risk, medium
+     - The record had rebuilt the sign-off's network, which the project does not do to the sign-off's checks. It now
+       compares only the sign-off's reported voltages with the hand figures, lists the disagreement as an open item
+       whose reason starts with ``tool:``, and the integration notes give the higher of the two figures of each level.
+     - Run record; integration notes; README.
+   * - E-17
+     - The trial record.
+     - finding, medium
+     - It read as a comparison study and lacked the sign-off's power figures. It is shortened to the search for the
+       cause and its fix, with the power figures and the commit.
+     - Run record of r21 to r33.

@@ -597,7 +597,10 @@ Release 3.0 adds ``fbd_compact``, a cost-down layout of the 115 MHz grade. It ca
 constraints, port budgets, pin edges and pin order, layers and flow margins. The outline, the macro places, the
 keep-outs that follow from them, the global placement density and the spare cells differ. ``make COMPACT=1`` builds it
 with the settings of ``flow/settings_compact.tcl`` on top of the shared ones. Its power goal is that of ``fbd_eco``, at
-most 44.0 mW in the workload run at 8.70 ns, and its die may not exceed 2.30 mm2.
+most 44.0 mW in the workload run at 8.70 ns, and its die may not exceed 2.30 mm2. Release 3.1 sets itself a tighter
+goal of at most 41.6 mW in the same run (release 3.0's 42.14 mW less 0.5 mW), with hold slack not below the flow's
+0.05 ns margin and setup slack positive with the flow's margins. This goal is the release's own target, not a locked
+limit.
 
 Compact outline
 ~~~~~~~~~~~~~~~
@@ -606,7 +609,7 @@ We keep the die margins of the other levels (10.08 um and 11.34 um) and take the
 the site and row grid whose die stays within 2.30 mm2. Its starting utilization then follows from the synthesis of the
 patched RTL with scan flops. We take the largest core the bound allows because the cost goal is met there and the
 named risks (the median network and the dividers' remainders near the macro pin edges, and the label state) gain from
-every row. The clock tree, repair and scan stitching add about 4.5 points (68.1% to 72.6% in run r19), as they added 3
+every row. The clock tree, repair and scan stitching add about 4.5 points (68.1% to 72.4% in run r34), as they added 3
 to the 2.744 mm2 layouts.
 
 .. list-table::
@@ -679,9 +682,13 @@ um lower than M0 and M3, so 22 rows of the middle band reach up under it.
      - 1148.110, 11.340
      - MX
 
-- Halos of 20 um, partial blockages of 50% in a 40 um band in front of every pin edge, and the gaps between macros
-  blocked whole, as in the other levels.
-- The south strip stands flush east with the 42 um clock channel between M1 and M2, where ``clk`` and ``rst_n`` enter.
+- Halos of 20 um and the gaps between macros blocked whole, as in the other levels. In front of every pin edge a
+  40 um band has every second row blocked. The other levels draw the band as a partial blockage of 50%, which the
+  detailed placer takes as hard: the band stays empty and the cells that the global placer spread into it pile up
+  at 90 to 100% density against its edge, where the macros' wires leave (release 3.0's compact layout). Blocked rows
+  hold both placers to the planned half.
+- The south strip stands flush east with the 42 um clock channel between M1 and M2, where ``clk`` and ``rst_n`` enter
+  4.8 um apart (ten vertical tracks), at least the 4.2 um pitch of the spread pins. The other levels keep their 3.84 um.
   The ring, scan and test pins spread over the south edge west of M1's halo.
 - Inputs on the west edge and results and records on the east edge spread over the middle band, in the same order as in
   the other levels.
@@ -694,18 +701,67 @@ more global-route wire, and to 42.14 mW once signed off in run r19. A core of 1.
 route. The median window settles beside M2, so M1's capture registers lie about 900 um from it. Its paths still have the
 block's worst setup slack of +0.965 ns or more, and M1's read paths into their capture registers +1.16 ns (run r19).
 
+Compact placement
+~~~~~~~~~~~~~~~~~
+
+Global placement runs at a target density of 0.70 and is driven by routability, aiming at 85% of the routing capacity
+where routes crowd. In release 3.0 the label table's logic below M4 asked 103% of the tracks after placement, the tree
+took that to 112% and the repair after it left 110%, whereupon the repair placed every cell again and moved 8,466
+clock sinks by up to 113 um after their tree had been built (runs r19 and r21). Aiming at 85% leaves the room that
+the tree and its repair take there, and no stage after the tree places every cell again (runs r22 to r34). The placer's
+seed is 3: seeds 1 to 4 all route with these settings, and of the three that went through the sign-off's power check
+seed 3 gave the most setup slack and the least power (run r33).
+
+- A synchronizer's second stage goes beside its first after global placement, and the net between them is kept from
+  the placer's repair, which had buffered it once the second stage drifted towards its loads.
+- Once the tree is built, the registers, the clock gates and the tree's buffers are fixed. Repair and legalization
+  place new and resized cells around them, so no sink moves after the tree (``make COMPACT=1 placement-moves``, which
+  also fails when a stage moves over 10% of the other cells).
+- The route stage stops on any overflow, as in every level, and its tightest global-route area after the router's
+  iterations may not pass 95% of what detailed routing can fill (``make COMPACT=1 route-margin``).
+
 Compact power grid and clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grid is the one of the other levels, laid anew by the power grid stage for the outline: Metal1 rails, Metal5 straps
 of 2.2 um at a pitch of 37.8 um across the core and over the macros, crossing their Metal4 supply pins, and TopMetal1
-straps of 4.0 um at a pitch of 75.6 um, which are the block's supply pins. In run r19 the sign-off's static drop at the
-typical corner is 0.58 mV (0.05%). At the slow corner, with the workload's activity priced by the slow views and each
-rail fed at 1.08 V from its straps (``make ir-slow``), VDD drops 4.2 mV (0.39%) at the west edge, in the 56 um strip
-west of the first TopMetal1 strap, and VSS 3.4 mV (0.32%) beside M1's west end. The clock tree is built by the same stage with the same buffers, cluster size and skew bound for the new
-register places. On the routed layout of r19 the registers of ``clk`` see a mean insertion delay of 1.694 ns with a
-spread of 0.332 ns at the slow corner, and the SRAM clock pins arrive 0.169 ns before the register mean
-(``make COMPACT=1 clock-report``).
+straps of 4.0 um at a pitch of 75.6 um, which are the block's supply pins. The TopMetal1 straps stand 0.62 um further
+east than in the other levels (offset 20.62 um). The global router's gcells are 7.2 um wide, and a strap that lies
+inside one gcell leaves it 6 vertical tracks under its via stacks; shifted, one strap in four lies so instead of two in
+four, and placer seeds 1 to 4 routed where seed 1 had not (run r33). The columns that had overflowed still hold such a
+strap, so the shift's effect is measured but how it helps is not established.
+
+In run r34 the sign-off's static drop at the typical corner is 0.86 mV (0.072%) on VDD, at the west edge in the 56 um
+strip west of the first TopMetal1 strap, and 0.57 mV (0.047%) on VSS. The own check at the slow corner, with the
+workload's activity priced by the slow views and each rail fed at 1.08 V from its straps (``make ir-slow``), reads 0.53
+mV (0.049%) on VDD and 0.60 mV (0.055%) on VSS beside M1's west end. Release 3.0's own check took its wire resistances
+from the platform's RC script and read seven times the sign-off; both models and a hand calculation are compared in the
+run record *Static IR drop: the own check against the sign-off*.
+
+The clock tree is built by the same stage with the same cluster size, cluster diameter and skew bound, from buf_2,
+buf_4 and buf_8 with a buf_8 root. In release 3.0 the tree took 9.90 mW of 42.14 mW, 4.38 mW of it in the buffers above
+the clock gates, and 105 buf_16 roots right under gates drew 0.77 mW. With the fanout limit of 8 no tree cell drives
+more than eight loads, which a buf_8 drives within the slew aim, so buf_16 only cost power. Once built, the tree and its
+sinks are fixed (*Compact placement*). On the routed layout of r34 the registers of ``clk`` see a mean insertion delay
+of 2.232 ns with a spread of 0.297 ns at the slow corner, and the SRAM clock pins arrive 0.118 ns before the register
+mean (``make COMPACT=1 clock-report``); the sign-off reads a clock skew of 0.237 ns. The deeper tree adds 0.54 ns of
+insertion to release 3.0's 1.694 ns, which the port budgets follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree of ``clk`` (run)
+     - Above the gates
+     - Below the gates
+     - Clock network power
+   * - r19
+     - 372: buf_16 32, buf_8 123, buf_4 43, buf_2 174
+     - 2,149: buf_16 104, buf_8 260, buf_4 286, buf_2 1,499
+     - 9.90 mW
+   * - r34
+     - 424: buf_8 116, buf_4 46, buf_2 262
+     - 2,221: buf_8 403, buf_4 322, buf_2 1,496
+     - 9.14 mW
 
 The scan chains are stitched again by place: eight chains of 1,039 or 1,040 flops on ``clk`` and one of 498 flops on
 ``ring_clk``.
@@ -749,20 +805,23 @@ cells. The pool is placed after global placement, so that it lies among the logi
 - Every spare cell and tie net is ``dont_touch``, so that repair neither removes nor resizes them. Spare cells are named
   ``spare_<group>_<cell>`` and ``spare_<group>_tie<n>``, and a tie's net ``spare_<group>_tie<n>_net``.
 
-In run r19, 26 groups cover the core and 22 go to the named units. On the final layout the median distance to a spare
-flop is 76 um over all cells, 74 um for the label table's registers, 41 um for the median window's and 54 um for the
-dividers'. The farthest cell lies 210 um from one.
+In run r34, 26 groups cover the core and 22 go to the named units. On the final layout the median distance to a spare
+flop is 77 um over all cells, 72 um for the label table's registers, 49 um for the median window's and 50 um for the
+dividers'. The farthest cell lies 232 um from one. Within 20 um of a group the standard cells fill a median 76.6% of the
+free area and at most 89.4% (``make COMPACT=1 spare-room``), against 71.6% and 98.6% on release 3.0's layout.
 
 Compact duplication and stage balance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The criterion of Register duplication is derived again from this level's own run r19. D follows from the wire and the
-buffer, not the outline, so it stays 1,200 um. For S, the clock tree took 0.27 ns from the worst path (placement
-+0.944 ns, clock tree before repair +0.675 ns), the sign-off's extraction 0.08 ns against the global-route estimate
-(+1.041 ns, sign-off +0.965 ns), and repair keeps its 0.05 ns margin: 0.40 ns, under the 0.55 ns of the other levels,
-so S stays 0.55 ns. In the denser die no register met the criterion either (*Register duplication, compact level of the
-115 MHz grade*, ``make COMPACT=1 duplication-table``). The decomposition stages' worst setup slacks on the routed layout
-spread over 0.16 ns, within the 1.5 ns of the specification.
+The criterion of Register duplication is derived again from this level's own run r34. D follows from the wire and the
+buffer, not the outline, so it stays 1,200 um. For S, the clock tree took 0.16 ns from the register paths (placement
++0.796 ns, +0.633 ns when the repair after the tree began), the sign-off's extraction 0.10 ns against the global-route
+estimate (+1.054 ns, sign-off +0.953 ns), and repair keeps its 0.05 ns margin: 0.31 ns, under the 0.55 ns of the other
+levels, so S stays 0.55 ns. Before any repair after the tree the worst end was the enable of ``u_input.u_cfg_gate``
+at -0.81 ns, a clock gate that the deeper tree reaches 1.07 ns before its last register. The repair mends such gate
+enables, which no copied register would serve, so they stay out of S. No register met the criterion
+(*Register duplication, compact level of the 115 MHz grade*, ``make COMPACT=1 duplication-table``). The decomposition
+stages' worst setup slacks on the routed layout spread over 0.14 ns, within the 1.5 ns of the specification.
 
 Not applicable
 --------------

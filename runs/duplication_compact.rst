@@ -7,7 +7,7 @@ Criterion of the run: span over 1200.0 um, slack below 0.550 ns.
 
 No register met the criterion, so no register was duplicated and the layout after the stage is the placed layout.
 
-Sinks spanning more than 1200 um: 9 registers, the lowest slack among them 2.990 ns (``u_label.merge_survivor[0]$_DFF_P_``, fanout 257, span 1371 um).
+Sinks spanning more than 1200 um: 10 registers, the lowest slack among them 0.809 ns (``u_label.merge_valid$_DFF_PP0_``, fanout 277, span 1249 um).
 
 Watched registers, with the largest fanout and span and the lowest slack of their bits:
 
@@ -29,159 +29,159 @@ Watched registers, with the largest fanout and span and the lowest slack of thei
      - no
      - 1
      - 0
-     - 1.603
+     - 1.404
      - 0
-     - 1.603
+     - 1.404
    * - counters
      - ``u_background.align1_column``
      - 9
      - no
      - 3
-     - 804
-     - 5.394
+     - 767
+     - 5.230
      - 0
-     - 5.394
+     - 5.230
    * - counters
      - ``u_background.next_column``
      - 9
      - yes
      - 10
-     - 122
-     - 5.045
+     - 62
+     - 5.069
      - 0
-     - 5.045
+     - 5.069
    * - counters
      - ``u_background.row_parity``
      - 1
      - yes
      - 2
-     - 77
-     - 7.414
+     - 21
+     - 7.526
      - 0
-     - 7.414
+     - 7.526
    * - counters
      - ``u_background.rows_seen``
      - 3
      - yes
      - 3
-     - 54
-     - 7.117
+     - 18
+     - 7.223
      - 0
-     - 7.117
+     - 7.223
    * - counters
      - ``u_coreg.align1_column``
      - 9
      - no
      - 3
-     - 119
-     - 6.486
+     - 106
+     - 6.518
      - 0
-     - 6.486
+     - 6.518
    * - counters
      - ``u_coreg.next_column``
      - 9
      - yes
      - 8
-     - 53
-     - 5.412
+     - 54
+     - 5.645
      - 0
-     - 5.412
+     - 5.645
    * - counters
      - ``u_coreg.rows_seen``
      - 2
      - yes
      - 3
-     - 31
-     - 7.240
+     - 23
+     - 7.249
      - 0
-     - 7.240
+     - 7.249
    * - counters
      - ``u_input.column``
      - 9
      - yes
      - 6
-     - 26
-     - 5.884
+     - 30
+     - 5.962
      - 0
-     - 5.884
+     - 5.962
    * - counters
      - ``u_label.beat_count``
      - 9
      - yes
      - 3
-     - 23
-     - 5.267
+     - 20
+     - 5.401
      - 0
-     - 5.267
+     - 5.401
    * - counters
      - ``u_label.row_number``
      - 16
      - yes
      - 11
-     - 183
-     - 4.559
+     - 164
+     - 4.182
      - 0
-     - 4.559
+     - 4.182
    * - thresholds
      - ``u_background.centre_row_min_area``
      - 12
      - no
      - 1
      - 0
-     - 7.715
+     - 7.719
      - 0
-     - 7.715
+     - 7.719
    * - thresholds
      - ``u_background.centre_thickness_threshold``
      - 8
      - no
      - 1
      - 0
-     - 7.728
+     - 7.741
      - 0
-     - 7.728
+     - 7.741
    * - thresholds
      - ``u_background.centre_zeff_threshold``
      - 8
      - no
      - 1
      - 0
-     - 7.743
+     - 7.736
      - 0
-     - 7.743
+     - 7.736
    * - thresholds
      - ``u_background.current_min_area``
      - 12
      - no
      - 1
      - 0
-     - 7.741
+     - 7.737
      - 0
-     - 7.741
+     - 7.737
    * - thresholds
      - ``u_background.current_thickness_threshold``
      - 8
      - no
      - 1
      - 0
-     - 7.725
+     - 7.735
      - 0
-     - 7.725
+     - 7.735
    * - thresholds
      - ``u_background.current_zeff_threshold``
      - 8
      - no
      - 1
      - 0
-     - 7.740
+     - 7.746
      - 0
-     - 7.740
+     - 7.746
    * - thresholds
      - ``u_background.u_detect.centre_min_area``
      - 12
      - no
      - 1
      - 0
-     - 7.436
+     - 7.379
      - 0
-     - 7.436
+     - 7.379

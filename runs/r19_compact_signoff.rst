@@ -47,18 +47,18 @@ took 0.27 ns from placement, which gives the duplication budget of 0.40 ns in th
 Layout
 ------
 
-.. image:: pictures/fbd_compact_routed.png
+.. image:: pictures/r19_compact_routed.png
 
 The congestion map (``make COMPACT=1 congestion-picture``, a global route of the clock tree stage's layout with the
 flow's adjustments) and the placement density map:
 
-.. image:: pictures/fbd_compact_congestion.png
+.. image:: pictures/r19_compact_congestion.png
 
-.. image:: pictures/fbd_compact_density.png
+.. image:: pictures/r19_compact_density.png
 
 The spare cells, in red (``make COMPACT=1 spare-picture``):
 
-.. image:: pictures/fbd_compact_spares.png
+.. image:: pictures/r19_compact_spares.png
 
 IR drop
 -------

@@ -123,6 +123,6 @@ network 0.45 mW cheaper with 115 fewer clock tree cells, and its setup slack lar
 and its first global route needs more of the router's own iterations. The power figures by class are those of the
 power records of r15 and r19 (``runs/power_r15_115_eco.rst``, ``runs/power_r19_compact.rst``).
 
-.. image:: pictures/fbd_compact_routed.png
+.. image:: pictures/r19_compact_routed.png
 
-.. image:: pictures/fbd_compact_congestion.png
+.. image:: pictures/r19_compact_congestion.png

@@ -42,19 +42,19 @@ fbd_130_eco,synth_cells,41898
 fbd_130_eco,timed_endpoints,39157
 fbd_130_eco,wire_length_um,3.10508e+06
 fbd_compact,bench_row_cycles,512
-fbd_compact,cell_area_um2,983802
+fbd_compact,cell_area_um2,980257
 fbd_compact,core_area_um2,1.9438e+06
 fbd_compact,die_area_um2,2.29981e+06
 fbd_compact,excepted_endpoints,744
 fbd_compact,exceptions,11
-fbd_compact,hold_slack_ns,0.076412
+fbd_compact,hold_slack_ns,0.089654
 fbd_compact,max_delays_ns,8.7
 fbd_compact,period_ns,8.7
-fbd_compact,power_mw,42.1407
-fbd_compact,setup_slack_ns,0.964953
+fbd_compact,power_mw,41.4193
+fbd_compact,setup_slack_ns,0.953279
 fbd_compact,synth_cells,41796
 fbd_compact,timed_endpoints,39157
-fbd_compact,wire_length_um,3.1287e+06
+fbd_compact,wire_length_um,2.95786e+06
 fbd_eco,bench_row_cycles,512
 fbd_eco,cell_area_um2,972021
 fbd_eco,core_area_um2,2.67081e+06

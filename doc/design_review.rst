@@ -740,8 +740,9 @@ build before its sign-off in run r19.
      - ``clk`` and ``rst_n`` at 3.84 um, under the 4.2 um pitch of the spread pins.
      - finding, low
      - The floorplan places the pair four tracks either side of the clock channel's middle, in every level. Both pins
-       route and pass DRC there, and the levels of release 2.1 must keep their pins, so the places stay.
-     - Sign-off DRC and routing of every level.
+       route and pass DRC there, and the levels of release 2.1 must keep their pins, so the places stay. Release 3.1
+       puts them five tracks either side (4.8 um apart) in the compact level, and the floorplan check holds them there.
+     - Sign-off DRC and routing of every level; floorplan check of r34.
    * - D-5
      - Cells in the 50% bands in front of the pin edges.
      - safe
@@ -763,8 +764,11 @@ build before its sign-off in run r19.
      - Plan C: first-pass global-route overflow of 3,405 tracks against 1,392 in plan A.
      - risk, low
      - It clears in four iterations with a peak of 91%, and detailed routing ends clean. The route stage keeps its stop
-       on any overflow, so a change that tips it fails loudly.
-     - Route stage of r19 (first pass 3,408 tracks, peak 90%).
+       on any overflow, so a change that tips it fails loudly. Release 3.1 found the first pass fed by the label
+       table's logic below M4 and by ridges of cells against the pin-edge bands; with routability-driven placement,
+       blocked rows in the bands and shifted straps, the first pass overflows 1,146 tracks, and the tightest area
+       after the router's iterations must stay at or under 95%.
+     - Route stage of r19 (first pass 3,408 tracks, peak 90%); route stage and route margin of r34 (1,146 tracks, 90%).
    * - D-9
      - Plan C: clock insertion and skew, measured before the clock tree stage's re-placement.
      - safe

@@ -90,6 +90,33 @@ supply straps are the compact level's own, so the chip's floorplan must take the
    * - static IR drop, worst rail
      - 0.05% (0.58 mV)
 
+Release 3.1
+~~~~~~~~~~~
+
+Release 3.1 lays the compact level out again with the same function, ports, constraints, outline and macro places
+(run r34). Its LEF view differs from release 3.0's in two places that the chip's floorplan reads: ``clk`` and ``rst_n``
+stand 4.8 um apart instead of 3.84 um, in the same order on the same edge, and the TopMetal1 supply straps stand 0.62
+um further east. Take both from the new LEF view. The clock tree is deeper, so the timing views carry a mean insertion
+delay about 0.54 ns longer; a chip that balances its own tree against the block's ports must take the new views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (r34)
+     - ``fbd_compact``
+   * - mean clock insertion delay at the registers, slow corner (``clk``, ``ring_clk``)
+     - 2.23 ns, 1.48 ns
+   * - power, workload run
+     - 41.4 mW
+   * - static IR drop, worst rail, for the chip's budget
+     - 0.072% (0.86 mV)
+
+The sign-off's static drop and the project's own slow-corner check disagree node by node, and on some rail strips the
+sign-off's figure departs from a hand calculation in either direction (run record *Static IR drop: the own check
+against the sign-off*). For the chip's IR budget take the higher of the two figures of each level: 0.072% for
+``fbd_compact`` (sign-off), 0.125% for ``fbd`` and ``fbd_eco`` (sign-off), 0.062% for ``fbd_130`` and ``fbd_130_eco``
+(own check, VSS). All lie far under the 3% limit, which the block and the chip's grid share.
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -100,6 +127,10 @@ with reset, ``sg13g2_sdfrbpq_1``, named ``spare_<group>_<cell>``, with their inp
 and the specification (*Compact level*, *Spare cells*) the rule that placed them. A metal-only ECO uses them as follows.
 
 - Pick the spare cells nearest to the change. Every placed cell lies within 250 um of a spare flop.
+- From release 3.1 the registers, clock gates and clock tree buffers are fixed in the final database, as are the
+  spare cells. An ECO that needs to move one must release it first. Route the change globally first: the route stage
+  judges its tightest area against 95% of what detailed routing can fill (``make COMPACT=1 route-margin``), and a
+  change that passes it should be judged by the same measure.
 - Clear the cells' ``dont_touch``, disconnect the inputs that the change needs from their tie nets, connect them and
   the outputs to the change's nets, and leave every other input tied. A tie cell that loses all its loads stays, with
   its output open.

@@ -1,6 +1,83 @@
 Portico-FBD release notes
 =========================
 
+Release 3.1
+-----------
+
+Release 3.1 makes the compact level ready for tape-out with the same function, constraints, outline and macro places.
+Its clock tree is now built on the places it keeps: no stage after the tree places every cell again, and no register,
+clock gate or tree buffer moves once the tree stands. The tree is cheaper, the route stage has a stated margin, and the
+two static IR figures are reconciled. Run r35, ``make signoff RELEASE=--release`` from a clean checkout of commit
+a1eaa6d, signed off all five levels in 109 minutes; the four levels of release 2.1 rebuilt to their final DEFs, and the compact
+level to run r34's. ``clk`` and ``rst_n`` stand 4.8 um apart in the compact level, and its TopMetal1 straps 0.62 um
+further east, so its LEF view changes there.
+
+Changes:
+
+- The repair after the clock tree placed every cell again because the label table's logic below M4 asked more tracks
+  than the die has (103% after placement, 112% after the tree). The compact placement now aims at 85% of the routing
+  capacity where routes crowd, and the registers, clock gates and tree buffers are fixed once the tree is built. A
+  new own check, ``make placement-moves``, fails when a sink or tree cell moves after the tree or a stage moves over
+  10% of the other cells. None of the four released levels carries that placement of every cell in its logs.
+- The pin-edge bands, which the detailed placer took as hard blockages and left empty with cells piled at 90 to 100%
+  density against them, are drawn as blocked rows; the TopMetal1 straps are shifted by 0.62 um. The first global
+  route's overflow fell from 3,408 tracks on 1,670 gcell edges to 1,146 on 886, placer seeds 1 to 4 route, and the
+  route stage keeps its tightest area at or under 95% (``make route-margin``; 90% in r34).
+- The clock tree uses buf_2 to buf_8 with a buf_8 root instead of buf_16: clock network 9.14 mW against 9.90, and the
+  compact level's power 41.42 mW against release 3.0's 42.14, within the release's goal of 41.6 mW.
+- The own slow-corner IR check took its wire resistances from the platform's RC script, ten times Metal1's sheet
+  resistance; it now takes the technology LEF's and agrees with hand calculations within 10%. The sign-off's figures
+  depart from the hand calculations on the strips worked; the integration notes give the higher figure of each level.
+- A synchronizer's second stage is placed beside its first in the compact level, the power estimate classes spare
+  flops as logic, the clock report counts tree buffers above and below the gates by size, and ``make spare-room``
+  reports the cell density beside each spare group.
+- A review before the level's sign-off found cases E-1 to E-17; the faults are fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Goal
+     - ``fbd_compact`` 3.0 (r19)
+     - ``fbd_compact`` 3.1 (r34)
+   * - power, workload run
+     - at most 41.6 mW (release goal; limit 44.0 mW)
+     - 42.14 mW
+     - 41.42 mW
+   * - setup slack, slow corner, 8.70 ns
+     - positive
+     - +0.965 ns
+     - +0.953 ns
+   * - hold slack, fast corner
+     - at least the flow's 0.05 ns margin
+     - +0.076 ns
+     - +0.090 ns
+   * - clock sinks moved after the tree
+     - none beyond a legalization step
+     - 8,466, up to 113 um
+     - none
+   * - first global route, overflow and tightest area after the router's iterations
+     - tightest area at most 95%
+     - 3,408 tracks on 1,670 edges; 90%
+     - 1,146 tracks on 886 edges; 90%
+   * - clock insertion mean and spread, sign-off skew
+     -
+     - 1.694 ns, 0.332 ns, 0.209 ns
+     - 2.232 ns, 0.297 ns, 0.237 ns
+   * - static IR drop, sign-off (typical) and own check (slow)
+     - 3% per rail
+     - 0.048%, 0.061% (own check as corrected)
+     - 0.072%, 0.055%
+   * - ``clk`` to ``rst_n``
+     - at least 4.2 um
+     - 3.84 um
+     - 4.80 um
+
+Open at this release: the items of release 2.1; in the compact level how the strap shift helps routing, and a buffer
+between a synchronizer's stages after placement is not checked on the final netlist; the sign-off's static IR figures
+depart from hand calculations (``tool:``); the released levels keep ``clk`` and ``rst_n`` 3.84 um apart. Records: r21
+to r35.
+
 Release 3.0
 -----------
 

@@ -230,3 +230,168 @@ layout tool reports, standard cells and macros.
      - 0
      - 983,802 cells (72.6%)
      - `r20_release_3_0.rst <r20_release_3_0.rst>`_
+   * - r21
+     - working tree before 9500c3b
+     - ``fbd_compact`` t0, release 3.0's settings on the working tree, final stage; final DEF equal to r19's; the clock
+       tree stage placed every cell again (flow)
+     - +0.816
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 983,802 cells (72.6%)
+     - `r21_compact_trials.rst <r21_compact_trials.rst>`_
+   * - r22
+     - working tree before 9500c3b
+     - ``fbd_compact`` t1 to t3, routability-driven placement at 0.85, 1.0 and 0.75; t1 reached the final stage, t2 and
+       t3 stopped in the route stage; figures are t1's (flow)
+     - +0.798
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 977,722 cells (72.3%)
+     - `r21_compact_trials.rst <r21_compact_trials.rst>`_
+   * - r23
+     - working tree before 9500c3b
+     - ``fbd_compact`` t4 to t7, padding on the label table's registers and placement density; t4 and t5 reached the
+       final stage, t6 and t7 stopped in the route stage; figures are t4's (flow)
+     - +0.705
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 981,376 cells (72.5%)
+     - `r21_compact_trials.rst <r21_compact_trials.rst>`_
+   * - r24
+     - working tree before 9500c3b
+     - ``fbd_compact`` t8, placement with an ad hoc script, not kept; stopped in the route stage
+     - -
+     - -
+     - -
+     - 8 gcells
+     - not routed
+     - -
+     - `r21_compact_trials.rst <r21_compact_trials.rst>`_
+   * - r25
+     - working tree before 9500c3b
+     - ``fbd_compact`` t9 and t10, pin-edge band density 70% and 90%; t9 stopped in the route stage; figures are t10's
+       (flow)
+     - +0.324
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 984,755 cells (72.6%)
+     - `r21_compact_trials.rst <r21_compact_trials.rst>`_
+   * - r26
+     - working tree before 9500c3b
+     - ``fbd_compact`` t11 and t12, placer overflow 0.05; both stopped in the route stage
+     - -
+     - -
+     - -
+     - 3 and 1 gcells
+     - not routed
+     - -
+     - `r21_compact_trials.rst <r21_compact_trials.rst>`_
+   * - r27
+     - working tree before 9500c3b
+     - ``fbd_compact`` c1 to c4, clock tree stage alone on t1's placement; seed trials sA1 to sB3, terminated before all
+       ended, sB2 alone routed; figures are sB2's route stage (flow)
+     - +0.376
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 980,560 cells (72.4%)
+     - `r21_compact_trials.rst <r21_compact_trials.rst>`_
+   * - r28
+     - working tree before 9500c3b
+     - ``fbd_compact`` t13 to t16, placement without routability target, sinks and tree cells fixed; t15 and t16 with an
+       ad hoc clock tree script, not kept; all stopped in the route stage
+     - -
+     - -
+     - -
+     - 1 to 4 gcells
+     - not routed
+     - -
+     - `r21_compact_trials.rst <r21_compact_trials.rst>`_
+   * - r29
+     - working tree before 9500c3b
+     - ``fbd_compact`` t17 to t20, routability maximum density 0.85; t19 and t20 with an ad hoc route setting, not kept;
+       all stopped in the route stage
+     - -
+     - -
+     - -
+     - 1 or 2 gcells
+     - not routed
+     - -
+     - `r21_compact_trials.rst <r21_compact_trials.rst>`_
+   * - r30
+     - working tree before 9500c3b
+     - ``fbd_compact`` u0s2 to u1s3, placer seeds 2 and 3 with release 3.0's settings and with the 0.85 target; u0s2
+       reached the final stage (the clock tree stage placed every cell again), the others stopped in the route stage;
+       figures are u0s2's (flow)
+     - +0.485
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 985,823 cells (72.7%)
+     - `r21_compact_trials.rst <r21_compact_trials.rst>`_
+   * - r31
+     - working tree before 9500c3b
+     - ``fbd_compact`` t21 to t24, pin-edge bands as blocked rows; t24 (seed 2) reached the final stage, t21 to t23
+       stopped in the route stage; figures are t24's (flow)
+     - +0.557
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 986,569 cells (72.7%)
+     - `r21_compact_trials.rst <r21_compact_trials.rst>`_
+   * - r32
+     - working tree before 9500c3b
+     - ``fbd_compact`` t25 to t28, clock trees on t24's placement, all reached the final stage; figures are t25's (flow)
+     - +0.489
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 980,658 cells (72.4%)
+     - `r21_compact_trials.rst <r21_compact_trials.rst>`_
+   * - r33
+     - working tree before 9500c3b
+     - ``fbd_compact`` g1 to g4, t25's settings with the TopMetal1 straps shifted 0.62 um at placer seeds 1 to 4, all
+       reached the final stage; the sign-off's power item alone on t25, t27, g1, g2 and g3 (g3 41.42 mW); figures are
+       g3's, release 3.1's compact settings (flow)
+     - +0.860
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 980,257 cells (72.4%)
+     - `r21_compact_trials.rst <r21_compact_trials.rst>`_
+   * - r34
+     - 0a1b43d
+     - ``fbd_compact`` of release 3.1 (r33's g3): whole sign-off, SIGNOFF PASS, views, view checks and own checks
+       passed; 41.42 mW; no sink moved after the tree; tightest global-route area 90%
+     - +0.953
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 980,257 cells (72.4%)
+     - `r34_compact_signoff.rst <r34_compact_signoff.rst>`_
+   * - r35
+     - a1eaa6d
+     - release 3.1: all five levels, whole sign-off with ``--release`` from a clean clone, SIGNOFF PASS for ``fbd``,
+       ``fbd_eco``, ``fbd_130``, ``fbd_130_eco`` and ``fbd_compact``, views and own checks passed; final DEFs equal to
+       r15's and r34's; the kit's extra DRC rules passed on the compact layout; figures are the compact level's
+     - +0.953
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 980,257 cells (72.4%)
+     - `r35_release_3_1.rst <r35_release_3_1.rst>`_

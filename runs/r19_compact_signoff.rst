@@ -77,6 +77,8 @@ with the technology LEF's cut resistances::
       3.415 mV at (394.7360, 215.7650) um, clkbuf_leaf_1__00640_
     worst rail 0.389%, limit 3.0%
 
-The VDD peak lies in the 56 um strip between the core's west edge and the first TopMetal1 strap, which is fed over
-Metal5 alone. The own solve reads about seven times the sign-off's drop on a lower power. The cause of the difference was
-not traced; both lie far inside the 3% limit.
+The VDD peak lies in the 56 um strip between the core's west edge and the first TopMetal1 strap, which is fed from that
+strap's via stack alone (this record first said over Metal5, which carries no cell current). The own solve reads about
+seven times the sign-off's drop on a lower power. Release 3.1 found the cause in the own check, which took Metal1 at
+ten times its sheet resistance (run record *Static IR drop: the own check against the sign-off*); both lie far inside
+the 3% limit.

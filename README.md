@@ -9,31 +9,35 @@ MHz grade, `fbd_compact`, carries the same function in a die of 2.30 mm2 with a 
 
 ![Routed layout of the 130 MHz ECO level](runs/pictures/r15_routed_130_eco.png)
 
-**Status: signed off, release 3.0, all five levels.** Run r20, `make -j2 signoff RELEASE=--release` from a clean
-checkout of the release commit b3a66e8 beside the lock, gave SIGNOFF PASS for `fbd_130`, `fbd_130_eco`, `fbd`,
+**Status: signed off, release 3.1, all five levels.** Run r35, `make -j2 signoff RELEASE=--release` from a clean
+checkout of the release commit a1eaa6d beside the lock, gave SIGNOFF PASS for `fbd_130`, `fbd_130_eco`, `fbd`,
 `fbd_eco` and `fbd_compact` under the release bars, with the lock compared, and every view check and own check passed
-at every level ([runs/r20_release_3_0.rst](runs/r20_release_3_0.rst)). The four levels of release 2.1 rebuilt to
-final DEFs equal to those of release 2.1 (r15). The kit's extra DRC rules passed on the compact layout (`make
-drc-extra COMPACT=1`), and on both ECO layouts in release 2.1.
+at every level in 109 minutes ([runs/r35_release_3_1.rst](runs/r35_release_3_1.rst)). The four levels of release 2.1
+rebuilt to final DEFs equal to those of release 2.1 (r15), and the compact level to run r34's. The kit's extra DRC
+rules passed on the new compact layout (`make drc-extra COMPACT=1`), and on both ECO layouts in release 2.1.
 
-Release 3.0 adds `fbd_compact`: release 2.1's function at 115 MHz in a die of 2,299,806 um2, 16.2% under the 2.744
-mm2 outline, with its macros re-planned by data flow (plan C of three, runs r16 to r19, reviews C-1 to C-18 and D-1
-to D-11) and 528 spare cells for metal-only ECOs. The ECO levels `fbd_130_eco` and `fbd_eco` stay the hand-off at the
-statement's outline, and `fbd_compact` is the production base of the cost-down chip. Release 2.1 writes the label
-memory M3 only where a word changes (design review R4-11), as a functional ECO on the routed layouts of release 2.0
+Release 3.1 makes `fbd_compact`, the production base of the cost-down chip, ready for tape-out: its clock tree is
+built on the places it keeps (no register, clock gate or tree buffer moves after the tree), its tree is cheaper (41.42
+mW against release 3.0's 42.14 mW), its route stage has a stated margin (tightest global-route area at most 95%, 90%
+measured), `clk` and `rst_n` stand 4.8 um apart, and the two static IR figures are reconciled (runs r21 to r34,
+review cases E-1 to E-17). Release 3.0 added `fbd_compact`: release 2.1's function at 115 MHz in a die of 2,299,806
+um2, 16.2% under the 2.744 mm2 outline, with its macros re-planned by data flow (plan C of three, runs r16 to r19,
+reviews C-1 to C-18 and D-1 to D-11) and 528 spare cells for metal-only ECOs. The ECO levels `fbd_130_eco` and
+`fbd_eco` stay the hand-off at the statement's outline. Release 2.1 writes the label memory M3 only where a word
+changes (design review R4-11), as a functional ECO on the routed layouts of release 2.0
 ([runs/r15_release_2_1.rst](runs/r15_release_2_1.rst), review rows R6-1 to R6-14). The base levels `fbd_130` and
 `fbd` still build from the unchanged RTL and constraints with release 2.0's figures. The locked testbench passes
 unchanged at every level, with one new case (`reset_word0`) in the ECO and compact levels. Releases 1.0 (r05,
-d4479f5), 1.1 (r08, 7aaa4cd), 2.0 (r12, 2cc5e4c) and 2.1 (r15, eb95606) stay rebuildable from their commits. Release
-note: [doc/release.rst](doc/release.rst).
+d4479f5), 1.1 (r08, 7aaa4cd), 2.0 (r12, 2cc5e4c), 2.1 (r15, eb95606) and 3.0 (r20, b3a66e8) stay rebuildable from
+their commits. Release note: [doc/release.rst](doc/release.rst).
 
 ## Targets and measured results
 
-The figures of the four levels of release 2.1 come from run r15 at commit eb95606, which run r20 at commit b3a66e8
-reproduced on equal final DEFs; the slow-corner IR rows come from r20, whose own check is new. The compact level's
-figures come from run r19 at commit 0643ecc, which r20 reproduced on an equal final DEF. The commits after b3a66e8
-change documents and run records only. The ECO levels' recorded figures in `runs/signoff.csv` are r14's, the base
-levels' r11's and the compact level's r19's, all met by r20 within the record's 2%.
+The figures of the four levels of release 2.1 come from run r15 at commit eb95606, which run r35 at commit a1eaa6d
+reproduced on equal final DEFs; the IR rows come from r35, whose own check was corrected in this release. The compact
+level's figures come from run r34 at commit 0a1b43d, which r35 reproduced on an equal final DEF. The commits after
+a1eaa6d change documents and run records only. The ECO levels' recorded figures in `runs/signoff.csv` are r14's, the
+base levels' r11's and the compact level's r34's, all met by r35 within the record's 2%.
 
 ### 130 MHz grade, hand-off level (`fbd_130_eco`)
 
@@ -48,7 +52,7 @@ levels' r11's and the compact level's r19's, all met by r20 within the record's 
 | Decomposition stage balance | within 1.5 ns | 0.53 ns spread, routed with the shipped SPEF | r15 `make stage-slack-final` |
 | Register duplication table | fanout and slack before and after | base layout: no register met the criterion ([runs/duplication_130.rst](runs/duplication_130.rst)); the ECO duplicates none | r11 |
 | Outline | the released outline | core 2001.6 x 1334.3 um, 60.4% after the ECO; die 2.744 mm2 (goal at most 2.744 mm2) | r15 sign-off |
-| Static IR drop | 3% per rail | 0.06% at the sign-off's typical corner; 0.30% at the slow corner (VSS) | r15 sign-off; r20 `make ir-slow` |
+| Static IR drop | 3% per rail | 0.06% at the sign-off's typical corner; 0.062% at the slow corner (VSS) | r35 sign-off; r35 `make ir-slow` |
 | Cells | 62,000 ceiling | 41,898 at synthesis of the patched RTL, 52,210 placed (base 52,107) | r15 sign-off |
 | Power | at most 49.4 mW in the workload run at 7.69 ns (release 2.0's 49.9 mW less 0.5 mW) | 47.9 mW | r15 sign-off |
 | ECO | no base cell moved, removed or resized; ports, pins, outline and clock tree kept | 103 cells added, 0 removed, 0 resized, 0 moved; 191 nets rerouted | r15 sign-off (`frozen`) |
@@ -68,7 +72,7 @@ levels' r11's and the compact level's r19's, all met by r20 within the record's 
 | Decomposition stage balance | within 1.5 ns | 0.19 ns spread, routed with the shipped SPEF | r15 `make stage-slack-final` |
 | Register duplication table | fanout and slack before and after | base layout: no register met the criterion ([runs/duplication.rst](runs/duplication.rst)); the ECO duplicates none | r11 |
 | Outline | about 1.5:1 at 56%, fixed at RTL freeze | core 2001.6 x 1334.3 um, 1.50:1, 56.8% at placement start, 60.2% after the ECO; die 2.744 mm2 (goal at most 2.744 mm2) | r15 sign-off |
-| Static IR drop | 3% per rail | 0.13% at the sign-off's typical corner; 0.27% at the slow corner (VDD, west edge) | r15 sign-off; r20 `make ir-slow` |
+| Static IR drop | 3% per rail | 0.13% at the sign-off's typical corner (VDD, west strip, see Open work); 0.045% at the slow corner | r35 sign-off; r35 `make ir-slow` |
 | Cells | 31,000 estimated, 62,000 ceiling | 41,796 at synthesis of the patched RTL, 51,545 placed (base 51,441); by unit in the specification | r15 sign-off |
 | Power | at most 44.0 mW in the workload run (release 2.0's 44.5 mW less 0.5 mW) | 42.7 mW | r15 sign-off |
 | ECO | no base cell moved, removed or resized; ports, pins, outline and clock tree kept | 104 cells added, 0 removed, 0 resized, 0 moved; 238 nets rerouted | r15 sign-off (`frozen`) |
@@ -80,28 +84,31 @@ The base levels keep release 2.0's figures ([runs/r12_release_2_0.rst](runs/r12_
 
 ### 115 MHz grade, compact level (`fbd_compact`)
 
-Figures come from run r19 at commit 0643ecc, reproduced by the release run r20 at b3a66e8.
+Figures come from run r34 at commit 0a1b43d, reproduced by the release run r35.
 
 ![Routed layout of the compact level](runs/pictures/fbd_compact_routed.png)
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Die area | at most 2,300,000 um2 | 2,299,806 um2 (1843.68 x 1247.40 um); `fbd`: 2,743,569 um2 | r19 sign-off |
-| Outline | about 1.5:1 (1.4 to 1.6), starting utilization derived | core 1823.52 x 1224.72 um, 1.49:1, 68.1% at placement start, 72.6% final | r19 floorplan, flow |
-| Core clock, slow corner | 8.70 ns | setup slack +0.965 ns | r19 sign-off |
-| Hold, fast corner | 0.05 ns uncertainty | hold slack +0.076 ns | r19 sign-off |
-| Ring clock, scan shift | 25 MHz | setup slack +7.23 ns in `shift` | r19 sign-off |
-| Throughput | one row per 512 cycles | 512 cycles (`bench_row_cycles`) | r19 sign-off |
-| Decomposition stage balance | within 1.5 ns | 0.16 ns spread, routed with the shipped SPEF | r19 `make stage-slack-final` |
-| Register duplication table | fanout and slack before and after | no register met the criterion ([runs/duplication_compact.rst](runs/duplication_compact.rst)) | r19 |
-| Static IR drop | 3% per rail, at the slow corner | 0.39% (4.2 mV of 1.08 V, VDD, west edge) at the slow corner; 0.05% (0.58 mV) at the sign-off's typical corner | r20 `make ir-slow`; r19 sign-off |
-| Power | at most 44.0 mW in the workload run | 42.1 mW | r19 sign-off |
-| Cells | 62,000 ceiling | 41,796 at synthesis; 52,391 placed: 40,730 function, 528 spare, 2,717 clock tree, 8,415 repair | r19 sign-off, `scripts/cell_classes.py` |
-| Spare cells | about 1% of placed cells, spread and denser in the label table, median window and dividers | 528 (1.0%) in 48 groups, 48 scan flops off the chains and the clock tree; every cell within 210 um of a spare flop | r19 flow |
-| Scan | chains re-ordered for the placement, balanced | 8 chains of 1,039 or 1,040 flops on `clk`, 498 on `ring_clk`; shift passes through all | r19 own check |
-| Layers | Metal1 to Metal5 and TopMetal1 | signals on Metal2 to Metal5; no TopMetal2 shape | r19 sign-off, own check |
-| Hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | built by `make views COMPACT=1` and checked by `make view-checks COMPACT=1` | r19 |
-| Kit's extra DRC rules | pass | passed on the r19 layout (same geometry as r20) in 117 minutes | `make drc-extra COMPACT=1` |
+| Die area | at most 2,300,000 um2 | 2,299,806 um2 (1843.68 x 1247.40 um); `fbd`: 2,743,569 um2 | r34 sign-off |
+| Outline | about 1.5:1 (1.4 to 1.6), starting utilization derived | core 1823.52 x 1224.72 um, 1.49:1, 68.1% at placement start, 72.4% final | r34 floorplan, flow |
+| Core clock, slow corner | 8.70 ns | setup slack +0.953 ns | r34 sign-off |
+| Hold, fast corner | 0.05 ns uncertainty | hold slack +0.090 ns (flow margin 0.05 ns) | r34 sign-off |
+| Ring clock, scan shift | 25 MHz | setup slack +6.81 ns in `shift` | r34 sign-off |
+| Throughput | one row per 512 cycles | 512 cycles (`bench_row_cycles`) | r34 sign-off |
+| Decomposition stage balance | within 1.5 ns | 0.14 ns spread, routed with the shipped SPEF | r34 `make stage-slack-final` |
+| Register duplication table | fanout and slack before and after | criterion derived again; no register met it ([runs/duplication_compact.rst](runs/duplication_compact.rst)) | r34 |
+| Power | at most 44.0 mW in the workload run; release 3.1's goal at most 41.6 mW | 41.42 mW (clock network 9.14 mW) | r34 sign-off |
+| Clock tree on the places it keeps | no sink moves after the tree beyond a legalization step | no register, clock gate or tree buffer moved after the tree; each later stage moved at most 5.3% of the other cells (median 0.96 um); mean insertion 2.232 ns, spread 0.297 ns, sign-off skew 0.237 ns | r34 `make placement-moves`, `make clock-report`, sign-off |
+| Route margin | no overflow; tightest global-route area at most 95% after the router's iterations | 90%; first pass 1,146 tracks over on 886 gcell edges; placer seeds 1 to 4 route | r34 `make route-margin`; r33 |
+| Static IR drop | 3% per rail | 0.072% (0.86 mV, VDD, west strip) at the sign-off's typical corner; 0.055% (0.60 mV, VSS) at the slow corner | r34 sign-off; r34 `make ir-slow` |
+| Cells | 62,000 ceiling | 41,796 at synthesis; 52,374 placed: 40,457 function, 528 spare, 2,853 clock tree, 8,536 repair | r34 sign-off, `scripts/cell_classes.py` |
+| Spare cells | about 1% of placed cells, spread and denser in the label table, median window and dividers | 528 (1.0%) in 48 groups, 48 scan flops off the chains and the clock tree; every cell within 232 um of a spare flop; cells fill a median 76.6% (at most 89.4%) of the free area within 20 um of a group | r34 flow, `make spare-room` |
+| Scan | chains re-ordered for the placement, balanced | 8 chains of 1,039 or 1,040 flops on `clk`, 498 on `ring_clk`; shift passes through all | r34 own check |
+| Pins | spread pins at least 4.2 um apart | every pin at least 4.2 um from the next; `clk` and `rst_n` 4.80 um apart | r34 final DEF, floorplan check |
+| Layers | Metal1 to Metal5 and TopMetal1 | signals on Metal2 to Metal5; no TopMetal2 shape | r34 sign-off, own check |
+| Hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | built by `make views COMPACT=1` and checked by `make view-checks COMPACT=1` | r34 |
+| Kit's extra DRC rules | pass | passed on the r34 layout (equal to r35's) in 134 minutes | `make drc-extra COMPACT=1` |
 
 ## Use
 
@@ -120,7 +127,10 @@ database, which must be built first. `make eco-picture ECO=1` and `make eco-path
 report the worst paths through its cells. `COMPACT=1` takes the compact level (configuration `fbd_compact`, folder
 `build/fbd_compact`), the patched RTL laid out afresh with the settings of `flow/settings_compact.tcl`; `make
 layout-picture`, `congestion-picture` and `spare-picture` draw its layout, congestion and density maps and spare cells,
-and `scripts/cell_classes.py` counts a DEF's cells by class. `make ci` takes the 130 MHz grade. It runs the sign-off command's lock, design, testbench, coverage and mutant checks on the RTL, the flow through global
+`scripts/cell_classes.py` counts a DEF's cells by class, `make placement-moves` measures the cells moved by each stage
+after the clock tree, `make route-margin` judges the route stage's tightest global-route area, and `make spare-room`
+reports the cell density beside each spare group. `runs/trials/` holds the settings files of the compact level's trial
+runs, each for `make COMPACT=1 BUILD=... LEVEL_SETTINGS=runs/trials/NAME.tcl`. `make ci` takes the 130 MHz grade. It runs the sign-off command's lock, design, testbench, coverage and mutant checks on the RTL, the flow through global
 placement and the duplication stage with its own checks (floorplan targets, decomposition stage slack, equivalence of the
 stitched netlist with the RTL, a duplication run with a loosened criterion whose copies must stitch and prove equal, and
 the refusals of the power estimate), the sign-off command's early check of the constraints on the placed layout, the
@@ -135,10 +145,10 @@ layout is built, and for the compact level. Each rebuilds everything from the co
 GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF for each corner, SDC per mode), runs the whole sign-off, the
 checks of every view, and the project's own checks (scan shift through every chain, four-state reset run, clock insertion
 delay and skew, routed stage slack, TopMetal2 spacing, the gate proof, and the static IR drop at the slow corner,
-which the sign-off command prices at the typical corner). All four levels (`make -j2 signoff CORES=6`)
-took 73 minutes on 15 cores in r15. `RECORD=--record` renews the levels' rows of `runs/signoff.csv`, and
+which the sign-off command prices at the typical corner; in the compact level also the moves after the clock tree and
+the route margin). All five levels (`make -j2 signoff CORES=6`) took 109 minutes on 15 cores in r35. `RECORD=--record` renews the levels' rows of `runs/signoff.csv`, and
 `RELEASE=--release` applies the release bars. `make drc-extra` runs the kit's extra DRC rules alone on a level's GDS,
-which takes over an hour.
+which takes over two hours on the compact level.
 
 `make power-estimate STAGE=place|cts|final` (default `cts`) runs the workload case on that stage's netlist and prices its
 activity at the typical corner with the stage's parasitics, into `build/fbd_130/power/STAGE.txt` (or `build/fbd/`): the clock network above and
@@ -176,7 +186,7 @@ gate, registers by unit and group, and SRAM accesses ([runs/power_r05.rst](runs/
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `scripts/`, `tools/` | layout stages, Python and Tcl scripts, tool-specific files |
 | `doc/` | specification, interface, integration notes, design review |
-| `runs/` | run table, run records, pictures, recorded sign-off figures, the compact level's trial plans |
+| `runs/` | run table, run records, pictures, recorded sign-off figures, the compact level's trial plans and settings |
 | `signoff/` | sign-off configuration and locked limits |
 
 ## Open work
@@ -191,12 +201,13 @@ gate, registers by unit and group, and SRAM accesses ([runs/power_r05.rst](runs/
 - The 130 MHz grade meets its clock by +0.168 ns, on the SRAM read paths: the macros' clock-to-output is 6.97 ns at the
   slow corner, and each read word goes straight into a capture register. Only the clock tree's arrival at the macros
   can widen that margin; no useful skew is built.
-- The static IR drop of the 115 MHz grade is 0.13% (0.11% in release 1.1). Its worst nodes sat in the strip west of the
-  first supply strap in release 1.1, where the sign-off's drop map steps between a clock buffer and the decap cell
-  beside it; the flow's own grid analysis shows no such step, and the cause is not found (run record of r08). The
-  worst nodes of release 2.0 were not located.
-- One planned power step is not made: smaller root buffers under the clock gates (about 0.3 mW). The M3 write skip is
-  made in release 2.1; its `north_*` registers could load only on a decided beat to save a little more (R6-14).
+- The static IR drop of the 115 MHz grade is 0.13% in the sign-off (0.11% in release 1.1). Its worst VDD node, located
+  in release 3.1, is at the west end of the rail in the strip west of the first supply strap, where the sign-off's drop
+  map steps by 1.19 mV between a clock buffer and the decap cell beside it on a continuous rail; the own check reads
+  0.41 mV (0.038%) there (see the `tool:` item below and the IR run record).
+- The planned power step of smaller root buffers under the clock gates is made in the compact level only (release
+  3.1); the levels of release 2.1 keep their trees. The M3 write skip is made in release 2.1; its `north_*` registers
+  could load only on a decided beat to save a little more (R6-14).
 - The ECO levels' worst setup path at 115 MHz is a base path that lost 22 ps in the ECO's incremental route, for a
   cause not traced (r15 record). The new registers' clock leaves raised the worst clock slew to 108 ps, against the
   sign-off's 150 ps.
@@ -204,15 +215,22 @@ gate, registers by unit and group, and SRAM accesses ([runs/power_r05.rst](runs/
   command's corner factors, and the fast SRAM views are characterized at -55 C; both are estimates (integration notes).
 - The crossing bounds of the interface hold at the nominal clock periods of both grades; other periods follow the
   stated formulas.
-- In the compact level the clock tree stage's legalization places every cell again (tracks estimated 103% full), so
-  the tree is built for places that then move; the routed skew and slew pass, but the tree is not rebuilt for the final
-  places (run r19). The first global route overflows 3,408 tracks before the router's own iterations clear them, so a
-  change to the compact layout may tip the route stage, which stops on any overflow (review D-8).
-- `clk` and `rst_n` stand 3.84 um apart on the south edge of every level, under the 4.2 um of the spread pins; both
-  route and pass DRC (review D-4).
-- The own check of the static IR drop at the slow corner reads two (`fbd_eco`) to seven (`fbd_compact`) times the
-  sign-off's drop at the typical corner, on a lower power; the cause of the difference is not traced (r19 record). Both
-  lie far under 3%.
+- In the compact level the strap shift of release 3.1 let placer seeds 1 to 4 route where seed 1 had not, but the
+  gcell columns that had overflowed still hold a strap inside one gcell, so how it helps is not established (run r33).
+  A change to the compact layout, a metal-only ECO among them, should be routed globally and judged by `make
+  route-margin` (95%; 90% in r34).
+- In the compact level the net between a synchronizer's stages is kept from repair only while the cells are placed;
+  a buffer put there by a later repair would not be caught on the final netlist (review E-14). None stands in r34.
+- `clk` and `rst_n` stand 3.84 um apart on the south edge of the four levels of release 2.1, under the 4.2 um of the
+  spread pins; both route and pass DRC, and those levels keep their pins (review D-4). The compact level has 4.80 um.
+- tool: the sign-off command's static IR figures depart from hand calculations on the rail strips worked, under half
+  on the compact level's west strip and two and a half times on the 115 MHz grade's, with steps in its drop map where
+  the layout's rail is continuous (run record *Static IR drop: the own check against the sign-off*). The project's own
+  slow-corner check, corrected in release 3.1, agrees with the hand figures within 10% and stands in. No pending row
+  can stand for it, since the sign-off's IR item passes at every level; all figures lie far under 3%, and the
+  integration notes give the higher figure of each level for the chip's budget.
+- The own IR check's cell currents come from the layout tool's power report, which prices the registers' internal
+  power at about 0.6 of the sign-off's (tools README), so its figure may be low by up to a third.
 - The first review of the compact plan read the level's first routed run (r16) rather than coming before it, since the
   flow routes in about a minute and the first build ran through; the plan that is signed off (r19) was reviewed before
   its sign-off (design review, Compact level review).

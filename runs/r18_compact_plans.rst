@@ -74,8 +74,8 @@ A split of the two power reports by instance name put 0.92 mW of the difference 
 against 10.45 mW), with registers, logic and SRAMs within 0.1 mW. Plan C was taken, since power is the tightest goal of
 the level and it is also ahead on setup slack.
 
-In plan C the clock tree stage's repair placed every cell again (``DPL-9527 The cells were placed again: wire -3.1%,
-the fullest tracks at 102% for 110%``), which moved the spare cells; review row D-7 and run r19 follow that up.
+In plan C the clock tree stage's repair placed every cell again (3.1% less wire, the fullest tracks judged at 102%
+against 110% before), which moved the spare cells; review row D-7 and run r19 follow that up.
 
 An earlier build of plans B and C, on the first spare pool of run r16 and plan A's core of 1829.28 x 1220.94 um, had
 ranked plan A first on placement slack as well, and plan C then left one overflowing gcell after repair, which stopped

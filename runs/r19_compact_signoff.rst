@@ -28,8 +28,8 @@ Flow
      - worst setup slack +0.963 ns after global placement, +0.944 ns after repair; 48 spare groups, 26 of them covering
        the core; farthest cell 199 um from a spare flop
    * - clock tree
-     - +0.675 ns before repair; the repair's legalization placed every cell again (``DPL-9527 ... wire -2.4%, the
-       fullest tracks at 103% for 110%``), and the spare cells, now FIRM, stayed
+     - +0.675 ns before repair; the repair's legalization placed every cell again (2.4% less wire, the fullest
+       tracks judged at 103% against 110% before), and the spare cells, now FIRM, stayed
    * - global route
      - first pass 3,408 tracks over on 1,670 gcell edges, none after the router's iterations; tightest area 90% at
        (964.8, 590.4) um; 4,150,415 um; +1.041 ns after repair

@@ -31,9 +31,9 @@ rst_n 10 tracks apart (4.80 um), and those three kept release 3.0's 8 tracks.
 r21: release 3.0 on the working tree, and a probe
 -------------------------------------------------
 
-t0 rebuilt r19 exactly (final DEF SHA-256 ``afde077ba977b188...``), and its clock tree stage placed every cell again::
-
-    [INFO DPL-9527] The cells were placed again: wire -2.4%, the fullest tracks at 103% for 110%.
+t0 rebuilt r19 exactly (final DEF SHA-256 ``afde077ba977b188...``), and its clock tree stage placed every cell again,
+with 2.4% less wire and the fullest tracks judged at 103% against 110% before (the layout tool's message is quoted in
+``tools/README.rst``).
 
 With the tree's places written, the moves of the cells placed when the tree was built were::
 
@@ -98,9 +98,8 @@ fixed. Neither routed, with c4's tree or the level's, and neither did the provis
 
 r29. A routability maximum density of 0.85 (t17, t18) gave placements equal to t1's and t3's. Holding the router to
 50 rounds (t19, t20) changed nothing, because the limit was already 50 and the router stopped after 4 to 6 rounds. In
-every stopped trial the gcells left over were over the adjusted capacity only, for example in t17::
-
-    [INFO GRT-9010] 2 gcell edges exceed the adjusted capacity by 2 tracks; all have free tracks.
+every stopped trial the gcells left over were over the adjusted capacity only, with free tracks left on the layers;
+t17, for example, ended with 2 gcell edges 2 tracks over the adjusted capacity.
 
 Most of the vertical ones had a capacity of 6 tracks, where the others show 8 or 9, and lay in columns 151.2 um apart
 (x = 669.6 + 151.2k um, from 669.6 to 1274.4 um).
@@ -130,13 +129,10 @@ shifted by 0.62 um (``topmetal1_strap_offset 20.62``, release 3.0 has 20.0) at p
 strap in four lies inside a gcell.
 
 All four seeds routed, with no re-placement after the tree and no gcell over. At seed 2 the first pass fell from
-1,325 tracks on 1,036 edges (t25) to 1,041 on 812 (g2), and over the four seeds it was 1,041 to 1,550 tracks. From g3's
-route log::
-
-    [INFO GRT-9038] Overflow of the first routes: 1146 tracks on 886 gcell edges, 66 edges short of tracks.
-    [INFO GRT-9038] Overflow: 5 tracks on 5 gcell edges, 0 edges short of tracks.
-    global route overflow: 0
-    [INFO GRT-9011] Tightest area (374.4, 604.8) (403.2, 633.6) um: 90% of what detailed routing can fill; 0.0% of the die is above 100%.
+1,325 tracks on 1,036 edges (t25) to 1,041 on 812 (g2), and over the four seeds it was 1,041 to 1,550 tracks. In g3
+the first routes overflowed 1,146 tracks on 886 gcell edges, the router's rounds brought that to 5 and then none, and
+the tightest area was (374.4, 604.8) to (403.2, 633.6) um at 90% of what detailed routing can fill, with none of the
+die above 100%.
 
 Note that the strap that still lies inside a gcell after the shift is the one in the columns at x = 669.6 + 151.2k um
 (strap centre 673.3 um in g1). The shift moved the other one, in the columns at x = 705.6 + 151.2k um, onto a gcell

@@ -105,8 +105,8 @@ Most of the vertical ones had a capacity of 6 tracks, where the others show 8 or
 (x = 669.6 + 151.2k um, from 669.6 to 1274.4 um).
 
 r30. Placer seeds showed how narrow the margin was. Release 3.0's settings at seed 2 (u0s2) routed, again with every
-cell placed again after the tree (``wire -3.5%, the fullest tracks at 103% for 111%``), and seed 3 (u0s3) and the
-0.85 target with fixed sinks at seeds 2 and 3 (u1s2, u1s3) stopped with one gcell over.
+cell placed again after the tree (3.5% less wire, the fullest tracks judged at 103% against 111%), and seed 3 (u0s3)
+and the 0.85 target with fixed sinks at seeds 2 and 3 (u1s2, u1s3) stopped with one gcell over.
 
 r31. The ridge of cells against the empty bands was removed by drawing the bands as hard blockages over every second
 row (``pin_edge_stripes 1``), which both placers keep to. In t21 the open rows of the band over M1 were 27 to 88% full

@@ -137,7 +137,7 @@ the refusals of the power estimate), the sign-off command's early check of the c
 proof of the label table's state-vector gates with its bad case (`make gate-proof`, `make gate-proof-bad`), and the
 sign-off command's lock, design and testbench checks of the 130 MHz ECO level on its patched RTL, and the compact
 level through scan stitching with its floorplan check and the sign-off command's early check. It took 11 minutes from
-a clean clone with an empty HOME at commit 0d2da32. CI leaves out the ECO levels' layout, which needs the routed
+a clean clone with an empty HOME at commit 8176600. CI leaves out the ECO levels' layout, which needs the routed
 base.
 
 `make signoff` runs `make signoff-grade` for both grades, for both ECO levels, each ECO level once its grade's

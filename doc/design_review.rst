@@ -913,3 +913,148 @@ release. Only the sign-off's power item had been run on trial layouts by then. T
      - It read as a comparison study and lacked the sign-off's power figures. It is shortened to the search for the
        cause and its fix, with the power figures and the commit.
      - Run record of r21 to r33.
+
+Release 4.0 review
+------------------
+
+Release 4.0 adds the 2,048-pixel derivative ``fbd_2048``. The plan's own review (*Design review of the 2,048-pixel
+derivative plan*) found four faults, DR-11 to DR-14, which the specification's section *2,048-pixel derivative*
+answers. A reviewer with no part in the work then read that section, the interface note's section of the same name and
+the two floorplan plans against the requirements, before the RTL was changed, and found cases F-1 to F-20. The
+section was corrected for every fault before the RTL change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 32 22
+
+   * - Item
+     - Case
+     - Finding
+     - Reason or action
+     - Covered by
+   * - DR-11
+     - The label table entry cannot hold 11-bit columns, and a whole-row run wraps an 11-bit area.
+     - fault, high
+     - The entry is 34 bits over M4 and the new M5 behind one wrapper, and every area register is 12 bits.
+     - Case ``columns``; planted faults on M5's data and on a record column field.
+   * - DR-12
+     - The die limit had no room for M5.
+     - fault, high
+     - The limit is 3.70 mm2, and the outline is derived from the derivative's synthesis at its RTL freeze.
+     - Outline in the specification; sign-off die figure.
+   * - DR-13
+     - The bench could not stay under 40 seconds at 1,024 beats a row.
+     - fault, medium
+     - Full rows only where the length matters, within the locked bench's 529,000 cycles.
+     - Bench time in the sign-off's bench item.
+   * - DR-14
+     - A generate branch around a macro renames the released levels' cells.
+     - fault, medium
+     - The define ``FBD_2048`` selects widths, wrappers and the top name, with every released name unchanged.
+     - Five released netlists compared before and after; final DEFs against the release 3.1 checksums.
+   * - F-1
+     - Why no 130 MHz grade is offered.
+     - fault, medium
+     - A lead of about 0.9 ns on each macro's read clock would also close the read path, which the text had left
+       out, and the 7.93 ns term was not defined. Both are now in the section.
+     - Text.
+   * - F-2
+     - The clock arrival bound at the macros, taken against the mean of the capture registers.
+     - risk, high
+     - A read path is limited by its earliest capture register. The bound now names B_CLK and is taken against the
+       earliest register, with at most 0.30 ns of lead on the mean.
+     - Clock report of the derivative, with its bad case; read slack of every macro in the run record.
+   * - F-3
+     - Capture registers held within 60 um of the pins, with no stated rule or check.
+     - risk, high
+     - Their loads lie 780 to 900 um away. The placement stage now holds them in front of the pin edge and stops
+       when one lies farther than 60 um.
+     - Placement stage of the derivative.
+   * - F-4
+     - ``lost_labels`` rising by at most 769 a row.
+     - fault, low
+     - That holds from an empty table only. With the queue full a row can add 1,024, and the counter saturates after
+       64 such rows.
+     - Text; case ``pressure``.
+   * - F-5
+     - The record-queue bound of 600 cycles at 1,024 beats.
+     - finding, medium
+     - At most one row above the closing row is right for 1,024-beat rows, but no full-row case exercised it.
+     - Model's judging check at one row above; the full-row case named in the testbench section.
+   * - F-6
+     - The derivative's bench described as two substitutions.
+     - fault, medium
+     - The record's field ranges must change too, or the new column bits go unchecked. The text now lists them.
+     - ``scripts/bench_2048.py --check``; planted fault on a record column field.
+   * - F-7
+     - Full-row cases missing from the plan.
+     - fault, medium
+     - Labels running out, the queue bound, shifts with both ``delay`` values and resets past beat 512 now run on
+       full rows.
+     - Derivative cases listed in the testbench section.
+   * - F-8
+     - Coverage, mutant bars and planted faults not stated.
+     - fault, medium
+     - Stated: the sign-off's bars on the derivative's RTL and four planted faults, each failing a named case.
+     - Sign-off's coverage, mutants and faults items of ``fbd_2048``.
+   * - F-9
+     - No scan-shift, four-state or power bench for the derivative.
+     - fault, medium
+     - The generator writes all three from the locked benches.
+     - ``make PIXELS=2048 scan-sim xcheck``; power record at both ``delay`` values.
+   * - F-10
+     - Released levels unchanged, shown so far for ``fbd`` and the ECO text on a prototype.
+     - risk, high
+     - All five netlists are compared, the ECO patch is re-cut to apply without fuzz, and the shared flow scripts
+       are checked against the released outputs.
+     - Netlist comparison; final DEFs of the release run.
+   * - F-11
+     - Outline and the 3.70 mm2 limit.
+     - safe
+     - Recomputed; the limit holds up to about 6% more cell area than the compact level's.
+     - Outline at the RTL freeze.
+   * - F-12
+     - Coordinates of both plans.
+     - safe
+     - Recomputed, with ``clk`` and ``rst_n`` 4.8 um apart.
+     - Floorplan check.
+   * - F-13
+     - Routing plan A before the plans are judged.
+     - risk, medium
+     - The choice now follows the judging of both plans at placement and global route.
+     - Trial record of both plans.
+   * - F-14
+     - Power budget with plan A's extra wire.
+     - risk, low
+     - Plan A cost about 1 mW more in the compact trials, which leaves about 2.5 mW to spare.
+     - Power record of the derivative.
+   * - F-15
+     - The strap rule rests on an estimated track loss and the tool's default gcell.
+     - finding, low
+     - The rule is compared with the old pitch by global route before it is taken, and the gcell read from the log.
+     - Trial record of the strap rule.
+   * - F-16
+     - Label entry and record layout.
+     - safe
+     - 12 + 11 + 11 + 15 + 15 bits; M5 holds the columns' top bits.
+     - Case ``columns``; planted fault on M5's data.
+   * - F-17
+     - Area widths without added saturation.
+     - safe
+     - A run holds at most 2,048 pixels; the entry sum saturates as in ``fbd``.
+     - Case ``columns``.
+   * - F-18
+     - Latency and edge budget.
+     - safe
+     - One row plus 24 cycles, no stage added.
+     - Every derivative case, every beat.
+   * - F-19
+     - The compact level's 48 spare groups on a larger core.
+     - finding, low
+     - The covering tiles would take every group. The tile size and count are derived again for this core.
+     - Placement stage's spare reach check.
+   * - F-20
+     - Style of the new sections.
+     - finding, low
+     - Chains of "X, so Y", an undefined figure and the routing order. Edited.
+     - Text.

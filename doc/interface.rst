@@ -494,3 +494,41 @@ Where requests meet
      - the row ends short and the row start is accepted in the same cycle; one protocol error
    * - a row start less than 20 edges after E(r, 4) of the previous row
      - the row carries the previous row's set; the pending set waits
+
+2,048-pixel derivative
+----------------------
+
+The level ``fbd_2048`` has the ports, register map, configuration transfer, status, resets and meeting rules of the
+sections above, on rows of up to 1,024 beats (2,048 pixels). Every rule that names the 512th beat of a row names the
+1,024th beat instead: a row ends at its 1,024th beat or at the next row start, a short row has 1 to 1,023 beats, the
+input unit waits after the 1,024th beat, and the protocol errors count a row start before the 1,024th beat and a beat
+without row start after it. A lo or Zeff column outside its row is one outside 0 .. 2n - 1, up to 2,047.
+
+- Latency: result beat k of row r leaves at edge E(r+1, k+5) + 19, with S(r) = E(r, 1023) + 1 for a row of 1,024
+  beats. At full rate with rows of 1,024 beats this is one row plus 5 beats plus 19 cycles, 1,048 cycles after the
+  pixel's own beat. The throughput is one row of 2,048 pixels every 1,024 cycles.
+- The last pixel of a result row has no north-east neighbour, as at column 2,047.
+- A blob's record has the layout below. Its sequence number is the ``records`` status count modulo 32,768.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``blob_data``
+     - Field
+   * - 11:0
+     - area in pixels, saturating at 4095
+   * - 22:12
+     - minimum column (0 to 2,047)
+   * - 33:23
+     - maximum column
+   * - 48:34
+     - result row being processed when the record was queued (result rows counted from 0 after reset, modulo 32,768)
+   * - 63:49
+     - record sequence number (records queued since reset, from 0, modulo 32,768)
+
+- Labels: 255, as in the section on blob records. A flagged pixel that finds no free label is counted in
+  ``lost_labels`` at each beat that needed one.
+- Record-queue bound: with ``blob_ready`` high, a closing row and a following row of 1,024 beats each, and no more than
+  64 flagged runs in the following row, the records of blobs that close at the end of a row are queued within 600 cycles
+  after that row's last result beat, so their queued-row field is at most one above the closing row. Near short rows
+  no bound is given, as in the section on blob records.

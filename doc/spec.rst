@@ -823,6 +823,291 @@ enables, which no copied register would serve, so they stay out of S. No registe
 (*Register duplication, compact level of the 115 MHz grade*, ``make COMPACT=1 duplication-table``). The decomposition
 stages' worst setup slacks on the routed layout spread over 0.14 ns, within the 1.5 ns of the specification.
 
+2,048-pixel derivative
+----------------------
+
+Release 4.0 adds ``fbd_2048``, the block for a detector line of 2,048 pixels per energy. It carries the function of
+release 2.1 (``rtl/`` with the patches in ``eco/``) on rows of up to 1,024 beats of two lanes, one row every 1,024
+cycles at full rate, and keeps the 115 MHz grade's ports, clocks, modes, resets, register map, constraints, port
+budgets, pin edges and layers. It runs at 8.70 ns only. The same RTL serves every level: the define ``FBD_2048``,
+given only by the derivative's design file (``design_2048.json``), selects the wider counters and fields, the macro
+wrappers at the existing instance names, and the top module name ``fbd_2048``. No generate block selects a macro,
+so the released levels keep every module, instance and register name, and their synthesized netlists do not change.
+``make PIXELS=2048`` builds the level with the settings of ``flow/settings_2048.tcl``.
+
+Widths
+~~~~~~
+
+Only the units that count beats or columns change. Decomposition, the median, detection, the label table's state,
+the record queue, the ring and the configuration work per beat, per label or per ring bit and are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - ``fbd``
+     - ``fbd_2048``
+   * - input
+     - beat counter
+     - 9 bits
+     - 10 bits
+   * - co-registration
+     - M0 read and write address, previous row's last beat
+     - 9 bits
+     - 10 bits
+   * - background
+     - M1 and M2 read and write address, last beat of the centre and the above row
+     - 9 bits
+     - 10 bits
+   * - labeling
+     - beat counter, beat pipeline, M3 read and write address, previous row's last word
+     - 9 bits
+     - 10 bits
+   * - labeling
+     - run, issue, wait and update area
+     - 11 bits
+     - 12 bits
+   * - labeling, label scan
+     - run, beat, update, group and record minimum and maximum column
+     - 10 bits
+     - 11 bits
+   * - labeling, label scan
+     - M4 entry and its forwarding registers
+     - 32 bits
+     - 34 bits
+   * - labeling, label scan
+     - result row counter, record sequence counter
+     - 16 bits
+     - 15 bits
+
+A run is written to M4 at every label change and at every row end. It therefore holds at most 2,048 pixels, which 12
+bits hold. The run and update area registers therefore never wrap, and the area saturates at 4,095 where an update or the
+scan adds to an entry, as in ``fbd``. Shift clamping needs no change, because the co-registration window works on beats
+and row starts, not on column numbers: columns 0 and 2,047 are the row ends as columns 0 and 1,023 are in ``fbd``.
+
+Memories of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instance
+     - Cell
+     - Use
+   * - M0
+     - ``u_coreg/u_coreg_ram``
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - previous lo row
+   * - M1, M2
+     - ``u_background/u_line1_ram``, ``u_line2_ram``
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - codes of the two previous rows
+   * - M3
+     - ``u_label/u_label_ram``
+     - RM_IHPSG13_2P_1024x16_c2_bm_bist
+     - previous row's labels, two 8-bit labels a word
+   * - M4
+     - ``u_label/u_table_ram/u_macro``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - label features: area, minimum and maximum column, bits 9:0 of each column
+   * - M5
+     - ``u_label/u_table_ram/u_column_macro``
+     - RM_IHPSG13_2P_256x8_c2_bm_bist
+     - bit 10 of the minimum (bit 0) and of the maximum column (bit 1); bits 7:2 are written 0 and not read
+
+M4's 32-bit word is full in ``fbd`` (area 12 bits, columns 10 bits each), and two 11-bit columns need 34 bits. The
+label table's wrapper ``fbd_sram_256x34`` holds M4 and M5 on one address with one read and one write enable. The
+label unit sees one 34-bit entry in the record's bit order (area 11:0, minimum column 22:12, maximum column 33:23).
+M4 keeps the bit order of ``fbd``. Holding the top bits in 510 registers of the label table was rejected, since that
+unit already crowds the routes. The wrappers ``fbd_sram_1024x32`` (with the collision bypass of the 512x32 wrapper)
+and ``fbd_sram_1024x16`` differ from their 512-word forms only in the address width. Macro area is 1,082,070 um2,
+against 636,699 um2 in ``fbd``.
+
+Labels and records
+~~~~~~~~~~~~~~~~~~
+
+The unit keeps 255 labels. A 2,048-pixel row opens up to twice as many runs as a 1,024-pixel row, and labels run out
+at half the flag density.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag pattern
+     - Labels needed
+     - Beats counted in ``lost_labels``
+   * - one row, single flagged pixels at every second column
+     - 1,024
+     - 769
+   * - one row, a flagged pixel every 4th column
+     - 512
+     - 257
+   * - one row, a flagged pixel every 8th column
+     - 256
+     - 1
+   * - one row, every 9th column or sparser
+     - at most 228
+     - 0
+   * - two neighbouring rows that are not 8-connected, runs a and b
+     - a + b, since the first row's blobs close only at the end of the second
+     - a + b - 255 when positive
+
+``lost_labels`` counts every beat that needed a new label and found none. From an empty table one dense row adds 769.
+With closed blobs holding their labels while the record queue is full, a row can add up to one count a beat, 1,024, and
+the counter then saturates at 65,535 after 64 such rows. The blob record keeps 64 bits with wider columns and 15-bit row and sequence
+fields, given in the interface note. The ``records`` status field stays 16 bits, and the record's sequence number is
+``records`` modulo 32,768.
+
+Latency
+~~~~~~~
+
+No stage is added: the later read data of the 1024-word macros cost margin, not a cycle, and decomposition stays at 7
+cycles against the bound of 10. The edge budget of Pipeline holds unchanged. Result beat k of row r leaves at edge
+E(r+1, k+5) + 19, with S(r) = E(r, 1023) + 1 for a row of 1,024 beats. At full rate this is one row plus 24 cycles,
+1,048 cycles after the pixel's own beat. Short rows, the last row before a pause and the row-boundary rules hold as in
+the interface note with 1,024 beats in place of 512.
+
+Clock of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At the slow corner the 1024x32 macro's read clock-to-output (B_CLK to B_DOUT) is 7.41 to 7.55 ns and the 1024x16
+macro's 7.21 to 7.35 ns at a clock slew of 0.008 ns, against 6.56 to 6.70 ns for the 512x32 macro, and about 0.05 ns more
+at the slews of the tree. With the 5% late derate the 1024x32 read takes up to 7.93 ns. Adding 0.26 ns of uncertainty,
+the capture flop's setup of 0.33 ns and the clock derate of the paths that are not common leaves about 0.17 ns at
+8.70 ns, when B_CLK and the capture register's clock arrive together. Every 100 um of wire from a read pin costs about
+0.04 ns. We therefore hold three rules for every macro's read port:
+
+- Every read word goes straight into a capture register, with no logic between.
+- Every capture register stands within 60 um of its macro's pin edge. The placement stage holds the registers driven
+  by a macro's read data in the rows in front of the pin edge, and stops when one lies farther away.
+- B_CLK arrives no later than the earliest of its own capture registers and no more than 0.30 ns before their mean,
+  at the slow corner (``make PIXELS=2048 clock-report``, which fails outside this bound). A lead helps the read path and
+  the macro's input hold, and costs only the address and data setup into the macro, which keep about 5 ns.
+
+The run record gives every macro's worst read-path slack.
+
+No 130 MHz grade of the derivative is offered. At 7.69 ns the same sum leaves about -0.83 ns on a 1024x32 read with no
+wire at all. Closing it needs either an added read stage, which changes the latency constant in four units, or a lead
+of about 0.9 ns on every macro's B_CLK, three times the bound above and about half of the tree's insertion delay. We
+plan and check neither in this release.
+
+Outline and floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows the rule of Outline: macro area plus the standard-cell area at placement start (with scan flops),
+divided by the 56% starting utilization, as a rectangle of 1.5:1 on the site and row grid, with the die margins of the
+other levels (10.08 um and 11.34 um). It is fixed with the derivative's RTL freeze. With the cell area of the compact
+level (884,168 um2) the rule gives a core of 2295.36 x 1530.90 um and a die of 3.597 mm2, and the 3.70 mm2 limit holds
+up to about 6% more cell area.
+
+The 1024-word macros are 385.37 um tall. A north and a south strip take half the core height and leave a middle
+band of about 760 um. Every macro has all its signal pins on the bottom edge, on Metal2, with the address and clock pins
+in the middle and the read data over the whole width. North macros stand R0 and south macros MX, with every pin
+edge facing the logic. Two plans are judged at placement and global route before either is routed.
+
+.. code-block:: text
+
+    Plan A
+    north | M0 co-reg  |x| M1 row buffer  |   notch    | M3 labels |
+    west  | decomp.    | median window, detection | labeling, queue | east
+    south | ring pins  | M2 row buffer |ch| M4 label table |x| M5    |
+
+    Plan B
+    north | M0 co-reg  |x| M4 label table |x| M5 | gap | M3 labels  |
+    west  | decomp.    | label table, median window    | labeling   | east
+    south | ring pins  | M1 row buffer |ch| M2 row buffer | free     |
+
+- Plan A keeps the strips of ``fbd``: M1 over the median window on the north edge and M2 below it on the south edge,
+  179 um further west, because M4, M5 and the clock channel need 1,063 um east of M2. Labeling gets a region of its
+  own, about 885 by 1,008 um between M3 and M4, with a notch of 442 um between M1 and M3 opening above it. About 84 nets
+  (M2's and M1's write data and addresses) cross the band vertically.
+- Plan B keeps the compact level's grouping: M1 and M2 side by side in the south strip, centred on the die, and M4
+  and M5 in the north strip between M0 and M3. The label table's logic then shares the band under M4 with the median
+  window, which is where the compact level's routes crowded.
+- In both plans ``clk`` and ``rst_n`` enter in the 42 um channel beside M2, 4.8 um apart (ten tracks), the halos are
+  20 um, gaps under 100 um are blocked whole, and each pin edge has a 40 um band of every second row blocked, as in the
+  compact level. The inputs stand on the west edge, the results and records on the east edge and the ring, scan and test
+  pins on the south edge west of the first south macro, in the order of ``fbd``.
+
+The capture registers and the address logic sit at the macros in both plans. The read paths are therefore alike, and
+the choice rests on routing: both plans are placed and globally routed with the same seed, and the one with the lower
+overflow and the better worst paths is routed. We expect plan A to win, since it keeps labeling, the unit with 4,334
+registers, out of the median window's band, while plan B repeats the compact level's crowded band under M4.
+
+Power grid and production practice of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is that of the other levels, laid for the outline. The TopMetal1 straps are placed against the global
+router's grid on purpose. The router counts capacity per 7.2 um gcell from the die origin, and a strap's via stacks
+take 9 to 10 of the 15 vertical Metal2 tracks of the gcell that holds it (and the same on Metal4). A strap centred on a
+gcell boundary splits that loss 5 and 4 between two gcells, and no gcell column keeps fewer than about 10 tracks. The
+straps therefore stand at a pitch of 72.0 um (VDD to VSS 36.0 um, five gcells) with their centres on gcell boundaries.
+This rule is compared with the pitch of the other levels by global routing both on one placement before it is taken.
+Static IR drop must stay within 3% on each rail by both the sign-off and the own slow-corner check.
+
+The level carries the compact level's production practice: routability-driven global placement, the pin-edge bands
+of blocked rows, synchronizer stages side by side, a clock tree of buf_2, buf_4 and buf_8 with a buf_8 root, the
+registers, clock gates and tree buffers held in place once the tree stands (``placement-moves``), the route margin
+(tightest global-route area at most 95% once the router's iterations end) and a spare pool of about 1% of the placed
+cells with the spread rule of Spare cells, whose tile size and group count are derived again for this core. A stage
+that moves a cell by hundreds of microns is traced to its cause. The placer's seed is chosen only after every seed
+tried has been judged by the same run and check.
+
+Budgets of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+   * - row cycles in the workload run
+     - at most 1,024
+   * - die
+     - at most 3.70 mm2
+   * - power in the workload run at 8.70 ns, ``delay`` 0
+     - at most 52.0 mW
+   * - cells
+     - at most 62,000
+   * - static IR drop
+     - at most 3% per rail
+   * - decomposition stage spread, routed
+     - at most 1.5 ns
+
+The power budget is the compact level's 41.4 mW, about 5.1 mW for the 1024-word macros' access energy, about 2 mW for
+the larger die and 3.5 mW to spare. A run with ``delay`` 1, which reads M0 on every beat, is also priced for the chip's
+budget (about 5 mW more). Register duplication follows the criterion of Register duplication, derived again from
+this level's own runs.
+
+Testbench of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked benches instantiate ``fbd`` and check the released record fields. The derivative has benches of its
+own, written by ``scripts/bench_2048.py`` from the locked ones with the fewest substitutions: the bench's and the DUT's
+module names, the case folder, the record's field ranges and the four-state bench's row length. They are
+``tests/bench_2048/fbd_2048_tb.sv`` (cases and the power runs), the scan-shift bench and the four-state bench, and
+``scripts/bench_2048.py --check`` fails when a committed bench differs from the generator's output. The cases in
+``tests/cases_2048/`` are written by the model with the row length as a parameter, and the model's 1,024-pixel cases
+stay byte-identical.
+
+The derivative's runs together take no more core cycles than the locked bench's 529,000 and stay under 40 seconds.
+Full 1,024-beat rows are used only where the length matters:
+
+- the workload, at ``delay`` 0, which gives ``FIGURE row_cycles``;
+- columns 1,023, 1,024 and 2,047 in the window and in the labels, blobs with pixels there and a run across a whole row;
+- shift -8 and +8 at both row ends, with ``delay`` 0 and with ``delay`` 1, and over-long rows;
+- labels running out on a full row (a flagged pixel at every 8th column loses one attempt, at every 9th none);
+- the record-queue bound, with a following row of 1,024 beats;
+- a core reset and a ring reset after beat 512 of a full row.
+
+Everything else runs on short rows. Every case checks ``px_tdata`` and ``px_tvalid`` in every cycle against the model,
+so the latency rule is checked on every beat. The sign-off's bars apply on the derivative's RTL: 90% of lines and
+branches reached, and its mutant draws caught. Four planted faults in the parameterized parts each fail a named case:
+the beat counter's top bit, M5's data, a record column field, and read-address bit 9 of a 1024-word wrapper stuck at 0
+(a bit inverted on both ports would only permute the words). The power record prices the workload at ``delay`` 0
+against the budget, and at ``delay`` 1 for the chip's budget.
+
 Not applicable
 --------------
 

@@ -2,22 +2,31 @@
 # with the patches in eco/ applied, and its layout starts from the base level's final database.
 # COMPACT=1 takes the compact level of release 3.0 (configuration fbd_compact): the same patched RTL and the 115 MHz
 # grade's constraints, laid out afresh in a smaller die with the settings of flow/settings_compact.tcl.
+# PIXELS=2048 takes the 2,048-pixel derivative of release 4.0 (configuration fbd_2048): the same patched RTL with the
+# define FBD_2048, the 115 MHz grade's constraints and the settings of flow/settings_2048.tcl.
 ECO ?=
 COMPACT ?=
-PATCHED := $(or $(ECO),$(COMPACT))
-DESIGN_JSON ?= $(if $(PATCHED),design_eco.json,design.json)
-TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+PIXELS ?= 1024
+WIDE := $(filter 2048,$(PIXELS))
+PATCHED := $(or $(ECO),$(COMPACT),$(WIDE))
+DESIGN_JSON ?= $(if $(WIDE),design_2048.json,$(if $(PATCHED),design_eco.json,design.json))
+design_key = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))$(1)))')
+TOP := $(call design_key,["top"].split())
+RTL_FILES := $(call design_key,["files"])
+SRAM_MASTERS := $(call design_key,["macros"])
+DEFINES := $(call design_key,.get("defines") or [])
+BENCH_TOP := $(call design_key,["bench"]["top"].split())
+BENCH_FILES := $(call design_key,["bench"]["files"])
 
 # SPEED GRADE
 # GRADE=130 builds the 130 MHz grade (configuration fbd_130), GRADE=115 the 115 MHz grade (fbd). Each grade has its
 # own constraints, sign-off configuration and build folder; the RTL and the layout scripts are shared.
 GRADE ?= 130
-ifneq ($(COMPACT),)
+ifneq ($(or $(COMPACT),$(WIDE)),)
 override GRADE := 115
 endif
-CONFIG := $(if $(filter 115,$(GRADE)),$(TOP),$(TOP)_$(GRADE))
-LEVEL := $(if $(COMPACT),$(TOP)_compact,$(CONFIG)$(if $(ECO),_eco))
+CONFIG := fbd$(if $(filter 115,$(GRADE)),,_$(GRADE))
+LEVEL := $(if $(WIDE),$(TOP),$(if $(COMPACT),$(TOP)_compact,$(CONFIG)$(if $(ECO),_eco)))
 BUILD := build/$(LEVEL)
 BASE_BUILD := build/$(CONFIG)
 ifneq ($(PATCHED),)
@@ -25,8 +34,9 @@ export BUILD_DIR := $(BUILD)
 endif
 WORKLOAD_CASE := $(if $(filter 115,$(GRADE)),workload,workload_$(GRADE))
 export CONFIG
+export BENCH_TOP
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-export LEVEL_SETTINGS := $(if $(COMPACT),flow/settings_compact.tcl)
+export LEVEL_SETTINGS := $(if $(COMPACT),flow/settings_compact.tcl)$(if $(WIDE),flow/settings_2048.tcl)
 SETTINGS := flow/settings.tcl $(LEVEL_SETTINGS)
 
 include tools/tools.mk
@@ -71,8 +81,8 @@ $(BUILD)/duplicate/$(TOP).odb: flow/duplicate.tcl $(SETTINGS) $(CONSTRAINTS) $(B
 	$(call layout_stage,duplicate)
 	grep -E '^(duplication criterion|no register|[0-9]+ registers meet)' $(BUILD)/duplicate/log.txt
 
-DUPLICATION_TABLE := runs/duplication$(if $(COMPACT),_compact,$(if $(filter 115,$(GRADE)),,_$(GRADE))).rst
-DUPLICATION_TITLE := Register duplication, $(if $(COMPACT),compact level of the 115 MHz grade,$(GRADE) MHz grade)
+DUPLICATION_TABLE := runs/duplication$(if $(WIDE),_2048,$(if $(COMPACT),_compact,$(if $(filter 115,$(GRADE)),,_$(GRADE)))).rst
+DUPLICATION_TITLE := Register duplication, $(if $(WIDE),2048-pixel derivative,$(if $(COMPACT),compact level of the 115 MHz grade,$(GRADE) MHz grade))
 
 duplication-table: $(BUILD)/duplicate/$(TOP).odb
 	python3 scripts/duplication_table.py $(BUILD)/duplicate/before.txt $(BUILD)/duplicate/after.txt \
@@ -129,14 +139,16 @@ hold: $(BUILD)/hold/$(TOP).odb
 # PATCHED RTL
 # The ECO and compact levels take a copy of rtl/ with the patches in eco/ applied
 ifneq ($(PATCHED),)
+# The derivative has a copy of its own, so that levels can be built side by side. A patch must apply without fuzz.
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-BASE_RTL_FILES := $(patsubst build/eco/%,%,$(RTL_FILES))
+PATCHED_DIR := $(patsubst %/rtl/,%,$(dir $(firstword $(RTL_FILES))))
+BASE_RTL_FILES := $(patsubst $(PATCHED_DIR)/%,%,$(RTL_FILES))
 
 $(RTL_FILES) &: $(BASE_RTL_FILES) $(ECO_PATCHES)
-	rm -rf build/eco
-	mkdir -p build/eco/rtl
-	cp $(BASE_RTL_FILES) build/eco/rtl/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d build/eco --no-backup-if-mismatch < $$patch || exit 1; done
+	rm -rf $(PATCHED_DIR)
+	mkdir -p $(PATCHED_DIR)/rtl
+	cp $(BASE_RTL_FILES) $(PATCHED_DIR)/rtl/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -F 0 -d $(PATCHED_DIR) --no-backup-if-mismatch < $$patch || exit 1; done
 
 eco-rtl: $(RTL_FILES)
 
@@ -267,7 +279,7 @@ $(BUILD)/cts/$(TOP).v: scripts/stage_netlist.tcl $(BUILD)/cts/$(TOP).odb
 
 $(BUILD)/final/$(TOP).v: $(BUILD)/final/$(TOP).odb ;
 
-$(POWER_DIR)/%/activity.vcd: $(BUILD)/%/$(TOP).v tb/fbd_tb.sv scripts/activity_dump.sv
+$(POWER_DIR)/%/activity.vcd: $(BUILD)/%/$(TOP).v $(BENCH_FILES) scripts/activity_dump.sv
 	$(call power_simulation,$<,$(@D))
 
 $(POWER_DIR)/final.txt: $(BUILD)/final/$(TOP).spef
@@ -280,7 +292,7 @@ $(POWER_DIR)/%.txt: scripts/power_estimate.tcl $(SETTINGS) $(CONSTRAINTS) $(BUIL
 # A run whose bench fails must leave no dump, here with px_tvalid cut from its port buffer. A dump of the design's
 # ports alone annotates almost no pin, and must be refused, as must a dump without the design's scope and a missing
 # dump.
-POWER_VCD_HEAD := $$timescale 1 ps $$end\n$$scope module fbd_tb $$end\n
+POWER_VCD_HEAD := $$timescale 1 ps $$end\n$$scope module $(BENCH_TOP) $$end\n
 POWER_VCD_CLOCK := $$var wire 1 ! clk $$end\n
 POWER_VCD_TAIL := $$upscope $$end\n$$enddefinitions $$end\n\#0\n0!\n\#4350\n1!\n\#8700\n0!\n
 power_estimate_test = ! STAGE=place VCD=$(POWER_TESTS)/$(1).vcd REPORT=$(POWER_TESTS)/$(1).txt \
@@ -300,7 +312,7 @@ power-estimate-bad: $(BUILD)/place/$(TOP).odb $(BUILD)/place/$(TOP).v
 	test ! -e $(POWER_TESTS)/ports.txt
 	printf '$(POWER_VCD_HEAD)$(POWER_VCD_CLOCK)$(POWER_VCD_TAIL)' > $(POWER_TESTS)/no_scope.vcd
 	$(call power_estimate_test,no_scope)
-	grep 'power estimate: no activity read from .* under fbd_tb/dut' $(POWER_TESTS)/no_scope_log.txt
+	grep 'power estimate: no activity read from .* under $(BENCH_TOP)/dut' $(POWER_TESTS)/no_scope_log.txt
 	rm -f $(POWER_TESTS)/missing.vcd
 	$(call power_estimate_test,missing)
 	grep 'power estimate: no activity dump' $(POWER_TESTS)/missing_log.txt
@@ -483,7 +495,7 @@ spare-room: scripts/spare_room.py $(BUILD)/final/$(TOP).odb
 	python3 scripts/spare_room.py --def $(BUILD)/final/$(TOP).def $(addprefix --lef ,$(PICTURE_LEFS)) \
 	  --out $(BUILD)/final/spare_room.txt
 
-COMPACT_CHECKS := $(if $(COMPACT),placement-moves placement-moves-bad route-margin route-margin-bad)
+COMPACT_CHECKS := $(if $(or $(COMPACT),$(WIDE)),placement-moves placement-moves-bad route-margin route-margin-bad)
 
 own-checks: scan-sim scan-sim-bad xcheck xcheck-bad topmetal2 topmetal2-bad gate-proof gate-proof-bad ir-slow ir-slow-bad \
   $(COMPACT_CHECKS)
@@ -591,7 +603,7 @@ SIGNOFF_GRADES := $(addprefix signoff-,115 130)
 ECO_SIGNOFF_GRADES := $(addprefix signoff-eco-,115 130)
 LAYOUT_GRADES := $(addprefix layout-,115 130)
 
-signoff: $(SIGNOFF_GRADES) $(ECO_SIGNOFF_GRADES) signoff-compact
+signoff: $(SIGNOFF_GRADES) $(ECO_SIGNOFF_GRADES) signoff-compact signoff-2048
 
 $(LAYOUT_GRADES): layout-%:
 	$(MAKE) GRADE=$* gds
@@ -613,5 +625,12 @@ layout-compact: patched-rtl
 signoff-compact: layout-compact
 	$(MAKE) COMPACT=1 signoff-grade
 
+# The 2,048-pixel derivative on a patched copy of its own
+layout-2048:
+	$(MAKE) PIXELS=2048 gds
+
+signoff-2048: layout-2048
+	$(MAKE) PIXELS=2048 signoff-grade
+
 .PHONY: stage-slack-final signoff-grade signoff patched-rtl $(SIGNOFF_GRADES) $(ECO_SIGNOFF_GRADES) $(LAYOUT_GRADES) \
-  layout-compact signoff-compact
+  layout-compact signoff-compact layout-2048 signoff-2048

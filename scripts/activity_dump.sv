@@ -1,3 +1,7 @@
+`ifndef ACTIVITY_BENCH
+`define ACTIVITY_BENCH fbd_tb
+`endif
+
 module fbd_activity_dump;
 
   string file;
@@ -9,7 +13,7 @@ module fbd_activity_dump;
       $fatal(1, "no +vcd= file given for the activity dump");
     end
     $dumpfile(file);
-    $dumpvars(2, fbd_tb.dut);
+    $dumpvars(2, `ACTIVITY_BENCH.dut);
   end
 
 endmodule

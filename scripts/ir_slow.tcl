@@ -3,7 +3,7 @@ set vcd [expr {[info exists ::env(VCD)] ? $::env(VCD) : "$build_dir/power/final/
 set report_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$build_dir/final/ir_slow.txt"}]
 set limit_pct [expr {[info exists ::env(LIMIT_PCT)] ? $::env(LIMIT_PCT) : 3.0}]
 set supply_volts 1.08
-set vcd_scope fbd_tb/dut
+set vcd_scope [expr {[info exists ::env(BENCH_TOP)] ? $::env(BENCH_TOP) : "fbd_tb"}]/dut
 file delete $report_file
 
 if {![file exists $vcd] || [file size $vcd] == 0} {

@@ -2,7 +2,7 @@ source flow/settings.tcl
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "cts"}]
 set vcd [expr {[info exists ::env(VCD)] ? $::env(VCD) : "$build_dir/power/$stage/activity.vcd"}]
 set report_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$build_dir/power/$stage.txt"}]
-set vcd_scope fbd_tb/dut
+set vcd_scope [expr {[info exists ::env(BENCH_TOP)] ? $::env(BENCH_TOP) : "fbd_tb"}]/dut
 set annotation_limit 0.95
 file delete $report_file
 file mkdir [file dirname $report_file]

@@ -1,4 +1,4 @@
-include = ["signoff/fbd.limits.toml", "signoff/fbd_common.toml", "signoff/fbd_faults.toml"]
+include = ["signoff/fbd.limits.toml", "signoff/fbd_common.toml", "signoff/fbd_modes.toml", "signoff/fbd_faults.toml"]
 
 [vars]
 grade = "fbd"

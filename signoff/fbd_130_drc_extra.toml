@@ -1,4 +1,4 @@
-include = ["signoff/fbd_130.limits.toml", "signoff/fbd_common.toml"]
+include = ["signoff/fbd_130.limits.toml", "signoff/fbd_common.toml", "signoff/fbd_modes.toml"]
 name = "fbd_130"
 
 [vars]

@@ -1,4 +1,4 @@
-include = ["signoff/fbd_130_eco.limits.toml", "signoff/fbd_common.toml", "signoff/fbd_eco_faults.toml"]
+include = ["signoff/fbd_130_eco.limits.toml", "signoff/fbd_common.toml", "signoff/fbd_modes.toml", "signoff/fbd_eco_faults.toml"]
 
 [vars]
 grade = "fbd_130"

@@ -1,8 +1,7 @@
-lassign $argv design_json sdc_file out_dir threads
+lassign $argv design_json sdc_file out_dir threads macros defines
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 
 # LIBRARIES
 # The cell library goes first, since it sets the units; the macros come last.
@@ -26,7 +25,7 @@ set text [read [open $design_json]]
 regexp {"top"\s*:\s*"([^"]+)"} $text -> top
 regexp {"files"\s*:\s*\[([^\]]*)\]} $text -> listed
 set files [lmap {whole name} [regexp -all -inline {"([^"]+)"} $listed] { set name }]
-read_rtl -top $top {*}$files
+read_rtl -top $top {*}[concat {*}[lmap name $defines { list -define $name }]] {*}$files
 
 # REGISTERS
 # Every register of the RTL keeps its name and polarity, so the sign-off's register check and the equivalence

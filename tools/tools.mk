@@ -6,7 +6,6 @@ EQUIVALENCE := eqcheck
 
 THREADS ?= 8
 LAYOUT_RUN = $(LAYOUT) -threads $(THREADS) -no_splash -exit
-SRAM_MASTERS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(foreach master,$(SRAM_MASTERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
 TIME := /usr/bin/time -f "%e s %M KB"
@@ -30,7 +29,8 @@ endef
 # SYNTHESIS
 $(BUILD)/synth/$(TOP).v: tools/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(CONSTRAINTS)
 	mkdir -p $(@D)
-	$(TIME) -o $(@D)/runtime.txt $(SYNTHESIS) tools/synth.tcl $(DESIGN_JSON) constraints/$(CONFIG).sdc $(@D) $(THREADS) > $(@D)/log.txt 2>&1 \
+	$(TIME) -o $(@D)/runtime.txt $(SYNTHESIS) tools/synth.tcl $(DESIGN_JSON) constraints/$(CONFIG).sdc $(@D) $(THREADS) "$(SRAM_MASTERS)" "$(DEFINES)" \
+	  > $(@D)/log.txt 2>&1 \
 	  || { tail -20 $(@D)/log.txt; exit 1; }
 	grep -E 'FLOW-040|^(cells|registers|area|worst slack)' $(@D)/log.txt
 
@@ -46,7 +46,7 @@ EQUIV_COPIES ?= $(BUILD)/duplicate/copies.txt
 
 $(BUILD)/eqcheck/ref/$(TOP).v: $(DESIGN_JSON) $(RTL_FILES)
 	mkdir -p $(@D)
-	$(SYNTHESIS) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	$(SYNTHESIS) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix -D ,$(DEFINES)) --remove-port scan_out \
 	  --findings $(@D)/findings.txt -o $@ $(RTL_FILES) > $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; exit 1; }
 
 # Data registers without a reset may power up as the proof needs once the reset has been seen. Where the reference
@@ -94,7 +94,7 @@ scan_simulation = ( $(SIMULATE) -nospecify --top fbd_scan_tb -f $(2)/chains.f $(
   && grep -q '^SCAN PASS' $(2)/sim.txt; status=$$?; grep -E '^(chain|SCAN)|ERROR' $(2)/sim.txt; exit $$status )
 
 # Four-state run of the RTL into folder $(1); $(2), when given, names an input that the bench leaves unknown
-xcheck_simulation = ( mkdir -p $(1) && $(SIMULATE) $(if $(2),-DUNDRIVEN=$(2)) --top fbd_xcheck_tb tb/models/sg13g2_slgcp_1.v \
+xcheck_simulation = ( mkdir -p $(1) && $(SIMULATE) $(if $(2),-DUNDRIVEN=$(2)) $(addprefix -D,$(DEFINES)) --top fbd_xcheck_tb tb/models/sg13g2_slgcp_1.v \
   $(RTL_FILES) $(SRAM_MODELS) tb/xcheck/fbd_xcheck_tb.sv > $(1)/sim.txt 2>&1 \
   && grep -q '^XCHECK PASS' $(1)/sim.txt; status=$$?; tail -4 $(1)/sim.txt; exit $$status )
 
@@ -102,8 +102,8 @@ xcheck_simulation = ( mkdir -p $(1) && $(SIMULATE) $(if $(2),-DUNDRIVEN=$(2)) --
 # $(2)/activity.vcd. The models in tb/models replace the kit's scan flops and clock gate, as in the scan shift. A dump
 # from a run without BENCH PASS is removed, so that no estimate can be made from it.
 power_simulation = ( mkdir -p $(2) && rm -f $(2)/activity.vcd && $(TIME) -o $(2)/sim_runtime.txt $(SIMULATE) -nospecify \
-  --top fbd_tb --top fbd_activity_dump $(wildcard tb/models/*.v) $(1) $(SRAM_MODELS) -v $(KIT_CELL_MODELS)/sg13g2_stdcell.v \
-  -v $(KIT_CELL_MODELS)/sg13g2_udp.v tb/fbd_tb.sv scripts/activity_dump.sv +case=$(WORKLOAD_CASE) \
+  --top $(BENCH_TOP) --top fbd_activity_dump -DACTIVITY_BENCH=$(BENCH_TOP) $(wildcard tb/models/*.v) $(1) $(SRAM_MODELS) \
+  -v $(KIT_CELL_MODELS)/sg13g2_stdcell.v -v $(KIT_CELL_MODELS)/sg13g2_udp.v $(BENCH_FILES) scripts/activity_dump.sv +case=$(WORKLOAD_CASE) \
   +vcd=$(2)/activity.vcd > $(2)/sim.txt 2>&1 && grep -q '^BENCH PASS' $(2)/sim.txt; status=$$?; tail -3 $(2)/sim.txt; \
   [ $$status -eq 0 ] || rm -f $(2)/activity.vcd; exit $$status )
 
@@ -114,7 +114,8 @@ UNIT_MODULES := fbd_input fbd_coreg fbd_decomp fbd_background fbd_label fbd_blob
 unit-cells: $(BUILD)/synth/$(TOP).v
 	mkdir -p $(BUILD)/units
 	for unit in $(UNIT_MODULES); do \
-	  $(SYNTHESIS) tools/unit_cells.tcl $(DESIGN_JSON) $$unit $(BUILD)/units/$$unit.txt $(THREADS) > $(BUILD)/units/$$unit.log 2>&1 \
+	  $(SYNTHESIS) tools/unit_cells.tcl $(DESIGN_JSON) $$unit $(BUILD)/units/$$unit.txt $(THREADS) "$(SRAM_MASTERS)" "$(DEFINES)" \
+	    > $(BUILD)/units/$$unit.log 2>&1 \
 	    || { tail -20 $(BUILD)/units/$$unit.log; exit 1; }; \
 	done
 	python3 tools/unit_table.py $(BUILD)/units $(BUILD)/synth/cells.txt | tee $(BUILD)/units/table.txt

@@ -1,8 +1,7 @@
-lassign $argv design_json unit out_file threads
+lassign $argv design_json unit out_file threads macros defines
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 
 # LIBRARIES
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -22,7 +21,7 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 set text [read [open $design_json]]
 regexp {"files"\s*:\s*\[([^\]]*)\]} $text -> listed
 set files [lmap {whole name} [regexp -all -inline {"([^"]+)"} $listed] { set name }]
-read_rtl -top $unit {*}$files
+read_rtl -top $unit {*}[concat {*}[lmap name $defines { list -define $name }]] {*}$files
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity

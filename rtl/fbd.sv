@@ -1,5 +1,9 @@
 // Foreign-body detection unit: dual-energy pixels in, pixel results and blob records out.
+`ifdef FBD_2048
+module fbd_2048 #(
+`else
 module fbd #(
+`endif
   parameter int LANES = 2
 ) (
   input  logic        clk,

@@ -34,17 +34,23 @@ module fbd_background (
   // COLUMN AND ROW TRACKING
   // Rows alternate between the line buffers, so each row overwrites the one from two rows before.
   // A word at or beyond the length of the row that it belongs to still holds an older row.
-  logic [8:0] next_column;
-  logic [8:0] read_column;
-  logic       row_parity;
-  logic       beat_parity;
-  logic [2:0] rows_seen;     // the current row and the two before it were accepted
-  logic [8:0] centre_last;   // last column of the centre row
-  logic [8:0] above_last;    // last column of the row above it
-  logic       beat_centre_valid;
-  logic       beat_above_valid;
+`ifdef FBD_2048
+  localparam int BEAT_BITS = 10;
+`else
+  localparam int BEAT_BITS = 9;
+`endif
 
-  assign read_column = code_start ? 9'd0 : next_column;
+  logic [BEAT_BITS-1:0] next_column;
+  logic [BEAT_BITS-1:0] read_column;
+  logic                 row_parity;
+  logic                 beat_parity;
+  logic [2:0]           rows_seen;     // the current row and the two before it were accepted
+  logic [BEAT_BITS-1:0] centre_last;   // last column of the centre row
+  logic [BEAT_BITS-1:0] above_last;    // last column of the row above it
+  logic                 beat_centre_valid;
+  logic                 beat_above_valid;
+
+  assign read_column = code_start ? BEAT_BITS'(0) : next_column;
   assign beat_parity = code_start ? ~row_parity : row_parity;
   assign beat_centre_valid = code_start ? rows_seen[0] : (rows_seen[1] & (next_column <= centre_last));
   assign beat_above_valid = code_start ? rows_seen[1] : (rows_seen[2] & (next_column <= above_last));
@@ -55,7 +61,7 @@ module fbd_background (
       row_parity <= 1'b1;
       rows_seen <= '0;
     end else if (code_valid) begin
-      next_column <= read_column + 9'd1;
+      next_column <= read_column + BEAT_BITS'(1);
       row_parity <= beat_parity;
       if (code_start) begin
         rows_seen <= {rows_seen[1:0], 1'b1};
@@ -65,7 +71,7 @@ module fbd_background (
 
   always_ff @(posedge clk) begin
     if (code_valid & code_start) begin
-      centre_last <= next_column - 9'd1;
+      centre_last <= next_column - BEAT_BITS'(1);
       above_last <= centre_last;
     end
   end
@@ -74,7 +80,7 @@ module fbd_background (
   logic        align1_valid;
   logic        align1_start;
   logic [31:0] align1_codes;   // lane 1 Zeff, thickness, lane 0 Zeff, thickness
-  logic [8:0]  align1_column;
+  logic [BEAT_BITS-1:0] align1_column;
   logic        align1_last;
   logic        align1_parity;
   logic        align1_centre_valid;
@@ -114,7 +120,11 @@ module fbd_background (
   logic [31:0] line1_word;
   logic [31:0] line2_word;
 
+`ifdef FBD_2048
+  fbd_sram_1024x32 #(
+`else
   fbd_sram_512x32 #(
+`endif
     .BACK_TO_BACK (1'b0)
   ) u_line1_ram (
     .clk           (clk),
@@ -127,7 +137,11 @@ module fbd_background (
     .read_data     (line1_word)
   );
 
+`ifdef FBD_2048
+  fbd_sram_1024x32 #(
+`else
   fbd_sram_512x32 #(
+`endif
     .BACK_TO_BACK (1'b0)
   ) u_line2_ram (
     .clk           (clk),

@@ -18,16 +18,21 @@ module fbd_coreg (
 
   localparam int SLOTS = 9;
   localparam int CENTRE = 4;
+`ifdef FBD_2048
+  localparam int BEAT_BITS = 10;
+`else
+  localparam int BEAT_BITS = 9;
+`endif
 
   // COLUMN AND ROW TRACKING
   // M0 words at or beyond the previous row's length still hold an older row, so they read as zero.
-  logic [8:0] next_column;
-  logic [8:0] read_column;
-  logic [1:0] rows_seen;       // bit 1 set once the current row has a previous row
-  logic [8:0] previous_last;   // last column of the previous row
-  logic       beat_previous;
+  logic [BEAT_BITS-1:0] next_column;
+  logic [BEAT_BITS-1:0] read_column;
+  logic [1:0]           rows_seen;       // bit 1 set once the current row has a previous row
+  logic [BEAT_BITS-1:0] previous_last;   // last column of the previous row
+  logic                 beat_previous;
 
-  assign read_column = beat_start ? 9'd0 : next_column;
+  assign read_column = beat_start ? BEAT_BITS'(0) : next_column;
   assign beat_previous = beat_start ? rows_seen[0] : (rows_seen[1] & (next_column <= previous_last));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -35,7 +40,7 @@ module fbd_coreg (
       next_column <= '0;
       rows_seen <= '0;
     end else if (beat_valid) begin
-      next_column <= read_column + 9'd1;
+      next_column <= read_column + BEAT_BITS'(1);
       if (beat_start) begin
         rows_seen <= {rows_seen[0], 1'b1};
       end
@@ -44,7 +49,7 @@ module fbd_coreg (
 
   always_ff @(posedge clk) begin
     if (beat_valid & beat_start) begin
-      previous_last <= next_column - 9'd1;
+      previous_last <= next_column - BEAT_BITS'(1);
     end
   end
 
@@ -81,7 +86,7 @@ module fbd_coreg (
   logic        align1_start;
   logic [23:0] align1_hi;
   logic [23:0] align1_lo;
-  logic [8:0]  align1_column;
+  logic [BEAT_BITS-1:0] align1_column;
   logic        align1_delay;
   logic        align1_previous;
   logic        align1_clk;
@@ -116,7 +121,11 @@ module fbd_coreg (
   // row has one beat, and the wrapper then returns the write data.
   logic [31:0] previous_word;
 
+`ifdef FBD_2048
+  fbd_sram_1024x32 u_coreg_ram (
+`else
   fbd_sram_512x32 u_coreg_ram (
+`endif
     .clk           (clk),
     .test_enable   (scan_en),
     .write_enable  (align1_valid),
@@ -165,7 +174,7 @@ module fbd_coreg (
   // Slot 0 is the newest push and slot CENTRE the beat being emitted. A beat enters with
   // the lo pixels of its own row's delay, and only slots of the centre's row are used, so
   // one window serves both delays across a change between rows. The window advances
-  // in each of the four cycles after a row ends: after its 512th beat, or from the push
+  // in each of the four cycles after a row ends: after its last column, or from the push
   // of the next row start on. A padding slot then enters behind the beats of the newest
   // row, which hold, so that row's beats stay adjacent while older rows move on. At most
   // three such beats exist, in slots 0 to HEAD-1.
@@ -174,7 +183,7 @@ module fbd_coreg (
   logic                   push;
   logic                   pad_push;
   logic [2:0]             tail_count;
-  logic                   row_open;   // the newest row has not reached its 512th beat
+  logic                   row_open;   // the newest row has not reached its last column
   logic                   fresh;
   logic [CENTRE-1:0]      slot_present;
   logic [HEAD-1:0]        head;

@@ -1,4 +1,4 @@
-// Pairs the hi and lo input streams into rows of up to 512 beats.
+// Pairs the hi and lo input streams into rows of up to 512 beats, or 1,024 in the 2,048-pixel derivative.
 module fbd_input (
   input  logic         clk,
   input  logic         rst_n,
@@ -21,14 +21,20 @@ module fbd_input (
 
   typedef enum logic [1:0] {
     WAIT_QUIET,   // after reset or a dropped beat, stray beats are dropped silently
-    WAIT_ARMED,   // after the 512th beat, the first stray beat is an error
+    WAIT_ARMED,   // after the last beat of a full row, the first stray beat is an error
     IN_ROW
   } state_t;
 
-  state_t     state;
-  state_t     state_next;
-  logic [8:0] column;   // column of the next beat handed on
-  logic       last_column;
+`ifdef FBD_2048
+  localparam int BEAT_BITS = 10;
+`else
+  localparam int BEAT_BITS = 9;
+`endif
+
+  state_t               state;
+  state_t               state_next;
+  logic [BEAT_BITS-1:0] column;   // column of the next beat handed on
+  logic                 last_column;
 
   logic       valid_mismatch;
   logic       user_mismatch;
@@ -79,9 +85,9 @@ module fbd_input (
     end else begin
       state <= state_next;
       if (accept) begin
-        column <= 9'd1;
+        column <= BEAT_BITS'(1);
       end else if (pass) begin
-        column <= column + 9'd1;
+        column <= column + BEAT_BITS'(1);
       end
     end
   end
@@ -114,7 +120,7 @@ module fbd_input (
   logic       fifth_beat;
   logic       take;
 
-  assign fifth_beat = pass & ~accept & (column == 9'd4);
+  assign fifth_beat = pass & ~accept & (column == BEAT_BITS'(4));
   assign take = accept & fifth_seen & (settle == 5'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin

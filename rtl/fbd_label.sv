@@ -20,28 +20,41 @@ module fbd_label (
   // is written; eight leaves one beat of margin.
   localparam int LINKED_ROW_BEATS = 8;
 
+  // A run ends at the latest with its row, so its area fits RUN_BITS without saturating.
+`ifdef FBD_2048
+  localparam int BEAT_BITS = 10;
+  localparam int RUN_BITS = 12;
+  localparam int ROW_BITS = 15;
+`else
+  localparam int BEAT_BITS = 9;
+  localparam int RUN_BITS = 11;
+  localparam int ROW_BITS = 16;
+`endif
+  localparam int COLUMN_BITS = BEAT_BITS + 1;
+  localparam int ENTRY_BITS = 12 + 2 * COLUMN_BITS;   // max column, min column, area
+
   // input
   logic        started;
   logic        previous_row_valid;   // the previous result row is linked to this one
-  logic [8:0]  previous_last;        // its last word
+  logic [BEAT_BITS-1:0] previous_last;   // its last word
   logic        read_ok;
-  logic [8:0]  beat_count;
-  logic [15:0] row_number;
+  logic [BEAT_BITS-1:0] beat_count;
+  logic [ROW_BITS-1:0]  row_number;
   logic [11:0] end_min_area;
   logic [11:0] judge_min_area;
   logic        accept;
-  logic [8:0]  beat_index;
+  logic [BEAT_BITS-1:0] beat_index;
 
   // beat pipeline, stage 5 decides the labels
   logic        stage_valid   [1:5];
   logic [1:0]  stage_flag    [1:5];
-  logic [8:0]  stage_index   [1:5];
+  logic [BEAT_BITS-1:0] stage_index [1:5];
   logic        stage_last    [1:5];
   logic        stage_read_ok [1:5];
 
   // previous row
   logic        label_read_enable;
-  logic [8:0]  label_read_address;
+  logic [BEAT_BITS-1:0] label_read_address;
   logic [15:0] label_read_data;
   logic [7:0]  lookup_label;
   logic [7:0]  lookup_forward;
@@ -90,7 +103,7 @@ module fbd_label (
   logic        result_valid;
   logic [7:0]  result_label;
   logic [1:0]  result_flag;
-  logic [8:0]  result_index;
+  logic [BEAT_BITS-1:0] result_index;
   logic        result_last;
   logic        merge_valid;
   logic [7:0]  merge_label;
@@ -103,15 +116,15 @@ module fbd_label (
   logic        run_valid;
   logic        run_ended;
   logic [7:0]  run_label;
-  logic [10:0] run_area;
-  logic [9:0]  run_min;
-  logic [9:0]  run_max;
+  logic [RUN_BITS-1:0]    run_area;
+  logic [COLUMN_BITS-1:0] run_min;
+  logic [COLUMN_BITS-1:0] run_max;
   logic        beat_labeled;
   logic        beat_same;
   logic        flush;
   logic [1:0]  beat_pixels;
-  logic [9:0]  beat_min;
-  logic [9:0]  beat_max;
+  logic [COLUMN_BITS-1:0] beat_min;
+  logic [COLUMN_BITS-1:0] beat_max;
   logic        fresh_state;
 
   // table memory read-modify-write, stages issue, wait, update, write
@@ -119,46 +132,46 @@ module fbd_label (
   logic        issue_fresh;
   logic        issue_forward;
   logic [7:0]  issue_label;
-  logic [10:0] issue_area;
-  logic [9:0]  issue_min;
-  logic [9:0]  issue_max;
+  logic [RUN_BITS-1:0]    issue_area;
+  logic [COLUMN_BITS-1:0] issue_min;
+  logic [COLUMN_BITS-1:0] issue_max;
   logic        issue_clk;
   logic        wait_valid;
   logic        wait_fresh;
   logic        wait_forward;
   logic [7:0]  wait_label;
-  logic [10:0] wait_area;
-  logic [9:0]  wait_min;
-  logic [9:0]  wait_max;
+  logic [RUN_BITS-1:0]    wait_area;
+  logic [COLUMN_BITS-1:0] wait_min;
+  logic [COLUMN_BITS-1:0] wait_max;
   logic        wait_clk;
   logic        update_valid;
   logic        update_fresh;
   logic        update_forward;
   logic [7:0]  update_label;
-  logic [10:0] update_area;
-  logic [9:0]  update_min;
-  logic [9:0]  update_max;
+  logic [RUN_BITS-1:0]    update_area;
+  logic [COLUMN_BITS-1:0] update_min;
+  logic [COLUMN_BITS-1:0] update_max;
   logic        update_clk;
   logic        write_valid;
   logic [7:0]  write_label;
-  logic [31:0] write_data;
+  logic [ENTRY_BITS-1:0] write_data;
   logic        write_clk;
   logic        recent_valid;
   logic [7:0]  recent_label;
-  logic [31:0] recent_data;
+  logic [ENTRY_BITS-1:0] recent_data;
   logic        recent_clk;
-  logic [31:0] older_data;
+  logic [ENTRY_BITS-1:0] older_data;
   logic        older_clk;
   logic        pixel_read;
-  logic [31:0] table_read_data;
-  logic [31:0] base;
+  logic [ENTRY_BITS-1:0] table_read_data;
+  logic [ENTRY_BITS-1:0] base;
   logic [11:0] base_area;
-  logic [9:0]  base_min;
-  logic [9:0]  base_max;
+  logic [COLUMN_BITS-1:0] base_min;
+  logic [COLUMN_BITS-1:0] base_max;
   logic [12:0] area_total;
   logic [11:0] updated_area;
-  logic [9:0]  updated_min;
-  logic [9:0]  updated_max;
+  logic [COLUMN_BITS-1:0] updated_min;
+  logic [COLUMN_BITS-1:0] updated_max;
 
   // scan
   logic [7:0]   scan_operand;
@@ -182,7 +195,7 @@ module fbd_label (
   // INPUT
   // Beats before the first row start after reset are ignored, so the first row sees an empty previous row.
   assign accept     = flag_valid && (flag_start || started);
-  assign beat_index = flag_start ? 9'd0 : beat_count;
+  assign beat_index = flag_start ? BEAT_BITS'(0) : beat_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -190,15 +203,15 @@ module fbd_label (
       previous_row_valid <= 1'b0;
       previous_last      <= '0;
       beat_count         <= '0;
-      row_number         <= 16'hffff;  // the first row start brings it to 0
+      row_number         <= '1;  // the first row start brings it to 0
     end else if (accept) begin
       started    <= 1'b1;
-      beat_count <= beat_index + 9'd1;
+      beat_count <= beat_index + BEAT_BITS'(1);
       if (flag_start) begin
-        row_number <= row_number + 16'd1;
+        row_number <= row_number + ROW_BITS'(1);
       end
       if (flag_last) begin
-        previous_row_valid <= beat_index >= 9'(LINKED_ROW_BEATS - 1);
+        previous_row_valid <= beat_index >= BEAT_BITS'(LINKED_ROW_BEATS - 1);
         previous_last      <= beat_index;
       end
     end
@@ -232,10 +245,10 @@ module fbd_label (
 
   // The last beat reads word 0 back for the next row, so it has no north-east neighbour. Words at or beyond the previous
   // row's length, and every word of a row too short to be linked, are not read and count as background.
-  assign read_ok = flag_last ? beat_index >= 9'(LINKED_ROW_BEATS - 1) : previous_row_valid && beat_index < previous_last;
+  assign read_ok = flag_last ? beat_index >= BEAT_BITS'(LINKED_ROW_BEATS - 1) : previous_row_valid && beat_index < previous_last;
 
   always_ff @(posedge clk) begin
-    label_read_address <= flag_last ? 9'd0 : beat_index + 9'd1;
+    label_read_address <= flag_last ? BEAT_BITS'(0) : beat_index + BEAT_BITS'(1);
     stage_flag[1]      <= accept ? flag : 2'b00;
     stage_index[1]     <= beat_index;
     stage_last[1]      <= flag_last;
@@ -249,7 +262,11 @@ module fbd_label (
   end
 
   // PREVIOUS ROW
+`ifdef FBD_2048
+  fbd_sram_1024x16 u_label_ram (
+`else
   fbd_sram_512x16 u_label_ram (
+`endif
     .clk           (clk),
     .test_enable   (scan_en),
     .write_enable  (result_valid),
@@ -285,7 +302,7 @@ module fbd_label (
   // LABEL DECISION
   // The neighbours fall in a left group (west, north-west, north of lane 0) and a right group (north of lane 1, north-east).
   // Every set label within a group is the same, so an OR picks it, and a beat makes at most one merge or one new label.
-  assign decide_first = stage_index[5] == 9'd0;
+  assign decide_first = stage_index[5] == BEAT_BITS'(0);
   assign decide_last  = stage_last[5];
   assign decide_any   = stage_flag[5][0] || stage_flag[5][1];
 
@@ -423,10 +440,10 @@ module fbd_label (
     if (beat_labeled) begin
       run_max <= beat_max;
       if (beat_same) begin
-        run_area <= run_area + 11'(beat_pixels);
+        run_area <= run_area + RUN_BITS'(beat_pixels);
       end else begin
         run_label <= result_label;
-        run_area  <= 11'(beat_pixels);
+        run_area  <= RUN_BITS'(beat_pixels);
         run_min   <= beat_min;
       end
     end
@@ -516,8 +533,8 @@ module fbd_label (
   end
 
   assign base_area    = base[11:0];
-  assign base_min     = base[21:12];
-  assign base_max     = base[31:22];
+  assign base_min     = base[COLUMN_BITS+11:12];
+  assign base_max     = base[ENTRY_BITS-1:COLUMN_BITS+12];
   assign area_total   = 13'(base_area) + 13'(update_area);
   assign updated_area = (update_fresh && !update_forward) ? 12'(update_area) : (area_total[12] ? 12'hfff : area_total[11:0]);
   assign updated_min  = (update_fresh && !update_forward) || update_min < base_min ? update_min : base_min;
@@ -558,7 +575,11 @@ module fbd_label (
     older_data <= recent_data;
   end
 
+`ifdef FBD_2048
+  fbd_sram_256x34 u_table_ram (
+`else
   fbd_sram_256x32 u_table_ram (
+`endif
     .clk           (clk),
     .test_enable   (scan_en),
     .write_enable  (write_valid),

@@ -16,14 +16,30 @@ module fbd_label_scan (
   input  logic         port_busy,       // a pixel-side read, or the member being written
   output logic         read_valid,
   output logic [7:0]   read_label,
+`ifdef FBD_2048
+  input  logic [33:0]  read_data,
+`else
   input  logic [31:0]  read_data,
+`endif
   input  logic [11:0]  min_area,
+`ifdef FBD_2048
+  input  logic [14:0]  row_number,
+`else
   input  logic [15:0]  row_number,
+`endif
   output logic         record_valid,
   output logic [63:0]  record_data,
   input  logic         record_ready,
   output logic         record_pulse
 );
+
+`ifdef FBD_2048
+  localparam int COLUMN_BITS = 11;
+  localparam int ROW_BITS = 15;
+`else
+  localparam int COLUMN_BITS = 10;
+  localparam int ROW_BITS = 16;
+`endif
 
   // group search
   logic         select_next;
@@ -64,16 +80,16 @@ module fbd_label_scan (
   logic [7:0]   sum_label;
   logic         sum_single;
   logic [11:0]  sum_area;
-  logic [9:0]   sum_min;
-  logic [9:0]   sum_max;
+  logic [COLUMN_BITS-1:0] sum_min;
+  logic [COLUMN_BITS-1:0] sum_max;
   logic         arrive;
   logic [11:0]  arrive_area;
-  logic [9:0]   arrive_min;
-  logic [9:0]   arrive_max;
+  logic [COLUMN_BITS-1:0] arrive_min;
+  logic [COLUMN_BITS-1:0] arrive_max;
   logic [12:0]  area_total;
   logic [11:0]  combined_area;
-  logic [9:0]   combined_min;
-  logic [9:0]   combined_max;
+  logic [COLUMN_BITS-1:0] combined_min;
+  logic [COLUMN_BITS-1:0] combined_max;
   logic         sum_clk;
 
   // record
@@ -82,9 +98,9 @@ module fbd_label_scan (
   logic [7:0]   record_label;
   logic         record_single;
   logic [11:0]  record_area;
-  logic [9:0]   record_min;
-  logic [9:0]   record_max;
-  logic [15:0]  sequence_number;
+  logic [COLUMN_BITS-1:0] record_min;
+  logic [COLUMN_BITS-1:0] record_max;
+  logic [ROW_BITS-1:0]    sequence_number;
   logic         record_above;
   logic         release_ready;
   logic         release_owns_bank;
@@ -246,8 +262,8 @@ module fbd_label_scan (
   // GROUP SUM
   assign arrive      = flight_valid[2];
   assign arrive_area = read_data[11:0];
-  assign arrive_min  = read_data[21:12];
-  assign arrive_max  = read_data[31:22];
+  assign arrive_min  = read_data[COLUMN_BITS+11:12];
+  assign arrive_max  = read_data[2*COLUMN_BITS+11:COLUMN_BITS+12];
 
   assign area_total    = 13'(sum_area) + 13'(arrive_area);
   assign combined_area = flight_first[2] ? arrive_area : (area_total[12] ? 12'hfff : area_total[11:0]);
@@ -322,7 +338,7 @@ module fbd_label_scan (
         record_pushed <= 1'b1;
       end
       if (push) begin
-        sequence_number <= sequence_number + 16'd1;
+        sequence_number <= sequence_number + ROW_BITS'(1);
       end
       record_pulse <= push;
     end

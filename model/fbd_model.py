@@ -3,15 +3,13 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-COLUMNS = 1024
-BEATS = 512
-LATENCY = 19
 SPAN = 5
 LABELS = 255
 SEGMENT_BITS = 178
 CONFIG_BITS = 130
 STATUS_BITS = 48
 COUNTER_MAX = 0xFFFF
+AREA_MAX = 4095
 
 # Times are integer picoseconds. Core edge n is at (n + 1) * CORE_PERIOD and ring edge i at
 # (i + 1) * RING_PERIOD + RING_OFFSET; inputs change half a period after an edge.
@@ -24,7 +22,6 @@ RING_OFFSET = 3000
 RING_RESET_SETTLE = 500000
 ERROR_COUNT_DELAY = 20
 LABEL_COUNT_DELAY = 40
-JUDGE_BOUND = 1200
 JUDGE_PROMISE = 600
 PROMISE_RUNS = 64
 RECORD_LEAVE = 40
@@ -82,6 +79,48 @@ def set_core_period(period):
 
 
 set_core_period(NOMINAL_CORE_PERIOD)
+
+
+# LEVELS
+
+@dataclass(frozen=True)
+class Level:
+    beats: int                  # beats of a full row, two pixels each
+    column_bits: int            # minimum and maximum column fields of a record
+    row_bits: int               # result row and sequence number fields of a record
+    latency: int                # edges from input beat k + SPAN of row r + 1 to result beat k of row r
+    judge_bound: int            # cycles after a closing row ends by which its blobs are judged, outside the promise
+    promise_rows: int           # result rows above the closing row that the queued-row field reaches under the promise
+
+
+LEVELS = {
+    "fbd": Level(beats=512, column_bits=10, row_bits=16, latency=19, judge_bound=1200, promise_rows=2),
+    "fbd_2048": Level(beats=1024, column_bits=11, row_bits=15, latency=19, judge_bound=2400, promise_rows=1),
+}
+
+
+def set_level(name):
+    """Row length, record layout and latency of a level."""
+    global LEVEL, BEATS, COLUMNS, LATENCY, JUDGE_BOUND, ROW_MASK
+    LEVEL = LEVELS[name]
+    BEATS = LEVEL.beats
+    COLUMNS = 2 * LEVEL.beats
+    LATENCY = LEVEL.latency
+    JUDGE_BOUND = LEVEL.judge_bound
+    ROW_MASK = (1 << LEVEL.row_bits) - 1
+
+
+set_level("fbd")
+
+
+def record_fields(area, first, last):
+    return min(area, AREA_MAX) | first << 12 | last << (12 + LEVEL.column_bits)
+
+
+def record_line(record):
+    """A line of records.hex: the record's fields, the row bounds in its row and sequence fields, the epoch."""
+    row = 12 + 2 * LEVEL.column_bits
+    return record.fields | record.row_low << row | record.row_high << (row + LEVEL.row_bits) | record.epoch << 64
 
 
 class ModelError(Exception):
@@ -754,7 +793,8 @@ def label_epoch(epoch, results, ready_prefix):
             # short result rows leave the scan few free cycles, so each one restarts the bound
             judge_high = end_cycle + JUDGE_BOUND
             for _ in range(200):
-                base = max([end_cycle] + [cycle for cycle in short_ends if end_cycle < cycle <= judge_high])
+                latest = bisect.bisect_right(short_ends, judge_high) - 1
+                base = max(end_cycle, short_ends[latest]) if latest >= 0 else end_cycle
                 waiting = low_cycles(ready_prefix, end_cycle, judge_high + 1) if blockable else 0
                 extended = base + JUDGE_BOUND + waiting
                 if extended == judge_high:
@@ -766,7 +806,7 @@ def label_epoch(epoch, results, ready_prefix):
 
         # min_area: the closing row's, replaced at each later row end that judging may wait for
         areas = [result.config.min_area]
-        for later in complete[position + 1:]:
+        for later in complete[position + 1:] if closing else []:
             later_end = later.cycles[-1]
             if later_end > judge_high:
                 break
@@ -781,15 +821,15 @@ def label_epoch(epoch, results, ready_prefix):
             open_labels -= blob.labels
             closures.append(Closure(free_low, free_high, blob.labels))
             kept = [blob.area > area for area in areas]
-            if blob.area > 4095 and max(areas) >= 4095:
+            if blob.area > AREA_MAX and max(areas) >= AREA_MAX:
                 raise ModelError(f"epoch {epoch.index} row {result.number}: area {blob.area} against min_area 4095")
             if any(kept) != all(kept):
                 raise ModelError(f"epoch {epoch.index} row {result.number}: min_area of the judging row is open "
                                  f"(area {blob.area}, values {areas})")
             if all(kept):
-                fields = min(blob.area, 4095) | blob.first << 12 | blob.last << 22
-                records.append(Record(fields, result.number & 0xFFFF,
-                                      (result.number + 2) & 0xFFFF if promised else 0xFFFF,
+                fields = record_fields(blob.area, blob.first, blob.last)
+                records.append(Record(fields, result.number & ROW_MASK,
+                                      (result.number + LEVEL.promise_rows) & ROW_MASK if promised else ROW_MASK,
                                       epoch.index, free_low, free_high, areas))
                 queued.append((end_cycle - 2, judge_high))
                 queued_lows.append(end_cycle - 2)

@@ -1,3 +1,4 @@
+import argparse
 import copy
 import os
 import random
@@ -6,11 +7,10 @@ import sys
 import numpy as np
 
 import fbd_model as model
-from fbd_model import (BEATS, COLUMNS, SEGMENT_BITS, UNCERTAIN, Config, CoreWord,
-                       RingWord, core_time, ring_cycle_at, ring_time)
+from fbd_model import (SEGMENT_BITS, UNCERTAIN, Config, CoreWord, RingWord, core_time, ring_cycle_at,
+                       ring_time)
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
-CASES = os.path.join(ROOT, "tests", "cases")
 
 
 # STIMULUS BUILDER
@@ -52,7 +52,8 @@ class Case:
     def beat(self, hi, lo, start=0):
         self.word(hi_data=hi, hi_valid=1, hi_user=start, lo_data=lo, lo_valid=1, lo_user=start)
 
-    def row(self, hi, lo, gaps=None, beats=BEATS):
+    def row(self, hi, lo, gaps=None, beats=None):
+        beats = model.BEATS if beats is None else beats
         words_hi = pack_row(hi)
         words_lo = pack_row(lo)
         for index in range(beats):
@@ -178,9 +179,9 @@ class Case:
 
 def pack_row(pixels):
     pixels = np.asarray(pixels, dtype=np.int64)
-    if pixels.shape != (COLUMNS,) or pixels.min() < 0 or pixels.max() > 4095:
-        raise model.ModelError("row must hold 1024 pixels of 12 bits")
-    return [int(pixels[2 * beat]) | int(pixels[2 * beat + 1]) << 12 for beat in range(BEATS)]
+    if pixels.shape != (model.COLUMNS,) or pixels.min() < 0 or pixels.max() > 4095:
+        raise model.ModelError(f"row must hold {model.COLUMNS} pixels of 12 bits")
+    return [int(pixels[2 * beat]) | int(pixels[2 * beat + 1]) << 12 for beat in range(model.BEATS)]
 
 
 def config_bits(config):
@@ -207,8 +208,8 @@ def run_length(values):
     return lines
 
 
-def write_case(case, expected):
-    folder = os.path.join(CASES, case.name)
+def write_case(case, expected, cases):
+    folder = os.path.join(cases, case.name)
     os.makedirs(folder, exist_ok=True)
 
     core_values = []
@@ -253,7 +254,7 @@ def write_case(case, expected):
     with open(os.path.join(folder, "records.hex"), "w") as out:
         out.write(f"{len(expected.records):x}\n")
         for record in expected.records:
-            out.write(f"{record.fields | record.row_low << 32 | record.row_high << 48 | record.epoch << 64:x}\n")
+            out.write(f"{model.record_line(record):x}\n")
     with open(os.path.join(folder, "head.hex"), "w") as out:
         for number in (len(core_lines), len(case.core), len(ring_lines), len(case.ring),
                        len(expected.readbacks), len(expected.records), int(case.figure), model.CORE_PERIOD):
@@ -261,13 +262,14 @@ def write_case(case, expected):
     return len(core_lines), len(ring_lines)
 
 
-def summary(case, expected, lines):
+def summary(case, expected, lines, cases):
     rows = sum(len(epoch.rows) for epoch in expected.epochs)
     errors = sum(len(epoch.errors) for epoch in expected.epochs)
     lost = sum(len(items) for items in expected.lost.values())
     groups = len({value[3] for value in expected.px.values() if value[3]})
     flags = sum(int(result.flags.sum()) for results in expected.results.values() for result in results)
-    size = sum(os.path.getsize(os.path.join(CASES, case.name, name)) for name in os.listdir(os.path.join(CASES, case.name)))
+    folder = os.path.join(cases, case.name)
+    size = sum(os.path.getsize(os.path.join(folder, name)) for name in os.listdir(folder))
     return (f"{case.name:10} core {len(case.core):7} x {model.CORE_PERIOD / 1000:.2f} ns ({lines[0]} lines)  ring {len(case.ring):6}  "
             f"epochs {len(expected.epochs)}  rows {rows:4}  results {len(expected.px):6}  flags {flags:6}  "
             f"records {len(expected.records):4}  lost {lost:4}  errors {errors:3}  reads {len(expected.readbacks):3}  "
@@ -290,7 +292,7 @@ def mask_rows(mask, high=200, low=20, thickness=100):
     rows = []
     for line in mask:
         zeff = np.where(line, high, low)
-        rows.append(direct_row(zeff, np.full(COLUMNS, thickness)))
+        rows.append(direct_row(zeff, np.full(model.COLUMNS, thickness)))
     return rows
 
 
@@ -314,20 +316,20 @@ class Conveyor:
         self.products = []
         for _ in range(products):
             centre_row = numbers.uniform(-4, rows + 4)
-            centre_column = numbers.uniform(40, COLUMNS - 40)
+            centre_column = numbers.uniform(40, model.COLUMNS - 40)
             self.products.append((centre_row, centre_column, numbers.uniform(4, 14),
                                   numbers.uniform(30, 160), numbers.uniform(30, 190)))
         self.bodies = []
         for _ in range(bodies):
             row = numbers.uniform(0, max(1, rows - 4))
-            column = numbers.uniform(20, COLUMNS - 20)
+            column = numbers.uniform(20, model.COLUMNS - 20)
             self.bodies.append((row, column, numbers.uniform(0.8, 2.2), numbers.uniform(150, 500),
                                 numbers.choice([1.6, 2.0, 2.5, 3.0])))
 
     def row(self, number):
-        columns = np.arange(COLUMNS)
-        high = np.full(COLUMNS, 40.0)
-        low = np.full(COLUMNS, 50.0)
+        columns = np.arange(model.COLUMNS)
+        high = np.full(model.COLUMNS, 40.0)
+        low = np.full(model.COLUMNS, 50.0)
         for centre_row, centre_column, half_rows, half_columns, thickness in self.products:
             distance = ((number - centre_row) / half_rows) ** 2 + ((columns - centre_column) / half_columns) ** 2
             profile = np.where(distance < 1, thickness * np.sqrt(np.clip(1 - distance, 0, 1)), 0)
@@ -338,8 +340,8 @@ class Conveyor:
             inside = np.where(distance <= radius, strength * (1.2 - 0.4 * distance / radius), 0)
             high += inside
             low += ratio * inside
-        high += self.numbers.normal(0, 2.5, COLUMNS)
-        low += self.numbers.normal(0, 2.5, COLUMNS)
+        high += self.numbers.normal(0, 2.5, model.COLUMNS)
+        low += self.numbers.normal(0, 2.5, model.COLUMNS)
         high = np.clip(np.rint(high), 0, 4095).astype(np.int64)
         low = np.clip(np.rint(low), 0, 4095).astype(np.int64)
         # the low-energy detector sees column c at column c + shift
@@ -372,8 +374,9 @@ def workload_130():
 workload_130.core_period = 7690
 
 
-def random_gaps(case, probability, longest=4, first=0, last=BEATS):
-    gaps = np.zeros(BEATS, dtype=np.int64)
+def random_gaps(case, probability, longest=4, first=0, last=None):
+    last = model.BEATS if last is None else last
+    gaps = np.zeros(model.BEATS, dtype=np.int64)
     for index in range(max(1, first), last):
         if case.random.random() < probability:
             gaps[index] = case.random.randint(1, longest)
@@ -396,22 +399,22 @@ def gaps():
     row(random_gaps(case, 0.3))
 
     # gaps between the first beats of a row hold back the previous row's results
-    gaps = np.zeros(BEATS, dtype=np.int64)
+    gaps = np.zeros(model.BEATS, dtype=np.int64)
     gaps[1:7] = [1, 7, 2, 40, 3, 1]
     row(gaps)
 
     # gaps among the last beats, then a long pause between rows
-    gaps = np.zeros(BEATS, dtype=np.int64)
+    gaps = np.zeros(model.BEATS, dtype=np.int64)
     gaps[505:512] = [3, 1, 9, 2, 5, 1, 17]
     row(gaps)
     case.idle(1000)
     row(random_gaps(case, 0.2, 30))
 
     # a long pause inside a row
-    gaps = np.zeros(BEATS, dtype=np.int64)
+    gaps = np.zeros(model.BEATS, dtype=np.int64)
     gaps[256] = 300
     row(gaps)
-    row(np.ones(BEATS, dtype=np.int64))
+    row(np.ones(model.BEATS, dtype=np.int64))
 
     # the input stops after a row and comes back much later
     row()
@@ -434,7 +437,7 @@ def gaps():
     for _ in range(6):
         case.idle(case.random.randint(0, 8))
         row(random_gaps(case, case.random.choice([0.0, 0.02, 0.3]), case.random.choice([1, 5, 20])))
-    gaps = np.zeros(BEATS, dtype=np.int64)
+    gaps = np.zeros(model.BEATS, dtype=np.int64)
     gaps[1:6] = [30, 30, 30, 30, 30]
     row(gaps)
     case.idle(2500)
@@ -443,7 +446,7 @@ def gaps():
     return case, None
 
 
-def next_set(case, config, row_length=BEATS):
+def next_set(case, config):
     """Load config during the row that starts now so that the row after it carries config."""
     start = case.now
     update = ring_cycle_at(core_time(start) + 2 * model.CORE_PERIOD) + SEGMENT_BITS + 1
@@ -462,8 +465,8 @@ def coreg():
     plan.append((base.replace(delay=1, shift=-5), False))
 
     def row():
-        hi = case.numbers.integers(0, 1021, COLUMNS)
-        lo = case.numbers.integers(1, 256, COLUMNS)
+        hi = case.numbers.integers(0, 1021, model.COLUMNS)
+        lo = case.numbers.integers(1, 256, model.COLUMNS)
         case.row(hi, lo)
 
     case.start(plan[0][0])
@@ -484,7 +487,7 @@ def coreg():
 def arithmetic_sets(case):
     sets = []
     pairs = []
-    sweep = np.arange(COLUMNS)
+    sweep = np.arange(model.COLUMNS)
 
     # rounding of the thickness code and Zeff ties at odd H
     sets.append(Config.of(c0=1, a1=1, b2=16))
@@ -522,7 +525,7 @@ def arithmetic_sets(case):
     pairs.append((sweep % 520, 16 * multiple - 1))
     # saturated and vanishing quotients
     sets.append(Config.of(c0=1024, c1=1024, a0=2047, a1=2047, a2=2047, b2=1))
-    sums = np.array([254, 255, 256, 257, 511, 512, 513, 1023, 1024, 8190] * 103)[:COLUMNS]
+    sums = np.array([254, 255, 256, 257, 511, 512, 513, 1023, 1024, 8190] * 103)[:model.COLUMNS]
     pairs.append((sums // 2, np.clip(sums - sums // 2, 0, 4095)))
     sets.append(Config.of(c0=-1024, c1=2047, a2=1, b0=2047, b1=2047, b2=2047))
     pairs.append(None)
@@ -538,13 +541,13 @@ def arithmetic_sets(case):
     rows = []
     for config, pair in zip(sets, pairs):
         if pair is None:
-            extremes = case.numbers.choice([0, 1, 2, 2047, 2048, 4094, 4095], COLUMNS)
-            spread = case.numbers.integers(0, 4096, COLUMNS)
-            pick = case.numbers.random(COLUMNS) < 0.3
+            extremes = case.numbers.choice([0, 1, 2, 2047, 2048, 4094, 4095], model.COLUMNS)
+            spread = case.numbers.integers(0, 4096, model.COLUMNS)
+            pick = case.numbers.random(model.COLUMNS) < 0.3
             low = np.where(pick, extremes, spread)
-            pick = case.numbers.random(COLUMNS) < 0.3
-            high = np.where(pick, case.numbers.choice([0, 1, 2, 2047, 2048, 4094, 4095], COLUMNS),
-                            case.numbers.integers(0, 4096, COLUMNS))
+            pick = case.numbers.random(model.COLUMNS) < 0.3
+            high = np.where(pick, case.numbers.choice([0, 1, 2, 2047, 2048, 4094, 4095], model.COLUMNS),
+                            case.numbers.integers(0, 4096, model.COLUMNS))
             pair = (low, high)
         rows.append((np.asarray(pair[0], dtype=np.int64), np.asarray(pair[1], dtype=np.int64)))
     return sets, rows
@@ -575,20 +578,20 @@ def arith():
             case.wait_certain()
             next_set(case, following)
             median = following
-        zeff = case.numbers.integers(0, 64, COLUMNS)
-        high = case.numbers.random(COLUMNS) < 0.05
-        zeff = np.where(high, case.numbers.integers(64, 256, COLUMNS), zeff)
+        zeff = case.numbers.integers(0, 64, model.COLUMNS)
+        high = case.numbers.random(model.COLUMNS) < 0.05
+        zeff = np.where(high, case.numbers.integers(64, 256, model.COLUMNS), zeff)
         case.wait_certain()
-        case.row(*direct_row(zeff, np.full(COLUMNS, 100)))
+        case.row(*direct_row(zeff, np.full(model.COLUMNS, 100)))
     case.wait_certain()
-    case.row(*direct_row(np.zeros(COLUMNS), np.zeros(COLUMNS)))
+    case.row(*direct_row(np.zeros(model.COLUMNS), np.zeros(model.COLUMNS)))
     case.finish()
     return case, None
 
 
 class Mask:
     def __init__(self, rows):
-        self.cells = np.zeros((rows, COLUMNS), dtype=bool)
+        self.cells = np.zeros((rows, model.COLUMNS), dtype=bool)
 
     def dot(self, row, column):
         self.cells[row, column] = True
@@ -753,7 +756,7 @@ def pressure():
     case.finish(2500)
 
     # blob_ready low from the end of result row 13, where the 40 blobs close, for 110 cycles
-    closing = starts[14] + BEATS - 1 + 5 + model.LATENCY
+    closing = starts[14] + model.BEATS - 1 + 5 + model.LATENCY
     for cycle in range(closing - 4, closing + 106):
         case.core[cycle].ready = 0
     for cycle in range(starts[17], starts[27]):
@@ -811,7 +814,7 @@ def reuse():
     case.finish(2500)
 
     # the queue fills as the V shapes close and then takes a record at random cycles while the line merges
-    closing = starts[merging + 3] + BEATS - 1 + 5 + model.LATENCY
+    closing = starts[merging + 3] + model.BEATS - 1 + 5 + model.LATENCY
     for cycle in range(closing - 4, closing + 60):
         case.core[cycle].ready = 0
     for cycle in range(closing + 60, closing + 300):
@@ -850,7 +853,7 @@ def held_queue(case):
     for number, image in enumerate(mask_rows(mask.cells)):
         case.idle(pauses[number])
         if number == 3:
-            case.configure_at(second, ring_cycle_at(core_time(case.now + BEATS // 2)))
+            case.configure_at(second, ring_cycle_at(core_time(case.now + model.BEATS // 2)))
         starts.append(case.now)
         case.row(*image)
 
@@ -870,7 +873,7 @@ def config():
     scene = Conveyor(case.numbers, 400, products=120, bodies=200)
     rows = iter(range(400))
 
-    def row(gaps=None, beats=BEATS):
+    def row(gaps=None, beats=model.BEATS):
         case.row(*scene.row(next(rows)), gaps=gaps, beats=beats)
 
     first = conveyor_set(case)
@@ -951,7 +954,7 @@ def config():
     case.wait_pending(DIRECT.replace(min_area=areas[0]))
     begin = case.now + 120
     for pair in range(1, len(areas)):
-        middle = begin + (2 * pair - 1) * (BEATS + spacing) + BEATS // 2
+        middle = begin + (2 * pair - 1) * (model.BEATS + spacing) + model.BEATS // 2
         case.configure_at(DIRECT.replace(min_area=areas[pair]), ring_cycle_at(core_time(middle)))
     case.idle_until(begin)
     for number, image in enumerate(images):
@@ -1048,14 +1051,14 @@ def protocol():
 
     # long row: the 513th beat is counted once and dropped with the beats after it
     hi, lo = words()
-    for index in range(BEATS + 3):
-        case.beat(hi[index % BEATS], lo[index % BEATS], int(index == 0))
+    for index in range(model.BEATS + 3):
+        case.beat(hi[index % model.BEATS], lo[index % model.BEATS], int(index == 0))
     case.idle(20)
     good(2)
     read()
 
     # missing row start after a complete row
-    partial(BEATS, start=False)
+    partial(model.BEATS, start=False)
     good(2)
 
     # a row start after 300 beats at full rate ends the row at once
@@ -1065,7 +1068,7 @@ def protocol():
 
     # valids apart inside a row: that cycle carries no beat and the row goes on
     hi, lo = words()
-    for index in range(BEATS):
+    for index in range(model.BEATS):
         if index == 100:
             case.word(hi_data=hi[index], hi_valid=1, lo_data=lo[index], lo_valid=0)
         else:
@@ -1081,13 +1084,13 @@ def protocol():
     # row start flags apart on the first beat, then the rest of that row
     hi, lo = words()
     case.word(hi_data=hi[0], hi_valid=1, hi_user=1, lo_data=lo[0], lo_valid=1, lo_user=0)
-    for index in range(1, BEATS):
+    for index in range(1, model.BEATS):
         case.beat(hi[index], lo[index])
     good(2)
 
     # row start flags apart inside a row: the beat is dropped and the row goes on
     hi, lo = words()
-    for index in range(BEATS):
+    for index in range(model.BEATS):
         if index == 333:
             case.word(hi_data=hi[index], hi_valid=1, hi_user=0, lo_data=lo[index], lo_valid=1, lo_user=1)
         else:
@@ -1097,7 +1100,7 @@ def protocol():
 
     # one beat lost at full rate: the row ends one beat short at the next row start, and that row is kept
     lost_row = case.now
-    partial(BEATS, skip=200)
+    partial(model.BEATS, skip=200)
     good()
     good(2)
 
@@ -1132,7 +1135,7 @@ def protocol():
         # the lost beat's row must be 511 beats, and blobs must reach the columns that a +8 shift still reads
         rows = expected.epochs[0].rows
         index = next(index for index, row in enumerate(rows) if row.start == lost_row)
-        if len(rows[index].cycles) != BEATS - 1 or rows[index + 1].start != lost_row + BEATS:
+        if len(rows[index].cycles) != model.BEATS - 1 or rows[index + 1].start != lost_row + model.BEATS:
             raise model.ModelError(f"{case.name}: the lost beat's row is not 511 beats at full rate")
         for result in expected.results[0][index - 1:index + 2]:
             if not result.flags[1008:2 * result.length].any():
@@ -1141,7 +1144,7 @@ def protocol():
 
 
 def random_pixels(case):
-    return case.numbers.integers(0, 4096, COLUMNS), case.numbers.integers(0, 4096, COLUMNS)
+    return case.numbers.integers(0, 4096, model.COLUMNS), case.numbers.integers(0, 4096, model.COLUMNS)
 
 
 def resets():
@@ -1151,7 +1154,7 @@ def resets():
     first = conveyor_set(case)
     case.start(first)
 
-    def row(beats=BEATS):
+    def row(beats=model.BEATS):
         case.row(*scene.row(next(numbers)), beats=beats)
 
     def catch_up():
@@ -1172,7 +1175,7 @@ def resets():
     case.word(hi_valid=1, lo_valid=0)
     case.word(hi_valid=0, lo_valid=1)
     case.word(hi_valid=1, lo_valid=0)
-    for index in range(206, BEATS):
+    for index in range(206, model.BEATS):
         case.beat(words_hi[index], words_lo[index])
     case.wait_pending(first)
     row()
@@ -1268,7 +1271,7 @@ def resets():
 
 
 def dots(case, mask, row, count, spacing=4):
-    for column in case.random.sample(range(2, COLUMNS - 2, spacing), count):
+    for column in case.random.sample(range(2, model.COLUMNS - 2, spacing), count):
         mask.dot(row, column)
 
 
@@ -1296,13 +1299,13 @@ def status():
     for row in range(0, 8):
         dots(case, mask, row, 20)
         if row % 3 == 0:
-            for column in case.random.sample(range(3, COLUMNS - 3, 9), 8):
+            for column in case.random.sample(range(3, model.COLUMNS - 3, 9), 8):
                 mask.dot(row + 1, column + 1)
     for column in range(0, 900, 3):
         mask.vertical(column, 10, 13)
     for row in range(17, 26):
         dots(case, mask, row, 25)
-        for column in case.random.sample(range(3, COLUMNS - 3, 11), 10):
+        for column in case.random.sample(range(3, model.COLUMNS - 3, 11), 10):
             mask.dot(row, column)
             mask.dot(row, column + 1)
     images = mask_rows(mask.cells)
@@ -1370,7 +1373,7 @@ def random_mix():
             # a protocol error of some kind
             hi, lo = (pack_row(part) for part in image())
             kind = case.random.randint(0, 5)
-            length = case.random.randint(1, BEATS)
+            length = case.random.randint(1, model.BEATS)
             case.wait_certain()
             for index in range(length):
                 if kind == 0 and index == length // 2:
@@ -1440,10 +1443,10 @@ def random_mix():
 
 def noisy_row(case):
     """Zeff codes 0 to 31 with a few from 64 up, and random thickness codes, under DIRECT."""
-    zeff = case.numbers.integers(0, 32, COLUMNS)
-    high = case.numbers.random(COLUMNS) < 0.02
-    zeff = np.where(high, case.numbers.integers(64, 256, COLUMNS), zeff)
-    return direct_row(zeff, case.numbers.integers(0, 300, COLUMNS))
+    zeff = case.numbers.integers(0, 32, model.COLUMNS)
+    high = case.numbers.random(model.COLUMNS) < 0.02
+    zeff = np.where(high, case.numbers.integers(64, 256, model.COLUMNS), zeff)
+    return direct_row(zeff, case.numbers.integers(0, 300, model.COLUMNS))
 
 
 def short_shapes(mask):
@@ -1522,7 +1525,7 @@ ROW_END_FLAGGED = ((2, 1023), (2, 703), (7, 599), (12, 1021), (16, 1022), (17, 1
 
 def lost_beat_row(case, image, length, lost):
     """A row that lost one beat at full rate: an idle cycle in its place and the next row start right after."""
-    gaps = np.zeros(BEATS, dtype=np.int64)
+    gaps = np.zeros(model.BEATS, dtype=np.int64)
     gaps[lost] = 1
     case.row(*image, gaps=gaps, beats=length)
 
@@ -1559,7 +1562,7 @@ def short_rows():
     case.wait_pending(lost)
     for number in range(7):
         if number in (1, 4):
-            lost_beat_row(case, noisy_row(case), BEATS - 1, 97 if number == 1 else 511)
+            lost_beat_row(case, noisy_row(case), model.BEATS - 1, 97 if number == 1 else 511)
         else:
             case.row(*noisy_row(case))
     case.settle()
@@ -1718,13 +1721,13 @@ def short_rows():
 
 def dark_row(case):
     """Zeff code 0 everywhere, so no pixel flags, and thickness codes that show the coefficients."""
-    return np.zeros(COLUMNS, dtype=np.int64), case.numbers.integers(0, 300, COLUMNS)
+    return np.zeros(model.COLUMNS, dtype=np.int64), case.numbers.integers(0, 300, model.COLUMNS)
 
 
 def threshold_row(case):
     """Column 1 flags only under a Zeff threshold of 10, column 3 only under a thickness threshold of 10."""
-    zeff = case.numbers.integers(15, 25, COLUMNS)
-    thickness = np.full(COLUMNS, 100)
+    zeff = case.numbers.integers(15, 25, model.COLUMNS)
+    thickness = np.full(model.COLUMNS, 100)
     zeff[:4] = (20, 45, 20, 61)
     thickness[2:4] = 50
     return direct_row(zeff, thickness)
@@ -1739,7 +1742,7 @@ def ratio():
     def catch_up():
         case.ring_idle_until(max(case.ring_now, ring_cycle_at(core_time(case.now)) + 1))
 
-    def row(length=BEATS):
+    def row(length=model.BEATS):
         case.row(*noisy_row(case), beats=length)
 
     # each row starts as soon as its set must be pending
@@ -1812,8 +1815,8 @@ def collisions():
     def row(length):
         # thickness codes show the lo pixels paired from the row before, and columns 0 and 1 differ from every
         # earlier row's, so a word read from the macro instead of the write in flight gives other codes
-        zeff = case.numbers.integers(0, 32, COLUMNS)
-        low = case.numbers.integers(1, 256, COLUMNS)
+        zeff = case.numbers.integers(0, 32, model.COLUMNS)
+        low = case.numbers.integers(1, 256, model.COLUMNS)
         while (low[0], low[1]) in used or low[0] == low[1]:
             low[:2] = case.numbers.integers(1, 256, 2)
         used.append((low[0], low[1]))
@@ -1841,8 +1844,8 @@ def overhang():
     case = Case("overhang", 27)
     config = DIRECT.replace(min_area=0)
     case.start(config)
-    rows = [case.numbers.integers(20, 31, COLUMNS) for _ in range(7)]
-    thickness = np.full(COLUMNS, 100)
+    rows = [case.numbers.integers(20, 31, model.COLUMNS) for _ in range(7)]
+    thickness = np.full(model.COLUMNS, 100)
 
     # Result beat 99 of the 100-beat row 2: its window holds columns 200 and 201 of row 1, which lie past the
     # centre row's end but inside the row above. Row 1's Zeff rises there, and those two entries keep the median
@@ -1870,7 +1873,7 @@ def overhang():
             thickness_codes, zeff, median = result.codes
             above = results[number - 1].codes[1]
             newest = results[number + 1].codes[1]
-            padded = np.where(np.arange(COLUMNS) < end, above, 0)
+            padded = np.where(np.arange(model.COLUMNS) < end, above, 0)
             held = np.concatenate([above[:end], above[end - 2:end], above[end + 2:]])
             for other in (padded, held):
                 flags = model.detect(zeff, model.medians(other, zeff, newest), thickness_codes, result.config)
@@ -1889,15 +1892,15 @@ def features():
     # row and its first run of the next are written to M4 back to back. A dot of another label on the next row's
     # second, third, fourth or fifth beat ends that first run one to four cycles after the row end's write. The
     # row below the full one has no dot, since the full row would hold its median high.
-    mask.horizontal(1, 0, COLUMNS - 1)
+    mask.horizontal(1, 0, model.COLUMNS - 1)
     mask.dot(2, 0)
-    mask.dot(2, COLUMNS - 1)
+    mask.dot(2, model.COLUMNS - 1)
     ladder = (((0,), 2), ((0,), 6), ((0, 1), 3), ((0, 1), 7), ((0,), 4), ((0,), 8), ((0, 1), 5), ((0,), 9))
     for offset, (columns, dot) in enumerate(ladder):
         row = 3 + offset
         for column in columns:
             mask.dot(row, column)
-        mask.dot(row, COLUMNS - 1)
+        mask.dot(row, model.COLUMNS - 1)
         mask.dot(row, dot)
     for hi, lo in mask_rows(mask.cells):
         case.row(hi, lo)
@@ -1906,7 +1909,7 @@ def features():
     def check(case, expected):
         check_flags(case, expected, mask.cells[:-1])
         areas = sorted(record.fields & 0xFFF for record in expected.records)
-        ladder_area = COLUMNS + 2 + sum(len(columns) + 1 for columns, _ in ladder)
+        ladder_area = model.COLUMNS + 2 + sum(len(columns) + 1 for columns, _ in ladder)
         if areas != [1] * len(ladder) + [ladder_area]:
             raise model.ModelError(f"{case.name}: records of areas {areas}")
     return case, check
@@ -2009,9 +2012,518 @@ BUILDERS = [workload, gaps, coreg, arith, labels, pressure, reuse, config, proto
             short_rows, ratio, workload_130, collisions, overhang, features, handshake, reset_word0]
 
 
-def main(names):
-    for builder in BUILDERS:
-        if names and builder.__name__ not in names:
+# CASES OF THE 2,048-PIXEL LEVEL
+
+def workload_2048():
+    case = Case("workload", 51)
+    case.figure = True
+    case.start(CONVEYOR)
+    scene = Conveyor(case.numbers, 24, products=9, bodies=20, shift=3)
+    for number in range(24):
+        case.row(*scene.row(number))
+    case.finish()
+    return case, None
+
+
+def record_set(expected):
+    width = model.LEVEL.column_bits
+    return {(record.fields & 0xFFF, (record.fields >> 12) & ((1 << width) - 1), record.fields >> (12 + width))
+            for record in expected.records}
+
+
+def column_shapes(mask):
+    # the two lanes of beats 511 and 512 in one blob, and column 1024 alone
+    mask.vertical(1023, 1, 4)
+    mask.vertical(1024, 1, 4)
+    mask.dot(2, 1030)
+
+    # links across the word boundary to the north-east and to the north-west
+    mask.diagonal(7, 1019, 8, 1)
+    mask.diagonal(7, 1032, 8, -1)
+
+    # the first and last columns of the row
+    mask.horizontal(1, 0, 2)
+    mask.vertical(2047, 1, 3)
+    mask.horizontal(4, 2045, 2047)
+    mask.horizontal(9, 1500, 1502)
+    mask.dot(10, 1501)
+
+    # a run across a whole row, alone
+    mask.horizontal(17, 0, model.COLUMNS - 1)
+
+    # three whole rows joined at column 2047, above the 4095-pixel limit
+    for row in (21, 24, 27):
+        mask.horizontal(row, 0, model.COLUMNS - 1)
+    mask.vertical(model.COLUMNS - 1, 21, 27)
+
+    # a run from column 1023 to the end, and one that ends at column 1024
+    mask.horizontal(31, 1023, model.COLUMNS - 1)
+    mask.horizontal(34, 3, 1024)
+
+
+COLUMN_RECORDS = {(8, 1023, 1024), (1, 1030, 1030), (3, 0, 2), (6, 2045, 2047), (4, 1500, 1502),
+                  (2048, 0, 2047), (4095, 0, 2047), (1025, 1023, 2047), (1022, 3, 1024)}
+
+
+def median_edges(case):
+    """Zeff codes 0 to 63 with high codes near columns 0, 1023, 1024 and 2047, so flags there depend on the median."""
+    zeff = case.numbers.integers(0, 64, model.COLUMNS)
+    for first in (0, 1021, model.COLUMNS - 3):
+        width = 3 if first != 1021 else 5
+        zeff[first:first + width] = case.numbers.integers(40, 256, width)
+    return direct_row(zeff, np.full(model.COLUMNS, 100))
+
+
+def columns_2048():
+    case = Case("columns", 52)
+    case.start(DIRECT.replace(min_area=0))
+    mask = Mask(38)
+    column_shapes(mask)
+    for hi, lo in mask_rows(mask.cells):
+        case.row(hi, lo)
+    for _ in range(6):
+        case.row(*median_edges(case))
+    case.row(*direct_row(np.zeros(model.COLUMNS), np.zeros(model.COLUMNS)))
+    case.finish()
+
+    def check(case, expected):
+        check_flags(case, expected, mask.cells[:-1])
+        missing = COLUMN_RECORDS - record_set(expected)
+        if missing:
+            raise model.ModelError(f"{case.name}: no records {sorted(missing)}")
+        results = expected.results[0][len(mask.cells):len(mask.cells) + 5]
+        for column in (0, 1023, 1024, 2047):
+            if not any(result.flags[column] for result in results):
+                raise model.ModelError(f"{case.name}: no flag at column {column} in the median rows")
+    return case, check
+
+
+def shifts_2048():
+    case = Case("shifts", 53)
+    base = Config.of(c0=1024, a1=1, b2=32, zeff_threshold=255)
+    shifts = (-8, 8, 0, -16, 15, -1, 1)
+    # a first row without delay, so that the first row with delay reads a whole previous row
+    plan = [base] + [base.replace(delay=1, shift=shift) for shift in shifts] + [base.replace(delay=0, shift=shift)
+                                                                                for shift in shifts]
+
+    def row():
+        case.row(case.numbers.integers(0, 1021, model.COLUMNS), case.numbers.integers(1, 256, model.COLUMNS))
+
+    case.start(plan[0])
+    for index, config in enumerate(plan):
+        case.wait_pending(config)
+        if index + 1 < len(plan):
+            next_set(case, plan[index + 1])
+        row()
+    case.wait_certain()
+    row()
+    case.finish()
+    return case, None
+
+
+def short_rows_2048():
+    case = Case("short_rows", 54)
+    first = DIRECT.replace(delay=1, shift=8, zeff_threshold=40, min_area=0)
+    second = DIRECT.replace(delay=0, shift=-8, zeff_threshold=50, thickness_threshold=40, min_area=0)
+    case.start(first)
+    beats = model.BEATS
+
+    def read():
+        case.read_status(max(case.ring_now, ring_cycle_at(core_time(case.now))) + 2)
+
+    # rows of every length back to back at full rate, both shifts and delays
+    lengths = (beats, beats, beats - 1, 1000, 513, 512, 511, 300, 9, 8, 7, 2, 1, beats, 3, 1, 600, beats, beats)
+    starts = []
+    for number, length in enumerate(lengths):
+        if number == 13:
+            case.configure_at(second, ring_cycle_at(core_time(case.now + 100)))
+        starts.append(case.now)
+        case.row(*noisy_row(case), beats=length)
+    case.settle()
+    read()
+
+    # one beat lost at full rate with a +8 shift and delay 1
+    lost = DIRECT.replace(delay=1, shift=8, zeff_threshold=30, min_area=0)
+    configure_now(case, lost)
+    case.wait_pending(lost)
+    for number in range(5):
+        if number in (1, 3):
+            lost_beat_row(case, noisy_row(case), beats - 1, 700 if number == 1 else beats - 1)
+        else:
+            case.row(*noisy_row(case))
+
+    # a pause after beat 512, and the rest of the row without a row start: no error on this level
+    hi, lo = (pack_row(part) for part in noisy_row(case))
+    paused = case.now
+    for index in range(beats):
+        if index == 512:
+            case.idle(40)
+        case.beat(hi[index], lo[index], int(index == 0))
+    case.row(*noisy_row(case))
+
+    # an over-long row: the beat after the last is counted once and dropped with the beats after it
+    hi, lo = (pack_row(part) for part in noisy_row(case))
+    for index in range(beats + 3):
+        case.beat(hi[index % beats], lo[index % beats], int(index == 0))
+    case.idle(20)
+    case.row(*noisy_row(case))
+    case.row(*noisy_row(case))
+
+    # a beat without row start after a whole row, and after a 512-beat row ended by a row start
+    hi, lo = (pack_row(part) for part in noisy_row(case))
+    for index in range(beats):
+        case.beat(hi[index], lo[index])
+    case.row(*noisy_row(case), beats=512)
+    case.row(*noisy_row(case))
+    case.idle(20)
+    case.row(*noisy_row(case))
+    case.idle(700)
+    read()
+    case.finish(1200)
+
+    def check(case, expected):
+        rows = expected.epochs[0].rows
+        seen = [len(row.cycles) for row in rows if row.start in starts]
+        if seen != list(lengths):
+            raise model.ModelError(f"{case.name}: rows of lengths {seen}")
+        index = next(index for index, row in enumerate(rows) if row.start == paused)
+        if len(rows[index].cycles) != beats:
+            raise model.ModelError(f"{case.name}: the paused row is not {beats} beats")
+        short = sum(1 for length in lengths[:-1] if length < beats)
+        if sum(len(epoch.errors) for epoch in expected.epochs) != short + 5:
+            raise model.ModelError(f"{case.name}: protocol errors other than the planned ones")
+    return case, check
+
+
+def pressure_2048():
+    case = Case("pressure", 55)
+    case.start(DIRECT.replace(min_area=0))
+    mask = Mask(43)
+
+    # 683 lines open at once on four rows: labels run out on every one of them
+    for column in range(0, model.COLUMNS, 3):
+        mask.vertical(column, 2, 5)
+
+    # 80 blobs that close on one row, then small blobs with blob_ready toggling
+    for column in range(10, 2000, 25):
+        mask.vertical(column, 9, 10)
+        mask.dot(10, column + 1)
+    for row in range(14, 21, 2):
+        for column in case.random.sample(range(5, 2040, 7), 40):
+            mask.dot(row, column)
+            if case.random.random() < 0.5:
+                mask.dot(row + 1, column + case.random.choice([-1, 0, 1]))
+
+    # 600 dots on one row: the last of them find no label
+    for column in range(0, 1800, 3):
+        mask.dot(24, column)
+
+    # an isolated full row with a dot every 8th column needs 256 labels, one with a dot every 9th 228
+    eighth = 31
+    ninth = 34
+    for column in range(0, model.COLUMNS, 8):
+        mask.dot(eighth, column)
+    for column in range(0, model.COLUMNS, 9):
+        mask.dot(ninth, column)
+
+    # 191 blobs close on a full row, and the full row after it opens 64 runs at its start, on the labels left free
+    closing = 38
+    for column in range(0, 764, 4):
+        mask.dot(closing - 1, column)
+    for run in range(64):
+        mask.horizontal(closing + 1, 16 * run, 16 * run + 2)
+
+    starts = []
+    for number, (hi, lo) in enumerate(mask_rows(mask.cells)):
+        if number in (ninth, closing - 1):
+            case.read_status(ring_cycle_at(core_time(case.now)) + 2)
+        starts.append(case.now)
+        case.row(hi, lo)
+    case.read_status(ring_cycle_at(core_time(case.now + 1200)))
+    case.finish(2500)
+
+    # blob_ready low from the end of result row 11, where the 80 blobs close, for 150 cycles
+    held = starts[12] + model.BEATS - 1 + model.SPAN + model.LATENCY
+    for cycle in range(held - 4, held + 146):
+        case.core[cycle].ready = 0
+    for cycle in range(starts[14], starts[23]):
+        case.core[cycle].ready = int(case.random.random() < 0.5)
+
+    def lost_between(expected, first, last):
+        return sum(1 for low, _ in expected.lost[0] if core_time(starts[first]) <= low < core_time(starts[last]))
+
+    def check(case, expected):
+        check_flags(case, expected, mask.cells[:-1])
+        if not expected.lost[0]:
+            raise model.ModelError(f"{case.name}: no labels lost")
+        if lost_between(expected, eighth - 3, eighth + 1) != 0 or lost_between(expected, eighth + 1, ninth) != 1:
+            raise model.ModelError(f"{case.name}: the row with a dot every 8th column does not lose exactly one label")
+        if lost_between(expected, ninth, len(starts) - 1) != 0:
+            raise model.ModelError(f"{case.name}: labels lost after the row with a dot every 9th column")
+        number = expected.results[0][closing].number
+        bound = [record for record in expected.records
+                 if record.row_low == number and record.row_high == number + model.LEVEL.promise_rows]
+        if len(bound) != 191 or model.count_runs(expected.results[0][closing + 1].flags) != 64:
+            raise model.ModelError(f"{case.name}: {len(bound)} records of the closing row under the queue bound")
+    return case, check
+
+
+def config_2048():
+    case = Case("config", 56)
+    scene = Conveyor(case.numbers, 120, products=40, bodies=70)
+    rows = iter(range(120))
+
+    def row(beats=None):
+        case.row(*scene.row(next(rows)), beats=beats)
+
+    case.start(conveyor_set(case))
+    row()
+
+    # updates near the start, the middle and the end of a row
+    for phase in (2, 20, 29, 511, 512, 513, 1015, 1023):
+        while True:
+            update = ring_cycle_at(core_time(case.now + phase))
+            if update - SEGMENT_BITS > case.ring_now:
+                break
+            row(64)
+        case.configure_at(conveyor_set(case), update)
+        row()
+        case.wait_certain()
+        row()
+
+    # a row start in the first cycle after a core reset
+    case.settle()
+    case.wait_certain()
+    case.reset(3)
+    case.idle(2)
+    row()
+    row()
+    row()
+
+    # min_area changing every second row, rows 100 cycles apart, blobs of 2 to 5 pixels closing on every row
+    case.settle()
+    mask = Mask(9)
+    for line in range(8):
+        for index in range(48):
+            column = 10 + 40 * index + 6 * (line % 2)
+            size = 2 + index % 4
+            mask.horizontal(line, column, column + size - 1)
+    images = mask_rows(mask.cells)
+    areas = (1, 3, 2, 4, 0)
+    spacing = 100
+    case.wait_certain()
+    case.ring_idle_until(max(case.ring_now, ring_cycle_at(core_time(case.now))))
+    case.ring_configure(DIRECT.replace(min_area=areas[0]))
+    case.wait_pending(DIRECT.replace(min_area=areas[0]))
+    begin = case.now + 120
+    for pair in range(1, len(areas)):
+        middle = begin + (2 * pair - 1) * (model.BEATS + spacing) + model.BEATS // 2
+        case.configure_at(DIRECT.replace(min_area=areas[pair]), ring_cycle_at(core_time(middle)))
+    case.idle_until(begin)
+    for number, image in enumerate(images):
+        if case.pending() != DIRECT.replace(min_area=areas[number // 2]):
+            raise model.ModelError(f"{case.name}: min_area row {number} does not carry its set")
+        case.row(*image)
+        case.idle(spacing)
+    case.settle()
+
+    # capture and shift in one cycle, then an update with capture
+    case.wait_certain()
+    case.ring_idle_until(ring_cycle_at(core_time(case.now)) + 2)
+    case.ring_word(capture=1, shift=1, serial_in=1)
+    loaded = conveyor_set(case)
+    case.ring_load(loaded)
+    case.ring_word(update=1, capture=1)
+    case.ring_load(Config(0))
+    case.wait_certain()
+    row()
+    case.wait_pending(loaded)
+    row()
+    row()
+    case.finish()
+    return case, None
+
+
+def resets_2048():
+    case = Case("resets", 57)
+    scene = Conveyor(case.numbers, 40, products=12, bodies=20)
+    numbers = iter(range(40))
+    first = conveyor_set(case)
+    case.start(first)
+
+    def row(beats=None):
+        case.row(*scene.row(next(numbers)), beats=beats)
+
+    def catch_up():
+        case.ring_idle_until(max(case.ring_now, ring_cycle_at(core_time(case.now)) + 1))
+
+    row()
+    row()
+
+    # core reset at its minimum length after beat 700 of a row; valids apart just after it
+    case.settle()
+    hi, lo = (pack_row(part) for part in scene.row(next(numbers)))
+    for index in range(700):
+        case.beat(hi[index], lo[index], int(index == 0))
+    case.reset(3)
+    case.word(hi_valid=1, lo_valid=0)
+    case.word(hi_valid=0, lo_valid=1)
+    case.word(hi_valid=1, lo_valid=0)
+    for index in range(706, model.BEATS):
+        case.beat(hi[index], lo[index])
+    case.wait_pending(first)
+    row()
+    row()
+    catch_up()
+    case.read_status(case.ring_now + 60)
+    row()
+
+    # ring reset at its minimum length while the segment is shifted out, after beat 600 of the next row; the core
+    # runs on
+    catch_up()
+    begin = case.now
+    case.ring_idle_until(ring_cycle_at(core_time(begin + 600)) - 79)
+    case.ring_capture()
+    case.ring_shift_in([0] * 78)
+    beat = model.core_cycle_at(ring_time(case.ring_now)) - begin
+    if not 512 < beat < model.BEATS:
+        raise model.ModelError(f"{case.name}: the ring reset falls at beat {beat} of the row")
+    for _ in range(3):
+        case.ring_word(reset_n=0, shift=1, update=1, capture=1, serial_in=1, reset_delay=13)
+    case.ring_word(shift=1, serial_in=1, reset_delay=13)
+    case.ring_word(shift=1, serial_in=1)
+    second = conveyor_set(case)
+    case.ring_load(second)
+    case.ring_update()
+    row()
+    case.wait_certain()
+    row()
+    case.wait_pending(second)
+    row()
+    row()
+
+    # both resets together after beat 600 of a row; the core then asks for the cleared shadow
+    case.settle()
+    catch_up()
+    hi, lo = (pack_row(part) for part in scene.row(next(numbers)))
+    for index in range(600):
+        case.beat(hi[index], lo[index], int(index == 0))
+    case.ring_idle_until(ring_cycle_at(core_time(case.now)))
+    case.ring_reset(3, 31)
+    case.ring_word(update=1, shift=1, serial_in=1)
+    third = conveyor_set(case)
+    case.ring_load(third)
+    case.ring_update()
+    case.idle_until(model.core_cycle_at(ring_time(case.ring_now - SEGMENT_BITS - 3)) + 1)
+    case.reset(3)
+    case.idle(2)
+    row(100)
+    case.wait_pending(Config(0))
+    row(100)
+    row()
+    case.wait_pending(third)
+    row()
+    row()
+    case.settle()
+    catch_up()
+    case.read_status(case.ring_now + 40)
+    case.idle(1500)
+    case.finish()
+    return case, None
+
+
+def gaps_2048():
+    case = Case("gaps", 58)
+    first = CONVEYOR.replace(shift=8, delay=0)
+    second = CONVEYOR.replace(shift=-8, delay=1, min_area=0)
+    case.start(first)
+    scene = Conveyor(case.numbers, 20, products=8, bodies=16, shift=8)
+    rows = iter(range(20))
+    beats = model.BEATS
+
+    def row(gaps=None):
+        case.row(*scene.row(next(rows)), gaps=gaps)
+
+    row()
+    row(random_gaps(case, 0.3))
+
+    # gaps among the first beats, among the last beats, and long pauses at beats 512 and 768
+    gaps = np.zeros(beats, dtype=np.int64)
+    gaps[1:7] = [1, 7, 2, 40, 3, 1]
+    row(gaps)
+    gaps = np.zeros(beats, dtype=np.int64)
+    gaps[beats - 7:] = [3, 1, 9, 2, 5, 1, 17]
+    row(gaps)
+    case.idle(1000)
+    gaps = np.zeros(beats, dtype=np.int64)
+    gaps[512] = 300
+    gaps[768] = 45
+    row(gaps)
+    row(np.ones(beats, dtype=np.int64))
+    row()
+    case.idle(1500)
+    row()
+
+    # rows that follow the last beat after 0 to 4 idle cycles, then the other look-ahead
+    for pause in range(5):
+        case.idle(pause)
+        row(random_gaps(case, 0.05, 3))
+    case.configure_at(second, ring_cycle_at(core_time(case.now)) + SEGMENT_BITS + 2)
+    case.wait_certain()
+    row(random_gaps(case, 0.1, 60))
+    case.wait_pending(second)
+    for _ in range(3):
+        case.idle(case.random.randint(0, 8))
+        row(random_gaps(case, 0.02, 20))
+    case.finish(1500)
+    return case, None
+
+
+def wrap_2048():
+    """One-beat rows up to just before result row 32768, then whole rows, so that records after the wrap show
+    the result row modulo 32768 within the interface's bound of one row."""
+    case = Case("wrap", 59)
+    case.start(DIRECT.replace(min_area=0))
+    wrap = 1 << model.LEVEL.row_bits
+    dark = direct_row(np.zeros(model.COLUMNS), np.full(model.COLUMNS, 100))
+    for _ in range(wrap - 4):
+        case.row(*dark, beats=1)
+    mask = Mask(12)
+    for row in (5, 6):
+        for column in (100, 1030, 2000):
+            mask.dot(row, column + row - 5)
+    for hi, lo in mask_rows(mask.cells):
+        case.row(hi, lo)
+    case.finish()
+
+    def check(case, expected):
+        bounds = sorted((record.row_low, record.row_high) for record in expected.records)
+        if bounds != [(3, 4)] * 3:
+            raise model.ModelError(f"{case.name}: records with row bounds {bounds}")
+    return case, check
+
+
+BUILDERS_2048 = [workload_2048, columns_2048, shifts_2048, short_rows_2048, pressure_2048, config_2048, resets_2048,
+                 gaps_2048, wrap_2048]
+
+
+LEVEL_CASES = {
+    "fbd": ("cases", BUILDERS),
+    "fbd_2048": ("cases_2048", BUILDERS_2048),
+}
+
+
+def main(arguments):
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", choices=sorted(LEVEL_CASES), default="fbd")
+    parser.add_argument("--out", help="write the case folders here instead of the level's folder under tests/")
+    parser.add_argument("names", nargs="*")
+    options = parser.parse_args(arguments)
+    folder, builders = LEVEL_CASES[options.level]
+    cases = options.out or os.path.join(ROOT, "tests", folder)
+    model.set_level(options.level)
+    for builder in builders:
+        if options.names and builder.__name__.removesuffix("_2048") not in options.names:
             continue
         model.set_core_period(getattr(builder, "core_period", model.NOMINAL_CORE_PERIOD))
         model.set_transfer_floor(getattr(builder, "transfer_floor", False))
@@ -2019,10 +2531,11 @@ def main(names):
         expected = model.simulate(case.core, case.ring)
         if check is not None:
             check(case, expected)
-        lines = write_case(case, expected)
-        print(summary(case, expected, lines))
+        lines = write_case(case, expected, cases)
+        print(summary(case, expected, lines, cases))
     model.set_core_period(model.NOMINAL_CORE_PERIOD)
     model.set_transfer_floor(False)
+    model.set_level("fbd")
 
 
 if __name__ == "__main__":

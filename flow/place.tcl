@@ -92,6 +92,87 @@ foreach net $synchronizer_nets {
     [lindex $seconds 0] setLocation [expr {$x + [[$first getMaster] getWidth]}] $y
 }
 
+# CAPTURE REGISTERS
+# SRAM read data arrive late in the cycle, and the placer pulls a capture register up to a macro's width towards its
+# loads. A level may instead move each one to the free place nearest its pin in the rows beyond the halo, and leave the
+# rest to legalization.
+if {$capture_at_pins} {
+    set repeaters [repeater_masters]
+    set halo [expr {round($macro_halo * [$block getDefUnits])}]
+
+    # Each row's stretches that no blockage covers, as {row {x1 x2 ...}}
+    set free_rows {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set stretches [list [list [$row_box xMin] [$row_box xMax]]]
+        foreach blockage [$block getBlockages] {
+            set blocked [$blockage getBBox]
+            if {[$blocked yMin] >= [$row_box yMax] || [$blocked yMax] <= [$row_box yMin]} {
+                continue
+            }
+            set left {}
+            foreach stretch $stretches {
+                lassign $stretch x1 x2
+                if {[$blocked xMin] > $x1} {
+                    lappend left [list $x1 [expr {min($x2, [$blocked xMin])}]]
+                }
+                if {[$blocked xMax] < $x2} {
+                    lappend left [list [expr {max($x1, [$blocked xMax])}] $x2]
+                }
+            }
+            set stretches $left
+        }
+        lappend free_rows [list $row $stretches]
+    }
+
+    set moved 0
+    foreach macro $macros {
+        set box [$macro getBBox]
+        foreach capture [capture_registers $macro $repeaters] {
+            lassign $capture iterm register
+            lassign [pin_place $iterm] pin_x pin_y
+            set width [[$register getMaster] getWidth]
+            set below [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y}]
+            set best {}
+            foreach free_row $free_rows {
+                lassign $free_row row stretches
+                set row_box [$row getBBox]
+                if {$below} {
+                    set gap [expr {[$box yMin] - $halo - [$row_box yMax]}]
+                } else {
+                    set gap [expr {[$row_box yMin] - [$box yMax] - $halo}]
+                }
+                if {$gap < 0 || ($best ne "" && $gap >= [lindex $best 0])} {
+                    continue
+                }
+                set site [$row getSpacing]
+                foreach stretch $stretches {
+                    lassign $stretch x1 x2
+                    # On the row's sites, inside the stretch
+                    set x1 [expr {[$row_box xMin] + ($x1 - [$row_box xMin] + $site - 1) / $site * $site}]
+                    set x [expr {min(max($pin_x - $width / 2, $x1), $x2 - $width)}]
+                    set x [expr {[$row_box xMin] + ($x - [$row_box xMin]) / $site * $site}]
+                    if {$x < $x1} {
+                        continue
+                    }
+                    set distance [expr {$gap + abs($x + $width / 2 - $pin_x)}]
+                    if {$best eq "" || $distance < [lindex $best 0]} {
+                        set best [list $distance $x [$row_box yMin] [$row getOrient]]
+                    }
+                }
+            }
+            if {$best eq ""} {
+                error "no free row in front of [$macro getName]/[[$iterm getMTerm] getName]"
+            }
+            lassign $best distance x y orient
+            $register setOrient $orient
+            $register setLocation $x $y
+            incr moved
+        }
+    }
+    puts "capture registers: $moved moved in front of their SRAM pins"
+}
+
 # SPARE CELLS
 # Groups of spare cells for metal-only ECOs. One group stands at the centre of the cells of every coarse tile that
 # holds enough of them, so that the pool covers the standard-cell area. The rest are shared equally among the units
@@ -269,6 +350,33 @@ detailed_placement
 check_placement
 foreach net $synchronizer_nets {
     $net setDoNotTouch 0
+}
+
+# CAPTURE REGISTER REACH
+if {$capture_at_pins} {
+    set dbu [$block getDefUnits]
+    set farthest 0.0
+    set count 0
+    foreach macro $macros {
+        foreach capture [capture_registers $macro $repeaters] {
+            incr count
+            lassign $capture iterm register
+            lassign [pin_place $iterm] pin_x pin_y
+            set box [$register getBBox]
+            set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)) / double($dbu)}]
+            if {$distance > $farthest} {
+                set farthest $distance
+                set farthest_pin "[$macro getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {$count == 0} {
+        error "no register captures SRAM read data"
+    }
+    puts [format "capture registers: %d, the farthest, at %s, stands %.1f um from its pin" $count $farthest_pin $farthest]
+    if {$farthest > $capture_reach} {
+        error [format "a capture register stands %.1f um from its SRAM pin, over the %.1f um allowed" $farthest $capture_reach]
+    }
 }
 
 # SPARE CELL REACH

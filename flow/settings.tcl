@@ -30,6 +30,10 @@ set macro_plan {
     M2 u_line2_ram RM_IHPSG13_2P_512x32_c2_bm_bist south MX
     M4 u_table_ram RM_IHPSG13_2P_256x32_c2_bm_bist south MX
 }
+# The south strip stands flush east, centred in the core or from a given x, with the clock channel between the named
+# pair of south macros, or between the only two
+set south_align east
+set clock_channel_pair {}
 set core_utilization 0.56
 # The outline was derived from the frozen RTL at 56% and is fixed with it (the specification's Outline section)
 set core_width 2001.60
@@ -39,6 +43,8 @@ set utilization_tolerance 0.04
 set aspect_tolerance 0.2
 set die_margin_x 10.08
 set die_margin_y 11.34
+# Largest die area in um2 that a derived outline may give. Empty sets no limit.
+set die_area_max {}
 set macro_halo 20.0
 set clock_channel 42.0
 # Gaps between macros or a macro and the core edge narrower than this are blocked whole
@@ -97,6 +103,10 @@ set place_seed ""
 # Sites of room on each side of the cells that match a pattern, as pattern and sites
 set place_padding {}
 set synchronizer_adjacent 0
+# A level may move every register that captures SRAM read data to the free place nearest its macro pin, and
+# requires each to stand within capture_reach um of the pin after legalization
+set capture_at_pins 0
+set capture_reach 60.0
 
 # SPARE CELLS
 # A level that carries spare cells for metal-only ECOs sets their groups in its own settings
@@ -130,6 +140,9 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_max_skew 0.15
+# Least lead in ns of each SRAM read clock over its earliest capture register, and most over their mean, at the slow
+# corner, which the clock report holds a level to. Empty reports the leads without a bound.
+set sram_clock_lead {}
 set clock_sinks_fixed 0
 set setup_margin 0.05
 # Hold slack that repair aims for beyond the constraints before detailed routing. Routing and extraction took about
@@ -256,6 +269,27 @@ proc logical_sinks {net repeaters} {
         }
     }
     return $sinks
+}
+
+# Registers whose data input a macro's outputs drive through buffers and inverters, each as {output register}
+proc capture_registers {macro repeaters} {
+    set captures {}
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach sink [logical_sinks [$iterm getNet] $repeaters] {
+            set term [lindex $sink 0]
+            if {[catch {$term getInst} load] || [[$term getMTerm] getName] ne "D"} {
+                continue
+            }
+            set cell [get_lib_cells -quiet */[[$load getMaster] getName]]
+            if {[llength $cell] && [get_property [lindex $cell 0] is_sequential]} {
+                lappend captures [list $iterm $load]
+            }
+        }
+    }
+    return $captures
 }
 
 # Width and height of the box around sinks, in microns

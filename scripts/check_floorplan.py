@@ -5,10 +5,10 @@ import math
 import re
 import sys
 
-from floorplan import macro_plan, read_lef_sizes, read_settings
+from floorplan import channel_pair, macro_plan, read_lef_sizes, read_settings, strip_slivers
 
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
-ORIENT = {"R0": "N", "MX": "FS"}
+ORIENT = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 IGNORED = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antennanp")
 
@@ -133,7 +133,8 @@ def check_macros(design, settings, sizes, core, check):
         placed = component["place"][2]
         box = macro_box(component, sizes)
         macros[label] = box
-        check.expect(placed == ORIENT[orient], f"{label} orientation {placed}, planned {ORIENT[orient]} (pins face the core)")
+        planned = ORIENT.get(orient, orient)
+        check.expect(placed == planned, f"{label} orientation {placed}, planned {planned} (pins face the core)")
         if side == "north":
             check.expect(abs(box[3] - core[3]) < 0.01, f"{label} stands on the north edge of the core")
         else:
@@ -171,14 +172,10 @@ def check_slivers(design, settings, macros, core, check):
     sliver = float(settings["sliver_limit"])
     hard = [b["box"] for b in design["blockages"] if b["density"] is None and not b["soft"]]
     for side in ("north", "south"):
-        boxes = sorted(macros[label] for label, _, _, s, _ in macro_plan(settings) if s == side and label in macros)
-        edges = [core[0]] + [v for box in boxes for v in (box[0], box[2])] + [core[2]]
-        for left, right in zip(edges[0::2], edges[1::2]):
-            if 0.01 < right - left < sliver:
-                low = min(box[1] for box in boxes)
-                high = max(box[3] for box in boxes)
-                gap = (left, max(low, core[1]), right, min(high, core[3]))
-                check.expect(any(covers(b, gap) for b in hard), f"sliver {left:.1f}..{right:.1f} um on the {side} strip is blocked")
+        boxes = [macros[label] for label, _, _, s, _ in macro_plan(settings) if s == side and label in macros]
+        for left, right, low, high in strip_slivers(boxes, core, sliver):
+            gap = (left, max(low, core[1]), right, min(high, core[3]))
+            check.expect(any(covers(b, gap) for b in hard), f"sliver {left:.1f}..{right:.1f} um on the {side} strip is blocked")
 
 
 # Which ports go on which edge and layer: patterns, edge, a test of the pin's centre, layer
@@ -196,12 +193,14 @@ def pin_rules(design, settings, macros, core):
         (["hi_*", "lo_*"], "west", lambda x, y: x <= die[0] + reach and south_top < y < north_bottom, horizontal),
         (["px_*", "blob_*"], "east", lambda x, y: x >= die[2] - reach and south_top < y < north_bottom, horizontal),
     ]
-    if len(south) == 2:
-        west, east = (label for _, label in south)
+    planned_south = [label for label, _, _, side, _ in plan if side == "south"]
+    if south and len(south) == len(planned_south):
+        west = south[0][1]
         rules.append((["ring_*", "scan_*", "test_mode"], f"south, west of {west}",
                       lambda x, y: y <= die[1] + reach and x < macros[west][0], vertical))
-        rules.append((["clk", "rst_n"], f"south, between {west} and {east}",
-                      lambda x, y: y <= die[1] + reach and macros[west][2] < x < macros[east][0], vertical))
+        left, right = channel_pair(settings, planned_south)
+        rules.append((["clk", "rst_n"], f"south, between {left} and {right}",
+                      lambda x, y: y <= die[1] + reach and macros[left][2] < x < macros[right][0], vertical))
     return rules
 
 

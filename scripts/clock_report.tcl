@@ -115,4 +115,62 @@ close $out
 
 # Skew between registers joined by a path, with uncertainty and reconvergence credit, as the timer reports it
 report_clock_skew -digits 3 >> $report
+
+# SRAM CLOCK LEAD
+# Each SRAM clock pin against the registers that capture the macro's read data, which are found from its outputs
+# through buffers and inverters. A level may bound the read clock's lead at the slow corner: the earliest capture
+# register may not arrive before B_CLK, and their mean no later than the bound's upper figure after it.
+set register_arrivals [dict create]
+foreach pin [all_registers -clock_pins] {
+    dict set register_arrivals [[sta::sta_to_db_pin $pin] getInst] [get_property $pin arrival_max_rise]
+}
+set lines [list "" "SRAM clock pins against their capture registers at the $corner corner (ns)" ""]
+lappend lines [format "%-36s %-6s %7s %8s %7s %7s %7s %8s %7s" macro pin arrival captures min mean max earliest mean]
+set broken {}
+foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} [$block getInsts]] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    set captures {}
+    foreach capture [capture_registers $inst $repeaters] {
+        if {[dict exists $register_arrivals [lindex $capture 1]]} {
+            lappend captures [lindex $capture 1]
+        }
+    }
+    set values [lmap load [lsort -unique $captures] { dict get $register_arrivals $load }]
+    if {![llength $values]} {
+        lappend lines [format "%-36s no capture register found" $name]
+        lappend broken "$name has no capture register"
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || ![llength [get_property [sta::db_to_sta_pin $iterm] clocks]]} {
+            continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        set arrival [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+        set earliest [expr {[tcl::mathfunc::min {*}$values] - $arrival}]
+        set lead [expr {[mean $values] - $arrival}]
+        lappend lines [format "%-36s %-6s %7.3f %8d %7.3f %7.3f %7.3f %+8.3f %+7.3f" $name $pin $arrival [llength $values] \
+            [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values] $earliest $lead]
+        if {$pin ne "B_CLK" || [llength $sram_clock_lead] != 2} {
+            continue
+        }
+        if {$earliest < [lindex $sram_clock_lead 0] || $lead > [lindex $sram_clock_lead 1]} {
+            lappend broken [format "%s/%s leads its earliest capture register by %.3f ns and their mean by %.3f ns" \
+                $name $pin $earliest $lead]
+        }
+    }
+}
+set bounded [expr {$corner eq "slow" && [llength $sram_clock_lead] == 2}]
+if {$bounded} {
+    lappend lines "" [format "bound: every B_CLK leads its earliest capture register by at least %.3f ns and their mean by at most %.3f ns" {*}$sram_clock_lead]
+}
+set out [open $report a]
+puts $out [join $lines \n]
+close $out
 puts [read [open $report]]
+if {$bounded && [llength $broken]} {
+    error "SRAM clock lead out of bound: [join $broken {; }]"
+}

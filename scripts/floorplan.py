@@ -90,6 +90,42 @@ def bus(name, width):
     return [f"{name}[{bit}]" for bit in range(width)]
 
 
+# Orientations that turn a macro's pin edge towards the core, by strip
+FACING = {"north": ("R0", "MY"), "south": ("MX", "R180")}
+
+
+# The two south macros, west and east, that the clock channel lies between: the named pair, or the only two
+def channel_pair(settings, south_labels):
+    named = settings.get("clock_channel_pair", "").split()
+    if not named:
+        if len(south_labels) != 2:
+            sys.exit(f"floorplan: {len(south_labels)} south macros need a clock_channel_pair")
+        return tuple(south_labels)
+    for west, east in zip(south_labels, south_labels[1:]):
+        if [west, east] == named:
+            return west, east
+    sys.exit(f"floorplan: clock_channel_pair {' '.join(named)} is not two neighbouring south macros, west to east")
+
+
+# Gaps between neighbouring macros of a strip, west to east: the clock channel or two halos
+def strip_gaps(labels, pair, channel, halo):
+    return [channel if (west, east) == pair else 2 * halo for west, east in zip(labels, labels[1:])]
+
+
+# Gaps narrower than the sliver limit, between the core edges and the macro boxes of one strip, each as (left, right,
+# low, high) where low and high span the macros on either side of it
+def strip_slivers(boxes, core, sliver):
+    boxes = sorted(boxes)
+    slivers = []
+    for index in range(len(boxes) + 1):
+        left = boxes[index - 1][2] if index > 0 else core[0]
+        right = boxes[index][0] if index < len(boxes) else core[2]
+        if 0.01 < right - left < sliver:
+            sides = boxes[max(index - 1, 0):index + 1]
+            slivers.append((left, right, min(b[1] for b in sides), max(b[3] for b in sides)))
+    return slivers
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", required=True, nargs="+")
@@ -123,6 +159,8 @@ def main():
         found = [name for name in macro_names.get(master, []) if key in name.split(".")]
         if len(found) != 1:
             sys.exit(f"floorplan: expected one {master} under {key}, found {found}")
+        if orient not in FACING.get(side, ()):
+            sys.exit(f"floorplan: {label} on the {side} strip must be one of {' '.join(FACING.get(side, ()))}, not {orient}")
         width, height = sizes[master]
         macros.append({"label": label, "key": key, "master": master, "side": side, "orient": orient,
                        "name": found[0], "width": width, "height": height})
@@ -143,30 +181,36 @@ def main():
 
     north = [m for m in macros if m["side"] == "north"]
     south = [m for m in macros if m["side"] == "south"]
+    pair = channel_pair(settings, [m["label"] for m in south])
+    south_gaps = strip_gaps([m["label"] for m in south], pair, channel, halo)
     ring_pins = ["ring_clk", "ring_rst_n", "ring_si", "ring_shift", "ring_update", "ring_capture", "ring_so",
                  "test_mode", "scan_en"] + [pin for bit in range(9) for pin in (f"scan_in[{bit}]", f"scan_out[{bit}]")]
     ring_room = (len(ring_pins) + 1) * pin_pitch + 2 * halo
-    if "core_width" in settings:
+    derived = settings.get("core_width", "derive") == "derive"
+    if not derived:
         # The outline fixed at RTL freeze; later RTL changes must fit inside it
         width = float(settings["core_width"])
         height = float(settings["core_height"])
     else:
         core_target = (cell_area + macro_area) / utilization
         width = math.sqrt(core_target * aspect)
-        width = max(width, sum(m["width"] for m in north) + 2 * 2 * halo,
-                    sum(m["width"] for m in south) + channel + ring_room)
+        width = max(width, sum(m["width"] for m in north) + (len(north) - 1) * 2 * halo,
+                    sum(m["width"] for m in south) + sum(south_gaps) + ring_room)
         width = snap(width + pitch_x, pitch_x)
         height = snap(core_target / width + row_height, row_height)
     core = (margin_x, margin_y, margin_x + width, margin_y + height)
     die = (0.0, 0.0, round(core[2] + margin_x, 3), round(core[3] + margin_y, 3))
+    die_limit = settings.get("die_area_max", "")
+    if die_limit and die[2] * die[3] > float(die_limit):
+        sys.exit(f"floorplan: the die of {die[2]:.2f} x {die[3]:.2f} um exceeds {float(die_limit):.0f} um2")
     band_bottom = core[1] + max(m["height"] for m in south)
     band_top = core[3] - max(m["height"] for m in north)
 
     # MACROS
-    # The north strip is packed from the west with the halos touching, and M3 stands flush east, so any width left
-    # over opens one notch of rows above labeling. In a core too narrow for that, the macros share out the width
-    # left and the gaps between them are blocked. The south strip is flush east, with the clock channel between M2
-    # and M4 and the ring pins west of M2.
+    # The north strip is packed from the west with the halos touching, and its east macro stands flush east, so any
+    # width left over opens one notch of rows. In a core too narrow for that, the macros share out the width left and
+    # the gaps between them are blocked. The south strip keeps two halos between its macros and the clock channel
+    # between one pair, and stands flush east, centred or from a given x, with the ring pins west of it.
     north_gap = min(2 * halo, (width - sum(m["width"] for m in north)) / (len(north) - 1))
     if north_gap < 0:
         sys.exit(f"floorplan: the north macros need {sum(m['width'] for m in north):.1f} um of a {width:.1f} um core")
@@ -177,12 +221,21 @@ def main():
         x += macro["width"] + north_gap
     north[-1]["x"] = on_grid(core[2] - north[-1]["width"])
     north[-1]["y"] = on_grid(core[3] - north[-1]["height"])
-    x = core[2]
-    for macro in reversed(south):
+    south_width = sum(m["width"] for m in south) + sum(south_gaps)
+    align = settings.get("south_align", "east")
+    if align == "east":
+        x = core[2]
+    elif align == "centre":
+        x = (core[0] + core[2] + south_width) / 2
+    else:
+        x = float(align) + south_width
+    if x - south_width < core[0] + ring_room - 0.01 or x > core[2] + 0.01:
+        sys.exit(f"floorplan: the south strip ending at {x:.2f} um leaves the core or no room for the ring pins")
+    for macro, gap in zip(reversed(south), reversed([0.0] + south_gaps)):
         x -= macro["width"]
         macro["x"] = on_grid(x)
         macro["y"] = on_grid(core[1])
-        x -= channel
+        x -= gap
     for macro in macros:
         macro["box"] = (macro["x"], macro["y"], macro["x"] + macro["width"], macro["y"] + macro["height"])
 
@@ -223,16 +276,12 @@ def main():
         else:
             partial.append(edge + (density,))
     for strip in (north, south):
-        edges = [core[0]] + [v for m in sorted(strip, key=lambda m: m["x"]) for v in (m["box"][0], m["box"][2])] + [core[2]]
-        low = min(m["box"][1] for m in strip)
-        high = max(m["box"][3] for m in strip)
-        for left, right in zip(edges[0::2], edges[1::2]):
-            if 0.01 < right - left < sliver:
-                hard.append(clip((left, low - halo, right, high + halo)))
+        for left, right, low, high in strip_slivers([m["box"] for m in strip], core, sliver):
+            hard.append(clip((left, low - halo, right, high + halo)))
 
     # PINS
     # Inputs enter on the west edge beside the decomposition, results and records leave on the east edge, and the
-    # clock and reset of the core come up through the channel between the two south macros.
+    # clock and reset of the core come up through the clock channel of the south strip.
     horizontal = settings["pin_layer_horizontal"]
     vertical = settings["pin_layer_vertical"]
     west = ["hi_tvalid", "lo_tvalid", "hi_tuser", "lo_tuser"]
@@ -243,10 +292,11 @@ def main():
         pins.append((name, horizontal, die[0] + pin_length / 2, y))
     for name, y in spread(list(reversed(east)), band_bottom + halo, band_top - halo, pin_pitch, pitch_y):
         pins.append((name, horizontal, die[2] - pin_length / 2, y))
-    south_west, south_east = sorted(south, key=lambda m: m["x"])
+    by_label = {m["label"]: m for m in south}
+    south_west = min(south, key=lambda m: m["x"])
     for name, x in spread(ring_pins, core[0], south_west["box"][0] - halo, pin_pitch, pitch_x):
         pins.append((name, vertical, x, die[1] + pin_length / 2))
-    middle = (south_west["box"][2] + south_east["box"][0]) / 2
+    middle = (by_label[pair[0]]["box"][2] + by_label[pair[1]]["box"][0]) / 2
     offset = float(settings["clock_reset_tracks"]) / 2 * pitch_x
     pins.append(("clk", vertical, snap(middle - offset, pitch_x), die[1] + pin_length / 2))
     pins.append(("rst_n", vertical, snap(middle + offset, pitch_x), die[1] + pin_length / 2))
@@ -278,6 +328,9 @@ def main():
         report.write(f"utilization           {100 * (cell_area + macro_area) / (width * height):.1f} %\n")
         report.write(f"middle band           {band_top - band_bottom:.1f} um\n")
         report.write(f"north macro gap       {north_gap:.2f} um\n")
+        if derived:
+            report.write(f"core target           {core_target:.0f} um2\n")
+            report.write(f"die                   {die[2]:.2f} x {die[3]:.2f} um ({die[2] * die[3]:.0f} um2)\n")
         for m in macros:
             report.write(f"{m['label']} {m['name']:40s} {m['x']:9.3f} {m['y']:9.3f} {m['orient']}\n")
     print(open(args.report).read(), end="")

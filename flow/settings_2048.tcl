@@ -1,0 +1,77 @@
+# DESIGN
+# The derivative has a top of its own, so its netlist is named after it
+set design fbd_2048
+set netlist $build_dir/synth/$design.v
+set sram_masters {
+    RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_1024x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+    RM_IHPSG13_2P_256x8_c2_bm_bist
+}
+
+# FLOORPLAN
+# The outline is derived from the synthesized netlist by the statement's rule until the RTL freeze fixes it here
+set core_width derive
+set core_height derive
+set die_area_max 3700000
+
+# Macro strips by data flow. North: co-registration, the first row buffer and the label memory. South: the second row
+# buffer, then the label table and its high columns beside labeling. The clock channel lies between M2 and M4.
+set macro_plan {
+    M0 u_coreg_ram RM_IHPSG13_2P_1024x32_c2_bm_bist north R0
+    M1 u_line1_ram RM_IHPSG13_2P_1024x32_c2_bm_bist north R0
+    M3 u_label_ram RM_IHPSG13_2P_1024x16_c2_bm_bist north R0
+    M2 u_line2_ram RM_IHPSG13_2P_1024x32_c2_bm_bist south MX
+    M4 u_table_ram RM_IHPSG13_2P_256x32_c2_bm_bist south MX
+    M5 u_column_macro RM_IHPSG13_2P_256x8_c2_bm_bist south MX
+}
+set south_align east
+set clock_channel_pair {M2 M4}
+
+# Every second row of the bands in front of the pin edges is blocked, which both placers keep to
+set pin_edge_stripes 1
+
+# PINS
+set clock_reset_tracks 10
+
+# POWER GRID
+# Strap centres lie on the global router's 7.2 um gcell boundaries, at 28.8 + 36 k um from the die origin with the
+# core at 10.08 um. The via stacks under a strap then take their vertical tracks from two gcell columns evenly,
+# instead of up to 10 tracks from one column as at a pitch of 75.6 um.
+set topmetal1_strap_pitch 72.0
+set topmetal1_strap_offset 18.72
+
+# PLACE
+set place_routability_target 0.85
+set synchronizer_adjacent 1
+# The 1024-word read paths keep about 0.2 ns at 8.70 ns, and every 100 um between a read pin and its register costs
+# about 0.04 ns of it
+set capture_at_pins 1
+set capture_reach 60.0
+
+# SPARE CELLS
+# About 37 of the core's 250 um tiles hold 200 cells or more after global placement, so 50 groups, about 1% of the
+# placed cells, leave about 13 for the named units
+set spare_groups 50
+set spare_cover_tile 250.0
+set spare_cover_cells 200
+set spare_focus_tile 150.0
+set spare_focus {
+    u_label.u_table.* 2
+    u_background.u_median.* 1
+    u_decomp*.u_divider.* 1
+}
+set spare_reach 250.0
+set spare_masters {
+    sg13g2_inv_2 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_a22oi_1
+    sg13g2_sdfrbpq_1
+}
+set spare_flop sg13g2_sdfrbpq_1
+set spare_tie_fanout 8
+
+# CLOCK TREE
+# No tree cell drives more than eight loads, which a buf_8 drives within the slew aim
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_root_buffer sg13g2_buf_8
+set clock_sinks_fixed 1
+# Each SRAM read clock arrives no later than its earliest capture register and at most 0.3 ns ahead of their mean,
+# which adds to the read path and the SRAM input hold and costs only address and data setup, which keep about 5 ns
+set sram_clock_lead {0.0 0.3}

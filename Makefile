@@ -17,6 +17,8 @@ SRAM_MASTERS := $(call design_key,["macros"])
 DEFINES := $(call design_key,.get("defines") or [])
 BENCH_TOP := $(call design_key,["bench"]["top"].split())
 BENCH_FILES := $(call design_key,["bench"]["files"])
+SCAN_BENCH := $(if $(WIDE),tests/bench_2048/fbd_2048_scan_tb.sv,tb/scan/fbd_scan_tb.sv)
+XCHECK_BENCH := $(if $(WIDE),tests/bench_2048/fbd_2048_xcheck_tb.sv,tb/xcheck/fbd_xcheck_tb.sv)
 
 # SPEED GRADE
 # GRADE=130 builds the 130 MHz grade (configuration fbd_130), GRADE=115 the 115 MHz grade (fbd). Each grade has its

@@ -1,0 +1,1 @@
+# Planted faults of the 2,048-pixel level

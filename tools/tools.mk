@@ -89,13 +89,13 @@ SRAM_MODELS := $(foreach master,$(SRAM_MASTERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/
 # Scan shift of netlist $(1) with the chains traced into folder $(2). The kit's cells come from a library file, so
 # the models in tb/models take the place of its scan flops and clock gate: the kit's flops update in the same
 # step as their clock, and a flop behind a clock gate could then take its neighbour's new value.
-scan_simulation = ( $(SIMULATE) -nospecify --top fbd_scan_tb -f $(2)/chains.f $(wildcard tb/models/*.v) $(1) $(SRAM_MODELS) \
-  -v $(KIT_CELL_MODELS)/sg13g2_stdcell.v -v $(KIT_CELL_MODELS)/sg13g2_udp.v tb/scan/fbd_scan_tb.sv > $(2)/sim.txt 2>&1 \
+scan_simulation = ( $(SIMULATE) -nospecify --top $(basename $(notdir $(SCAN_BENCH))) -f $(2)/chains.f $(wildcard tb/models/*.v) $(1) \
+  $(SRAM_MODELS) -v $(KIT_CELL_MODELS)/sg13g2_stdcell.v -v $(KIT_CELL_MODELS)/sg13g2_udp.v $(SCAN_BENCH) > $(2)/sim.txt 2>&1 \
   && grep -q '^SCAN PASS' $(2)/sim.txt; status=$$?; grep -E '^(chain|SCAN)|ERROR' $(2)/sim.txt; exit $$status )
 
 # Four-state run of the RTL into folder $(1); $(2), when given, names an input that the bench leaves unknown
-xcheck_simulation = ( mkdir -p $(1) && $(SIMULATE) $(if $(2),-DUNDRIVEN=$(2)) $(addprefix -D,$(DEFINES)) --top fbd_xcheck_tb tb/models/sg13g2_slgcp_1.v \
-  $(RTL_FILES) $(SRAM_MODELS) tb/xcheck/fbd_xcheck_tb.sv > $(1)/sim.txt 2>&1 \
+xcheck_simulation = ( mkdir -p $(1) && $(SIMULATE) $(if $(2),-DUNDRIVEN=$(2)) $(addprefix -D,$(DEFINES)) \
+  --top $(basename $(notdir $(XCHECK_BENCH))) tb/models/sg13g2_slgcp_1.v $(RTL_FILES) $(SRAM_MODELS) $(XCHECK_BENCH) > $(1)/sim.txt 2>&1 \
   && grep -q '^XCHECK PASS' $(1)/sim.txt; status=$$?; tail -4 $(1)/sim.txt; exit $$status )
 
 # Workload run of netlist $(1) for the power estimate, with the activity of the design under test dumped into

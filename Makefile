@@ -368,7 +368,27 @@ ci-compact:
 	$(MAKE) ECO=1 eco-rtl
 	$(MAKE) COMPACT=1 check-floorplan signoff-early
 
-ci: signoff-function signoff-eco-bench ci-flow signoff-early gate-proof gate-proof-bad ci-compact
+# The derivative: its benches as generated from the locked ones, lock, design and testbench, and its flow through scan
+# stitching with the floorplan check and the early sign-off. A bench edited by hand must fail the generator's check.
+BENCH_2048_TESTS := build/tests/bench_2048
+
+bench-2048:
+	python3 scripts/bench_2048.py --check
+
+bench-2048-bad:
+	rm -rf $(BENCH_2048_TESTS)
+	mkdir -p $(BENCH_2048_TESTS)/tests
+	cp -r tests/bench_2048 $(BENCH_2048_TESTS)/tests/
+	sed -i '3s/^/\/\/ edited by hand\n/' $(BENCH_2048_TESTS)/tests/bench_2048/fbd_2048_tb.sv
+	! python3 scripts/bench_2048.py --check --out $(BENCH_2048_TESTS) > $(BENCH_2048_TESTS)/log.txt 2>&1
+	grep -q 'fbd_2048_tb.sv: differs from the generator' $(BENCH_2048_TESTS)/log.txt
+
+ci-2048: bench-2048 bench-2048-bad
+	$(MAKE) PIXELS=2048 eco-rtl
+	signoff run signoff/fbd_2048.toml -j $(CORES) --only lock,design,bench --out build/fbd_2048/signoff-bench
+	$(MAKE) PIXELS=2048 check-floorplan signoff-early
+
+ci: signoff-function signoff-eco-bench ci-flow signoff-early gate-proof gate-proof-bad ci-compact ci-2048
 
 # The whole sign-off on the routed layout and its GDS
 # RECORD=--record renews runs/signoff.csv from this run; RELEASE=--release applies the release bars
@@ -379,7 +399,7 @@ signoff-full: gds
 drc-extra: gds
 	signoff run signoff/$(LEVEL)_drc_extra.toml -j $(CORES) --only drc --out build/signoff-drc-extra-$(LEVEL)
 
-.PHONY: signoff-function signoff-eco-bench signoff-early ci-compact ci signoff-full drc-extra
+.PHONY: signoff-function signoff-eco-bench signoff-early ci-compact bench-2048 bench-2048-bad ci-2048 ci signoff-full drc-extra
 
 # GATE PROOF
 # No state-vector gate of the label table holds back a change while closed: the RTL's gate assertions, made

@@ -279,6 +279,85 @@ if {$spare_groups > 0} {
             lappend places [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
         }
     }
+
+    # A level may also cover what the tiles leave out, such as sparse corners, where the ports' buffers and repair's
+    # cells can still land: while a cell, a port or a free place of a 50 um grid over the core lies farther than
+    # spare_cover_reach from every group, a group goes to the centre of the uncovered points within that distance of it
+    if {$spare_cover_reach ne ""} {
+        set reach [expr {$spare_cover_reach * $dbu}]
+        set points {}
+        set blocked {}
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} {
+                lappend points [$inst getLocation]
+            } else {
+                set box [$inst getBBox]
+                set halo [expr {round($macro_halo * $dbu)}]
+                lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] \
+                    [expr {[$box yMax] + $halo}]]
+            }
+        }
+        set step [expr {round(50 * $dbu)}]
+        for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
+            for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
+                set free 1
+                foreach box $blocked {
+                    lassign $box x0 y0 x1 y1
+                    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                        set free 0
+                        break
+                    }
+                }
+                if {$free} {
+                    lappend points [list $x $y]
+                }
+            }
+        }
+        foreach bterm [$block getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                set box [$bpin getBBox]
+                lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+        }
+        set uncovered {}
+        foreach point $points {
+            lassign $point x y
+            set near 0
+            foreach place $places {
+                if {hypot($x - [lindex $place 0], $y - [lindex $place 1]) <= $reach} {
+                    set near 1
+                    break
+                }
+            }
+            if {!$near} {
+                lappend uncovered $point
+            }
+        }
+        set reach_groups 0
+        while {[llength $uncovered]} {
+            lassign [lindex $uncovered 0] first_x first_y
+            set count 0
+            set sum_x 0
+            set sum_y 0
+            foreach point $uncovered {
+                lassign $point x y
+                if {hypot($x - $first_x, $y - $first_y) <= $reach} {
+                    incr count
+                    incr sum_x $x
+                    incr sum_y $y
+                }
+            }
+            set place [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+            lappend places $place
+            incr reach_groups
+            puts [format "spare cells: group at (%.0f, %.0f) for %d uncovered points" {*}[lmap value $place { expr {$value / double($dbu)} }] $count]
+            set uncovered [lmap point $uncovered {
+                if {hypot([lindex $point 0] - [lindex $place 0], [lindex $point 1] - [lindex $place 1]) <= $reach} continue
+                set point
+            }]
+        }
+        puts "spare cells: $reach_groups groups cover what the tiles leave out"
+    }
     set left [expr {$spare_groups - [llength $places]}]
     set weights [tcl::mathop::+ {*}[dict values $spare_focus]]
     set index 0

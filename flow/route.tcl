@@ -28,7 +28,8 @@ report_tns -digits 3 >> $build_dir/route/global.txt
 report_worst_slack -min -digits 3 >> $build_dir/route/global.txt
 
 repair_design
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
+    {*}$repair_extra_options
 global_connect
 detailed_placement
 check_placement

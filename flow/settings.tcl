@@ -112,6 +112,8 @@ set capture_reach 60.0
 # A level that carries spare cells for metal-only ECOs sets their groups in its own settings
 set spare_groups 0
 set spare_pattern spare_*
+# Distance in um within which a level also covers the cells and ports that the covering tiles leave out; empty for none
+set spare_cover_reach {}
 
 # DUPLICATION
 # A register is copied when its sinks span more than duplication_span um (half perimeter of their box) and its slack
@@ -145,6 +147,8 @@ set clock_max_skew 0.15
 set sram_clock_lead {}
 set clock_sinks_fixed 0
 set setup_margin 0.05
+# Further options of every repair before detailed routing, for trials of the repair's own moves
+set repair_extra_options {}
 # Hold slack that repair aims for beyond the constraints before detailed routing. Routing and extraction took about
 # 0.06 ns of it at the SRAM inputs, which the repair on the routed layout makes up.
 set hold_margin 0.1

@@ -13,18 +13,19 @@ set core_width derive
 set core_height derive
 set die_area_max 3700000
 
-# Macro strips by data flow. North: co-registration, the first row buffer and the label memory. South: the second row
-# buffer, then the label table and its high columns beside labeling. The clock channel lies between M2 and M4.
+# Macro strips by data flow (plan B of two judged at placement and global route). North: co-registration, the label
+# table with its high columns, and the label memory beside labeling. South: the two row buffers side by side, which the
+# median window reads on every beat, centred so that the clock channel between them lies at the middle of the die.
 set macro_plan {
     M0 u_coreg_ram RM_IHPSG13_2P_1024x32_c2_bm_bist north R0
-    M1 u_line1_ram RM_IHPSG13_2P_1024x32_c2_bm_bist north R0
+    M4 u_table_ram RM_IHPSG13_2P_256x32_c2_bm_bist north R0
+    M5 u_column_macro RM_IHPSG13_2P_256x8_c2_bm_bist north R0
     M3 u_label_ram RM_IHPSG13_2P_1024x16_c2_bm_bist north R0
+    M1 u_line1_ram RM_IHPSG13_2P_1024x32_c2_bm_bist south MX
     M2 u_line2_ram RM_IHPSG13_2P_1024x32_c2_bm_bist south MX
-    M4 u_table_ram RM_IHPSG13_2P_256x32_c2_bm_bist south MX
-    M5 u_column_macro RM_IHPSG13_2P_256x8_c2_bm_bist south MX
 }
-set south_align east
-set clock_channel_pair {M2 M4}
+set south_align centre
+set clock_channel_pair {M1 M2}
 
 # Every second row of the bands in front of the pin edges is blocked, which both placers keep to
 set pin_edge_stripes 1
@@ -41,6 +42,9 @@ set topmetal1_strap_offset 18.72
 
 # PLACE
 set place_routability_target 0.85
+# Seeds 1 to 4 were all routed and judged by the same checks (run r37). Only seed 4 kept the clock tree stage's repair
+# from moving over a tenth of the other cells, and it gave the most setup slack.
+set place_seed 4
 set synchronizer_adjacent 1
 # The 1024-word read paths keep about 0.2 ns at 8.70 ns, and every 100 um between a read pin and its register costs
 # about 0.04 ns of it
@@ -48,9 +52,9 @@ set capture_at_pins 1
 set capture_reach 60.0
 
 # SPARE CELLS
-# About 37 of the core's 250 um tiles hold 200 cells or more after global placement, so 50 groups, about 1% of the
-# placed cells, leave about 13 for the named units
-set spare_groups 50
+# About 46 to 52 of the core's 250 um tiles hold 200 cells or more after global placement or lie where the tiles leave
+# a place farther than 200 um from a group, so 60 groups, about 1.2% of the placed cells, leave some for the named units
+set spare_groups 60
 set spare_cover_tile 250.0
 set spare_cover_cells 200
 set spare_focus_tile 150.0
@@ -60,6 +64,9 @@ set spare_focus {
     u_decomp*.u_divider.* 1
 }
 set spare_reach 250.0
+# The south-west corner holds little but the ring, scan and test pins, whose buffers come after the pool, so groups
+# also go wherever a cell or a port lies over 200 um from every group, leaving 50 um for legalization and repair
+set spare_cover_reach 200.0
 set spare_masters {
     sg13g2_inv_2 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_a22oi_1
     sg13g2_sdfrbpq_1

@@ -125,7 +125,7 @@ foreach pin [all_registers -clock_pins] {
     dict set register_arrivals [[sta::sta_to_db_pin $pin] getInst] [get_property $pin arrival_max_rise]
 }
 set lines [list "" "SRAM clock pins against their capture registers at the $corner corner (ns)" ""]
-lappend lines [format "%-36s %-6s %7s %8s %7s %7s %7s %8s %7s" macro pin arrival captures min mean max earliest mean]
+lappend lines [format "%-36s %-6s %7s %8s %7s %7s %7s %8s %7s %7s" macro pin arrival captures min mean max earliest mean slack]
 set broken {}
 foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} [$block getInsts]] {
     if {![[$inst getMaster] isBlock]} {
@@ -152,8 +152,14 @@ foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b get
         set arrival [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
         set earliest [expr {[tcl::mathfunc::min {*}$values] - $arrival}]
         set lead [expr {[mean $values] - $arrival}]
-        lappend lines [format "%-36s %-6s %7.3f %8d %7.3f %7.3f %7.3f %+8.3f %+7.3f" $name $pin $arrival [llength $values] \
-            [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values] $earliest $lead]
+        # Worst setup slack of the paths that the macro launches, on its read clock's line
+        set slack ""
+        if {$pin eq "B_CLK"} {
+            set paths [find_timing_paths -from [get_cells [$inst getName]] -path_delay max -group_path_count 1]
+            set slack [expr {[llength $paths] ? [format %+.3f [get_property [lindex $paths 0] slack]] : "none"}]
+        }
+        lappend lines [format "%-36s %-6s %7.3f %8d %7.3f %7.3f %7.3f %+8.3f %+7.3f %7s" $name $pin $arrival [llength $values] \
+            [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values] $earliest $lead $slack]
         if {$pin ne "B_CLK" || [llength $sram_clock_lead] != 2} {
             continue
         }

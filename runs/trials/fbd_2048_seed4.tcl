@@ -1,0 +1,3 @@
+source flow/settings_2048.tcl
+
+set place_seed 4

@@ -616,7 +616,11 @@ stage-slack-final: $(BUILD)/final/$(TOP).odb $(VIEW_DIR)/$(TOP)_slow.spef
 
 # The own checks run in a make of their own once the final netlist and GDS exist, so that the scan shift takes the
 # final netlist, which this make could not see when it started
-signoff-grade: signoff-full views view-checks clock-report stage-slack-final
+# The derivative's workload with delay 1, which reads M0 on every beat, priced by the sign-off's power check alone
+power-delay1: gds
+	signoff run signoff/$(LEVEL).toml -D power_case=workload_delay1 -j $(CORES) --only power --out build/signoff-power-delay1-$(LEVEL)
+
+signoff-grade: signoff-full views view-checks clock-report stage-slack-final $(if $(WIDE),power-delay1)
 	$(MAKE) own-checks
 
 # Both grades and their ECO levels from the same commit. A grade's layout is built first, since its ECO level starts
@@ -654,5 +658,5 @@ layout-2048:
 signoff-2048: layout-2048
 	$(MAKE) PIXELS=2048 signoff-grade
 
-.PHONY: stage-slack-final signoff-grade signoff patched-rtl $(SIGNOFF_GRADES) $(ECO_SIGNOFF_GRADES) $(LAYOUT_GRADES) \
+.PHONY: stage-slack-final power-delay1 signoff-grade signoff patched-rtl $(SIGNOFF_GRADES) $(ECO_SIGNOFF_GRADES) $(LAYOUT_GRADES) \
   layout-compact signoff-compact layout-2048 signoff-2048

@@ -2074,6 +2074,36 @@ def median_edges(case):
     return direct_row(zeff, np.full(model.COLUMNS, 100))
 
 
+def merge_rows(case):
+    """The merge shapes of the 1,024-pixel cases: merges at every label up to 240, and releases while merging."""
+    mask = Mask(42)
+    label_shapes(mask)
+    label_waves(mask, 34)
+    for hi, lo in mask_rows(mask.cells):
+        case.row(hi, lo)
+
+    mask = Mask(40)
+    high_merge(mask, 1)
+    last_free(mask, 6, 177)
+    last_free(mask, 17, 174)
+    merging = 28
+    merge_while_releasing(mask, merging)
+    for column in range(1, 600, 3):
+        mask.dot(35, column)
+    starts = []
+    for hi, lo in mask_rows(mask.cells):
+        starts.append(case.now)
+        case.row(hi, lo)
+    case.idle(2500)
+
+    # the queue fills as the V shapes close and then takes a record at random cycles while the line merges
+    closing = starts[merging + 3] + model.BEATS - 1 + model.SPAN + model.LATENCY
+    for cycle in range(closing - 4, closing + 60):
+        case.core[cycle].ready = 0
+    for cycle in range(closing + 60, closing + 300):
+        case.core[cycle].ready = int(case.random.random() < 0.1)
+
+
 def columns_2048():
     case = Case("columns", 52)
     case.start(DIRECT.replace(min_area=0))
@@ -2084,6 +2114,7 @@ def columns_2048():
     for _ in range(6):
         case.row(*median_edges(case))
     case.row(*direct_row(np.zeros(model.COLUMNS), np.zeros(model.COLUMNS)))
+    merge_rows(case)
     case.finish()
 
     def check(case, expected):
@@ -2268,6 +2299,23 @@ def pressure_2048():
     return case, check
 
 
+def arithmetic_rows(case, min_area):
+    """Negative numerators and denominators, a zero denominator and coefficients at their extremes, on short rows."""
+    sets, rows = arithmetic_sets(case)
+    chosen = [1, 3, 4, 5, 6, 7, 8, 11, 12]
+    sets = [sets[index].replace(zeff_threshold=case.random.randint(0, 255), thickness_threshold=255, min_area=min_area)
+            for index in chosen]
+    rows = [rows[index] for index in chosen]
+    case.settle()
+    case.wait_certain()
+    configure_now(case, sets[0])
+    for index, (config, (low, high)) in enumerate(zip(sets, rows)):
+        case.wait_pending(config)
+        if index + 1 < len(sets):
+            next_set(case, sets[index + 1])
+        case.row(high, low, beats=256)
+
+
 def config_2048():
     case = Case("config", 56)
     scene = Conveyor(case.numbers, 120, products=40, bodies=70)
@@ -2340,8 +2388,33 @@ def config_2048():
     case.wait_pending(loaded)
     row()
     row()
+    arithmetic_rows(case, loaded.min_area)
     case.finish()
     return case, None
+
+
+def word_zero_rows(case):
+    """A core reset while M3 word 0 names label 5, then a dot in column 0 that must start a blob of its own."""
+    config = DIRECT.replace(min_area=0)
+    empty = direct_row(np.zeros(model.COLUMNS), np.zeros(model.COLUMNS))
+    case.row(*empty)
+    case.row(*empty)
+    case.settle()
+    configure_now(case, config)
+    case.wait_pending(config)
+    before = Mask(4)
+    for column in (100, 200, 300, 400):
+        before.vertical(column, 0, 2)
+    before.dot(2, 0)
+    for hi, lo in mask_rows(before.cells):
+        case.row(hi, lo)
+    case.idle(100)
+    case.reset(3)
+    case.wait_pending(config)
+    after = Mask(4)
+    after.dot(1, 0)
+    for hi, lo in mask_rows(after.cells):
+        case.row(hi, lo)
 
 
 def resets_2048():
@@ -2428,6 +2501,7 @@ def resets_2048():
     catch_up()
     case.read_status(case.ring_now + 40)
     case.idle(1500)
+    word_zero_rows(case)
     case.finish()
     return case, None
 
@@ -2503,8 +2577,18 @@ def wrap_2048():
     return case, check
 
 
-BUILDERS_2048 = [workload_2048, columns_2048, shifts_2048, short_rows_2048, pressure_2048, config_2048, resets_2048,
-                 gaps_2048, wrap_2048]
+def workload_delay1_2048():
+    case = Case("workload_delay1", 52)
+    case.start(CONVEYOR.replace(delay=1))
+    scene = Conveyor(case.numbers, 24, products=9, bodies=20, shift=3)
+    for number in range(24):
+        case.row(*scene.row(number))
+    case.finish()
+    return case, None
+
+
+BUILDERS_2048 = [workload_2048, workload_delay1_2048, columns_2048, shifts_2048, short_rows_2048, pressure_2048,
+                 config_2048, resets_2048, gaps_2048, wrap_2048, ratio, handshake]
 
 
 LEVEL_CASES = {

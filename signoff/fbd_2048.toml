@@ -4,6 +4,11 @@ design = "design_2048.json"
 [vars]
 grade = "fbd"
 level = "fbd_2048"
+power_case = "workload"
+
+# The workload at delay 0 against the budget; -D power_case=workload_delay1 prices the run that reads M0 on every beat
+[power]
+workload = "case=$power_case"
 
 [files]
 synth = "build/fbd_2048/synth/fbd_2048.v"

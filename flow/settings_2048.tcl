@@ -8,9 +8,10 @@ set sram_masters {
 }
 
 # FLOORPLAN
-# The outline is derived from the synthesized netlist by the statement's rule until the RTL freeze fixes it here
-set core_width derive
-set core_height derive
+# The outline was derived from the frozen RTL by the statement's rule (887,594 um2 of cells with scan flops and
+# 1,082,070 um2 of macros at 56%, 1.5:1) and is fixed with it, as the specification's derivative outline gives
+set core_width 2297.28
+set core_height 1534.68
 set die_area_max 3700000
 
 # Macro strips by data flow (plan B of two judged at placement and global route). North: co-registration, the label

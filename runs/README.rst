@@ -395,3 +395,26 @@ layout tool reports, standard cells and macros.
      - 0
      - 980,257 cells (72.4%)
      - `r35_release_3_1.rst <r35_release_3_1.rst>`_
+   * - r36
+     - fe41ded
+     - ``fbd_2048`` plans A and B to the routed layout with the same settings: both route with no overflow; plan B
+       has less wire and more setup and SRAM read slack, and plan A's M3 read clock comes after its earliest capture
+       register; plan B taken. The first tries of both stopped on the spare reach (457 and 482 um)
+     - +0.278 (B), +0.204 (A)
+     - 0
+     - +0.094 (B), +0.111 (A)
+     - 0
+     - 0
+     - 991,272 cells (58.8%, B)
+     - `r36_2048_trials.rst <r36_2048_trials.rst>`_
+   * - r37
+     - 82f68ed
+     - ``fbd_2048`` plan B with placer seeds 1 to 4, the old TopMetal1 straps (route stage stopped on one overflowing
+       gcell) and two trials without parts of the repair; seed 4 alone passes the placement-moves check; seed 4 taken
+     - +0.247 to +0.343
+     - 0
+     - +0.080 to +0.098
+     - 0 (old straps: 1)
+     - 0
+     - 993,400 cells (58.9%, seed 4)
+     - `r36_2048_trials.rst <r36_2048_trials.rst>`_

@@ -41,6 +41,20 @@ fbd_130_eco,setup_slack_ns,0.167715
 fbd_130_eco,synth_cells,41898
 fbd_130_eco,timed_endpoints,39157
 fbd_130_eco,wire_length_um,3.10508e+06
+fbd_2048,bench_row_cycles,1024
+fbd_2048,cell_area_um2,993400
+fbd_2048,core_area_um2,3.52559e+06
+fbd_2048,die_area_um2,3.60909e+06
+fbd_2048,excepted_endpoints,744
+fbd_2048,exceptions,11
+fbd_2048,hold_slack_ns,0.079114
+fbd_2048,max_delays_ns,8.7
+fbd_2048,period_ns,8.7
+fbd_2048,power_mw,50.6974
+fbd_2048,setup_slack_ns,0.338082
+fbd_2048,synth_cells,41860
+fbd_2048,timed_endpoints,39376
+fbd_2048,wire_length_um,3.08719e+06
 fbd_compact,bench_row_cycles,512
 fbd_compact,cell_area_um2,980257
 fbd_compact,core_area_um2,1.9438e+06

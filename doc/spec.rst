@@ -997,9 +997,28 @@ Outline and floorplan of the derivative
 
 The outline follows the rule of Outline: macro area plus the standard-cell area at placement start (with scan flops),
 divided by the 56% starting utilization, as a rectangle of 1.5:1 on the site and row grid, with the die margins of the
-other levels (10.08 um and 11.34 um). It is fixed with the derivative's RTL freeze. With the cell area of the compact
-level (884,168 um2) the rule gives a core of 2295.36 x 1530.90 um and a die of 3.597 mm2, and the 3.70 mm2 limit holds
-up to about 6% more cell area.
+other levels (10.08 um and 11.34 um). With the cell area of the compact level (884,168 um2) the rule gives a core of
+2295.36 x 1530.90 um and a die of 3.597 mm2, and the 3.70 mm2 limit holds up to about 6% more cell area.
+
+The derivative's RTL is frozen at commit 33f4048, and the outline below, derived from its synthesis, is fixed with it
+in ``flow/settings_2048.tcl``. Any later RTL change needs a reason from a report, a review or a failing test, named in
+its commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - standard-cell area at placement start (scan flops)
+     - 887,594 um2 (41,860 cells)
+   * - macro area
+     - 1,082,070 um2
+   * - core
+     - 2297.28 x 1534.68 um (4,786 sites, 406 rows), 3.526 mm2, 1.50:1, 55.9%
+   * - die
+     - 2317.44 x 1557.36 um, 3,609,088 um2, under the 3.70 mm2 limit
+   * - middle band between the macro strips
+     - 763.9 um
 
 The 1024-word macros are 385.37 um tall. A north and a south strip take half the core height and leave a middle
 band of about 760 um. Every macro has all its signal pins on the bottom edge, on Metal2, with the address and clock pins
@@ -1031,9 +1050,44 @@ edge facing the logic. Two plans are judged at placement and global route before
   pins on the south edge west of the first south macro, in the order of ``fbd``.
 
 The capture registers and the address logic sit at the macros in both plans. The read paths are therefore alike, and
-the choice rests on routing: both plans are placed and globally routed with the same seed, and the one with the lower
-overflow and the better worst paths is routed. We expect plan A to win, since it keeps labeling, the unit with 4,334
-registers, out of the median window's band, while plan B repeats the compact level's crowded band under M4.
+the choice rests on routing and timing: both plans were placed, globally routed and routed with the same settings and
+seed (run r36). We had expected plan A to win, since it keeps labeling, the unit with 4,334 registers, out of the
+median window's band. Plan B came out ahead on every figure but one, and the level takes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run r36
+     - Plan A
+     - Plan B
+   * - first global route, overflow
+     - 312 tracks on 273 gcell edges
+     - 302 tracks on 253 gcell edges
+   * - tightest area after the router's iterations
+     - 92%
+     - 90%
+   * - routed wire
+     - 3,121 mm
+     - 3,083 mm
+   * - setup slack after placement, after the tree, routed
+     - +0.307, +0.191, +0.204 ns
+     - +0.303, +0.252, +0.278 ns
+   * - hold slack, routed
+     - +0.111 ns
+     - +0.094 ns
+   * - worst read-path slack of M0, M1, M2, M3
+     - +0.204, +0.268, +0.282, +0.418 ns
+     - +0.303, +0.278, +0.359, +0.524 ns
+   * - B_CLK lead on the earliest capture register
+     - -0.007 to +0.119 ns (M3 late)
+     - +0.077 to +0.205 ns
+   * - cells placed, routed
+     - 52,907, 53,760
+     - 52,465, 53,086
+
+The label table's logic settles under M4 and M5 in plan B, but the taller band there (1,008 um) holds it, and the
+tightest area lies in labeling at 90%. In plan A, M3's read clock arrived after its earliest capture register, breaking
+the bound of Clock of the derivative.
 
 Power grid and production practice of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1049,10 +1103,44 @@ Static IR drop must stay within 3% on each rail by both the sign-off and the own
 The level carries the compact level's production practice: routability-driven global placement, the pin-edge bands
 of blocked rows, synchronizer stages side by side, a clock tree of buf_2, buf_4 and buf_8 with a buf_8 root, the
 registers, clock gates and tree buffers held in place once the tree stands (``placement-moves``), the route margin
-(tightest global-route area at most 95% once the router's iterations end) and a spare pool of about 1% of the placed
-cells with the spread rule of Spare cells, whose tile size and group count are derived again for this core. A stage
+(tightest global-route area at most 95% once the router's iterations end) and a spare pool with the masters, ties,
+names and reach check of Spare cells.
+
+The spread rule is derived again for this core. The 250 um tiles with at least 200 cells take 45 to 48 groups here,
+and the compact level's 48 would leave none for the named units. The core also has sparse corners, such as the
+south-west one with little but the ring, scan and test pins, whose buffers and repair cells arrive after the pool and
+lay up to 482 um from a spare flop (run r36). After the covering tiles, a group therefore goes wherever a cell, a port
+or a free place of a 50 um grid over the core lies farther than 200 um from every group, which leaves 50 um of the 250 um
+reach for legalization and repair. With 60 groups (660 cells, 1.2% of the placed cells) the named units keep about 12. A stage
 that moves a cell by hundreds of microns is traced to its cause. The placer's seed is chosen only after every seed
 tried has been judged by the same run and check.
+
+Clock tree, duplication and stage balance of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built as in the compact level. On the routed layout of run r38 the registers of ``clk`` see a mean
+insertion delay of 1.995 ns with a spread of 0.340 ns at the slow corner, and the macros' clock pins arrive at 1.751
+to 1.833 ns. Every read clock leads its earliest capture register by 0.146 to 0.215 ns, inside the bound of Clock of
+the derivative, and the worst read paths keep +0.343 ns (M0), +0.419 ns (M1), +0.394 ns (M2) and +0.611 ns (M3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree of ``clk`` (r38)
+     - Above the gates
+     - Below the gates
+   * - buffers by size
+     - 518: buf_8 154, buf_4 40, buf_2 324
+     - 2,575: buf_8 519, buf_4 339, buf_2 1,717
+
+The criterion of Register duplication is derived again from this level's runs. D follows from the wire and the buffer,
+so it stays 1,200 um. For S, the clock tree took 0.60 ns from the worst path before the repair after it (placement
++0.301 ns, -0.301 ns when that repair began), the sign-off's extraction took nothing against the global-route
+estimate (+0.322 ns, sign-off +0.338 ns), and repair keeps its 0.05 ns margin: S is 0.65 ns. We did not separate
+the clock gate enables from that worst path as in the compact level, so 0.65 ns is an upper figure. No register
+meets the criterion at S up to 0.88 ns: the ten registers whose sinks span over 1,200 um have 0.880 ns or more
+(*Register duplication, 2,048-pixel derivative*). The decomposition stages' worst setup slacks on the routed layout
+spread over 0.514 ns, within the 1.5 ns of the specification.
 
 Budgets of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -41,6 +41,11 @@ set clock_reset_tracks 10
 set topmetal1_strap_pitch 72.0
 set topmetal1_strap_offset 18.72
 
+# DUPLICATION
+# Derived again from this level's runs (the specification's derivative section): the tree took 0.60 ns from the
+# worst path before its repair, extraction nothing, repair's margin 0.05 ns
+set duplication_slack 0.65
+
 # PLACE
 set place_routability_target 0.85
 # Seeds 1 to 4 were all routed and judged by the same checks (run r37). Only seed 4 kept the clock tree stage's repair

@@ -963,7 +963,8 @@ section was corrected for every fault before the RTL change.
      - risk, high
      - A read path is limited by its earliest capture register. The bound now names B_CLK and is taken against the
        earliest register, with at most 0.30 ns of lead on the mean.
-     - Clock report of the derivative, with its bad case; read slack of every macro in the run record.
+     - Clock report of the derivative (r38: every B_CLK 0.146 ns or more ahead of its earliest capture register);
+       read slack of every macro in the run record.
    * - F-3
      - Capture registers held within 60 um of the pins, with no stated rule or check.
      - risk, high
@@ -991,12 +992,13 @@ section was corrected for every fault before the RTL change.
      - fault, medium
      - Labels running out, the queue bound, shifts with both ``delay`` values and resets past beat 512 now run on
        full rows.
-     - Derivative cases listed in the testbench section.
+     - Cases ``pressure``, ``shifts`` and ``resets`` of the derivative.
    * - F-8
      - Coverage, mutant bars and planted faults not stated.
      - fault, medium
      - Stated: the sign-off's bars on the derivative's RTL and four planted faults, each failing a named case.
-     - Sign-off's coverage, mutants and faults items of ``fbd_2048``.
+     - Sign-off of ``fbd_2048`` (r38): 99.8% of lines, 99.1% of branches, mutants 26 of 30 and 19 of 20, seven
+       planted faults each caught.
    * - F-9
      - No scan-shift, four-state or power bench for the derivative.
      - fault, medium
@@ -1007,7 +1009,8 @@ section was corrected for every fault before the RTL change.
      - risk, high
      - All five netlists are compared, the ECO patch is re-cut to apply without fuzz, and the shared flow scripts
        are checked against the released outputs.
-     - Netlist comparison; final DEFs of the release run.
+     - The five netlists identical before and after; the five final DEFs rebuilt equal to release 3.1's with the
+       changed scripts; the release run.
    * - F-11
      - Outline and the 3.70 mm2 limit.
      - safe
@@ -1022,7 +1025,7 @@ section was corrected for every fault before the RTL change.
      - Routing plan A before the plans are judged.
      - risk, medium
      - The choice now follows the judging of both plans at placement and global route.
-     - Trial record of both plans.
+     - Run r36: plan B taken on its figures.
    * - F-14
      - Power budget with plan A's extra wire.
      - risk, low
@@ -1032,7 +1035,7 @@ section was corrected for every fault before the RTL change.
      - The strap rule rests on an estimated track loss and the tool's default gcell.
      - finding, low
      - The rule is compared with the old pitch by global route before it is taken, and the gcell read from the log.
-     - Trial record of the strap rule.
+     - Run r37: with the other levels' straps the same placement left one gcell overflowing; one placement only.
    * - F-16
      - Label entry and record layout.
      - safe
@@ -1058,3 +1061,23 @@ section was corrected for every fault before the RTL change.
      - finding, low
      - Chains of "X, so Y", an undefined figure and the routing order. Edited.
      - Text.
+   * - F-21
+     - Spare pool on a core with sparse corners.
+     - fault, medium
+     - Found by the first placement: a ring input's buffer lay 457 um from a spare flop, since the covering tiles of the
+       south-west corner held too few cells when the pool was placed. Groups now also go wherever a cell, a port or a
+       free place lies over 200 um from every group.
+     - Spare reach check of the placement and finish stages (r38).
+   * - F-22
+     - The repair after the tree spreading a third of the cells.
+     - risk, medium
+     - With seeds 1 to 3 the repair moved about 15,400 cells that were not held, by a median 3.84 um, which the
+       placement-moves check refuses. Seed 4 moved 2.7%. Why the seeds differ so much was not found.
+     - Run r37; ``make PIXELS=2048 placement-moves``.
+   * - F-23
+     - Single inverters moved by hundreds of microns.
+     - finding, low
+     - They move inside the repair after the tree, to the place of a cell that the same repair removed. Switching off
+       the repair's cell moves or its rebuilt cones leaves them. The cause is inferred from the layouts, not confirmed
+       by a switch.
+     - Run r37.

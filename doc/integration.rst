@@ -145,6 +145,36 @@ and the specification (*Compact level*, *Spare cells*) the rule that placed them
 - The spare flops are outside the chains and the clock tree in the base, so the scan patterns and the clock skew of
   the base do not count them.
 
+Release 4.0
+-----------
+
+Release 4.0 adds ``fbd_2048``, the 115 MHz grade's function on rows of 2,048 pixels for a wider detector line. Its
+views are built by ``make views PIXELS=2048`` into ``build/fbd_2048/views/`` and checked by ``make view-checks
+PIXELS=2048``. The top module, and so every view's cell, is named ``fbd_2048``, which leaves the released levels' cell
+``fbd`` unchanged, and a chip can hold both. Ports, their names, widths, edges and order, the register map, clocks,
+modes, resets, constraints and port budgets are those of ``fbd``. What the chip sees differently:
+
+- rows of up to 1,024 beats (2,048 pixels), one row every 1,024 cycles at full rate, and a pixel-to-flag latency of
+  one row plus 24 cycles (the interface note, *2,048-pixel derivative*);
+- the blob record's layout, with 11-bit columns and 15-bit row and sequence fields;
+- the outline of 2317.44 x 1557.36 um, its own pin places along the same edges, and six macros;
+- TopMetal1 supply straps at a pitch of 72.0 um (VDD to VSS 36.0 um) instead of 75.6 um, since the derivative's
+  straps stand on the global router's gcell boundaries. The chip's grid must take their places from the LEF view.
+
+The derivative runs at 8.70 ns only; the specification gives why no 130 MHz grade is offered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (r38)
+     - ``fbd_2048``
+   * - mean clock insertion delay at the registers, slow corner (``clk``, ``ring_clk``)
+     - 2.00 ns, 1.68 ns
+   * - power, workload run at ``delay`` 0 and at ``delay`` 1
+     - 50.7 mW, 51.4 mW
+   * - static IR drop, worst rail, for the chip's budget (the higher figure, own check, VDD)
+     - 0.052% (0.56 mV)
+
 Hand-off views
 --------------
 

@@ -1,6 +1,69 @@
 Portico-FBD release notes
 =========================
 
+Release 4.0
+-----------
+
+Release 4.0 adds ``fbd_2048``, the 115 MHz grade's function on rows of 2,048 pixels for a wider detector line, built
+from the same RTL under the define ``FBD_2048`` with the kit's 1024-word two-port macros and a sixth macro, M5, for the
+columns' top bits. The five released levels keep their RTL, netlists and layouts: their synthesized netlists are
+byte-identical to release 3.1's, and their final DEFs rebuild to release 3.1's checksums.
+
+Changes:
+
+- The derivative counts 1,024 beats a row with 10-bit addresses, 12-bit areas, 11-bit columns and 15-bit row and
+  sequence fields; the blob record keeps 64 bits in a new layout, and the latency is one row plus 24 cycles. The
+  interface note's section *2,048-pixel derivative* gives every figure that changes.
+- The model takes the row length, and the derivative has benches and cases of its own (twelve cases in ten runs,
+  473,083 core cycles), written from the locked ones, with seven planted faults. The released cases stay
+  byte-identical.
+- Six macros in two strips (plan B of two judged to the routed layout), the outline derived from the frozen RTL
+  (3,609,088 um2 against 3.70 mm2), capture registers held within 60 um of the macros' read pins, every read clock
+  bounded against its capture registers, TopMetal1 straps centred on the global router's gcell boundaries, and the
+  compact level's production practice with a spare pool that also covers the core's sparse corners.
+- The flow takes the level's macros, defines and benches from its design file, lays out any number of macros per
+  strip, and reports each macro's clock lead and read-path slack. The shared sign-off settings are split so that a
+  level with other macros can use them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit or goal
+     - ``fbd_2048`` (r38)
+   * - row cycles, workload
+     - at most 1,024
+     - 1,024
+   * - die
+     - at most 3.70 mm2
+     - 3,609,088 um2
+   * - power, workload at 8.70 ns, ``delay`` 0 (``delay`` 1)
+     - at most 52.0 mW
+     - 50.70 mW (51.43 mW)
+   * - setup slack, slow corner
+     - positive
+     - +0.338 ns
+   * - hold slack, fast corner
+     - at least the flow's 0.05 ns margin
+     - +0.079 ns
+   * - worst read-path slack of the 1024-word macros
+     - positive, read clocks bounded
+     - +0.343 ns (M0)
+   * - static IR drop, sign-off and own check
+     - 3% per rail
+     - 0.042%, 0.052%
+   * - tightest global-route area after the router's iterations
+     - at most 95%
+     - 89%
+   * - coverage, mutants
+     - 90%; 26 of 30 and 14 of 20
+     - 99.8% of lines, 99.1% of branches; 26 of 30, 19 of 20
+
+Open at this release: the items of release 3.1; in the derivative the wrap of the 15-bit sequence field is untested,
+five mutants survive within the bars, the repair after the tree moves some single inverters by hundreds of microns for
+a cause inferred and not confirmed, and why seeds 1 to 3 let that repair spread a third of the cells is not known.
+Records: r36 to r39.
+
 Release 3.1
 -----------
 

@@ -1165,7 +1165,8 @@ Budgets of the derivative
 
 The power budget is the compact level's 41.4 mW, about 5.1 mW for the 1024-word macros' access energy, about 2 mW for
 the larger die and 3.5 mW to spare. A run with ``delay`` 1, which reads M0 on every beat, is also priced for the chip's
-budget (about 5 mW more). Register duplication follows the criterion of Register duplication, derived again from
+budget. In run r38 the workload read 50.70 mW and the ``delay`` 1 run 51.43 mW: M0 takes 3.6 mW more, and that run
+is 6% longer for the same 24 rows, so the other units' average falls. Register duplication follows the criterion of Register duplication, derived again from
 this level's own runs.
 
 Testbench of the derivative

@@ -83,8 +83,9 @@ $(BUILD)/duplicate/$(TOP).odb: flow/duplicate.tcl $(SETTINGS) $(CONSTRAINTS) $(B
 	$(call layout_stage,duplicate)
 	grep -E '^(duplication criterion|no register|[0-9]+ registers meet)' $(BUILD)/duplicate/log.txt
 
+comma := ,
 DUPLICATION_TABLE := runs/duplication$(if $(WIDE),_2048,$(if $(COMPACT),_compact,$(if $(filter 115,$(GRADE)),,_$(GRADE)))).rst
-DUPLICATION_TITLE := Register duplication, $(if $(WIDE),2048-pixel derivative,$(if $(COMPACT),compact level of the 115 MHz grade,$(GRADE) MHz grade))
+DUPLICATION_TITLE := Register duplication, $(if $(WIDE),2$(comma)048-pixel derivative,$(if $(COMPACT),compact level of the 115 MHz grade,$(GRADE) MHz grade))
 
 duplication-table: $(BUILD)/duplicate/$(TOP).odb
 	python3 scripts/duplication_table.py $(BUILD)/duplicate/before.txt $(BUILD)/duplicate/after.txt \

@@ -418,3 +418,15 @@ layout tool reports, standard cells and macros.
      - 0
      - 993,400 cells (58.9%, seed 4)
      - `r36_2048_trials.rst <r36_2048_trials.rst>`_
+   * - r38
+     - 657e1bb
+     - ``fbd_2048`` plan B, seed 4: whole sign-off, SIGNOFF PASS with ``--record`` (the run before it failed only the
+       record, which had no row for the level), views, view checks and own checks passed; 50.70 mW (51.43 mW with
+       ``delay`` 1); no sink moved after the tree; tightest global-route area 89%; final DEF 50bacf56433fbf0b
+     - +0.338
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 993,400 cells (58.9%)
+     - `r39_release_4_0.rst <r39_release_4_0.rst>`_

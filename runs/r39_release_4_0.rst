@@ -9,6 +9,35 @@ lock, with an empty HOME, building all six levels from the committed files. It w
 is added here when it ends. The kit's extra DRC rules run on their own on the derivative's GDS from run r38 (``make
 drc-extra PIXELS=2048``, final DEF 50bacf56433fbf0b).
 
+Released levels unchanged
+-------------------------
+
+The first step of the job compared the five released levels' synthesized netlists before and after the derivative's
+RTL change (commit 33f4048), each synthesized with the block's settings at 4 threads into a folder of its own. Every
+netlist and register record is byte-identical:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Netlist, SHA-256 (first 16 digits), before and after
+   * - ``fbd``
+     - f33035ea410f344e
+   * - ``fbd_130``
+     - 9c6406e6fc0eb1ee
+   * - ``fbd_eco``
+     - 1418bd8efe454f24
+   * - ``fbd_130_eco``
+     - dbb67720cfdb5f2d
+   * - ``fbd_compact``
+     - 1418bd8efe454f24 (the same patched RTL and constraints as ``fbd_eco``)
+
+The patch in ``eco/`` was re-cut to apply without fuzz (its added and removed lines unchanged), and the flow now
+refuses a fuzzy patch. With the changed shared scripts (floorplan, placement, clock report), the five layouts were
+rebuilt to final DEFs equal to release 3.1's (``85c7448a50326eea``, ``3fc1267a362aad86``, ``9942a5ad50f47d57``,
+``eb411ef50a691efd``, ``33f9937409610da4``) before the derivative was laid out; the release run repeats that from the
+release commit.
+
 fbd_eco against fbd_2048
 ------------------------
 

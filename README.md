@@ -5,31 +5,31 @@ It aligns high- and low-energy rows of 1,024 pixels, decomposes every pixel pair
 atomic number (Zeff) code, compares Zeff with its 3 x 5 median background, flags the outliers and labels the flagged
 pixels into blobs in a single pass. It is one flat block, `fbd`, on IHP SG13G2 with five two-port SRAMs, built in two
 speed grades from the same RTL and layout scripts: 130 MHz (`fbd_130`) and 115 MHz (`fbd`). A third layout of the 115
-MHz grade, `fbd_compact`, carries the same function in a die of 2.30 mm2 with a pool of spare cells.
+MHz grade, `fbd_compact`, carries the same function in a die of 2.30 mm2 with a pool of spare cells. A derivative,
+`fbd_2048`, runs the same function on rows of 2,048 pixels at 115 MHz with six SRAMs, from the same RTL under a define.
 
 ![Routed layout of the 130 MHz ECO level](runs/pictures/r15_routed_130_eco.png)
 
-**Status: signed off, release 3.1, all five levels.** Run r35, `make -j2 signoff RELEASE=--release` from a clean
-checkout of the release commit a1eaa6d beside the lock, gave SIGNOFF PASS for `fbd_130`, `fbd_130_eco`, `fbd`,
-`fbd_eco` and `fbd_compact` under the release bars, with the lock compared, and every view check and own check passed
-at every level in 109 minutes ([runs/r35_release_3_1.rst](runs/r35_release_3_1.rst)). The four levels of release 2.1
-rebuilt to final DEFs equal to those of release 2.1 (r15), and the compact level to run r34's. The kit's extra DRC
-rules passed on the new compact layout (`make drc-extra COMPACT=1`), and on both ECO layouts in release 2.1.
+**Status: release 4.0 in sign-off; release 3.1 signed off at its five levels.** `fbd_2048` gave SIGNOFF PASS in its
+whole sign-off (run r38, [runs/r39_release_4_0.rst](runs/r39_release_4_0.rst)) with every view check and own check
+passed, and the release run of all six levels from a clean clone of commit 1d1118b is described in the same record.
+The five released levels keep their RTL, netlists and layouts: their synthesized netlists are byte-identical to
+release 3.1's, and their final DEFs rebuilt to release 3.1's checksums with the changed scripts. Release 3.1 (run
+r35, commit a1eaa6d) signed off `fbd_130`, `fbd_130_eco`, `fbd`, `fbd_eco` and `fbd_compact` under the release bars
+([runs/r35_release_3_1.rst](runs/r35_release_3_1.rst)).
 
-Release 3.1 makes `fbd_compact`, the production base of the cost-down chip, ready for tape-out: its clock tree is
-built on the places it keeps (no register, clock gate or tree buffer moves after the tree), its tree is cheaper (41.42
-mW against release 3.0's 42.14 mW), its route stage has a stated margin (tightest global-route area at most 95%, 90%
-measured), `clk` and `rst_n` stand 4.8 um apart, and the two static IR figures are reconciled (runs r21 to r34,
-review cases E-1 to E-17). Release 3.0 added `fbd_compact`: release 2.1's function at 115 MHz in a die of 2,299,806
-um2, 16.2% under the 2.744 mm2 outline, with its macros re-planned by data flow (plan C of three, runs r16 to r19,
-reviews C-1 to C-18 and D-1 to D-11) and 528 spare cells for metal-only ECOs. The ECO levels `fbd_130_eco` and
-`fbd_eco` stay the hand-off at the statement's outline. Release 2.1 writes the label memory M3 only where a word
-changes (design review R4-11), as a functional ECO on the routed layouts of release 2.0
-([runs/r15_release_2_1.rst](runs/r15_release_2_1.rst), review rows R6-1 to R6-14). The base levels `fbd_130` and
-`fbd` still build from the unchanged RTL and constraints with release 2.0's figures. The locked testbench passes
-unchanged at every level, with one new case (`reset_word0`) in the ECO and compact levels. Releases 1.0 (r05,
-d4479f5), 1.1 (r08, 7aaa4cd), 2.0 (r12, 2cc5e4c), 2.1 (r15, eb95606) and 3.0 (r20, b3a66e8) stay rebuildable from
-their commits. Release note: [doc/release.rst](doc/release.rst).
+Release 4.0 adds `fbd_2048` for a detector line of 2,048 pixels: 1,024 beats a row, one row every 1,024 cycles, the
+1024-word macros for the row buffers and the label memory, and M5 beside the label table for the columns' top bits
+(specification, *2,048-pixel derivative*; runs r36 to r39; review cases DR-11 to DR-14 and F-1 to F-23). Release 3.1
+made `fbd_compact` ready for tape-out: its clock tree is built on the places it keeps, its tree is cheaper (41.42 mW),
+its route stage has a stated margin and the two static IR figures are reconciled (runs r21 to r34). Release 3.0 added
+`fbd_compact` (runs r16 to r19). The ECO levels `fbd_130_eco` and `fbd_eco` stay the hand-off at the statement's
+outline. Release 2.1 writes the label memory M3 only where a word changes (design review R4-11), as a functional ECO
+on the routed layouts of release 2.0 ([runs/r15_release_2_1.rst](runs/r15_release_2_1.rst)). The base levels
+`fbd_130` and `fbd` still build from the unchanged RTL and constraints with release 2.0's figures. The locked
+testbench passes unchanged at every released level. Releases 1.0 (r05, d4479f5), 1.1 (r08, 7aaa4cd), 2.0 (r12,
+2cc5e4c), 2.1 (r15, eb95606), 3.0 (r20, b3a66e8) and 3.1 (r35, a1eaa6d) stay rebuildable from their commits. Release
+note: [doc/release.rst](doc/release.rst).
 
 ## Targets and measured results
 
@@ -110,6 +110,38 @@ Figures come from run r34 at commit 0a1b43d, reproduced by the release run r35.
 | Hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | built by `make views COMPACT=1` and checked by `make view-checks COMPACT=1` | r34 |
 | Kit's extra DRC rules | pass | passed on the r34 layout (equal to r35's) in 134 minutes | `make drc-extra COMPACT=1` |
 
+### 2,048-pixel derivative (`fbd_2048`)
+
+Figures come from run r38 at commit 657e1bb (final DEF `50bacf56433fbf0b`); the release run r39 at commit 1d1118b is
+in [runs/r39_release_4_0.rst](runs/r39_release_4_0.rst).
+
+![Routed layout of the 2,048-pixel derivative](runs/pictures/fbd_2048_routed.png)
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Throughput | one row of 2,048 pixels per 1,024 cycles | 1,024 cycles (`bench_row_cycles`, `workload` at 8.70 ns) | r38 sign-off |
+| Die area | at most 3,700,000 um2 | 3,609,088 um2 (2317.44 x 1557.36 um) | r38 sign-off |
+| Outline | 1.5:1 at 56% starting utilization, fixed at the RTL freeze (33f4048) | core 2297.28 x 1534.68 um, 1.50:1, 55.9% at placement start, 58.9% final | r38 floorplan, sign-off |
+| Core clock, slow corner | 8.70 ns | setup slack +0.338 ns, no failing endpoint | r38 sign-off |
+| Hold, fast corner | at least the flow's 0.05 ns margin | hold slack +0.079 ns | r38 sign-off |
+| Ring clock, scan shift | 25 MHz | setup slack +6.83 ns in `shift` | r38 sign-off |
+| SRAM read paths | positive; each read clock no later than its earliest capture register and at most 0.30 ns ahead of their mean | worst slack +0.343 ns (M0), +0.394 (M2), +0.419 (M1), +0.611 (M3), +2.64 (M4), +2.86 (M5); leads +0.146 to +0.215 ns; capture registers within 43 um of their pins | r38 `make clock-report`, placement stage |
+| Decomposition latency | at most 10 cycles | 7 cycles | specification, testbench |
+| Pixel-to-flag latency | one row plus a constant that the specification fixes | one row plus 5 beats plus 19 cycles (1,048 cycles at full rate), checked on every beat | testbench |
+| Decomposition stage balance | within 1.5 ns | 0.514 ns spread, routed with the shipped SPEF | r38 `make stage-slack-final` |
+| Register duplication table | criterion derived for the level | D 1,200 um, S 0.65 ns; no register met it ([runs/duplication_2048.rst](runs/duplication_2048.rst)) | r38 |
+| Power | at most 52.0 mW in the workload run at 8.70 ns, `delay` 0 | 50.70 mW (clock network 9.95 mW, SRAMs 21.11 mW); 51.43 mW with `delay` 1 ([runs/power_r38_2048.rst](runs/power_r38_2048.rst)) | r38 sign-off, `make power-delay1` |
+| Static IR drop | 3% per rail | 0.042% (0.51 mV) at the sign-off's typical corner; 0.052% (0.56 mV, VDD, west edge) at the slow corner | r38 sign-off; `make ir-slow` |
+| Cells | 62,000 ceiling | 41,860 at synthesis; 53,384 placed: 40,703 function, 660 spare, 3,301 clock tree, 8,720 repair | r38 sign-off, `scripts/cell_classes.py` |
+| Clock tree on the places it keeps | no sink, gate or tree buffer moves after the tree | none moved; each later stage moved at most 2.7% of the other cells; insertion mean 1.995 ns, spread 0.340 ns, sign-off skew 0.197 ns | r38 `make placement-moves`, `make clock-report`, sign-off |
+| Route margin | no overflow; tightest area at most 95% after the router's iterations | 89%; first pass 324 tracks over on 252 gcell edges | r38 `make route-margin` |
+| Spare cells | about 1% of placed cells, spread, within 250 um of every cell | 660 (1.2%) in 60 groups; farthest cell 194 um from a spare flop | r38 flow |
+| Scan | chains re-ordered for the placement, balanced | 8 chains of 1,044 or 1,045 flops on `clk`, 498 on `ring_clk`; shift passes through all | r38 own check |
+| Pins | spread pins at least 4.2 um apart | `clk` and `rst_n` 4.80 um apart | r38 floorplan check |
+| Testbench | own cases under the locked bench's 529,000 cycles and 40 seconds | 473,083 cycles in ten runs, 24.3 s of RTL simulation; coverage 99.8% of lines, 99.1% of branches; mutants 26 of 30 and 19 of 20; seven planted faults caught | r38 sign-off |
+| Hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | built by `make views PIXELS=2048` and checked by `make view-checks PIXELS=2048` | r38 |
+| Kit's extra DRC rules | pass | see the release record | `make drc-extra PIXELS=2048` |
+
 ## Use
 
 The test command, which CI runs:
@@ -130,18 +162,24 @@ layout-picture`, `congestion-picture` and `spare-picture` draw its layout, conge
 `scripts/cell_classes.py` counts a DEF's cells by class, `make placement-moves` measures the cells moved by each stage
 after the clock tree, `make route-margin` judges the route stage's tightest global-route area, and `make spare-room`
 reports the cell density beside each spare group. `runs/trials/` holds the settings files of the compact level's trial
-runs, each for `make COMPACT=1 BUILD=... LEVEL_SETTINGS=runs/trials/NAME.tcl`. `make ci` takes the 130 MHz grade. It runs the sign-off command's lock, design, testbench, coverage and mutant checks on the RTL, the flow through global
+runs, each for `make COMPACT=1 BUILD=... LEVEL_SETTINGS=runs/trials/NAME.tcl`. `PIXELS=2048` takes the derivative (configuration `fbd_2048`, folder `build/fbd_2048`): the patched RTL in
+`build/eco_2048/rtl` with the define `FBD_2048`, its benches in `tests/bench_2048` (written by `scripts/bench_2048.py`
+from the locked ones) and cases in `tests/cases_2048`, and the settings of `flow/settings_2048.tcl`; `make
+PIXELS=2048 power-delay1` prices its workload with `delay` 1. `make ci` takes the 130 MHz grade. It runs the sign-off command's lock, design, testbench, coverage and mutant checks on the RTL, the flow through global
 placement and the duplication stage with its own checks (floorplan targets, decomposition stage slack, equivalence of the
 stitched netlist with the RTL, a duplication run with a loosened criterion whose copies must stitch and prove equal, and
 the refusals of the power estimate), the sign-off command's early check of the constraints on the placed layout, the
 proof of the label table's state-vector gates with its bad case (`make gate-proof`, `make gate-proof-bad`), and the
 sign-off command's lock, design and testbench checks of the 130 MHz ECO level on its patched RTL, and the compact
-level through scan stitching with its floorplan check and the sign-off command's early check. It took 11 minutes from
-a clean clone with an empty HOME at commit 8176600. CI leaves out the ECO levels' layout, which needs the routed
+level through scan stitching with its floorplan check and the sign-off command's early check, and the derivative's
+generated benches (with a hand-edited copy that must fail), its lock, design and testbench checks, and its flow
+through scan stitching with the floorplan check and the early check. It took 18 minutes from a clean clone with an
+empty HOME at commit 1d1118b, beside the release run on the same machine; the later commits change documents, run
+records and the duplication table's title only. CI leaves out the ECO levels' layout, which needs the routed
 base.
 
 `make signoff` runs `make signoff-grade` for both grades, for both ECO levels, each ECO level once its grade's
-layout is built, and for the compact level. Each rebuilds everything from the committed files to GDS and the hand-off views (`make gds`, `make views`:
+layout is built, for the compact level and for the derivative. Each rebuilds everything from the committed files to GDS and the hand-off views (`make gds`, `make views`:
 GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF for each corner, SDC per mode), runs the whole sign-off, the
 checks of every view, and the project's own checks (scan shift through every chain, four-state reset run, clock insertion
 delay and skew, routed stage slack, TopMetal2 spacing, the gate proof, and the static IR drop at the slow corner,
@@ -168,10 +206,11 @@ gate, registers by unit and group, and SRAM accesses ([runs/power_r05.rst](runs/
 ## Tools
 
 - `signoff` (the machine's sign-off command), configured in `signoff/fbd_130.toml`, `signoff/fbd.toml`,
-  `signoff/fbd_130_eco.toml`, `signoff/fbd_eco.toml` and `signoff/fbd_compact.toml`, each with its locked limits
-  (`signoff/*.limits.toml`). The
-  settings they share are in `signoff/fbd_common.toml`, the planted faults in `signoff/fbd_faults.toml` (base levels)
-  and `signoff/fbd_eco_faults.toml` (ECO levels), and each ECO level's `[frozen]` table in its own file.
+  `signoff/fbd_130_eco.toml`, `signoff/fbd_eco.toml`, `signoff/fbd_compact.toml` and `signoff/fbd_2048.toml`, each
+  with its locked limits (`signoff/*.limits.toml`). The released levels' files and macros are in
+  `signoff/fbd_common.toml`, the modes, crossings and allowances of all six in `signoff/fbd_modes.toml`, the planted
+  faults in `signoff/fbd_faults.toml` (base levels), `signoff/fbd_eco_faults.toml` (ECO levels) and
+  `signoff/fbd_2048_faults.toml`, and each ECO level's `[frozen]` table in its own file.
 - Synthesis, layout, four-state simulation and equivalence tools: see [tools/README.rst](tools/README.rst).
 - OpenROAD for pictures, Verilator, Python 3 and KLayout.
 - The IHP SG13G2 kit in `$PDK_ROOT`, and its technology and cell views as the flow platform in `$FLOW_HOME` packs them.
@@ -190,6 +229,20 @@ gate, registers by unit and group, and SRAM accesses ([runs/power_r05.rst](runs/
 | `signoff/` | sign-off configuration and locked limits |
 
 ## Open work
+
+- Release 4.0's release run and the kit's extra DRC rules on the derivative's GDS: see the release record for what
+  had finished when this commit was made.
+- Derivative: the wrap of the 15-bit sequence field is untested, since it needs 32,768 records in one case and the
+  testbench keeps 8,192 (`tests/README.rst`).
+- Derivative: five mutants survive within the bars (26 of 30, 19 of 20): the median's comparison bit (2), for which
+  no test was found; M1's write clock inverted (5) and M3's capture enable stuck at 1 (17), argued unobservable; the
+  record queue's entry 6, sequence bit 0 stuck at 0 (15), which always holds 0 there since the entry is chosen by the
+  same count; and the judging threshold's load condition (107), not studied.
+- Derivative: the repair after the clock tree moves some 20 to 40 single inverters by 100 to 650 um to the places of
+  cells that it removes; the cause is inferred from the layouts and not confirmed (run r37). With placer seeds 1 to 3
+  the same repair moved a third of the unfixed cells by a median 3.84 um, and why seed 4 does not is unknown.
+- Derivative: the TopMetal1 strap rule (straps centred on gcell boundaries) routed where the other levels' straps left
+  one overflowing gcell, on one placement only.
 
 - The closing latency of a short row: a short row is known to have ended only at the next row start, so after a short
   row followed by a gap, or at the end of a frame, the last results of the row before it wait for that row start

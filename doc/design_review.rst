@@ -963,8 +963,9 @@ section was corrected for every fault before the RTL change.
      - risk, high
      - A read path is limited by its earliest capture register. The bound now names B_CLK and is taken against the
        earliest register, with at most 0.30 ns of lead on the mean.
-     - Clock report of the derivative (r38: every B_CLK 0.146 ns or more ahead of its earliest capture register);
-       read slack of every macro in the run record.
+     - Clock report of the derivative (r38: every B_CLK 0.146 ns or more ahead of its earliest capture register),
+       seen to fail once on ``fbd`` with a bound that cannot hold (1.0 to 2.0 ns); read slack of every macro in the
+       run record.
    * - F-3
      - Capture registers held within 60 um of the pins, with no stated rule or check.
      - risk, high

@@ -2389,8 +2389,45 @@ def config_2048():
     row()
     row()
     arithmetic_rows(case, loaded.min_area)
+    median_rows(case, loaded.min_area)
     case.finish()
     return case, None
+
+
+def median_rows(case, min_area):
+    """Medians among codes 0 to 63 with a few high codes whose flags depend on the exact median, on short rows."""
+    median = DIRECT.replace(min_area=min_area, zeff_threshold=case.random.randint(60, 140))
+    case.wait_certain()
+    next_set(case, median)
+    for number in range(12):
+        if number % 4 == 3:
+            following = median.replace(zeff_threshold=case.random.randint(60, 140))
+            case.wait_certain()
+            next_set(case, following)
+            median = following
+        zeff = case.numbers.integers(0, 64, model.COLUMNS)
+        high = case.numbers.random(model.COLUMNS) < 0.05
+        zeff = np.where(high, case.numbers.integers(64, 256, model.COLUMNS), zeff)
+        case.wait_certain()
+        case.row(*direct_row(zeff, np.full(model.COLUMNS, 100)), beats=256)
+    case.wait_certain()
+    case.row(*direct_row(np.zeros(model.COLUMNS), np.zeros(model.COLUMNS)), beats=256)
+
+    # Windows whose exact median, 40, sits between the values that a wrong choice among the column maxima would give
+    # (24 or 48), with the centre at 200: at a threshold of 155 only a median of 48 drops the flag, and at 170 only a
+    # median of 24 sets it
+    window = np.array([[24, 48, 60, 24, 40, 8], [60, 48, 200, 0, 8, 8], [60, 24, 56, 24, 8, 100]])
+    rows = np.zeros((3, model.COLUMNS), dtype=np.int64)
+    for centre in range(8, 512, 16):
+        rows[:, centre - 2:centre + 4] = window
+    for threshold in (155, 170):
+        targeted = median.replace(zeff_threshold=threshold)
+        case.wait_certain()
+        next_set(case, targeted)
+        median = targeted
+        for zeff in list(rows) + [np.zeros(model.COLUMNS)]:
+            case.wait_certain()
+            case.row(*direct_row(zeff, np.full(model.COLUMNS, 100)), beats=256)
 
 
 def word_zero_rows(case):

@@ -60,7 +60,7 @@ Changes:
      - 99.8% of lines, 99.1% of branches; 26 of 30, 19 of 20
 
 Open at this release: the items of release 3.1; in the derivative the wrap of the 15-bit sequence field is untested,
-five mutants survive within the bars, the repair after the tree moves some single inverters by hundreds of microns for
+four mutants survive within the bars for the reasons in the test notes, the repair after the tree moves some single inverters by hundreds of microns for
 a cause inferred and not confirmed, and why seeds 1 to 3 let that repair spread a third of the cells is not known.
 Records: r36 to r39.
 

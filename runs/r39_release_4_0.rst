@@ -4,9 +4,11 @@ r39: release 4.0, six levels from one commit
 Release run
 -----------
 
-The release run is ``make -j2 signoff CORES=6 RELEASE=--release`` from a clean clone of commit 1d1118b beside the
-lock, with an empty HOME, building all six levels from the committed files. It was started at 09:18 UTC; its result
-is added here when it ends. The kit's extra DRC rules run on their own on the derivative's GDS from run r38 (``make
+The release run is ``make -j2 signoff CORES=6 RELEASE=--release`` from a clean clone of commit 24f592d beside the
+lock, with an empty HOME, building all six levels from the committed files. A first release run from commit 1d1118b
+was stopped after ``fbd`` and ``fbd_130`` had passed, when a surviving mutant of the derivative got its test (commit
+24f592d), so that all six levels are signed off from one commit. The run was started at 09:59 UTC; its result is
+added here when it ends. The kit's extra DRC rules run on their own on the derivative's GDS from run r38 (``make
 drc-extra PIXELS=2048``, final DEF 50bacf56433fbf0b).
 
 Released levels unchanged

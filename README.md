@@ -12,7 +12,7 @@ MHz grade, `fbd_compact`, carries the same function in a die of 2.30 mm2 with a 
 
 **Status: release 4.0 in sign-off; release 3.1 signed off at its five levels.** `fbd_2048` gave SIGNOFF PASS in its
 whole sign-off (run r38, [runs/r39_release_4_0.rst](runs/r39_release_4_0.rst)) with every view check and own check
-passed, and the release run of all six levels from a clean clone of commit 1d1118b is described in the same record.
+passed, and the release run of all six levels from a clean clone of commit 24f592d is described in the same record.
 The five released levels keep their RTL, netlists and layouts: their synthesized netlists are byte-identical to
 release 3.1's, and their final DEFs rebuilt to release 3.1's checksums with the changed scripts. Release 3.1 (run
 r35, commit a1eaa6d) signed off `fbd_130`, `fbd_130_eco`, `fbd`, `fbd_eco` and `fbd_compact` under the release bars
@@ -112,7 +112,7 @@ Figures come from run r34 at commit 0a1b43d, reproduced by the release run r35.
 
 ### 2,048-pixel derivative (`fbd_2048`)
 
-Figures come from run r38 at commit 657e1bb (final DEF `50bacf56433fbf0b`); the release run r39 at commit 1d1118b is
+Figures come from run r38 at commit 657e1bb (final DEF `50bacf56433fbf0b`); the release run r39 at commit 24f592d is
 in [runs/r39_release_4_0.rst](runs/r39_release_4_0.rst).
 
 ![Routed layout of the 2,048-pixel derivative](runs/pictures/fbd_2048_routed.png)
@@ -234,10 +234,10 @@ gate, registers by unit and group, and SRAM accesses ([runs/power_r05.rst](runs/
   had finished when this commit was made.
 - Derivative: the wrap of the 15-bit sequence field is untested, since it needs 32,768 records in one case and the
   testbench keeps 8,192 (`tests/README.rst`).
-- Derivative: five mutants survive within the bars (26 of 30, 19 of 20): the median's comparison bit (2), for which
-  no test was found; M1's write clock inverted (5) and M3's capture enable stuck at 1 (17), argued unobservable; the
-  record queue's entry 6, sequence bit 0 stuck at 0 (15), which always holds 0 there since the entry is chosen by the
-  same count; and the judging threshold's load condition (107), not studied.
+- Derivative: four mutants survive within the bars, each listed with its reason in `tests/README.rst`: M1's write
+  clock inverted and M3's capture enable stuck at 1, hidden by the collision bypass and the macro's held output; the
+  record queue's entry 6 with sequence bit 0 stuck at 0, which is always 0 there; and the judging threshold's load
+  condition, which moves inside the window that the interface leaves open. A fifth, in the median, now has its test.
 - Derivative: the repair after the clock tree moves some 20 to 40 single inverters by 100 to 650 um to the places of
   cells that it removes; the cause is inferred from the layouts and not confirmed (run r37). With placer seeds 1 to 3
   the same repair moved a third of the unfixed cells by a median 3.84 um, and why seed 4 does not is unknown.

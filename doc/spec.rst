@@ -1106,14 +1106,16 @@ registers, clock gates and tree buffers held in place once the tree stands (``pl
 (tightest global-route area at most 95% once the router's iterations end) and a spare pool with the masters, ties,
 names and reach check of Spare cells.
 
-The spread rule is derived again for this core. The 250 um tiles with at least 200 cells take 45 to 48 groups here,
-and the compact level's 48 would leave none for the named units. The core also has sparse corners, such as the
-south-west one with little but the ring, scan and test pins, whose buffers and repair cells arrive after the pool and
-lay up to 482 um from a spare flop (run r36). After the covering tiles, a group therefore goes wherever a cell, a port
-or a free place of a 50 um grid over the core lies farther than 200 um from every group, which leaves 50 um of the 250 um
-reach for legalization and repair. With 60 groups (660 cells, 1.2% of the placed cells) the named units keep about 12. A stage
-that moves a cell by hundreds of microns is traced to its cause. The placer's seed is chosen only after every seed
-tried has been judged by the same run and check.
+The spread rule is derived again for this core. The core also has sparse corners, such as the south-west one with
+little but the ring, scan and test pins, whose buffers and repair cells arrive after the pool and lay up to 482 um
+from a spare flop (run r36). After the covering tiles, a group therefore goes wherever a cell, a port or a free place of
+a 50 um grid over the core lies farther than 200 um from every group, which leaves 50 um of the 250 um reach for
+legalization and repair. In run r38 the 250 um tiles with at least 200 cells take 36 groups and the sparse places 15
+more, so the compact level's 48 groups would leave none for the named units. With 60 groups (660 cells, 1.2% of the
+placed cells) they keep 9, and no cell lies farther than 194 um from a spare flop.
+
+The long single-cell moves of the repair after the tree and the choice of placer seed 4 among seeds 1 to 4, judged by
+the same run and checks, are in run record r37.
 
 Clock tree, duplication and stage balance of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -998,7 +998,7 @@ section was corrected for every fault before the RTL change.
      - Coverage, mutant bars and planted faults not stated.
      - fault, medium
      - Stated: the sign-off's bars on the derivative's RTL and four planted faults, each failing a named case.
-     - Sign-off of ``fbd_2048`` (r38): 99.8% of lines, 99.1% of branches, mutants 26 of 30 and 19 of 20, seven
+     - Sign-off of ``fbd_2048`` (r39): 99.8% of lines, 99.1% of branches, mutants 27 of 30 and 19 of 20, seven
        planted faults each caught.
    * - F-9
      - No scan-shift, four-state or power bench for the derivative.

@@ -15,7 +15,7 @@ Changes:
   sequence fields; the blob record keeps 64 bits in a new layout, and the latency is one row plus 24 cycles. The
   interface note's section *2,048-pixel derivative* gives every figure that changes.
 - The model takes the row length, and the derivative has benches and cases of its own (twelve cases in ten runs,
-  473,083 core cycles), written from the locked ones, with seven planted faults. The released cases stay
+  478,459 core cycles), written from the locked ones, with seven planted faults. The released cases stay
   byte-identical.
 - Six macros in two strips (plan B of two judged to the routed layout), the outline derived from the frozen RTL
   (3,609,088 um2 against 3.70 mm2), capture registers held within 60 um of the macros' read pins, every read clock
@@ -57,7 +57,7 @@ Changes:
      - 89%
    * - coverage, mutants
      - 90%; 26 of 30 and 14 of 20
-     - 99.8% of lines, 99.1% of branches; 26 of 30, 19 of 20
+     - 99.8% of lines, 99.1% of branches; 27 of 30, 19 of 20 (r39)
 
 Open at this release: the items of release 3.1; in the derivative the wrap of the 15-bit sequence field is untested,
 four mutants survive within the bars for the reasons in the test notes, the repair after the tree moves some single inverters by hundreds of microns for

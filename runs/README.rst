@@ -430,3 +430,15 @@ layout tool reports, standard cells and macros.
      - 0
      - 993,400 cells (58.9%)
      - `r39_release_4_0.rst <r39_release_4_0.rst>`_
+   * - r39
+     - 24f592d
+     - release 4.0: all six levels, whole sign-off with ``--release`` from a clean clone, SIGNOFF PASS for ``fbd``,
+       ``fbd_130``, ``fbd_eco``, ``fbd_130_eco``, ``fbd_compact`` and ``fbd_2048``, views and own checks passed; the
+       five released final DEFs equal to release 3.1's and the derivative's to r38's; figures are the derivative's
+     - +0.338
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 993,400 cells (58.9%)
+     - `r39_release_4_0.rst <r39_release_4_0.rst>`_

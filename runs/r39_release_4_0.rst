@@ -4,12 +4,57 @@ r39: release 4.0, six levels from one commit
 Release run
 -----------
 
-The release run is ``make -j2 signoff CORES=6 RELEASE=--release`` from a clean clone of commit 24f592d beside the
-lock, with an empty HOME, building all six levels from the committed files. A first release run from commit 1d1118b
-was stopped after ``fbd`` and ``fbd_130`` had passed, when a surviving mutant of the derivative got its test (commit
-24f592d), so that all six levels are signed off from one commit. The run was started at 09:59 UTC; its result is
-added here when it ends. The kit's extra DRC rules run on their own on the derivative's GDS from run r38 (``make
-drc-extra PIXELS=2048``, final DEF 50bacf56433fbf0b).
+Run r39, ``make -j2 signoff CORES=6 RELEASE=--release`` from a clean clone of commit 24f592d beside the lock, with an
+empty HOME, built all six levels from the committed files and signed them off under the release bars in 100 minutes
+on 15 cores (09:59 to 11:40 UTC)::
+
+    SIGNOFF PASS fbd: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS fbd_130: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS fbd_eco: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS fbd_130_eco: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS fbd_2048: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS fbd_compact: 31 passed; not applicable: frozen, rebuilt, levels
+
+The lock and the record (within 2% of ``runs/signoff.csv``) passed at every level, as did every view check and own
+check: scan shift through every chain, the four-state run, the clock reports (the derivative's with its bound on the
+read clocks), routed stage slack, TopMetal2 spacing, the gate proof, the slow-corner IR check, and at the compact level
+and the derivative the moves after the tree and the route margin, each with its bad case. The derivative's workload
+with ``delay`` 1 read 51.429 mW, as in r38. A first release run from commit 1d1118b was stopped after ``fbd`` and
+``fbd_130`` had passed, when a surviving mutant of the derivative got its test (commit 24f592d), so that all six
+levels are signed off from one commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Final DEF, SHA-256 (first 16 digits)
+     - Equal to
+   * - ``fbd``
+     - 85c7448a50326eea
+     - r15, r35
+   * - ``fbd_130``
+     - 3fc1267a362aad86
+     - r15, r35
+   * - ``fbd_eco``
+     - 9942a5ad50f47d57
+     - r15, r35
+   * - ``fbd_130_eco``
+     - eb411ef50a691efd
+     - r15, r35
+   * - ``fbd_compact``
+     - 33f9937409610da4
+     - r34, r35
+   * - ``fbd_2048``
+     - 50bacf56433fbf0b
+     - r38
+
+The derivative's figures equal r38's: setup +0.338 ns, hold +0.079 ns, 50.70 mW, die 3,609,088 um2, IR 0.042%, with
+coverage of 99.8% of lines and 99.1% of branches, mutants 27 of 30 (26 needed) and 19 of 20 (14 needed), seven planted
+faults caught and 23.3 s of RTL simulation in its ten bench runs.
+
+The kit's extra DRC rules run on their own on the derivative's GDS of r38 (``make drc-extra PIXELS=2048``, final DEF
+50bacf56433fbf0b, equal to this run's). Started at 09:21 UTC on one core, they had not finished when this record was
+committed, so that check of the derivative is open. The sign-off's own DRC item passed in r38 and r39.
 
 Released levels unchanged
 -------------------------

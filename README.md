@@ -10,13 +10,13 @@ MHz grade, `fbd_compact`, carries the same function in a die of 2.30 mm2 with a 
 
 ![Routed layout of the 130 MHz ECO level](runs/pictures/r15_routed_130_eco.png)
 
-**Status: release 4.0 in sign-off; release 3.1 signed off at its five levels.** `fbd_2048` gave SIGNOFF PASS in its
-whole sign-off (run r38, [runs/r39_release_4_0.rst](runs/r39_release_4_0.rst)) with every view check and own check
-passed, and the release run of all six levels from a clean clone of commit 24f592d is described in the same record.
-The five released levels keep their RTL, netlists and layouts: their synthesized netlists are byte-identical to
-release 3.1's, and their final DEFs rebuilt to release 3.1's checksums with the changed scripts. Release 3.1 (run
-r35, commit a1eaa6d) signed off `fbd_130`, `fbd_130_eco`, `fbd`, `fbd_eco` and `fbd_compact` under the release bars
-([runs/r35_release_3_1.rst](runs/r35_release_3_1.rst)).
+**Status: signed off, release 4.0, all six levels.** Run r39, `make -j2 signoff RELEASE=--release` from a clean
+checkout of the release commit 24f592d beside the lock, gave SIGNOFF PASS for `fbd_130`, `fbd_130_eco`, `fbd`,
+`fbd_eco`, `fbd_compact` and `fbd_2048` under the release bars, with the lock compared, and every view check and own
+check passed at every level in 100 minutes ([runs/r39_release_4_0.rst](runs/r39_release_4_0.rst)). The five released
+levels keep their RTL, netlists and layouts: their synthesized netlists are byte-identical to release 3.1's, and they
+rebuilt to release 3.1's final DEFs; `fbd_2048` rebuilt to run r38's. The kit's extra DRC rules on the derivative's GDS (`make
+drc-extra PIXELS=2048`) were still running when this commit was made (see Open work).
 
 Release 4.0 adds `fbd_2048` for a detector line of 2,048 pixels: 1,024 beats a row, one row every 1,024 cycles, the
 1024-word macros for the row buffers and the label memory, and M5 beside the label table for the columns' top bits
@@ -112,8 +112,9 @@ Figures come from run r34 at commit 0a1b43d, reproduced by the release run r35.
 
 ### 2,048-pixel derivative (`fbd_2048`)
 
-Figures come from run r38 at commit 657e1bb (final DEF `50bacf56433fbf0b`); the release run r39 at commit 24f592d is
-in [runs/r39_release_4_0.rst](runs/r39_release_4_0.rst).
+Figures come from run r38 at commit 657e1bb (final DEF `50bacf56433fbf0b`), which the release run r39 at commit
+24f592d reproduced on an equal final DEF ([runs/r39_release_4_0.rst](runs/r39_release_4_0.rst)); the testbench row is
+r39's, whose derivative cases gained the median windows.
 
 ![Routed layout of the 2,048-pixel derivative](runs/pictures/fbd_2048_routed.png)
 
@@ -138,9 +139,9 @@ in [runs/r39_release_4_0.rst](runs/r39_release_4_0.rst).
 | Spare cells | about 1% of placed cells, spread, within 250 um of every cell | 660 (1.2%) in 60 groups; farthest cell 194 um from a spare flop | r38 flow |
 | Scan | chains re-ordered for the placement, balanced | 8 chains of 1,044 or 1,045 flops on `clk`, 498 on `ring_clk`; shift passes through all | r38 own check |
 | Pins | spread pins at least 4.2 um apart | `clk` and `rst_n` 4.80 um apart | r38 floorplan check |
-| Testbench | own cases under the locked bench's 529,000 cycles and 40 seconds | 473,083 cycles in ten runs, 24.3 s of RTL simulation; coverage 99.8% of lines, 99.1% of branches; mutants 26 of 30 and 19 of 20; seven planted faults caught | r38 sign-off |
+| Testbench | own cases under the locked bench's 529,000 cycles and 40 seconds | 478,459 cycles in ten runs, 23.3 s of RTL simulation; coverage 99.8% of lines, 99.1% of branches; mutants 27 of 30 and 19 of 20; seven planted faults caught | r39 sign-off |
 | Hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | built by `make views PIXELS=2048` and checked by `make view-checks PIXELS=2048` | r38 |
-| Kit's extra DRC rules | pass | see the release record | `make drc-extra PIXELS=2048` |
+| Kit's extra DRC rules | pass | not finished when this commit was made (Open work) | `make drc-extra PIXELS=2048` |
 
 ## Use
 
@@ -230,8 +231,9 @@ gate, registers by unit and group, and SRAM accesses ([runs/power_r05.rst](runs/
 
 ## Open work
 
-- Release 4.0's release run and the kit's extra DRC rules on the derivative's GDS: see the release record for what
-  had finished when this commit was made.
+- The kit's extra DRC rules on `fbd_2048`'s GDS (final DEF `50bacf56433fbf0b`): started at 09:21 UTC on r38's GDS,
+  they had not finished when this commit was made, so that item is unchecked for the derivative. The rules of the
+  sign-off's own DRC item pass (r38, r39). The extra rules passed on every other level's layout.
 - Derivative: the wrap of the 15-bit sequence field is untested, since it needs 32,768 records in one case and the
   testbench keeps 8,192 (`tests/README.rst`).
 - Derivative: four mutants survive within the bars, each listed with its reason in `tests/README.rst`: M1's write

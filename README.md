@@ -33,11 +33,12 @@ note: [doc/release.rst](doc/release.rst).
 
 ## Targets and measured results
 
-The figures of the four levels of release 2.1 come from run r15 at commit eb95606, which run r35 at commit a1eaa6d
-reproduced on equal final DEFs; the IR rows come from r35, whose own check was corrected in this release. The compact
-level's figures come from run r34 at commit 0a1b43d, which r35 reproduced on an equal final DEF. The commits after
-a1eaa6d change documents and run records only. The ECO levels' recorded figures in `runs/signoff.csv` are r14's, the
-base levels' r11's and the compact level's r34's, all met by r35 within the record's 2%.
+The figures of the four levels of release 2.1 come from run r15 at commit eb95606, which runs r35 (commit a1eaa6d)
+and r39 (commit 24f592d) reproduced on equal final DEFs; the IR rows come from r35, whose own check was corrected in
+release 3.1. The compact level's figures come from run r34 at commit 0a1b43d, which r35 and r39 reproduced on an equal
+final DEF. The derivative's come from r38 and r39 (its table names each). The commits after 24f592d change documents
+and run records only. The ECO levels' recorded figures in `runs/signoff.csv` are r14's, the base levels' r11's, the
+compact level's r34's and the derivative's r38's, all met by r39 within the record's 2%.
 
 ### 130 MHz grade, hand-off level (`fbd_130_eco`)
 

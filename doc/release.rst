@@ -7,7 +7,9 @@ Release 4.0
 Release 4.0 adds ``fbd_2048``, the 115 MHz grade's function on rows of 2,048 pixels for a wider detector line, built
 from the same RTL under the define ``FBD_2048`` with the kit's 1024-word two-port macros and a sixth macro, M5, for the
 columns' top bits. The five released levels keep their RTL, netlists and layouts: their synthesized netlists are
-byte-identical to release 3.1's, and their final DEFs rebuild to release 3.1's checksums.
+byte-identical to release 3.1's, and their final DEFs rebuild to release 3.1's checksums. Run r39, ``make signoff
+RELEASE=--release`` from a clean checkout of commit 24f592d, signed off all six levels in 100 minutes, and the kit's
+extra DRC rules passed on the derivative's GDS.
 
 Changes:
 

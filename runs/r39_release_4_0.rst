@@ -52,9 +52,15 @@ The derivative's figures equal r38's: setup +0.338 ns, hold +0.079 ns, 50.70 mW,
 coverage of 99.8% of lines and 99.1% of branches, mutants 27 of 30 (26 needed) and 19 of 20 (14 needed), seven planted
 faults caught and 23.3 s of RTL simulation in its ten bench runs.
 
-The kit's extra DRC rules run on their own on the derivative's GDS of r38 (``make drc-extra PIXELS=2048``, final DEF
-50bacf56433fbf0b, equal to this run's). Started at 09:21 UTC on one core, they had not finished when this record was
-committed, so that check of the derivative is open. The sign-off's own DRC item passed in r38 and r39.
+The kit's extra DRC rules ran on their own on the derivative's GDS of r38 (``make drc-extra PIXELS=2048``, final DEF
+50bacf56433fbf0b, equal to this run's)::
+
+    PASS  drc          3 of 3 items passed, 8260 s
+            note: black boxes, not checked inside: RM_IHPSG13_2P_1024x16_c2_bm_bist, RM_IHPSG13_2P_1024x32_c2_bm_bist,
+            RM_IHPSG13_2P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x8_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The extra rules of the five other levels passed in releases 2.1 and 3.1 on final DEFs equal to this run's.
 
 Released levels unchanged
 -------------------------

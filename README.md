@@ -15,8 +15,9 @@ checkout of the release commit 24f592d beside the lock, gave SIGNOFF PASS for `f
 `fbd_eco`, `fbd_compact` and `fbd_2048` under the release bars, with the lock compared, and every view check and own
 check passed at every level in 100 minutes ([runs/r39_release_4_0.rst](runs/r39_release_4_0.rst)). The five released
 levels keep their RTL, netlists and layouts: their synthesized netlists are byte-identical to release 3.1's, and they
-rebuilt to release 3.1's final DEFs; `fbd_2048` rebuilt to run r38's. The kit's extra DRC rules on the derivative's GDS (`make
-drc-extra PIXELS=2048`) were still running when this commit was made (see Open work).
+rebuilt to release 3.1's final DEFs; `fbd_2048` rebuilt to run r38's. The kit's extra DRC rules passed on the derivative's GDS
+(`make drc-extra PIXELS=2048`, 8,260 s, final DEF equal to r39's), and on every other level's layout in earlier
+releases.
 
 Release 4.0 adds `fbd_2048` for a detector line of 2,048 pixels: 1,024 beats a row, one row every 1,024 cycles, the
 1024-word macros for the row buffers and the label memory, and M5 beside the label table for the columns' top bits
@@ -142,7 +143,7 @@ r39's, whose derivative cases gained the median windows.
 | Pins | spread pins at least 4.2 um apart | `clk` and `rst_n` 4.80 um apart | r38 floorplan check |
 | Testbench | own cases under the locked bench's 529,000 cycles and 40 seconds | 478,459 cycles in ten runs, 23.3 s of RTL simulation; coverage 99.8% of lines, 99.1% of branches; mutants 27 of 30 and 19 of 20; seven planted faults caught | r39 sign-off |
 | Hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | built by `make views PIXELS=2048` and checked by `make view-checks PIXELS=2048` | r38 |
-| Kit's extra DRC rules | pass | not finished when this commit was made (Open work) | `make drc-extra PIXELS=2048` |
+| Kit's extra DRC rules | pass | passed in 8,260 s on r38's GDS (final DEF equal to r39's); the macros are the kit's black boxes | `make drc-extra PIXELS=2048` |
 
 ## Use
 
@@ -232,9 +233,6 @@ gate, registers by unit and group, and SRAM accesses ([runs/power_r05.rst](runs/
 
 ## Open work
 
-- The kit's extra DRC rules on `fbd_2048`'s GDS (final DEF `50bacf56433fbf0b`): started at 09:21 UTC on r38's GDS,
-  they had not finished when this commit was made, so that item is unchecked for the derivative. The rules of the
-  sign-off's own DRC item pass (r38, r39). The extra rules passed on every other level's layout.
 - Derivative: the wrap of the 15-bit sequence field is untested, since it needs 32,768 records in one case and the
   testbench keeps 8,192 (`tests/README.rst`).
 - Derivative: four mutants survive within the bars, each listed with its reason in `tests/README.rst`: M1's write

@@ -60,7 +60,7 @@ The kit's extra DRC rules ran on their own on the derivative's GDS of r38 (``mak
             RM_IHPSG13_2P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x8_c2_bm_bist (the kit's)
             note: density was not checked
 
-The extra rules of the five other levels passed in releases 2.1 and 3.1 on final DEFs equal to this run's.
+The extra rules of the five other levels passed in releases 2.0 to 3.1 on final DEFs equal to this run's.
 
 Released levels unchanged
 -------------------------

@@ -244,7 +244,9 @@ gate, registers by unit and group, and SRAM accesses ([runs/power_r05.rst](runs/
   the same repair moved a third of the unfixed cells by a median 3.84 um, and why seed 4 does not is unknown.
 - Derivative: the TopMetal1 strap rule (straps centred on gcell boundaries) routed where the other levels' straps left
   one overflowing gcell, on one placement only.
-
+- Derivative: the record-queue bound of 600 cycles is carried over from the released interface, where it is not
+  derived either; the model checks it at one row above the closing row on a full-row case, and no case measures the
+  worst queue time (review F-5).
 - The closing latency of a short row: a short row is known to have ended only at the next row start, so after a short
   row followed by a gap, or at the end of a frame, the last results of the row before it wait for that row start
   (review case R3-6, specified in the interface).

@@ -176,9 +176,9 @@ proof of the label table's state-vector gates with its bad case (`make gate-proo
 sign-off command's lock, design and testbench checks of the 130 MHz ECO level on its patched RTL, and the compact
 level through scan stitching with its floorplan check and the sign-off command's early check, and the derivative's
 generated benches (with a hand-edited copy that must fail), its lock, design and testbench checks, and its flow
-through scan stitching with the floorplan check and the early check. It took 17 minutes from a clean clone with an
-empty HOME at commit 24f592d, beside the release run on the same machine; the later commits change documents and run
-records only. CI leaves out the ECO levels' layout, which needs the routed
+through scan stitching with the floorplan check and the early check. It took 12 minutes from a clean clone with an
+empty HOME at commit 7402236 (17 minutes at the release commit 24f592d, beside the release run); the later commits
+change the README only. CI leaves out the ECO levels' layout, which needs the routed
 base.
 
 `make signoff` runs `make signoff-grade` for both grades, for both ECO levels, each ECO level once its grade's

@@ -17,6 +17,13 @@ define_pdn_grid -name core -voltage_domains CORE -pins $top_supply_layer
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer Metal5 -width $metal5_strap_width -pitch $metal5_strap_pitch -offset $metal5_strap_offset
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_strap_width -pitch $topmetal1_strap_pitch -offset $topmetal1_strap_offset
+# A strap's offset counts from the core's west edge to its centre. A single strap of one net, such as one that feeds
+# the rails of a wide strip ahead of the first strap of that net, is drawn once with the same width.
+set core_west [expr {[[ord::get_db_core] xMin] / double([[ord::get_db_block] getDefUnits])}]
+foreach {net centre} $topmetal1_extra_straps {
+    add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_strap_width -nets $net -number_of_straps 1 \
+        -pitch $topmetal1_strap_pitch -offset [expr {$centre - $core_west}]
+}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 

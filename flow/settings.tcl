@@ -86,6 +86,8 @@ set metal5_strap_offset 9.45
 set topmetal1_strap_width 4.0
 set topmetal1_strap_pitch 75.6
 set topmetal1_strap_offset 20.0
+# Single TopMetal1 straps beside the repeated ones, each as net and centre in um from the die origin; empty for none
+set topmetal1_extra_straps {}
 
 # PLACE
 set place_density 0.66

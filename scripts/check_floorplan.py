@@ -225,6 +225,39 @@ def check_pins(design, settings, macros, core, check):
                  f"clk and rst_n {'unplaced' if apart is None else f'{apart:.2f} um'} apart, planned {planned:.2f} um")
 
 
+# Pin places of another floorplan, as floorplan.py writes them: a level that takes another's place in the chip keeps
+# every pin of it, and only the named pins may move, by at most the given distance
+def read_pin_places(path):
+    text = open(path).read()
+    body = re.search(r"set pin_places \{(.*?)\n\}", text, re.S)
+    if not body:
+        sys.exit(f"check_floorplan: {path} has no pin_places")
+    places = {}
+    for line in body.group(1).strip().splitlines():
+        match = re.fullmatch(r"\s*\{(\S+) (\w+) (-?[\d.]+) (-?[\d.]+)\}\s*", line)
+        if not match:
+            sys.exit(f"check_floorplan: unparsed pin place in {path}: {line.strip()}")
+        places[match.group(1)] = (match.group(2), float(match.group(3)), float(match.group(4)))
+    return places
+
+
+def check_pin_reference(design, reference, movable, move_max, check):
+    signals = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    check.expect(set(signals) == set(reference), f"{len(signals)} signal pins, {len(reference)} in the reference")
+    moved = []
+    for name in sorted(set(signals) & set(reference)):
+        layer, x, y = reference[name]
+        place = signals[name]["place"]
+        distance = math.hypot(place[0] - x, place[1] - y) if place else math.inf
+        if distance > 0.005 or signals[name]["layer"] != layer:
+            moved.append((name, distance))
+            print(f"      pin {name} moved {distance:.3f} um from ({x:.3f}, {y:.3f}) to "
+                  + (f"({place[0]:.3f}, {place[1]:.3f})" if place else "no place"))
+    unplanned = [name for name, distance in moved if name not in movable or distance > move_max]
+    check.expect(not unplanned, f"every pin at its reference place except {' '.join(movable)}, which move at most "
+                 f"{move_max:.2f} um" + (f"; also moved: {' '.join(unplanned[:6])}" if unplanned else ""))
+
+
 def check_layers(design, settings, check):
     top = LAYERS.index(settings["signal_layer_max"])
     check.expect(settings["signal_layer_max"] == "Metal5", f"signal routing ends at {settings['signal_layer_max']}, planned Metal5")
@@ -348,6 +381,9 @@ def main():
     parser.add_argument("--settings", required=True, nargs="+")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--outline", help="the floorplan report, printed beside the checks")
+    parser.add_argument("--pin-reference", help="pin places of the floorplan whose place in the chip this one takes")
+    parser.add_argument("--pin-moves", nargs="*", default=[], help="pins that may move from the reference")
+    parser.add_argument("--pin-move-max", type=float, default=0.0, help="their largest move in um")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -362,6 +398,8 @@ def main():
     macros = check_macros(design, settings, sizes, core, check)
     check_slivers(design, settings, macros, core, check)
     check_pins(design, settings, macros, core, check)
+    if args.pin_reference:
+        check_pin_reference(design, read_pin_places(args.pin_reference), args.pin_moves, args.pin_move_max, check)
     check_layers(design, settings, check)
     check_utilization(design, settings, sizes, macros, core, check)
     check_chains(design, settings, check)

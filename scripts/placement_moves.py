@@ -60,18 +60,20 @@ def moves(before, after, units):
     places_after, pins_after = after
     kept = [name for name in places_before if name in places_after and not SKIPPED.search(name)]
     rows = []
-    rebuilt = 0
+    rebuilt = []
+    unheld = 0
     for name in kept:
         master, x0, y0 = places_before[name]
         _, x1, y1 = places_after[name]
         tree = bool(SINK_MASTERS.match(master) or GATE_MASTERS.match(master) or TREE_NAMES.match(name))
-        if not tree and pins_before.get(name) != pins_after.get(name):
-            rebuilt += 1
-            continue
+        unheld += not tree
         distance = (abs(x1 - x0) + abs(y1 - y0)) / units
+        if not tree and pins_before.get(name) != pins_after.get(name):
+            rebuilt.append((distance, name, master))
+            continue
         if distance > 0:
             rows.append((distance, name, master))
-    return len(kept), rebuilt, sorted(rows, reverse=True)
+    return len(kept), unheld, sorted(rebuilt, reverse=True), sorted(rows, reverse=True)
 
 
 def summary(rows):
@@ -112,8 +114,11 @@ def main():
     worst_name = "-"
     worst_share = 0.0
     worst_stage = "-"
+    unheld_lines = []
     for (_, units, before), (name, _, after) in zip(stages, stages[1:]):
-        kept, rebuilt, rows = moves(before, after, units)
+        kept, unheld, rebuilt_rows, rows = moves(before, after, units)
+        rebuilt = len(rebuilt_rows)
+        rebuilt_moved = [row for row in rebuilt_rows if row[0] > 0]
         sinks = [row for row in rows if SINK_MASTERS.match(row[2])]
         tree = [row for row in rows if GATE_MASTERS.match(row[2]) or TREE_NAMES.match(row[1])]
         others = [row for row in rows if row not in sinks and row not in tree]
@@ -127,10 +132,19 @@ def main():
                 worst_sink = row[0]
                 worst_name = f"{row[1]} in {name}"
         share = 100.0 * len(others) / kept
+        moved_count, moved_largest, moved_median = summary(rebuilt_moved)
+        unheld_lines.append(f"{name:<10} {unheld:>7} {moved_count:>14} {moved_largest:>8} {moved_median:>7} "
+                            f"{100.0 * (len(others) + len(rebuilt_moved)) / unheld:>12.1f}")
         if share > worst_share:
             worst_share = share
             worst_stage = name
 
+    lines.append("")
+    lines.append("Cells not held by the tree, and the rebuilt cells among them that also moved; the last column is the")
+    lines.append("share of the unheld cells that moved, rebuilt or not (a report, with no limit).")
+    lines.append("")
+    lines.append(f"{'stage':<10} {'unheld':>7} {'rebuilt moved':>14} {'largest':>8} {'median':>7} {'moved share':>12}")
+    lines.extend(unheld_lines)
     lines.append("")
     lines.append(f"largest move of a sink or tree cell {worst_sink:.2f} um ({worst_name}), limit {args.sink_limit:.2f} um")
     lines.append(f"largest share of other cells moved {worst_share:.1f}% ({worst_stage}), limit {args.moved_limit:.1f}%")

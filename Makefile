@@ -2,13 +2,18 @@
 # with the patches in eco/ applied, and its layout starts from the base level's final database.
 # COMPACT=1 takes the compact level of release 3.0 (configuration fbd_compact): the same patched RTL and the 115 MHz
 # grade's constraints, laid out afresh in a smaller die with the settings of flow/settings_compact.tcl.
+# HANDOFF=1 takes the hand-off level of release 5.0 (configuration fbd_handoff): the same patched RTL and the 115 MHz
+# grade's constraints, laid out afresh at the 115 MHz grade's outline with the settings of flow/settings_handoff.tcl.
 # PIXELS=2048 takes the 2,048-pixel derivative of release 4.0 (configuration fbd_2048): the same patched RTL with the
 # define FBD_2048, the 115 MHz grade's constraints and the settings of flow/settings_2048.tcl.
 ECO ?=
 COMPACT ?=
+HANDOFF ?=
 PIXELS ?= 1024
 WIDE := $(filter 2048,$(PIXELS))
-PATCHED := $(or $(ECO),$(COMPACT),$(WIDE))
+# A level with a layout of its own on the patched RTL at the 115 MHz grade
+FRESH := $(or $(COMPACT),$(HANDOFF))
+PATCHED := $(or $(ECO),$(FRESH),$(WIDE))
 DESIGN_JSON ?= $(if $(WIDE),design_2048.json,$(if $(PATCHED),design_eco.json,design.json))
 design_key = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))$(1)))')
 TOP := $(call design_key,["top"].split())
@@ -24,11 +29,11 @@ XCHECK_BENCH := $(if $(WIDE),tests/bench_2048/fbd_2048_xcheck_tb.sv,tb/xcheck/fb
 # GRADE=130 builds the 130 MHz grade (configuration fbd_130), GRADE=115 the 115 MHz grade (fbd). Each grade has its
 # own constraints, sign-off configuration and build folder; the RTL and the layout scripts are shared.
 GRADE ?= 130
-ifneq ($(or $(COMPACT),$(WIDE)),)
+ifneq ($(or $(FRESH),$(WIDE)),)
 override GRADE := 115
 endif
 CONFIG := fbd$(if $(filter 115,$(GRADE)),,_$(GRADE))
-LEVEL := $(if $(WIDE),$(TOP),$(if $(COMPACT),$(TOP)_compact,$(CONFIG)$(if $(ECO),_eco)))
+LEVEL := $(if $(WIDE),$(TOP),$(if $(COMPACT),$(TOP)_compact,$(if $(HANDOFF),$(TOP)_handoff,$(CONFIG)$(if $(ECO),_eco))))
 BUILD := build/$(LEVEL)
 BASE_BUILD := build/$(CONFIG)
 ifneq ($(PATCHED),)
@@ -38,12 +43,12 @@ WORKLOAD_CASE := $(if $(filter 115,$(GRADE)),workload,workload_$(GRADE))
 export CONFIG
 export BENCH_TOP
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-export LEVEL_SETTINGS := $(if $(COMPACT),flow/settings_compact.tcl)$(if $(WIDE),flow/settings_2048.tcl)
+export LEVEL_SETTINGS := $(if $(COMPACT),flow/settings_compact.tcl)$(if $(HANDOFF),flow/settings_handoff.tcl)$(if $(WIDE),flow/settings_2048.tcl)
 SETTINGS := flow/settings.tcl $(LEVEL_SETTINGS)
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place duplicate duplication-table duplicate-loose duplicate-bad stitch ci-flow equivalence check-floorplan check-floorplan-bad stage-slack stage-slack-bad clean
+.PHONY: all synth floorplan place duplicate duplication-table duplicate-loose duplicate-bad stitch ci-flow equivalence check-floorplan check-floorplan-bad check-pins-bad stage-slack stage-slack-bad clean
 
 all: ci-flow
 
@@ -84,8 +89,8 @@ $(BUILD)/duplicate/$(TOP).odb: flow/duplicate.tcl $(SETTINGS) $(CONSTRAINTS) $(B
 	grep -E '^(duplication criterion|no register|[0-9]+ registers meet)' $(BUILD)/duplicate/log.txt
 
 comma := ,
-DUPLICATION_TABLE := runs/duplication$(if $(WIDE),_2048,$(if $(COMPACT),_compact,$(if $(filter 115,$(GRADE)),,_$(GRADE)))).rst
-DUPLICATION_TITLE := Register duplication, $(if $(WIDE),2$(comma)048-pixel derivative,$(if $(COMPACT),compact level of the 115 MHz grade,$(GRADE) MHz grade))
+DUPLICATION_TABLE := runs/duplication$(if $(WIDE),_2048,$(if $(COMPACT),_compact,$(if $(HANDOFF),_handoff,$(if $(filter 115,$(GRADE)),,_$(GRADE))))).rst
+DUPLICATION_TITLE := Register duplication, $(if $(WIDE),2$(comma)048-pixel derivative,$(if $(COMPACT),compact level of the 115 MHz grade,$(if $(HANDOFF),hand-off level of the 115 MHz grade,$(GRADE) MHz grade)))
 
 duplication-table: $(BUILD)/duplicate/$(TOP).odb
 	python3 scripts/duplication_table.py $(BUILD)/duplicate/before.txt $(BUILD)/duplicate/after.txt \
@@ -323,9 +328,27 @@ power-estimate-bad: $(BUILD)/place/$(TOP).odb $(BUILD)/place/$(TOP).v
 .PHONY: power-estimate power-estimate-bad
 
 # CHECKS
-check-floorplan: $(BUILD)/scan_stitch/$(TOP).odb
+# The hand-off level takes the place of the 115 MHz grade's abstract in the chip, so its pins must stand where the
+# grade's floorplan puts them, but for the clock and reset, which stand two tracks further apart
+PIN_REFERENCE := $(BUILD)/floorplan/pin_reference.tcl
+PIN_CHECK := $(if $(HANDOFF),--pin-reference $(PIN_REFERENCE) --pin-moves clk rst_n --pin-move-max 0.5)
+
+$(PIN_REFERENCE): scripts/floorplan.py flow/settings.tcl $(BUILD)/synth/$(TOP).v
+	mkdir -p $(@D)
+	python3 scripts/floorplan.py --settings flow/settings.tcl --netlist $(BUILD)/synth/$(TOP).v --out $@ --report $(@D)/pin_reference.txt
+
+check-floorplan: $(BUILD)/scan_stitch/$(TOP).odb $(if $(HANDOFF),$(PIN_REFERENCE))
 	python3 scripts/check_floorplan.py --settings $(SETTINGS) --def $(BUILD)/scan_stitch/$(TOP).def \
-	  --outline $(BUILD)/floorplan/outline.txt
+	  --outline $(BUILD)/floorplan/outline.txt $(PIN_CHECK)
+
+# A reference with one output pin a track higher must fail the pin check
+check-pins-bad: $(BUILD)/scan_stitch/$(TOP).odb $(PIN_REFERENCE)
+	mkdir -p $(BUILD)/tests/pins
+	python3 -c 'import re, sys; print(re.sub(r"\{px_tvalid (\w+) ([\d.]+) ([\d.]+)\}", lambda m: "{px_tvalid %s %s %.2f}" % (m[1], m[2], float(m[3]) + 0.42), open(sys.argv[1]).read()), end="")' $(PIN_REFERENCE) > $(BUILD)/tests/pins/reference.tcl
+	! cmp -s $(PIN_REFERENCE) $(BUILD)/tests/pins/reference.tcl
+	! python3 scripts/check_floorplan.py --settings $(SETTINGS) --def $(BUILD)/scan_stitch/$(TOP).def \
+	  --pin-reference $(BUILD)/tests/pins/reference.tcl --pin-moves clk rst_n --pin-move-max 0.5 > $(BUILD)/tests/pins/log.txt
+	grep 'FAIL  every pin at its reference place .*also moved: px_tvalid' $(BUILD)/tests/pins/log.txt
 
 # A floorplan that breaks the rules must be refused: the check has to fail on the committed bad case.
 check-floorplan-bad:
@@ -369,6 +392,13 @@ ci-compact:
 	$(MAKE) ECO=1 eco-rtl
 	$(MAKE) COMPACT=1 check-floorplan signoff-early
 
+# The hand-off level: lock, design and testbench, and its flow through scan stitching with the floorplan check and the
+# early sign-off
+ci-handoff:
+	$(MAKE) ECO=1 eco-rtl
+	signoff run signoff/fbd_handoff.toml -j $(CORES) --only lock,design,bench --out build/fbd_handoff/signoff-bench
+	$(MAKE) HANDOFF=1 check-floorplan check-pins-bad signoff-early
+
 # The derivative: its benches as generated from the locked ones, lock, design and testbench, and its flow through scan
 # stitching with the floorplan check and the early sign-off. A bench edited by hand must fail the generator's check.
 BENCH_2048_TESTS := build/tests/bench_2048
@@ -389,7 +419,7 @@ ci-2048: bench-2048 bench-2048-bad
 	signoff run signoff/fbd_2048.toml -j $(CORES) --only lock,design,bench --out build/fbd_2048/signoff-bench
 	$(MAKE) PIXELS=2048 check-floorplan signoff-early
 
-ci: signoff-function signoff-eco-bench ci-flow signoff-early gate-proof gate-proof-bad ci-compact ci-2048
+ci: signoff-function signoff-eco-bench ci-flow signoff-early gate-proof gate-proof-bad ci-compact ci-handoff ci-2048
 
 # The whole sign-off on the routed layout and its GDS
 # RECORD=--record renews runs/signoff.csv from this run; RELEASE=--release applies the release bars
@@ -400,7 +430,7 @@ signoff-full: gds
 drc-extra: gds
 	signoff run signoff/$(LEVEL)_drc_extra.toml -j $(CORES) --only drc --out build/signoff-drc-extra-$(LEVEL)
 
-.PHONY: signoff-function signoff-eco-bench signoff-early ci-compact bench-2048 bench-2048-bad ci-2048 ci signoff-full drc-extra
+.PHONY: signoff-function signoff-eco-bench signoff-early ci-compact ci-handoff bench-2048 bench-2048-bad ci-2048 ci signoff-full drc-extra
 
 # GATE PROOF
 # No state-vector gate of the label table holds back a change while closed: the RTL's gate assertions, made
@@ -495,9 +525,10 @@ ir-slow-bad: scripts/ir_slow.tcl $(BUILD)/final/$(TOP).odb $(POWER_DIR)/final/ac
 # Moves after the clock tree: the places of every later stage against those that the tree was built for. The compact
 # level holds its sinks, clock gates and tree buffers in place once the tree stands, so none may move, and no stage may
 # move more than a tenth of the other cells, which a placement of every cell would. With the placement before the tree
-# standing in for the tree's places the check must fail.
+# standing in for the tree's places, or with no share allowed, the check must fail.
 SINK_MOVE_LIMIT ?= 0
-MOVED_LIMIT_PCT ?= 10
+# The hand-off level holds each later stage to 5% of the other cells
+MOVED_LIMIT_PCT ?= $(if $(HANDOFF),5,10)
 MOVE_STAGES := $(foreach stage,cts route hold final,--stage $(stage) $(BUILD)/$(stage)/$(TOP).def)
 placement_moves = python3 scripts/placement_moves.py --sink-limit $(SINK_MOVE_LIMIT) --moved-limit $(MOVED_LIMIT_PCT)
 
@@ -509,6 +540,9 @@ placement-moves-bad: scripts/placement_moves.py $(BUILD)/cts/$(TOP).odb
 	! $(placement_moves) --stage tree $(BUILD)/place/$(TOP).def --stage cts $(BUILD)/cts/$(TOP).def \
 	  --out $(BUILD)/tests/moves/moves.txt > $(BUILD)/tests/moves/log.txt 2>&1
 	grep 'a clock sink or tree cell moved .* after the tree was built' $(BUILD)/tests/moves/log.txt
+	! python3 scripts/placement_moves.py --sink-limit $(SINK_MOVE_LIMIT) --moved-limit 0 --stage tree $(BUILD)/cts/tree.def \
+	  --stage cts $(BUILD)/cts/$(TOP).def --out $(BUILD)/tests/moves/share.txt > $(BUILD)/tests/moves/share_log.txt 2>&1
+	grep 'cts moved .* of the other cells after the tree was built, over the 0.0% limit' $(BUILD)/tests/moves/share_log.txt
 
 # The route stage's tightest global-route area once the router's iterations end (tools/tools.mk)
 ROUTE_MARGIN_PCT ?= 95
@@ -518,7 +552,7 @@ spare-room: scripts/spare_room.py $(BUILD)/final/$(TOP).odb
 	python3 scripts/spare_room.py --def $(BUILD)/final/$(TOP).def $(addprefix --lef ,$(PICTURE_LEFS)) \
 	  --out $(BUILD)/final/spare_room.txt
 
-COMPACT_CHECKS := $(if $(or $(COMPACT),$(WIDE)),placement-moves placement-moves-bad route-margin route-margin-bad)
+COMPACT_CHECKS := $(if $(or $(FRESH),$(WIDE)),placement-moves placement-moves-bad route-margin route-margin-bad)
 
 own-checks: scan-sim scan-sim-bad xcheck xcheck-bad topmetal2 topmetal2-bad gate-proof gate-proof-bad ir-slow ir-slow-bad \
   $(COMPACT_CHECKS)
@@ -630,7 +664,7 @@ SIGNOFF_GRADES := $(addprefix signoff-,115 130)
 ECO_SIGNOFF_GRADES := $(addprefix signoff-eco-,115 130)
 LAYOUT_GRADES := $(addprefix layout-,115 130)
 
-signoff: $(SIGNOFF_GRADES) $(ECO_SIGNOFF_GRADES) signoff-compact signoff-2048
+signoff: $(SIGNOFF_GRADES) $(ECO_SIGNOFF_GRADES) signoff-compact signoff-handoff signoff-2048
 
 $(LAYOUT_GRADES): layout-%:
 	$(MAKE) GRADE=$* gds
@@ -652,6 +686,13 @@ layout-compact: patched-rtl
 signoff-compact: layout-compact
 	$(MAKE) COMPACT=1 signoff-grade
 
+# The hand-off level has a layout of its own on the patched RTL at the 115 MHz grade's outline
+layout-handoff: patched-rtl
+	$(MAKE) HANDOFF=1 gds
+
+signoff-handoff: layout-handoff
+	$(MAKE) HANDOFF=1 signoff-grade
+
 # The 2,048-pixel derivative on a patched copy of its own
 layout-2048:
 	$(MAKE) PIXELS=2048 gds
@@ -660,4 +701,4 @@ signoff-2048: layout-2048
 	$(MAKE) PIXELS=2048 signoff-grade
 
 .PHONY: stage-slack-final power-delay1 signoff-grade signoff patched-rtl $(SIGNOFF_GRADES) $(ECO_SIGNOFF_GRADES) $(LAYOUT_GRADES) \
-  layout-compact signoff-compact layout-2048 signoff-2048
+  layout-compact signoff-compact layout-handoff signoff-handoff layout-2048 signoff-2048

@@ -1,0 +1,3 @@
+source tools/trials/fbd_handoff_no_cell_moves.tcl
+
+set place_seed 3

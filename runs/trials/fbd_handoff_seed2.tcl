@@ -1,3 +1,0 @@
-source flow/settings_handoff.tcl
-
-set place_seed 2

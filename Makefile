@@ -48,7 +48,7 @@ SETTINGS := flow/settings.tcl $(LEVEL_SETTINGS)
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place duplicate duplication-table duplicate-loose duplicate-bad stitch ci-flow equivalence check-floorplan check-floorplan-bad check-pins-bad stage-slack stage-slack-bad clean
+.PHONY: all synth floorplan place duplicate duplication-table duplicate-loose duplicate-bad stitch ci-flow equivalence check-floorplan check-floorplan-bad check-pins-bad pins-eco stage-slack stage-slack-bad clean
 
 all: ci-flow
 
@@ -349,6 +349,21 @@ check-pins-bad: $(BUILD)/scan_stitch/$(TOP).odb $(PIN_REFERENCE)
 	! python3 scripts/check_floorplan.py --settings $(SETTINGS) --def $(BUILD)/scan_stitch/$(TOP).def \
 	  --pin-reference $(BUILD)/tests/pins/reference.tcl --pin-moves clk rst_n --pin-move-max 0.5 > $(BUILD)/tests/pins/log.txt
 	grep 'FAIL  every pin at its reference place .*also moved: px_tvalid' $(BUILD)/tests/pins/log.txt
+	sed 's/{px_tvalid Metal3 /{px_tvalid Metal2 /' $(PIN_REFERENCE) > $(BUILD)/tests/pins/layer.tcl
+	! cmp -s $(PIN_REFERENCE) $(BUILD)/tests/pins/layer.tcl
+	! python3 scripts/check_floorplan.py --settings $(SETTINGS) --def $(BUILD)/scan_stitch/$(TOP).def \
+	  --pin-reference $(BUILD)/tests/pins/layer.tcl --pin-moves clk rst_n --pin-move-max 0.5 > $(BUILD)/tests/pins/layer_log.txt
+	grep 'FAIL  every pin at its reference place .*also moved: px_tvalid' $(BUILD)/tests/pins/layer_log.txt
+
+# The hand-off level's final pins against the final DEF of fbd_eco, whose place in the chip it takes
+ECO_FINAL_DEF := build/fbd_eco/final/$(TOP).def
+
+pins-eco: $(BUILD)/final/$(TOP).odb
+	test -f $(ECO_FINAL_DEF)
+	python3 scripts/check_floorplan.py --settings $(SETTINGS) --def $(BUILD)/final/$(TOP).def \
+	  --pin-reference $(ECO_FINAL_DEF) --pin-moves clk rst_n --pin-move-max 0.5 --pins-only > $(BUILD)/final/pins_eco.txt \
+	  || { cat $(BUILD)/final/pins_eco.txt; exit 1; }
+	cat $(BUILD)/final/pins_eco.txt
 
 # A floorplan that breaks the rules must be refused: the check has to fail on the committed bad case.
 check-floorplan-bad:
@@ -664,7 +679,7 @@ SIGNOFF_GRADES := $(addprefix signoff-,115 130)
 ECO_SIGNOFF_GRADES := $(addprefix signoff-eco-,115 130)
 LAYOUT_GRADES := $(addprefix layout-,115 130)
 
-signoff: $(SIGNOFF_GRADES) $(ECO_SIGNOFF_GRADES) signoff-compact signoff-handoff signoff-2048
+signoff: $(SIGNOFF_GRADES) $(ECO_SIGNOFF_GRADES) signoff-compact signoff-handoff pins-handoff signoff-2048
 
 $(LAYOUT_GRADES): layout-%:
 	$(MAKE) GRADE=$* gds
@@ -693,6 +708,10 @@ layout-handoff: patched-rtl
 signoff-handoff: layout-handoff
 	$(MAKE) HANDOFF=1 signoff-grade
 
+# Its pins against fbd_eco's, once both layouts stand
+pins-handoff: layout-handoff signoff-eco-115
+	$(MAKE) HANDOFF=1 pins-eco
+
 # The 2,048-pixel derivative on a patched copy of its own
 layout-2048:
 	$(MAKE) PIXELS=2048 gds
@@ -701,4 +720,4 @@ signoff-2048: layout-2048
 	$(MAKE) PIXELS=2048 signoff-grade
 
 .PHONY: stage-slack-final power-delay1 signoff-grade signoff patched-rtl $(SIGNOFF_GRADES) $(ECO_SIGNOFF_GRADES) $(LAYOUT_GRADES) \
-  layout-compact signoff-compact layout-handoff signoff-handoff layout-2048 signoff-2048
+  layout-compact signoff-compact layout-handoff signoff-handoff pins-handoff layout-2048 signoff-2048

@@ -25,8 +25,14 @@ set topmetal1_extra_straps {VDD 14.4}
 
 # PLACE
 set place_routability_target 0.85
-set place_seed 1
+# Seeds 1 to 4 were routed and signed off for power by the same checks (run r41). Seed 3 gives the most setup slack
+# of those under the release's power target.
+set place_seed 3
 set synchronizer_adjacent 1
+
+# REPAIR
+# The repair's options that name the layout tool stand in tools/
+source tools/handoff_repair.tcl
 
 # SPARE CELLS
 # Groups of the common gates and a scan flop with reset, with their tie cells, over every 250 um tile of at least 200

@@ -225,9 +225,13 @@ def check_pins(design, settings, macros, core, check):
                  f"clk and rst_n {'unplaced' if apart is None else f'{apart:.2f} um'} apart, planned {planned:.2f} um")
 
 
-# Pin places of another floorplan, as floorplan.py writes them: a level that takes another's place in the chip keeps
+# Pin places of another floorplan, as floorplan.py writes them or from its DEF: a level that takes another's place in the chip keeps
 # every pin of it, and only the named pins may move, by at most the given distance
 def read_pin_places(path):
+    if path.endswith(".def"):
+        pins = read_def(path)["pins"]
+        return {name: (pin["layer"], *pin["place"]) for name, pin in pins.items()
+                if pin["use"] not in ("POWER", "GROUND") and pin["place"]}
     text = open(path).read()
     body = re.search(r"set pin_places \{(.*?)\n\}", text, re.S)
     if not body:
@@ -384,6 +388,7 @@ def main():
     parser.add_argument("--pin-reference", help="pin places of the floorplan whose place in the chip this one takes")
     parser.add_argument("--pin-moves", nargs="*", default=[], help="pins that may move from the reference")
     parser.add_argument("--pin-move-max", type=float, default=0.0, help="their largest move in um")
+    parser.add_argument("--pins-only", action="store_true", help="only the pins against the reference, as on a final DEF")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -395,6 +400,14 @@ def main():
         print(open(args.outline).read(), end="")
 
     check = Check()
+    if args.pins_only:
+        if not args.pin_reference:
+            sys.exit("check_floorplan: --pins-only needs --pin-reference")
+        check_pin_reference(design, read_pin_places(args.pin_reference), args.pin_moves, args.pin_move_max, check)
+        if check.failures:
+            sys.exit(f"pin check: {check.failures} failures in {args.def_file}")
+        print(f"pin check: passed on {args.def_file}")
+        return
     macros = check_macros(design, settings, sizes, core, check)
     check_slivers(design, settings, macros, core, check)
     check_pins(design, settings, macros, core, check)

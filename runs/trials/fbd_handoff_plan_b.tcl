@@ -1,4 +1,4 @@
-source flow/settings_handoff.tcl
+source runs/trials/fbd_handoff_cell_moves_seed1.tcl
 
 # PLAN B
 # The strips of the compact level: the two row buffers side by side on the south edge, which the median window reads

@@ -1,0 +1,3 @@
+source flow/settings_handoff.tcl
+
+set place_seed 2

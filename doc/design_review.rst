@@ -1082,3 +1082,145 @@ section was corrected for every fault before the RTL change.
        the repair's cell moves or its rebuilt cones leaves them. The cause is inferred from the layouts, not confirmed
        by a switch.
      - Run r37.
+
+Release 5.0 review
+------------------
+
+Release 5.0 adds the hand-off level ``fbd_handoff``. A reviewer with no part in the plan read the specification's
+section *Hand-off level*, the level's settings, the trial settings, the floorplan, grid, placement and tree scripts,
+the checks that the Makefile adds and the first plan A layout, against the requirements, before the seeds and the
+strap rule were decided. Its cases are H-1 to H-22.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 32 22
+
+   * - Item
+     - Case
+     - Finding
+     - Reason or action
+     - Covered by
+   * - H-1
+     - The gcell strap rule and the single VDD strap move the TopMetal1 supply pins against ``fbd_eco``'s, and some
+       VDD places of ``fbd_eco`` lie under VSS straps of the new grid.
+     - fault, high
+     - The strap rule is compared as planned and the gcell rule is taken on its first-route overflow (r41). The
+       supply pins are then a stated change of the abstract: the integration notes give both rules, every strap's
+       net and centre follow from them, and a chip must take the grid from the new LEF view, not from ``fbd_eco``'s.
+     - Integration notes, *Release 5.0*; ``make HANDOFF=1 view-checks``.
+   * - H-2
+     - The pin reference is written again from the shared settings, not read from ``fbd_eco``, and leaves out supply
+       pins.
+     - fault, medium
+     - ``make signoff`` also compares the final pins with ``fbd_eco``'s final DEF (``pins-handoff``). A change of the
+       shared pin settings would also change ``fbd``'s final DEF, which the release run compares with its checksum.
+       Supply pins are compared by rule in the integration notes, not by a check.
+     - ``make HANDOFF=1 check-floorplan``; ``pins-handoff``; the release run's DEF checksums.
+   * - H-3
+     - The pin check's bad case only moves one pin by a track.
+     - fault, low
+     - A second bad case changes that pin's layer. Supply straps are outside the pin check.
+     - ``make HANDOFF=1 check-pins-bad``.
+   * - H-4
+     - The moves limit was 10%, the share counts held cells, and rebuilt cells that move are not counted.
+     - fault, medium
+     - The hand-off level's limit is 5%. The check now also reports the rebuilt cells that moved and the share of the
+       unheld cells, as a report without a limit, and a bad case with no share allowed must fail. The largest single
+       move has no bound and is given in the run records.
+     - ``make HANDOFF=1 placement-moves`` and ``placement-moves-bad``; r41.
+   * - H-5
+     - The derivative's spread does not show in this level's first builds, so its cause cannot be read here.
+     - fault, medium
+     - The derivative's seed 1 was built again with this release's scripts and repeated the spread. Switching off the
+       repair's own cell moves on the same placement cut it from 35.1% to 2.5%, at the same slack. The level's repair
+       runs without them. What triggers the pass in some placements stays open.
+     - r41.
+   * - H-6
+     - Seeds were to be built on plan A before the plans were judged.
+     - fault, medium
+     - The plans were judged first (r40), and the seeds built on plan A only. Plan B was built with one seed.
+     - r40, r41.
+   * - H-7
+     - Power, the tightest target, was not among the judging figures.
+     - fault, medium
+     - The sign-off's power check prices every plan A seed, and the decision order was fixed before the runs: no
+       overflow, tightest area at most 95%, moves within 5%, power under the release target, then the most setup slack.
+     - r40, r41.
+   * - H-8
+     - The 42.0 mW target had no budget.
+     - fault, medium
+     - The power record compares the level with ``fbd_eco`` by class, and gives the levers that were used and those
+       left.
+     - Power record of the hand-off level.
+   * - H-9
+     - One placement for the old strap rule, and no rule for a split result.
+     - fault, medium
+     - Both rules on seeds 1 and 2. The first route decides, then the tightest area. On the second placement the two
+       figures split, and the first route's four-fold difference decided.
+     - r41.
+   * - H-10
+     - The east strips of both rules are as wide as the west strip that held the worst node.
+     - risk, low
+     - Both IR figures' worst nodes are located on the final layout.
+     - Release record.
+   * - H-11
+     - Nothing fails when the worst node stands ahead of a net's first strap.
+     - fault, low
+     - No check was added; the release record locates each rail's worst node against the straps.
+     - Release record.
+   * - H-12
+     - TopMetal1 spacing of the single VDD strap.
+     - no fault
+     - 10.4 um to the next strap against 1.64 um.
+     - Sign-off DRC.
+   * - H-13
+     - A VDD strap of the new rule stands over ``rst_n``'s track and 1.4 um from ``clk``.
+     - risk, low
+     - Both nets routed without a DRC violation on every trial; the clock report gives the root's timing.
+     - Routed DRC; ``make HANDOFF=1 clock-report``.
+   * - H-14
+     - The integration notes would list only the two moved pins.
+     - fault, medium
+     - A *Release 5.0* section lists the moved pins, the supply straps, the insertion delays, the views, the IR figure,
+       the chains and the spare pool.
+     - Integration notes.
+   * - H-15
+     - Shared scripts changed (power grid, settings, checks, Makefile).
+     - risk, low
+     - The release run compares the six released final DEFs with release 4.0's checksums.
+     - Release run.
+   * - H-16
+     - A cover group aimed into the rowless clock channel was legalized 43 um away.
+     - finding, low
+     - Left as it is: the reach check passes with the farthest cell 208 um from a spare flop.
+     - Placement stage's spare reach check.
+   * - H-17
+     - 52 groups leave few for the named units.
+     - no fault
+     - 43 to 45 groups cover the core over seeds 1 to 4, which leaves 7 to 9. The stage stops if a unit gets none.
+     - Placement stage; r41.
+   * - H-18
+     - Plan B's pins.
+     - no fault
+     - Equal to plan A's.
+     - Floorplan check on plan B (r40).
+   * - H-19
+     - Die and starting utilization are not stated.
+     - finding, low
+     - 2,743,569 um2 and 56.9% are given in the specification's section.
+     - Floorplan report; sign-off die figure.
+   * - H-20
+     - SRAM read clocks and tree masters of the first layout.
+     - no fault
+     - Leads +0.061 to +0.152 ns, read slack over 1.1 ns, no buf_16.
+     - ``make HANDOFF=1 clock-report``.
+   * - H-21
+     - CI time with the new level.
+     - risk, low
+     - Measured and given in the README.
+     - CI.
+   * - H-22
+     - Strap places were given to an edge in one place and to the centre in another.
+     - fault, low
+     - Given as centres.
+     - Text.

@@ -1199,6 +1199,129 @@ the beat counter's top bit, M5's data, a record column field, and read-address b
 (a bit inverted on both ports would only permute the words). The power record prices the workload at ``delay`` 0
 against the budget, and at ``delay`` 1 for the chip's budget.
 
+Hand-off level
+--------------
+
+Release 5.0 adds ``fbd_handoff``, the 115 MHz grade laid out afresh at the grade's outline for the chip's tape-out.
+It becomes the 115 MHz hand-off in place of ``fbd_eco``, whose layout is that of release 2.0 with the write skip of
+release 2.1 as an ECO. That layout has no spare cells, its first global route overflows by 2,600 tracks on 1,547
+gcell edges and its tightest area after the router's iterations is 104%, its clock and reset pins stand 3.84 um apart,
+and its tree keeps buf_16 cells. The new level carries the function of release 2.1 (``rtl/`` with the patches in
+``eco/``), the 115 MHz grade's constraints, modes, port budgets, pin edges, pin order and layers, and the production
+practice of the compact level and the derivative. ``make HANDOFF=1`` builds it with the settings of
+``flow/settings_handoff.tcl`` on top of the shared ones. No RTL changes, and the six released levels keep their
+layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit or target
+   * - die
+     - at most 2,744,000 um2; the outline of Outline, die 2021.76 x 1357.02 um (2,743,569 um2), core 2001.60 x
+       1334.34 um, 56.9% at placement start with the scan flops of the patched RTL
+   * - power in the workload run at 8.70 ns
+     - at most 42.5 mW (limit); 42.0 mW or less (release target)
+   * - setup, slow corner
+     - positive with the flow's margins
+   * - hold, fast corner
+     - at least the flow's 0.05 ns margin
+   * - tightest global-route area after the router's iterations
+     - at most 95%, with no overflow
+   * - moves after the clock tree
+     - no register, clock gate or tree buffer; at most about 5% of the other cells in any later stage
+   * - SRAM read clocks
+     - no later than the earliest capture register and at most 0.3 ns ahead of their mean
+   * - spare cells
+     - about 1% of the placed cells, every cell within 250 um of a spare flop
+   * - decomposition stage spread, routed
+     - at most 1.5 ns
+
+Hand-off pins
+~~~~~~~~~~~~~
+
+The level takes the place of ``fbd_eco``'s abstract in the chip floorplan, so every pin keeps ``fbd_eco``'s side,
+order and place. Only ``clk`` and ``rst_n`` move, to 4.8 um apart (ten vertical tracks) about the same middle of the
+clock channel, since the spread pins keep at least 4.2 um between them and these two stood 3.84 um apart. Each moves
+0.48 um outwards. The floorplan check compares every pin with the 115 MHz grade's place, and the integration notes
+list the two that differ.
+
+Hand-off floorplan
+~~~~~~~~~~~~~~~~~~
+
+Two macro plans are judged at placement and global route by the same figures: the congestion map, the first-pass and
+final overflow, the tightest area, the worst paths, the SRAM read slack and B_CLK leads, and the repair buffers.
+
+- Plan A keeps the strips of the 115 MHz grade: M0, M1 and M3 on the north edge, M2 and M4 on the south edge flush
+  east, with the clock channel between them.
+- Plan B takes the strips of the compact level and the derivative: M0, M4 and M3 on the north edge, the two row
+  buffers M1 and M2 side by side on the south edge. The south strip starts at x = 581.36 um, where plan A's M2 stands,
+  so that the channel between M1 and M2 has the same middle as plan A's and the ring pins span the same edge. Every pin
+  then stands where plan A has it.
+
+Both plans keep the halos, the blocked gaps and the pin-edge bands of blocked rows of the compact level. The
+decision order was fixed before the runs: no overflow, tightest area at most 95%, setup slack after the tree, then
+power. Plan B's tightest area came to 98% in labeling between M4 and the median window, which now reads both row
+buffers from the south strip, and it had 7% more wire and 0.34 ns less setup slack (run r40). The level takes plan A,
+so its macros stand where ``fbd_eco`` has them.
+
+Hand-off power grid
+~~~~~~~~~~~~~~~~~~~
+
+The grid is that of the other levels, laid for the outline. Two TopMetal1 strap rules are compared on at least two
+placements of this level by the first global route and the tightest area: the straps of the 115 MHz grade (75.6 um
+from an offset of 20.0 um) and the rule of the derivative, with the strap centres on the global router's 7.2 um gcell
+boundaries (72.0 um from an offset of 18.72 um, centres at 28.8 + 36 k um from the die origin). On seeds 1 and 2 the gcell rule left
+341 and 465 tracks of first-route overflow against 1,973 and 1,730 with the 115 MHz grade's, and a tightest area of
+91% and 90% against 91% and 88% (run r41). The first route decides, since a metal-only ECO's incremental route starts
+from it, so the level takes the gcell rule. Its supply pins therefore differ from ``fbd_eco``'s (integration notes).
+
+In release 2.1 the sign-off's worst VDD node (0.125%) lies in the west strip, where VDD's first strap is centred 57.8
+um into the core and the Metal1 rails there are fed only through it. Under the gcell rule VDD's first strap would be
+centred 54.7 um in. A single VDD strap centred at 14.4 um (a gcell boundary, 4.3 um into the core, 10.4 um from the
+next strap) feeds those rails. VSS's strips are 18.7 um at the west end and 38.9 um at the east end, VDD's 2.9 um at
+the east end. The worst nodes of both IR figures, the sign-off's at the typical
+corner and the own check's at the slow corner, are located in the run record.
+
+Hand-off placement and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global placement is routability-driven, aiming at 85% of the routing capacity where routes crowd, and synchronizer
+stages stand side by side. The tree is built from buf_2, buf_4 and buf_8 with a buf_8 root, with the cluster size,
+diameter and skew bound of the other levels, since with the fanout limit of 8 a buf_16 only costs power (the compact
+level's tree saved 0.76 mW against release 3.0's). Once the tree stands, the registers, clock gates and tree buffers
+are held in place (``make HANDOFF=1 placement-moves``). Each SRAM read clock must arrive no later than its earliest
+capture register and at most 0.3 ns ahead of their mean, as in the derivative, and the clock report gives each
+macro's read-path slack.
+
+In the derivative three of four seeds let the repair after the tree spread about a third of the cells that were not
+held, for a cause not found (run r37). None of this level's seeds did so. Built again with this release's scripts, the
+derivative's seed 1 repeated it, and every move kept its row: most cells moved one to eight sites along it and 12,253
+were mirrored, while each legalization reported no displacement. With the repair's own cell moves switched off on the
+same placement, the stage moved 2.5% of the other cells instead of 35.1%, at the same slack (run r41). The spread is
+the repair's pass that moves cells for shorter wires after new logic. What makes that pass spread some placements and
+not others is not reported, and stays open. The hand-off level's repair before detailed routing runs without those
+moves. With them, seed 3 moved 5.04% of the other cells and failed the 5% limit; without them, seeds 1 to 4 move 1.2%
+to 4.8% and keep 0.07 ns more setup slack on average.
+
+Placer seeds 1 to 4 were routed and priced by the sign-off's power check (run r41). The decision order leaves seeds
+2, 3 and 4 under the release's 42.0 mW target, and the level takes seed 3, which has the most setup slack of them
+(+0.875 ns), the lowest tightest area (88%) and the fewest first-route overflows. Over the four seeds setup slack spreads
+over 0.38 ns and power over 0.69 mW.
+
+Hand-off spare cells, scan and duplication
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare pool follows the rule of the derivative: a group over every 250 um tile with at least 200 cells, a group
+wherever a cell, a port or a free place of a 50 um grid lies over 200 um from every group, and the rest in the label
+table, the median window and the dividers in shares of 2, 1 and 1, with the masters, ties, names, reach check and FIRM
+status of Spare cells. With 52 groups (572 cells, about 1.1% of the placed cells) the covering
+groups number 43 to 45 over seeds 1 to 4, which leaves 7 to 9 for the named units. The placement stage stops if a unit
+gets none. ``make HANDOFF=1 spare-room`` reports the room beside each group.
+
+The scan chains are stitched again by place and balanced. The criterion of Register duplication is derived again from
+this level's runs, and the decomposition stages' spread is measured on the routed layout.
+
 Not applicable
 --------------
 

@@ -83,3 +83,17 @@ fbd_eco,setup_slack_ns,0.719114
 fbd_eco,synth_cells,41796
 fbd_eco,timed_endpoints,39157
 fbd_eco,wire_length_um,3.20477e+06
+fbd_handoff,bench_row_cycles,512
+fbd_handoff,cell_area_um2,990180
+fbd_handoff,core_area_um2,2.67081e+06
+fbd_handoff,die_area_um2,2.74357e+06
+fbd_handoff,excepted_endpoints,744
+fbd_handoff,exceptions,11
+fbd_handoff,hold_slack_ns,0.092016
+fbd_handoff,max_delays_ns,8.7
+fbd_handoff,period_ns,8.7
+fbd_handoff,power_mw,41.5418
+fbd_handoff,setup_slack_ns,0.928638
+fbd_handoff,synth_cells,41796
+fbd_handoff,timed_endpoints,39157
+fbd_handoff,wire_length_um,3.00575e+06

@@ -1,6 +1,77 @@
 Portico-FBD release notes
 =========================
 
+Release 5.0
+-----------
+
+Release 5.0 adds ``fbd_handoff``, the 115 MHz grade laid out afresh at the released outline (die 2021.76 x 1357.02 um)
+from release 2.1's RTL, with a spare pool, a clock tree held on its places once it is built, a stated route margin and
+a tree of buf_2 to buf_8. It takes over from ``fbd_eco`` as the 115 MHz hand-off, and ``fbd_130_eco`` stays the 130
+MHz hand-off. The six released levels keep their RTL, netlists and layouts: @@KEPT@@. Run r@@RUN@@, ``make signoff
+RELEASE=--release`` from a clean checkout of commit @@COMMIT@@, @@SIGNOFF-RESULT@@ in @@MINUTES@@ minutes, and the
+kit's extra DRC rules @@DRC-EXTRA@@ on the hand-off level's GDS.
+
+Changes:
+
+- A level of its own, ``make HANDOFF=1``, with ``signoff/fbd_handoff.toml`` and its locked limits: the 115 MHz grade's
+  limits with the die at most 2,744,000 um2 and power at most 42.5 mW in the workload run (release goal 42.0 mW). Its
+  settings (``flow/settings_handoff.tcl``) keep the 115 MHz grade's outline and macro strips, and @@SETTINGS@@.
+- The compact level's production practice at the released outline: @@SPARE@@ spare cells in @@GROUPS@@ groups, the
+  registers, clock gates and tree buffers held in place once the tree is built, a tree of buf_2 to buf_8, and a route
+  stage whose tightest global-route area stays at or under 95% (``make placement-moves``, ``make route-margin``).
+- CI runs the hand-off level's lock, design and testbench checks and its flow through scan stitching with the floorplan
+  check and the early sign-off, and ``make signoff`` signs it off beside the other six levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit or goal
+     - ``fbd_eco`` (r15)
+     - ``fbd_handoff`` (r@@RUN@@)
+   * - setup slack, slow corner, 8.70 ns
+     - positive
+     - +0.713 ns
+     - @@
+   * - hold slack, fast corner
+     - at least the flow's 0.05 ns margin
+     - +0.088 ns
+     - @@
+   * - power, workload run
+     - at most 42.5 mW (release goal 42.0 mW)
+     - 42.7 mW
+     - @@
+   * - die
+     - at most 2,744,000 um2
+     - 2,743,569 um2
+     - @@
+   * - clock sinks moved after the tree
+     - none
+     - not measured
+     - @@
+   * - tightest global-route area after the router's iterations
+     - at most 95%
+     - not measured
+     - @@
+   * - spare cells
+     - about 1% of placed cells
+     - none
+     - @@
+   * - static IR drop, sign-off (typical) and own check (slow)
+     - 3% per rail
+     - 0.13%, 0.045% (r35)
+     - @@
+   * - decomposition stage spread
+     - within 1.5 ns
+     - 0.19 ns
+     - @@
+   * - cells placed
+     - 62,000 ceiling
+     - 51,545
+     - @@
+
+Open at this release: the items of release 4.0; @@HANDOFF-OPEN@@. Records: @@RECORDS@@.
+
 Release 4.0
 -----------
 
@@ -508,3 +579,469 @@ Open items and known limits of release 1.0
 - The corner SPEFs and the timing views rest on the kit's nominal extraction rules scaled by the sign-off command's corner
   factors, and the fast SRAM views are characterized at -55 C against -40 C for the cells. These figures are estimates.
 - Two mutants survive; each is shown unobservable under the interface in the test notes.
+
+Figures of the released levels
+------------------------------
+
+Release 4.0 adds ``fbd_2048`` for a detector line of 2,048 pixels: 1,024 beats a row, one row every 1,024 cycles, the
+1024-word macros for the row buffers and the label memory, and M5 beside the label table for the columns' top bits
+(specification, *2,048-pixel derivative*; runs r36 to r39; review cases DR-11 to DR-14 and F-1 to F-23). Release 3.1
+made ``fbd_compact`` ready for tape-out: its clock tree is built on the places it keeps, its tree is cheaper (41.42
+mW), its route stage has a stated margin and the two static IR figures are reconciled (runs r21 to r34). Release 3.0
+added ``fbd_compact`` (runs r16 to r19). The ECO levels ``fbd_130_eco`` and ``fbd_eco`` were the hand-off at the
+released outline up to release 4.0. Release 2.1 writes the label memory M3 only where a word changes (design review
+R4-11), as a functional ECO on the routed layouts of release 2.0 (``runs/r15_release_2_1.rst``). The base levels
+``fbd_130`` and ``fbd`` still build from the unchanged RTL and constraints with release 2.0's figures. The locked
+testbench passes unchanged at every released level. Releases 1.0 (r05, d4479f5), 1.1 (r08, 7aaa4cd), 2.0 (r12,
+2cc5e4c), 2.1 (r15, eb95606), 3.0 (r20, b3a66e8), 3.1 (r35, a1eaa6d) and 4.0 (r39, 24f592d) stay rebuildable from
+their commits.
+
+Run r39, ``make -j2 signoff RELEASE=--release`` from a clean checkout of the release commit 24f592d beside the lock,
+gave SIGNOFF PASS for ``fbd_130``, ``fbd_130_eco``, ``fbd``, ``fbd_eco``, ``fbd_compact`` and ``fbd_2048`` under the
+release bars, with the lock compared, and every view check and own check passed at every level in 100 minutes
+(``runs/r39_release_4_0.rst``). The five levels released before 4.0 kept their RTL, netlists and layouts: their
+synthesized netlists are byte-identical to release 3.1's, and they rebuilt to release 3.1's final DEFs. ``fbd_2048``
+rebuilt to run r38's. The kit's extra DRC rules passed on the derivative's GDS (``make drc-extra PIXELS=2048``, 8,260
+s, final DEF equal to r39's), and on every other level's layout in earlier releases. At release 4.0, ``make ci`` took
+12 minutes from a clean clone with an empty HOME at commit 7402236, and 17 minutes at the release commit 24f592d beside
+the release run.
+
+The figures of the four levels of release 2.1 come from run r15 at commit eb95606, which runs r35 (commit a1eaa6d)
+and r39 (commit 24f592d) reproduced on equal final DEFs. The IR rows come from r35, whose own check was corrected in
+release 3.1. The compact level's figures come from run r34 at commit 0a1b43d, which r35 and r39 reproduced on an equal
+final DEF. The derivative's come from r38 and r39 (its table names each). The ECO levels' recorded figures in
+``runs/signoff.csv`` are r14's, the base levels' r11's, the compact level's r34's and the derivative's r38's, all met
+by r39 within the record's 2%.
+
+130 MHz grade, hand-off level (``fbd_130_eco``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. image:: ../runs/pictures/r15_routed_130_eco.png
+   :width: 480
+   :alt: Routed layout of the 130 MHz ECO level
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Source
+   * - Core clock, slow corner
+     - 7.69 ns
+     - setup slack +0.168 ns (base +0.168 ns)
+     - r15 sign-off
+   * - Hold, fast corner
+     - 0.05 ns uncertainty
+     - hold slack +0.094 ns (flow margin 0.05 ns)
+     - r15 sign-off
+   * - Ring clock, scan shift
+     - 25 MHz
+     - setup slack +6.51 ns in ``shift``
+     - r15 sign-off
+   * - Throughput
+     - one row per 512 cycles
+     - 512 cycles (``bench_row_cycles``, ``workload_130`` at 7.69 ns)
+     - r15 sign-off
+   * - Decomposition latency
+     - at most 10 cycles
+     - 7 cycles
+     - specification, testbench
+   * - Pixel-to-flag latency
+     - one row plus a fixed constant
+     - one row plus 5 beats plus 19 cycles, checked on every beat
+     - testbench
+   * - Decomposition stage balance
+     - within 1.5 ns
+     - 0.53 ns spread, routed with the shipped SPEF
+     - r15 ``make stage-slack-final``
+   * - Register duplication table
+     - fanout and slack before and after
+     - base layout: no register met the criterion (``runs/duplication_130.rst``); the ECO duplicates none
+     - r11
+   * - Outline
+     - the released outline
+     - core 2001.6 x 1334.3 um, 60.4% after the ECO; die 2.744 mm2 (goal at most 2.744 mm2)
+     - r15 sign-off
+   * - Static IR drop
+     - 3% per rail
+     - 0.06% at the sign-off's typical corner; 0.062% at the slow corner (VSS)
+     - r35 sign-off; r35 ``make ir-slow``
+   * - Cells
+     - 62,000 ceiling
+     - 41,898 at synthesis of the patched RTL, 52,210 placed (base 52,107)
+     - r15 sign-off
+   * - Power
+     - at most 49.4 mW in the workload run at 7.69 ns (release 2.0's 49.9 mW less 0.5 mW)
+     - 47.9 mW
+     - r15 sign-off
+   * - ECO
+     - no base cell moved, removed or resized; ports, pins, outline and clock tree kept
+     - 103 cells added, 0 removed, 0 resized, 0 moved; 191 nets rerouted
+     - r15 sign-off (``frozen``)
+   * - Layers
+     - Metal1 to Metal5 and TopMetal1
+     - signals on Metal2 to Metal5; no TopMetal2 shape
+     - r15 sign-off, own check
+   * - Hand-off views
+     - GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC
+     - all built by ``make views ECO=1`` and checked by ``make view-checks ECO=1``
+     - r15
+
+115 MHz grade, ECO level (``fbd_eco``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fbd_eco`` was the 115 MHz hand-off level from release 2.1 to release 4.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Source
+   * - Core clock, slow corner
+     - 8.70 ns
+     - setup slack +0.713 ns (base +0.737 ns)
+     - r15 sign-off
+   * - Hold, fast corner
+     - 0.05 ns uncertainty
+     - hold slack +0.088 ns (flow margin 0.05 ns)
+     - r15 sign-off
+   * - Ring clock, scan shift
+     - 25 MHz
+     - setup slack +7.45 ns in ``shift``
+     - r15 sign-off
+   * - Throughput
+     - one row per 512 cycles
+     - 512 cycles (``bench_row_cycles``)
+     - r15 sign-off
+   * - Decomposition latency
+     - at most 10 cycles
+     - 7 cycles
+     - specification, testbench
+   * - Pixel-to-flag latency
+     - one row plus a fixed constant
+     - one row plus 5 beats plus 19 cycles, checked on every beat, short rows included
+     - testbench
+   * - Decomposition stage balance
+     - within 1.5 ns
+     - 0.19 ns spread, routed with the shipped SPEF
+     - r15 ``make stage-slack-final``
+   * - Register duplication table
+     - fanout and slack before and after
+     - base layout: no register met the criterion (``runs/duplication.rst``); the ECO duplicates none
+     - r11
+   * - Outline
+     - about 1.5:1 at 56%, fixed at RTL freeze
+     - core 2001.6 x 1334.3 um, 1.50:1, 56.8% at placement start, 60.2% after the ECO; die 2.744 mm2 (goal at most 2.744 mm2)
+     - r15 sign-off
+   * - Static IR drop
+     - 3% per rail
+     - 0.13% at the sign-off's typical corner (VDD, west strip, see Open work); 0.045% at the slow corner
+     - r35 sign-off; r35 ``make ir-slow``
+   * - Cells
+     - 31,000 estimated, 62,000 ceiling
+     - 41,796 at synthesis of the patched RTL, 51,545 placed (base 51,441); by unit in the specification
+     - r15 sign-off
+   * - Power
+     - at most 44.0 mW in the workload run (release 2.0's 44.5 mW less 0.5 mW)
+     - 42.7 mW
+     - r15 sign-off
+   * - ECO
+     - no base cell moved, removed or resized; ports, pins, outline and clock tree kept
+     - 104 cells added, 0 removed, 0 resized, 0 moved; 238 nets rerouted
+     - r15 sign-off (``frozen``)
+   * - Layers
+     - Metal1 to Metal5 and TopMetal1
+     - signals on Metal2 to Metal5; no TopMetal2 shape
+     - r15 sign-off, own check
+   * - Hand-off views
+     - GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC
+     - all built by ``make views ECO=1 GRADE=115`` and checked by ``make view-checks ECO=1 GRADE=115``
+     - r15
+
+Base levels (``fbd_130``, ``fbd``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base levels keep release 2.0's figures (``runs/r12_release_2_0.rst``), recorded by run r11. Release 2.0's note
+gives their full table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``fbd_130``
+     - ``fbd``
+   * - setup slack, slow corner
+     - +0.168 ns
+     - +0.737 ns
+   * - hold slack, fast corner
+     - +0.094 ns
+     - +0.088 ns
+   * - power, workload run
+     - 49.9 mW
+     - 44.5 mW
+
+115 MHz grade, compact level (``fbd_compact``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures come from run r34 at commit 0a1b43d, reproduced by the release run r35.
+
+.. image:: ../runs/pictures/fbd_compact_routed.png
+   :width: 480
+   :alt: Routed layout of the compact level
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Source
+   * - Die area
+     - at most 2,300,000 um2
+     - 2,299,806 um2 (1843.68 x 1247.40 um); ``fbd``: 2,743,569 um2
+     - r34 sign-off
+   * - Outline
+     - about 1.5:1 (1.4 to 1.6), starting utilization derived
+     - core 1823.52 x 1224.72 um, 1.49:1, 68.1% at placement start, 72.4% final
+     - r34 floorplan, flow
+   * - Core clock, slow corner
+     - 8.70 ns
+     - setup slack +0.953 ns
+     - r34 sign-off
+   * - Hold, fast corner
+     - 0.05 ns uncertainty
+     - hold slack +0.090 ns (flow margin 0.05 ns)
+     - r34 sign-off
+   * - Ring clock, scan shift
+     - 25 MHz
+     - setup slack +6.81 ns in ``shift``
+     - r34 sign-off
+   * - Throughput
+     - one row per 512 cycles
+     - 512 cycles (``bench_row_cycles``)
+     - r34 sign-off
+   * - Decomposition stage balance
+     - within 1.5 ns
+     - 0.14 ns spread, routed with the shipped SPEF
+     - r34 ``make stage-slack-final``
+   * - Register duplication table
+     - fanout and slack before and after
+     - criterion derived again; no register met it (``runs/duplication_compact.rst``)
+     - r34
+   * - Power
+     - at most 44.0 mW in the workload run; release 3.1's goal at most 41.6 mW
+     - 41.42 mW (clock network 9.14 mW)
+     - r34 sign-off
+   * - Clock tree on the places it keeps
+     - no sink moves after the tree beyond a legalization step
+     - no register, clock gate or tree buffer moved after the tree; each later stage moved at most 5.3% of the other cells (median 0.96 um); mean insertion 2.232 ns, spread 0.297 ns, sign-off skew 0.237 ns
+     - r34 ``make placement-moves``, ``make clock-report``, sign-off
+   * - Route margin
+     - no overflow; tightest global-route area at most 95% after the router's iterations
+     - 90%; first pass 1,146 tracks over on 886 gcell edges; placer seeds 1 to 4 route
+     - r34 ``make route-margin``; r33
+   * - Static IR drop
+     - 3% per rail
+     - 0.072% (0.86 mV, VDD, west strip) at the sign-off's typical corner; 0.055% (0.60 mV, VSS) at the slow corner
+     - r34 sign-off; r34 ``make ir-slow``
+   * - Cells
+     - 62,000 ceiling
+     - 41,796 at synthesis; 52,374 placed: 40,457 function, 528 spare, 2,853 clock tree, 8,536 repair
+     - r34 sign-off, ``scripts/cell_classes.py``
+   * - Spare cells
+     - about 1% of placed cells, spread and denser in the label table, median window and dividers
+     - 528 (1.0%) in 48 groups, 48 scan flops off the chains and the clock tree; every cell within 232 um of a spare flop; cells fill a median 76.6% (at most 89.4%) of the free area within 20 um of a group
+     - r34 flow, ``make spare-room``
+   * - Scan
+     - chains re-ordered for the placement, balanced
+     - 8 chains of 1,039 or 1,040 flops on ``clk``, 498 on ``ring_clk``; shift passes through all
+     - r34 own check
+   * - Pins
+     - spread pins at least 4.2 um apart
+     - every pin at least 4.2 um from the next; ``clk`` and ``rst_n`` 4.80 um apart
+     - r34 final DEF, floorplan check
+   * - Layers
+     - Metal1 to Metal5 and TopMetal1
+     - signals on Metal2 to Metal5; no TopMetal2 shape
+     - r34 sign-off, own check
+   * - Hand-off views
+     - GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC
+     - built by ``make views COMPACT=1`` and checked by ``make view-checks COMPACT=1``
+     - r34
+   * - Kit's extra DRC rules
+     - pass
+     - passed on the r34 layout (equal to r35's) in 134 minutes
+     - ``make drc-extra COMPACT=1``
+
+2,048-pixel derivative (``fbd_2048``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures come from run r38 at commit 657e1bb (final DEF ``50bacf56433fbf0b``), which the release run r39 at commit
+24f592d reproduced on an equal final DEF (``runs/r39_release_4_0.rst``). The testbench row is r39's, whose derivative
+cases gained the median windows.
+
+.. image:: ../runs/pictures/fbd_2048_routed.png
+   :width: 480
+   :alt: Routed layout of the 2,048-pixel derivative
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Source
+   * - Throughput
+     - one row of 2,048 pixels per 1,024 cycles
+     - 1,024 cycles (``bench_row_cycles``, ``workload`` at 8.70 ns)
+     - r38 sign-off
+   * - Die area
+     - at most 3,700,000 um2
+     - 3,609,088 um2 (2317.44 x 1557.36 um)
+     - r38 sign-off
+   * - Outline
+     - 1.5:1 at 56% starting utilization, fixed at the RTL freeze (33f4048)
+     - core 2297.28 x 1534.68 um, 1.50:1, 55.9% at placement start, 58.9% final
+     - r38 floorplan, sign-off
+   * - Core clock, slow corner
+     - 8.70 ns
+     - setup slack +0.338 ns, no failing endpoint
+     - r38 sign-off
+   * - Hold, fast corner
+     - at least the flow's 0.05 ns margin
+     - hold slack +0.079 ns
+     - r38 sign-off
+   * - Ring clock, scan shift
+     - 25 MHz
+     - setup slack +6.83 ns in ``shift``
+     - r38 sign-off
+   * - SRAM read paths
+     - positive; each read clock no later than its earliest capture register and at most 0.30 ns ahead of their mean
+     - worst slack +0.343 ns (M0), +0.394 (M2), +0.419 (M1), +0.611 (M3), +2.64 (M4), +2.86 (M5); leads +0.146 to +0.215 ns; capture registers within 43 um of their pins
+     - r38 ``make clock-report``, placement stage
+   * - Decomposition latency
+     - at most 10 cycles
+     - 7 cycles
+     - specification, testbench
+   * - Pixel-to-flag latency
+     - one row plus a constant that the specification fixes
+     - one row plus 5 beats plus 19 cycles (1,048 cycles at full rate), checked on every beat
+     - testbench
+   * - Decomposition stage balance
+     - within 1.5 ns
+     - 0.514 ns spread, routed with the shipped SPEF
+     - r38 ``make stage-slack-final``
+   * - Register duplication table
+     - criterion derived for the level
+     - D 1,200 um, S 0.65 ns; no register met it (``runs/duplication_2048.rst``)
+     - r38
+   * - Power
+     - at most 52.0 mW in the workload run at 8.70 ns, ``delay`` 0
+     - 50.70 mW (clock network 9.95 mW, SRAMs 21.11 mW); 51.43 mW with ``delay`` 1 (``runs/power_r38_2048.rst``)
+     - r38 sign-off, ``make power-delay1``
+   * - Static IR drop
+     - 3% per rail
+     - 0.042% (0.51 mV) at the sign-off's typical corner; 0.052% (0.56 mV, VDD, west edge) at the slow corner
+     - r38 sign-off; ``make ir-slow``
+   * - Cells
+     - 62,000 ceiling
+     - 41,860 at synthesis; 53,384 placed: 40,703 function, 660 spare, 3,301 clock tree, 8,720 repair
+     - r38 sign-off, ``scripts/cell_classes.py``
+   * - Clock tree on the places it keeps
+     - no sink, gate or tree buffer moves after the tree
+     - none moved; each later stage moved at most 2.7% of the other cells; insertion mean 1.995 ns, spread 0.340 ns, sign-off skew 0.197 ns
+     - r38 ``make placement-moves``, ``make clock-report``, sign-off
+   * - Route margin
+     - no overflow; tightest area at most 95% after the router's iterations
+     - 89%; first pass 324 tracks over on 252 gcell edges
+     - r38 ``make route-margin``
+   * - Spare cells
+     - about 1% of placed cells, spread, within 250 um of every cell
+     - 660 (1.2%) in 60 groups; farthest cell 194 um from a spare flop
+     - r38 flow
+   * - Scan
+     - chains re-ordered for the placement, balanced
+     - 8 chains of 1,044 or 1,045 flops on ``clk``, 498 on ``ring_clk``; shift passes through all
+     - r38 own check
+   * - Pins
+     - spread pins at least 4.2 um apart
+     - ``clk`` and ``rst_n`` 4.80 um apart
+     - r38 floorplan check
+   * - Testbench
+     - own cases under the locked bench's 529,000 cycles and 40 seconds
+     - 478,459 cycles in ten runs, 23.3 s of RTL simulation; coverage 99.8% of lines, 99.1% of branches; mutants 27 of 30 and 19 of 20; seven planted faults caught
+     - r39 sign-off
+   * - Hand-off views
+     - GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC
+     - built by ``make views PIXELS=2048`` and checked by ``make view-checks PIXELS=2048``
+     - r38
+   * - Kit's extra DRC rules
+     - pass
+     - passed in 8,260 s on r38's GDS (final DEF equal to r39's); the macros are the kit's black boxes
+     - ``make drc-extra PIXELS=2048``
+
+Open work in detail
+-------------------
+
+These items stood open at release 4.0, and the README lists each in one line.
+
+- Derivative: the wrap of the 15-bit sequence field is untested, since it needs 32,768 records in one case and the
+  testbench keeps 8,192 (``tests/README.rst``).
+- Derivative: four mutants survive within the bars, each listed with its reason in ``tests/README.rst``: M1's write
+  clock inverted and M3's capture enable stuck at 1, hidden by the collision bypass and the macro's held output; the
+  record queue's entry 6 with sequence bit 0 stuck at 0, which is always 0 there; and the judging threshold's load
+  condition, which moves inside the window that the interface leaves open. A fifth, in the median, now has its test.
+- Derivative: the repair after the clock tree moves some 20 to 40 single inverters by 100 to 650 um to the places of
+  cells that it removes; the cause is inferred from the layouts and not confirmed (run r37). With placer seeds 1 to 3
+  the same repair moved a third of the unfixed cells by a median 3.84 um, and why seed 4 does not is unknown.
+- Derivative: the TopMetal1 strap rule (straps centred on gcell boundaries) routed where the other levels' straps left
+  one overflowing gcell, on one placement only.
+- Derivative: the record-queue bound of 600 cycles is carried over from the released interface, where it is not
+  derived either; the model checks it at one row above the closing row on a full-row case, and no case measures the
+  worst queue time (review F-5).
+- The closing latency of a short row: a short row is known to have ended only at the next row start, so after a short
+  row followed by a gap, or at the end of a frame, the last results of the row before it wait for that row start
+  (review case R3-6, specified in the interface).
+- Two mutants survive, each shown unobservable under the interface (listed in ``tests/README.rst``).
+- The snapshot gate's wait after a core reset is correct by review but exercised by no case, because the interface
+  leaves a status copy that close to a core reset open (design review R4-6). The other paths that no locked case
+  exercised (R4-6, R4-8, R4-9, R4-12) now have cases of their own, and each case's run fails on its planted fault.
+- The 130 MHz grade meets its clock by +0.168 ns, on the SRAM read paths: the macros' clock-to-output is 6.97 ns at the
+  slow corner, and each read word goes straight into a capture register. Only the clock tree's arrival at the macros
+  can widen that margin; no useful skew is built.
+- The static IR drop of the 115 MHz grade is 0.13% in the sign-off (0.11% in release 1.1). Its worst VDD node, located
+  in release 3.1, is at the west end of the rail in the strip west of the first supply strap, where the sign-off's drop
+  map steps by 1.19 mV between a clock buffer and the decap cell beside it on a continuous rail; the own check reads
+  0.41 mV (0.038%) there (see the ``tool:`` item below and the IR run record).
+- The planned power step of smaller root buffers under the clock gates is made in the compact level only (release
+  3.1); the levels of release 2.1 keep their trees. The M3 write skip is made in release 2.1; its ``north_*`` registers
+  could load only on a decided beat to save a little more (R6-14).
+- The ECO levels' worst setup path at 115 MHz is a base path that lost 22 ps in the ECO's incremental route, for a
+  cause not traced (r15 record). The new registers' clock leaves raised the worst clock slew to 108 ps, against the
+  sign-off's 150 ps.
+- The corner SPEFs and the Liberty views rest on the kit's single nominal extraction rules scaled by the sign-off
+  command's corner factors, and the fast SRAM views are characterized at -55 C; both are estimates (integration notes).
+- The crossing bounds of the interface hold at the nominal clock periods of both grades; other periods follow the
+  stated formulas.
+- In the compact level the strap shift of release 3.1 let placer seeds 1 to 4 route where seed 1 had not, but the
+  gcell columns that had overflowed still hold a strap inside one gcell, so how it helps is not established (run r33).
+  A change to the compact layout, a metal-only ECO among them, should be routed globally and judged by ``make
+  route-margin`` (95%; 90% in r34).
+- In the compact level the net between a synchronizer's stages is kept from repair only while the cells are placed;
+  a buffer put there by a later repair would not be caught on the final netlist (review E-14). None stands in r34.
+- ``clk`` and ``rst_n`` stand 3.84 um apart on the south edge of the four levels of release 2.1, under the 4.2 um of the
+  spread pins; both route and pass DRC, and those levels keep their pins (review D-4). The compact level has 4.80 um.
+- tool: the sign-off command's static IR figures depart from hand calculations on the rail strips worked, under half
+  on the compact level's west strip and two and a half times on the 115 MHz grade's, with steps in its drop map where
+  the layout's rail is continuous (run record *Static IR drop: the own check against the sign-off*). The project's own
+  slow-corner check, corrected in release 3.1, agrees with the hand figures within 10% and stands in. No pending row
+  can stand for it, since the sign-off's IR item passes at every level; all figures lie far under 3%, and the
+  integration notes give the higher figure of each level for the chip's budget.
+- The own IR check's cell currents come from the layout tool's power report, which prices the registers' internal
+  power at about 0.6 of the sign-off's (tools README), so its figure may be low by up to a third.
+- The first review of the compact plan read the level's first routed run (r16) rather than coming before it, since the
+  flow routes in about a minute and the first build ran through; the plan that is signed off (r19) was reviewed before
+  its sign-off (design review, Compact level review).

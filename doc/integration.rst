@@ -76,7 +76,7 @@ for the cost-down chip. Its views are built by ``make views COMPACT=1`` into ``b
 ``make view-checks COMPACT=1`` (run r19). Function, ports, cycle counts, constraints, layers and the pin edges and the
 order of the pins along each edge are those of ``fbd_eco``, but the outline, the pin places, the macro places and the
 supply straps are the compact level's own, so the chip's floorplan must take them from its LEF view and not from
-``fbd``'s. The ECO levels of release 2.1 stay the hand-off at the 2.744 mm2 outline.
+``fbd``'s. The ECO levels of release 2.1 stayed the hand-off at the 2.744 mm2 outline until release 5.0.
 
 .. list-table::
    :header-rows: 1
@@ -174,6 +174,57 @@ The derivative runs at 8.70 ns only; the specification gives why no 130 MHz grad
      - 50.7 mW, 51.4 mW
    * - static IR drop, worst rail, for the chip's budget (the higher figure, own check, VDD)
      - 0.052% (0.56 mV)
+
+Release 5.0
+-----------
+
+Release 5.0 makes ``fbd_handoff`` the 115 MHz hand-off, in place of ``fbd_eco``, and ``fbd_130_eco`` stays the 130
+MHz hand-off. ``fbd_handoff`` carries ``fbd_eco``'s function, ports, register map, clocks, modes, resets, constraints,
+port budgets, outline and macro places, laid out afresh. Its views are built by ``make views HANDOFF=1`` into
+``build/fbd_handoff/views/`` and checked by ``make view-checks HANDOFF=1``. The cell is still named ``fbd``. What the
+chip sees differently from ``fbd_eco``:
+
+- ``clk`` and ``rst_n`` stand 4.8 um apart (ten vertical tracks) instead of 3.84 um, in the same order on the same
+  edge and layer. Every other signal pin keeps its place (``make signoff`` compares them with ``fbd_eco``'s final DEF).
+- The TopMetal1 supply straps follow a new rule, since their centres now lie on the global router's gcell boundaries:
+  4.0 um wide, VSS centred at 28.8 + 72 k um and VDD at 64.8 + 72 k um from the die origin, and one more VDD strap
+  centred at 14.4 um. That gives 29 VDD and 28 VSS straps, against ``fbd_eco``'s 26 VDD straps at 67.88 + 75.6 k um and
+  27 VSS straps at 30.08 + 75.6 k um. Some of ``fbd_eco``'s VDD places now hold VSS straps, so a chip grid laid for
+  ``fbd_eco`` must be laid again from the new LEF view. A chip that joins the straps from TopMetal2 by a macro grid
+  with ``add_pdn_connect`` takes the vias from the abstract.
+- The clock tree is built anew, so the timing views carry new insertion delays and a new port timing.
+- The scan chains are stitched again by place: eight chains of 1,039 or 1,040 flops on ``clk`` and one of 498 flops on
+  ``ring_clk``, with the same scan ports, so the chip's test patterns must be generated again.
+- The block carries 52 groups of spare cells (572 cells) for metal-only ECOs, under the rules of *Spare cells* above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin (um)
+     - ``fbd_eco``
+     - ``fbd_handoff``
+   * - ``clk``, Metal2, south edge
+     - 1285.92, 0.50
+     - 1285.44, 0.50
+   * - ``rst_n``, Metal2, south edge
+     - 1289.76, 0.50
+     - 1290.24, 0.50
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (r42)
+     - ``fbd_eco`` (r15)
+     - ``fbd_handoff``
+   * - mean clock insertion delay at the registers, slow corner (``clk``, ``ring_clk``)
+     - 1.85 ns, 1.23 ns
+     - 1.91 ns, 1.41 ns
+   * - power, workload run
+     - 42.7 mW
+     - 41.5 mW
+   * - static IR drop, worst rail, for the chip's budget (the higher figure, own check, VDD)
+     - 0.125% (sign-off, VDD)
+     - 0.043% (0.47 mV)
 
 Hand-off views
 --------------

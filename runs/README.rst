@@ -442,3 +442,40 @@ layout tool reports, standard cells and macros.
      - 0
      - 993,400 cells (58.9%)
      - `r39_release_4_0.rst <r39_release_4_0.rst>`_
+   * - r40
+     - 023e7fd + working tree (settings of ebdf09a)
+     - ``fbd_handoff`` plans A (the 115 MHz grade's strips) and B (the compact level's) at seed 1 to the routed layout
+       and the sign-off's power check: plan B's tightest global-route area 98%, over the 95% margin, with 7% more
+       wire; plan A taken (91%, 42.25 mW)
+     - +0.956 (A), +0.612 (B)
+     - 0
+     - +0.095 (A), +0.090 (B)
+     - 0
+     - 0
+     - 984,934 cells (60.7%, A)
+     - `r40_handoff_plans.rst <r40_handoff_plans.rst>`_
+   * - r41
+     - abfc0ed
+     - ``fbd_handoff`` plan A, seeds 1 to 4 with and without the repair's own cell moves, the old straps on seeds 1 and 2,
+       and the derivative's seed 1 rebuilt to its tree stage with and without those moves (35.1% against 2.5% of the
+       other cells moved); cell moves off and seed 3 taken (most setup slack under 42.0 mW); seed 3 with cell moves
+       failed the 5% moves limit
+     - +0.386 to +0.956
+     - 0
+     - +0.092 to +0.096
+     - 0 (first routes 312 to 1,973 tracks)
+     - 0
+     - 990,180 cells (60.9%, seed 3)
+     - `r41_handoff_seeds.rst <r41_handoff_seeds.rst>`_
+   * - r42
+     - 4204629
+     - ``fbd_handoff`` seed 3: whole sign-off, SIGNOFF PASS with ``--record`` (the run before it failed only the record,
+       which had no row for the level), views, view checks and own checks passed; 41.54 mW; no sink moved after the
+       tree; tightest global-route area 88%; kit's extra DRC rules passed (3,457 s); final DEF eb3eed9a83872811
+     - +0.929
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 990,180 cells (60.9%)
+     - `r43_release_5_0.rst <r43_release_5_0.rst>`_

@@ -1309,6 +1309,28 @@ Placer seeds 1 to 4 were routed and priced by the sign-off's power check (run r4
 (+0.875 ns), the lowest tightest area (88%) and the fewest first-route overflows. Over the four seeds setup slack spreads
 over 0.38 ns and power over 0.69 mW.
 
+On the routed layout of run r42 the registers of ``clk`` see a mean insertion delay of 1.905 ns with a spread of 0.217
+ns at the slow corner, and the macros' clock pins arrive at 1.825 to 1.901 ns. Every read clock leads its earliest
+capture register by 0.018 ns (M0) to 0.074 ns and their mean by at most 0.090 ns, inside the bound, and the worst read
+paths keep +1.146 ns (M0), +1.141 ns (M1), +1.178 ns (M2), +1.216 ns (M3) and +2.495 ns (M4). No register, clock gate
+or tree buffer moved after the tree, and the tree stage moved 4.8% of the other cells, the later stages 0.7% at most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree of ``clk``
+     - Above the gates
+     - Below the gates
+     - Clock network power
+   * - ``fbd_eco`` (r15 layout)
+     - 415: buf_16 30, buf_8 129, buf_4 25, buf_2 231
+     - 2,217: buf_16 112, buf_8 238, buf_4 307, buf_2 1,560
+     - 10.35 mW
+   * - ``fbd_handoff`` (r42)
+     - 360: buf_8 109, buf_4 79, buf_2 172
+     - 2,827: buf_8 546, buf_4 361, buf_2 1,920
+     - 9.20 mW
+
 Hand-off spare cells, scan and duplication
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1319,8 +1341,18 @@ status of Spare cells. With 52 groups (572 cells, about 1.1% of the placed cells
 groups number 43 to 45 over seeds 1 to 4, which leaves 7 to 9 for the named units. The placement stage stops if a unit
 gets none. ``make HANDOFF=1 spare-room`` reports the room beside each group.
 
-The scan chains are stitched again by place and balanced. The criterion of Register duplication is derived again from
-this level's runs, and the decomposition stages' spread is measured on the routed layout.
+In run r42 the pool's median distance to a spare flop is 82 um over all cells, 80 um for the label table's registers,
+72 um for the median window's and 75 um for the dividers', and the farthest cell lies 208 um from one. Within 20 um of
+a group the standard cells fill a median 70.8% of the free area and at most 85.6% (``make HANDOFF=1 spare-room``).
+
+The scan chains are stitched again by place: eight chains of 1,039 or 1,040 flops on ``clk`` and one of 498 flops on
+``ring_clk``. The criterion of Register duplication is derived again from run r42. D stays 1,200 um. For S, the tree
+took 0.23 ns from the worst path before the repair after it (placement +0.842 ns, +0.610 ns when that repair began),
+the sign-off's extraction 0.21 ns against the global-route estimate (+1.141 ns, sign-off +0.929 ns), and repair keeps
+its 0.05 ns margin: 0.49 ns, under the 0.55 ns of the other levels, so S stays 0.55 ns. No register meets the
+criterion, and the 20 registers whose sinks span over 1,200 um keep 3.3 ns or more (*Register duplication, hand-off
+level of the 115 MHz grade*). The decomposition stages' worst setup slacks on the routed layout spread over 0.165 ns,
+within the 1.5 ns of the specification. The level's power is 41.54 mW in the workload run (run r42).
 
 Not applicable
 --------------

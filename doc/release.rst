@@ -7,16 +7,19 @@ Release 5.0
 Release 5.0 adds ``fbd_handoff``, the 115 MHz grade laid out afresh at the released outline (die 2021.76 x 1357.02 um)
 from release 2.1's RTL, with a spare pool, a clock tree held on its places once it is built, a stated route margin and
 a tree of buf_2 to buf_8. It takes over from ``fbd_eco`` as the 115 MHz hand-off, and ``fbd_130_eco`` stays the 130
-MHz hand-off. The six released levels keep their RTL, netlists and layouts: @@KEPT@@. Run r@@RUN@@, ``make signoff
-RELEASE=--release`` from a clean checkout of commit @@COMMIT@@, @@SIGNOFF-RESULT@@ in @@MINUTES@@ minutes, and the
-kit's extra DRC rules @@DRC-EXTRA@@ on the hand-off level's GDS.
+MHz hand-off. The six released levels keep their RTL, netlists and layouts: with the changed shared scripts they rebuilt to release
+4.0's final DEFs. Run r43, ``make -j2 signoff RELEASE=--release`` from a clean checkout of commit 1381772 beside the
+lock, gave SIGNOFF PASS at all seven levels in 130 minutes, with every view check and own check passed, and the kit's
+extra DRC rules passed on the hand-off level's GDS in 3,457 s (final DEF equal to r43's).
 
 Changes:
 
 - A level of its own, ``make HANDOFF=1``, with ``signoff/fbd_handoff.toml`` and its locked limits: the 115 MHz grade's
   limits with the die at most 2,744,000 um2 and power at most 42.5 mW in the workload run (release goal 42.0 mW). Its
-  settings (``flow/settings_handoff.tcl``) keep the 115 MHz grade's outline and macro strips, and @@SETTINGS@@.
-- The compact level's production practice at the released outline: @@SPARE@@ spare cells in @@GROUPS@@ groups, the
+  settings (``flow/settings_handoff.tcl``) keep the 115 MHz grade's outline and macro strips, and take the compact level's and the derivative's practice: ``clk`` and ``rst_n`` ten tracks apart, the TopMetal1
+  straps on gcell boundaries with a single VDD strap for the west strip, routability-driven placement, placer seed 3
+  and the repair before detailed routing without its own cell moves.
+- The compact level's production practice at the released outline: 572 spare cells in 52 groups, the
   registers, clock gates and tree buffers held in place once the tree is built, a tree of buf_2 to buf_8, and a route
   stage whose tightest global-route area stays at or under 95% (``make placement-moves``, ``make route-margin``).
 - CI runs the hand-off level's lock, design and testbench checks and its flow through scan stitching with the floorplan
@@ -28,49 +31,52 @@ Changes:
    * - Item
      - Limit or goal
      - ``fbd_eco`` (r15)
-     - ``fbd_handoff`` (r@@RUN@@)
+     - ``fbd_handoff`` (r42, reproduced by r43)
    * - setup slack, slow corner, 8.70 ns
      - positive
      - +0.713 ns
-     - @@
+     - +0.929 ns
    * - hold slack, fast corner
      - at least the flow's 0.05 ns margin
      - +0.088 ns
-     - @@
+     - +0.092 ns
    * - power, workload run
      - at most 42.5 mW (release goal 42.0 mW)
      - 42.7 mW
-     - @@
+     - 41.54 mW
    * - die
      - at most 2,744,000 um2
      - 2,743,569 um2
-     - @@
+     - 2,743,569 um2
    * - clock sinks moved after the tree
      - none
-     - not measured
-     - @@
+     - not measured (base ``fbd``: 856)
+     - none
    * - tightest global-route area after the router's iterations
      - at most 95%
-     - not measured
-     - @@
+     - 104% (base ``fbd``)
+     - 88%
    * - spare cells
      - about 1% of placed cells
      - none
-     - @@
+     - 572 (1.1%), farthest cell 208 um from a spare flop
    * - static IR drop, sign-off (typical) and own check (slow)
      - 3% per rail
      - 0.13%, 0.045% (r35)
-     - @@
+     - 0.030%, 0.043%
    * - decomposition stage spread
      - within 1.5 ns
      - 0.19 ns
-     - @@
+     - 0.165 ns
    * - cells placed
      - 62,000 ceiling
      - 51,545
-     - @@
+     - 53,140
 
-Open at this release: the items of release 4.0; @@HANDOFF-OPEN@@. Records: @@RECORDS@@.
+Open at this release: the items of release 4.0, and for the hand-off level the trigger of the repair's cell-move
+pass, the single cells that the repair still moves by hundreds of microns, the supply pins and IR nodes that no check
+compares, the strap rule's split on one placement, and the two power levers not tried. Records: runs r40 to r43, the
+power record of r42 and the register duplication table of the hand-off level.
 
 Release 4.0
 -----------
@@ -986,7 +992,21 @@ cases gained the median windows.
 Open work in detail
 -------------------
 
-These items stood open at release 4.0, and the README lists each in one line.
+These items stand open at release 5.0, and the README lists each in one line.
+
+- Hand-off level: the repair after the tree has a pass of its own that moves cells for shorter wires after new logic.
+  On the derivative's seed 1 it mirrored 12,253 cells and moved 15,392 along their rows, and switched off it moved 2.5%
+  of them (run r41). The hand-off level runs without it. What makes the pass spread some placements and not others is
+  not reported by the tool, and was not found.
+- Hand-off level: the same repair still moves single inverters and buffers by hundreds of microns (422 um at most in
+  seed 3, 797 um in seed 4), as in r37, and the moves check gives the largest move without bounding it.
+- Hand-off level: the TopMetal1 supply pins follow the gcell rule and differ from ``fbd_eco``'s, which the integration
+  notes state; no check compares supply pins with ``fbd_eco``'s (review H-2), and nothing fails if an IR worst node
+  stands ahead of a net's first strap (review H-11); the release record locates both figures' worst nodes.
+- Hand-off level: the strap rule was decided on the first global route, where it left a fifth to a quarter of the
+  overflow on seeds 1 and 2; on seed 2 the old rule's tightest area after the iterations was 2 points lower (r41).
+- Hand-off level: the power levers left after the plan and seed, the tree's slew aim at the registers and the clock
+  gates' places, were not tried. The level meets the release target with 0.46 mW to spare.
 
 - Derivative: the wrap of the 15-bit sequence field is untested, since it needs 32,768 records in one case and the
   testbench keeps 8,192 (``tests/README.rst``).
@@ -996,7 +1016,8 @@ These items stood open at release 4.0, and the README lists each in one line.
   condition, which moves inside the window that the interface leaves open. A fifth, in the median, now has its test.
 - Derivative: the repair after the clock tree moves some 20 to 40 single inverters by 100 to 650 um to the places of
   cells that it removes; the cause is inferred from the layouts and not confirmed (run r37). With placer seeds 1 to 3
-  the same repair moved a third of the unfixed cells by a median 3.84 um, and why seed 4 does not is unknown.
+  the same repair moved a third of the unfixed cells by a median 3.84 um. Release 5.0 traced this to the repair's own
+  cell moves (run r41), but what triggers them in some placements is unknown; the released layout keeps seed 4.
 - Derivative: the TopMetal1 strap rule (straps centred on gcell boundaries) routed where the other levels' straps left
   one overflowing gcell, on one placement only.
 - Derivative: the record-queue bound of 600 cycles is carried over from the released interface, where it is not
@@ -1039,7 +1060,8 @@ These items stood open at release 4.0, and the README lists each in one line.
   the layout's rail is continuous (run record *Static IR drop: the own check against the sign-off*). The project's own
   slow-corner check, corrected in release 3.1, agrees with the hand figures within 10% and stands in. No pending row
   can stand for it, since the sign-off's IR item passes at every level; all figures lie far under 3%, and the
-  integration notes give the higher figure of each level for the chip's budget.
+  integration notes give the higher figure of each level for the chip's budget. Tried again in release 5.0 with the
+  sign-off command 1.6d on ``fbd_eco``'s r39 layout: the same 0.125% at (28.4, 665.6) um in the west strip.
 - The own IR check's cell currents come from the layout tool's power report, which prices the registers' internal
   power at about 0.6 of the sign-off's (tools README), so its figure may be low by up to a third.
 - The first review of the compact plan read the level's first routed run (r16) rather than coming before it, since the

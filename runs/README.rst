@@ -479,3 +479,16 @@ layout tool reports, standard cells and macros.
      - 0
      - 990,180 cells (60.9%)
      - `r43_release_5_0.rst <r43_release_5_0.rst>`_
+   * - r43
+     - 1381772
+     - release 5.0: all seven levels, whole sign-off with ``--release`` from a clean clone, SIGNOFF PASS for ``fbd``,
+       ``fbd_130``, ``fbd_eco``, ``fbd_130_eco``, ``fbd_compact``, ``fbd_2048`` and ``fbd_handoff``, views and own
+       checks passed; the six released final DEFs equal to release 4.0's and the hand-off level's to r42's; figures
+       are the hand-off level's
+     - +0.929
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 990,180 cells (60.9%)
+     - `r43_release_5_0.rst <r43_release_5_0.rst>`_

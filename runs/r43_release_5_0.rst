@@ -9,7 +9,56 @@ DRC rules passed on its GDS (``make drc-extra HANDOFF=1``, 3,457 s)::
     PASS  drc          3 of 3 items passed, 3457 s
     SIGNOFF PASS fbd_handoff: 30 passed; not applicable: frozen, rebuilt, levels, record
 
-@@RELEASE@@
+Run r43 is the release run of 5.0, ``make -j2 signoff CORES=6 RELEASE=--release`` from a clean clone of commit
+1381772 beside the lock, with an empty HOME, in 130 minutes. It gave SIGNOFF PASS at all seven levels under the release
+bars, with the lock compared at each, and every view check and own check passed, among them the hand-off level's pins
+against ``fbd_eco``'s final DEF (``pins-handoff``). The six released levels were laid out again by the changed shared
+scripts (the power grid stage, the checks and the Makefile) and came to release 4.0's final DEFs. That comparison came
+with the release run, after the hand-off level had been laid out, not before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Final DEF (r43)
+     - Reference
+   * - ``fbd``
+     - 85c7448a50326eea
+     - r39, equal
+   * - ``fbd_130``
+     - 3fc1267a362aad86
+     - r39, equal
+   * - ``fbd_eco``
+     - 9942a5ad50f47d57
+     - r39, equal
+   * - ``fbd_130_eco``
+     - eb411ef50a691efd
+     - r39, equal
+   * - ``fbd_compact``
+     - 33f9937409610da4
+     - r39, equal
+   * - ``fbd_2048``
+     - 50bacf56433fbf0b
+     - r39, equal
+   * - ``fbd_handoff``
+     - eb3eed9a83872811
+     - r42, equal
+
+::
+
+    SIGNOFF PASS fbd: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS fbd_130: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS fbd_eco: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS fbd_130_eco: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS fbd_compact: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS fbd_2048: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS fbd_handoff: 31 passed; not applicable: frozen, rebuilt, levels
+    pin check: passed on build/fbd_handoff/final/fbd.def
+    largest share of other cells moved 4.8% (cts), limit 5.0%
+    tightest global-route area: 88%, limit 95%
+
+Since the hand-off level's final DEF equals r42's, the kit's extra DRC rules of r42 hold for r43's GDS. The figures
+below are r42's, which r43 reproduced.
 
 ``fbd_eco`` against ``fbd_handoff``
 -----------------------------------

@@ -5,7 +5,7 @@ write is skipped when the read of the same word at the previous beat was made an
 
 --- a/rtl/fbd_label.sv
 +++ b/rtl/fbd_label.sv
-@@ -66,6 +66,7 @@
+@@ -67,6 +67,7 @@
    logic [7:0]  resolved;
    logic [7:0]  resolved_older;
    logic [7:0]  resolved_recent;
@@ -13,7 +13,7 @@ write is skipped when the read of the same word at the previous beat was made an
  
    // window, one previous-row word a beat
    logic [7:0]  west_label;
-@@ -76,6 +77,8 @@
+@@ -77,6 +78,8 @@
    logic [7:0]  next_label;
    logic [1:0]  next_present;
    logic        window_clk;
@@ -22,7 +22,7 @@ write is skipped when the read of the same word at the previous beat was made an
  
    // label decision
    logic        decide_first;
-@@ -105,6 +108,12 @@
+@@ -106,6 +109,12 @@
    logic [1:0]  result_flag;
    logic [BEAT_BITS-1:0] result_index;
    logic        result_last;
@@ -35,7 +35,7 @@ write is skipped when the read of the same word at the previous beat was made an
    logic        merge_valid;
    logic [7:0]  merge_label;
    logic [7:0]  merge_survivor;
-@@ -269,9 +278,9 @@
+@@ -292,9 +301,9 @@
  `endif
      .clk           (clk),
      .test_enable   (scan_en),
@@ -47,7 +47,7 @@ write is skipped when the read of the same word at the previous beat was made an
      .read_enable   (label_read_enable),
      .read_address  (label_read_address),
      .read_data     (label_read_data)
-@@ -297,6 +306,7 @@
+@@ -320,6 +329,7 @@
    always_ff @(posedge clk) begin
      next_label   <= rename(resolved_recent, beat_merge, beat_merged, beat_survivor);
      next_present <= looked_present;
@@ -55,7 +55,7 @@ write is skipped when the read of the same word at the previous beat was made an
    end
  
    // LABEL DECISION
-@@ -349,14 +359,17 @@
+@@ -372,14 +382,17 @@
      previous_label <= rename(current_label, beat_merge, beat_merged, beat_survivor);
      previous_high  <= current_present[1] && stage_read_ok[5];
      current_label  <= rename(next_label, beat_merge, beat_merged, beat_survivor);
@@ -73,7 +73,7 @@ write is skipped when the read of the same word at the previous beat was made an
      end
    end
  
-@@ -384,8 +397,20 @@
+@@ -407,8 +420,20 @@
      merge_survivor       <= beat_survivor;
      merge_older_label    <= merge_label;
      merge_older_survivor <= merge_survivor;

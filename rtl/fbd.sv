@@ -264,6 +264,8 @@ module fbd #(
   logic [47:0]  snapshot;
   logic         status_request;
   logic         status_acknowledge;
+  logic         status_halt;
+  logic         status_halted;
 
   fbd_ring u_ring (
     .ring_clk           (ring_clk),
@@ -280,7 +282,9 @@ module fbd #(
     .cfg_need           (cfg_need),
     .snapshot           (snapshot),
     .status_request     (status_request),
-    .status_acknowledge (status_acknowledge)
+    .status_acknowledge (status_acknowledge),
+    .status_halt        (status_halt),
+    .status_halted      (status_halted)
   );
 
   fbd_config u_config (
@@ -298,7 +302,9 @@ module fbd #(
     .record_pulse       (record_pulse),
     .snapshot           (snapshot),
     .status_request     (status_request),
-    .status_acknowledge (status_acknowledge)
+    .status_acknowledge (status_acknowledge),
+    .status_halt        (status_halt),
+    .status_halted      (status_halted)
   );
 
   // LANES CHECK

@@ -14,7 +14,9 @@ module fbd_config (
   input  logic         record_pulse,
   output logic [47:0]  snapshot,
   output logic         status_request,
-  input  logic         status_acknowledge   // ring_clk domain
+  input  logic         status_acknowledge,  // ring_clk domain
+  output logic         status_halt,
+  input  logic         status_halted        // ring_clk domain
 );
 
   logic [129:0] holding;
@@ -32,6 +34,8 @@ module fbd_config (
   logic [2:0]   settle_count;
   logic         snapshot_load;
   logic         status_acknowledge_sync;
+  logic         status_halted_sync;
+  logic         status_armed;
   logic         snapshot_clk;
 
   // CONFIGURATION TRANSFER
@@ -54,6 +58,7 @@ module fbd_config (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      settle_count     <= '0;
       holding_full     <= 1'b0;
       request_seen_low <= 1'b0;
       cfg_acknowledge  <= 1'b0;
@@ -61,6 +66,9 @@ module fbd_config (
       pending_valid    <= 1'b0;
     end else begin
       holding_full <= holding_load;
+      if (settle_count != 3'd7) begin
+        settle_count <= settle_count + 3'd1;
+      end
       if (settle_count == 3'd7 && !request_sync) begin
         request_seen_low <= 1'b1;
       end
@@ -131,18 +139,37 @@ module fbd_config (
     .q     (status_acknowledge_sync)
   );
 
-  // After a core reset the ring side can still copy the old snapshot for two ring cycles.
-  // The first new snapshot waits eight cycles after release to stay clear of that copy.
-  assign snapshot_load = !status_request && !status_acknowledge_sync && settle_count == 3'd7;
+  fbd_sync u_status_halted_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (status_halted),
+    .q     (status_halted_sync)
+  );
+
+  // The ring side can still take the old snapshot up to two ring edges after a core reset. A core reset therefore
+  // raises status_halt, and the first load waits until the ring side has reported a halted sample of it, which empties
+  // its take pipeline, and then a sample of its release. Only a sample of the halt itself reports halted, never a
+  // ring reset, so the report cannot come from before the core reset. Once armed, the core ignores status_halted.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_halt  <= 1'b1;
+      status_armed <= 1'b0;
+    end else begin
+      if (status_halted_sync) begin
+        status_halt <= 1'b0;
+      end
+      if (!status_halt && !status_halted_sync) begin
+        status_armed <= 1'b1;
+      end
+    end
+  end
+
+  assign snapshot_load = status_armed && !status_request && !status_acknowledge_sync;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      settle_count   <= '0;
       status_request <= 1'b0;
     end else begin
-      if (settle_count != 3'd7) begin
-        settle_count <= settle_count + 3'd1;
-      end
       if (snapshot_load) begin
         status_request <= 1'b1;
       end else if (status_acknowledge_sync) begin

@@ -32,6 +32,7 @@ module fbd_label (
 `endif
   localparam int COLUMN_BITS = BEAT_BITS + 1;
   localparam int ENTRY_BITS = 12 + 2 * COLUMN_BITS;   // max column, min column, area
+  localparam int UPDATE_BITS = 12;                     // a run, or a merged label's whole entry
 
   // input
   logic        started;
@@ -132,7 +133,7 @@ module fbd_label (
   logic        issue_fresh;
   logic        issue_forward;
   logic [7:0]  issue_label;
-  logic [RUN_BITS-1:0]    issue_area;
+  logic [UPDATE_BITS-1:0] issue_area;
   logic [COLUMN_BITS-1:0] issue_min;
   logic [COLUMN_BITS-1:0] issue_max;
   logic        issue_clk;
@@ -140,7 +141,7 @@ module fbd_label (
   logic        wait_fresh;
   logic        wait_forward;
   logic [7:0]  wait_label;
-  logic [RUN_BITS-1:0]    wait_area;
+  logic [UPDATE_BITS-1:0] wait_area;
   logic [COLUMN_BITS-1:0] wait_min;
   logic [COLUMN_BITS-1:0] wait_max;
   logic        wait_clk;
@@ -148,7 +149,7 @@ module fbd_label (
   logic        update_fresh;
   logic        update_forward;
   logic [7:0]  update_label;
-  logic [RUN_BITS-1:0]    update_area;
+  logic [UPDATE_BITS-1:0] update_area;
   logic [COLUMN_BITS-1:0] update_min;
   logic [COLUMN_BITS-1:0] update_max;
   logic        update_clk;
@@ -173,8 +174,32 @@ module fbd_label (
   logic [COLUMN_BITS-1:0] updated_min;
   logic [COLUMN_BITS-1:0] updated_max;
 
+  // merged label fold
+  logic         fold_any;
+  logic         fold_hit;
+  logic [7:0]   fold_member;
+  logic         fold_owns_bank;
+  logic [7:0]   sweep_label;
+  logic         sweep_step;
+  logic         fold_start;
+  logic         fold_active;
+  logic [7:0]   fold_label;
+  logic [7:0]   fold_target;
+  logic         fold_busy;
+  logic         fold_read;
+  logic         fold_requested;
+  logic         fold_flight [1:2];
+  logic         fold_loaded;
+  logic [11:0]  fold_area;
+  logic [COLUMN_BITS-1:0] fold_min;
+  logic [COLUMN_BITS-1:0] fold_max;
+  logic         fold_inject;
+  logic         entry_load;
+  logic [7:0]   entry_label;
+
   // scan
   logic [7:0]   scan_operand;
+  logic [7:0]   bank_operand;
   logic [255:0] group_hit;
   logic         select;
   logic [7:0]   select_label;
@@ -184,8 +209,10 @@ module fbd_label (
   logic [7:0]   release_label;
   logic         release_group;
   logic         scan_read;
+  logic         scan_pending;
   logic [7:0]   scan_read_label;
   logic         scan_blocked;
+  logic         scan_idle;
 
   function automatic logic [7:0] rename(input logic [7:0] label, input logic valid, input logic [7:0] merged,
                                         input logic [7:0] survivor);
@@ -403,10 +430,10 @@ module fbd_label (
     .allocate       (allocate),
     .free_valid     (free_valid),
     .free_label     (free_label),
-    .fresh_label    (run_label),
+    .fresh_label    (entry_label),
     .fresh_state    (fresh_state),
-    .fresh_clear    (flush),
-    .scan_operand   (scan_operand),
+    .fresh_clear    (entry_load),
+    .scan_operand   (bank_operand),
     .group_hit      (group_hit),
     .select         (select),
     .select_label   (select_label),
@@ -414,7 +441,12 @@ module fbd_label (
     .pending_label  (pending_label),
     .release_valid  (release_valid),
     .release_label  (release_label),
-    .release_group  (release_group)
+    .release_group  (release_group),
+    .fold_any       (fold_any),
+    .fold_hit       (fold_hit),
+    .fold_member    (fold_member),
+    .fold_label     (fold_label),
+    .fold_release   (fold_inject)
   );
 
   // RUN ACCUMULATION
@@ -460,7 +492,7 @@ module fbd_label (
       write_valid   <= 1'b0;
       recent_valid  <= 1'b0;
     end else begin
-      issue_valid   <= flush;
+      issue_valid   <= entry_load;
       wait_valid    <= issue_valid;
       update_valid  <= wait_valid;
       write_valid   <= update_valid;
@@ -468,21 +500,25 @@ module fbd_label (
     end
   end
 
+  // A merged label's fold enters the update in a cycle without a run, as an update of its survivor
+  assign entry_load  = flush || fold_inject;
+  assign entry_label = flush ? run_label : fold_target;
+
   fbd_clock_gate u_issue_gate (
     .clk         (clk),
-    .enable      (flush),
+    .enable      (entry_load),
     .test_enable (scan_en),
     .gated_clk   (issue_clk)
   );
 
   always_ff @(posedge issue_clk) begin
-    issue_label   <= run_label;
-    issue_area    <= run_area;
-    issue_min     <= run_min;
-    issue_max     <= run_max;
+    issue_label   <= entry_label;
+    issue_area    <= flush ? UPDATE_BITS'(run_area) : fold_area;
+    issue_min     <= flush ? run_min : fold_min;
+    issue_max     <= flush ? run_max : fold_max;
     issue_fresh   <= fresh_state;
-    issue_forward <= (issue_valid && issue_label == run_label) || (wait_valid && wait_label == run_label)
-                     || (update_valid && update_label == run_label);
+    issue_forward <= (issue_valid && issue_label == entry_label) || (wait_valid && wait_label == entry_label)
+                     || (update_valid && update_label == entry_label);
   end
 
   assign pixel_read = issue_valid && !issue_fresh && !issue_forward;
@@ -585,8 +621,8 @@ module fbd_label (
     .write_enable  (write_valid),
     .write_address (write_label),
     .write_data    (write_data),
-    .read_enable   (pixel_read || scan_read),
-    .read_address  (pixel_read ? issue_label : scan_read_label),
+    .read_enable   (pixel_read || scan_read || fold_read),
+    .read_address  (pixel_read ? issue_label : (scan_pending ? scan_read_label : fold_label)),
     .read_data     (table_read_data)
   );
 
@@ -611,6 +647,7 @@ module fbd_label (
     .release_group (release_group),
     .port_busy     (scan_blocked),
     .read_valid    (scan_read),
+    .read_pending  (scan_pending),
     .read_label    (scan_read_label),
     .read_data     (table_read_data),
     .min_area      (judge_min_area),
@@ -618,8 +655,83 @@ module fbd_label (
     .record_valid  (record_valid),
     .record_data   (record_data),
     .record_ready  (record_ready),
-    .record_pulse  (record_pulse)
+    .record_pulse  (record_pulse),
+    .idle          (scan_idle)
   );
+
+  // MERGED LABEL FOLD
+  // A merged label that nothing names any more gives its entry to its survivor and is freed, so labels stay bound to
+  // the blobs open in two rows rather than to the merges of a blob's life. While the scan is idle and labels are ready,
+  // a sweep puts one survivor a cycle on the comparator bank and takes the lowest ready label that forwards to it.
+  // That label's entry is read in a cycle that the pixel side leaves free and once its own updates have landed, then
+  // sent down the update pipeline as an update of the survivor, which frees it. The sweep stays on a survivor until
+  // none of its labels is ready. Any scan activity drops the fold in progress, so a group being summed never loses
+  // or gains a member's entry halfway; the bank is back with the scan before the scan's first search.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fold_owns_bank <= 1'b0;
+    end else begin
+      fold_owns_bank <= scan_idle && fold_any;
+    end
+  end
+
+  assign bank_operand = fold_owns_bank ? sweep_label : scan_operand;
+  assign sweep_step   = fold_owns_bank && scan_idle && !merge_valid && !fold_active;
+  assign fold_start   = sweep_step && fold_hit;
+  assign fold_busy    = (run_valid && run_label == fold_label) || (issue_valid && issue_label == fold_label)
+                        || (wait_valid && wait_label == fold_label) || (update_valid && update_label == fold_label)
+                        || (write_valid && write_label == fold_label);
+  assign fold_read    = fold_active && !fold_requested && scan_idle && !pixel_read && !fold_busy;
+  assign fold_inject  = fold_loaded && scan_idle && !flush;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_label <= 8'd1;
+    end else if (sweep_step && !fold_hit) begin
+      sweep_label <= (sweep_label == 8'd255) ? 8'd1 : sweep_label + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fold_active     <= 1'b0;
+      fold_requested  <= 1'b0;
+      fold_flight[1]  <= 1'b0;
+      fold_flight[2]  <= 1'b0;
+      fold_loaded     <= 1'b0;
+      fold_label      <= '0;
+      fold_target     <= '0;
+    end else if (!scan_idle || fold_inject) begin
+      fold_active     <= 1'b0;
+      fold_requested  <= 1'b0;
+      fold_flight[1]  <= 1'b0;
+      fold_flight[2]  <= 1'b0;
+      fold_loaded     <= 1'b0;
+    end else begin
+      if (fold_start) begin
+        fold_active <= 1'b1;
+        fold_label  <= fold_member;
+        fold_target <= sweep_label;
+      end
+      if (fold_read) begin
+        fold_requested <= 1'b1;
+      end
+      fold_flight[1] <= fold_read;
+      fold_flight[2] <= fold_flight[1];
+      if (fold_flight[2]) begin
+        fold_loaded <= 1'b1;
+      end
+    end
+  end
+
+  // A merge of the survivor during the fold leaves the update on a label that has just merged, which stays a member
+  always_ff @(posedge clk) begin
+    if (fold_flight[2]) begin
+      fold_area <= table_read_data[11:0];
+      fold_min  <= table_read_data[COLUMN_BITS+11:12];
+      fold_max  <= table_read_data[ENTRY_BITS-1:COLUMN_BITS+12];
+    end
+  end
 
   // No member is read while an update of it is in flight
   always_ff @(posedge clk) begin

@@ -15,6 +15,7 @@ module fbd_label_scan (
   output logic         release_group,
   input  logic         port_busy,       // a pixel-side read, or the member being written
   output logic         read_valid,
+  output logic         read_pending,    // a member waits for a read slot
   output logic [7:0]   read_label,
 `ifdef FBD_2048
   input  logic [33:0]  read_data,
@@ -30,7 +31,8 @@ module fbd_label_scan (
   output logic         record_valid,
   output logic [63:0]  record_data,
   input  logic         record_ready,
-  output logic         record_pulse
+  output logic         record_pulse,
+  output logic         idle             // no closed label, search, read, sum or record in progress
 );
 
 `ifdef FBD_2048
@@ -217,8 +219,9 @@ module fbd_label_scan (
   // A read is issued only while the sum and record stages can take every group that is complete or in flight.
   assign held       = 3'(record_busy) + 3'(sum_complete) + 3'(flight_valid[1] && flight_final[1])
                       + 3'(flight_valid[2] && flight_final[2]);
-  assign read_valid = member_valid && !port_busy && held <= 3'd1;
-  assign read_label = member_label;
+  assign read_valid   = member_valid && !port_busy && held <= 3'd1;
+  assign read_pending = member_valid;
+  assign read_label   = member_label;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -345,6 +348,10 @@ module fbd_label_scan (
   end
 
   assign record_data = {sequence_number, row_number, record_max, record_min, record_area};
+
+  // IDLE
+  assign idle = !pending_any && !group_next_valid && !search_active && !member_valid && !flight_valid[1]
+                && !flight_valid[2] && !sum_complete && !record_busy;
 
   // The read-slot rule above keeps a finished sum from meeting new read data
   always_ff @(posedge clk) begin

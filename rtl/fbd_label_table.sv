@@ -26,7 +26,12 @@ module fbd_label_table (
   output logic [7:0]   pending_label,
   input  logic         release_valid,
   input  logic [7:0]   release_label,
-  input  logic         release_group     // release the merged members as well
+  input  logic         release_group,    // release the merged members as well
+  output logic         fold_any,         // a merged label that nothing names any more
+  output logic         fold_hit,         // one of them forwards to scan_operand
+  output logic [7:0]   fold_member,
+  input  logic [7:0]   fold_label,
+  input  logic         fold_release
 );
 
   localparam logic [255:0] LABELS = {{255{1'b1}}, 1'b0};
@@ -47,6 +52,7 @@ module fbd_label_table (
   logic [255:0] release_onehot;
   logic [255:0] select_onehot;
   logic [255:0] fresh_clear_onehot;
+  logic [255:0] fold_ready;
   logic [7:0]   bank_operand;
   logic [255:0] bank_hit;
   logic [255:0] current_effective;
@@ -77,12 +83,13 @@ module fbd_label_table (
   assign mark_onehot        = decode(mark_valid, mark_label);
   assign allocate_onehot    = decode(allocate, free_label);
   assign candidate_onehot   = decode(1'b1, free_label);
-  assign release_onehot     = decode(release_valid, release_label);
+  assign release_onehot     = decode(release_valid || fold_release, release_valid ? release_label : fold_label);
   assign select_onehot      = decode(select, select_label);
   assign fresh_clear_onehot = decode(fresh_clear, fresh_label);
 
   // COMPARATOR BANK
-  // A merge rewrites every label that forwards to the merged one; otherwise the scan uses the bank to find a group.
+  // A merge rewrites every label that forwards to the merged one; otherwise the scan uses the bank to find a group, and
+  // the fold sweep while the scan is idle.
   assign bank_operand = merge_valid ? merge_label : scan_operand;
 
   always_comb begin
@@ -95,12 +102,15 @@ module fbd_label_table (
   assign group_hit = bank_hit;
 
   // ROW MARKS
-  // Marks do not move at a merge. The merging pixel marks the survivor in the current row, and a merged label never
-  // closes and has no marks left when its group is released.
-  assign current_effective = in_current | mark_onehot;
+  // The merging pixel marks the survivor in the current row, so a merged label never closes. The merge also marks the
+  // merged label, and its marks then tell when the label memory and the pipeline stop naming it: both are clear once
+  // the row after the merge row has ended, since that row read every word of the merge row and wrote only survivors.
+  assign current_effective = in_current | mark_onehot | merge_onehot;
   assign merged_effective  = merged | merge_onehot;
   assign closed            = row_end ? allocated & in_previous & ~current_effective & ~merged_effective : '0;
+  assign fold_ready        = merged & ~in_previous & ~in_current;
 
+  // The scan releases only while no fold runs, so the two share the decoder
   assign release_set = release_onehot | (release_valid && release_group ? bank_hit : '0);
 
   assign allocated_next = (allocated | allocate_onehot) & ~release_set & LABELS;
@@ -120,13 +130,14 @@ module fbd_label_table (
     logic [5:0] enable;
     logic [5:0] state_clk;
 
-    assign release_hit  = release_valid && (release_label[7:4] == GROUP || (release_group && |bank_hit[16*g +: 16]));
+    assign release_hit  = (release_valid && (release_label[7:4] == GROUP || (release_group && |bank_hit[16*g +: 16])))
+                          || (fold_release && fold_label[7:4] == GROUP);
     assign allocate_hit = allocate && free_label[7:4] == GROUP;
 
     assign enable[0] = allocate_hit || release_hit;
     assign enable[1] = (merge_valid && merge_label[7:4] == GROUP) || release_hit;
     assign enable[2] = row_end;
-    assign enable[3] = row_end || (mark_valid && mark_label[7:4] == GROUP);
+    assign enable[3] = row_end || (mark_valid && mark_label[7:4] == GROUP) || (merge_valid && merge_label[7:4] == GROUP);
     assign enable[4] = row_end || (select && select_label[7:4] == GROUP);
     assign enable[5] = allocate_hit || (fresh_clear && fresh_label[7:4] == GROUP);
 
@@ -235,6 +246,17 @@ module fbd_label_table (
       free_label <= allocate ? second_label : first_label;
     end
   end
+
+  // FOLD SEARCH
+  // The bank finds the ready labels that forward to the survivor being swept, so no read port on the forward table is needed
+  assign fold_any = |fold_ready;
+
+  fbd_label_lowest u_first_fold (
+    .bits  (bank_hit & fold_ready),
+    .any   (fold_hit),
+    .more  (),
+    .index (fold_member)
+  );
 
   // PENDING SEARCH
   fbd_label_lowest u_first_pending (

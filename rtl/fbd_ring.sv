@@ -14,7 +14,9 @@ module fbd_ring (
   input  logic         cfg_need,            // clk domain
   input  logic [47:0]  snapshot,            // clk domain, held while status_request is high
   input  logic         status_request,      // clk domain
-  output logic         status_acknowledge
+  output logic         status_acknowledge,
+  input  logic         status_halt,         // clk domain
+  output logic         status_halted
 );
 
   logic [177:0] segment;
@@ -25,6 +27,7 @@ module fbd_ring (
   logic         need_sync;
   logic         transfer_start;
   logic         status_request_sync;
+  logic         status_halt_sync;
   logic         status_seen;
   logic         status_take;
   logic         segment_clk;
@@ -124,15 +127,29 @@ module fbd_ring (
     .q     (status_request_sync)
   );
 
-  assign status_take = status_seen && status_request_sync;
+  fbd_sync u_status_halt_sync (
+    .clk   (ring_clk),
+    .rst_n (rst_n),
+    .d     (status_halt),
+    .q     (status_halt_sync)
+  );
+
+  // While the core's halt is seen nothing is taken and the handshake restarts, so a request left in the synchronizer
+  // from before a core reset is dropped. status_copy keeps its value. A ring reset clears the synchronizer as well,
+  // so after it the ring side takes requests until it samples a halt.
+  assign status_take = !status_halt_sync && status_seen && status_request_sync;
 
   always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
+      status_halted      <= 1'b0;
       status_seen        <= 1'b0;
       status_acknowledge <= 1'b0;
     end else begin
-      status_seen <= status_request_sync && !status_acknowledge && !status_seen;
-      if (status_take) begin
+      status_halted <= status_halt_sync;
+      status_seen   <= !status_halt_sync && status_request_sync && !status_acknowledge && !status_seen;
+      if (status_halt_sync) begin
+        status_acknowledge <= 1'b0;
+      end else if (status_take) begin
         status_acknowledge <= 1'b1;
       end else if (!status_request_sync) begin
         status_acknowledge <= 1'b0;

@@ -28,8 +28,9 @@ reason = "the ring reset is asserted asynchronously and released through its two
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.cfg_request", "u_config.cfg_acknowledge", "u_config.cfg_need", "u_config.status_request", "u_ring.status_acknowledge"]
-reason = "four-phase handshake levels, each into a two-stage synchronizer"
+from = ["u_ring.cfg_request", "u_config.cfg_acknowledge", "u_config.cfg_need", "u_config.status_request", "u_ring.status_acknowledge",
+        "u_config.status_halt", "u_ring.status_halted"]
+reason = "four-phase handshake levels and the core's status halt with its report, each into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -42,8 +43,8 @@ reason = "the transfer register is held while the request is high; the core copi
 scheme = "qualified"
 from = ["u_config.snapshot"]
 to = ["u_ring.status_copy"]
-gated_by = ["u_ring.u_status_request_sync.stage2"]
-reason = "the snapshot is held while the status request is high; the ring side copies it only after synchronizing the request"
+gated_by = ["u_ring.u_status_request_sync.stage2", "u_ring.u_status_halt_sync.stage2"]
+reason = "the snapshot is held while the status request is high; the ring side copies it only after synchronizing the request, and not while it sees the core halted"
 
 [[allow]]
 what = "constant_output"

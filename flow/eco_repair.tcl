@@ -57,6 +57,12 @@ foreach inst [$block getInsts] {
 puts "eco repair: $kept base cells kept, [dict size $added] cells open to repair"
 
 # REPAIR
+# Base cells are locked for the repair too, whose own cell moves would otherwise shift cells without pins such as decaps
+foreach inst [$block getInsts] {
+    if {![dict exists $added [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $routed_setup_margin

@@ -84,18 +84,24 @@ set metal5_strap_pitch 37.8
 # Metal5 straps sit halfway between rails, so the via stacks on the rails keep their spacing to them
 set metal5_strap_offset 9.45
 set topmetal1_strap_width 4.0
-set topmetal1_strap_pitch 75.6
-set topmetal1_strap_offset 20.0
-# Single TopMetal1 straps beside the repeated ones, each as net and centre in um from the die origin; empty for none
-set topmetal1_extra_straps {}
+# TopMetal1 strap centres lie on the global router's 7.2 um gcell boundaries, at 28.8 + 36 k um from the die origin with
+# the core at 10.08 um. A strap inside one gcell leaves that column few vertical tracks under its via stacks, where the
+# base level's hold buffers overflowed the router by one track at the 75.6 um pitch.
+set topmetal1_strap_pitch 72.0
+set topmetal1_strap_offset 18.72
+# Single TopMetal1 straps beside the repeated ones, each as net and centre in um from the die origin; empty for none.
+# The VDD strap at 14.4 um feeds the rails of the west strip, where VDD's first strap would otherwise stand 54.7 um
+# into the core.
+set topmetal1_extra_straps {VDD 14.4}
 
 # PLACE
 set place_density 0.66
 set place_pad_left 0
 set place_pad_right 0
 # Share of the routing capacity that a routability-driven placement aims at where routes crowd; empty keeps the
-# placer's default
-set place_routability_target ""
+# placer's default. Without it the label table's logic left overflowing gcells after the router's iterations at both
+# grades' base levels once it gained its fold of merged labels.
+set place_routability_target 0.85
 # Highest density that the swelling of crowded cells may leave in a bin; empty keeps the placer's default
 set place_routability_max_density ""
 # Share of the cell area that may stay in overfull bins when global placement ends; empty keeps the placer's default

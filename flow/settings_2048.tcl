@@ -40,6 +40,7 @@ set clock_reset_tracks 10
 # instead of up to 10 tracks from one column as at a pitch of 75.6 um.
 set topmetal1_strap_pitch 72.0
 set topmetal1_strap_offset 18.72
+set topmetal1_extra_straps {}
 
 # DUPLICATION
 # Derived again from this level's runs (the specification's derivative section): the tree took 0.60 ns from the

@@ -25,7 +25,9 @@ set pin_edge_stripes 1
 # under its via stacks, and the last overflowing gcells over the label table sat in such columns. Shifted by 0.62 um,
 # three straps in four straddle a gcell edge instead of two in four, and placer seeds 1 to 4 route, where seed 1 did
 # not. The columns that overflowed still hold a strap inside one gcell, so how the shift helps is not established.
+set topmetal1_strap_pitch 75.6
 set topmetal1_strap_offset 20.62
+set topmetal1_extra_straps {}
 
 # PINS
 # The clock and reset of the core stand at least the spread pins' pitch apart (4.8 um)

@@ -15,14 +15,6 @@ set pin_edge_stripes 1
 # pins, about the middle of the clock channel where the 115 MHz grade has them. No other pin moves.
 set clock_reset_tracks 10
 
-# POWER GRID
-# TopMetal1 strap centres lie on the global router's 7.2 um gcell boundaries, at 28.8 + 36 k um from the die origin
-# with the core at 10.08 um, as in the 2,048-pixel derivative. A single VDD strap at 14.4 um feeds the rails of the
-# west strip, where VDD's first strap would otherwise stand 54.7 um into the core.
-set topmetal1_strap_pitch 72.0
-set topmetal1_strap_offset 18.72
-set topmetal1_extra_straps {VDD 14.4}
-
 # PLACE
 set place_routability_target 0.85
 # Seeds 1 to 4 were routed and signed off for power by the same checks (run r41). Seed 3 gives the most setup slack

@@ -197,6 +197,27 @@ class Logic:
         return self.values[net]
 
 
+def layout_names(path):
+    """Cell and net names of a DEF, without the escapes before brackets"""
+    cells = set()
+    nets = set()
+    section = None
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] in ('COMPONENTS', 'NETS'):
+            section = words[0]
+        elif words[0] == 'END':
+            section = None
+        elif section and words[0] == '-' and len(words) > 1:
+            name = words[1].replace('\\', '')
+            (cells if section == 'COMPONENTS' else nets).add(name)
+    if not cells or not nets:
+        sys.exit(f'eco change: no cells or nets read from {path}')
+    return cells, nets
+
+
 def family(master):
     """A cell's function without its drive strength"""
     return re.sub(r'_\d+$', '', master)
@@ -213,6 +234,7 @@ def main():
     parser.add_argument('--liberty', action='append', required=True)
     parser.add_argument('--out', required=True)
     parser.add_argument('--report', required=True)
+    parser.add_argument('--base-def', help='the base layout; base nets that it no longer has are not read')
     args = parser.parse_args()
 
     directions, stateful = read_liberty(args.liberty)
@@ -232,11 +254,26 @@ def main():
             return (0, net)
         return (2 if re.match(r'sg13g2_buf_', base.cells[name][0]) else 1, net)
 
+    # The layout's repair rebuilds some gates of the synthesized netlist, so with the base layout given a gate's net is
+    # read only where that gate or its net is still there; otherwise its logic is copied like a new cone.
+    layout_cells, layout_nets = layout_names(args.base_def) if args.base_def else (None, None)
+
+    def in_layout(net, driver):
+        name, _ = driver
+        if layout_cells is None or name == 'port' or base_logic.kind(name) in ('macro', 'state'):
+            return True
+        return name in layout_cells or net in layout_nets
+
     known = {}
-    for net, _ in sorted(base_logic.driver.items(), key=preference):
+    dropped = 0
+    for net, driver in sorted(base_logic.driver.items(), key=preference):
         value = base_logic.value(net)
-        if value not in (0, MASK):
-            known.setdefault(value, net)
+        if value in (0, MASK):
+            continue
+        if not in_layout(net, driver):
+            dropped += 1
+            continue
+        known.setdefault(value, net)
 
     # REGISTERS AND ENDPOINTS
     added = sorted(name for name in patched.cells if name not in base.cells
@@ -371,6 +408,8 @@ def main():
         gates = [name for name in cells if name.startswith('eco_')]
         report.write(f'cells copied: {len(gates)}\n')
         report.write(f'base nets read: {len(boundary)}\n')
+        if layout_cells is not None:
+            report.write(f'synthesized base nets not in the base layout: {dropped}\n')
     if not added and not endpoints:
         sys.exit('eco change: the patched netlist has no change against the base')
 

@@ -98,6 +98,11 @@ xcheck_simulation = ( mkdir -p $(1) && $(SIMULATE) $(if $(2),-DUNDRIVEN=$(2)) $(
   --top $(basename $(notdir $(XCHECK_BENCH))) tb/models/sg13g2_slgcp_1.v $(RTL_FILES) $(SRAM_MODELS) $(XCHECK_BENCH) > $(1)/sim.txt 2>&1 \
   && grep -q '^XCHECK PASS' $(1)/sim.txt; status=$$?; tail -4 $(1)/sim.txt; exit $$status )
 
+# Timed run of the status crossing in RTL folder $(2) into folder $(1)
+snapshot_simulation = ( mkdir -p $(1) && $(SIMULATE) --top fbd_snapshot_tb tb/models/sg13g2_slgcp_1.v \
+  $(addprefix $(2)/,$(SNAPSHOT_RTL)) tests/snapshot/fbd_snapshot_tb.sv > $(1)/sim.txt 2>&1 \
+  && grep -q '^SNAPSHOT PASS' $(1)/sim.txt; status=$$?; grep -E '^(clocks|[0-9.]+/|SNAPSHOT)' $(1)/sim.txt; exit $$status )
+
 # Workload run of netlist $(1) for the power estimate, with the activity of the design under test dumped into
 # $(2)/activity.vcd. The models in tb/models replace the kit's scan flops and clock gate, as in the scan shift. A dump
 # from a run without BENCH PASS is removed, so that no estimate can be made from it.

@@ -436,7 +436,8 @@ ci-2048: bench-2048 bench-2048-bad
 	signoff run signoff/fbd_2048.toml -j $(CORES) --only lock,design,bench --out build/fbd_2048/signoff-bench
 	$(MAKE) PIXELS=2048 check-floorplan signoff-early
 
-ci: signoff-function signoff-eco-bench ci-flow signoff-early gate-proof gate-proof-bad ci-compact ci-handoff ci-2048
+ci: signoff-function signoff-eco-bench ci-flow signoff-early gate-proof gate-proof-bad snapshot-sim snapshot-sim-bad ci-compact \
+  ci-handoff ci-2048
 
 # The whole sign-off on the routed layout and its GDS
 # RECORD=--record renews runs/signoff.csv from this run; RELEASE=--release applies the release bars
@@ -483,7 +484,8 @@ power-record:
 
 # OWN CHECKS
 # What the sign-off command does not run: a scan shift through every chain, a four-state run in which no control
-# output is unknown after reset, and TM2.bR on the GDS. Each has a bad case that must fail.
+# output is unknown after reset, a timed run of the status crossing through resets, and TM2.bR on the GDS. Each has a
+# bad case that must fail.
 KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 SCAN_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SCAN_TRACE = python3 scripts/scan_shift_sim.py --liberty $(SCAN_LIBERTY) --settings $(SETTINGS) --models tb/models \
@@ -517,6 +519,22 @@ xcheck:
 xcheck-bad:
 	! $(call xcheck_simulation,$(BUILD)/tests/xcheck_undriven,blob_ready)
 	grep -q 'XCHECK FAIL: a control output was unknown' $(BUILD)/tests/xcheck_undriven/sim.txt
+
+# The ring side's status copy against the snapshot register's last change, with real clocks at several ratios and core
+# and ring resets at many phases. The first snapshot after a core reset waiting a fixed eight cycles must fail.
+SNAPSHOT_RTL := rtl/fbd_sync.sv rtl/fbd_reset_sync.sv rtl/fbd_clock_gate.sv rtl/fbd_config.sv rtl/fbd_ring.sv
+SNAPSHOT_TESTS ?= $(BUILD)/tests/snapshot
+
+snapshot-sim:
+	$(call snapshot_simulation,$(SNAPSHOT_TESTS)/good,.)
+
+snapshot-sim-bad:
+	rm -rf $(SNAPSHOT_TESTS)/bad
+	mkdir -p $(SNAPSHOT_TESTS)/bad/rtl
+	cp $(SNAPSHOT_RTL) $(SNAPSHOT_TESTS)/bad/rtl/
+	patch -p1 -s -F 0 -d $(SNAPSHOT_TESTS)/bad --no-backup-if-mismatch < tests/faults/snapshot_fixed_wait.patch
+	! $(call snapshot_simulation,$(SNAPSHOT_TESTS)/bad,$(SNAPSHOT_TESTS)/bad)
+	grep -q '^SNAPSHOT FAIL at .* within one core period' $(SNAPSHOT_TESTS)/bad/sim.txt
 
 topmetal2: $(TOPMETAL2_GDS)
 	$(KLAYOUT_PYTHON) scripts/topmetal2_check.py $(TOPMETAL2_GDS)
@@ -571,11 +589,11 @@ spare-room: scripts/spare_room.py $(BUILD)/final/$(TOP).odb
 
 COMPACT_CHECKS := $(if $(or $(FRESH),$(WIDE)),placement-moves placement-moves-bad route-margin route-margin-bad)
 
-own-checks: scan-sim scan-sim-bad xcheck xcheck-bad topmetal2 topmetal2-bad gate-proof gate-proof-bad ir-slow ir-slow-bad \
-  $(COMPACT_CHECKS)
+own-checks: scan-sim scan-sim-bad xcheck xcheck-bad snapshot-sim snapshot-sim-bad topmetal2 topmetal2-bad gate-proof \
+  gate-proof-bad ir-slow ir-slow-bad $(COMPACT_CHECKS)
 
-.PHONY: scan-sim scan-sim-bad xcheck xcheck-bad topmetal2 topmetal2-bad ir-slow ir-slow-bad placement-moves \
-  placement-moves-bad spare-room own-checks
+.PHONY: scan-sim scan-sim-bad xcheck xcheck-bad snapshot-sim snapshot-sim-bad topmetal2 topmetal2-bad ir-slow ir-slow-bad \
+  placement-moves placement-moves-bad spare-room own-checks
 
 # VIEW CHECKS
 # The abstract against the layout and the floorplan's pin rules, each timing view against the block's own port

@@ -65,7 +65,7 @@
       "+case=gaps",
       "+case=coreg,arith",
       "+case=labels,features",
-      "+case=pressure,reuse",
+      "+case=pressure,reuse,merges",
       "+case=config",
       "+case=protocol,status",
       "+case=short_rows,collisions,overhang",

@@ -29,6 +29,8 @@ RECORD_QUEUE = 8
 MIN_AREA_WINDOW = 8
 SET_HOLD = 20
 UNCONNECTED_BELOW = 8
+FOLD_CYCLES = 8             # scan-idle cycles per fold of a merged label, and per table run of the pixel side
+RUN_SPREAD = 16             # cycles between a result beat and the table accesses of its labeling, either way
 
 
 def crossing_bounds(core, ring):
@@ -652,14 +654,89 @@ class Blob:
     first: int
     last: int
     last_row: int
-    labels: int
 
 
 @dataclass
 class Closure:
     free_low: int
     free_high: int
-    labels: int
+
+
+@dataclass
+class Merged:
+    label: int
+    free_low: int
+    foldable: int               # core cycle of the end of the result row after the merge, None if none follows
+    free_high: int = None       # known once its fold is certain or its group is judged
+    moves: list = field(default_factory=list)   # core cycles at which its group met another
+
+
+class FoldBound:
+    """When merged labels are given back at the latest.
+
+    A merged label is ready to be folded into its survivor once the result row after its merge has ended. While the
+    judging scan is idle, a sweep steps through the survivors one a cycle and folds the ready labels of the one it is
+    on, one at a time. The sweep reaches a ready label's survivor within a full round of steps, and within another
+    round each time that survivor may have merged into a lower one. Every fold done meanwhile is that of another label
+    that was ready and held, so the label is folded once the idle cycles cover those rounds and a fold for each of
+    those labels.
+    """
+
+    def __init__(self):
+        self.busy = []          # (first, last) core cycles in which the scan may be judging
+        self.rows = []          # [first, last, runs] core cycles of each result row and its table runs at most
+        self.foldable = []      # foldable cycle of every merged label, in order
+        self.given_back = []    # free_high of every merged label that has one, sorted
+
+    def add(self, item):
+        if item.foldable is not None:
+            self.foldable.append(item.foldable)
+
+    def give_back(self, item, free_high):
+        """The label is back by free_high, through its fold or with its group."""
+        if item.free_high is not None:
+            if item.free_high <= free_high:
+                return
+            del self.given_back[bisect.bisect_left(self.given_back, item.free_high)]
+        item.free_high = free_high
+        bisect.insort(self.given_back, free_high)
+
+    def idle(self, first, last):
+        """Cycles between core cycles first and last in which the scan is idle and the pixel side leaves a fold alone."""
+        cycles = 0
+        start = first
+        for low, high in self.busy + [(last + 1, last + 1)]:
+            if high < start:
+                continue
+            end = min(low - 1, last)
+            if end >= start:
+                # each table run near a stretch may hold a fold or a step, and the fold that a busy scan cuts is lost
+                runs = sum(count for row_first, row_last, count in self.rows
+                           if row_first - RUN_SPREAD <= end and row_last + RUN_SPREAD >= start)
+                cycles += max(0, end - start + 1 - FOLD_CYCLES * (runs + 1))
+            start = max(start, high + 1)
+            if start > last:
+                break
+        return cycles
+
+    def prove(self, items, last):
+        """Give each ready label whose fold is certain by core cycle last its free_high."""
+        for item in items:
+            if item.foldable is None or item.free_high is not None:
+                continue
+            first = item.foldable + RUN_SPREAD
+            if first > last:
+                continue
+            ahead = (bisect.bisect_right(self.foldable, last) - 1
+                     - bisect.bisect_left(self.given_back, core_time(item.foldable)))
+            moves = sum(1 for cycle in item.moves if item.foldable - RUN_SPREAD <= cycle <= last + RUN_SPREAD)
+            if self.idle(first, last) >= (LABELS + FOLD_CYCLES) * (1 + moves) + FOLD_CYCLES * ahead:
+                self.give_back(item, core_time(last))
+
+    def forget(self, cycle):
+        """Drop the scan and row history that ends before cycle."""
+        self.busy = [window for window in self.busy if window[1] >= cycle]
+        self.rows = [row for row in self.rows if row[1] + RUN_SPREAD >= cycle]
 
 
 def ready_low_prefix(words):
@@ -700,6 +777,8 @@ def label_epoch(epoch, results, ready_prefix):
     live = []                   # records that may still be in the queue
     lost = []
     next_label = 1
+    merged_labels = []          # merged labels not yet given back for certain
+    folds = FoldBound()
 
     def find(label):
         while parent[label] != label:
@@ -719,12 +798,24 @@ def label_epoch(epoch, results, ready_prefix):
         ahead = bisect.bisect_right(queued_lows, record[1])
         return high_cycles(ready_prefix, record[1] + 2, cycle + 1) >= ahead
 
+    def held(time):
+        low = (len(open_roots) + sum(1 for item in closures if item.free_low > time)
+               + sum(1 for item in merged_labels if item.free_low > time))
+        high = (len(open_roots) + sum(1 for item in closures if item.free_high >= time)
+                + sum(1 for item in merged_labels if item.free_high is None or item.free_high >= time))
+        return low, high
+
     previous = [0] * COLUMNS
     previous_end = 0
-    open_labels = 0
     for position, result in enumerate(complete):
         following = results[position + 1] if position + 1 < len(results) else None
+        # a label merged in this row is held through the end of the next, which may never come
+        foldable = complete[position + 1].cycles[-1] if position + 1 < len(complete) else None
+        merged_low = core_time(foldable) - 2 * CORE_PERIOD if foldable is not None else 10 ** 18
         current = [0] * COLUMNS
+        # table runs of the row: one per stretch of labeled pixels and one more per merge, at most
+        span = [result.cycles[0], result.cycles[-1], 0]
+        folds.rows.append(span)
         # pixels of two result rows are neighbours only at columns inside both rows
         common_end = min(previous_end, 2 * result.length)
         for column in np.flatnonzero(result.flags):
@@ -735,16 +826,19 @@ def label_epoch(epoch, results, ready_prefix):
                 neighbours += [previous[other] for other in (column - 1, column, column + 1) if 0 <= other < common_end]
             roots = {find(label) for label in neighbours if label}
             if not roots:
-                held_low = open_labels + sum(item.labels for item in closures if item.free_low > time)
-                held_high = open_labels + sum(item.labels for item in closures if item.free_high >= time)
+                held_low, held_high = held(time)
+                if held_high >= LABELS > held_low:
+                    # table runs up to RUN_SPREAD cycles later are not known yet
+                    folds.prove(merged_labels, core_cycle_at(time) - 1 - RUN_SPREAD)
+                    held_low, held_high = held(time)
                 if held_high < LABELS:
                     label = next_label
                     next_label += 1
                     parent[label] = label
-                    blobs[label] = Blob(1, column, column, result.number, 1)
+                    blobs[label] = Blob(1, column, column, result.number)
                     open_roots.add(label)
-                    open_labels += 1
                     current[column] = label
+                    span[2] += 1
                 elif held_low >= LABELS:
                     lost.append((time - 2 * CORE_PERIOD, time + LABEL_COUNT_DELAY * CORE_PERIOD))
                 else:
@@ -760,11 +854,20 @@ def label_epoch(epoch, results, ready_prefix):
                 blob.area += merged.area
                 blob.first = min(blob.first, merged.first)
                 blob.last = max(blob.last, merged.last)
-                blob.labels += merged.labels
+                merged_labels.append(Merged(other, merged_low, foldable))
+                folds.add(merged_labels[-1])
+                span[2] += 1
+            if len(roots) > 1:
+                # either survivor may be the lower one in the unit's own numbering
+                for item in merged_labels:
+                    if item.free_high is None and find(item.label) == root:
+                        item.moves.append(result.cycles[column // 2])
             blob.area += 1
             blob.first = min(blob.first, column)
             blob.last = max(blob.last, column)
             blob.last_row = result.number
+            if column == 0 or not current[column - 1]:
+                span[2] += 1
             current[column] = root
 
         # closing at the end of the row
@@ -818,8 +921,11 @@ def label_epoch(epoch, results, ready_prefix):
         for root in closing:
             blob = blobs.pop(root)
             open_roots.discard(root)
-            open_labels -= blob.labels
-            closures.append(Closure(free_low, free_high, blob.labels))
+            closures.append(Closure(free_low, free_high))
+            for item in merged_labels:
+                if find(item.label) == root:
+                    item.free_low = min(item.free_low, free_low)
+                    folds.give_back(item, free_high)
             kept = [blob.area > area for area in areas]
             if blob.area > AREA_MAX and max(areas) >= AREA_MAX:
                 raise ModelError(f"epoch {epoch.index} row {result.number}: area {blob.area} against min_area 4095")
@@ -835,6 +941,14 @@ def label_epoch(epoch, results, ready_prefix):
                 queued_lows.append(end_cycle - 2)
                 live.append(queued[-1])
         closures = [item for item in closures if item.free_high >= free_low]
+
+        # folds: the scan may judge from this row end on, and the row's table runs are all known
+        if closing:
+            folds.busy.append((end_cycle - 2, judge_high))
+        folds.prove(merged_labels, end_cycle - RUN_SPREAD)
+        merged_labels = [item for item in merged_labels if item.free_high is None or item.free_high >= free_low]
+        folds.forget(min((item.foldable for item in merged_labels if item.free_high is None and item.foldable is not None),
+                         default=end_cycle))
         previous = current
         previous_end = 2 * result.length if result.length >= UNCONNECTED_BELOW else 0
     return records, lost

@@ -2008,8 +2008,80 @@ def reset_word0():
     return case, check
 
 
+# A hi pixel of 1,600 with lo 0 gives Zeff code 200 and thickness code 100 under BRIGHT, and 0 gives codes 0, so
+# exactly the pixels of a mask flag.
+BRIGHT = Config.of(c1=64, a1=1, b2=64, zeff_threshold=50, thickness_threshold=10)
+
+
+def bright_rows(mask):
+    low = np.zeros(model.COLUMNS, dtype=np.int64)
+    return [(np.where(line, 1600, 0), low) for line in mask]
+
+
+def teeth(mask):
+    # Ten lines with a tooth on every third row, which takes a label of its own and merges into its line on the
+    # next row, and from row 100 a two-pixel blob on every fourth row
+    for column in range(40, 401, 40):
+        mask.vertical(column, 0, 239)
+        for row in range(0, 238, 3):
+            mask.dot(row, column - 2)
+            mask.dot(row + 1, column - 1)
+    for row in range(100, 240, 4):
+        mask.horizontal(row, 924 + row % 40, 925 + row % 40)
+
+
+def wire(mask, right, rows):
+    # Three pixels wide and three columns further left on every row, so each row's first pixel takes a new label,
+    # which the row's third pixel merges into the wire through its north-east neighbour
+    for row in range(rows):
+        mask.horizontal(row, right - 2 - 3 * row, right - 3 * row)
+
+
+def wire_blobs(mask, right, rows, step):
+    # two-pixel blobs on every step-th row, in the half of the row that the wire has left
+    for row in range(step // 2, rows, step):
+        first = 20 + row % 64 if right - 2 - 3 * row > model.COLUMNS // 2 else model.COLUMNS - 40 - row % 64
+        mask.horizontal(row, first, first + 1)
+
+
+def merges():
+    case = Case("merges", 61)
+    case.start(BRIGHT)
+
+    comb = Mask(243)
+    teeth(comb)
+    for hi, lo in bright_rows(comb.cells):
+        case.row(hi, lo)
+    case.read_status(ring_cycle_at(core_time(case.now + 1200)))
+    case.idle(1500)
+
+    line = Mask(340)
+    wire(line, model.COLUMNS - 4, 337)
+    wire_blobs(line, model.COLUMNS - 4, 337, 8)
+    for hi, lo in bright_rows(line.cells):
+        case.row(hi, lo)
+    case.read_status(ring_cycle_at(core_time(case.now + 1200)))
+    case.finish()
+
+    def check(case, expected):
+        check_flags(case, expected, comb.cells[:-1])
+        check_flags(case, expected, line.cells[:-1], first=len(comb.cells))
+        shapes = [(400, column - 2, column) for column in range(40, 401, 40)]
+        shapes += [(2, 924 + row % 40, 925 + row % 40) for row in range(100, 240, 4)]
+        shapes += [(1011, 10, 1020)]
+        for row in range(4, 337, 8):
+            first = 20 + row % 64 if row <= 168 else 984 - row % 64
+            shapes.append((2, first, first + 1))
+        got = [(record.fields & 0xFFF, (record.fields >> 12) & 0x3FF, record.fields >> 22) for record in expected.records]
+        if sorted(got) != sorted(shapes):
+            raise model.ModelError(f"{case.name}: records differ from the shapes")
+        if any(expected.lost.values()):
+            raise model.ModelError(f"{case.name}: labels lost")
+    return case, check
+
+
 BUILDERS = [workload, gaps, coreg, arith, labels, pressure, reuse, config, protocol, resets, status, random_mix,
-            short_rows, ratio, workload_130, collisions, overhang, features, handshake, reset_word0]
+            short_rows, ratio, workload_130, collisions, overhang, features, handshake, reset_word0, merges]
 
 
 # CASES OF THE 2,048-PIXEL LEVEL
@@ -2624,8 +2696,34 @@ def workload_delay1_2048():
     return case, None
 
 
+def merges_2048():
+    """Sixteen wires side by side, whose merged labels would hold every label by row 16 if kept until each wire
+    ends."""
+    case = Case("merges", 62)
+    case.start(BRIGHT)
+    rights = [model.COLUMNS - 4 - 120 * index for index in range(16)]
+    mask = Mask(39)
+    for right in rights:
+        wire(mask, right, 36)
+    wire_blobs(mask, rights[0], 36, 4)
+    for hi, lo in bright_rows(mask.cells):
+        case.row(hi, lo)
+    case.read_status(ring_cycle_at(core_time(case.now + 1200)))
+    case.finish()
+
+    def check(case, expected):
+        check_flags(case, expected, mask.cells[:-1])
+        wires = [(108, right - 107, right) for right in rights]
+        blobs = [(2, 20 + row % 64, 21 + row % 64) for row in range(2, 36, 4)]
+        if sorted(record_set(expected)) != sorted(wires + blobs) or len(expected.records) != len(wires + blobs):
+            raise model.ModelError(f"{case.name}: records differ from the shapes")
+        if any(expected.lost.values()):
+            raise model.ModelError(f"{case.name}: labels lost")
+    return case, check
+
+
 BUILDERS_2048 = [workload_2048, workload_delay1_2048, columns_2048, shifts_2048, short_rows_2048, pressure_2048,
-                 config_2048, resets_2048, gaps_2048, wrap_2048, ratio, handshake]
+                 config_2048, resets_2048, gaps_2048, wrap_2048, ratio, handshake, merges_2048]
 
 
 LEVEL_CASES = {

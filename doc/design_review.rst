@@ -227,19 +227,26 @@ from that check at commit b09fb35.
      - ``resets``, ``config``, ``coreg``
    * - R4-6
      - Ring clock gates (segment, shadow, transfer register, status copy) through a ring reset in mid-transfer and in the first
-       ring cycle after it.
-     - safe, snapshot wait uncovered
+       ring cycle after it, and the core's snapshot gate after a core reset.
+     - ring gates safe, snapshot wait fault, low
      - The transfer gate needs the dirty bit or the need level, which the ring reset clears, so the transfer register holds
        through the reset. Its other term (request and acknowledge low) keeps the set still while the core copies it. Without
        that term the twelve locked runs pass, because no locked update lands between a request and the core's copy, and an RTL
        run cannot show a torn copy. The ``handshake`` case updates the set again in the ring cycle after a request rises, with
        the core at 50 ns, and starts a row while only the first set can be pending. With the term removed the transfer
        register takes the second set before the core copies it, so that row carries the wrong set. 80 result beats of the
-       case differ, and of its 11 records one is missing and three others come instead. The core's eight-cycle wait before
-       the first snapshot after a reset is in the same position, and its gate without the wait also passes all twelve
-       locked runs.
-     - ``resets`` for the ring reset, ``handshake`` (run ``ratio,handshake``) for the transfer term. No case for the
-       snapshot wait: the interface leaves a status copy that close to a core reset open, so the wait rests on this review.
+       case differ, and of its 11 records one is missing and three others come instead. The snapshot gate is in the same
+       position, since the ring side can still be copying the old snapshot after a core reset. A fixed wait of eight core
+       cycles before the first snapshot did not cover ring periods above about six core periods. The first snapshot now
+       waits for the ring side, which stops copying while it sees the core in reset and reports this back, and the core
+       loads it once the ring side has seen the core running again (*Portico-FBD specification*, Clocks and crossings).
+       The snapshot register then never changes while the ring side may copy it, at any ratio of the clocks.
+     - ``resets`` for the ring reset, ``handshake`` (run ``ratio,handshake``) for the transfer term. For the snapshot wait,
+       the timed testbench of ``make snapshot-sim`` checks the order of each copy and the snapshot's last change, the
+       first new copy and the age of every capture at seven pairs of clock periods (core 7.69 ns to 50 ns, ring 3 ns to
+       160 ns), through core and ring resets at many phases. With the fixed wait (``make snapshot-sim-bad``) copies come
+       within one core period of a change with the ring at 50 ns against 7.69 ns and at 60 ns and 160 ns against 8.70 ns,
+       and none at 40 ns.
    * - R4-7
      - Scan shift with ``scan_en`` and ``test_mode`` high.
      - safe

@@ -162,7 +162,8 @@ Protocol errors, each counted once in ``protocol_errors``:
      - the row ends as a short row, and the row start is accepted
    * - beat without row start after the 512th beat
      - once, then the unit waits
-     - dropped until the next row start
+     - dropped until the next row start. A mismatch of ``hi_tuser`` and ``lo_tuser`` as that beat counts once, and the
+       plain beats after it are dropped without an error.
 
 A row start that is not accepted because no configuration set is pending is dropped with its row, and is not an error.
 After the first accepted row start a set is always pending, so this happens only after a core reset.
@@ -254,7 +255,8 @@ Flagged pixels are grouped into 8-connected blobs.
 Neighbours are taken column by column. A pixel of result row r and one of result row r-1 are neighbours only when both columns lie inside
 both rows, so the last pixel of a result row has no north-east neighbour, as at column 1023. A result row of fewer than 8 beats is not connected to the result row after it, because the labeling unit reads a row's labels
 back before a row that short has written them. A blob that crosses such a row therefore gives two records.
-A blob closes when a result row without any of its pixels has been processed, and then gives one record if its area is above ``min_area``.
+A blob closes when a result row without any of its pixels has been processed, and then gives one record if its area is above ``min_area``
+(the area saturated at 4,095, so ``min_area`` 4,095 passes no blob).
 
 A blob is judged with the ``min_area`` carried by the result row on which it closed (its first result row without its pixels).
 While its judging waits, for example on a full record queue, the end of each later result row replaces that value with the later
@@ -275,22 +277,33 @@ When the judging of one row's blobs runs past the end of the next row, the two r
    * - 31:22
      - maximum column
    * - 47:32
-     - result row being processed when the record was queued (result rows counted from 0 after reset, modulo 65536)
+     - the latest result row whose first beat left two or more edges before the edge that queues the record (result rows
+       counted from 0 after reset, modulo 65536)
    * - 63:48
      - record sequence number (records queued since reset, from 0, modulo 65536)
 
-The queue holds 8 records. While it is full, the unit waits and keeps the closed blobs' labels, so no record is dropped.
+The queue holds 8 records. A record is queued at a clock edge, and with the queue empty ``blob_valid`` is high after that edge.
+While the queue is full, the unit waits and keeps the closed blobs' labels, so no record is dropped.
 ``blob_data`` is stable while ``blob_valid`` is high and ``blob_ready`` is low.
 
-The unit has 255 labels. A blob holds one label from its first pixel until its record is queued or judged too small,
-and blobs that merged hold all their labels until then.
+The unit has 255 labels. A blob holds one label from its first pixel until its record is queued or judged too small.
+When two blobs merge, the blob keeps the lower label, and the higher one is held through the end of the result row after
+the one in which they merged. From then on it is given back once its pixels have been added to the lower label's, which
+the unit does only in cycles in which no blob is being judged. In those cycles a sweep visits the labels one a cycle,
+255 cycles for all of them and waiting in cycles with a merge, and for each held label that merged into the visited one
+adds its pixels and gives it back. Each of these steps takes at least five cycles and waits for a label table cycle that
+the pixel side leaves free. A merged label whose blob is judged first is given back with the blob. The labels in use
+thus follow the blobs open in the current and the previous result row, not the number of merges in a blob's life.
 When a flagged pixel needs a new label and none is free, the pixel joins no blob, later pixels treat it as background, and
 ``lost_labels`` counts the attempt.
-Judging uses only the label table's read cycles that the pixel side leaves free. With ``blob_ready`` high, a closing row and a following
+Judging uses only the label table's read cycles that the pixel side leaves free, and the steps that give merged labels
+back stop when judging starts. With ``blob_ready`` high, a closing row and a following
 row of 512 beats each, and no more than 64 flagged runs in the following row, the records of blobs that close at the end of a row are queued within 600 cycles after that row's last result
 beat, so their queued-row field is at most two above the closing row.
 Short rows leave fewer free cycles, since every result row end writes its last run to the table, so judging may then run further
-behind, and no bound is given for blobs that close near short rows. It still covers every closed blob, and no label is freed before its blob's record is queued or judged too small.
+behind, and no bound is given for blobs that close near short rows. It still covers every closed blob, and no label is freed
+before its blob's record is queued or judged too small, or, for a merged label, before its pixels were added to the label
+that it merged into.
 
 Configuration ring
 ------------------
@@ -401,19 +414,24 @@ ratio of the two clocks, and with Tc the ``clk`` period and Tr the ``ring_clk`` 
      - 320 ns (300.9 ns)
      - 320 ns (293.8 ns)
    * - age of the captured snapshot
-     - 9 Tr + 6 Tc
-     - 600 ns (412.2 ns)
-     - 600 ns (406.1 ns)
+     - 11 Tr + 6 Tc
+     - 600 ns (492.2 ns)
+     - 600 ns (486.1 ns)
    * - first set pending after a core reset
      - 14 Tc + 10 Tr
      - 600 ns (521.8 ns)
      - 600 ns (507.7 ns)
    * - status valid after the later reset release
-     - 2 (9 Tr + 6 Tc) + 16 Tc
-     - 1,000 ns (963.6 ns)
-     - 1,000 ns (935.3 ns)
+     - the larger of 13 Tr + 6 Tc and 7 Tr + 9 Tc
+     - 1,000 ns (572.2 ns)
+     - 1,000 ns (566.1 ns)
 
-Each formula counts a level that crosses a two-stage synchronizer as acted on at most three periods of the receiving clock later.
+Each formula counts a level that crosses a two-stage synchronizer, and the release of a reset pin, as acted on at most three
+periods of the receiving clock later. The ring side copies a snapshot one ring edge after its synchronizer delivers the
+request, so a copy lands up to 4 Tr after its request, and the age spans two such copies and the round trip between them.
+Status is valid once a snapshot taken after the later release has been copied. After a ring reset the first copy may still
+be of an older snapshot, and after a core reset the first snapshot waits for the ring side (see Resets).
+
 The input unit takes the pending set at an accepted row start only when the start is sampled at least 20 edges after E(r, 4) of
 the previous accepted row r (see Latency), and that row then carries it. E(r, 4) is the edge of row r's fifth beat, or for a row of
 fewer than five beats an edge of its tail, which lies after the next row start, so the row after such a short row always carries the
@@ -425,6 +443,9 @@ Status
 ~~~~~~
 
 The core counts ``protocol_errors``, ``lost_labels`` and ``records`` and sends snapshots to the ring side continuously.
+A protocol error counts one edge after the edge that samples it, a lost label seven edges after the edge after which its
+result beat is on ``px_tdata``, and a record one edge after the edge that queues it. A snapshot taken at an edge holds the
+counts of the edges before it.
 ``ring_capture`` loads the last complete snapshot, which was taken no more than 600 ns before the capture edge.
 This holds from 1,000 ns after the later release of the two resets. Before the first snapshot after a ring reset, captures read zeros.
 
@@ -447,14 +468,19 @@ Resets
      - the segment, the shadow, the transfer handshake, the status copy
      - the core, its pending and active configuration
 
-Both are asserted asynchronously and released two edges of their own clock after the pin rises (``test_mode`` low).
+Both are asserted asynchronously and released two edges of their own clock after the pin rises (``test_mode`` low), so
+the third edge after the rise is the first that samples the inputs.
 While ``rst_n`` is low, ``px_tvalid`` and ``blob_valid`` are low and all inputs are ignored.
 After ``rst_n`` rises the core asks the ring side for the shadow, which is sent whether or not it was updated,
 and no row start is accepted until that set is pending, which takes at most 600 ns.
 Input up to the first accepted row start is dropped.
 While ``ring_rst_n`` is low, ``ring_so`` is low and the ring inputs are ignored.
 A ring reset during a transfer leaves the core's pending set either as it was or as the complete new set, never a mixture.
-The core's status counters restart at zero after a core reset; snapshots taken before it may still be captured until a new one arrives.
+The core's status counters restart at zero after a core reset, and its first snapshot waits for the ring side. The ring
+side takes no snapshot while it sees the core in reset and reports this back, and the core takes its first snapshot once
+the ring side has then seen it running again. The snapshot register therefore never changes while the ring side may copy
+it, at any ratio of the clocks. Until that snapshot has been copied, captures read a snapshot from before the reset.
+A ring reset alone does not stop the core's snapshots, and the ring side copies the next one after its release.
 
 Label memory writes
 -------------------
@@ -522,7 +548,8 @@ without row start after it. A lo or Zeff column outside its row is one outside 0
    * - 33:23
      - maximum column
    * - 48:34
-     - result row being processed when the record was queued (result rows counted from 0 after reset, modulo 32,768)
+     - the latest result row whose first beat left two or more edges before the edge that queues the record (result rows
+       counted from 0 after reset, modulo 32,768)
    * - 63:49
      - record sequence number (records queued since reset, from 0, modulo 32,768)
 

@@ -221,8 +221,14 @@ lookup always gives a live label, and labels held in the pipeline are rewritten 
 Merged chains therefore never arise. For example, with label 3 merged into 2 on row 5, and 2 merged into 1 on row 6, label 3 points to 1 before any
 later pixel of row 6 reads it.
 A merge always comes from a pixel of the current row that takes the survivor's label, so the survivor is marked in the
-current row and cannot close at the end of it. The merged label's own marks are therefore not needed: it never closes
-and gives no record of its own.
+current row and cannot close at the end of it. The merged label never closes and gives no record of its own.
+
+The merge also marks the merged label in the current row, and from then on its marks only count row ends. The row after
+the merge row reads every word of the merge row and renames each merged label it finds, and it writes only survivors,
+so once that row has ended no word of M3 and no pipeline stage names the merged label. Its two marks are clear from that
+row end on, which makes it ready to be folded (see below). A merged label is therefore held for one to two rows and
+until its fold, and the labels in use depend on the blobs open in the current and the previous row rather than on the
+merges in a blob's life.
 
 Features and M4
 ~~~~~~~~~~~~~~~
@@ -231,14 +237,28 @@ M4 holds each label's area (12 bits, saturating), minimum column and maximum col
 The pixel side accumulates the running label's features in registers while consecutive flagged pixels keep one label, and writes them to M4
 by a read, add and write when the label changes and at every row end.
 A new label's first update writes without reading.
-A merge does not touch M4: the merged label keeps its entry, and the survivor's record sums the entries of all its labels.
+A merge does not touch M4 at once: the merged label keeps its entry until it is folded, and the survivor's record sums the
+entries of all the labels still merged into it.
+
+A fold adds a merged label's entry to its survivor's and frees the merged label. Folds run only while the scan below is
+idle. A sweep then puts one label a cycle on the comparator bank as the survivor, in cycles without a merge, and takes
+the lowest ready label that forwards to it, so the forward table needs no second read port. The ready label's entry is
+read in a cycle without a pixel-side read and once no update of it is in the update pipeline, and two cycles later it
+enters that pipeline as an update of the survivor, in a cycle without a run write-back. The pipeline's forwarding then
+orders it with the survivor's own runs, and a survivor whose first run has not yet been written takes the fold as its
+first write. The merged label is freed in the cycle in which the fold enters the pipeline, and the sweep stays on the
+survivor until none of its labels is ready. A merge of the survivor during a fold leaves the update on a label that has
+just merged itself, which is still a member of the same group. Any scan activity drops the fold in progress, which is
+taken again later, so a group being summed never gains or loses a member's entry halfway, and the bank is back with the
+scan one cycle later, before the scan's first search.
 
 Closure and judging
 ~~~~~~~~~~~~~~~~~~~
 
 At each row end, a label that had pixels in the previous row and none in this one, and is not merged, is closed and marked for judging.
 A scan takes the lowest marked label, finds its group (itself and every label that points to it), reads each member's M4 entry, sums them, and
-queues a record when the area is above ``min_area``. It then frees the whole group.
+queues a record when the area is above ``min_area``. It then frees the whole group, including any merged labels not yet
+folded.
 Members are found one per free cycle in increasing order, as the lowest label of the group above the last one found. The last member is held
 decoded by halves (the groups of 16 labels above it, its own group, and the places above it in a group), so that each label's comparison
 is one gate from a register.
@@ -250,8 +270,10 @@ M4 access budget
 ~~~~~~~~~~~~~~~~
 
 A flagged run ends only after an unflagged pixel, so the pixel side makes at most one read, add and write per beat, which is one read and one
-write per cycle at full rate. Merges need no access. The scan reads only in free cycles, so the pixel side never waits and M4 never sees more
-than one read and one write in a cycle.
+write per cycle at full rate. A merge needs two accesses later, the fold's read and its update, and both take cycles that the pixel side leaves
+free. The scan and the folds read only in free cycles, and folds wait while the scan works, so the pixel side never waits, the scan loses
+at most the one read cycle of a fold's update that it finds in the pipeline when it starts, and M4 never sees more than one read and one write
+in a cycle.
 At the worst flag pattern (a label change on every beat for a whole row) the scan gets no read cycle in that row and its records wait, and
 labels may run out, which is counted. This is the only case in which judging is delayed past the next row.
 
@@ -310,10 +332,16 @@ Clocks and crossings
 - A core reset sets a need level, which crosses to the ring side and makes it send the shadow again. No row is accepted until that set is pending.
   A request still open from before the core reset is acknowledged without a commit, and the core commits only after it has seen the request
   low, so the first set after a reset is always one sent after it.
-- The first snapshot after a core reset waits eight core cycles, because the ring side may still be copying the old snapshot for two ring cycles
-  and the snapshot register must not change meanwhile.
 - Status crosses the other way with the same kind of handshake. The core takes a snapshot whenever the handshake is idle, so the ring side always
   holds a recent complete copy, and ``ring_capture`` loads it in its own ring cycle.
+- After a core reset the first snapshot waits for the ring side, which may still be copying the old one. The core's
+  reset sets ``status_halt``. The ring side synchronizes it, and while it sees it high it takes no snapshot, clears its
+  side of the status handshake and reports ``status_halted``, a ring flop loaded with the synchronized halt, which the
+  ring reset clears. The core clears ``status_halt`` once it has seen ``status_halted`` high, and loads its first
+  snapshot once it then sees ``status_halted`` low again. Only a sample of the halt itself reports it, never the ring
+  reset, so the report cannot be left over from before the core reset. A request left in the ring side's synchronizer
+  from before the reset is dropped, and the snapshot register never changes while the ring side may copy it. From then
+  on the core ignores ``status_halted``, so a ring reset alone does not stop it.
 - Every crossing path is bounded by set_max_delay of one core period, with hold checks removed, because the data are held stable by the handshake.
 
 Resets

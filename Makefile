@@ -173,11 +173,9 @@ else
 # base's final database, places and routes it, and the repair stage repairs timing on the new cells. The finish stage
 # is the base's.
 
-$(BUILD)/eco_change/change.tcl: scripts/eco_change.py $(BASE_BUILD)/synth/$(TOP).v $(BUILD)/synth/$(TOP).v \
-  $(BASE_BUILD)/final/$(TOP).odb
+$(BUILD)/eco_change/change.tcl: scripts/eco_change.py $(BASE_BUILD)/synth/$(TOP).v $(BUILD)/synth/$(TOP).v
 	mkdir -p $(@D)
 	python3 scripts/eco_change.py --base $(BASE_BUILD)/synth/$(TOP).v --patched $(BUILD)/synth/$(TOP).v \
-	  --base-def $(BASE_BUILD)/final/$(TOP).def \
 	  $(addprefix --liberty ,$(SLOW_LIBS)) --out $@ --report $(@D)/report.txt
 	cat $(@D)/report.txt
 

@@ -197,27 +197,6 @@ class Logic:
         return self.values[net]
 
 
-def layout_names(path):
-    """Cell and net names of a DEF, without the escapes before brackets"""
-    cells = set()
-    nets = set()
-    section = None
-    for line in open(path):
-        words = line.split()
-        if not words:
-            continue
-        if words[0] in ('COMPONENTS', 'NETS'):
-            section = words[0]
-        elif words[0] == 'END':
-            section = None
-        elif section and words[0] == '-' and len(words) > 1:
-            name = words[1].replace('\\', '')
-            (cells if section == 'COMPONENTS' else nets).add(name)
-    if not cells or not nets:
-        sys.exit(f'eco change: no cells or nets read from {path}')
-    return cells, nets
-
-
 def family(master):
     """A cell's function without its drive strength"""
     return re.sub(r'_\d+$', '', master)
@@ -234,7 +213,6 @@ def main():
     parser.add_argument('--liberty', action='append', required=True)
     parser.add_argument('--out', required=True)
     parser.add_argument('--report', required=True)
-    parser.add_argument('--base-def', help='the base layout; base nets that it no longer has are not read')
     args = parser.parse_args()
 
     directions, stateful = read_liberty(args.liberty)
@@ -246,34 +224,16 @@ def main():
     base_logic = Logic(base, directions, stateful, functions)
     patched_logic = Logic(patched, directions, stateful, functions)
 
-    # Every value of the base and the net that carries it: a port or register output where one does, then a gate
-    # other than a buffer
-    def preference(item):
-        net, (name, pin) = item
-        if name == 'port' or base_logic.kind(name) in ('macro', 'state'):
-            return (0, net)
-        return (2 if re.match(r'sg13g2_buf_', base.cells[name][0]) else 1, net)
-
-    # The layout's repair rebuilds some gates of the synthesized netlist, so with the base layout given a gate's net is
-    # read only where that gate or its net is still there; otherwise its logic is copied like a new cone.
-    layout_cells, layout_nets = layout_names(args.base_def) if args.base_def else (None, None)
-
-    def in_layout(net, driver):
-        name, _ = driver
-        if layout_cells is None or name == 'port' or base_logic.kind(name) in ('macro', 'state'):
-            return True
-        return name in layout_cells or net in layout_nets
-
+    # Every value of the base that a port, register or macro output carries, and that net. Gate outputs are not read:
+    # the layout's repair rebuilds gates and may leave a synthesized net name on other logic (an inverting rebuffer
+    # ahead of an inverter turned _02118_ of the fbd base from the inverse of u_label.stage_valid[5] into its copy), so
+    # the ECO copies every gate of its cones.
     known = {}
-    dropped = 0
-    for net, driver in sorted(base_logic.driver.items(), key=preference):
-        value = base_logic.value(net)
-        if value in (0, MASK):
-            continue
-        if not in_layout(net, driver):
-            dropped += 1
-            continue
-        known.setdefault(value, net)
+    for net, (name, _) in sorted(base_logic.driver.items()):
+        if name == 'port' or base_logic.kind(name) in ('macro', 'state'):
+            value = base_logic.value(net)
+            if value not in (0, MASK):
+                known.setdefault(value, net)
 
     # REGISTERS AND ENDPOINTS
     added = sorted(name for name in patched.cells if name not in base.cells
@@ -408,8 +368,6 @@ def main():
         gates = [name for name in cells if name.startswith('eco_')]
         report.write(f'cells copied: {len(gates)}\n')
         report.write(f'base nets read: {len(boundary)}\n')
-        if layout_cells is not None:
-            report.write(f'synthesized base nets not in the base layout: {dropped}\n')
     if not added and not endpoints:
         sys.exit('eco change: the patched netlist has no change against the base')
 

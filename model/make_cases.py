@@ -2080,8 +2080,88 @@ def merges():
     return case, check
 
 
+def record_list(expected):
+    """Area, first and last column of every record, sorted, in the level's record layout."""
+    width = model.LEVEL.column_bits
+    return sorted((record.fields & 0xFFF, (record.fields >> 12) & ((1 << width) - 1), record.fields >> (12 + width))
+                  for record in expected.records)
+
+
+def fold_reuse():
+    case = Case("fold_reuse", 63)
+    case.start(BRIGHT.replace(min_area=6))
+
+    # Lines hold labels 1 to 173, so the tooth on the last one takes label 174 and merges into that line on the next
+    # row. Its fold gives 174 back on row 4, and the segment on row 5 is the next new blob, so it takes 174 again
+    # while 174 is still the label that the last fold gave back. Only the line with the tooth and the segment are
+    # above min_area.
+    mask = Mask(8)
+    lines = 173
+    for index in range(lines):
+        mask.vertical(3 * index + 1, 0, 5)
+    right = 3 * (lines - 1) + 1
+    mask.dot(1, right + 2)
+    mask.dot(2, right + 1)
+    mask.horizontal(5, 900, 907)
+    for hi, lo in bright_rows(mask.cells):
+        case.row(hi, lo)
+    case.finish()
+
+    def check(case, expected):
+        check_flags(case, expected, mask.cells[:-1])
+        if record_list(expected) != [(8, right, right + 2), (8, 900, 907)]:
+            raise model.ModelError(f"{case.name}: records differ from the shapes")
+        if any(expected.lost.values()):
+            raise model.ModelError(f"{case.name}: labels lost")
+    return case, check
+
+
+def merge_release():
+    case = Case("merge_release", 64)
+    case.start(BRIGHT)
+    mask = Mask(6)
+
+    # V shapes on the right that close at the end of result row 2, each a group of two labels, so the scan releases
+    # one group after another during result row 3
+    closing = 50
+    for index in range(closing):
+        column = 1020 - 6 * (closing - index)
+        mask.dot(0, column)
+        mask.dot(0, column + 2)
+        mask.dot(1, column + 1)
+
+    # V shapes on the left, each with its merged arm, that a line on row 3 merges one after another while the
+    # scan releases. At an even spacing the scan falls into step with the merges and is never ready to release in a
+    # merge cycle, so the spacing varies.
+    merging = 60
+    column = 1
+    for index in range(merging):
+        mask.dot(0, column)
+        mask.dot(0, column + 2)
+        mask.dot(1, column + 1)
+        mask.dot(2, column + 1)
+        last = column
+        column += case.random.choice((6, 7, 8))
+    mask.horizontal(3, 0, last + 2)
+
+    for hi, lo in bright_rows(mask.cells):
+        case.row(hi, lo)
+    case.finish()
+
+    def check(case, expected):
+        check_flags(case, expected, mask.cells[:-1])
+        shapes = [(3, 1020 - 6 * (closing - index), 1022 - 6 * (closing - index)) for index in range(closing)]
+        shapes += [(4 * merging + last + 3, 0, last + 2)]
+        if record_list(expected) != sorted(shapes):
+            raise model.ModelError(f"{case.name}: records differ from the shapes")
+        if any(expected.lost.values()):
+            raise model.ModelError(f"{case.name}: labels lost")
+    return case, check
+
+
 BUILDERS = [workload, gaps, coreg, arith, labels, pressure, reuse, config, protocol, resets, status, random_mix,
-            short_rows, ratio, workload_130, collisions, overhang, features, handshake, reset_word0, merges]
+            short_rows, ratio, workload_130, collisions, overhang, features, handshake, reset_word0, merges,
+            fold_reuse, merge_release]
 
 
 # CASES OF THE 2,048-PIXEL LEVEL
@@ -2723,7 +2803,8 @@ def merges_2048():
 
 
 BUILDERS_2048 = [workload_2048, workload_delay1_2048, columns_2048, shifts_2048, short_rows_2048, pressure_2048,
-                 config_2048, resets_2048, gaps_2048, wrap_2048, ratio, handshake, merges_2048]
+                 config_2048, resets_2048, gaps_2048, wrap_2048, ratio, handshake, merges_2048,
+                 fold_reuse, merge_release]
 
 
 LEVEL_CASES = {

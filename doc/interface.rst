@@ -291,9 +291,13 @@ When two blobs merge, the blob keeps the lower label, and the higher one is held
 the one in which they merged. From then on it is given back once its pixels have been added to the lower label's, which
 the unit does only in cycles in which no blob is being judged. In those cycles a sweep visits the labels one a cycle,
 255 cycles for all of them and waiting in cycles with a merge, and for each held label that merged into the visited one
-adds its pixels and gives it back. Each of these steps takes at least five cycles and waits for a label table cycle that
-the pixel side leaves free. A merged label whose blob is judged first is given back with the blob. The labels in use
-thus follow the blobs open in the current and the previous result row, not the number of merges in a blob's life.
+adds its pixels and gives it back. Each of these folds takes at least five cycles and waits for a label table cycle that
+the pixel side leaves free. Counted from that row end, a merged label is given back at the latest when the cycles
+without judging have covered a full round of the sweep (255 cycles without a merge) after the last merge of its blob,
+plus, for every fold begun meanwhile, five cycles and each cycle in which the pixel side used the label table, plus one
+cycle at the start of every stretch of cycles without judging. A merged label whose blob is judged first is given back
+with the blob. The labels in use thus follow the blobs open in the current and the previous result row, not the number
+of merges in a blob's life.
 When a flagged pixel needs a new label and none is free, the pixel joins no blob, later pixels treat it as background, and
 ``lost_labels`` counts the attempt.
 Judging uses only the label table's read cycles that the pixel side leaves free, and the steps that give merged labels
@@ -302,8 +306,8 @@ row of 512 beats each, and no more than 64 flagged runs in the following row, th
 beat, so their queued-row field is at most two above the closing row.
 Short rows leave fewer free cycles, since every result row end writes its last run to the table, so judging may then run further
 behind, and no bound is given for blobs that close near short rows. It still covers every closed blob, and no label is freed
-before its blob's record is queued or judged too small, or, for a merged label, before its pixels were added to the label
-that it merged into.
+before its blob's record is queued or judged too small, or, for a merged label, before its pixels were added to its
+blob's surviving label.
 
 Configuration ring
 ------------------
@@ -396,7 +400,9 @@ An update made while a transfer is open is sent after it, so the last update alw
 The pending set is in the core no later than 100 ns after the ``ring_update`` edge when no transfer was open, and a transfer
 takes at most 320 ns from its start to the point where the next can start. These figures, and the others of this section and of
 Resets, hold at the nominal periods. Both crossings are four-phase handshakes through two-stage synchronizers, so they work at any
-ratio of the two clocks, and with Tc the ``clk`` period and Tr the ``ring_clk`` period the bounds are:
+ratio of the two clocks, with one limit: the ring side copies a snapshot three ring periods after the core changes it at
+the earliest, and the constraints give that path one core period, so the ring period must be above a third of the core
+period (2.9 ns at 8.70 ns, 2.6 ns at 7.69 ns). With Tc the ``clk`` period and Tr the ``ring_clk`` period the bounds are:
 
 .. list-table::
    :header-rows: 1
@@ -422,7 +428,7 @@ ratio of the two clocks, and with Tc the ``clk`` period and Tr the ``ring_clk`` 
      - 600 ns (521.8 ns)
      - 600 ns (507.7 ns)
    * - status valid after the later reset release
-     - the larger of 13 Tr + 6 Tc and 7 Tr + 9 Tc
+     - the largest of 13 Tr + 6 Tc, 12 Tr + 7 Tc and 7 Tr + 9 Tc
      - 1,000 ns (572.2 ns)
      - 1,000 ns (566.1 ns)
 
@@ -476,10 +482,12 @@ and no row start is accepted until that set is pending, which takes at most 600 
 Input up to the first accepted row start is dropped.
 While ``ring_rst_n`` is low, ``ring_so`` is low and the ring inputs are ignored.
 A ring reset during a transfer leaves the core's pending set either as it was or as the complete new set, never a mixture.
-The core's status counters restart at zero after a core reset, and its first snapshot waits for the ring side. The ring
-side takes no snapshot while it sees the core in reset and reports this back, and the core takes its first snapshot once
-the ring side has then seen it running again. The snapshot register therefore never changes while the ring side may copy
-it, at any ratio of the clocks. Until that snapshot has been copied, captures read a snapshot from before the reset.
+The core's status counters restart at zero after a core reset, and its first snapshot waits for the ring side. A core
+reset raises the core's status halt, which holds until the ring side has reported seeing it. The ring side takes no
+snapshot while it sees the halt and reports this back, and the core takes its first snapshot once the ring side has then
+seen the halt end. The snapshot register therefore never changes while the ring side may copy it, within the limit on
+the ring period given under Configuration transfer. Until that snapshot has been copied, captures read a snapshot from
+before the reset.
 A ring reset alone does not stop the core's snapshots, and the ring side copies the next one after its release.
 
 Label memory writes

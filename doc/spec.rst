@@ -224,8 +224,10 @@ A merge always comes from a pixel of the current row that takes the survivor's l
 current row and cannot close at the end of it. The merged label never closes and gives no record of its own.
 
 The merge also marks the merged label in the current row, and from then on its marks only count row ends. The row after
-the merge row reads every word of the merge row and renames each merged label it finds, and it writes only survivors,
-so once that row has ended no word of M3 and no pipeline stage names the merged label. Its two marks are clear from that
+the merge row renames each merged label that it reads and writes only survivors. The words of the merge row that it does
+not read (beyond its own length, or all of them when either row is too short to be linked) are never read again, since
+every later row reads only the words of the row before it. So once that row has ended no word of M3 that can still be
+read and no pipeline stage names the merged label. Its two marks are clear from that
 row end on, which makes it ready to be folded (see below). A merged label is therefore held for one to two rows and
 until its fold, and the labels in use depend on the blobs open in the current and the previous row rather than on the
 merges in a blob's life.
@@ -243,8 +245,8 @@ entries of all the labels still merged into it.
 A fold adds a merged label's entry to its survivor's and frees the merged label. Folds run only while the scan below is
 idle. A sweep then puts one label a cycle on the comparator bank as the survivor, in cycles without a merge, and takes
 the lowest ready label that forwards to it, so the forward table needs no second read port. The ready label's entry is
-read in a cycle without a pixel-side read and once no update of it is in the update pipeline, and two cycles later it
-enters that pipeline as an update of the survivor, in a cycle without a run write-back. The pipeline's forwarding then
+read in a cycle without a pixel-side read and once no update of it is in the update pipeline, and three cycles later at
+the earliest it enters that pipeline as an update of the survivor, in a cycle without a run write-back. The pipeline's forwarding then
 orders it with the survivor's own runs, and a survivor whose first run has not yet been written takes the fold as its
 first write. The merged label is freed in the cycle in which the fold enters the pipeline, and the sweep stays on the
 survivor until none of its labels is ready. A merge of the survivor during a fold leaves the update on a label that has
@@ -270,10 +272,10 @@ M4 access budget
 ~~~~~~~~~~~~~~~~
 
 A flagged run ends only after an unflagged pixel, so the pixel side makes at most one read, add and write per beat, which is one read and one
-write per cycle at full rate. A merge needs two accesses later, the fold's read and its update, and both take cycles that the pixel side leaves
-free. The scan and the folds read only in free cycles, and folds wait while the scan works, so the pixel side never waits, the scan loses
-at most the one read cycle of a fold's update that it finds in the pipeline when it starts, and M4 never sees more than one read and one write
-in a cycle.
+write per cycle at full rate. A merge costs a fold later: a read of the merged label's entry and a read, add and write of the survivor's,
+each in a cycle that the pixel side leaves free. The scan and the folds read only in free cycles, and folds wait while the scan works, so the
+pixel side never waits, the scan loses at most a cycle or two to a fold's update of a survivor that it is about to read (the write stage
+blocks that read), and M4 never sees more than one read and one write in a cycle.
 At the worst flag pattern (a label change on every beat for a whole row) the scan gets no read cycle in that row and its records wait, and
 labels may run out, which is counted. This is the only case in which judging is delayed past the next row.
 
@@ -339,9 +341,13 @@ Clocks and crossings
   side of the status handshake and reports ``status_halted``, a ring flop loaded with the synchronized halt, which the
   ring reset clears. The core clears ``status_halt`` once it has seen ``status_halted`` high, and loads its first
   snapshot once it then sees ``status_halted`` low again. Only a sample of the halt itself reports it, never the ring
-  reset, so the report cannot be left over from before the core reset. A request left in the ring side's synchronizer
-  from before the reset is dropped, and the snapshot register never changes while the ring side may copy it. From then
-  on the core ignores ``status_halted``, so a ring reset alone does not stop it.
+  reset, so a report always comes from a halt sample taken after the last request that the core raised. A report left
+  from an earlier core reset is safe for that reason, since no request is raised until the core is armed. A request
+  left in the ring side's synchronizer from before the reset is dropped, and the snapshot register never changes while
+  the ring side may copy it. From then on the core ignores ``status_halted``, so a ring reset alone does not stop it.
+- The ring side copies a snapshot three ring periods after the core changes it at the earliest, and the crossing's
+  bound is one core period, so the status crossing needs a ring period above a third of the core period (2.9 ns at
+  8.70 ns). The ring clock is rated at 40 ns.
 - Every crossing path is bounded by set_max_delay of one core period, with hold checks removed, because the data are held stable by the handshake.
 
 Resets

@@ -35,7 +35,7 @@ write is skipped when the read of the same word at the previous beat was made an
    logic        merge_valid;
    logic [7:0]  merge_label;
    logic [7:0]  merge_survivor;
-@@ -292,9 +301,9 @@
+@@ -296,9 +305,9 @@
  `endif
      .clk           (clk),
      .test_enable   (scan_en),
@@ -47,7 +47,7 @@ write is skipped when the read of the same word at the previous beat was made an
      .read_enable   (label_read_enable),
      .read_address  (label_read_address),
      .read_data     (label_read_data)
-@@ -320,6 +329,7 @@
+@@ -324,6 +333,7 @@
    always_ff @(posedge clk) begin
      next_label   <= rename(resolved_recent, beat_merge, beat_merged, beat_survivor);
      next_present <= looked_present;
@@ -55,7 +55,7 @@ write is skipped when the read of the same word at the previous beat was made an
    end
  
    // LABEL DECISION
-@@ -372,14 +382,17 @@
+@@ -376,14 +386,17 @@
      previous_label <= rename(current_label, beat_merge, beat_merged, beat_survivor);
      previous_high  <= current_present[1] && stage_read_ok[5];
      current_label  <= rename(next_label, beat_merge, beat_merged, beat_survivor);
@@ -73,7 +73,7 @@ write is skipped when the read of the same word at the previous beat was made an
      end
    end
  
-@@ -407,8 +420,20 @@
+@@ -411,8 +424,20 @@
      merge_survivor       <= beat_survivor;
      merge_older_label    <= merge_label;
      merge_older_survivor <= merge_survivor;

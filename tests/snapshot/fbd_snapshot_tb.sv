@@ -117,8 +117,13 @@ module fbd_snapshot_tb;
   function automatic real valid_bound();
     real core_later;
     real ring_later;
+    real ring_later_halted;
     core_later = 9.0 * core_period + 7.0 * ring_period;
     ring_later = 6.0 * core_period + 13.0 * ring_period;
+    ring_later_halted = 7.0 * core_period + 12.0 * ring_period;
+    if (ring_later_halted > ring_later) begin
+      ring_later = ring_later_halted;
+    end
     return (core_later > ring_later) ? core_later : ring_later;
   endfunction
 

@@ -62,7 +62,7 @@
     "plusargs": [
       "+case=workload",
       "+case=workload_130",
-      "+case=gaps,fold_reuse,merge_release",
+      "+case=gaps,fold_reuse,merge_release,fold_timing",
       "+case=coreg,arith",
       "+case=labels,features",
       "+case=pressure,reuse,merges",

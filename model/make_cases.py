@@ -2159,9 +2159,109 @@ def merge_release():
     return case, check
 
 
+def fold_timing():
+    """Folds that meet a row end, a merge of their survivor, a pending update, the judging scan and a core reset.
+
+    The parts run on rows of 16 beats. In each part a label merges into a line and is ready to fold once the result
+    row after the merge row has ended. With the sweep on the line's label, the fold starts two cycles after that row
+    end in the labeling unit, reads one cycle later and sends the entry three cycles after the read. Where the sweep
+    stands at the start of a part follows from the parts before it, so the parts keep their order.
+    """
+    case = Case("fold_timing", 65)
+    case.start(BRIGHT)
+    width = 16
+
+    def part(mask, lengths, gaps=None):
+        for number, (hi, lo) in enumerate(bright_rows(mask.cells)):
+            case.idle((gaps or {}).get(number, 0))
+            case.row(hi, lo, beats=lengths[number])
+
+    def tooth(mask, column):
+        mask.vertical(column, 0, 3)
+        mask.dot(1, column + 3)
+        mask.horizontal(2, column, column + 3)
+
+    # Core reset during a fold. Result row 3 ends in the labeling unit seven cycles after its last beat leaves, so a
+    # reset 12 cycles after that beat falls while the fold's read is in flight. The line is still open, so no record
+    # is cut.
+    reset = Mask(7)
+    tooth(reset, 20)
+    reset.vertical(20, 4, 6)
+    part(reset, [width] * 7)
+    ends = model.simulate(case.core, case.ring, strict=False).results[0]
+    case.idle_until(ends[3].cycles[-1] + 12)
+    case.reset(3)
+    case.wait_pending(BRIGHT)
+
+    # Fold dropped by the scan. Result row 4 has two beats, so the line closes in the cycle in which the fold starts,
+    # and the scan takes over before the read. Result row 6 follows right after the line's group has been given back,
+    # and its dots take the labels of the line and the tooth again.
+    drop = Mask(11)
+    tooth(drop, 20)
+    for column in range(2, 13, 2):
+        drop.dot(6, column)
+    part(drop, [width] * 5 + [2, 8, width, 8, 8, 8])
+
+    # Fold that waits for a pending update. A blob spans columns 0 to 31 on row 0, and a line at column 27 merges
+    # into it on the last beat of result row 4, so the run of the merged label is still in the update pipeline
+    # when the one-beat result row 5 ends and the fold starts. Result rows 5 and 6 are one beat long and so are not
+    # linked, and the gap before row 8 holds the end of result row 6, which closes the blob, until the cycle in which
+    # the fold sends the entry.
+    busy = Mask(12)
+    busy.horizontal(0, 0, 31)
+    busy.vertical(0, 1, 5)
+    busy.vertical(31, 1, 3)
+    busy.vertical(27, 2, 4)
+    busy.horizontal(4, 27, 30)
+    part(busy, [width] * 6 + [1, 1, width, 8, 8, 8], gaps={8: 6})
+
+    # Fold into a survivor that has not written its entry yet. A line at column 28 holds label 1, a dot at column 0
+    # takes label 2 and closes, and on result row 5 a new blob at column 0 takes label 2 again and merges the line at
+    # column 4 on its second beat. The sweep stands on label 1 and passes label 2 only after that merge, so the fold of
+    # the tooth's label goes to label 2 while the new blob's first run is still open.
+    fresh = Mask(10)
+    fresh.vertical(28, 0, 4)
+    fresh.dot(1, 0)
+    fresh.vertical(4, 1, 4)
+    fresh.dot(2, 7)
+    fresh.horizontal(3, 4, 6)
+    fresh.horizontal(5, 0, 3)
+    part(fresh, [width] * 7 + [8, 8, 8])
+
+    # Survivor merged during its fold. Lines at columns 8 and 26 with their teeth take labels 3 and 5, lines at columns
+    # 0 and 14 labels 1 and 4, and a dot at column 2 label 2, and the sweep stands on label 3. On result row 4 a bridge
+    # from column 0 merges the line at column 8 while the first fold is in progress, and a bridge from column 14 merges
+    # the line at column 26 in the cycle in which the second fold sends its entry.
+    merging = Mask(9)
+    merging.vertical(0, 0, 3)
+    merging.dot(0, 2)
+    tooth(merging, 8)
+    merging.vertical(14, 0, 3)
+    tooth(merging, 26)
+    merging.horizontal(4, 0, 7)
+    merging.horizontal(4, 14, 25)
+    part(merging, [width] * 6 + [8, 8, 8])
+    case.finish()
+
+    def check(case, expected):
+        check_flags(case, expected, reset.cells[:5])
+        first = 0
+        for mask in (drop, busy, fresh, merging):
+            rows = mask.cells if mask is not merging else mask.cells[:-1]
+            check_flags(case, expected, rows, epoch=1, first=first)
+            first += len(mask.cells)
+        shapes = [(8, 20, 23)] + [(1, column, column) for column in range(2, 13, 2)]
+        shapes += [(46, 0, 31), (5, 28, 28), (1, 0, 0), (11, 0, 7), (1, 2, 2), (20, 0, 11), (24, 14, 29)]
+        if record_list(expected) != sorted(shapes) or any(record.epoch != 1 for record in expected.records):
+            raise model.ModelError(f"{case.name}: records differ from the shapes")
+        if any(expected.lost.values()):
+            raise model.ModelError(f"{case.name}: labels lost")
+    return case, check
+
+
 BUILDERS = [workload, gaps, coreg, arith, labels, pressure, reuse, config, protocol, resets, status, random_mix,
             short_rows, ratio, workload_130, collisions, overhang, features, handshake, reset_word0, merges,
-            fold_reuse, merge_release]
+            fold_reuse, merge_release, fold_timing]
 
 
 # CASES OF THE 2,048-PIXEL LEVEL
@@ -2804,7 +2904,7 @@ def merges_2048():
 
 BUILDERS_2048 = [workload_2048, workload_delay1_2048, columns_2048, shifts_2048, short_rows_2048, pressure_2048,
                  config_2048, resets_2048, gaps_2048, wrap_2048, ratio, handshake, merges_2048,
-                 fold_reuse, merge_release]
+                 fold_reuse, merge_release, fold_timing]
 
 
 LEVEL_CASES = {

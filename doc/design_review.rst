@@ -1231,3 +1231,123 @@ strap rule were decided. Its cases are H-1 to H-22.
      - fault, low
      - Given as centres.
      - Text.
+
+Release 6.0 review
+------------------
+
+Release 6.0 changes the labeling unit, so that a merged label is folded into its survivor and freed while judging is
+idle, and the status crossing, so that the first snapshot after a core reset waits for the ring side. Both changes were
+written first and then reviewed: a reviewer with no part in them read the RTL, the specification's sections on
+labeling and crossings and the interface's sections on blob records, status and resets, built a unit testbench of the
+labeling unit with a reference model and monitors, and ran directed and random cases on the base, patched and 2,048-pixel
+RTL, before the levels were signed off. The author of the timed testbench of the status crossing and the layout trials
+found the other cases. They are L-1 to L-14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 32 22
+
+   * - Item
+     - Case
+     - Finding
+     - Reason or action
+     - Covered by
+   * - L-1
+     - First version of the status halt with the opposite polarity (``status_live``, and a report set by the ring
+       reset): a ring reset a few ring edges before a core reset left the report set, the core armed without the ring
+       side having seen it in reset, and the ring side took the old request 9.3 ns after the new snapshot was loaded
+       (7.69 and 40 ns).
+     - fault, high
+     - The core's reset sets ``status_halt``, and ``status_halted`` comes only from a sample of the halt, never from
+       the ring reset.
+     - ``make snapshot-sim``, its halt-order check; 625 resets at each of seven clock pairs.
+   * - L-2
+     - First version of the fold read the survivor through a second read port on the forward table: 3,600 more cells
+       (45,413 against 41,801 at synthesis), and the base levels' first global route overflowed beside the label table.
+     - fault, medium
+     - The fold finds its label through the comparator bank with a sweep over the survivors while judging is idle,
+       which adds about 1,800 cells.
+     - Synthesis; layout trials of run r44.
+   * - L-3
+     - The ECO change list read base nets by their synthesized names. The base layout's repair had put an inverting
+       rebuffer ahead of an inverter, so the net ``_02118_`` carried ``u_label.stage_valid[5]`` instead of its inverse,
+       and ``u_label.current_read`` of ``fbd_eco`` took a wrong next state.
+     - fault, high
+     - The change list reads only ports, registers and macro outputs of the base and copies every gate of its cones.
+     - Sign-off ``equiv`` and ``rtl`` at ``fbd_eco`` and ``fbd_130_eco`` (r44).
+   * - L-4
+     - The ECO repair's own cell moves shifted a base decap under a base filler that the repair stage then restored
+       (``fbd_130_eco``, DPL-0005).
+     - fault, medium
+     - Base cells are locked before the repair as well as before the legalizer.
+     - ``check_placement`` of the finish stage; sign-off ``frozen``.
+   * - L-5
+     - The base levels' label table region overflowed the router after its iterations with the fold's cells (``fbd``
+       3 gcells, tightest 119%; ``fbd_130`` 1 gcell), and ``fbd_130``'s hold repair then overflowed one gcell by one
+       track in a column that holds a TopMetal1 strap at the 75.6 um pitch.
+     - fault, medium
+     - The base levels place routability-driven at 85% and take the hand-off level's strap rule. Their supply pins
+       therefore move, which the integration notes state for the chip.
+     - Route stage and incremental route of the hold stage; integration notes, *Release 6.0*.
+   * - L-6
+     - No run reached a fold's injection at a row end, a merge of the survivor during a fold, a fold waiting for an
+       update of its label, a fold dropped by judging, or a core reset during a fold. With the drop branch weakened,
+       every run passed; the reviewer's directed case failed.
+     - weakness, medium
+     - A case that reaches each corner at both pixel counts. With it, the weakened drop branch fails, and so do a fold
+       that ignores the pending update of its label, a fold that takes its survivor as never written, and a sweep that
+       steps in merge cycles. A fold dropped after its entry was read is still not reached. The case is tuned to the
+       fold's present timing, which the model does not follow, so a change of that timing can lose a corner without a
+       run failing.
+     - ``fold_timing`` (see the test notes).
+   * - L-7
+     - Two mutants survived the mutant check on the fold: the release decoder's enable held for one label, and a group
+       release allowed in a merge cycle.
+     - weakness, medium
+     - Cases written for them.
+     - ``fold_reuse``, ``merge_release``.
+   * - L-8
+     - The status crossing needs the ring period above a third of the core period, since the ring side copies a
+       snapshot three ring periods after a change at the earliest and the path has one core period; the interface
+       said any ratio (a copy 7.6 ns after a change at 8.70 and 2.5 ns).
+     - text
+     - The limit is stated in the interface and the specification.
+     - ``make snapshot-sim`` at 8.70 and 3 ns (closest copy 9.135 ns).
+   * - L-9
+     - A halt report can be left from an earlier core reset when a second reset follows at once.
+     - no fault
+     - The report always comes from a halt sample taken after the last request the core raised, and no request is
+       raised before the core is armed; the text says so.
+     - ``make snapshot-sim``, pairs of core resets in quick succession.
+   * - L-10
+     - Status valid after the later release has a third path, the ring reset released last while the core waits in
+       its halt (12 Tr + 7 Tc, 830 ns at 50 and 40 ns).
+     - text
+     - The bound is the largest of three terms; the timed testbench checks against it.
+     - ``make snapshot-sim``.
+   * - L-11
+     - The interface gave only lower bounds for when a merged label comes back, so ``lost_labels`` near exhaustion
+       could not be predicted from it.
+     - text
+     - An upper bound with its conditions is stated.
+     - The model's window (test notes) and the ``merges`` case.
+   * - L-12
+     - Smaller text faults: the fold's update enters three cycles after its read at the earliest, a fold reads and
+       writes the survivor's entry, the row after the merge row does not read every word of the merge row.
+     - text
+     - Corrected.
+     - Text.
+   * - L-13
+     - The model labels pixel by pixel while the RTL decides a beat at once, so where lane 0 has no neighbour of its
+       own and lane 1 links to column 2k + 2 of the row above, the model counts one more held label for about a row.
+     - weakness, low
+     - No case's outcome depends on it; near the 255 limit the model could expect a lost label that the RTL
+       allocates. Listed open; the four-line change reorders one record line of a 2,048-pixel case.
+     - None.
+   * - L-14
+     - The locked ``ratio`` case checks status against a snapshot age of 660 ns (9 Tr + 6 Tc at 50 and 40 ns), where
+       the interface's bound is 740 ns.
+     - weakness, low
+     - The design passes it (oldest copy 648.2 ns in the timed testbench); a design that used the whole bound could
+       fail it. The locked files stay as they are.
+     - ``ratio,handshake`` run; ``make snapshot-sim``.

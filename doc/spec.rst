@@ -447,9 +447,8 @@ Size
 ----
 
 The plan counted about 31,000 cells. The units were then synthesized alone with the block's settings (``make unit-cells``; figures
-from commit 21a9c0e, the RTL of release 1.1), which gives the counts below. The whole block of release 2.0 synthesizes to 41,538
-cells at 8.70 ns and 42,206 cells at 7.69 ns (run r11), well inside the 62,000-cell ceiling of the specification. The
-change of release 2.0 (the scan's decoded last member) was not counted by unit.
+from commit efc8ad2, the RTL of release 6.0), which gives the counts below. The whole block synthesizes to 43,577 cells at
+8.70 ns, well inside the 62,000-cell ceiling of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -465,10 +464,10 @@ change of release 2.0 (the scan's decoded last member) was not counted by unit.
      - 3,697
    * - labeling
      - 6,000
-     - 21,509
+     - 23,820
    * - ring and configuration
      - 2,500
-     - 1,429
+     - 1,434
    * - input, co-registration, blob output
      - 5,500
      - 2,881
@@ -476,8 +475,8 @@ change of release 2.0 (the scan's decoded last member) was not counted by unit.
 Labeling is almost four times its plan because its label state is held in registers. Merges, closure and judging need every
 label's state at once in one cycle: a forward table of 255 survivors (2,040 flops),
 six state bits per label (allocated, merged, present in the previous and in the current row, pending closure, fresh), and for each
-label a comparator that rewrites its survivor at every merge and one that finds the members of a group. That is 4,334 registers and
-the logic beside them. Holding the table in an SRAM instead would need several reads a cycle for the rewrite on merge, which the
+label a comparator that rewrites its survivor at every merge and one that finds the members of a group, which the fold's
+sweep shares. That is 4,438 registers and the logic beside them. Holding the table in an SRAM instead would need several reads a cycle for the rewrite on merge, which the
 two-port macros cannot give. No function was added or removed to move the count.
 
 Floorplan

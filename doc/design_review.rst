@@ -1240,8 +1240,8 @@ idle, and the status crossing, so that the first snapshot after a core reset wai
 written first and then reviewed: a reviewer with no part in them read the RTL, the specification's sections on
 labeling and crossings and the interface's sections on blob records, status and resets, built a unit testbench of the
 labeling unit with a reference model and monitors, and ran directed and random cases on the base, patched and 2,048-pixel
-RTL, before the levels were signed off. The author of the timed testbench of the status crossing and the layout trials
-found the other cases. They are L-1 to L-14.
+RTL, while the record run r44 was signing the levels off and before the release run. The timed testbench of the
+status crossing, the mutant check and the layout trials found the other cases. They are L-1 to L-14.
 
 .. list-table::
    :header-rows: 1

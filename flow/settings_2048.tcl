@@ -52,6 +52,10 @@ set place_routability_target 0.85
 # Seeds 1 to 4 were all routed and judged by the same checks (run r37). Only seed 4 kept the clock tree stage's repair
 # from moving over a tenth of the other cells, and it gave the most setup slack.
 set place_seed 4
+# With the fold of merged labels the repair after the tree moved 35.6% of the other cells again on seed 4 (run r45),
+# as on seeds 1 to 3 before, so it runs without its own cell moves, as in the hand-off level (run r41). The options
+# that name the layout tool stand in tools/.
+source tools/handoff_repair.tcl
 set synchronizer_adjacent 1
 # The 1024-word read paths keep about 0.2 ns at 8.70 ns, and every 100 um between a read pin and its register costs
 # about 0.04 ns of it

@@ -226,6 +226,46 @@ chip sees differently from ``fbd_eco``:
      - 0.125% (sign-off, VDD)
      - 0.043% (0.47 mV)
 
+Release 6.0
+-----------
+
+Release 6.0 lays every level out again from RTL that frees merged labels once they are folded into their survivors
+and that makes the first status snapshot after a core reset wait for the ring side (interface note, *Blob records*,
+*Status* and *Resets*). Ports, register map, clocks, modes, resets, constraints, port budgets, outlines, macro places
+and signal pin places of every level are those of release 5.0. ``fbd_handoff`` and ``fbd_130_eco`` stay the 115 MHz
+and 130 MHz hand-offs. What the chip sees differently:
+
+- Labels come back after a blob's merges, so a long object with many merges no longer runs the unit out of labels.
+  ``lost_labels`` therefore counts fewer beats for such objects, and their records are whole.
+- After a core reset, status is valid within the largest of 13 Tr + 6 Tc, 12 Tr + 7 Tc and 7 Tr + 9 Tc of the later
+  release (572.2 ns at 8.70 and 40 ns), still under the 1,000 ns that the interface gives. The ring clock must not be
+  faster than a third of the core clock's period (2.9 ns at 8.70 ns) for the status crossing.
+- ``fbd``, ``fbd_130``, ``fbd_eco`` and ``fbd_130_eco`` take the hand-off level's TopMetal1 strap rule: 4.0 um wide,
+  VSS centred at 28.8 + 72 k um and VDD at 64.8 + 72 k um from the die origin, and one more VDD strap centred at
+  14.4 um, 29 VDD and 28 VSS straps, instead of 26 VDD straps at 67.88 + 75.6 k um and 27 VSS straps at 30.08 + 75.6
+  k um. A chip grid laid for release 5.0's ``fbd_130_eco`` must be laid again from the new LEF view. The supply pins
+  of ``fbd_handoff``, ``fbd_compact`` and ``fbd_2048`` are unchanged.
+- Every level's clock tree, timing views, netlist and parasitics are new, and its scan chains are stitched again with
+  the same scan ports (``fbd_handoff``: eight chains of 1,048 or 1,049 flops on ``clk`` and one of 501 on
+  ``ring_clk``), so the chip's test patterns must be generated again.
+- ``fbd_handoff`` keeps 52 groups of spare cells; its farthest cell lies 202 um from a spare flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (r45)
+     - ``fbd_130_eco``
+     - ``fbd_handoff``
+   * - mean clock insertion delay at the registers, slow corner (``clk``, ``ring_clk``)
+     - 1.72 ns, 1.24 ns
+     - 1.80 ns, 1.27 ns
+   * - power, workload run
+     - 48.2 mW
+     - 42.4 mW
+   * - static IR drop, worst rail, for the chip's budget (the higher figure, own check at the slow corner)
+     - 0.058% (0.62 mV, VDD)
+     - 0.050% (0.54 mV, VDD)
+
 Hand-off views
 --------------
 
@@ -439,7 +479,8 @@ Power
 -----
 
 Rails on Metal1 (0.44 um) and horizontal Metal5 straps (2.2 um wide at a 37.8 um pitch) hang from vertical TopMetal1
-straps (4.0 um wide at a 75.6 um pitch), which are the block's supply pins. Over the SRAMs the Metal5 straps cross the
+straps (4.0 um wide at a 72.0 um pitch with the single VDD strap of *Release 6.0*; 75.6 um up to release 5.0, and still
+at the compact level), which are the block's supply pins. Over the SRAMs the Metal5 straps cross the
 macros' Metal4 supply pins.
 
 The static IR drop in r06 was 0.112% (1.34 mV) on VDD and 0.040% (0.48 mV) on VSS, at the 45.0 mW of the workload run

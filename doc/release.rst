@@ -1,6 +1,97 @@
 Portico-FBD release notes
 =========================
 
+Release 6.0
+-----------
+
+Release 6.0 mends two faults of the RTL that every level is built from, and lays every level out again.
+
+- Labeling: a label that merges into another is now folded into its survivor and freed once nothing names it, while
+  judging is idle, instead of staying allocated until its blob is judged. Long objects with many merges no longer take
+  all 255 labels: ten lines with 80 teeth each and a diagonal wire three pixels wide, which lost 590 and 5 labels and
+  were cut into several records, now give 45 and 43 records with no label lost (case ``merges``). The interface states
+  when a merged label comes back (*Blob records*).
+- Status: the first snapshot after a core reset waits for the ring side through a halt that the ring side reports,
+  instead of a fixed eight core cycles, which let the ring side copy the snapshot register 1 to 2 ns after it changed
+  with the ring clock at 50 or 60 ns. The timed testbench of ``make snapshot-sim`` checks the order of every copy and
+  change at seven clock pairs through 625 resets each.
+- The interface note gets seven corrections (snapshot age 11 Tr + 6 Tc, status valid after the later release, a
+  tuser mismatch after the 512th beat, ``min_area`` 4,095, when a record is queued, the row field, the first sampling
+  edge after a reset, when each counter counts) and states the ring clock's lower limit for the status crossing.
+- The base levels place routability-driven and take the hand-off level's TopMetal1 strap rule, since the fold's
+  cells overflowed their first layouts. The supply pins of ``fbd``, ``fbd_130``, ``fbd_eco`` and ``fbd_130_eco``
+  therefore move (integration notes, *Release 6.0*). The ECO change list now copies every gate of its cones back to
+  registers, since the layout's repair can leave a synthesized net name on other logic.
+
+Run r45 recorded the figures of all seven levels with SIGNOFF PASS at each, from a clean clone beside the lock with an
+empty HOME (``fbd_130`` at commit 7fb233b, the other six at 72c1600, after the ECO change list was mended), and run r46
+is the release run (``runs/r45_release_6_0.rst``). The trial layouts before them are run r44.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level (r45)
+     - Setup slack, slow corner
+     - Hold slack, fast corner
+     - Power, workload run
+     - Static IR drop (sign-off)
+     - Cells placed
+     - Release 5.0 setup, power
+   * - ``fbd_handoff``
+     - +1.041 ns
+     - +0.090 ns
+     - 42.44 mW (limit 42.5 mW)
+     - 0.031%
+     - 55,249
+     - +0.929 ns, 41.54 mW
+   * - ``fbd_130_eco``
+     - +0.167 ns
+     - +0.065 ns
+     - 48.22 mW (target 49.4 mW)
+     - 0.040%
+     - 54,864
+     - +0.168 ns, 47.93 mW
+   * - ``fbd``
+     - +0.880 ns
+     - +0.093 ns
+     - 44.71 mW
+     - 0.038%
+     - 54,057
+     - +0.737 ns, 44.48 mW
+   * - ``fbd_130``
+     - +0.167 ns
+     - +0.065 ns
+     - 50.19 mW
+     - 0.040%
+     - 54,737
+     - +0.168 ns, 49.89 mW
+   * - ``fbd_eco``
+     - +0.886 ns
+     - +0.094 ns
+     - 42.95 mW (target 44.0 mW)
+     - 0.038%
+     - 54,182
+     - +0.713 ns, 42.73 mW
+   * - ``fbd_compact``
+     - +0.453 ns
+     - +0.093 ns
+     - 41.60 mW (limit 44.0 mW)
+     - 0.063%
+     - 54,657
+     - +0.953 ns, 41.42 mW
+   * - ``fbd_2048``
+     - +0.253 ns
+     - +0.084 ns
+     - 50.46 mW (limit 52.0 mW)
+     - 0.101%
+     - 55,525
+     - +0.338 ns, 50.70 mW
+
+The fold adds about 1,800 cells at synthesis (43,577 at 8.70 ns against 41,796) and 74 registers. The hand-off level's
+power rose by 0.90 mW, 0.58 mW of it in its clock network (power record of r45), and stands 0.06 mW under its limit,
+over release 5.0's goal of 42.0 mW. The compact level's 41.60 mW is 0.002 mW over release 3.1's goal of 41.6 mW, under
+its limit. Run r45's levels and the final DEFs of r46 are in the run record.
+
 Release 5.0
 -----------
 
@@ -586,8 +677,11 @@ Open items and known limits of release 1.0
   factors, and the fast SRAM views are characterized at -55 C against -40 C for the cells. These figures are estimates.
 - Two mutants survive; each is shown unobservable under the interface in the test notes.
 
-Figures of the released levels
-------------------------------
+Figures of release 5.0's levels
+-------------------------------
+
+Release 6.0 laid every level out again, so its figures are those of the table under *Release 6.0*, with the run
+records r45 and r46. The tables below are release 5.0's and earlier, kept for comparison.
 
 Release 4.0 adds ``fbd_2048`` for a detector line of 2,048 pixels: 1,024 beats a row, one row every 1,024 cycles, the
 1024-word macros for the row buffers and the label memory, and M5 beside the label table for the columns' top bits
@@ -992,57 +1086,60 @@ cases gained the median windows.
 Open work in detail
 -------------------
 
-These items stand open at release 5.0, and the README lists each in one line.
+These items stand open at release 6.0, and the README lists each in one line.
 
+- The status crossing holds at any clock ratio only with a ring period above a third of the core period (2.9 ns at
+  8.70 ns): the ring side copies a snapshot three ring periods after a change at the earliest, and the constraints
+  give the path one core period. The timed testbench passes at 8.70 and 3 ns (closest copy 9.135 ns after a change);
+  at 8.70 and 2.5 ns a copy came 7.6 ns after a change (design review L-8). The interface states the limit.
+- The case ``fold_timing`` reaches every corner of the fold that a review found unreached, with the fold's present
+  timing; the model does not follow that timing, so a change of it can lose a corner without a run failing. A fold
+  dropped by judging after its entry was read is still reached by no run (L-6).
+- The model labels pixel by pixel, while the RTL decides a beat at once. Where lane 0 has no neighbour of its own and
+  lane 1 links to column 2k + 2 of the row above, the model counts one more held label for about a row. No case's
+  outcome depends on it; near the 255 limit the model could expect a lost label that the RTL allocates (L-13).
+- The locked ``ratio`` case checks status against a snapshot age of 660 ns, where the interface's bound at its
+  periods is 740 ns. The design passes it; a design that used the whole bound could fail it (L-14).
+- The 1,024-pixel testbench takes about 28 s of the sign-off's 40 s guidance (r45), most of it in ``merges``, whose
+  inputs are the two objects that ran out of labels before the fold.
+- Hand-off level: 42.44 mW in the workload run against its 42.5 mW limit, 0.44 mW over release 5.0's goal of 42.0 mW.
+  The fold's registers and their clock tree cost 0.90 mW (power record of r45). The power levers left after the plan
+  and seed, the tree's slew aim at the registers and the clock gates' places, were not tried.
 - Hand-off level: the repair after the tree has a pass of its own that moves cells for shorter wires after new logic.
   On the derivative's seed 1 it mirrored 12,253 cells and moved 15,392 along their rows, and switched off it moved 2.5%
   of them (run r41). The hand-off level runs without it. What makes the pass spread some placements and not others is
   not reported by the tool, and was not found.
-- Hand-off level: the same repair still moves single inverters and buffers by hundreds of microns (422 um at most in
-  seed 3, 797 um in seed 4), as in r37, and the moves check gives the largest move without bounding it.
-- Hand-off level: the TopMetal1 supply pins follow the gcell rule and differ from ``fbd_eco``'s, which the integration
-  notes state; no check compares supply pins with ``fbd_eco``'s (review H-2), and nothing fails if an IR worst node
-  stands ahead of a net's first strap (review H-11); the release record locates both figures' worst nodes.
-- Hand-off level: the strap rule was decided on the first global route, where it left a fifth to a quarter of the
-  overflow on seeds 1 and 2; on seed 2 the old rule's tightest area after the iterations was 2 points lower (r41).
-- Hand-off level: the power levers left after the plan and seed, the tree's slew aim at the registers and the clock
-  gates' places, were not tried. The level meets the release target with 0.46 mW to spare.
-
+- Hand-off level: the same repair still moves single cells by hundreds of microns (899 um at most in r45), and the
+  moves check gives the largest move without bounding it.
+- Release 6.0 moved the supply pins of ``fbd``, ``fbd_130``, ``fbd_eco`` and ``fbd_130_eco`` to the hand-off level's
+  gcell rule, which the integration notes state; no check compares supply pins between levels or releases (review
+  H-2), and nothing fails if an IR worst node stands ahead of a net's first strap (review H-11).
 - Derivative: the wrap of the 15-bit sequence field is untested, since it needs 32,768 records in one case and the
   testbench keeps 8,192 (``tests/README.rst``).
 - Derivative: four mutants survive within the bars, each listed with its reason in ``tests/README.rst``: M1's write
   clock inverted and M3's capture enable stuck at 1, hidden by the collision bypass and the macro's held output; the
   record queue's entry 6 with sequence bit 0 stuck at 0, which is always 0 there; and the judging threshold's load
-  condition, which moves inside the window that the interface leaves open. A fifth, in the median, now has its test.
-- Derivative: the repair after the clock tree moves some 20 to 40 single inverters by 100 to 650 um to the places of
-  cells that it removes; the cause is inferred from the layouts and not confirmed (run r37). With placer seeds 1 to 3
-  the same repair moved a third of the unfixed cells by a median 3.84 um. Release 5.0 traced this to the repair's own
-  cell moves (run r41), but what triggers them in some placements is unknown; the released layout keeps seed 4.
-- Derivative: the TopMetal1 strap rule (straps centred on gcell boundaries) routed where the other levels' straps left
-  one overflowing gcell, on one placement only.
+  condition, which moves inside the window that the interface leaves open.
+- Derivative: the repair after the clock tree moves single inverters by hundreds of microns to the places of cells
+  that it removes; the cause is inferred from the layouts and not confirmed (run r37). With placer seeds 1 to 3 the
+  same repair moved a third of the unfixed cells by a median 3.84 um. Release 5.0 traced this to the repair's own cell
+  moves (run r41), but what triggers them in some placements is unknown; the layout keeps seed 4.
+- Derivative: the TopMetal1 strap rule (straps centred on gcell boundaries) routed where the 75.6 um straps left one
+  overflowing gcell, on one placement only.
 - Derivative: the record-queue bound of 600 cycles is carried over from the released interface, where it is not
   derived either; the model checks it at one row above the closing row on a full-row case, and no case measures the
   worst queue time (review F-5).
 - The closing latency of a short row: a short row is known to have ended only at the next row start, so after a short
   row followed by a gap, or at the end of a frame, the last results of the row before it wait for that row start
   (review case R3-6, specified in the interface).
-- Two mutants survive, each shown unobservable under the interface (listed in ``tests/README.rst``).
-- The snapshot gate's wait after a core reset is correct by review but exercised by no case, because the interface
-  leaves a status copy that close to a core reset open (design review R4-6). The other paths that no locked case
-  exercised (R4-6, R4-8, R4-9, R4-12) now have cases of their own, and each case's run fails on its planted fault.
-- The 130 MHz grade meets its clock by +0.168 ns, on the SRAM read paths: the macros' clock-to-output is 6.97 ns at the
+- Two mutants survive at the 1,024-pixel levels, each shown unobservable under the interface (listed in
+  ``tests/README.rst``).
+- The 130 MHz grade meets its clock by +0.167 ns, on the SRAM read paths: the macros' clock-to-output is 6.97 ns at the
   slow corner, and each read word goes straight into a capture register. Only the clock tree's arrival at the macros
   can widen that margin; no useful skew is built.
-- The static IR drop of the 115 MHz grade is 0.13% in the sign-off (0.11% in release 1.1). Its worst VDD node, located
-  in release 3.1, is at the west end of the rail in the strip west of the first supply strap, where the sign-off's drop
-  map steps by 1.19 mV between a clock buffer and the decap cell beside it on a continuous rail; the own check reads
-  0.41 mV (0.038%) there (see the ``tool:`` item below and the IR run record).
-- The planned power step of smaller root buffers under the clock gates is made in the compact level only (release
-  3.1); the levels of release 2.1 keep their trees. The M3 write skip is made in release 2.1; its ``north_*`` registers
-  could load only on a decided beat to save a little more (R6-14).
-- The ECO levels' worst setup path at 115 MHz is a base path that lost 22 ps in the ECO's incremental route, for a
-  cause not traced (r15 record). The new registers' clock leaves raised the worst clock slew to 108 ps, against the
-  sign-off's 150 ps.
+- The planned power step of smaller root buffers under the clock gates is made in the compact and hand-off levels only;
+  the base and ECO levels keep their trees. The M3 write skip's ``north_*`` registers could load only on a decided beat
+  to save a little more (R6-14). The ECO levels' worst clock slew is 129 ps at ``fbd_eco`` (150 ps allowed).
 - The corner SPEFs and the Liberty views rest on the kit's single nominal extraction rules scaled by the sign-off
   command's corner factors, and the fast SRAM views are characterized at -55 C; both are estimates (integration notes).
 - The crossing bounds of the interface hold at the nominal clock periods of both grades; other periods follow the
@@ -1050,20 +1147,23 @@ These items stand open at release 5.0, and the README lists each in one line.
 - In the compact level the strap shift of release 3.1 let placer seeds 1 to 4 route where seed 1 had not, but the
   gcell columns that had overflowed still hold a strap inside one gcell, so how it helps is not established (run r33).
   A change to the compact layout, a metal-only ECO among them, should be routed globally and judged by ``make
-  route-margin`` (95%; 90% in r34).
+  route-margin`` (95%; 92% in r45).
 - In the compact level the net between a synchronizer's stages is kept from repair only while the cells are placed;
-  a buffer put there by a later repair would not be caught on the final netlist (review E-14). None stands in r34.
-- ``clk`` and ``rst_n`` stand 3.84 um apart on the south edge of the four levels of release 2.1, under the 4.2 um of the
-  spread pins; both route and pass DRC, and those levels keep their pins (review D-4). The compact level has 4.80 um.
+  a buffer put there by a later repair would not be caught on the final netlist (review E-14).
+- ``clk`` and ``rst_n`` stand 3.84 um apart on the south edge of the base and ECO levels, under the 4.2 um of the
+  spread pins; both route and pass DRC, and those levels keep their pins (review D-4). The compact and hand-off levels
+  have 4.80 um.
 - tool: the sign-off command's static IR figures depart from hand calculations on the rail strips worked, under half
   on the compact level's west strip and two and a half times on the 115 MHz grade's, with steps in its drop map where
   the layout's rail is continuous (run record *Static IR drop: the own check against the sign-off*). The project's own
   slow-corner check, corrected in release 3.1, agrees with the hand figures within 10% and stands in. No pending row
   can stand for it, since the sign-off's IR item passes at every level; all figures lie far under 3%, and the
   integration notes give the higher figure of each level for the chip's budget. Tried again in release 5.0 with the
-  sign-off command 1.6d on ``fbd_eco``'s r39 layout: the same 0.125% at (28.4, 665.6) um in the west strip.
+  sign-off command 1.6d on ``fbd_eco``'s r39 layout: the same 0.125% at (28.4, 665.6) um in the west strip. Release
+  6.0's straps feed that strip from a strap at 14.4 um and the sign-off reads 0.038% at ``fbd_eco``, so the departure
+  was not tried again on a released layout.
 - The own IR check's cell currents come from the layout tool's power report, which prices the registers' internal
   power at about 0.6 of the sign-off's (tools README), so its figure may be low by up to a third.
-- The first review of the compact plan read the level's first routed run (r16) rather than coming before it, since the
-  flow routes in about a minute and the first build ran through; the plan that is signed off (r19) was reviewed before
-  its sign-off (design review, Compact level review).
+- The first review of the compact plan read the level's first routed run (r16) rather than coming before it. Release
+  6.0's review read the RTL after it was written, while the record run r45 was signing the levels off (design review,
+  Release 6.0 review).

@@ -492,3 +492,29 @@ layout tool reports, standard cells and macros.
      - 0
      - 990,180 cells (60.9%)
      - `r43_release_5_0.rst <r43_release_5_0.rst>`_
+   * - r44
+     - working trees between ddaee7e and 7fb233b
+     - trial layouts of every level with the fold: the first fold's read port cost 3,612 cells and left the 130 MHz
+       base one overflowing gcell; the sweep cost about 1,800; the base levels then needed routability-driven
+       placement and the gcell strap rule (a hold-stage overflow of one track in a strap column), and two ECO faults
+       showed (a base net gone from the layout, a decap moved under a filler)
+     - +0.164 to +0.982 (flow)
+     - 0
+     - +0.065 to +0.102
+     - 0 (third trial)
+     - 0
+     - 1,012,412 cells (61.7%, ``fbd_handoff``)
+     - `r44_fold_trials.rst <r44_fold_trials.rst>`_
+   * - r45
+     - 7fb233b (``fbd_130``), 72c1600, 159baed (``fbd_2048``)
+     - record run: whole sign-off with ``--record`` of all seven levels from a clean clone, SIGNOFF PASS at each;
+       ``fbd_eco``'s equivalence failure in the first pass led to the ECO change list reading only ports, registers
+       and macro outputs, and the derivative's 35.6% moves after the tree to its repair without cell moves; figures
+       are the hand-off level's
+     - +1.041
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 1,012,412 cells (61.7%)
+     - `r45_release_6_0.rst <r45_release_6_0.rst>`_

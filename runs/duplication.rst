@@ -7,9 +7,7 @@ Criterion of the run: span over 1200.0 um, slack below 0.550 ns.
 
 No register met the criterion, so no register was duplicated and the layout after the stage is the placed layout.
 
-Sinks spanning more than 1200 um: 23 registers, the lowest slack among them 0.946 ns (``u_label.merge_valid$_DFF_PP0_``, fanout 277, span 1407 um).
-
-Slack under 0.550 ns: 5 registers, the widest span among them 163 um (``u_label.u_label_ram.read_data[9]$_DFF_P_``, fanout 2, slack 0.312 ns).
+Sinks spanning more than 1200 um: 23 registers, the lowest slack among them 1.018 ns (``u_label.merge_valid$_DFF_PP0_``, fanout 279, span 1291 um).
 
 Watched registers, with the largest fanout and span and the lowest slack of their bits:
 
@@ -29,161 +27,161 @@ Watched registers, with the largest fanout and span and the lowest slack of thei
      - ``coefficient_bank``
      - 96
      - no
-     - 1
+     - 2
+     - 32
+     - 1.318
      - 0
-     - 1.265
-     - 0
-     - 1.265
+     - 1.318
    * - counters
      - ``u_background.align1_column``
      - 9
      - no
      - 3
-     - 1087
-     - 4.524
+     - 1049
+     - 4.399
      - 0
-     - 4.524
+     - 4.399
    * - counters
      - ``u_background.next_column``
      - 9
      - yes
-     - 10
-     - 108
-     - 3.860
+     - 9
+     - 98
+     - 4.141
      - 0
-     - 3.860
+     - 4.141
    * - counters
      - ``u_background.row_parity``
      - 1
      - yes
      - 2
-     - 20
-     - 7.493
+     - 10
+     - 7.498
      - 0
-     - 7.493
+     - 7.498
    * - counters
      - ``u_background.rows_seen``
      - 3
      - yes
-     - 3
-     - 11
-     - 7.202
+     - 4
+     - 24
+     - 7.093
      - 0
-     - 7.202
+     - 7.093
    * - counters
      - ``u_coreg.align1_column``
      - 9
      - no
      - 3
-     - 151
-     - 6.307
+     - 154
+     - 6.611
      - 0
-     - 6.307
+     - 6.611
    * - counters
      - ``u_coreg.next_column``
      - 9
      - yes
-     - 8
-     - 53
-     - 5.593
+     - 9
+     - 41
+     - 5.478
      - 0
-     - 5.593
+     - 5.478
    * - counters
      - ``u_coreg.rows_seen``
      - 2
      - yes
      - 3
-     - 92
-     - 7.304
+     - 24
+     - 7.255
      - 0
-     - 7.304
+     - 7.255
    * - counters
      - ``u_input.column``
      - 9
      - yes
-     - 5
-     - 34
-     - 5.981
+     - 4
+     - 25
+     - 6.111
      - 0
-     - 5.981
+     - 6.111
    * - counters
      - ``u_label.beat_count``
      - 9
      - yes
      - 3
-     - 20
-     - 5.168
+     - 25
+     - 5.177
      - 0
-     - 5.168
+     - 5.177
    * - counters
      - ``u_label.row_number``
      - 16
      - yes
      - 10
-     - 170
-     - 4.367
+     - 178
+     - 4.338
      - 0
-     - 4.367
+     - 4.338
    * - thresholds
      - ``u_background.centre_row_min_area``
      - 12
      - no
      - 1
      - 0
-     - 7.719
+     - 7.738
      - 0
-     - 7.719
+     - 7.738
    * - thresholds
      - ``u_background.centre_thickness_threshold``
      - 8
      - no
      - 1
      - 0
-     - 7.741
+     - 7.737
      - 0
-     - 7.741
+     - 7.737
    * - thresholds
      - ``u_background.centre_zeff_threshold``
      - 8
      - no
      - 1
      - 0
-     - 7.675
+     - 7.724
      - 0
-     - 7.675
+     - 7.724
    * - thresholds
      - ``u_background.current_min_area``
      - 12
      - no
      - 1
      - 0
-     - 7.707
+     - 7.723
      - 0
-     - 7.707
+     - 7.723
    * - thresholds
      - ``u_background.current_thickness_threshold``
      - 8
      - no
      - 1
      - 0
-     - 7.728
+     - 7.722
      - 0
-     - 7.728
+     - 7.722
    * - thresholds
      - ``u_background.current_zeff_threshold``
      - 8
      - no
      - 1
      - 0
-     - 7.657
+     - 7.742
      - 0
-     - 7.657
+     - 7.742
    * - thresholds
      - ``u_background.u_detect.centre_min_area``
      - 12
      - no
      - 1
      - 0
-     - 7.290
+     - 6.863
      - 0
-     - 7.290
+     - 6.863

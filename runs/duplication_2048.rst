@@ -3,13 +3,13 @@
 Register duplication, 2,048-pixel derivative
 ============================================
 
-Criterion of the run: span over 1200.0 um, slack below 0.550 ns.
+Criterion of the run: span over 1200.0 um, slack below 0.650 ns.
 
 No register met the criterion, so no register was duplicated and the layout after the stage is the placed layout.
 
-Sinks spanning more than 1200 um: 10 registers, the lowest slack among them 0.880 ns (``u_label.merge_valid$_DFF_PP0_``, fanout 278, span 1408 um).
+Sinks spanning more than 1200 um: 9 registers, the lowest slack among them 0.684 ns (``u_label.merge_valid$_DFF_PP0_``, fanout 278, span 1443 um).
 
-Slack under 0.550 ns: 9 registers, the widest span among them 573 um (``u_coreg.pair_valid$_DFF_PP0_``, fanout 7, slack 0.449 ns).
+Slack under 0.650 ns: 26 registers, the widest span among them 543 um (``u_coreg.pair_valid$_DFF_PP0_``, fanout 7, slack 0.551 ns).
 
 Watched registers, with the largest fanout and span and the lowest slack of their bits:
 
@@ -31,168 +31,168 @@ Watched registers, with the largest fanout and span and the lowest slack of thei
      - no
      - 1
      - 0
-     - 0.767
+     - 1.119
      - 0
-     - 0.767
+     - 1.119
    * - counters
      - ``u_background.align1_column``
      - 10
      - no
      - 3
-     - 760
-     - 5.330
+     - 767
+     - 5.300
      - 0
-     - 5.330
+     - 5.300
    * - counters
      - ``u_background.next_column``
      - 10
      - yes
-     - 9
-     - 78
-     - 4.934
+     - 10
+     - 81
+     - 4.608
      - 0
-     - 4.934
+     - 4.608
    * - counters
      - ``u_background.row_parity``
      - 1
      - yes
      - 2
-     - 11
-     - 7.498
+     - 22
+     - 7.510
      - 0
-     - 7.498
+     - 7.510
    * - counters
      - ``u_background.rows_seen``
      - 3
      - yes
      - 4
-     - 34
-     - 7.228
+     - 18
+     - 7.205
      - 0
-     - 7.228
+     - 7.205
    * - counters
      - ``u_coreg.align1_column``
      - 10
      - no
      - 3
-     - 96
-     - 6.497
+     - 105
+     - 6.691
      - 0
-     - 6.497
+     - 6.691
    * - counters
      - ``u_coreg.next_column``
      - 10
      - yes
      - 7
-     - 63
-     - 5.198
+     - 49
+     - 5.094
      - 0
-     - 5.198
+     - 5.094
    * - counters
      - ``u_coreg.rows_seen``
      - 2
      - yes
      - 3
-     - 28
-     - 7.205
+     - 32
+     - 7.266
      - 0
-     - 7.205
+     - 7.266
    * - counters
      - ``u_input.column``
      - 10
      - yes
-     - 4
-     - 27
-     - 6.186
+     - 7
+     - 20
+     - 6.208
      - 0
-     - 6.186
+     - 6.208
    * - counters
      - ``u_label.beat_count``
      - 10
      - yes
-     - 2
-     - 14
-     - 5.186
+     - 3
+     - 19
+     - 4.742
      - 0
-     - 5.186
+     - 4.742
    * - counters
      - ``u_label.row_number``
      - 15
      - yes
      - 11
-     - 150
-     - 4.054
+     - 143
+     - 4.614
      - 0
-     - 4.054
+     - 4.614
    * - counters
      - ``u_label.u_table_ram.column_word``
      - 2
      - no
      - 5
-     - 208
-     - 4.244
+     - 183
+     - 5.284
      - 0
-     - 4.244
+     - 5.284
    * - thresholds
      - ``u_background.centre_row_min_area``
      - 12
      - no
      - 1
      - 0
-     - 7.742
+     - 7.735
      - 0
-     - 7.742
+     - 7.735
    * - thresholds
      - ``u_background.centre_thickness_threshold``
      - 8
      - no
      - 1
      - 0
-     - 7.742
+     - 7.737
      - 0
-     - 7.742
+     - 7.737
    * - thresholds
      - ``u_background.centre_zeff_threshold``
      - 8
      - no
      - 1
      - 0
-     - 7.735
+     - 7.743
      - 0
-     - 7.735
+     - 7.743
    * - thresholds
      - ``u_background.current_min_area``
      - 12
      - no
      - 1
      - 0
-     - 7.737
+     - 7.738
      - 0
-     - 7.737
+     - 7.738
    * - thresholds
      - ``u_background.current_thickness_threshold``
      - 8
      - no
      - 1
      - 0
-     - 7.739
+     - 7.735
      - 0
-     - 7.739
+     - 7.735
    * - thresholds
      - ``u_background.current_zeff_threshold``
      - 8
      - no
      - 1
      - 0
-     - 7.741
+     - 7.746
      - 0
-     - 7.741
+     - 7.746
    * - thresholds
      - ``u_background.u_detect.centre_min_area``
      - 12
      - no
      - 1
      - 0
-     - 7.401
+     - 7.135
      - 0
-     - 7.401
+     - 7.135

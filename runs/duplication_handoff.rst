@@ -7,7 +7,7 @@ Criterion of the run: span over 1200.0 um, slack below 0.550 ns.
 
 No register met the criterion, so no register was duplicated and the layout after the stage is the placed layout.
 
-Sinks spanning more than 1200 um: 20 registers, the lowest slack among them 3.314 ns (``u_label.merge_survivor[5]$_DFF_P_``, fanout 257, span 1338 um).
+Sinks spanning more than 1200 um: 23 registers, the lowest slack among them 0.891 ns (``u_label.merge_valid$_DFF_PP0_``, fanout 280, span 1235 um).
 
 Watched registers, with the largest fanout and span and the lowest slack of their bits:
 
@@ -27,161 +27,161 @@ Watched registers, with the largest fanout and span and the lowest slack of thei
      - ``coefficient_bank``
      - 96
      - no
-     - 1
+     - 2
+     - 143
+     - 1.535
      - 0
-     - 1.432
-     - 0
-     - 1.432
+     - 1.535
    * - counters
      - ``u_background.align1_column``
      - 9
      - no
      - 3
-     - 1098
-     - 4.975
+     - 1125
+     - 4.584
      - 0
-     - 4.975
+     - 4.584
    * - counters
      - ``u_background.next_column``
      - 9
      - yes
-     - 10
-     - 78
-     - 4.571
+     - 11
+     - 96
+     - 4.022
      - 0
-     - 4.571
+     - 4.022
    * - counters
      - ``u_background.row_parity``
      - 1
      - yes
      - 2
-     - 15
-     - 7.524
+     - 38
+     - 7.482
      - 0
-     - 7.524
+     - 7.482
    * - counters
      - ``u_background.rows_seen``
      - 3
      - yes
-     - 3
-     - 20
-     - 7.245
+     - 4
+     - 34
+     - 7.160
      - 0
-     - 7.245
+     - 7.160
    * - counters
      - ``u_coreg.align1_column``
      - 9
      - no
      - 3
-     - 104
-     - 6.479
+     - 108
+     - 6.651
      - 0
-     - 6.479
+     - 6.651
    * - counters
      - ``u_coreg.next_column``
      - 9
      - yes
-     - 8
-     - 46
-     - 5.721
+     - 7
+     - 58
+     - 5.593
      - 0
-     - 5.721
+     - 5.593
    * - counters
      - ``u_coreg.rows_seen``
      - 2
      - yes
      - 3
-     - 24
-     - 7.212
+     - 20
+     - 7.291
      - 0
-     - 7.212
+     - 7.291
    * - counters
      - ``u_input.column``
      - 9
      - yes
-     - 6
-     - 24
-     - 5.934
+     - 5
+     - 18
+     - 6.151
      - 0
-     - 5.934
+     - 6.151
    * - counters
      - ``u_label.beat_count``
      - 9
      - yes
      - 3
-     - 22
-     - 5.350
+     - 17
+     - 5.427
      - 0
-     - 5.350
+     - 5.427
    * - counters
      - ``u_label.row_number``
      - 16
      - yes
      - 11
-     - 139
-     - 4.066
+     - 193
+     - 4.165
      - 0
-     - 4.066
+     - 4.165
    * - thresholds
      - ``u_background.centre_row_min_area``
      - 12
      - no
      - 1
      - 0
-     - 7.724
+     - 7.638
      - 0
-     - 7.724
+     - 7.638
    * - thresholds
      - ``u_background.centre_thickness_threshold``
      - 8
      - no
      - 1
      - 0
-     - 7.735
+     - 7.703
      - 0
-     - 7.735
+     - 7.703
    * - thresholds
      - ``u_background.centre_zeff_threshold``
      - 8
      - no
      - 1
      - 0
-     - 7.719
+     - 7.745
      - 0
-     - 7.719
+     - 7.745
    * - thresholds
      - ``u_background.current_min_area``
      - 12
      - no
      - 1
      - 0
-     - 7.705
+     - 7.632
      - 0
-     - 7.705
+     - 7.632
    * - thresholds
      - ``u_background.current_thickness_threshold``
      - 8
      - no
      - 1
      - 0
-     - 7.730
+     - 7.726
      - 0
-     - 7.730
+     - 7.726
    * - thresholds
      - ``u_background.current_zeff_threshold``
      - 8
      - no
      - 1
      - 0
-     - 7.725
+     - 7.737
      - 0
-     - 7.725
+     - 7.737
    * - thresholds
      - ``u_background.u_detect.centre_min_area``
      - 12
      - no
      - 1
      - 0
-     - 7.155
+     - 7.239
      - 0
-     - 7.155
+     - 7.239

@@ -1,0 +1,105 @@
+r45 to r47: the fold and the status halt at every level, and release 6.0
+=========================================================================
+
+Run r45 signed every level off with ``RECORD=--record`` from a clean clone beside the lock, with an empty HOME, and
+renewed ``runs/signoff.csv`` (commit 2b025d6). It ran in three passes on one build folder, since the layouts are
+deterministic and each pass rebuilt only what its commit changed:
+
+- Pass 1, commit 7fb233b, ``make -j2 signoff CORES=6 RECORD=--record``: ``fbd_130`` passed; ``fbd_eco`` failed the
+  ``equiv`` and ``rtl`` items on ``u_label.current_read``, and make stopped::
+
+      FAIL  equiv        5 of 6 items passed, 416 s
+              fail registers: 1 of 8888 registers' next states differ from the synthesised netlist: u_label.current_read
+      SIGNOFF FAIL fbd_eco (not signed off): 29 passed; failed: equiv, rtl; not applicable: rebuilt, levels, record
+
+  The ECO change list had read the base net ``_02118_`` by its synthesized name, the inverse of
+  ``u_label.stage_valid[5]``, but the base layout's repair had put an inverting rebuffer (``rebuffer3255``) ahead of the
+  inverter that drives it, so in the layout ``_02118_`` carries ``stage_valid[5]`` itself. The change list now reads
+  only ports, registers and macro outputs of the base (commit 4ec05bf); ``signoff --only equiv`` then passed on the
+  trial build of ``fbd_eco``.
+- Pass 2, commit 72c1600, the six other levels: all passed. The derivative's own check ``placement-moves`` failed::
+
+      largest share of other cells moved 35.6% (cts), limit 10.0%
+      cts moved 35.6% of the other cells after the tree was built, over the 10.0% limit
+
+  The repair after the clock tree spread the derivative's seed 4 as it had spread seeds 1 to 3 before (run r37), now
+  that the netlist changed. Run r41 traced that spread to the repair's own cell moves, so the derivative now runs the
+  repair without them, as the hand-off level does (commit 159baed).
+- Pass 3, commit 159baed, the derivative alone.
+
+::
+
+    SIGNOFF PASS fbd_130: 30 passed; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF PASS fbd: 30 passed; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF PASS fbd_eco: 31 passed; not applicable: rebuilt, levels, record
+    SIGNOFF PASS fbd_130_eco: 31 passed; not applicable: rebuilt, levels, record
+    SIGNOFF PASS fbd_compact: 30 passed; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF PASS fbd_handoff: 30 passed; not applicable: frozen, rebuilt, levels, record
+    pin check: passed on build/fbd_handoff/final/fbd.def
+    largest share of other cells moved 4.1% (cts), limit 5.0%
+    tightest global-route area: 89%, limit 95%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup slack (ns)
+     - Hold slack (ns)
+     - Power (mW)
+     - IR drop, sign-off / own check
+     - Cells placed
+     - Final DEF (r45)
+   * - ``fbd``
+     - +0.880
+     - +0.093
+     - 44.71
+     - 0.038% / 0.050%
+     - 54,057
+     - d12c6de85d289d93
+   * - ``fbd_130``
+     - +0.167
+     - +0.065
+     - 50.19
+     - 0.040% / 0.058%
+     - 54,737
+     - 7839f46a9e1fcc83
+   * - ``fbd_eco``
+     - +0.886
+     - +0.094
+     - 42.95
+     - 0.038% / 0.050%
+     - 54,182
+     - b5c3811729cf587c
+   * - ``fbd_130_eco``
+     - +0.167
+     - +0.065
+     - 48.22
+     - 0.040% / 0.058%
+     - 54,864
+     - 051433ff05290a85
+   * - ``fbd_compact``
+     - +0.453
+     - +0.093
+     - 41.60
+     - 0.063% / 0.067%
+     - 54,657
+     - b40e72b9bc17189b
+   * - ``fbd_handoff``
+     - +1.041
+     - +0.090
+     - 42.44
+     - 0.031% / 0.050%
+     - 55,249
+     - 1fa61ff7acfb697d
+
+The fold's cost shows in the hand-off level: 74 more registers and a larger clock tree (426 buffers above the gates
+and 3,030 below, against 360 and 2,827) raise its power from 41.54 to 42.44 mW, 0.06 mW under its 42.5 mW limit
+(``runs/power_r45_handoff.rst`` against ``runs/power_r42_handoff.rst``). Its setup slack rose from +0.929 to +1.041 ns.
+The base and ECO levels gain setup slack at 115 MHz (+0.880 against +0.737 ns at ``fbd``), keep it at 130 MHz
+(+0.167 ns, the SRAM read paths), and their sign-off IR drop falls from 0.13% to 0.038% at ``fbd_eco`` with the
+hand-off level's straps, whose single VDD strap feeds the west strip. The compact level lost setup slack (+0.453
+against +0.953 ns) and holds its route margin (92%). The ECO adds 89 cells to ``fbd`` and 92 to ``fbd_130``, reads 26
+base nets and copies 61 gates, and moves, removes or resizes no base cell (sign-off ``frozen``).
+
+Not run in r45: the kit's extra DRC rules on levels other than the hand-off level. The duplication tables of every
+level were written again from r45's stage reports (``make duplication-table``).

@@ -81,10 +81,10 @@ is the release run (``runs/r45_release_6_0.rst``). The trial layouts before them
      - +0.953 ns, 41.42 mW
    * - ``fbd_2048``
      - +0.253 ns
-     - +0.084 ns
+     - +0.089 ns
      - 50.46 mW (limit 52.0 mW)
-     - 0.101%
-     - 55,525
+     - 0.100%
+     - 55,387
      - +0.338 ns, 50.70 mW
 
 The fold adds about 1,800 cells at synthesis (43,577 at 8.70 ns against 41,796) and 74 registers. The hand-off level's

@@ -25,7 +25,12 @@ deterministic and each pass rebuilt only what its commit changed:
   The repair after the clock tree spread the derivative's seed 4 as it had spread seeds 1 to 3 before (run r37), now
   that the netlist changed. Run r41 traced that spread to the repair's own cell moves, so the derivative now runs the
   repair without them, as the hand-off level does (commit 159baed).
-- Pass 3, commit 159baed, the derivative alone.
+- Pass 3, commit 159baed, the derivative alone: SIGNOFF PASS, and the repair after the tree moved 2.4% of the other
+  cells, the largest single move 484 um::
+
+      SIGNOFF PASS fbd_2048: 30 passed; not applicable: frozen, rebuilt, levels, record
+      largest share of other cells moved 2.4% (cts), limit 10.0%
+      tightest global-route area: 92%, limit 95%
 
 ::
 
@@ -91,6 +96,13 @@ deterministic and each pass rebuilt only what its commit changed:
      - 0.031% / 0.050%
      - 55,249
      - 1fa61ff7acfb697d
+   * - ``fbd_2048``
+     - +0.253
+     - +0.089
+     - 50.46
+     - 0.100% / 0.053%
+     - 55,387
+     - 51aab105ee2a07ff
 
 The fold's cost shows in the hand-off level: 74 more registers and a larger clock tree (426 buffers above the gates
 and 3,030 below, against 360 and 2,827) raise its power from 41.54 to 42.44 mW, 0.06 mW under its 42.5 mW limit
@@ -100,6 +112,11 @@ The base and ECO levels gain setup slack at 115 MHz (+0.880 against +0.737 ns at
 hand-off level's straps, whose single VDD strap feeds the west strip. The compact level lost setup slack (+0.453
 against +0.953 ns) and holds its route margin (92%). The ECO adds 89 cells to ``fbd`` and 92 to ``fbd_130``, reads 26
 base nets and copies 61 gates, and moves, removes or resizes no base cell (sign-off ``frozen``).
+
+The kit's extra DRC rules passed on the hand-off level's GDS of r45 (``make drc-extra HANDOFF=1``, 5,217 s, beside
+the other runs)::
+
+    PASS  drc          3 of 3 items passed, 5217 s
 
 Not run in r45: the kit's extra DRC rules on levels other than the hand-off level. The duplication tables of every
 level were written again from r45's stage reports (``make duplication-table``).

@@ -42,19 +42,19 @@ fbd_130_eco,synth_cells,44543
 fbd_130_eco,timed_endpoints,39489
 fbd_130_eco,wire_length_um,3.28263e+06
 fbd_2048,bench_row_cycles,1024
-fbd_2048,cell_area_um2,1.01601e+06
+fbd_2048,cell_area_um2,1.01496e+06
 fbd_2048,core_area_um2,3.52559e+06
 fbd_2048,die_area_um2,3.60909e+06
 fbd_2048,excepted_endpoints,752
 fbd_2048,exceptions,11
-fbd_2048,hold_slack_ns,0.084248
+fbd_2048,hold_slack_ns,0.088658
 fbd_2048,max_delays_ns,8.7
 fbd_2048,period_ns,8.7
-fbd_2048,power_mw,50.4625
-fbd_2048,setup_slack_ns,0.253164
+fbd_2048,power_mw,50.4552
+fbd_2048,setup_slack_ns,0.252551
 fbd_2048,synth_cells,43861
 fbd_2048,timed_endpoints,39703
-fbd_2048,wire_length_um,3.29218e+06
+fbd_2048,wire_length_um,3.28561e+06
 fbd_compact,bench_row_cycles,512
 fbd_compact,cell_area_um2,1.0047e+06
 fbd_compact,core_area_um2,1.9438e+06

@@ -55,7 +55,7 @@ Their figures are in [doc/release.rst](doc/release.rst) (*Release 6.0*), from ru
 - `fbd_eco`, the M3 write-skip ECO on `fbd`: setup slack +0.886 ns, hold slack +0.094 ns, power 42.95 mW.
 - `fbd_compact`, the cost-down layout: die 2,299,806 um2, setup slack +0.453 ns, power 41.60 mW, 528 spare cells.
 - `fbd_2048`, the 2,048-pixel derivative: one row per 1,024 cycles, die 3,609,088 um2, setup slack +0.253 ns, power
-  50.46 mW.
+  50.46 mW; its repair after the tree now runs without its own cell moves (2.4% of the other cells moved).
 
 ## Use
 

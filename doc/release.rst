@@ -24,8 +24,11 @@ Release 6.0 mends two faults of the RTL that every level is built from, and lays
   registers, since the layout's repair can leave a synthesized net name on other logic.
 
 Run r45 recorded the figures of all seven levels with SIGNOFF PASS at each, from a clean clone beside the lock with an
-empty HOME (``fbd_130`` at commit 7fb233b, the other six at 72c1600, after the ECO change list was mended), and run r46
-is the release run (``runs/r45_release_6_0.rst``). The trial layouts before them are run r44.
+empty HOME (``fbd_130`` at commit 7fb233b, the derivative at 159baed, the others at 72c1600). Release runs r46 and r47
+gave SIGNOFF PASS at all seven levels under the release bars, with every view check and own check passed and final DEFs
+equal to r45's (``fbd_130``, ``fbd_eco`` and ``fbd_130_eco`` at commit 2b025d6, the other four at 5290c63, which
+changes only the derivative's settings besides documents and records; ``runs/r45_release_6_0.rst``). The kit's extra
+DRC rules passed on the hand-off level's GDS in 5,217 s. The trial layouts before them are run r44.
 
 .. list-table::
    :header-rows: 1

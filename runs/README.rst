@@ -518,3 +518,26 @@ layout tool reports, standard cells and macros.
      - 0
      - 1,012,412 cells (61.7%)
      - `r45_release_6_0.rst <r45_release_6_0.rst>`_
+   * - r46
+     - 2b025d6 (``fbd_130``, ``fbd_eco``, ``fbd_130_eco``), 5290c63 (``fbd``, ``fbd_compact``, ``fbd_handoff``)
+     - release 6.0, first run: whole sign-off with ``--release`` from a clean clone, SIGNOFF PASS for six levels, views
+       and own checks passed, ``pins-eco`` passed; the derivative's job at 2b025d6's settings was stopped; final DEFs
+       equal to r45's; figures are the hand-off level's
+     - +1.041
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 1,012,412 cells (61.7%)
+     - `r45_release_6_0.rst <r45_release_6_0.rst>`_
+   * - r47
+     - 5290c63
+     - release 6.0, the derivative: whole sign-off with ``--release`` from a clean clone, SIGNOFF PASS, views and own
+       checks passed, final DEF equal to r45's third pass
+     - +0.253
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 1,014,955 cells (59.5%)
+     - `r45_release_6_0.rst <r45_release_6_0.rst>`_

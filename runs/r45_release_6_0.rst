@@ -2,7 +2,7 @@ r45 to r47: the fold and the status halt at every level, and release 6.0
 =========================================================================
 
 Run r45 signed every level off with ``RECORD=--record`` from a clean clone beside the lock, with an empty HOME, and
-renewed ``runs/signoff.csv`` (commit 2b025d6). It ran in three passes on one build folder, since the layouts are
+renewed ``runs/signoff.csv`` (commits 2b025d6 and, for the derivative, 5290c63). It ran in three passes on one build folder, since the layouts are
 deterministic and each pass rebuilt only what its commit changed:
 
 - Pass 1, commit 7fb233b, ``make -j2 signoff CORES=6 RECORD=--record``: ``fbd_130`` passed; ``fbd_eco`` failed the
@@ -120,3 +120,37 @@ the other runs)::
 
 Not run in r45: the kit's extra DRC rules on levels other than the hand-off level. The duplication tables of every
 level were written again from r45's stage reports (``make duplication-table``).
+
+Release runs r46 and r47
+------------------------
+
+The release runs signed every level off again under the release bars (``RELEASE=--release``), from clean clones beside
+the lock with an empty HOME, against the figures that r45 recorded:
+
+- Run r46, a clone of commit 2b025d6, ``make -j2 signoff CORES=6 RELEASE=--release``: ``fbd_130``, ``fbd_eco`` and
+  ``fbd_130_eco`` passed with their views and own checks. Make then started the derivative at that commit's settings,
+  which r45 had shown to fail its moves check, so that job was stopped. The same clone, brought to commit 5290c63
+  (which changes only the derivative's settings, documents and records), then ran ``make -k -j3 signoff-115
+  signoff-compact signoff-handoff CORES=5 RELEASE=--release`` and ``make HANDOFF=1 pins-eco`` for the other three
+  levels.
+- Run r47, a clone of commit 5290c63, ``make signoff-2048 CORES=6 RELEASE=--release``: the derivative.
+
+Every final DEF equals r45's (table above), so r45's figures and the kit's extra DRC rules on the hand-off level's GDS
+hold for the release.
+
+::
+
+    SIGNOFF PASS fbd_130: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS fbd_eco: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS fbd_130_eco: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS fbd_compact: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS fbd_handoff: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS fbd: 31 passed; not applicable: frozen, rebuilt, levels
+    pin check: passed on build/fbd_handoff/final/fbd.def
+    SIGNOFF PASS fbd_2048: 31 passed; not applicable: frozen, rebuilt, levels
+
+Every view check and own check passed at every level in r46 and r47 (the ``make`` of each pass ended with exit 0, the
+first pass's apart from the stopped derivative). r46 took 97 minutes with its restart, beside r47 (41 minutes) and
+beside CI. ``.ci/run`` passed from a clean clone of commit 2b025d6 with an empty HOME in 19 minutes 24 seconds,
+beside r46; the later commits change the derivative's repair after the tree, which CI does not reach, documents and
+records.

@@ -12,15 +12,17 @@ layout scripts: the hand-off levels `fbd_handoff` (115 MHz) and `fbd_130_eco` (1
 **Status: signed off, release 6.0, all seven levels.** Release 6.0 frees a merged label once its pixels are folded into
 its blob's surviving label, so a long object with many merges no longer takes all 255 labels, and makes the first
 status snapshot after a core reset wait for the ring side, so that the ring side never copies the snapshot register
-while it changes. Every level was laid out again from that RTL. Run r45 signed every level off with SIGNOFF PASS and
-recorded its figures from a clean clone beside the lock with an empty HOME (`fbd_130` at commit 7fb233b, the other six
-at 72c1600), and release run r46 repeats it under the release bars at commit 2b025d6
-([runs/r45_release_6_0.rst](runs/r45_release_6_0.rst)). The kit's extra DRC rules on the hand-off level's GDS are in
-the same record. The release notes and the figures of every level are in [doc/release.rst](doc/release.rst).
+while it changes. Every level was laid out again from that RTL. Run r45 recorded the figures of every level with
+SIGNOFF PASS, and release runs r46 and r47 gave SIGNOFF PASS at all seven levels under the release bars, with the lock
+compared and every view check and own check passed, from clean clones beside the lock with an empty HOME (`fbd_130`,
+`fbd_eco` and `fbd_130_eco` at commit 2b025d6, the other four at 5290c63, which changes only the derivative's settings
+besides documents and records) on final DEFs equal to r45's ([runs/r45_release_6_0.rst](runs/r45_release_6_0.rst)).
+The kit's extra DRC rules passed on the hand-off level's GDS (5,217 s). The release notes and the figures of every
+level are in [doc/release.rst](doc/release.rst).
 
 ## Targets and measured results
 
-The figures come from run r45, which the release run r46 reproduces on equal final DEFs.
+The figures come from run r45, which the release runs r46 and r47 reproduced on equal final DEFs.
 
 | Target | Specification | `fbd_handoff` | `fbd_130_eco` | Source |
 |---|---|---|---|---|
@@ -62,9 +64,9 @@ Their figures are in [doc/release.rst](doc/release.rst) (*Release 6.0*), from ru
 `make ci` is the test command, which `.ci/run` calls. It runs the sign-off command's lock, design, testbench, coverage
 and mutant checks, the flow through global placement and duplication with its own checks and the equivalence proof,
 the early sign-off, the gate proof, and the newer levels' bench checks and flow through scan stitching. The ECO
-levels' layout, which needs the routed base, is left out. `.ci/run` passed from a clean clone with an empty HOME in 20
-minutes at commit 1381772, beside the release run (12 minutes at 7402236 on an otherwise idle machine, before the
-hand-off level).
+levels' layout, which needs the routed base, is left out. `.ci/run` passed from a clean clone with an empty HOME in 19
+minutes at commit 2b025d6, beside the release run r46; the later commits change the derivative's repair after the
+tree, which CI does not reach, documents and records.
 
 `make -j2 signoff` rebuilds every level from the committed files to GDS and the hand-off views, and runs the whole
 sign-off, the view checks and the project's own checks (scan shift, four-state reset run, timed run of the status

@@ -152,5 +152,4 @@ hold for the release.
 Every view check and own check passed at every level in r46 and r47 (the ``make`` of each pass ended with exit 0, the
 first pass's apart from the stopped derivative). r46 took 97 minutes with its restart, beside r47 (41 minutes) and
 beside CI. ``.ci/run`` passed from a clean clone of commit 2b025d6 with an empty HOME in 19 minutes 24 seconds,
-beside r46; the later commits change the derivative's repair after the tree, which CI does not reach, documents and
-records.
+beside r46, and from a clean clone of 5290c63 in 10 minutes 30 seconds.

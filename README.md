@@ -64,9 +64,9 @@ Their figures are in [doc/release.rst](doc/release.rst) (*Release 6.0*), from ru
 `make ci` is the test command, which `.ci/run` calls. It runs the sign-off command's lock, design, testbench, coverage
 and mutant checks, the flow through global placement and duplication with its own checks and the equivalence proof,
 the early sign-off, the gate proof, and the newer levels' bench checks and flow through scan stitching. The ECO
-levels' layout, which needs the routed base, is left out. `.ci/run` passed from a clean clone with an empty HOME in 19
-minutes at commit 2b025d6, beside the release run r46; the later commits change the derivative's repair after the
-tree, which CI does not reach, documents and records.
+levels' layout, which needs the routed base, is left out. `.ci/run` passed from a clean clone with an empty HOME in 11
+minutes at commit 5290c63 (19 minutes at 2b025d6 beside the release run r46); later commits change documents and
+records only.
 
 `make -j2 signoff` rebuilds every level from the committed files to GDS and the hand-off views, and runs the whole
 sign-off, the view checks and the project's own checks (scan shift, four-state reset run, timed run of the status
